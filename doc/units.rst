@@ -1,0 +1,167 @@
+Unit interfaces
+===============
+
+The core ``toe_core`` is built from the units of the plan, wired in
+``rtl/toe_core.sv``. Widths, codes and the socket event record are in
+``rtl/toe_pkg.sv``. This note gives the rules that the port lists alone do not
+show. All units except the MACs, the SPI shift logic and the clock muxes run on
+``clk_sys``.
+
+Byte order
+----------
+
+Every multi-byte field is held in network order: the first byte on the wire is
+the most significant. A MAC address is ``[47:0]`` with ``[47:40]`` first, an IP
+address ``[31:0]`` with ``[31:24]`` first.
+
+A 32-bit staging word holds frame bytes ``4k .. 4k+3`` in bits ``[31:24]``
+down to ``[7:0]``. A 64-bit socket-buffer word holds bytes ``8k .. 8k+7`` in
+bits ``[63:56]`` down to ``[7:0]``. Mask bit ``i`` enables data bits
+``[8i+7:8i]``, so byte 0 of a word is mask bit 7.
+
+Receive staging
+---------------
+
+``mac_rx`` fills ``u_rxstage0`` and ``u_rxstage1`` alternately, starting with
+buffer 0 after its reset. A frame is written from its first destination-MAC
+byte, FCS included, from word 0. When the frame ends, the MAC holds ``lenN``
+(bytes without FCS) and ``okN`` stable and toggles ``done_toggle[N]``.
+``okN`` is set when the FCS is good, ``rx_er`` was never asserted and the
+length without FCS lies between 60 and 1514 bytes. A frame that finds its next
+buffer still full is dropped and toggles ``overflow_toggle``.
+
+``rx_parser`` takes the buffers in the same alternating order, reads each word
+through port B, and returns the buffer by toggling ``rx_free_toggle[N]``.
+``lenN`` and ``okN`` are sampled only after the synchronised done toggle has
+been seen, so they cross as qualified data.
+
+Transmit staging
+----------------
+
+``u_txstage`` is a ring of 512 words. For each frame ``tx_builder`` writes a
+length word (bytes without FCS in ``[10:0]``), then the frame bytes from the
+destination MAC onwards. The builder publishes its Gray-coded 10-bit word
+pointer ``wr_gray`` only after the whole frame is written, and starts a frame
+only when the ring has room for all of it. ``mac_tx`` reads a length word, the
+frame, pads it to 60 bytes, adds the FCS and keeps the interframe gap, then
+publishes ``rd_gray`` past the frame.
+
+Socket buffer
+-------------
+
+The buffer is 4,096 words of 64 bits. Word address ``[11:9]`` selects the
+bank and ``[8:0]`` the row. Each socket has a receive and a transmit region.
+A region is given by a base in kilobytes (5 bits) and a size code: 0 none,
+1 to 5 for 1, 2, 4, 8 and 16 KB. A 16-bit byte pointer ``p`` maps to byte
+``base * 1024 + (p mod size)``. The free space of a receive region is
+``size - (wr_ptr - rd_ptr)`` in 16-bit arithmetic.
+
+The top 2 KB hold the responders' regions (``ICMP_REGION``, ``ARP_REGION``,
+``RST_REGION``). Host region settings are not checked against them.
+
+Arbiter channels 0 to ``SOCKETS-1`` belong to the sockets. Channels
+``SOCKETS + CHAN_ARP``, ``+ CHAN_ICMP``, ``+ CHAN_RST`` and ``+ CHAN_HOST``
+follow. The parser writes TCP payload in the socket's channel and a stored
+echo request in the ICMP channel; the builder reads in the channel of the
+socket or responder that it serves. Within a channel the parser comes first,
+then a responder, then the builder. Channels are granted round robin, one
+access a cycle.
+
+A client holds ``valid`` and its fields until ``ready``. Read data for the
+builder and the host returns in request order, one ``rvalid`` pulse each, on
+the shared ``rdata``, a fixed number of cycles after acceptance.
+
+Parameter RAM
+-------------
+
+Two words per socket, at ``2s`` and ``2s+1``:
+
+========  =================================================================
+word      contents
+========  =================================================================
+``2s``    ``[63:16]`` remote MAC (next hop), ``[15:0]`` reserved
+``2s+1``  ``[63:48]`` retransmit timeout in ticks, ``[47:32]`` keepalive
+          interval in ticks, ``[31:24]`` TTL, ``[23:16]`` TOS
+========  =================================================================
+
+The parser writes the remote MAC of a SYN that opens a listening socket, the
+ARP unit writes the resolved next hop of an active open, and the host reads and
+writes both words. The builder reads both words for every socket frame.
+
+Socket event bus
+----------------
+
+Five sources post ``sock_event_t`` records to ``socket_array`` with
+valid/ready. The array grants one a cycle in fixed priority: parser, builder,
+ARP unit, host, timer scan. The granted record is registered and broadcast,
+and the addressed socket applies it on the next edge, so the socket's views
+show the effect two cycles after ``ready``. A source that needs to see the
+effect waits those two cycles.
+
+=============== ======================================================================
+kind            fields and meaning
+=============== ======================================================================
+``RX_SEG``      A TCP segment whose IP and TCP checksums are good, for this socket.
+                ``flags``, ``seq``, ``ack``, ``wnd``, ``len`` are the segment's;
+                ``accept`` says that its payload was written at the receive write
+                pointer (sequence equal to ``rcv_nxt`` and the payload fits the free
+                space). ``mss`` is the MSS option of a SYN, or 0. ``remote_ip`` and
+                ``remote_port`` are the source, used when a listener takes a SYN.
+``TX_SENT``     The builder wrote a segment to staging. ``flags``, ``seq``, ``len``
+                are what it sent, copied from the socket's transmit descriptor when
+                it started; ``data`` is ``{rto, keepalive}`` from the parameter RAM.
+``HOST_CMD``    ``data[3:0]`` is a command code ``CMD_*``.
+``HOST_WRITE``  A socket register write: ``reg_addr`` and ``data``.
+``TIMER_RTX``   The retransmit deadline passed (also used for the zero-window probe).
+``TIMER_KA``    The keepalive deadline passed.
+``TIMER_TW``    The TIME_WAIT or FIN_WAIT_2 deadline passed.
+``ARP_DONE``    The next hop's MAC is in the parameter RAM.
+``ARP_FAIL``    No ARP answer after the retries.
+=============== ======================================================================
+
+A segment with a bad checksum posts no event. A segment that matches no socket
+posts no event and goes to the RST responder unless it carries RST.
+
+Transmit descriptor
+-------------------
+
+Each socket shows whether it needs to send (``sock_tx_req``) and what: TCP
+flags, sequence number, payload length, the transmit-region pointer of the
+first payload byte, and the window to advertise. The acknowledgement number is
+``sock_rcv_nxt``. The builder picks a requesting socket round robin with the
+responders, copies the descriptor, reads the parameter words, builds and writes
+the frame, then posts ``TX_SENT``. The socket applies ``TX_SENT`` only while
+its ``snd_nxt`` still equals the ``seq`` of the event, so a segment overtaken by
+a retransmit timeout or a reset changes nothing. The builder takes no new
+descriptor from a socket until two cycles after its ``TX_SENT`` was accepted.
+
+Responders
+----------
+
+The parser stores an echo request whole, from byte 0, in the ICMP region, but
+only while ``icmp_ready`` is high; otherwise it drops and counts it. Then it
+pulses ``icmp_valid`` with the frame length, the sender's MAC and IP and the
+request's ICMP checksum. The responder rewrites the Ethernet, IP and ICMP
+header bytes in place (bytes 0 to 37, leaving the identifier and sequence
+number), and asks the builder to send ``len`` bytes from the region.
+
+The ARP unit writes a 42-byte frame at ``ARP_REGION`` and the RST responder a
+54-byte frame at ``RST_REGION``. Each responder holds one frame and is busy
+until the builder's ``tx_done``.
+
+Timebase
+--------
+
+``timer_scan`` pulses ``tick`` every ``cfg_tick_div`` core cycles and counts
+``tick_now``. Deadlines are ``tick_now`` values, compared in 16-bit serial
+arithmetic (expired when ``tick_now - deadline`` is below ``2**15``). The scan
+visits one socket a cycle.
+
+Resets
+------
+
+``core_rst_n`` resets every ``clk_sys`` unit. ``rx_side_rst_n`` and
+``tx_side_rst_n`` reset the core-side halves of the receive and transmit
+crossings; the parser and builder abort the frame in work and count it.
+``mode_ctrl`` asserts them with the MAC domain resets, and a core reset asserts
+all of them.

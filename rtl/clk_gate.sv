@@ -1,0 +1,9 @@
+// Clock gate with a scan enable, one sg13g2_slgcp_1.
+module clk_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic scan_en,
+  output logic gclk
+);
+
+endmodule
