@@ -25,7 +25,14 @@ module param_port
   input  logic [63:0] ph_data,
   input  logic [7:0] ph_mask,
   output logic ph_rvalid,
-  output logic [63:0] rdata                 // with pb_rvalid or ph_rvalid
+  output logic [63:0] rdata,                // with pb_rvalid or ph_rvalid
+  // PARAMETER RAM u_params
+  output logic ram_ce,
+  output logic ram_we,
+  output logic [PARAM_AW-1:0] ram_addr,
+  output logic [63:0] ram_wdata,
+  output logic [7:0] ram_wmask,
+  input  logic [63:0] ram_rdata              // straight from the macro
 );
 
 endmodule

@@ -218,6 +218,12 @@ module toe_core
   logic [7:0]  ph_mask;
   logic        ph_rvalid;
   logic [63:0] prm_rdata;
+  logic        prm_ce;
+  logic        prm_we;
+  logic [PARAM_AW-1:0] prm_addr;
+  logic [63:0] prm_wdata;
+  logic [7:0]  prm_wmask;
+  logic [63:0] prm_ram_rdata;
 
   // RESPONDERS
   logic        arp_pkt_valid;
@@ -599,7 +605,23 @@ module toe_core
     .ph_data    (ph_data),
     .ph_mask    (ph_mask),
     .ph_rvalid  (ph_rvalid),
-    .rdata      (prm_rdata)
+    .rdata      (prm_rdata),
+    .ram_ce     (prm_ce),
+    .ram_we     (prm_we),
+    .ram_addr   (prm_addr),
+    .ram_wdata  (prm_wdata),
+    .ram_wmask  (prm_wmask),
+    .ram_rdata  (prm_ram_rdata)
+  );
+
+  sram_1p_64x64 u_params (
+    .clk        (clk_sys),
+    .ce         (prm_ce),
+    .we         (prm_we),
+    .addr       (prm_addr),
+    .wdata      (prm_wdata),
+    .wmask      (prm_wmask),
+    .rdata      (prm_ram_rdata)
   );
 
   // TRANSMIT BUILDER AND STAGING
