@@ -6,4 +6,11 @@ module clk_gate (
   output logic gclk
 );
 
+  sg13g2_slgcp_1 u_icg (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
 endmodule
