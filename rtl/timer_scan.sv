@@ -20,4 +20,129 @@ module timer_scan
   input  logic ev_ready
 );
 
+  localparam int IDX_W = $clog2(SOCKETS);
+  localparam logic [IDX_W-1:0] LAST = IDX_W'(SOCKETS - 1);
+
+  // TICK DIVIDER
+  logic [23:0] div_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_count <= '0;
+      tick <= 1'b0;
+      tick_now <= '0;
+    end else if (div_count == '0) begin
+      div_count <= (cfg_tick_div == '0) ? '0 : cfg_tick_div - 24'd1;
+      tick <= 1'b1;
+      tick_now <= tick_now + 16'd1;
+    end else begin
+      div_count <= div_count - 24'd1;
+      tick <= 1'b0;
+    end
+  end
+
+  // SCAN INDEX
+  // While an event waits for the bus the sampled socket is read again every
+  // cycle, so the decision that follows the stall is never older than one cycle.
+  logic advance;
+  logic [IDX_W-1:0] scan_index;
+  logic [IDX_W-1:0] sample_index;
+  logic [IDX_W-1:0] read_index;
+
+  assign advance = !ev_valid || ev_ready;
+  assign read_index = advance ? scan_index : sample_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_index <= '0;
+    end else if (advance) begin
+      scan_index <= (scan_index == LAST) ? '0 : scan_index + IDX_W'(1);
+    end
+  end
+
+  // SAMPLE STAGE
+  logic sample_valid;
+  logic sample_rtx_armed;
+  logic sample_ka_armed;
+  logic sample_tw_armed;
+  logic [15:0] sample_rtx_deadline;
+  logic [15:0] sample_ka_deadline;
+  logic [15:0] sample_tw_deadline;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_index <= '0;
+      sample_rtx_armed <= 1'b0;
+      sample_ka_armed <= 1'b0;
+      sample_tw_armed <= 1'b0;
+    end else begin
+      sample_valid <= 1'b1;
+      sample_index <= read_index;
+      sample_rtx_armed <= sock_rtx_armed[read_index];
+      sample_ka_armed <= sock_ka_armed[read_index];
+      sample_tw_armed <= sock_tw_armed[read_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_rtx_deadline <= sock_rtx_deadline[read_index];
+    sample_ka_deadline <= sock_ka_deadline[read_index];
+    sample_tw_deadline <= sock_tw_deadline[read_index];
+  end
+
+  // EXPIRY TEST
+  logic rtx_expired;
+  logic ka_expired;
+  logic tw_expired;
+
+  assign rtx_expired = sample_rtx_armed && (16'(tick_now - sample_rtx_deadline) < 16'h8000);
+  assign ka_expired = sample_ka_armed && (16'(tick_now - sample_ka_deadline) < 16'h8000);
+  assign tw_expired = sample_tw_armed && (16'(tick_now - sample_tw_deadline) < 16'h8000);
+
+  // EVENT REGISTER
+  // The expired deadline travels in data[15:0]. The socket applies the event
+  // only while that deadline is still armed, which makes a stale or repeated
+  // post harmless.
+  logic [3:0] event_kind;
+  logic [SOCK_W-1:0] event_socket;
+  logic [15:0] event_deadline;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_valid <= 1'b0;
+      event_kind <= '0;
+      event_socket <= '0;
+    end else if (advance) begin
+      ev_valid <= sample_valid && (rtx_expired || ka_expired || tw_expired);
+      event_socket <= SOCK_W'(sample_index);
+      if (rtx_expired) begin
+        event_kind <= EV_TIMER_RTX;
+      end else if (ka_expired) begin
+        event_kind <= EV_TIMER_KA;
+      end else begin
+        event_kind <= EV_TIMER_TW;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (rtx_expired) begin
+        event_deadline <= sample_rtx_deadline;
+      end else if (ka_expired) begin
+        event_deadline <= sample_ka_deadline;
+      end else begin
+        event_deadline <= sample_tw_deadline;
+      end
+    end
+  end
+
+  always_comb begin
+    ev = '0;
+    ev.kind = event_kind;
+    ev.socket = event_socket;
+    ev.data = {16'd0, event_deadline};
+  end
+
 endmodule
