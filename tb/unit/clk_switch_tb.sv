@@ -77,11 +77,11 @@ module clk_switch_tb;
   end
 
   always @(negedge mac_tx_clk) begin
-    if (!test_mode && $realtime - tx_rise < min_width) begin
+    if (!test_mode && tx_rise > 0.0 && $realtime - tx_rise < min_width) begin
       $display("FAIL mac_tx_clk high pulse %0.3f ns at %0t", $realtime - tx_rise, $time);
       errors++;
     end
-    if ($realtime - tx_rise < tx_narrowest && !test_mode) tx_narrowest = $realtime - tx_rise;
+    if (tx_rise > 0.0 && $realtime - tx_rise < tx_narrowest && !test_mode) tx_narrowest = $realtime - tx_rise;
     tx_fall = $realtime;
     tx_pulses++;
   end
@@ -96,11 +96,11 @@ module clk_switch_tb;
   end
 
   always @(negedge mac_rx_clk) begin
-    if (!test_mode && $realtime - rx_rise < min_width) begin
+    if (!test_mode && rx_rise > 0.0 && $realtime - rx_rise < min_width) begin
       $display("FAIL mac_rx_clk high pulse %0.3f ns at %0t", $realtime - rx_rise, $time);
       errors++;
     end
-    if ($realtime - rx_rise < rx_narrowest && !test_mode) rx_narrowest = $realtime - rx_rise;
+    if (rx_rise > 0.0 && $realtime - rx_rise < rx_narrowest && !test_mode) rx_narrowest = $realtime - rx_rise;
     rx_fall = $realtime;
     rx_pulses++;
   end
