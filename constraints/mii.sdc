@@ -1,0 +1,25 @@
+set constraints_dir [file dirname [info script]]
+source $constraints_dir/board.sdc
+source $constraints_dir/clocks.sdc
+
+# MAC CLOCK MUXES ON MII
+# The MII gate of each mux is held open and the RMII gate shut, so the MAC
+# trees carry the MII pad clocks. A shut gate stops the clock in the timer.
+set_case_analysis 1 [get_pins {u_clocks.u_txmux.u_gate_mii/GATE u_clocks.u_rxmux.u_gate_mii/GATE}]
+set_case_analysis 0 [get_pins {u_clocks.u_txmux.u_gate_rmii/GATE u_clocks.u_rxmux.u_gate_rmii/GATE}]
+
+# The muxes must pass no pulse under 9 ns. The timer checks widths only at
+# register clock pins, so the limit is set on the clocks that they pass.
+set_min_pulse_width 9.0 [get_clocks {mii_txclk mii_rxclk}]
+
+# PHY, MII
+set phy_inputs [get_ports {phy_rxd[*] phy_rx_dv phy_rx_er}]
+set_input_delay -clock mii_rxclk -min 10.0 $phy_inputs
+set_input_delay -clock mii_rxclk -max 30.0 $phy_inputs
+
+set phy_outputs [get_ports {phy_txd[*] phy_tx_en}]
+set_output_delay -clock mii_txclk -min -2.0 $phy_outputs
+set_output_delay -clock mii_txclk -max 28.0 $phy_outputs
+
+source $constraints_dir/host.sdc
+source $constraints_dir/crossings.sdc
