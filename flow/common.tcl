@@ -1,0 +1,114 @@
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_layout {odb_file} {
+  read_db $odb_file
+  read_libraries
+}
+
+# Every object query of the constraints must match something, so an
+# unmatched name stops the stage instead of leaving a path untimed.
+proc read_constraints {sdc_file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename ::$query ::flow_plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::flow_plain_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_plain_$query ::$query
+  }
+  if {$failed} {
+    error "constraints $sdc_file: $message"
+  }
+}
+
+proc pad_of_port {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "the netlist has no port $port"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  error "port $port reaches no pad"
+}
+
+proc set_flow_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+  source $::rc_script
+}
+
+proc check_unconstrained {report_file} {
+  check_setup -verbose -unconstrained_endpoints > $report_file
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  if {[string trim $text] ne ""} {
+    error "unconstrained endpoints, see $report_file"
+  }
+}
+
+# Memories must stand in R0 or MX (pins on the bottom edge) and be fixed.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    if {$orient ne "R0" && $orient ne "MX"} {
+      error "memory $name stands in $orient"
+    }
+    if {![$inst isFixed]} {
+      error "memory $name is not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "memory $name lies outside the die"
+    }
+  }
+}
+
+# Every supply pin of a cell or memory sits on a supply net.
+proc check_supply_pins {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        incr open
+        if {$open <= 10} {
+          puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not on a supply net"
+  }
+}
+
+proc write_stage {name} {
+  write_db $::flow_dir/$name.odb
+  write_def $::flow_dir/$name.def
+}

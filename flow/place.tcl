@@ -1,0 +1,29 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $thread_count
+read_layout $flow_dir/2_pdn.odb
+read_constraints [dict get $mode_sdcs $flow_mode]
+set_dont_use $dont_use_cells
+set_flow_layers
+
+# FIRST PLACEMENT
+# By wire length alone, to give the chains their order.
+global_placement -density $place_density -random_seed $place_seed
+source flow/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -skip_initial_place \
+  -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement -random_seed $place_seed
+global_connect
+
+# CHECKS
+check_placement -verbose -report_file_name $report_dir/3_place_placement.rpt
+check_unconstrained $report_dir/3_place_unconstrained.rpt
+check_macros
+check_supply_pins
+report_design_area
+write_stage 3_place

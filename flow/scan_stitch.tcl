@@ -1,0 +1,204 @@
+# CLOCK OF EACH SCAN FLOP
+# Walk back from the clock pin through buffers, inverters and clock gates
+# to the cell that starts the tree (pad, mux); an odd number of inverters
+# makes a falling-edge flop.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+proc clock_source {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list open $inverted]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [list port $inverted]
+    }
+    set inst [$driver getInst]
+    switch -glob -- [[$inst getMaster] getName] {
+      sg13g2_buf_* -
+      sg13g2_dlygate* {
+        set net [[$inst findITerm A] getNet]
+      }
+      sg13g2_inv_* {
+        set inverted [expr {!$inverted}]
+        set net [[$inst findITerm A] getNet]
+      }
+      sg13g2_lgcp_* -
+      sg13g2_slgcp_* {
+        set net [[$inst findITerm CLK] getNet]
+      }
+      default {
+        return [list [$inst getName] $inverted]
+      }
+    }
+  }
+}
+
+proc is_synchroniser {name} {
+  set parts [split [string map {\\ ""} $name] "./"]
+  foreach part [lrange $parts 0 end-1] {
+    foreach pattern $::synchroniser_patterns {
+      if {[string match $pattern $part]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+    continue
+  }
+  lassign [clock_source [$inst findITerm CLK]] source falling
+  if {$source eq "open" || $source eq "port"} {
+    error "scan flop [$inst getName] has no clock tree"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [dict create inst $inst source $source falling $falling \
+    sync [is_synchroniser [$inst getName]] x $x y $y]
+}
+set flop_count [llength $flops]
+if {$flop_count == 0} {
+  error "no scan flops to stitch"
+}
+
+# ORDER
+# Falling-edge flops lead, so each of them adds a stage ahead of the
+# rising-edge ones. Each clock tree is walked in bands of rows, back and
+# forth, and the chains are cut from that one sequence.
+set band [expr {4 * $row_height * $dbu}]
+set groups [dict create]
+foreach flop $flops {
+  set key [list [expr {![dict get $flop falling]}] [dict get $flop source]]
+  dict lappend groups $key $flop
+}
+set sequence {}
+foreach key [lsort [dict keys $groups]] {
+  set ordered [lsort -command {apply {{a b} {
+    set band_a [expr {int([dict get $a y] / $::band)}]
+    set band_b [expr {int([dict get $b y] / $::band)}]
+    if {$band_a != $band_b} {
+      return [expr {$band_a - $band_b}]
+    }
+    set direction [expr {$band_a % 2 ? -1 : 1}]
+    return [expr {$direction * ([dict get $a x] - [dict get $b x])}]
+  }}} [dict get $groups $key]]
+  lappend sequence {*}$ordered
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
+  set members [lrange $sequence $first $last]
+
+  # A chain never ends on a synchroniser flop: the last plain flop of the
+  # same tree moves to the end.
+  if {[dict get [lindex $members end] sync]} {
+    set tail_source [dict get [lindex $members end] source]
+    set moved 0
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+      set member [lindex $members $index]
+      if {![dict get $member sync] && [dict get $member source] eq $tail_source} {
+        set members [lreplace $members $index $index]
+        lappend members $member
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      error "scan chain $chain can only end on a synchroniser"
+    }
+  }
+  lappend chains $members
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block [$block makeNewNetName]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc add_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set report [open $report_dir/scan_chains.rpt w]
+set lockups 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_in_pad [pad_of_port $block "scan_in\[$chain\]"]
+  set previous_net [output_net $scan_in_pad p2c]
+  set previous ""
+  set chain_lockups 0
+  puts $report "chain $chain"
+  foreach member [lindex $chains $chain] {
+    set inst [dict get $member inst]
+
+    # Lockup latch between trees, open in the launching flop's idle phase
+    if {$previous ne "" && [dict get $previous source] ne [dict get $member source]
+        && [dict get $previous falling] == [dict get $member falling]} {
+      set launching [dict get $previous inst]
+      set clock_net [[$launching findITerm CLK] getNet]
+      lassign [$launching getLocation] x y
+      set tie [add_cell $tie_high_cell scan_tie_${chain}_$chain_lockups $x $y]
+      set tie_net [output_net $tie L_HI]
+      if {[dict get $previous falling]} {
+        set latch [add_cell $lockup_falling scan_lockup_${chain}_$chain_lockups $x $y]
+        [$latch findITerm GATE] connect $clock_net
+      } else {
+        set latch [add_cell $lockup_rising scan_lockup_${chain}_$chain_lockups $x $y]
+        [$latch findITerm GATE_N] connect $clock_net
+      }
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $previous_net
+      set previous_net [output_net $latch Q]
+      puts $report "  lockup [$latch getName]"
+      incr chain_lockups
+    }
+
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [output_net $inst Q]
+    set previous $member
+    puts $report "  [$inst getName] [dict get $member source] [expr {[dict get $member falling] ? "falling" : "rising"}]"
+  }
+
+  # Chain end onto the scan_out pad, replacing the tie-off of the netlist
+  set out_pad [pad_of_port $block "scan_out\[$chain\]"]
+  set out_pin [$out_pad findITerm c2p]
+  set old_net [$out_pin getNet]
+  $out_pin disconnect
+  $out_pin connect $previous_net
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set tie [[lindex [$old_net getITerms] 0] getInst]
+    if {[[$tie getMaster] getName] eq "sg13g2_tielo" || [[$tie getMaster] getName] eq "sg13g2_tiehi"} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts $report "  [llength [lindex $chains $chain]] flops, $chain_lockups lockup latches"
+  incr lockups $chain_lockups
+}
+close $report
+puts "scan stitch: $flop_count flops in $scan_chain_count chains, $lockups lockup latches"

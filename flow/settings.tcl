@@ -1,0 +1,109 @@
+# DESIGN
+set design_top meerkat_toe
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
+set report_dir $flow_dir/reports
+set netlist_file build/synth/meerkat_toe.v
+if {[info exists ::env(FLOW_NETLIST)]} {
+  set netlist_file $::env(FLOW_NETLIST)
+}
+set thread_count 8
+
+# KIT
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef]
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set slow_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+
+# Memory views come from the platform where it has them, else from the PDK.
+foreach master $sram_masters {
+  set folder $platform_dir
+  if {![file exists $folder/lef/$master.lef]} {
+    set folder $sram_dir
+  }
+  lappend cell_lefs $folder/lef/$master.lef
+  lappend slow_libs $folder/lib/${master}_slow_1p08V_125C.lib
+}
+set rc_script $platform_dir/setRC.tcl
+
+# CONSTRAINTS
+# The flow times the main mode; reports cover every mode.
+set flow_mode rmii
+set mode_sdcs [dict create \
+  mii constraints/mii.sdc \
+  rmii constraints/rmii.sdc \
+  scan_shift constraints/scan_shift.sdc]
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
+
+# FLOORPLAN
+set core_utilisation 64.0        ;# cells and macros over the core, in percent
+set site_width 0.48
+set row_height 3.78
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set seal_ring_space 70.0
+set bond_pad_size 70.0
+set pad_length 180.0
+set ring_space 50.0               ;# pad row to core, room for the core ring
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# Pads from west to east (south, north) or from south to north (west, east).
+# A dash leaves a slot free, so that clk_sys sits at the middle of the south side.
+set pad_sides [dict create \
+  west {VSS VDD phy_tx_en phy_txd[0] phy_txd[1] phy_txd[2] phy_txd[3] IOVSS IOVDD phy_rx_er phy_rx_dv phy_rxd[0] phy_rxd[1] phy_rxd[2] phy_rxd[3] VSS VDD} \
+  east {VSS VDD irq_n spi_io[0] spi_io[1] IOVSS IOVDD spi_io[2] spi_io[3] spi_cs_n VSS VDD} \
+  south {VSS VDD mii_txclk mii_rxclk rmii_refclk IOVSS clk_sys IOVDD rst_n - sclk VSS VDD} \
+  north {VSS VDD test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] IOVSS IOVDD scan_out[0] scan_out[1] scan_out[2] scan_out[3] VSS VDD}]
+
+# MACROS
+set macro_halo 10.0               ;# keep-out around every memory
+set access_channel 120.0          ;# between facing pin edges of a band or the staging pair
+set band_gap 100.0                ;# between the two memories of a band row
+set back_gap 20.0                 ;# between memories placed back to back
+set gap_density 30                ;# largest cell density in percent in the gaps of a band
+
+# POWER
+set core_ring_width 10.0
+set core_ring_spacing 5.0         ;# wide TopMetal2 lines keep 5 um apart
+set core_ring_offset 5.0
+set rail_width 0.44
+set top1_width 4.0
+set top1_pitch 60.0
+set top2_width 4.0
+set top2_pitch 60.0
+set sram_metal5_width 2.0
+set sram_metal5_pitch 20.0
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
+set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+
+# SCAN
+set scan_chain_count 4
+set scan_swap_map [dict create \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 \
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
+set lockup_rising sg13g2_dllrq_1  ;# open while the launching clock is low
+set lockup_falling sg13g2_dlhrq_1 ;# open while the launching clock is high
+set tie_high_cell sg13g2_tiehi
+set synchroniser_patterns {u_sync* *_sync_*}
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
