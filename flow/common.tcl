@@ -108,6 +108,40 @@ proc check_supply_pins {} {
   }
 }
 
+# The scan enable reaches every scan pin through a buffer tree whose nets
+# keep to the library's fanout limit.
+proc check_scan_enable_tree {max_fanout} {
+  set block [ord::get_db_block]
+  set pending [list [[[pad_of_port $block scan_en] findITerm p2c] getNet]]
+  set nets 0
+  set worst 0
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    incr nets
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    set worst [expr {max($worst, $loads)}]
+  }
+  puts "scan enable tree: $nets nets, largest fanout $worst"
+  if {$worst > $max_fanout} {
+    error "the scan enable tree has a net with $worst loads"
+  }
+}
+
 proc write_stage {name} {
   write_db $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def

@@ -42,7 +42,7 @@ pdngen -failed_via_report $report_dir/2_pdn_failed_vias.rpt
 
 # CHECKS
 check_supply_pins
-foreach net {VDD VSS} {
+foreach net {VDD VSS IOVDD IOVSS} {
   check_power_grid -net $net -floorplanning -error_file $report_dir/2_pdn_$net.rpt
 }
 check_macros

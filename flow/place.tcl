@@ -25,5 +25,6 @@ check_placement -verbose -report_file_name $report_dir/3_place_placement.rpt
 check_unconstrained $report_dir/3_place_unconstrained.rpt
 check_macros
 check_supply_pins
+check_scan_enable_tree $max_fanout
 report_design_area
 write_stage 3_place

@@ -105,5 +105,6 @@ set tie_high_cell sg13g2_tiehi
 set synchroniser_patterns {u_sync* *_sync_*}
 
 # PLACEMENT
+set max_fanout 8                  ;# the library's limit, clock nets included
 set place_density 0.60
 set place_seed 1

@@ -22,6 +22,10 @@ PAD_COUNT = 57
 MACRO_ORIENTS = {"N": "R0", "FS": "MX"}
 GRID_LAYERS = ("Metal5", "TopMetal1", "TopMetal2")
 TOP_LAYER = "TopMetal2"
+WIDE_LAYER = "TopMetal2"
+WIDE_WIDTH = 5.0
+WIDE_RUN = 50.0
+WIDE_SPACING = 5.0
 PLACED_UTILISATION_ROOM = 6.0  # points above the target left for the tree and repairs
 
 SETTINGS_DUMP = r"""
@@ -162,13 +166,34 @@ def read_def(path):
             blockages.append([int(words[index + 2]), int(words[index + 3]), int(words[index + 6]), int(words[index + 7])])
     layout["blockages"] = blockages
 
+    # Supply wires as rectangles: a path segment widened by half its width
     special_layers = defaultdict(set)
+    special_shapes = []
     for words in statements(section(text, "SPECIALNETS")):
         net = words[1] if words[0] == "-" else None
-        for index, word in enumerate(words):
-            if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
-                special_layers[net].add(words[index + 1])
+        index = 0
+        while index < len(words):
+            if words[index] not in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") or index + 2 >= len(words):
+                index += 1
+                continue
+            layer = words[index + 1]
+            special_layers[net].add(layer)
+            half = int(words[index + 2]) // 2 if words[index + 2].isdigit() else 0
+            index += 3
+            points = []
+            while index < len(words) and words[index] not in ("NEW", "ROUTED", "FIXED", "COVER", "SHIELD"):
+                if words[index] == "(":
+                    x = words[index + 1]
+                    y = words[index + 2]
+                    last = points[-1] if points else (0, 0)
+                    points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+                    index += 4
+                else:
+                    index += 1
+            for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                special_shapes.append((layer, net, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
     layout["special_layers"] = special_layers
+    layout["special_shapes"] = special_shapes
     return layout
 
 
@@ -358,6 +383,26 @@ def check_pads(layout, masters, settings, failures):
         for (first, first_master), (second, second_master) in zip(spans, spans[1:]):
             if first_master in SUPPLY_MASTERS or second_master in SUPPLY_MASTERS:
                 failures.check(second[0] > first[1], f"a supply pad abuts another pad on the {side} side")
+
+
+def check_wide_spacing(layout, failures):
+    """Wide TopMetal2 lines keep 5 um apart where they run side by side for over 50 um."""
+    dbu = layout["dbu"]
+    shapes = [shape[2:] for shape in layout["special_shapes"] if shape[0] == WIDE_LAYER]
+    wide = [shape for shape in shapes if min(shape[2] - shape[0], shape[3] - shape[1]) > WIDE_WIDTH * dbu]
+    worst = None
+    for first in wide:
+        for second in shapes:
+            if first is second:
+                continue
+            run_x = min(first[2], second[2]) - max(first[0], second[0])
+            run_y = min(first[3], second[3]) - max(first[1], second[1])
+            for run, gap in ((run_x, -run_y), (run_y, -run_x)):
+                if run > WIDE_RUN * dbu and 0 < gap < WIDE_SPACING * dbu:
+                    worst = gap if worst is None else min(worst, gap)
+    if worst is not None:
+        failures.add(f"wide {WIDE_LAYER} lines run side by side {worst / dbu:.2f} um apart")
+    print(f"{len(wide)} wide {WIDE_LAYER} lines of {len(shapes)} checked for spacing")
 
 
 def check_layers(layout, settings, failures):
@@ -560,6 +605,7 @@ def main():
     check_macros(layout, masters, settings, failures)
     check_pads(layout, masters, settings, failures)
     check_layers(layout, settings, failures)
+    check_wide_spacing(layout, failures)
     check_scan(layout, masters, settings, failures)
 
     for item in failures.items:
