@@ -798,6 +798,7 @@ module toe_core
     .sclk               (sclk),
     .por_n              (por_sys_n),
     .core_rst_n         (core_rst_n),
+    .rx_side_rst_n      (rx_side_rst_n),
     .test_mode          (test_mode),
     .spi_cs_n           (spi_cs_n),
     .spi_io_in          (spi_io_in),
