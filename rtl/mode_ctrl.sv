@@ -29,4 +29,247 @@ module mode_ctrl
   output logic cnt_switch_drop
 );
 
+  // A soft reset lasts 256 cycles. The MAC domain request drops after 128, and the
+  // other 128 (1 us) cover two edges of a 2.5 MHz MII clock through the MAC's
+  // reset synchroniser before the core side leaves reset.
+  localparam int RESET_W = 9;
+  localparam logic [RESET_W-1:0] RESET_CYCLES = 9'd256;
+  localparam logic [RESET_W-1:0] MAC_RELEASE_AT = 9'd128;
+  localparam int WAIT_W = 16;
+  localparam logic [WAIT_W-1:0] SELECT_GAP = 16'd255;
+  localparam logic [WAIT_W-1:0] CLOCK_WAIT = 16'd4095;
+  localparam logic [WAIT_W-1:0] RELEASE_WAIT = 16'd127;
+  localparam logic [WAIT_W-1:0] TIMEOUT = 16'hFFFF;
+
+  localparam logic [1:0] MODE_NONE = 2'd0;
+  localparam logic [1:0] MODE_MII = 2'd1;
+  localparam logic [1:0] MODE_RMII = 2'd2;
+
+  typedef enum logic [2:0] {
+    M_IDLE,
+    M_HOLD_TX,                              // builder stops, mac_tx drains the ring
+    M_STOP_RX,
+    M_DRAIN,                                // parser empties the staging buffers
+    M_RESET,                                // MAC domains in reset, old select dropped
+    M_SELECT,                               // new select up, new clock reaches the mux output
+    M_RELEASE
+  } mode_state_t;
+
+  mode_state_t state;
+  logic [WAIT_W-1:0] wait_count;
+  logic [1:0] target;
+  logic [1:0] applied;
+  logic target_slow;
+  logic [1:0] requested;
+  logic seq_reset;                          // sequence holds both MAC domains
+  logic stopped_sync;
+  logic abort_sync;
+  logic abort_seen;
+  logic waited_out;
+
+  assign requested = (cfg_phy_mode == MODE_MII || cfg_phy_mode == MODE_RMII) ? cfg_phy_mode : MODE_NONE;
+  assign waited_out = wait_count == TIMEOUT;
+
+  // SOFT RESET COUNTERS
+  logic [RESET_W-1:0] core_count;
+  logic [RESET_W-1:0] rx_count;
+  logic [RESET_W-1:0] tx_count;
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      core_count <= '0;
+      rx_count <= '0;
+      tx_count <= '0;
+    end else begin
+      if (soft_core_req) begin
+        core_count <= RESET_CYCLES;
+      end else if (core_count != '0) begin
+        core_count <= core_count - 1'b1;
+      end
+      if (soft_core_req || soft_macrx_req) begin
+        rx_count <= RESET_CYCLES;
+      end else if (rx_count != '0) begin
+        rx_count <= rx_count - 1'b1;
+      end
+      if (soft_core_req || soft_mactx_req) begin
+        tx_count <= RESET_CYCLES;
+      end else if (tx_count != '0) begin
+        tx_count <= tx_count - 1'b1;
+      end
+    end
+  end
+
+  // RESET OUTPUTS
+  // Every reset leaves a flop. In test mode the pin reset drives them all and the
+  // MAC requests are off, so scan shifting never resets a chain.
+  logic core_rst_q;
+  logic rx_side_rst_q;
+  logic tx_side_rst_q;
+  logic macrx_req_q;
+  logic mactx_req_q;
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      core_rst_q <= 1'b0;
+      rx_side_rst_q <= 1'b0;
+      tx_side_rst_q <= 1'b0;
+      macrx_req_q <= 1'b1;
+      mactx_req_q <= 1'b1;
+    end else begin
+      core_rst_q <= core_count == '0 && !soft_core_req;
+      rx_side_rst_q <= rx_count == '0 && !seq_reset && !soft_core_req && !soft_macrx_req;
+      tx_side_rst_q <= tx_count == '0 && !seq_reset && !soft_core_req && !soft_mactx_req;
+      macrx_req_q <= rx_count > MAC_RELEASE_AT || seq_reset || soft_core_req || soft_macrx_req;
+      mactx_req_q <= tx_count > MAC_RELEASE_AT || seq_reset || soft_core_req || soft_mactx_req;
+    end
+  end
+
+  assign core_rst_n = test_mode ? por_n : core_rst_q;
+  assign rx_side_rst_n = test_mode ? por_n : rx_side_rst_q;
+  assign tx_side_rst_n = test_mode ? por_n : tx_side_rst_q;
+  assign macrx_rst_req = macrx_req_q & ~test_mode;
+  assign mactx_rst_req = mactx_req_q & ~test_mode;
+
+  // CROSSINGS FROM MAC_RX_CLK
+  // The abort toggle is watched from the receive crossing's own reset, so a MAC
+  // reset that returns the toggle to zero is never counted.
+  sync_bit u_sync_stopped (
+    .clk   (clk),
+    .rst_n (rx_side_rst_n),
+    .d     (rx_stopped),
+    .q     (stopped_sync)
+  );
+
+  sync_bit u_sync_abort (
+    .clk   (clk),
+    .rst_n (rx_side_rst_n),
+    .d     (rx_abort_toggle),
+    .q     (abort_sync)
+  );
+
+  always_ff @(posedge clk or negedge rx_side_rst_n) begin
+    if (!rx_side_rst_n) begin
+      abort_seen <= 1'b0;
+      cnt_switch_drop <= 1'b0;
+    end else begin
+      abort_seen <= abort_sync;
+      cnt_switch_drop <= abort_sync != abort_seen;
+    end
+  end
+
+  // SWITCH SEQUENCE
+  // Each wait on the MAC side or the parser ends after 65536 cycles at most, so a
+  // dead old clock cannot hold the sequence. A core reset returns it to no mode.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      state <= M_IDLE;
+      wait_count <= '0;
+      target <= MODE_NONE;
+      applied <= MODE_NONE;
+      target_slow <= 1'b0;
+      seq_reset <= 1'b0;
+      tx_hold <= 1'b0;
+      rx_stop <= 1'b0;
+      sel_mii <= 1'b0;
+      sel_rmii <= 1'b0;
+      rmii_mode <= 1'b0;
+      speed_10 <= 1'b0;
+      mode_busy <= 1'b0;
+    end else if (soft_core_req) begin
+      state <= M_IDLE;
+      wait_count <= '0;
+      target <= MODE_NONE;
+      applied <= MODE_NONE;
+      target_slow <= 1'b0;
+      seq_reset <= 1'b0;
+      tx_hold <= 1'b0;
+      rx_stop <= 1'b0;
+      sel_mii <= 1'b0;
+      sel_rmii <= 1'b0;
+      rmii_mode <= 1'b0;
+      speed_10 <= 1'b0;
+      mode_busy <= 1'b0;
+    end else begin
+      wait_count <= wait_count + 1'b1;
+
+      case (state)
+        M_IDLE: begin
+          wait_count <= '0;
+          if (core_rst_q && (requested != applied || cfg_speed_10 != speed_10)) begin
+            target <= requested;
+            target_slow <= cfg_speed_10;
+            tx_hold <= 1'b1;
+            mode_busy <= 1'b1;
+            // With no mode applied the MACs have no clock and hold nothing.
+            state <= (applied == MODE_NONE) ? M_RESET : M_HOLD_TX;
+          end
+        end
+
+        M_HOLD_TX: begin
+          if (tx_idle || waited_out) begin
+            rx_stop <= 1'b1;
+            wait_count <= '0;
+            state <= M_STOP_RX;
+          end
+        end
+
+        M_STOP_RX: begin
+          if (stopped_sync || waited_out) begin
+            wait_count <= '0;
+            state <= M_DRAIN;
+          end
+        end
+
+        M_DRAIN: begin
+          if (rx_drained || waited_out) begin
+            wait_count <= '0;
+            state <= M_RESET;
+          end
+        end
+
+        // The old select drops only once both MAC domains are seen in reset.
+        M_RESET: begin
+          seq_reset <= 1'b1;
+          if (macrx_req_q && mactx_req_q) begin
+            sel_mii <= 1'b0;
+            sel_rmii <= 1'b0;
+          end
+          if (wait_count == SELECT_GAP) begin
+            rmii_mode <= target == MODE_RMII;
+            speed_10 <= target_slow;
+            wait_count <= '0;
+            state <= M_SELECT;
+          end
+        end
+
+        M_SELECT: begin
+          sel_mii <= target == MODE_MII;
+          sel_rmii <= target == MODE_RMII;
+          if (wait_count == CLOCK_WAIT) begin
+            seq_reset <= 1'b0;
+            wait_count <= '0;
+            state <= M_RELEASE;
+          end
+        end
+
+        M_RELEASE: begin
+          if (wait_count == RELEASE_WAIT) begin
+            tx_hold <= 1'b0;
+            rx_stop <= 1'b0;
+            applied <= target;
+            mode_busy <= 1'b0;
+            state <= M_IDLE;
+          end
+        end
+
+        default: begin
+          state <= M_IDLE;
+        end
+      endcase
+    end
+  end
+
+  a_one_select: assert property (@(posedge clk) !(sel_mii && sel_rmii))
+    else $error("both clock mux selects are high");
+
 endmodule
