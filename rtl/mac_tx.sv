@@ -103,7 +103,6 @@ module mac_tx
   logic [1:0] fcs_count;
   logic [31:0] word_q;
   logic [31:0] word_next;
-  logic load_first;
   logic read_pending;
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -112,6 +111,7 @@ module mac_tx
 
   // Data and pad bytes enter the CRC as they are handed to the line, so it is
   // complete when the first FCS byte is formed.
+  assign frame_end = rd_ptr + PW'(1) + PW'((len + 11'd3) >> 2);
   assign data_byte = (state == TX_DATA) ? word_q[{~sent[1:0], 3'b000} +: 8] : 8'h00;
   assign fcs = ~crc;
 
@@ -129,14 +129,12 @@ module mac_tx
       next_byte <= '0;
       rd_ptr <= '0;
       word_ptr <= '0;
-      frame_end <= '0;
       len <= '0;
       sent <= '0;
       preamble_count <= '0;
       fcs_count <= '0;
       word_q <= '0;
       word_next <= '0;
-      load_first <= 1'b0;
       read_pending <= 1'b0;
       crc <= '1;
       stg_re <= 1'b0;
@@ -145,11 +143,8 @@ module mac_tx
       stg_re <= 1'b0;
       read_pending <= stg_re;
 
-      // Read data arrives the cycle after the read, straight from the macro.
-      if (read_pending && load_first) begin
-        word_q <= stg_rdata;
-        load_first <= 1'b0;
-      end else if (read_pending) begin
+      // Read data arrives the cycle after the read and goes straight into word_next.
+      if (read_pending) begin
         word_next <= stg_rdata;
       end
 
@@ -173,11 +168,9 @@ module mac_tx
 
         TX_LEN: begin
           len <= stg_rdata[FRAME_LEN_W-1:0];
-          frame_end <= rd_ptr + PW'(1) + PW'((stg_rdata[FRAME_LEN_W-1:0] + 11'd3) >> 2);
           word_ptr <= rd_ptr + PW'(2);
           stg_re <= 1'b1;
           stg_addr <= STAGE_AW'(rd_ptr + PW'(1));
-          load_first <= 1'b1;
           sent <= '0;
           preamble_count <= '0;
           fcs_count <= '0;
@@ -192,6 +185,7 @@ module mac_tx
             next_byte <= (preamble_count == 3'd7) ? 8'hD5 : 8'h55;
             preamble_count <= preamble_count + 3'd1;
             if (preamble_count == 3'd7) begin
+              word_q <= word_next;
               state <= (len == '0) ? TX_PAD : TX_DATA;
             end
           end
