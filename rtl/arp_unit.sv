@@ -37,4 +37,412 @@ module arp_unit
   output logic cnt_arp_reply
 );
 
+  localparam int ENTRIES = 16;
+  localparam int SOCKET_W = $clog2(SOCKETS);
+  localparam int TRIES = 3;                 // requests sent before ARP_FAIL
+  localparam int WAIT_TICKS = 100;          // ticks to wait for each answer
+  localparam int FRAME_WORDS = 6;
+  localparam logic [FRAME_LEN_W-1:0] FRAME_BYTES = 11'd42;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_HOP,
+    S_LOOK1,
+    S_LOOK2,
+    S_LEARN,
+    S_DECIDE,
+    S_FRAME,
+    S_PARAM,
+    S_EVENT,
+    S_COOL
+  } state_t;
+
+  state_t state;
+  logic for_packet;                         // the lookup serves a packet, not a socket
+
+  // PACKET LATCH
+  // The parser does not wait, so one packet is held and any that arrives
+  // while it is being learned is dropped; ARP senders retry.
+  logic packet_full;
+  logic packet_release;
+  logic [15:0] packet_op;
+  logic [47:0] packet_sha;
+  logic [31:0] packet_spa;
+  logic [31:0] packet_tpa;
+
+  always_ff @(posedge clk) begin
+    if (pkt_valid && (!packet_full || packet_release)) begin
+      packet_op <= pkt_op;
+      packet_sha <= pkt_sha;
+      packet_spa <= pkt_spa;
+      packet_tpa <= pkt_tpa;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_full <= 1'b0;
+    end else if (pkt_valid && (!packet_full || packet_release)) begin
+      packet_full <= 1'b1;
+    end else if (packet_release) begin
+      packet_full <= 1'b0;
+    end
+  end
+
+  // CACHE
+  logic [ENTRIES-1:0] entry_valid;
+  logic [31:0] entry_ip [ENTRIES];
+  logic [47:0] entry_mac [ENTRIES];
+  logic [3:0] replace_next;
+  logic learn_write;
+  logic [3:0] learn_index;
+  logic [31:0] learn_ip;
+  logic [47:0] learn_mac;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (learn_write && learn_index == 4'(i)) begin
+        entry_ip[i] <= learn_ip;
+        entry_mac[i] <= learn_mac;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else if (learn_write) begin
+      entry_valid[learn_index] <= 1'b1;
+    end
+  end
+
+  // LOOKUP
+  logic [31:0] lookup_ip;
+  logic [ENTRIES-1:0] match;
+  logic hit;
+  logic [3:0] hit_index;
+  logic [47:0] hit_mac;
+  logic [3:0] free_index;
+  logic [3:0] match_code;
+  logic [47:0] match_mac;
+  logic [3:0] first_free;
+
+  always_comb begin
+    match_code = '0;
+    match_mac = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      match_code = match_code | (4'(i) & {4{match[i]}});
+      match_mac = match_mac | (entry_mac[i] & {48{match[i]}});
+    end
+  end
+
+  always_comb begin
+    first_free = replace_next;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        first_free = 4'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match <= '0;
+      hit <= 1'b0;
+      hit_index <= '0;
+      free_index <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        match[i] <= entry_valid[i] && (entry_ip[i] == lookup_ip);
+      end
+      hit <= |match;
+      hit_index <= match_code;
+      free_index <= first_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_mac <= match_mac;
+  end
+
+  // SOCKET SCAN
+  // One socket a cycle is sampled; a requesting one is taken when the unit is free.
+  logic [SOCKET_W-1:0] scan_index;
+  logic candidate;
+  logic [SOCKET_W-1:0] candidate_index;
+  logic [31:0] candidate_ip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_index <= '0;
+      candidate <= 1'b0;
+      candidate_index <= '0;
+    end else begin
+      scan_index <= (scan_index == SOCKET_W'(SOCKETS - 1)) ? '0 : scan_index + 1'b1;
+      candidate <= sock_arp_req[scan_index];
+      candidate_index <= scan_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_ip <= sock_remote_ip[scan_index];
+  end
+
+  // RESOLUTION
+  logic resolving;
+  logic [SOCKET_W-1:0] res_socket;
+  logic [31:0] res_ip;
+  logic [31:0] res_hop;
+  logic [1:0] res_tries;
+  logic res_waiting;
+  logic res_found;
+  logic res_send;
+  logic [7:0] res_timer;
+  logic res_fail;
+  logic on_subnet;
+
+  assign on_subnet = ((res_ip ^ cfg_local_ip) & cfg_netmask) == 32'd0;
+
+  // FRAME BUFFER
+  logic reply_full;
+  logic [47:0] reply_mac;
+  logic [31:0] reply_ip;
+  logic frame_busy;
+  logic frame_reply;
+  logic [2:0] word_index;
+  logic [63:0] frame_word;
+  logic [47:0] target_mac;
+  logic [31:0] target_ip;
+  logic [47:0] dest_mac;
+
+  assign target_mac = frame_reply ? reply_mac : 48'd0;
+  assign target_ip = frame_reply ? reply_ip : res_hop;
+  assign dest_mac = frame_reply ? reply_mac : 48'hFFFF_FFFF_FFFF;
+
+  always_comb begin
+    case (word_index)
+      3'd0: frame_word = {dest_mac, cfg_local_mac[47:32]};
+      3'd1: frame_word = {cfg_local_mac[31:0], 16'h0806, 16'h0001};
+      3'd2: frame_word = {16'h0800, 8'd6, 8'd4, 14'd0, frame_reply, !frame_reply, cfg_local_mac[47:32]};
+      3'd3: frame_word = {cfg_local_mac[31:0], cfg_local_ip};
+      3'd4: frame_word = {target_mac, target_ip[31:16]};
+      default: frame_word = {target_ip[15:0], 48'd0};
+    endcase
+  end
+
+  // PACKET DECISIONS
+  logic packet_for_us;
+  logic packet_is_hop;
+  logic packet_known;
+
+  assign packet_known = packet_spa != 32'd0;
+  assign packet_is_hop = resolving && res_waiting && (packet_spa == res_hop);
+
+  always_ff @(posedge clk) begin
+    if (state == S_LOOK1) begin
+      packet_for_us <= packet_tpa == cfg_local_ip;
+    end
+  end
+
+  assign packet_release = state == S_LEARN;
+  assign learn_write = (state == S_LEARN) && packet_known && (hit || packet_for_us || packet_is_hop);
+  assign learn_index = hit ? hit_index : free_index;
+  assign learn_ip = packet_spa;
+  assign learn_mac = packet_sha;
+
+  // SEQUENCE
+  logic cool;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      for_packet <= 1'b0;
+      lookup_ip <= '0;
+      replace_next <= '0;
+      resolving <= 1'b0;
+      res_socket <= '0;
+      res_ip <= '0;
+      res_hop <= '0;
+      res_tries <= '0;
+      res_waiting <= 1'b0;
+      res_found <= 1'b0;
+      res_send <= 1'b0;
+      res_timer <= '0;
+      res_fail <= 1'b0;
+      reply_full <= 1'b0;
+      reply_mac <= '0;
+      reply_ip <= '0;
+      frame_busy <= 1'b0;
+      frame_reply <= 1'b0;
+      word_index <= '0;
+      cool <= 1'b0;
+      aw_valid <= 1'b0;
+      aw_addr <= '0;
+      aw_data <= '0;
+      tx_req <= 1'b0;
+      cnt_arp_reply <= 1'b0;
+      pa_valid <= 1'b0;
+      pa_addr <= '0;
+      pa_data <= '0;
+      ev <= '0;
+      ev_valid <= 1'b0;
+    end else begin
+      cnt_arp_reply <= 1'b0;
+
+      // answer timer
+      if (tick && res_waiting && res_timer != '0) begin
+        res_timer <= res_timer - 8'd1;
+      end
+
+      // transmission of the buffered frame
+      if (tx_done) begin
+        tx_req <= 1'b0;
+        frame_busy <= 1'b0;
+        cnt_arp_reply <= frame_reply;
+      end
+
+      case (state)
+        S_IDLE: begin
+          word_index <= '0;
+          if (packet_full) begin
+            for_packet <= 1'b1;
+            lookup_ip <= packet_spa;
+            state <= S_LOOK1;
+          end else if (reply_full && !frame_busy) begin
+            frame_busy <= 1'b1;
+            frame_reply <= 1'b1;
+            state <= S_FRAME;
+          end else if (resolving && res_send && !frame_busy) begin
+            res_send <= 1'b0;
+            res_tries <= res_tries + 2'd1;
+            res_waiting <= 1'b1;
+            res_timer <= 8'(WAIT_TICKS);
+            frame_busy <= 1'b1;
+            frame_reply <= 1'b0;
+            state <= S_FRAME;
+          end else if (resolving && res_found) begin
+            res_found <= 1'b0;
+            for_packet <= 1'b0;
+            lookup_ip <= res_hop;
+            state <= S_LOOK1;
+          end else if (resolving && res_waiting && res_timer == '0) begin
+            res_waiting <= 1'b0;
+            if (res_tries == 2'(TRIES)) begin
+              res_fail <= 1'b1;
+              state <= S_EVENT;
+            end else begin
+              res_send <= 1'b1;
+            end
+          end else if (resolving && !sock_arp_req[res_socket]) begin
+            resolving <= 1'b0;
+            res_waiting <= 1'b0;
+            res_send <= 1'b0;
+          end else if (!resolving && candidate) begin
+            resolving <= 1'b1;
+            res_socket <= candidate_index;
+            res_ip <= candidate_ip;
+            res_tries <= '0;
+            res_waiting <= 1'b0;
+            res_found <= 1'b0;
+            res_send <= 1'b0;
+            res_fail <= 1'b0;
+            state <= S_HOP;
+          end
+        end
+        S_HOP: begin
+          res_hop <= on_subnet ? res_ip : cfg_gateway;
+          lookup_ip <= on_subnet ? res_ip : cfg_gateway;
+          for_packet <= 1'b0;
+          state <= S_LOOK1;
+        end
+        S_LOOK1: begin
+          state <= S_LOOK2;
+        end
+        S_LOOK2: begin
+          state <= for_packet ? S_LEARN : S_DECIDE;
+        end
+        S_LEARN: begin
+          if (learn_write && !hit && learn_index == replace_next) begin
+            replace_next <= replace_next + 4'd1;
+          end
+          if (packet_for_us && packet_op == 16'd1 && !reply_full) begin
+            reply_full <= 1'b1;
+            reply_mac <= packet_sha;
+            reply_ip <= packet_spa;
+          end
+          if (packet_is_hop && learn_write) begin
+            res_found <= 1'b1;
+            res_waiting <= 1'b0;
+          end
+          state <= S_IDLE;
+        end
+        S_DECIDE: begin
+          if (hit) begin
+            pa_valid <= 1'b1;
+            pa_addr <= PARAM_AW'({res_socket, 1'b0});
+            pa_data <= {hit_mac, 16'd0};
+            state <= S_PARAM;
+          end else begin
+            res_send <= 1'b1;
+            state <= S_IDLE;
+          end
+        end
+        S_FRAME: begin
+          if (!aw_valid || aw_ready) begin
+            if (aw_valid && word_index == 3'(FRAME_WORDS)) begin
+              aw_valid <= 1'b0;
+              tx_req <= 1'b1;
+              if (frame_reply) begin
+                reply_full <= 1'b0;
+              end
+              state <= S_IDLE;
+            end else begin
+              aw_valid <= 1'b1;
+              aw_addr <= ARP_REGION + {9'd0, word_index};
+              aw_data <= frame_word;
+              word_index <= word_index + 3'd1;
+            end
+          end
+        end
+        S_PARAM: begin
+          if (pa_ready) begin
+            pa_valid <= 1'b0;
+            state <= S_EVENT;
+          end
+        end
+        S_EVENT: begin
+          if (!ev_valid) begin
+            ev_valid <= 1'b1;
+            ev <= '0;
+            ev.kind <= res_fail ? EV_ARP_FAIL : EV_ARP_DONE;
+            ev.socket <= SOCK_W'(res_socket);
+          end else if (ev_ready) begin
+            ev_valid <= 1'b0;
+            resolving <= 1'b0;
+            cool <= 1'b0;
+            state <= S_COOL;
+          end
+        end
+        default: begin
+          cool <= 1'b1;
+          if (cool) begin
+            state <= S_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign pa_mask = 8'b1111_1100;
+  assign aw_mask = 8'hFF;
+  assign tx_len = FRAME_BYTES;
+
+  // INTERFACE CHECKS
+  always_ff @(posedge clk) begin
+    assert (!(tx_done && !tx_req))
+      else $error("arp_unit: tx_done with no frame requested");
+    assert (!(learn_write && hit && packet_spa != entry_ip[hit_index]))
+      else $error("arp_unit: refresh of an entry with another address");
+  end
+
 endmodule
