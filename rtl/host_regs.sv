@@ -304,7 +304,6 @@ module host_regs
       job_space <= SP_NONE;
       pf_active <= 1'b0;
       pf_tag <= '0;
-      push <= 1'b0;
       hw_valid <= 1'b0;
       hw_write <= 1'b0;
       ph_valid <= 1'b0;
@@ -312,7 +311,6 @@ module host_regs
       sreg_rd_valid <= 1'b0;
       ev_valid <= 1'b0;
     end else begin
-      push <= 1'b0;
       sreg_rd_valid <= 1'b0;
 
       // read requests
@@ -427,7 +425,6 @@ module host_regs
         end
 
         S_PUSH: begin
-          push <= push_ok;
           state <= S_IDLE;
         end
 
@@ -482,6 +479,7 @@ module host_regs
     endcase
   end
 
+  assign push = (state == S_PUSH) && push_ok;
   assign push_data = job_data;
   assign push_tag = job_tag;
   assign hw_addr = job_line[SBUF_AW-1:0];
