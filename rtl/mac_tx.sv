@@ -94,7 +94,9 @@ module mac_tx
   logic next_valid;
   logic next_last;
   logic [7:0] next_byte;
-  logic [PW-1:0] rd_ptr;                    // first word of the frame in work
+  logic [PW-1:0] head_ptr;                  // first word of the frame in work
+  logic [PW-1:0] done_ptr;                  // word after the frame on the line
+  logic [PW-1:0] rd_ptr;                    // word after the last frame sent whole
   logic [PW-1:0] word_ptr;                  // next word to read
   logic [PW-1:0] frame_end;                 // word after the frame
   logic [FRAME_LEN_W-1:0] len;
@@ -111,7 +113,7 @@ module mac_tx
 
   // Data and pad bytes enter the CRC as they are handed to the line, so it is
   // complete when the first FCS byte is formed.
-  assign frame_end = rd_ptr + PW'(1) + PW'((len + 11'd3) >> 2);
+  assign frame_end = head_ptr + PW'(1) + PW'((len + 11'd3) >> 2);
   assign data_byte = (state == TX_DATA) ? word_q[{~sent[1:0], 3'b000} +: 8] : 8'h00;
   assign fcs = ~crc;
 
@@ -127,7 +129,8 @@ module mac_tx
       next_valid <= 1'b0;
       next_last <= 1'b0;
       next_byte <= '0;
-      rd_ptr <= '0;
+      head_ptr <= '0;
+      done_ptr <= '0;
       word_ptr <= '0;
       len <= '0;
       sent <= '0;
@@ -155,9 +158,9 @@ module mac_tx
 
       case (state)
         TX_IDLE: begin
-          if (settle == 2'd3 && wr_bin != rd_ptr) begin
+          if (settle == 2'd3 && wr_bin != head_ptr) begin
             stg_re <= 1'b1;
-            stg_addr <= rd_ptr[STAGE_AW-1:0];
+            stg_addr <= head_ptr[STAGE_AW-1:0];
             state <= TX_LEN_WAIT;
           end
         end
@@ -168,9 +171,9 @@ module mac_tx
 
         TX_LEN: begin
           len <= stg_rdata[FRAME_LEN_W-1:0];
-          word_ptr <= rd_ptr + PW'(2);
+          word_ptr <= head_ptr + PW'(2);
           stg_re <= 1'b1;
-          stg_addr <= STAGE_AW'(rd_ptr + PW'(1));
+          stg_addr <= STAGE_AW'(head_ptr + PW'(1));
           sent <= '0;
           preamble_count <= '0;
           fcs_count <= '0;
@@ -230,7 +233,8 @@ module mac_tx
             fcs_count <= fcs_count + 2'd1;
             if (fcs_count == 2'd3) begin
               next_last <= 1'b1;
-              rd_ptr <= frame_end;
+              head_ptr <= frame_end;
+              done_ptr <= frame_end;
               state <= TX_IDLE;
             end
           end
@@ -244,7 +248,9 @@ module mac_tx
   end
 
   // LINE
-  // The last FCS byte is followed by a 96-bit gap: 24 nibbles or 48 dibits.
+  // The last FCS byte is followed by a 96-bit gap: 24 nibbles or 48 dibits. The
+  // frame's words are returned only once it has left the line, so an idle ring
+  // also means an idle line when the mode controller resets this domain.
   logic [7:0] line_byte;
   logic [1:0] units_left;
   logic line_active;
@@ -264,6 +270,7 @@ module mac_tx
       line_active <= 1'b0;
       line_last <= 1'b0;
       gap <= '0;
+      rd_ptr <= '0;
       phy_txd <= '0;
       phy_tx_en <= 1'b0;
     end else if (tick) begin
@@ -285,6 +292,7 @@ module mac_tx
         line_last <= 1'b0;
         if (frame_over) begin
           gap <= rmii ? 6'd47 : 6'd23;
+          rd_ptr <= done_ptr;
         end else if (gap != '0) begin
           gap <= gap - 6'd1;
         end
