@@ -160,6 +160,8 @@ module mode_ctrl
   // SWITCH SEQUENCE
   // Each wait on the MAC side or the parser ends after 65536 cycles at most, so a
   // dead old clock cannot hold the sequence. A core reset returns it to no mode.
+  // Transmit is held while no mode is applied, so no frame waits in the ring for a
+  // clock and is then lost in the first selection's reset.
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       state <= M_IDLE;
@@ -168,7 +170,7 @@ module mode_ctrl
       applied <= MODE_NONE;
       target_slow <= 1'b0;
       seq_reset <= 1'b0;
-      tx_hold <= 1'b0;
+      tx_hold <= 1'b1;
       rx_stop <= 1'b0;
       sel_mii <= 1'b0;
       sel_rmii <= 1'b0;
@@ -182,7 +184,7 @@ module mode_ctrl
       applied <= MODE_NONE;
       target_slow <= 1'b0;
       seq_reset <= 1'b0;
-      tx_hold <= 1'b0;
+      tx_hold <= 1'b1;
       rx_stop <= 1'b0;
       sel_mii <= 1'b0;
       sel_rmii <= 1'b0;
@@ -254,7 +256,7 @@ module mode_ctrl
 
         M_RELEASE: begin
           if (wait_count == RELEASE_WAIT) begin
-            tx_hold <= 1'b0;
+            tx_hold <= target == MODE_NONE;
             rx_stop <= 1'b0;
             applied <= target;
             mode_busy <= 1'b0;
