@@ -194,10 +194,16 @@ module mac_loop_tb;
     wr_gray <= wr_pub ^ (wr_pub >> 1);
   end
 
+  function automatic int ring_used();
+    logic [STAGE_AW:0] used;
+    used = wr_ptr - gray_to_bin(rd_gray);
+    return int'(used);
+  endfunction
+
   task automatic queue_frame(input byte unsigned data[$]);
     int words;
     words = (data.size() + 3) / 4;
-    while (512 - int'(wr_ptr - gray_to_bin(rd_gray)) < words + 1) @(posedge clk_sys);
+    while (512 - ring_used() < words + 1) @(posedge clk_sys);
     @(negedge clk_sys);
     txs_we = 1'b1;
     txs_addr = wr_ptr[STAGE_AW-1:0];
