@@ -1,4 +1,4 @@
-// Interface switches under loopback traffic: clock muxes, mode controller, reset synchronisers and both MACs.
+// Interface switches under traffic both ways: clock muxes, mode controller, reset synchronisers and both MACs.
 `timescale 1ns / 1ps
 module switch_tb;
   import toe_pkg::*;
@@ -114,7 +114,9 @@ module switch_tb;
     .wr_gray (wr_gray), .rd_gray (rd_gray), .phy_txd (phy_txd), .phy_tx_en (phy_tx_en)
   );
 
-  // RECEIVE PATH, LOOPED BACK
+  // RECEIVE PATH, FED BY A NETWORK MODEL
+  logic [3:0] net_rxd = '0;
+  logic net_dv = 1'b0;
   logic rxs_we;
   logic rxs_buf;
   logic [STAGE_AW-1:0] rxs_addr;
@@ -133,7 +135,7 @@ module switch_tb;
 
   mac_rx u_mac_rx (
     .clk (mac_rx_clk), .rst_n (mac_rx_rst_n), .rmii_mode (rmii_mode), .speed_10 (speed_10),
-    .phy_rxd (phy_txd), .phy_rx_dv (phy_tx_en), .phy_rx_er (1'b0),
+    .phy_rxd (net_rxd), .phy_rx_dv (net_dv), .phy_rx_er (1'b0),
     .rx_stop (rx_stop), .rx_stopped (rx_stopped), .rx_abort_toggle (rx_abort_toggle),
     .stg_we (rxs_we), .stg_buf (rxs_buf), .stg_addr (rxs_addr), .stg_wdata (rxs_wdata),
     .done_toggle (done_toggle), .len0 (len0), .ok0 (ok0), .len1 (len1), .ok1 (ok1),
@@ -156,6 +158,7 @@ module switch_tb;
   logic [STAGE_AW:0] rd_meta = '0;
   logic [STAGE_AW:0] rd_sync = '0;
   logic writing = 1'b0;
+  logic writer_on = 1'b1;
   int sent = 0;
 
   function automatic logic [STAGE_AW:0] gray_to_bin(input logic [STAGE_AW:0] g);
@@ -200,7 +203,7 @@ module switch_tb;
       @(negedge clk_sys);
       if (!tx_side_rst_n) begin
         wr_ptr = '0;
-      end else if (!tx_hold && ring_used() < 512 - 80) begin
+      end else if (writer_on && !tx_hold && ring_used() < 512 - 80) begin
         int len;
         int words;
         writing = 1'b1;
@@ -228,7 +231,6 @@ module switch_tb;
   logic [1:0] done_sync = '0;
   logic [1:0] done_seen = '0;
   int next_buf = 0;
-  int next_frame = 0;
   int delivered = 0;
   int skipped = 0;
   int switch_drops = 0;
@@ -247,6 +249,18 @@ module switch_tb;
 
   assign rx_drained = done_sync == done_seen;
 
+  // Received frames carry their number in the first two bytes.
+  function automatic byte unsigned net_byte(input int frame, input int index);
+    if (index == 0) return 8'(frame >> 8);
+    if (index == 1) return 8'(frame);
+    return 8'((frame * 13 + index * 5) ^ (index >> 3));
+  endfunction
+
+  logic switched = 1'b0;
+  int last_frame = -1;
+
+  always @(posedge clk_sys) if (mode_busy) switched <= 1'b1;
+
   task automatic take_frame(input int buffer);
     int len;
     logic ok;
@@ -259,15 +273,6 @@ module switch_tb;
       errors++;
       return;
     end
-    // find which frame it is by its length and first byte
-    frame = next_frame;
-    while (frame < next_frame + 4 && frame_len(frame) != len) frame++;
-    if (frame == next_frame + 4) begin
-      $display("FAIL frame of length %0d matches none expected after %0d", len, next_frame);
-      errors++;
-      return;
-    end
-    skipped += frame - next_frame;
     for (int w = 0; w < (len + 3) / 4; w++) begin
       @(negedge clk_sys);
       rxp_re[buffer] = 1'b1;
@@ -275,15 +280,32 @@ module switch_tb;
       @(negedge clk_sys);
       rxp_re[buffer] = 1'b0;
       word = buffer ? rxp_rdata1 : rxp_rdata0;
+      if (w == 0) begin
+        frame = int'(word[31:16]);
+        if (frame <= last_frame) begin
+          $display("FAIL frame %0d delivered after %0d", frame, last_frame);
+          errors++;
+        end
+        if (frame != last_frame + 1 && !switched) begin
+          $display("FAIL frames %0d to %0d missing without a switch", last_frame + 1, frame - 1);
+          errors++;
+        end
+        if (frame != last_frame + 1) skipped += frame - last_frame - 1;
+        if (len != frame_len(frame)) begin
+          $display("FAIL frame %0d length %0d want %0d", frame, len, frame_len(frame));
+          errors++;
+        end
+      end
       for (int b = 0; b < 4 && 4 * w + b < len; b++) begin
-        if (word[31-8*b -: 8] !== frame_byte(frame, 4 * w + b)) begin
-          $display("FAIL frame %0d byte %0d: %h want %h", frame, 4*w+b, word[31-8*b -: 8], frame_byte(frame, 4*w+b));
+        if (word[31-8*b -: 8] !== net_byte(frame, 4 * w + b)) begin
+          $display("FAIL frame %0d byte %0d: %h want %h", frame, 4*w+b, word[31-8*b -: 8], net_byte(frame, 4*w+b));
           errors++;
           break;
         end
       end
     end
-    next_frame = frame + 1;
+    last_frame = frame;
+    switched = mode_busy;
     delivered++;
   endtask
 
@@ -301,6 +323,97 @@ module switch_tb;
         free_toggle[next_buf] = ~free_toggle[next_buf];
         next_buf = 1 - next_buf;
       end
+    end
+  end
+
+  // NETWORK MODEL: back-to-back frames in the applied line mode
+  function automatic logic [31:0] crc_of(input byte unsigned data[$]);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    foreach (data[k]) begin
+      for (int i = 0; i < 8; i++) begin
+        if (crc[0] ^ data[k][i]) crc = (crc >> 1) ^ 32'hEDB8_8320;
+        else crc = crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  int generated = 0;
+
+  initial begin
+    #2000;
+    forever begin
+      byte unsigned wire_bytes[$];
+      byte unsigned data[$];
+      logic [31:0] fcs;
+      logic line_rmii;
+      line_rmii = rmii_mode;
+      data.delete();
+      for (int i = 0; i < frame_len(generated); i++) data.push_back(net_byte(generated, i));
+      fcs = crc_of(data);
+      wire_bytes = '{8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5};
+      foreach (data[i]) wire_bytes.push_back(data[i]);
+      for (int i = 0; i < 4; i++) wire_bytes.push_back(fcs[8*i +: 8]);
+      foreach (wire_bytes[i]) begin
+        for (int u = 0; u < (line_rmii ? 4 : 2); u++) begin
+          if (line_rmii) @(negedge rmii_refclk);
+          else @(negedge mii_clk);
+          net_dv = 1'b1;
+          net_rxd = line_rmii ? {2'b00, 2'(wire_bytes[i] >> (2 * u))} : 4'(wire_bytes[i] >> (4 * u));
+        end
+      end
+      for (int u = 0; u < (line_rmii ? 48 : 24); u++) begin
+        if (line_rmii) @(negedge rmii_refclk);
+        else @(negedge mii_clk);
+        net_dv = 1'b0;
+        net_rxd = '0;
+      end
+      generated++;
+    end
+  end
+
+  // TRANSMIT MONITOR: every frame on the line whole, in order, with a good FCS
+  byte unsigned tx_units[$];
+  int tx_seen = 0;
+
+  always @(posedge mac_tx_clk) begin
+    if (phy_tx_en) begin
+      tx_units.push_back(rmii_mode ? {6'd0, phy_txd[1:0]} : {4'd0, phy_txd});
+    end else if (tx_units.size() != 0) begin
+      byte unsigned line_bytes[$];
+      byte unsigned data[$];
+      int per_byte;
+      int bits;
+      line_bytes.delete();
+      data.delete();
+      per_byte = rmii_mode ? 4 : 2;
+      bits = rmii_mode ? 2 : 4;
+      for (int i = 0; i + per_byte <= tx_units.size(); i += per_byte) begin
+        byte unsigned value;
+        value = 0;
+        for (int u = 0; u < per_byte; u++) value |= 8'(tx_units[i+u] << (bits * u));
+        line_bytes.push_back(value);
+      end
+      tx_units.delete();
+      for (int i = 8; i < line_bytes.size() - 4; i++) data.push_back(line_bytes[i]);
+      if (line_bytes.size() < 72 || line_bytes[7] != 8'hD5 || line_bytes[0] != 8'h55) begin
+        $display("FAIL transmitted frame %0d malformed, %0d bytes", tx_seen, line_bytes.size());
+        errors++;
+      end else if ({line_bytes[line_bytes.size()-1], line_bytes[line_bytes.size()-2], line_bytes[line_bytes.size()-3],
+                    line_bytes[line_bytes.size()-4]} != crc_of(data)) begin
+        $display("FAIL transmitted frame %0d has a bad FCS", tx_seen);
+        errors++;
+      end else begin
+        for (int i = 0; i < frame_len(tx_seen); i++) begin
+          if (data[i] != frame_byte(tx_seen, i)) begin
+            $display("FAIL transmitted frame %0d byte %0d: %h want %h", tx_seen, i, data[i], frame_byte(tx_seen, i));
+            errors++;
+            break;
+          end
+        end
+      end
+      tx_seen++;
     end
   end
 
@@ -342,10 +455,25 @@ module switch_tb;
       end
       if (i < 5) cfg_phy_mode = (cfg_phy_mode == 2'd1) ? 2'd2 : 2'd1;
     end
-    $display("%0d frames written, %0d delivered, %0d skipped, %0d counted switch drops, narrowest mux pulse %0.2f ns",
-             sent, delivered, skipped, switch_drops, narrowest);
-    if (skipped != switch_drops) begin
-      $display("FAIL %0d frames missing but %0d counted", skipped, switch_drops);
+    writer_on = 1'b0;
+    fork
+      wait (tx_idle && !phy_tx_en);
+      #2_000_000;
+    join_any
+    disable fork;
+    #5000;
+    $display("transmit: %0d frames written, %0d seen whole on the line", sent, tx_seen);
+    $display("receive: %0d frames sent, %0d delivered, %0d missing at switches, %0d counted switch drops",
+             generated, delivered, skipped, switch_drops);
+    $display("narrowest mux output pulse %0.2f ns", narrowest);
+    // Frames cut by rx_stop are counted; frames that arrive while the receive domain
+    // is held in reset meet no logic and are missing without a count.
+    if (switch_drops < 3 || switch_drops > skipped) begin
+      $display("FAIL %0d switch drops counted for %0d missing frames over five switches", switch_drops, skipped);
+      errors++;
+    end
+    if (sent != tx_seen) begin
+      $display("FAIL %0d transmitted frames missing", sent - tx_seen);
       errors++;
     end
     if (errors == 0) $display("BENCH PASS");
@@ -354,7 +482,7 @@ module switch_tb;
   end
 
   initial begin
-    #20_000_000;
+    #30_000_000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
