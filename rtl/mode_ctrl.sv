@@ -59,7 +59,6 @@ module mode_ctrl
   logic [WAIT_W-1:0] wait_count;
   logic [1:0] target;
   logic [1:0] applied;
-  logic target_slow;
   logic [1:0] requested;
   logic seq_reset;                          // sequence holds both MAC domains
   logic stopped_sync;
@@ -157,39 +156,35 @@ module mode_ctrl
     end
   end
 
+  // LINE SPEED
+  // The speed follows its register only while both MAC domains are held, that is in
+  // a switch, a core reset or a reset of both MAC domains.
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      speed_10 <= 1'b0;
+    end else if (macrx_req_q && mactx_req_q) begin
+      speed_10 <= cfg_speed_10;
+    end
+  end
+
   // SWITCH SEQUENCE
   // Each wait on the MAC side or the parser ends after 65536 cycles at most, so a
-  // dead old clock cannot hold the sequence. A core reset returns it to no mode.
-  // Transmit is held while no mode is applied, so no frame waits in the ring for a
-  // clock and is then lost in the first selection's reset.
+  // dead old clock cannot hold the sequence. The applied mode survives a core reset
+  // like the phy_mode register. Transmit is held while no mode is applied, so no
+  // frame waits in the ring for a clock and is then lost in the first selection's
+  // reset.
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
       state <= M_IDLE;
       wait_count <= '0;
       target <= MODE_NONE;
       applied <= MODE_NONE;
-      target_slow <= 1'b0;
       seq_reset <= 1'b0;
       tx_hold <= 1'b1;
       rx_stop <= 1'b0;
       sel_mii <= 1'b0;
       sel_rmii <= 1'b0;
       rmii_mode <= 1'b0;
-      speed_10 <= 1'b0;
-      mode_busy <= 1'b0;
-    end else if (soft_core_req) begin
-      state <= M_IDLE;
-      wait_count <= '0;
-      target <= MODE_NONE;
-      applied <= MODE_NONE;
-      target_slow <= 1'b0;
-      seq_reset <= 1'b0;
-      tx_hold <= 1'b1;
-      rx_stop <= 1'b0;
-      sel_mii <= 1'b0;
-      sel_rmii <= 1'b0;
-      rmii_mode <= 1'b0;
-      speed_10 <= 1'b0;
       mode_busy <= 1'b0;
     end else begin
       wait_count <= wait_count + 1'b1;
@@ -197,9 +192,8 @@ module mode_ctrl
       case (state)
         M_IDLE: begin
           wait_count <= '0;
-          if (core_rst_q && (requested != applied || cfg_speed_10 != speed_10)) begin
+          if (core_rst_q && requested != applied) begin
             target <= requested;
-            target_slow <= cfg_speed_10;
             tx_hold <= 1'b1;
             mode_busy <= 1'b1;
             // With no mode applied the MACs have no clock and hold nothing.
@@ -238,7 +232,6 @@ module mode_ctrl
           end
           if (wait_count == SELECT_GAP) begin
             rmii_mode <= target == MODE_RMII;
-            speed_10 <= target_slow;
             wait_count <= '0;
             state <= M_SELECT;
           end

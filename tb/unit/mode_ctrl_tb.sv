@@ -211,10 +211,21 @@ module mode_ctrl_tb;
     check(sel_rmii && !sel_mii && rmii_mode, "RMII applied");
     check(drops == start_drops + 1, "one switch drop counted");
 
-    // RMII AT 10 MB/S: SAME SELECT, NEW LINE SPEED
+    // RMII AT 10 MB/S: THE SPEED WAITS FOR A RESET OF BOTH MAC DOMAINS
     cfg_speed_10 = 1'b1;
-    wait_idle(10000, "speed change");
-    check(sel_rmii && speed_10, "10 Mb/s applied");
+    repeat (100) @(posedge clk);
+    check(!speed_10 && !mode_busy, "speed held without a MAC reset");
+    pulse(soft_macrx_req);
+    repeat (300) @(posedge clk);
+    check(!speed_10, "speed held through a receive reset alone");
+    @(negedge clk);
+    soft_macrx_req = 1'b1;
+    soft_mactx_req = 1'b1;
+    @(negedge clk);
+    soft_macrx_req = 1'b0;
+    soft_mactx_req = 1'b0;
+    repeat (300) @(posedge clk);
+    check(sel_rmii && speed_10, "10 Mb/s applied by a reset of both MAC domains");
     check(drops == start_drops + 1, "no drop without a frame");
 
     // DEAD MAC CLOCK: EVERY WAIT TIMES OUT
@@ -245,7 +256,7 @@ module mode_ctrl_tb;
     measure_low(tx_side_rst_n, cycles);
     check(cycles >= 250 && cycles <= 260, "transmit reset length");
 
-    // SOFT CORE RESET IN MID-SEQUENCE
+    // SOFT CORE RESET IN MID-SEQUENCE: THE SWITCH GOES ON
     tx_idle = 1'b0;
     cfg_phy_mode = 2'd2;
     @(posedge tx_hold);
@@ -254,18 +265,22 @@ module mode_ctrl_tb;
     @(posedge clk);
     check(!core_rst_n && !rx_side_rst_n && !tx_side_rst_n, "core reset holds every half");
     check(macrx_rst_req && mactx_rst_req, "core reset holds both MAC domains");
-    check(!sel_mii && !sel_rmii && !mode_busy && tx_hold, "core reset clears the mode");
-    cfg_phy_mode = 2'd0;
-    tx_idle = 1'b1;
+    check(mode_busy && tx_hold, "switch goes on through a core reset");
     measure_low(core_rst_n, cycles);
     check(cycles >= 250 && cycles <= 260, "core reset length");
-    repeat (10) @(posedge clk);
-    check(!mode_busy && !sel_mii && !sel_rmii, "no mode after core reset");
+    tx_idle = 1'b1;
+    wait_idle(4 * 65536, "switch across a core reset");
+    check(sel_rmii && !sel_mii && rmii_mode && !tx_hold, "RMII applied across a core reset");
 
-    // A CORE RESET AT ONCE AFTER A SELECTION
-    cfg_phy_mode = 2'd2;
-    wait_idle(10000, "RMII after core reset");
-    check(sel_rmii, "RMII applied after core reset");
+    // SOFT CORE RESET WITH AN INTERFACE RUNNING KEEPS IT
+    pulse(soft_core_req);
+    repeat (300) @(posedge clk);
+    check(core_rst_n && sel_rmii && !mode_busy && !tx_hold, "interface kept through a core reset");
+
+    // BACK TO NO INTERFACE
+    cfg_phy_mode = 2'd0;
+    wait_idle(4 * 65536, "switch to none");
+    check(!sel_mii && !sel_rmii && tx_hold, "no interface, transmit held");
 
     // SCAN: RESETS FROM THE PIN
     test_mode = 1'b1;
