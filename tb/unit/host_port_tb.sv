@@ -3,7 +3,7 @@
 module host_port_tb;
   import toe_pkg::*;
 
-  localparam int SOCKETS = 16;
+  parameter int SOCKETS = 16;
   localparam real SCLK_HALF = 15.15;        // 33 MHz
   localparam int DUMMY = 20;
   localparam logic [7:0] READY = 8'hA5;
@@ -516,7 +516,7 @@ module host_port_tb;
       write_word(24'h000064, 32'd0);
       begin
         // An event in the clearing cycle counts.
-        wait (dut.u_regs.state == dut.u_regs.S_START && dut.u_regs.job_write);
+        wait (dut.u_regs.chip_write);
         cnt_tx_frame <= 1'b1;
         @(posedge clk_sys);
         cnt_tx_frame <= 1'b0;
@@ -564,7 +564,7 @@ module host_port_tb;
     check(word_of(data, 0) == 32'd0 && word_of(data, 4) == sreg_value(5, SREG_STATUS), "command word reads 0");
     read_word(24'h001550, value);
     check(value == 32'd0, "undefined socket word reads 0");
-    read_word(24'h002000, value);
+    read_word(24'h001000 + 24'(SOCKETS * 256), value);
     check(value == 32'd0, "socket block past SOCKETS reads 0");
 
     // PARAMETER WORDS
