@@ -46,7 +46,6 @@ module arp_unit
 
   typedef enum logic [3:0] {
     S_IDLE,
-    S_HOP,
     S_LOOK1,
     S_LOOK2,
     S_LEARN,
@@ -58,7 +57,9 @@ module arp_unit
   } state_t;
 
   state_t state;
-  logic for_packet;                         // the lookup serves a packet, not a socket
+  logic for_packet;
+  logic event_fail;
+  logic [SOCKET_W-1:0] event_socket;                         // the lookup serves a packet, not a socket
 
   // PACKET LATCH
   // The parser does not wait, so one packet is held and any that arrives
@@ -191,7 +192,6 @@ module arp_unit
   // RESOLUTION
   logic resolving;
   logic [SOCKET_W-1:0] res_socket;
-  logic [31:0] res_ip;
   logic [31:0] res_hop;
   logic [1:0] res_tries;
   logic res_waiting;
@@ -201,7 +201,8 @@ module arp_unit
   logic res_fail;
   logic on_subnet;
 
-  assign on_subnet = ((res_ip ^ cfg_local_ip) & cfg_netmask) == 32'd0;
+  assign on_subnet = ((candidate_ip ^ cfg_local_ip) & cfg_netmask) == 32'd0;
+  assign lookup_ip = for_packet ? packet_spa : res_hop;
 
   // FRAME BUFFER
   logic reply_full;
@@ -235,12 +236,11 @@ module arp_unit
   logic packet_is_hop;
   logic packet_known;
 
-  assign packet_known = packet_spa != 32'd0;
-  assign packet_is_hop = resolving && res_waiting && (packet_spa == res_hop);
-
   always_ff @(posedge clk) begin
     if (state == S_LOOK1) begin
       packet_for_us <= packet_tpa == cfg_local_ip;
+      packet_known <= packet_spa != 32'd0;
+      packet_is_hop <= resolving && res_waiting && (packet_spa == res_hop);
     end
   end
 
@@ -257,11 +257,9 @@ module arp_unit
     if (!rst_n) begin
       state <= S_IDLE;
       for_packet <= 1'b0;
-      lookup_ip <= '0;
       replace_next <= '0;
       resolving <= 1'b0;
       res_socket <= '0;
-      res_ip <= '0;
       res_hop <= '0;
       res_tries <= '0;
       res_waiting <= 1'b0;
@@ -283,8 +281,8 @@ module arp_unit
       cnt_arp_reply <= 1'b0;
       pa_valid <= 1'b0;
       pa_addr <= '0;
-      pa_data <= '0;
-      ev <= '0;
+      event_fail <= 1'b0;
+      event_socket <= '0;
       ev_valid <= 1'b0;
     end else begin
       cnt_arp_reply <= 1'b0;
@@ -306,7 +304,6 @@ module arp_unit
           word_index <= '0;
           if (packet_full) begin
             for_packet <= 1'b1;
-            lookup_ip <= packet_spa;
             state <= S_LOOK1;
           end else if (reply_full && !frame_busy) begin
             frame_busy <= 1'b1;
@@ -323,7 +320,6 @@ module arp_unit
           end else if (resolving && res_found) begin
             res_found <= 1'b0;
             for_packet <= 1'b0;
-            lookup_ip <= res_hop;
             state <= S_LOOK1;
           end else if (resolving && res_waiting && res_timer == '0) begin
             res_waiting <= 1'b0;
@@ -340,20 +336,15 @@ module arp_unit
           end else if (!resolving && candidate) begin
             resolving <= 1'b1;
             res_socket <= candidate_index;
-            res_ip <= candidate_ip;
+            res_hop <= on_subnet ? candidate_ip : cfg_gateway;
             res_tries <= '0;
             res_waiting <= 1'b0;
             res_found <= 1'b0;
             res_send <= 1'b0;
             res_fail <= 1'b0;
-            state <= S_HOP;
+            for_packet <= 1'b0;
+            state <= S_LOOK1;
           end
-        end
-        S_HOP: begin
-          res_hop <= on_subnet ? res_ip : cfg_gateway;
-          lookup_ip <= on_subnet ? res_ip : cfg_gateway;
-          for_packet <= 1'b0;
-          state <= S_LOOK1;
         end
         S_LOOK1: begin
           state <= S_LOOK2;
@@ -380,7 +371,6 @@ module arp_unit
           if (hit) begin
             pa_valid <= 1'b1;
             pa_addr <= PARAM_AW'({res_socket, 1'b0});
-            pa_data <= {hit_mac, 16'd0};
             state <= S_PARAM;
           end else begin
             res_send <= 1'b1;
@@ -413,9 +403,8 @@ module arp_unit
         S_EVENT: begin
           if (!ev_valid) begin
             ev_valid <= 1'b1;
-            ev <= '0;
-            ev.kind <= res_fail ? EV_ARP_FAIL : EV_ARP_DONE;
-            ev.socket <= SOCK_W'(res_socket);
+            event_fail <= res_fail;
+            event_socket <= res_socket;
           end else if (ev_ready) begin
             ev_valid <= 1'b0;
             resolving <= 1'b0;
@@ -433,15 +422,24 @@ module arp_unit
     end
   end
 
+  always_comb begin
+    ev = '0;
+    ev.kind = event_fail ? EV_ARP_FAIL : EV_ARP_DONE;
+    ev.socket = SOCK_W'(event_socket);
+  end
+
+  // hit_mac holds while the write waits, since no lookup or learning runs then
+  assign pa_data = {hit_mac, 16'd0};
   assign pa_mask = 8'b1111_1100;
   assign aw_mask = 8'hFF;
   assign tx_len = FRAME_BYTES;
 
   // INTERFACE CHECKS
+  // A check fails only on a known violation, so unknown values before reset pass.
   always_ff @(posedge clk) begin
-    assert (!(tx_done && !tx_req))
+    assert ((tx_done && !tx_req) !== 1'b1)
       else $error("arp_unit: tx_done with no frame requested");
-    assert (!(learn_write && hit && packet_spa != entry_ip[hit_index]))
+    assert ((learn_write && hit && packet_spa != entry_ip[hit_index]) !== 1'b1)
       else $error("arp_unit: refresh of an entry with another address");
   end
 

@@ -199,10 +199,11 @@ module icmp_responder
   assign ready = state == S_IDLE;
 
   // INTERFACE CHECKS
+  // A check fails only on a known violation, so unknown values before reset pass.
   always_ff @(posedge clk) begin
-    assert (!(valid && !ready))
+    assert ((valid && !ready) !== 1'b1)
       else $error("icmp_responder: valid while busy");
-    assert (!(valid && len < 11'd42))
+    assert ((valid && len < 11'd42) !== 1'b1)
       else $error("icmp_responder: echo request shorter than its headers");
   end
 

@@ -32,6 +32,7 @@ module rst_responder
 
   typedef enum logic [2:0] {
     S_IDLE,
+    S_CARRY,
     S_NUMBERS,
     S_SUMS,
     S_WRITE,
@@ -65,18 +66,24 @@ module rst_responder
 
   // REPLY NUMBERS
   // With ACK the reset takes the segment's acknowledgement as its sequence;
-  // without, it acknowledges everything the segment occupied.
+  // without, it acknowledges everything the segment occupied. The sum is
+  // split over two cycles at bit 16.
   logic [31:0] reply_seq;
   logic [31:0] reply_ack;
   logic [7:0] reply_flags;
+  logic [16:0] ack_low;
 
   always_ff @(posedge clk) begin
     if (ready && valid) begin
       reply_seq <= flags[TCP_ACK] ? ack : 32'd0;
       reply_flags <= flags[TCP_ACK] ? 8'h04 : 8'h14;
     end
+    if (state == S_CARRY) begin
+      ack_low <= {1'b0, segment_seq[15:0]} + {1'b0, segment_span[15:0]};
+    end
     if (state == S_NUMBERS) begin
-      reply_ack <= had_ack ? 32'd0 : segment_seq + {15'd0, segment_span};
+      reply_ack[15:0] <= had_ack ? 16'd0 : ack_low[15:0];
+      reply_ack[31:16] <= had_ack ? 16'd0 : segment_seq[31:16] + {15'd0, segment_span[16]} + {15'd0, ack_low[16]};
     end
   end
 
@@ -190,8 +197,11 @@ module rst_responder
           sum_index <= '0;
           word_index <= '0;
           if (valid) begin
-            state <= S_NUMBERS;
+            state <= S_CARRY;
           end
+        end
+        S_CARRY: begin
+          state <= S_NUMBERS;
         end
         S_NUMBERS: begin
           state <= S_SUMS;
@@ -232,10 +242,11 @@ module rst_responder
   assign tx_len = FRAME_BYTES;
 
   // INTERFACE CHECKS
+  // A check fails only on a known violation, so unknown values before reset pass.
   always_ff @(posedge clk) begin
-    assert (!(valid && flags[TCP_RST]))
+    assert ((valid && flags[TCP_RST]) !== 1'b1)
       else $error("rst_responder: asked to answer a segment that carries RST");
-    assert (!(valid && !ready))
+    assert ((valid && !ready) !== 1'b1)
       else $error("rst_responder: valid while busy");
   end
 

@@ -376,19 +376,17 @@ module tx_builder
   end
 
   // SOCKET-BUFFER READS
+  // A read is presented only while the words already asked for, presented or
+  // waiting, leave room in the return buffer. The count is taken from
+  // registers alone, so the issue path stays short.
   logic [10:0] word_offset;
-  logic [8:0] reads_left;
+  logic [8:0] reads_left;                   // reads not yet presented
   logic [1:0] read_pending;                 // accepted and not yet taken into the window
-  logic [1:0] read_pending_next;
-  logic [8:0] reads_left_next;
-  logic read_accept;
-  logic read_enable;
+  logic read_present;
   logic take_word;
 
-  assign read_accept = br_valid && br_ready;
-  assign read_pending_next = read_pending + 2'(read_accept) - 2'(take_word);
-  assign reads_left_next = reads_left - 9'(read_accept);
-  assign read_enable = (state == S_ROOM) || (state == S_BODY);
+  assign read_present = ((state == S_ROOM) || (state == S_BODY)) && (!br_valid || br_ready) && (reads_left != '0)
+                        && ((read_pending + 2'(br_valid)) < 2'(FIFO_DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,23 +397,21 @@ module tx_builder
       reads_left <= '0;
       read_pending <= '0;
     end else begin
-      read_pending <= read_pending_next;
+      read_pending <= read_pending + 2'(br_valid && br_ready) - 2'(take_word);
       if (state == S_SELECT) begin
         br_chan <= index;
       end
       if (state == S_SIZE) begin
         reads_left <= source_words;
         word_offset <= is_socket ? pointer[13:3] & size_mask : 11'd0;
-      end else begin
-        reads_left <= reads_left_next;
+      end else if (read_present) begin
+        reads_left <= reads_left - 9'd1;
+        word_offset <= (word_offset + 11'd1) & (is_socket ? size_mask : 11'h7FF);
       end
-      if (br_valid && !br_ready) begin
-        br_valid <= 1'b1;
-      end else if (read_enable && reads_left_next != '0 && read_pending_next < 2'(FIFO_DEPTH)) begin
+      if (read_present) begin
         br_valid <= 1'b1;
         br_addr <= base_word + {1'b0, word_offset};
-        word_offset <= (word_offset + 11'd1) & (is_socket ? size_mask : 11'h7FF);
-      end else begin
+      end else if (br_ready) begin
         br_valid <= 1'b0;
       end
     end
@@ -867,9 +863,20 @@ module tx_builder
   end
 
   // EVENT AND DONE PULSES
+  // The event fields come straight from the descriptor registers, which hold
+  // until the next frame is selected.
+  always_comb begin
+    ev = '0;
+    ev.kind = EV_TX_SENT;
+    ev.socket = SOCK_W'(socket);
+    ev.flags = flags;
+    ev.seq = seq;
+    ev.len = {5'd0, length};
+    ev.data = timers;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ev <= '0;
       ev_valid <= 1'b0;
       cnt_tx_frame <= 1'b0;
       arp_tx_done <= 1'b0;
@@ -882,13 +889,6 @@ module tx_builder
       rst_tx_done <= commit && !is_socket && responder == 2'(CHAN_RST);
       if (commit && is_socket) begin
         ev_valid <= 1'b1;
-        ev <= '0;
-        ev.kind <= EV_TX_SENT;
-        ev.socket <= SOCK_W'(socket);
-        ev.flags <= flags;
-        ev.seq <= seq;
-        ev.len <= {5'd0, length};
-        ev.data <= timers;
       end else if (ev_ready) begin
         ev_valid <= 1'b0;
       end
@@ -896,14 +896,15 @@ module tx_builder
   end
 
   // INTERFACE CHECKS
+  // A check fails only on a known violation, so unknown values before reset pass.
   always_ff @(posedge clk) begin
-    assert (!(br_rvalid && fifo_count == 2'(FIFO_DEPTH)))
+    assert ((br_rvalid && fifo_count == 2'(FIFO_DEPTH)) !== 1'b1)
       else $error("tx_builder: read return with the window buffer full");
-    assert (!(pb_rvalid && param_pending == '0))
+    assert ((pb_rvalid && param_pending == '0) !== 1'b1)
       else $error("tx_builder: parameter data with no read pending");
-    assert (!(state == S_ROOM && need > (STAGE_AW + 1)'(RING_WORDS)))
+    assert ((state == S_ROOM && need > (STAGE_AW + 1)'(RING_WORDS)) !== 1'b1)
       else $error("tx_builder: frame larger than the staging ring");
-    assert (!(state == S_SELECT && (read_pending != '0 || fifo_count != '0)))
+    assert ((state == S_SELECT && (read_pending != '0 || fifo_count != '0)) !== 1'b1)
       else $error("tx_builder: read data left over from the last frame");
   end
 

@@ -2,7 +2,7 @@
 module tx_checksum (
   input  logic clk,
   input  logic rst_n,
-  input  logic clear,                       // start a new sum, with term if add
+  input  logic clear,                       // start a new sum; takes no term
   input  logic add,
   input  logic [15:0] term,
   output logic [15:0] sum,
@@ -12,17 +12,14 @@ module tx_checksum (
   // The carry of one add is taken in by the next, so two adds of zero after
   // the last term leave the folded sum with carry low.
   logic [16:0] total;
-  logic [16:0] base;
-
-  assign base = clear ? 17'd0 : total;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total <= '0;
-    end else if (add) begin
-      total <= {1'b0, base[15:0]} + {1'b0, term} + {16'd0, base[16]};
     end else if (clear) begin
       total <= '0;
+    end else if (add) begin
+      total <= {1'b0, total[15:0]} + {1'b0, term} + {16'd0, total[16]};
     end
   end
 

@@ -336,6 +336,9 @@ module arp_unit_tb;
     rst_n = 1'b1;
     @(posedge clk);
     if (tx_req || aw_valid || pa_valid || ev_valid) fail("outputs not idle after reset");
+    if ($isunknown({tx_req, tx_len, aw_valid, aw_addr, aw_mask, pa_valid, pa_addr, pa_mask, ev_valid, ev.kind, ev.socket, cnt_arp_reply})) begin
+      fail("control output unknown after reset");
+    end
 
     // REQUEST FOR US: REPLY AND LEARN
     mark = sent.size();

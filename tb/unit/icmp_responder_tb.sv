@@ -213,6 +213,7 @@ module icmp_responder_tb;
     rst_n = 1'b1;
     @(posedge clk);
     if (!ready || iw_valid || tx_req) fail("not idle after reset");
+    if ($isunknown({ready, iw_valid, iw_addr, iw_mask, tx_req, tx_len, cnt_icmp_reply})) fail("control output unknown after reset");
 
     // DIRECTED CASES
     offer(42, 0);

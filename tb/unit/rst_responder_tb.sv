@@ -209,6 +209,7 @@ module rst_responder_tb;
     rst_n = 1'b1;
     @(posedge clk);
     if (!ready || rw_valid || tx_req) fail("not idle after reset");
+    if ($isunknown({ready, rw_valid, rw_addr, rw_mask, tx_req, tx_len, cnt_rst_sent})) fail("control output unknown after reset");
 
     // DIRECTED CASES
     offer(8'h02, 16'd0);

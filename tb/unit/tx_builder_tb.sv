@@ -394,7 +394,7 @@ module tx_builder_tb;
     length = int'(length_word[10:0]);
     for (int i = 0; i < length; i++) begin
       logic [31:0] word;
-      word = ring[9'(int'(at) + 1 + i / 4)];
+      word = ring[(int'(at) + 1 + i / 4) % 512];
       got.push_back(word[31 - 8 * (i % 4) -: 8]);
     end
     if (expected.size() == 0) begin
@@ -598,6 +598,9 @@ module tx_builder_tb;
     tx_side_rst_n = 1'b1;
     repeat (5) @(posedge clk);
     if (tx_idle !== 1'b1) fail("not idle after reset");
+    if ($isunknown({pb_valid, pb_addr, br_valid, br_chan, br_addr, ev_valid, stg_we, stg_addr, wr_gray, cnt_tx_frame, resp_done})) begin
+      fail("control output unknown after reset");
+    end
 
     // MINIMUM FRAME LATENCY
     for (int kind = 0; kind < 2; kind++) begin
