@@ -63,7 +63,8 @@ SPI transfers
 -------------
 
 A transfer runs from the fall of ``spi_cs_n`` to its rise. Every phase uses
-all four lines, high nibble first, so a byte takes two SCLK cycles. The host
+all four lines, high nibble first, so a byte takes two SCLK cycles. Cycle
+``k`` of a transfer ends with the ``k``-th rising edge of SCLK after CS falls. The host
 changes ``spi_io`` after the falling edge and the chip samples on the rising
 edge. The chip launches its nibbles on the falling edge, and the host samples
 them on the next rising edge.
@@ -83,8 +84,8 @@ other    ignored   nothing is driven and nothing is written until CS rises
 
 The host drives the lines during the command, the address and the write data,
 and must release them by the first falling edge of the dummy cycles. The chip
-drives them from the falling edge that ends the last dummy cycle until CS
-rises.
+drives them from the falling edge within the last dummy cycle (cycle 28 of a
+READ, cycle 4 of a STATUS) until CS rises.
 
 Status byte
 ~~~~~~~~~~~
@@ -116,8 +117,8 @@ first line holds the start address, and it keeps the FIFO full while CS is low.
 A byte is therefore at most four lines older than the moment it is shifted out,
 which is at most about 2 us at 33 MHz.
 
-Every transfer carries a transaction tag that changes on the first SCLK edge
-after CS falls. Every line fetched for a read carries the tag of its transfer.
+Every transfer carries a transaction tag that changes on its second SCLK
+edge. Every line fetched for a read carries the tag of its transfer.
 The chip stops fetching when the tag changes and discards every line and every
 returning access that carries an older tag, so a read cut short by CS never
 feeds the next one.
@@ -134,16 +135,16 @@ decode of the start line and request to the socket buffer   2            16
 arbitration, one round of ``SOCKETS`` + 4 channels          28           224
 access pipeline from grant to read data                     7            56
 FIFO write and Gray write pointer                           2            16
-write pointer through two SCLK flops, to the falling edge   3.5 SCLK     106
-total                                                                    450
+write pointer through two SCLK flops into the decision      4 SCLK       121
+total                                                                    465
 ==========================================================  ===========  ==========
 
-450 ns is 14.9 SCLK cycles at 33 MHz. The status byte is launched on the
-falling edge half a cycle before the first status cycle, so the decision is
-taken 20.5 cycles (621 ns) after the last address edge. That leaves 171 ns
-(38%) of margin, enough for a second repeater stage in the access pipeline
-(16 ns). A slower SCLK only adds margin. The chip and socket registers and the
-parameter words are faster than the socket buffer.
+465 ns is 15.4 SCLK cycles at 33 MHz. The chip decides the status on the
+rising edge that ends the last dummy cycle, 20 cycles (606 ns) after the last
+address edge. That leaves 141 ns (30%) of margin, enough for a second repeater
+stage in the access pipeline (16 ns). A slower SCLK only adds margin. The chip
+and socket registers and the parameter words are faster than the socket
+buffer.
 
 After the first line, the FIFO refills a line in at most 40 core cycles
 (320 ns) plus three SCLK cycles, while the host takes 16 SCLK cycles (485 ns)
@@ -159,7 +160,8 @@ aligned 8-byte line and writes the line when its last byte arrives, when the
 next line starts or when it sees CS high. A write that ends just before CS
 rises, after 2 ns of hold, is therefore kept whole, and so is a line written
 in part. The hand-off registers are reset by the core reset alone, never by
-CS.
+CS. The core takes each byte within 32 ns of its edge, well before the next
+byte arrives 60 ns later at 33 MHz.
 
 The core performs the lines of a transfer in address order and performs all
 of them before it starts a later transfer's accesses. Within a line, a
@@ -229,7 +231,10 @@ A core reset sets a not-ready flag that only CS high after the end of that
 reset clears. While the flag is set, the whole transfer is ignored: nothing is
 written, and a READ or STATUS returns the not-ready status. The flag and the
 status logic are not held by the core reset, so a transfer that overlaps the
-reset still gets a clean answer.
+reset still gets a clean answer. The flag is kept on the core clock and reset
+by ``rst_n`` alone. It clears at most four core cycles after CS is seen high,
+inside the 50 ns minimum CS-high time, so the shift logic that it holds is
+always released by the next fall of CS.
 
 =============================================  ====================================
 case                                           result
@@ -562,10 +567,10 @@ Resets
 
 ARP
   The cache holds 16 entries in flops, filled from ARP requests and replies
-  that name the local address, replaced round robin, never aged. The chip
-  answers every ARP request for its local address. A CONNECT whose next hop
-  misses the cache sends an ARP request every 256 ticks, four in all. With no
-  answer the socket closes with ``TIMEOUT``.
+  addressed to the chip, first into a free entry and then round robin, never
+  aged. The chip answers every ARP request for its local address. A CONNECT
+  whose next hop misses the cache sends an ARP request every 100 ticks, three
+  in all. With no answer the socket closes with ``TIMEOUT``.
 
 ICMP
   An echo request for the local address of up to 1514 bytes is answered with
