@@ -537,27 +537,30 @@ module host_regs
   endfunction
 
   // Enabled bits and data of a write to one chip register word
-  function automatic logic [31:0] write_bits(input logic [5:0] word);
-    if (reg_first == word) begin
-      return bits_first;
-    end else if (reg_second == word) begin
-      return bits_second;
+  function automatic logic [31:0] word_bits(input logic [5:0] word, input logic [5:0] first,
+                                            input logic [31:0] first_bits, input logic [5:0] second,
+                                            input logic [31:0] second_bits);
+    if (first == word) begin
+      return first_bits;
+    end else if (second == word) begin
+      return second_bits;
     end else begin
       return 32'd0;
     end
   endfunction
 
-  function automatic logic [31:0] write_value(input logic [5:0] word);
-    return (reg_first == word) ? write_first : write_second;
+  function automatic logic [31:0] word_value(input logic [5:0] word, input logic [5:0] first,
+                                             input logic [31:0] first_value, input logic [31:0] second_value);
+    return (first == word) ? first_value : second_value;
   endfunction
 
   logic [4:0] control_next;
   logic [2:0] reset_bits;
   logic [15:0] mac_low_next;
 
-  assign control_next = 5'(merge({27'd0, cfg_speed_10, 2'd0, cfg_phy_mode}, write_value(R_CONTROL), write_bits(R_CONTROL)));
-  assign reset_bits = 3'(write_value(R_RESET) & write_bits(R_RESET));
-  assign mac_low_next = 16'(merge({cfg_local_mac[15:0], 16'd0}, write_value(R_MAC_LO), write_bits(R_MAC_LO)) >> 16);
+  assign control_next = 5'(merge({27'd0, cfg_speed_10, 2'd0, cfg_phy_mode}, word_value(R_CONTROL, reg_first, write_first, write_second), word_bits(R_CONTROL, reg_first, bits_first, reg_second, bits_second)));
+  assign reset_bits = 3'(word_value(R_RESET, reg_first, write_first, write_second) & word_bits(R_RESET, reg_first, bits_first, reg_second, bits_second));
+  assign mac_low_next = 16'(merge({cfg_local_mac[15:0], 16'd0}, word_value(R_MAC_LO, reg_first, write_first, write_second), word_bits(R_MAC_LO, reg_first, bits_first, reg_second, bits_second)) >> 16);
 
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
@@ -578,13 +581,13 @@ module host_regs
       soft_core_req <= reset_bits[0];
       soft_mactx_req <= reset_bits[1];
       soft_macrx_req <= reset_bits[2];
-      cfg_local_mac[47:16] <= merge(cfg_local_mac[47:16], write_value(R_MAC_HI), write_bits(R_MAC_HI));
+      cfg_local_mac[47:16] <= merge(cfg_local_mac[47:16], word_value(R_MAC_HI, reg_first, write_first, write_second), word_bits(R_MAC_HI, reg_first, bits_first, reg_second, bits_second));
       cfg_local_mac[15:0] <= mac_low_next;
-      cfg_local_ip <= merge(cfg_local_ip, write_value(R_IP), write_bits(R_IP));
-      cfg_netmask <= merge(cfg_netmask, write_value(R_NETMASK), write_bits(R_NETMASK));
-      cfg_gateway <= merge(cfg_gateway, write_value(R_GATEWAY), write_bits(R_GATEWAY));
-      cfg_tick_div <= 24'(merge({8'd0, cfg_tick_div}, write_value(R_TICK_DIV), write_bits(R_TICK_DIV)));
-      irq_mask <= 3'(merge({29'd0, irq_mask}, write_value(R_IRQ_MASK), write_bits(R_IRQ_MASK)));
+      cfg_local_ip <= merge(cfg_local_ip, word_value(R_IP, reg_first, write_first, write_second), word_bits(R_IP, reg_first, bits_first, reg_second, bits_second));
+      cfg_netmask <= merge(cfg_netmask, word_value(R_NETMASK, reg_first, write_first, write_second), word_bits(R_NETMASK, reg_first, bits_first, reg_second, bits_second));
+      cfg_gateway <= merge(cfg_gateway, word_value(R_GATEWAY, reg_first, write_first, write_second), word_bits(R_GATEWAY, reg_first, bits_first, reg_second, bits_second));
+      cfg_tick_div <= 24'(merge({8'd0, cfg_tick_div}, word_value(R_TICK_DIV, reg_first, write_first, write_second), word_bits(R_TICK_DIV, reg_first, bits_first, reg_second, bits_second)));
+      irq_mask <= 3'(merge({29'd0, irq_mask}, word_value(R_IRQ_MASK, reg_first, write_first, write_second), word_bits(R_IRQ_MASK, reg_first, bits_first, reg_second, bits_second)));
     end
   end
 
@@ -592,7 +595,7 @@ module host_regs
   logic [2:1] irq_clear;
   logic [2:0] irq_status;
 
-  assign irq_clear = 2'((write_value(R_IRQ_STATUS) & write_bits(R_IRQ_STATUS)) >> 1);
+  assign irq_clear = 2'((word_value(R_IRQ_STATUS, reg_first, write_first, write_second) & word_bits(R_IRQ_STATUS, reg_first, bits_first, reg_second, bits_second)) >> 1);
 
   assign irq_status = {irq_mode_done, irq_core_reset, |sock_irq};
 
@@ -649,7 +652,7 @@ module host_regs
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic clear;
 
-    assign clear = (write_bits(R_COUNTERS + 6'(i)) != '0);
+    assign clear = (word_bits(R_COUNTERS + 6'(i), reg_first, bits_first, reg_second, bits_second) != '0);
 
     always_ff @(posedge clk or negedge por_n) begin
       if (!por_n) begin
@@ -663,32 +666,38 @@ module host_regs
   end
 
   // CHIP REGISTER READS
-  function automatic logic [31:0] chip_word(input logic [5:0] word);
-    logic [31:0] value;
-    value = '0;
-    case (word)
-      R_ID: value = {16'h4D54, 4'd0, VERSION, 8'(SOCKETS)};
-      R_CONTROL: value = {27'd0, cfg_speed_10, 2'd0, cfg_phy_mode};
-      R_STATUS: value = {29'd0, rmii_mode, mode_busy, core_rst_n};
-      R_MAC_HI: value = cfg_local_mac[47:16];
-      R_MAC_LO: value = {cfg_local_mac[15:0], 16'd0};
-      R_IP: value = cfg_local_ip;
-      R_NETMASK: value = cfg_netmask;
-      R_GATEWAY: value = cfg_gateway;
-      R_TICK_DIV: value = {8'd0, cfg_tick_div};
-      R_IRQ_STATUS: value = {29'd0, irq_status};
-      R_IRQ_MASK: value = {29'd0, irq_mask};
-      R_SOCK_IRQ: value = 32'(sock_irq);
-      default: begin
-        if (word >= R_COUNTERS && word < R_COUNTERS + 6'(COUNTERS)) begin
-          value = {16'd0, counter[word - R_COUNTERS]};
-        end
-      end
-    endcase
-    return value;
-  endfunction
+  logic [1:0][31:0] chip_value;
 
-  assign chip_line = {chip_word(reg_first), chip_word(reg_second)};
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      logic [5:0] word;
+      word = (half == 0) ? reg_first : reg_second;
+      chip_value[half] = '0;
+      case (word)
+        R_ID: chip_value[half] = {16'h4D54, 4'd0, VERSION, 8'(SOCKETS)};
+        R_CONTROL: chip_value[half] = {27'd0, cfg_speed_10, 2'd0, cfg_phy_mode};
+        R_STATUS: chip_value[half] = {29'd0, rmii_mode, mode_busy, core_rst_n};
+        R_MAC_HI: chip_value[half] = cfg_local_mac[47:16];
+        R_MAC_LO: chip_value[half] = {cfg_local_mac[15:0], 16'd0};
+        R_IP: chip_value[half] = cfg_local_ip;
+        R_NETMASK: chip_value[half] = cfg_netmask;
+        R_GATEWAY: chip_value[half] = cfg_gateway;
+        R_TICK_DIV: chip_value[half] = {8'd0, cfg_tick_div};
+        R_IRQ_STATUS: chip_value[half] = {29'd0, irq_status};
+        R_IRQ_MASK: chip_value[half] = {29'd0, irq_mask};
+        R_SOCK_IRQ: chip_value[half] = 32'(sock_irq);
+        default: begin
+          for (int i = 0; i < COUNTERS; i++) begin
+            if (word == R_COUNTERS + 6'(i)) begin
+              chip_value[half] = {16'd0, counter[i]};
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign chip_line = {chip_value[0], chip_value[1]};
 
   // INTERFACE RULES
   always_ff @(posedge clk) begin
