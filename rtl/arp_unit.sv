@@ -39,8 +39,8 @@ module arp_unit
 
   localparam int ENTRIES = 16;
   localparam int SOCKET_W = $clog2(SOCKETS);
-  localparam int TRIES = 3;                 // requests sent before ARP_FAIL
-  localparam int WAIT_TICKS = 100;          // ticks to wait for each answer
+  localparam int TRIES = 4;                 // requests sent before ARP_FAIL
+  localparam int WAIT_TICKS = 256;          // ticks to wait for each answer
   localparam int FRAME_WORDS = 6;
   localparam logic [FRAME_LEN_W-1:0] FRAME_BYTES = 11'd42;
 
@@ -193,11 +193,11 @@ module arp_unit
   logic resolving;
   logic [SOCKET_W-1:0] res_socket;
   logic [31:0] res_hop;
-  logic [1:0] res_tries;
+  logic [2:0] res_tries;
   logic res_waiting;
   logic res_found;
   logic res_send;
-  logic [7:0] res_timer;
+  logic [8:0] res_timer;
   logic res_fail;
   logic on_subnet;
 
@@ -245,7 +245,7 @@ module arp_unit
   end
 
   assign packet_release = state == S_LEARN;
-  assign learn_write = (state == S_LEARN) && packet_known && (hit || packet_for_us || packet_is_hop);
+  assign learn_write = (state == S_LEARN) && packet_known && (hit || packet_for_us);
   assign learn_index = hit ? hit_index : free_index;
   assign learn_ip = packet_spa;
   assign learn_mac = packet_sha;
@@ -289,7 +289,7 @@ module arp_unit
 
       // answer timer
       if (tick && res_waiting && res_timer != '0) begin
-        res_timer <= res_timer - 8'd1;
+        res_timer <= res_timer - 9'd1;
       end
 
       // transmission of the buffered frame
@@ -311,9 +311,9 @@ module arp_unit
             state <= S_FRAME;
           end else if (resolving && res_send && !frame_busy) begin
             res_send <= 1'b0;
-            res_tries <= res_tries + 2'd1;
+            res_tries <= res_tries + 3'd1;
             res_waiting <= 1'b1;
-            res_timer <= 8'(WAIT_TICKS);
+            res_timer <= 9'(WAIT_TICKS);
             frame_busy <= 1'b1;
             frame_reply <= 1'b0;
             state <= S_FRAME;
@@ -323,7 +323,7 @@ module arp_unit
             state <= S_LOOK1;
           end else if (resolving && res_waiting && res_timer == '0) begin
             res_waiting <= 1'b0;
-            if (res_tries == 2'(TRIES)) begin
+            if (res_tries == 3'(TRIES)) begin
               res_fail <= 1'b1;
               state <= S_EVENT;
             end else begin

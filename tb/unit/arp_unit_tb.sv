@@ -4,8 +4,9 @@ module arp_unit_tb;
   import toe_pkg::*;
 
   parameter int SOCKETS = 16;
-  localparam int TICK_CYCLES = 4;
-  localparam int WAIT_TICKS = 100;          // the unit's wait for each answer
+  localparam int TICK_CYCLES = 2;
+  localparam int WAIT_TICKS = 256;          // the unit's wait for each answer
+  localparam int TRIES = 4;                 // and its requests before failing
   localparam int HOSTS = 40;
 
   typedef struct packed {
@@ -375,15 +376,17 @@ module arp_unit_tb;
     expect_event(3, EV_ARP_DONE, host_mac[3], 4 * WAIT_TICKS * TICK_CYCLES);
     if (requests_for(host_ip[3], mark) != 3) fail($sformatf("%0d requests before the answer, want 3", requests_for(host_ip[3], mark)));
 
-    // NO ANSWER: THREE REQUESTS, THEN FAIL
+    // NO ANSWER: EVERY REQUEST, THEN FAIL
     mark = sent.size();
     host_answer_from[4] = 0;
     open_socket(4, host_ip[4]);
     settle(20);
     first_request = (sent.size() > mark) ? int'(sent[mark].at) : cycle;
-    expect_event(4, EV_ARP_FAIL, 48'd0, 5 * WAIT_TICKS * TICK_CYCLES);
-    if (requests_for(host_ip[4], mark) != 3) fail($sformatf("%0d requests before failing, want 3", requests_for(host_ip[4], mark)));
-    if (cycle - first_request < 3 * WAIT_TICKS * TICK_CYCLES - 100) fail("failed before three waits");
+    expect_event(4, EV_ARP_FAIL, 48'd0, (TRIES + 1) * WAIT_TICKS * TICK_CYCLES);
+    if (requests_for(host_ip[4], mark) != TRIES) begin
+      fail($sformatf("%0d requests before failing, want %0d", requests_for(host_ip[4], mark), TRIES));
+    end
+    if (cycle - first_request < TRIES * WAIT_TICKS * TICK_CYCLES - 100) fail("failed before the last wait ended");
 
     // SEVERAL SOCKETS AT ONCE, WITH REQUESTS FOR US ARRIVING
     mark = sent.size();
@@ -437,7 +440,7 @@ module arp_unit_tb;
     sock_arp_req[14] = 1'b0;
     open_socket(15 % SOCKETS, host_ip[24]);
     expect_event(15 % SOCKETS, EV_ARP_DONE, host_mac[24], 400);
-    settle(4 * WAIT_TICKS * TICK_CYCLES);
+    settle((TRIES + 1) * WAIT_TICKS * TICK_CYCLES);
     for (int i = 0; i < events.size(); i++) begin
       if (int'(events[i].socket) == 14) fail("event for a socket that stopped asking");
     end
