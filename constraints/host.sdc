@@ -9,3 +9,11 @@ set_input_delay -clock sclk -max 25.3 $host_inputs
 set host_outputs [get_ports {spi_io[*]}]
 set_output_delay -clock sclk -clock_fall -min 0.0 $host_outputs
 set_output_delay -clock sclk -clock_fall -max 18.3 $host_outputs
+
+# In mode 0 SCLK idles low, so the first SCLK edge after CS falls is a
+# rising one, and the falling-edge output flops, which CS also resets,
+# first clock half a period after it. Their recovery from the CS release is
+# therefore checked at the second falling edge after the launching rising
+# edge, and removal stays at the first.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks sclk]
