@@ -575,6 +575,7 @@ module tx_builder_tb;
   int commit_cycle;
   int published_cycle;
   int checked_before;
+  string frame_kind;
 
   initial begin
     for (int w = 0; w < 4096; w++) sbuf[w] = {$urandom, $urandom};
@@ -602,11 +603,16 @@ module tx_builder_tb;
       fail("control output unknown after reset");
     end
 
-    // MINIMUM FRAME LATENCY
-    for (int kind = 0; kind < 2; kind++) begin
+    // SINGLE FRAME LATENCY
+    for (int kind = 0; kind < 3; kind++) begin
       @(negedge clk);
       desc[3] = random_desc(1);
-      desc[3].flags = (kind == 0) ? 8'h10 : 8'h02;
+      desc[3].flags = (kind == 0) ? 8'h10 : (kind == 1) ? 8'h02 : 8'h18;
+      if (kind == 2) begin
+        desc[3].size = 3'd5;
+        desc[3].base = 5'd0;
+        desc[3].len = 11'd1460;
+      end
       sock_tx_req[3] = 1'b1;
       start_cycle = cycle;
       sent_cycle = 0;
@@ -617,17 +623,21 @@ module tx_builder_tb;
         if (cnt_tx_frame && commit_cycle == 0) commit_cycle = cycle;
         if (ev_valid && sent_cycle == 0) sent_cycle = cycle;
         if (commit_cycle != 0 && u_dut.pub_ptr == u_dut.wr_ptr) published_cycle = cycle;
-        if (cycle - start_cycle > 500) begin
-          fail("minimum frame never published");
+        if (cycle - start_cycle > 3000) begin
+          fail("single frame never published");
           published_cycle = cycle;
         end
       end
-      run_until_quiet("minimum frame", 2000);
-      $display("FIGURE tx_min_frame_%s_cycles request_to_commit %0d request_to_tx_sent %0d request_to_published %0d",
-               (kind == 0) ? "ack" : "syn", commit_cycle - start_cycle, sent_cycle - start_cycle,
-               published_cycle - start_cycle);
+      run_until_quiet("single frame", 4000);
+      case (kind)
+        0: frame_kind = "ack";
+        1: frame_kind = "syn";
+        default: frame_kind = "1460_byte";
+      endcase
+      $display("FIGURE tx_frame_%0s_cycles request_to_commit %0d request_to_tx_sent %0d request_to_published %0d",
+               frame_kind, commit_cycle - start_cycle, sent_cycle - start_cycle, published_cycle - start_cycle);
     end
-    if (frames_checked != 2) fail("minimum frames not received");
+    if (frames_checked != 3) fail("single frames not received");
 
     // RANDOM TRAFFIC
     @(negedge clk);
