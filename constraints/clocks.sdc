@@ -16,10 +16,3 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # In the functional modes the board ties the test pins low, so the test
 # muxes pass the pad clocks and every flop takes its functional input.
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
-
-# scan_out shows the last flop of each chain in these modes too. Nothing
-# reads it there, so it carries the scan budget and is not timed.
-set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay -clock clk_sys -min 0.0 $scan_outputs
-set_output_delay -clock clk_sys -max 20.0 $scan_outputs
-set_false_path -to $scan_outputs
