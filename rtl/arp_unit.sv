@@ -49,6 +49,7 @@ module arp_unit
     S_LOOK1,
     S_LOOK2,
     S_LEARN,
+    S_STORE,
     S_DECIDE,
     S_FRAME,
     S_PARAM,
@@ -97,14 +98,24 @@ module arp_unit
   logic [3:0] replace_next;
   logic learn_write;
   logic [3:0] learn_index;
-  logic [31:0] learn_ip;
-  logic [47:0] learn_mac;
+  logic [ENTRIES-1:0] store;                // entry written in the cycle after the decision
+
+  // The write enables are registered, because each one fans out to 80 flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        store[i] <= learn_write && (learn_index == 4'(i));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (learn_write && learn_index == 4'(i)) begin
-        entry_ip[i] <= learn_ip;
-        entry_mac[i] <= learn_mac;
+      if (store[i]) begin
+        entry_ip[i] <= packet_spa;
+        entry_mac[i] <= packet_sha;
       end
     end
   end
@@ -112,8 +123,8 @@ module arp_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-    end else if (learn_write) begin
-      entry_valid[learn_index] <= 1'b1;
+    end else begin
+      entry_valid <= entry_valid | store;
     end
   end
 
@@ -244,11 +255,9 @@ module arp_unit
     end
   end
 
-  assign packet_release = state == S_LEARN;
+  assign packet_release = state == S_STORE;
   assign learn_write = (state == S_LEARN) && packet_known && (hit || packet_for_us);
   assign learn_index = hit ? hit_index : free_index;
-  assign learn_ip = packet_spa;
-  assign learn_mac = packet_sha;
 
   // SEQUENCE
   logic cool;
@@ -365,6 +374,9 @@ module arp_unit
             res_found <= 1'b1;
             res_waiting <= 1'b0;
           end
+          state <= S_STORE;
+        end
+        S_STORE: begin
           state <= S_IDLE;
         end
         S_DECIDE: begin
