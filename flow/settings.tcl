@@ -102,7 +102,7 @@ set scan_swap_map [dict create \
 set lockup_rising sg13g2_dllrq_1  ;# open while the launching clock is low
 set lockup_falling sg13g2_dlhrq_1 ;# open while the launching clock is high
 set tie_high_cell sg13g2_tiehi
-set synchroniser_patterns {u_sync* *_sync_*}
+set synchroniser_patterns {u_sync* *_sync_* u_rst_*}  ;# u_rst_* are the reset synchronisers
 
 # PLACEMENT
 set max_fanout 8                  ;# the library's limit, clock nets included

@@ -25,4 +25,7 @@ check_floorplan: $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/3_place.odb
 
 # Picture of the placed layout for the documents
 picture: doc/images/placed.png
-doc/images/placed.png: flow/picture.tcl $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/reports/3_place.png: flow/picture.tcl $(FLOW_DIR)/3_place.odb
+doc/images/placed.png: $(FLOW_DIR)/reports/3_place.png
+	mkdir -p $(dir $@)
+	magick $< -resize 800x800 $@
