@@ -18,9 +18,8 @@ $(FLOW_DIR)/reports/3_place_%.summary: flow/report_place.tcl flow/settings.tcl f
 	  > $(FLOW_DIR)/logs/3_place_$*.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/3_place_$*.log; exit 1; }
 
-doc/images/placed.png:
+$(FLOW_DIR)/reports/3_place.png:
 	@mkdir -p $(FLOW_DIR)/logs
-	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture.log; exit 1; }
