@@ -244,8 +244,10 @@ core reset starts during a transfer            rest of the transfer ignored, byt
                                                already handed over may be lost
 core reset ends while CS is low                transfer ignored until CS rises
 first transfer after the 3 us CS-high time     accepted
-first transfer whose CS falls after a soft     accepted
-reset has ended
+CS falls in the first 16 ns after the core     whole transfer ignored, not ready
+leaves reset
+first transfer whose CS falls 16 ns or more    accepted
+after a soft reset has ended
 access in the first cycle after a MAC reset    accepted, a MAC reset does not touch
                                                the SPI port
 =============================================  ====================================

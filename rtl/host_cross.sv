@@ -137,7 +137,7 @@ module host_cross (
 
   // INTERFACE RULES
   always_ff @(posedge clk_sys) begin
-    assert (!push || used != 3'(DEPTH))
+    assert (push !== 1'b1 || used != 3'(DEPTH))
       else $error("host_cross: push into a full FIFO");
   end
 

@@ -701,7 +701,7 @@ module host_regs
 
   // INTERFACE RULES
   always_ff @(posedge clk) begin
-    assert (!(commit && pend_valid && !take_pending))
+    assert (commit !== 1'b1 || pend_valid !== 1'b1 || take_pending === 1'b1)
       else $error("host_regs: write line arrived with the pending entry full");
   end
 

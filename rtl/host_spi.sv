@@ -45,12 +45,12 @@ module host_spi #(
   logic out_rst_n;
 
   assign shift_rst_n = test_mode ? por_n : (~spi_cs_n & core_rst_n & ~not_ready);
-  assign frame_rst_n = test_mode ? por_n : ~spi_cs_n;
+  assign frame_rst_n = test_mode ? por_n : (~spi_cs_n & por_n);
   assign out_rst_n = test_mode ? por_n : (~spi_cs_n & por_n);
 
   // FRAME COUNTER FOR THE STATUS ANSWER
-  // Reset by CS alone, so it keeps the phase of a transfer that the core
-  // reset cuts and can still answer not ready.
+  // Reset by CS and rst_n but not by the core reset, so it keeps the phase of
+  // a transfer that the core reset cuts and can still answer not ready.
   logic [5:0] frame_count;                  // edges so far, saturating
   logic frame_odd;
   logic [7:0] frame_cmd;
@@ -254,7 +254,7 @@ module host_spi #(
   // INTERFACE RULES
   always_ff @(posedge sclk) begin
     if (!test_mode) begin
-      assert (!byte_read || head_ok)
+      assert (byte_read !== 1'b1 || head_ok === 1'b1)
         else $error("host_spi: read data ran out");
     end
   end

@@ -176,9 +176,9 @@ module sbuf_arbiter
     if (rst_n) begin
       assert ((grant & (grant - 1'b1)) == '0)
         else $error("sbuf_arbiter: more than one grant");
-      assert (!pw_valid || (32'(pw_chan) < NCHAN && 32'(pw_chan) != SOCKETS + CHAN_HOST))
+      assert (pw_valid !== 1'b1 || (32'(pw_chan) < NCHAN && 32'(pw_chan) != SOCKETS + CHAN_HOST))
         else $error("sbuf_arbiter: parser channel out of range");
-      assert (!br_valid || 32'(br_chan) < NCHAN)
+      assert (br_valid !== 1'b1 || 32'(br_chan) < NCHAN)
         else $error("sbuf_arbiter: builder channel out of range");
     end
   end

@@ -22,8 +22,8 @@ module host_port_tb;
   // CLOCKS AND RESETS
   logic clk_sys = 1'b0;
   logic sclk = 1'b0;
-  logic por_n = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic por_n;
+  logic core_rst_n;
 
   always #4 clk_sys = ~clk_sys;
 
@@ -458,11 +458,12 @@ module host_port_tb;
     repeat (16) @(posedge clk_sys);
   endtask
 
+  // The core reset leaves a flop just after the clock edge, as it does in the core.
   task automatic core_reset(input int cycles);
     @(posedge clk_sys);
-    core_rst_n <= 1'b0;
+    #0.5 core_rst_n = 1'b0;
     repeat (cycles) @(posedge clk_sys);
-    core_rst_n <= 1'b1;
+    #0.5 core_rst_n = 1'b1;
   endtask
 
   // TESTS
@@ -474,11 +475,19 @@ module host_port_tb;
   int first_events;
 
   initial begin
+    #1;
+    por_n = 1'b0;
+    core_rst_n = 1'b0;
     #100;
     @(posedge clk_sys);
     por_n <= 1'b1;
     repeat (20) @(posedge clk_sys);
     core_rst_n <= 1'b1;
+    @(posedge clk_sys);
+    check(!$isunknown({spi_io_oe, spi_io_out, irq_n, ev_valid, sreg_rd_valid, hw_valid, ph_valid,
+                       soft_core_req, soft_macrx_req, soft_mactx_req, cfg_phy_mode, cfg_speed_10,
+                       cfg_local_mac, cfg_local_ip, cfg_netmask, cfg_gateway, cfg_tick_div}),
+          "control output unknown after reset");
 
     // FIRST ACCESS AFTER RESET, QUAD COMMAND AT 33 MHz
     #(3000);
@@ -629,7 +638,14 @@ module host_port_tb;
     check(status == BUSY, $sformatf("STATUS during a core reset reads %h", status));
     spi_status(status, second);
     check(status == READY, $sformatf("first STATUS after a core reset reads %h", status));
+    // CS falling in the first core cycle after the reset is refused whole,
+    // and one falling two cycles later is taken.
     core_reset(256);
+    #1;
+    spi_read(SBUF + 24'h0203, 4, status, data);
+    check(status == BUSY, $sformatf("read in the first cycle after a core reset gives status %h", status));
+    core_reset(256);
+    #16;
     compare_bytes(SBUF + 24'h0203, 32, "first read after a core reset");
 
     // A write that overlaps a core reset is ignored whole

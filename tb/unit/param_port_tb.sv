@@ -144,6 +144,7 @@ module param_port_tb;
       model[w] = {32'(w), 32'hCAFE0000};
     end
     repeat (2) @(posedge clk);
+    check(!$isunknown({ready, ram_ce, ram_we, ph_rvalid, pb_rvalid}), "control output unknown after reset");
     rst_n <= 1'b1;
     running <= 1'b1;
     repeat (20000) @(posedge clk);

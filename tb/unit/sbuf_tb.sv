@@ -231,6 +231,8 @@ module sbuf_tb;
     @(posedge clk);
     rst_n <= 1'b1;
     @(posedge clk);
+    check(!$isunknown({ready, q_valid, q_write, q_tag, r_valid, r_tag, br_rvalid, hw_rvalid}),
+          "control output unknown after reset");
     for (int w = 0; w < 4096; w++) begin
       valid[5] <= 1'b1;
       addr[5] <= SBUF_AW'(w);
