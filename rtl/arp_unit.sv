@@ -39,8 +39,10 @@ module arp_unit
 
   localparam int ENTRIES = 16;
   localparam int SOCKET_W = $clog2(SOCKETS);
-  localparam int TRIES = 4;                 // requests sent before ARP_FAIL
-  localparam int WAIT_TICKS = 256;          // ticks to wait for each answer
+  localparam int TRIES = 3;                 // requests sent before ARP_FAIL
+  localparam int WAIT_TICKS = 100;          // ticks to wait for each answer
+  localparam int TRY_W = $clog2(TRIES + 1);
+  localparam int TIMER_W = $clog2(WAIT_TICKS + 1);
   localparam int FRAME_WORDS = 6;
   localparam logic [FRAME_LEN_W-1:0] FRAME_BYTES = 11'd42;
 
@@ -204,11 +206,11 @@ module arp_unit
   logic resolving;
   logic [SOCKET_W-1:0] res_socket;
   logic [31:0] res_hop;
-  logic [2:0] res_tries;
+  logic [TRY_W-1:0] res_tries;
   logic res_waiting;
   logic res_found;
   logic res_send;
-  logic [8:0] res_timer;
+  logic [TIMER_W-1:0] res_timer;
   logic res_fail;
   logic on_subnet;
 
@@ -298,7 +300,7 @@ module arp_unit
 
       // answer timer
       if (tick && res_waiting && res_timer != '0) begin
-        res_timer <= res_timer - 9'd1;
+        res_timer <= res_timer - 1'b1;
       end
 
       // transmission of the buffered frame
@@ -320,9 +322,9 @@ module arp_unit
             state <= S_FRAME;
           end else if (resolving && res_send && !frame_busy) begin
             res_send <= 1'b0;
-            res_tries <= res_tries + 3'd1;
+            res_tries <= res_tries + 1'b1;
             res_waiting <= 1'b1;
-            res_timer <= 9'(WAIT_TICKS);
+            res_timer <= TIMER_W'(WAIT_TICKS);
             frame_busy <= 1'b1;
             frame_reply <= 1'b0;
             state <= S_FRAME;
@@ -332,7 +334,7 @@ module arp_unit
             state <= S_LOOK1;
           end else if (resolving && res_waiting && res_timer == '0) begin
             res_waiting <= 1'b0;
-            if (res_tries == 3'(TRIES)) begin
+            if (res_tries == TRY_W'(TRIES)) begin
               res_fail <= 1'b1;
               state <= S_EVENT;
             end else begin

@@ -4,9 +4,9 @@ module arp_unit_tb;
   import toe_pkg::*;
 
   parameter int SOCKETS = 16;
-  localparam int TICK_CYCLES = 2;
-  localparam int WAIT_TICKS = 256;          // the unit's wait for each answer
-  localparam int TRIES = 4;                 // and its requests before failing
+  localparam int TICK_CYCLES = 4;
+  localparam int WAIT_TICKS = 100;          // the unit's wait for each answer
+  localparam int TRIES = 3;                 // and its requests before failing
   localparam int HOSTS = 40;
 
   typedef struct packed {
