@@ -56,8 +56,8 @@ SPI           ``sclk`` falling            ``spi_io`` outputs valid within 12 ns
 ============  ==========================  ===========================================
 
 ``rst_n`` and ``irq_n`` are asynchronous. The chip never drives ``spi_io``
-while ``spi_cs_n`` is high, and it releases the lines as soon as ``spi_cs_n``
-rises.
+while ``spi_cs_n`` is high or ``rst_n`` is low, and it releases the lines as
+soon as ``spi_cs_n`` rises. The host keeps CS high while ``rst_n`` is low.
 
 SPI transfers
 -------------

@@ -500,14 +500,27 @@ module host_regs
   assign ev_bytes = (ev_word[0] ? job_data[31:0] & byte_bits(job_mask[3:0])
                                 : job_data[63:32] & byte_bits(job_mask[7:4]));
 
+  // Only the fields that a host event uses are registered; the rest are 0.
+  logic [3:0] ev_kind;
+  logic [SOCK_W-1:0] ev_socket;
+  logic [5:0] ev_reg_addr;
+  logic [31:0] ev_data;
+
   always_ff @(posedge clk) begin
-    ev <= '0;
-    ev.kind <= (ev_word == SREG_CMD) ? EV_HOST_CMD : EV_HOST_WRITE;
-    ev.socket <= job_socket;
-    ev.reg_addr <= ev_word;
-    ev.data <= ev_bytes;
+    ev_kind <= (ev_word == SREG_CMD) ? EV_HOST_CMD : EV_HOST_WRITE;
+    ev_socket <= job_socket;
+    ev_reg_addr <= ev_word;
+    ev_data <= ev_bytes;
     sreg_rd_socket <= job_socket;
     sreg_rd_addr <= (state == S_START) ? word_first : word_second;
+  end
+
+  always_comb begin
+    ev = '0;
+    ev.kind = ev_kind;
+    ev.socket = ev_socket;
+    ev.reg_addr = ev_reg_addr;
+    ev.data = ev_data;
   end
 
   // CHIP REGISTERS
