@@ -81,4 +81,916 @@ module rx_parser
   output logic cnt_rx_icmp_drop
 );
 
+  localparam logic [CHAN_W-1:0] ICMP_CHAN = CHAN_W'(SOCKETS + CHAN_ICMP);
+
+  typedef enum logic [2:0] {
+    PS_IDLE,
+    PS_TAKE,
+    PS_RUN,
+    PS_FLUSH,
+    PS_DECIDE,
+    PS_PARAM,
+    PS_EVENT
+  } parse_state_t;
+
+  typedef enum logic [1:0] {
+    RG_ETH,                                 // Ethernet header
+    RG_NET,                                 // IPv4 header or ARP body
+    RG_L4,                                  // TCP or ICMP header
+    RG_PAY                                  // TCP payload
+  } region_t;
+
+  // CONTROL
+  parse_state_t state;
+  logic abort;
+  logic side_active;                        // rx_side_rst_n one cycle ago
+  logic dead;                               // a reset dropped the frame in its last step
+  logic copy_mode;                          // second pass of an echo request, copied whole
+  logic restart;
+  logic init;
+  logic [2:0] flush_wait;
+  logic [1:0] drop_count;
+
+  // FETCH
+  logic frame_waiting;
+  logic [1:0] frames_held;
+  logic fetch_take;
+  logic fetch_start;
+  logic fetch_free;
+  logic fetch_idle;
+  logic [FRAME_LEN_W-1:0] frame_len;
+  logic frame_ok;
+  logic head_valid;
+  logic [31:0] head_word;
+  logic pop;
+
+  // WORD POSITION
+  logic [STAGE_AW-1:0] widx;                // index of the head word
+  logic [15:0] prev_low;
+  logic [31:0] shifted;                     // frame bytes 4*widx-2 to 4*widx+1
+  region_t region;
+  logic [3:0] ip_left;                      // IPv4 header words still to come
+  logic [3:0] l4_idx;                       // TCP or ICMP header word, saturating
+  logic [16:0] remain;                      // bytes from the head word to the IPv4 end
+  logic [16:0] remain_next;
+  logic [2:0] nbytes;                       // bytes of the head word before the IPv4 end
+  logic [2:0] nbytes_next;
+  logic last_word;
+  logic [3:0] ihl_eff;
+  logic [3:0] doff_eff;
+  logic [31:0] word_summed;
+
+  // FIELDS
+  logic mac_high_local;
+  logic mac_high_bcast;
+  logic mac_local;
+  logic mac_bcast;
+  logic is_ipv4;
+  logic is_arp;
+  logic version_ok;
+  logic [3:0] ihl;
+  logic [15:0] ip_total;
+  logic not_fragment;
+  logic proto_tcp;
+  logic proto_icmp;
+  logic dst_ip_ok;
+  logic arp_format_ok;
+  logic arp_length_ok;
+  logic [15:0] arp_op;
+  logic [47:0] arp_sha;
+  logic [31:0] arp_tpa;
+  logic [47:0] src_mac;
+  logic [31:0] src_ip;
+  logic [15:0] l4_len;
+  logic [15:0] src_port;
+  logic [15:0] dst_port;
+  logic [15:0] icmp_kind;                   // type and code
+  logic [15:0] icmp_sum_field;
+  logic [31:0] seq;
+  logic [31:0] ack;
+  logic [3:0] doff;
+  logic [7:0] flags;
+  logic [15:0] wnd;
+  logic seq_got;
+  logic doff_got;
+  logic icmp_busy;
+
+  // CHECKSUMS
+  logic ip_sum_add;
+  logic l4_sum_add;
+  logic [31:0] l4_sum_word;
+  logic [15:0] ip_sum;
+  logic [15:0] l4_sum;
+  logic pseudo_inject;
+
+  // MATCH
+  logic match_compare;
+  logic match_done;
+  logic hit_exact;
+  logic hit_listen;
+  logic [SOCK_W-1:0] match_socket;
+  logic accept;
+  logic write_payload;
+  logic [15:0] payload_len;
+  logic [SBUF_AW-1:0] region_first;
+  logic [10:0] region_last;
+  logic [SBUF_AW-1:0] start_addr;
+  logic [10:0] start_offset;
+  logic [2:0] start_byte;
+
+  // OPTIONS
+  logic opt_active;
+  logic opt_hold;
+  logic [15:0] mss;
+  logic mss_found;
+
+  // PAYLOAD AND COPY WRITES
+  logic for_us;
+  logic in_payload;
+  logic pay_write;
+  logic pay_take;
+  logic pay_ready;
+  logic pay_push;
+  logic [SBUF_AW-1:0] pay_addr;
+  logic [63:0] pay_data;
+  logic [7:0] pay_mask;
+  logic pay_busy;
+  logic [31:0] pair_high;
+  logic pair_pending;
+  logic copy_push;
+  logic copy_flush;
+  logic wq_push;
+  logic [SBUF_AW-1:0] wq_addr;
+  logic [63:0] wq_data;
+  logic [7:0] wq_mask;
+  logic wq_space;
+  logic wq_empty;
+
+  // HOLDS
+  logic hold_pay;
+  logic hold_copy;
+
+  // DECISION
+  logic [16:0] ip_end;
+  logic len_ok;
+  logic ip_frame;
+  logic ip_header_ok;
+  logic arp_ok;
+  logic tcp_frame;
+  logic tcp_ok;
+  logic icmp_echo;
+  logic icmp_ok;
+  logic match_pending;
+  logic flush_done;
+
+  assign abort = !rx_side_rst_n;
+
+  // STAGING FETCH
+  rx_fetch u_fetch (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .side_rst_n    (rx_side_rst_n),
+    .done_toggle   (rx_done_toggle),
+    .len0          (rx_len0),
+    .ok0           (rx_ok0),
+    .len1          (rx_len1),
+    .ok1           (rx_ok1),
+    .free_toggle   (rx_free_toggle),
+    .frame_waiting (frame_waiting),
+    .frames_held   (frames_held),
+    .take          (fetch_take),
+    .frame_len     (frame_len),
+    .frame_ok      (frame_ok),
+    .start         (fetch_start),
+    .free_buf      (fetch_free),
+    .idle          (fetch_idle),
+    .stg_re0       (stg_re0),
+    .stg_re1       (stg_re1),
+    .stg_addr      (stg_addr),
+    .stg_rdata0    (stg_rdata0),
+    .stg_rdata1    (stg_rdata1),
+    .head_valid    (head_valid),
+    .head_word     (head_word),
+    .pop           (pop)
+  );
+
+  // FRAME STEPS
+  assign fetch_take = (state == PS_IDLE) && frame_waiting && wq_empty && !abort;
+  assign fetch_start = ((state == PS_TAKE) && frame_ok) || restart;
+  assign init = fetch_start || abort;
+
+  assign match_pending = is_ipv4 && proto_tcp && doff_got && !match_done;
+  // The checksums settle six cycles after their last word, which for TCP is
+  // the pseudo-header length injected in the first cycle of the flush.
+  assign flush_done = (flush_wait == 3'd6) && !pay_busy && !pair_pending && wq_empty && !match_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= PS_IDLE;
+      dead <= 1'b0;
+      copy_mode <= 1'b0;
+      flush_wait <= '0;
+    end else if (abort) begin
+      copy_mode <= 1'b0;
+      case (state)
+        PS_PARAM: begin
+          dead <= 1'b1;
+          if (pp_ready) begin
+            state <= PS_IDLE;
+          end
+        end
+
+        PS_EVENT: begin
+          dead <= 1'b1;
+          if (ev_ready) begin
+            state <= PS_IDLE;
+          end
+        end
+
+        default: begin
+          state <= PS_IDLE;
+        end
+      endcase
+    end else begin
+      case (state)
+        PS_IDLE: begin
+          dead <= 1'b0;
+          if (fetch_take) begin
+            state <= PS_TAKE;
+          end
+        end
+
+        PS_TAKE: begin
+          copy_mode <= 1'b0;
+          state <= frame_ok ? PS_RUN : PS_IDLE;
+        end
+
+        PS_RUN: begin
+          flush_wait <= '0;
+          if (restart) begin
+            copy_mode <= 1'b1;
+          end else if (fetch_idle) begin
+            state <= PS_FLUSH;
+          end
+        end
+
+        PS_FLUSH: begin
+          if (flush_wait != 3'd6) begin
+            flush_wait <= flush_wait + 1'b1;
+          end
+          if (flush_done) begin
+            state <= PS_DECIDE;
+          end
+        end
+
+        PS_DECIDE: begin
+          if (tcp_frame && tcp_ok && hit_exact) begin
+            state <= PS_EVENT;
+          end else if (tcp_frame && tcp_ok && hit_listen) begin
+            state <= PS_PARAM;
+          end else begin
+            state <= PS_IDLE;
+          end
+        end
+
+        PS_PARAM: begin
+          if (pp_ready) begin
+            state <= dead ? PS_IDLE : PS_EVENT;
+          end
+        end
+
+        PS_EVENT: begin
+          if (ev_ready) begin
+            state <= PS_IDLE;
+          end
+        end
+
+        default: begin
+          state <= PS_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // A buffer is handed back only by the frame that took it, never after a
+  // reset of the crossing, so a late release cannot advance the new handshake.
+  assign fetch_free = !abort && !dead
+                   && (((state == PS_TAKE) && !frame_ok)
+                    || ((state == PS_DECIDE) && !(tcp_frame && tcp_ok && (hit_exact || hit_listen)))
+                    || ((state == PS_EVENT) && ev_ready));
+
+  // WORD HEAD
+  assign shifted = {prev_low, head_word[31:16]};
+  assign pop = head_valid && (state == PS_RUN) && !restart && !opt_hold && !hold_pay && !hold_copy;
+
+  // IPv4 END TRACKING
+  // Counts the bytes of the head word that lie before the end of the IPv4
+  // datagram. The count starts at word 6, and earlier words are summed whole.
+  assign remain_next = (widx == 9'd5) ? ({1'b0, ip_total} - 17'd8) : (remain - 17'd4);
+
+  always_comb begin
+    if (remain_next[16] || (remain_next == '0)) begin
+      nbytes_next = 3'd0;
+    end else if (remain_next >= 17'd4) begin
+      nbytes_next = 3'd4;
+    end else begin
+      nbytes_next = remain_next[2:0];
+    end
+  end
+
+  assign ihl_eff = (shifted[27:24] < 4'd5) ? 4'd5 : shifted[27:24];
+  assign doff_eff = (doff < 4'd5) ? 4'd5 : doff;
+
+  // WORD POSITION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      widx <= '0;
+      prev_low <= '0;
+      region <= RG_ETH;
+      ip_left <= '0;
+      l4_idx <= '0;
+      remain <= '0;
+      nbytes <= '0;
+      last_word <= 1'b0;
+    end else if (init) begin
+      widx <= '0;
+      prev_low <= '0;
+      region <= RG_ETH;
+      ip_left <= '0;
+      l4_idx <= '0;
+      remain <= '0;
+      nbytes <= '0;
+      last_word <= 1'b0;
+    end else if (pop) begin
+      widx <= widx + 1'b1;
+      prev_low <= head_word[15:0];
+      remain <= remain_next;
+      nbytes <= nbytes_next;
+      last_word <= (nbytes_next != 3'd0) && (remain_next <= 17'd4);
+      case (region)
+        RG_ETH: begin
+          if (widx == 9'd3) begin
+            region <= RG_NET;
+          end
+        end
+
+        RG_NET: begin
+          if (widx == 9'd4) begin
+            ip_left <= ihl_eff - 1'b1;
+          end else if (is_ipv4) begin
+            ip_left <= ip_left - 1'b1;
+            if (ip_left == 4'd1) begin
+              region <= RG_L4;
+            end
+          end
+        end
+
+        RG_L4: begin
+          if (l4_idx != 4'd15) begin
+            l4_idx <= l4_idx + 1'b1;
+          end
+          if (proto_tcp && doff_got && (l4_idx == (doff_eff - 1'b1))) begin
+            region <= RG_PAY;
+          end
+        end
+
+        default: begin
+          region <= RG_PAY;
+        end
+      endcase
+    end
+  end
+
+  // ETHERNET, IPv4 AND ARP FIELDS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_high_local <= 1'b0;
+      mac_high_bcast <= 1'b0;
+      mac_local <= 1'b0;
+      mac_bcast <= 1'b0;
+      is_ipv4 <= 1'b0;
+      is_arp <= 1'b0;
+      version_ok <= 1'b0;
+      ihl <= '0;
+      ip_total <= '0;
+      not_fragment <= 1'b0;
+      proto_tcp <= 1'b0;
+      proto_icmp <= 1'b0;
+      dst_ip_ok <= 1'b0;
+      arp_format_ok <= 1'b0;
+      arp_length_ok <= 1'b0;
+      arp_op <= '0;
+    end else if (init) begin
+      mac_local <= 1'b0;
+      mac_bcast <= 1'b0;
+      is_ipv4 <= 1'b0;
+      is_arp <= 1'b0;
+      version_ok <= 1'b0;
+      not_fragment <= 1'b0;
+      proto_tcp <= 1'b0;
+      proto_icmp <= 1'b0;
+      dst_ip_ok <= 1'b0;
+      arp_format_ok <= 1'b0;
+      arp_length_ok <= 1'b0;
+    end else if (pop && (region != RG_L4) && (region != RG_PAY)) begin
+      case (widx)
+        9'd0: begin
+          mac_high_local <= (shifted[15:0] == cfg_local_mac[47:32]);
+          mac_high_bcast <= (shifted[15:0] == 16'hFFFF);
+        end
+
+        9'd1: begin
+          mac_local <= mac_high_local && (shifted == cfg_local_mac[31:0]);
+          mac_bcast <= mac_high_bcast && (shifted == 32'hFFFF_FFFF);
+        end
+
+        9'd3: begin
+          is_ipv4 <= (shifted[15:0] == 16'h0800);
+          is_arp <= (shifted[15:0] == 16'h0806);
+        end
+
+        9'd4: begin
+          version_ok <= (shifted[31:28] == 4'd4);
+          ihl <= shifted[27:24];
+          ip_total <= shifted[15:0];
+          arp_format_ok <= (shifted == 32'h0001_0800);
+        end
+
+        9'd5: begin
+          not_fragment <= (shifted[13:0] == 14'd0);
+          arp_length_ok <= (shifted[31:16] == 16'h0604);
+          arp_op <= shifted[15:0];
+        end
+
+        9'd6: begin
+          proto_tcp <= (shifted[23:16] == 8'd6);
+          proto_icmp <= (shifted[23:16] == 8'd1);
+        end
+
+        9'd8: begin
+          dst_ip_ok <= (shifted == cfg_local_ip);
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && (region != RG_L4) && (region != RG_PAY)) begin
+      case (widx)
+        9'd2: begin
+          src_mac[47:16] <= shifted;
+        end
+
+        9'd3: begin
+          src_mac[15:0] <= shifted[31:16];
+        end
+
+        9'd6: begin
+          arp_sha[47:16] <= shifted;
+        end
+
+        9'd7: begin
+          if (is_arp) begin
+            arp_sha[15:0] <= shifted[31:16];
+            src_ip[31:16] <= shifted[15:0];
+          end else begin
+            src_ip <= shifted;
+          end
+        end
+
+        9'd8: begin
+          if (is_arp) begin
+            src_ip[15:0] <= shifted[31:16];
+          end
+        end
+
+        9'd10: begin
+          arp_tpa <= shifted;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l4_len <= ip_total - {10'd0, ihl, 2'b00};
+  end
+
+  // TCP AND ICMP HEADER FIELDS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_got <= 1'b0;
+      doff_got <= 1'b0;
+      icmp_kind <= '0;
+      icmp_busy <= 1'b0;
+      restart <= 1'b0;
+      doff <= '0;
+      flags <= '0;
+    end else if (init) begin
+      seq_got <= 1'b0;
+      doff_got <= 1'b0;
+      icmp_kind <= '0;
+      icmp_busy <= 1'b0;
+      restart <= 1'b0;
+      doff <= '0;
+      flags <= '0;
+    end else begin
+      restart <= 1'b0;
+      if (pop && (region == RG_L4)) begin
+        case (l4_idx)
+          4'd0: begin
+            icmp_kind <= shifted[31:16];
+            if (!copy_mode && is_ipv4 && proto_icmp && mac_local && dst_ip_ok && version_ok && not_fragment
+                && (shifted[31:16] == 16'h0800)) begin
+              restart <= icmp_ready;
+              icmp_busy <= !icmp_ready;
+            end
+          end
+
+          4'd1: begin
+            seq_got <= 1'b1;
+          end
+
+          4'd3: begin
+            doff <= shifted[31:28];
+            flags <= shifted[23:16];
+            doff_got <= 1'b1;
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && (region == RG_L4)) begin
+      case (l4_idx)
+        4'd0: begin
+          src_port <= shifted[31:16];
+          dst_port <= shifted[15:0];
+          icmp_sum_field <= shifted[15:0];
+        end
+
+        4'd1: begin
+          seq <= shifted;
+        end
+
+        4'd2: begin
+          ack <= shifted;
+        end
+
+        4'd3: begin
+          wnd <= shifted[15:0];
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // CHECKSUMS
+  assign word_summed = shifted & {{8{nbytes > 3'd0}}, {8{nbytes > 3'd1}}, {8{nbytes > 3'd2}}, {8{nbytes > 3'd3}}};
+  assign ip_sum_add = pop && is_ipv4 && (region == RG_NET);
+  assign pseudo_inject = (state == PS_FLUSH) && (flush_wait == 3'd0) && proto_tcp;
+  assign l4_sum_add = (pop && is_ipv4 && ((region == RG_L4) || (region == RG_PAY)))
+                   || (pop && is_ipv4 && proto_tcp && (region == RG_NET) && ((widx == 9'd7) || (widx == 9'd8)))
+                   || pseudo_inject;
+
+  always_comb begin
+    if (pseudo_inject) begin
+      l4_sum_word = {16'd6, l4_len};
+    end else if (region == RG_NET) begin
+      l4_sum_word = shifted;
+    end else begin
+      l4_sum_word = word_summed;
+    end
+  end
+
+  rx_csum u_ip_sum (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (init),
+    .add   (ip_sum_add),
+    .word  (shifted),
+    .sum   (ip_sum)
+  );
+
+  rx_csum u_l4_sum (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (init),
+    .add   (l4_sum_add),
+    .word  (l4_sum_word),
+    .sum   (l4_sum)
+  );
+
+  // SOCKET MATCH
+  assign match_compare = pop && (region == RG_L4) && (l4_idx == 4'd0) && is_ipv4 && proto_tcp;
+
+  rx_match #(
+    .SOCKETS (SOCKETS)
+  ) u_match (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (init),
+    .sock_state       (sock_state),
+    .sock_local_port  (sock_local_port),
+    .sock_remote_ip   (sock_remote_ip),
+    .sock_remote_port (sock_remote_port),
+    .sock_rcv_nxt     (sock_rcv_nxt),
+    .sock_rx_wr_ptr   (sock_rx_wr_ptr),
+    .sock_rx_rd_ptr   (sock_rx_rd_ptr),
+    .sock_rx_base     (sock_rx_base),
+    .sock_rx_size     (sock_rx_size),
+    .compare          (match_compare),
+    .src_ip           (src_ip),
+    .src_port         (shifted[31:16]),
+    .dst_port         (shifted[15:0]),
+    .seq_valid        (seq_got),
+    .seq              (seq),
+    .tcp_len          (l4_len),
+    .doff_valid       (doff_got),
+    .doff             (doff_eff),
+    .flags            (flags),
+    .done             (match_done),
+    .hit_exact        (hit_exact),
+    .hit_listen       (hit_listen),
+    .socket           (match_socket),
+    .accept           (accept),
+    .write_payload    (write_payload),
+    .payload_len      (payload_len),
+    .region_first     (region_first),
+    .region_last      (region_last),
+    .start_addr       (start_addr),
+    .start_offset     (start_offset),
+    .start_byte       (start_byte)
+  );
+
+  // MSS OPTION OF A SYN
+  assign opt_active = head_valid && (state == PS_RUN) && (region == RG_L4) && proto_tcp && doff_got
+                   && flags[TCP_SYN] && (l4_idx >= 4'd5);
+
+  rx_optscan u_optscan (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (init),
+    .active    (opt_active),
+    .word      (shifted),
+    .hold      (opt_hold),
+    .mss       (mss),
+    .mss_found (mss_found)
+  );
+
+  // PAYLOAD
+  // Payload is written only for a frame addressed to this host, from checks
+  // that are complete before the TCP header. The header checksum is still
+  // open then, but no pointer moves until it is known.
+  assign for_us = mac_local && dst_ip_ok && version_ok && not_fragment && (ihl >= 4'd5);
+  assign in_payload = (region == RG_PAY) && !copy_mode;
+  assign pay_write = write_payload && for_us && (nbytes != 3'd0);
+  assign hold_pay = in_payload && (!match_done || (pay_write && !pay_ready));
+  assign pay_take = pop && in_payload && pay_write;
+
+  rx_realign u_realign (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (init),
+    .region_first (region_first),
+    .region_last  (region_last),
+    .start_addr   (start_addr),
+    .start_offset (start_offset),
+    .start_byte   (start_byte),
+    .ready        (pay_ready),
+    .take         (pay_take),
+    .word         (shifted),
+    .nbytes       (nbytes),
+    .last         (last_word),
+    .space        (wq_space),
+    .push         (pay_push),
+    .push_addr    (pay_addr),
+    .push_data    (pay_data),
+    .push_mask    (pay_mask),
+    .busy         (pay_busy)
+  );
+
+  // ECHO REQUEST COPY
+  // Staging words 2k and 2k+1 form socket-buffer word k of the ICMP region.
+  assign hold_copy = copy_mode && widx[0] && !wq_space;
+  assign copy_push = pop && copy_mode && widx[0];
+  assign copy_flush = (state == PS_FLUSH) && pair_pending && wq_space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_pending <= 1'b0;
+    end else if (init) begin
+      pair_pending <= 1'b0;
+    end else if (pop && copy_mode) begin
+      pair_pending <= !widx[0];
+    end else if (copy_flush) begin
+      pair_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && copy_mode && !widx[0]) begin
+      pair_high <= head_word;
+    end
+  end
+
+  // WRITE QUEUE
+  assign wq_push = pay_push || copy_push || copy_flush;
+  assign wq_addr = copy_mode ? (ICMP_REGION + {4'd0, widx[8:1]}) : pay_addr;
+  assign wq_data = copy_mode ? {pair_high, (copy_flush ? 32'd0 : head_word)} : pay_data;
+  assign wq_mask = copy_mode ? 8'hFF : pay_mask;
+
+  rx_wqueue u_wqueue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .abort     (abort),
+    .push      (wq_push),
+    .push_addr (wq_addr),
+    .push_data (wq_data),
+    .push_mask (wq_mask),
+    .space     (wq_space),
+    .empty     (wq_empty),
+    .pw_valid  (pw_valid),
+    .pw_ready  (pw_ready),
+    .pw_addr   (pw_addr),
+    .pw_data   (pw_data),
+    .pw_mask   (pw_mask)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pw_chan <= '0;
+    end else if (wq_push) begin
+      pw_chan <= copy_mode ? ICMP_CHAN : CHAN_W'(match_socket);
+    end
+  end
+
+  // DECISION
+  assign ip_end = {1'b0, ip_total} + 17'd14;
+  assign len_ok = (ip_total >= {10'd0, ihl, 2'b00})
+               && ((ip_end == {6'd0, frame_len}) || ((frame_len == 11'd60) && (ip_end < 17'd60)));
+  assign ip_frame = is_ipv4 && mac_local;
+  assign ip_header_ok = version_ok && (ihl >= 4'd5) && (ip_sum == 16'hFFFF) && dst_ip_ok && not_fragment && len_ok;
+  assign arp_ok = is_arp && (mac_local || mac_bcast) && arp_format_ok && arp_length_ok
+               && ((arp_op == 16'd1) || (arp_op == 16'd2));
+  assign tcp_frame = ip_frame && ip_header_ok && proto_tcp;
+  assign tcp_ok = (l4_sum == 16'hFFFF) && (doff >= 4'd5) && (l4_len >= 16'd20) && ({10'd0, doff, 2'b00} <= l4_len);
+  assign icmp_echo = ip_frame && ip_header_ok && proto_icmp && (icmp_kind == 16'h0800);
+  assign icmp_ok = copy_mode && (l4_sum == 16'hFFFF) && (l4_len >= 16'd8);
+
+  // DISPATCH PULSES AND COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arp_pkt_valid <= 1'b0;
+      icmp_valid <= 1'b0;
+      rst_valid <= 1'b0;
+      cnt_rx_frame <= 1'b0;
+      cnt_rx_fcs_err <= 1'b0;
+      cnt_rx_ip_err <= 1'b0;
+      cnt_rx_tcp_err <= 1'b0;
+      cnt_rx_nomatch <= 1'b0;
+      cnt_rx_icmp_drop <= 1'b0;
+    end else begin
+      arp_pkt_valid <= !abort && (state == PS_DECIDE) && arp_ok;
+      icmp_valid <= !abort && (state == PS_DECIDE) && icmp_echo && icmp_ok;
+      rst_valid <= !abort && (state == PS_DECIDE) && tcp_frame && tcp_ok && !hit_exact && !hit_listen
+                && !flags[TCP_RST] && rst_ready;
+      cnt_rx_frame <= !abort && (state == PS_TAKE) && frame_ok;
+      cnt_rx_fcs_err <= !abort && (state == PS_TAKE) && !frame_ok;
+      cnt_rx_ip_err <= !abort && (state == PS_DECIDE) && ip_frame && !ip_header_ok;
+      cnt_rx_tcp_err <= !abort && (state == PS_DECIDE) && tcp_frame && !tcp_ok;
+      cnt_rx_nomatch <= !abort && (state == PS_DECIDE) && tcp_frame && tcp_ok && !hit_exact && !hit_listen;
+      cnt_rx_icmp_drop <= !abort && (state == PS_DECIDE) && icmp_echo && !copy_mode && icmp_busy;
+    end
+  end
+
+  // FRAMES DROPPED BY A RECEIVE RESET
+  // Every frame still held when the reset starts is counted, except one whose
+  // event is already offered, because that event completes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_active <= 1'b0;
+      drop_count <= '0;
+      cnt_rx_reset_drop <= 1'b0;
+    end else begin
+      side_active <= rx_side_rst_n;
+      cnt_rx_reset_drop <= (drop_count != '0);
+      if (abort && side_active) begin
+        drop_count <= frames_held - {1'b0, (state == PS_EVENT) && !dead};
+      end else if (drop_count != '0) begin
+        drop_count <= drop_count - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_drained <= 1'b0;
+    end else begin
+      rx_drained <= (state == PS_IDLE) && (frames_held == '0);
+    end
+  end
+
+  // OUTPUT RECORDS
+  assign pp_valid = (state == PS_PARAM);
+  assign pp_addr = {match_socket, 1'b0};
+  assign pp_data = {src_mac, 16'd0};
+  assign pp_mask = 8'hFC;
+
+  assign ev_valid = (state == PS_EVENT);
+  always_comb begin
+    ev = '0;
+    ev.kind = EV_RX_SEG;
+    ev.socket = match_socket;
+    ev.flags = flags;
+    ev.seq = seq;
+    ev.ack = ack;
+    ev.wnd = wnd;
+    ev.len = payload_len;
+    ev.accept = accept;
+    ev.mss = (flags[TCP_SYN] && mss_found) ? mss : 16'd0;
+    ev.remote_ip = src_ip;
+    ev.remote_port = src_port;
+  end
+
+  assign arp_pkt_op = arp_op;
+  assign arp_pkt_sha = arp_sha;
+  assign arp_pkt_spa = src_ip;
+  assign arp_pkt_tpa = arp_tpa;
+
+  assign icmp_len = frame_len;
+  assign icmp_src_mac = src_mac;
+  assign icmp_src_ip = src_ip;
+  assign icmp_csum = icmp_sum_field;
+
+  assign rst_src_mac = src_mac;
+  assign rst_src_ip = src_ip;
+  assign rst_src_port = src_port;
+  assign rst_dst_port = dst_port;
+  assign rst_seq = seq;
+  assign rst_ack = ack;
+  assign rst_flags = flags;
+  assign rst_len = payload_len;
+
+  // INTERFACE RULES AND THE STAGING BUDGET
+  // Helper registers below feed only the assertions and are removed by
+  // synthesis.
+  logic [7:0] cycle;
+  logic [3:0][7:0] read_cycle;
+  logic [7:0] header_read;
+  logic [7:0] budget_stall;
+  logic budget_armed;
+  logic [7:0] budget_used;
+  logic [1:0] event_age;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= '0;
+      read_cycle <= '0;
+      header_read <= '0;
+      budget_stall <= '0;
+      budget_armed <= 1'b0;
+      event_age <= 2'd3;
+    end else begin
+      cycle <= cycle + 1'b1;
+      if (stg_re0 || stg_re1) begin
+        read_cycle[stg_addr[1:0]] <= cycle;
+      end
+      if (init || (pw_valid && pw_ready)) begin
+        budget_armed <= 1'b0;
+      end else if (pop && (region == RG_L4) && proto_tcp && doff_got && (l4_idx == (doff_eff - 1'b1))) begin
+        header_read <= read_cycle[widx[1:0]];
+        budget_stall <= '0;
+        budget_armed <= 1'b1;
+      end else if (budget_armed && pw_valid && !pw_ready) begin
+        budget_stall <= budget_stall + 1'b1;
+      end
+      if (ev_valid && ev_ready) begin
+        event_age <= '0;
+      end else if (event_age != 2'd3) begin
+        event_age <= event_age + 1'b1;
+      end
+    end
+  end
+
+  assign budget_used = cycle - header_read - budget_stall;
+
+  staging_budget: assert property (@(posedge clk) disable iff (!rst_n)
+      (!(budget_armed && !copy_mode && pw_valid && pw_ready) || (budget_used <= 8'd8)))
+    else $error("rx_parser: first payload write %0d cycles after the last header read, over 8", budget_used);
+
+  snapshot_after_event: assert property (@(posedge clk) disable iff (!rst_n)
+      (!match_compare || (event_age >= 2'd2)))
+    else $error("rx_parser: socket views sampled before the previous event was applied");
 endmodule
