@@ -306,7 +306,10 @@ module host_port_tb;
   end
 
   // BUS RULES
+  // Sampled 1 ns after the core clock edge, so that a CS edge in the same
+  // time step has reached the output flops.
   always @(posedge clk_sys) begin
+    #1;
     if (spi_cs_n && spi_io_oe != 4'h0) begin
       check(0, "chip drives spi_io while CS is high");
     end
@@ -584,6 +587,10 @@ module host_port_tb;
           && word_of(data, 8) == 32'h01F41D4C && word_of(data, 12) == 32'h40000000, "parameter words read back");
     check(u_params.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[4] == 64'h0011223344550000, "parameter word 2s in the RAM");
 
+    payload = {};
+    for (int i = 0; i < 16; i++) payload.push_back(8'hE0 + 8'(i));
+    write_bytes(SBUF + 24'h0800, payload);
+
     // R3: WRITES OF 1 TO 9 BYTES, CS AT THE EARLIEST LEGAL TIME
     payload = {};
     for (int i = 0; i < 64; i++) payload.push_back(8'(8'hC0 + i));
@@ -654,6 +661,39 @@ module host_port_tb;
       core_reset(4);
     join
     compare_bytes(SBUF + 24'h0100, 8, "write overlapping a core reset is lost");
+
+    // A CORE RESET IN EVERY HALF CYCLE OF A WRITE AND OF A READ
+    // Each byte of the write must end up old or new, and the next transfer
+    // must be served normally.
+    for (int step = 0; step < 60; step++) begin
+      logic [7:0] earlier[$];
+      payload = {};
+      for (int i = 0; i < 16; i++) payload.push_back(8'(step * 16 + i));
+      for (int i = 0; i < 16; i++) earlier.push_back(image[SBUF + 24'h0800 + 24'(i)]);
+      fork
+        spi_write(SBUF + 24'h0800, payload);
+        begin
+          #(5.0 + step * SCLK_HALF);
+          core_reset(8);
+        end
+      join
+      settle();
+      spi_read(SBUF + 24'h0800, 16, status, data);
+      check(status == READY, $sformatf("read after a reset at step %0d gives status %h", step, status));
+      for (int i = 0; i < 16; i++) begin
+        check(data[i] == earlier[i] || data[i] == payload[i],
+              $sformatf("byte %0d after a reset at step %0d is %h", i, step, data[i]));
+        image[SBUF + 24'h0800 + 24'(i)] = data[i];
+      end
+      fork
+        spi_read(SBUF + 24'h0203, 8, status, data);
+        begin
+          #(5.0 + step * SCLK_HALF);
+          core_reset(8);
+        end
+      join
+      compare_bytes(SBUF + 24'h0203, 16, $sformatf("read after a reset in a read at step %0d", step));
+    end
 
     // PIN RESET, FIRST ACCESS 3 US LATER
     @(posedge clk_sys);
