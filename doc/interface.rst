@@ -114,8 +114,8 @@ A READ returns the bytes from the start address upwards for as long as CS stays
 low. Reads have no side effects anywhere in the address space, so the chip
 fetches ahead. It reads 8-byte aligned lines into a FIFO of four lines, so the
 first line holds the start address, and it keeps the FIFO full while CS is low.
-A byte is therefore at most four lines older than the moment it is shifted out,
-which is at most about 2 us at 33 MHz.
+While SCLK runs at 33 MHz, a byte is therefore read from the buffer at most
+four lines (about 2 us) before it is shifted out.
 
 Every transfer carries a transaction tag that changes on its second SCLK
 edge. Every line fetched for a read carries the tag of its transfer.
@@ -146,9 +146,9 @@ stage in the access pipeline (16 ns). A slower SCLK only adds margin. The chip
 and socket registers and the parameter words are faster than the socket
 buffer.
 
-After the first line, the FIFO refills a line in at most 40 core cycles
-(320 ns) plus three SCLK cycles, while the host takes 16 SCLK cycles (485 ns)
-to read a line, so a read at 33 MHz never runs dry.
+After the first line, the chip fetches a line in at most 44 core cycles
+(352 ns), while the host takes 16 SCLK cycles (485 ns) to read one, so with
+four lines in the FIFO a read at 33 MHz never runs dry.
 
 Writes
 ~~~~~~
@@ -288,7 +288,7 @@ offset  name            access  reset       fields
 ``00``  ``ID``          R       see below   ``[31:16]`` ``4D54``, ``[15:8]``
                                             version 1, ``[7:0]`` ``SOCKETS``
 ``04``  ``CONTROL``     R/W     0           ``[1:0]`` ``phy_mode`` (0 none,
-                                            1 MII, 2 RMII, 3 as 0), ``[4]``
+                                            1 MII, 2 RMII, 3 reserved), ``[4]``
                                             ``speed_10`` (1 for 10 Mb/s)
 ``08``  ``RESET``       W       0           write 1 to start: ``[0]`` core
                                             engine, ``[1]`` MAC transmit,
