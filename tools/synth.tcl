@@ -53,6 +53,6 @@ write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
-report_checks -path_count 50 > $out_dir/paths.txt
+report_checks -path_count 2000 > $out_dir/paths.txt
 report_memories > $out_dir/memories.txt
 report_self_check > $out_dir/self_check.txt

@@ -14,4 +14,5 @@ $(SYNTH_DIR)/meerkat_toe.v: tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
 	THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	  $(SOCKETS) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
 	  2> $(SYNTH_DIR)/synth.log || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	awk -f tools/paths_by_unit.awk $(SYNTH_DIR)/paths.txt | sort -k2 -g > $(SYNTH_DIR)/units.txt
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
