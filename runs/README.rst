@@ -1,0 +1,16 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Synthesis
+runs are timed by the synthesis netlist report at the slow corner, with
+ideal clocks and wires by fan-out, so hold, overflow and DRC do not apply
+to them. Areas are in square micrometres and include the pads and
+memories. The first three rows are described in ``synth_constraints.rst``.
+
+==================  ========  ===========  ========  ========  ====  ========  ====  ==========
+run                 commit    stage        WNS (ns)  TNS (ns)  hold  overflow  DRC   area (um2)
+==================  ========  ===========  ========  ========  ====  ========  ====  ==========
+synth_rmii_sdc      ff0a631   synthesis    -29.35    -316.75   n/a   n/a       n/a   2,711,869
+synth_cs_before     ff0a631   synthesis    -18.66    -129.66   n/a   n/a       n/a   2,711,643
+synth_cs_after      377ad2a   synthesis    -0.83     -6.65     n/a   n/a       n/a   2,711,330
+==================  ========  ===========  ========  ========  ====  ========  ====  ==========
