@@ -1,6 +1,7 @@
 // Socket state machines, each a clock-gated bank of flops, updated from one event bus.
 module socket_array
   import toe_pkg::*;
+  import sock_pkg::*;
 #(
   parameter int SOCKETS = 16
 ) (
@@ -57,5 +58,306 @@ module socket_array
   output logic [SOCKETS-1:0] sock_arp_req,  // waiting for the remote MAC
   output logic [SOCKETS-1:0] sock_irq       // an unmasked interrupt flag is set
 );
+
+  localparam int IDX_W = $clog2(SOCKETS);
+
+  // BANKS
+  sock_state_t [SOCKETS-1:0] bank_state;
+  sock_desc_t [SOCKETS-1:0] bank_desc;
+  logic [SOCKETS-1:0] state_write;
+  logic [SOCKETS-1:0] desc_write;
+  logic [SOCKETS-1:0] settling;
+  logic [SOCKETS-1:0] busy;
+  logic [SOCKETS-1:0] offered;
+  logic [SOCKETS-1:0][31:0] snd_una;
+  logic [SOCKETS-1:0][31:0] snd_nxt;
+  logic [SOCKETS-1:0][15:0] rx_free;
+
+  // EVENT BUS
+  logic grant;
+  logic [SOCK_W-1:0] grant_socket;
+  logic bus_valid;
+  sock_event_t bus_ev;
+
+  event_arbiter #(
+    .SOCKETS (SOCKETS)
+  ) u_arbiter (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .ev_parser         (ev_parser),
+    .ev_parser_valid   (ev_parser_valid),
+    .ev_parser_ready   (ev_parser_ready),
+    .ev_builder        (ev_builder),
+    .ev_builder_valid  (ev_builder_valid),
+    .ev_builder_ready  (ev_builder_ready),
+    .ev_arp            (ev_arp),
+    .ev_arp_valid      (ev_arp_valid),
+    .ev_arp_ready      (ev_arp_ready),
+    .ev_host           (ev_host),
+    .ev_host_valid     (ev_host_valid),
+    .ev_host_ready     (ev_host_ready),
+    .ev_timer          (ev_timer),
+    .ev_timer_valid    (ev_timer_valid),
+    .ev_timer_ready    (ev_timer_ready),
+    .busy              (busy),
+    .read_hold         (sreg_rd_valid),
+    .grant             (grant),
+    .grant_socket      (grant_socket),
+    .bus_valid         (bus_valid),
+    .bus_ev            (bus_ev)
+  );
+
+  // SEGMENT CHECKS
+  logic chk_ack_is_una;
+  logic chk_ack_is_nxt;
+  logic chk_ack_old;
+  logic chk_ack_ahead;
+  logic [16:0] chk_ack_delta;
+  logic chk_seq_is_rcv;
+  logic chk_in_window;
+
+  event_check #(
+    .SOCKETS (SOCKETS)
+  ) u_check (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .ev_parser       (ev_parser),
+    .snd_una         (snd_una),
+    .snd_nxt         (snd_nxt),
+    .rcv_nxt         (sock_rcv_nxt),
+    .rx_free         (rx_free),
+    .chk_ack_is_una  (chk_ack_is_una),
+    .chk_ack_is_nxt  (chk_ack_is_nxt),
+    .chk_ack_old     (chk_ack_old),
+    .chk_ack_ahead   (chk_ack_ahead),
+    .chk_ack_delta   (chk_ack_delta),
+    .chk_seq_is_rcv  (chk_seq_is_rcv),
+    .chk_in_window   (chk_in_window)
+  );
+
+  // STATE READ
+  // One read port serves the event taken this cycle, or a host register read,
+  // which holds every source for that cycle. Its register runs only when it
+  // is loaded.
+  logic [SOCK_W-1:0] read_socket;
+  logic [IDX_W-1:0] read_index;
+  logic read_clk;
+  logic host_read;
+  logic host_range;
+  logic [5:0] host_addr;
+  sock_state_t cur;
+  sock_desc_t cur_desc;
+  sock_desc_t read_desc;
+
+  assign read_socket = sreg_rd_valid ? sreg_rd_socket : grant_socket;
+  assign read_index = (read_socket < SOCK_W'(SOCKETS)) ? IDX_W'(read_socket) : '0;
+
+  clk_gate u_read_gate (
+    .clk      (clk),
+    .en       (grant || sreg_rd_valid),
+    .scan_en  (scan_en),
+    .gclk     (read_clk)
+  );
+
+  always_comb begin
+    read_desc = '0;
+    read_desc.has_data = bank_desc[read_index].has_data;
+    read_desc.unacked_data = bank_desc[read_index].unacked_data;
+    read_desc.flight_zero = bank_desc[read_index].flight_zero;
+    read_desc.window_short = bank_desc[read_index].window_short;
+    read_desc.window_limit = bank_desc[read_index].window_limit;
+  end
+
+  always_ff @(posedge read_clk) begin
+    cur <= bank_state[read_index];
+    cur_desc <= read_desc;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_read <= 1'b0;
+      host_range <= 1'b0;
+      host_addr <= '0;
+    end else begin
+      host_read <= sreg_rd_valid;
+      if (sreg_rd_valid) begin
+        host_range <= sreg_rd_socket < SOCK_W'(SOCKETS);
+        host_addr <= sreg_rd_addr;
+      end
+    end
+  end
+
+  // 4-TUPLE IN USE
+  // LISTEN is refused when another socket listens on the same local port,
+  // CONNECT when another open socket has the same 4-tuple. The socket that
+  // takes the command is closed, so it never matches itself.
+  logic [SOCKETS-1:0] port_match;
+  logic [SOCKETS-1:0] tuple_match;
+  logic [SOCKETS-1:0] listening;
+  logic [SOCKETS-1:0] open;
+  logic tuple_busy;
+
+  always_comb begin
+    for (int i = 0; i < SOCKETS; i++) begin
+      port_match[i] = bank_state[i].local_port == cur.local_port;
+      tuple_match[i] = port_match[i] && bank_state[i].remote_ip == cur.remote_ip
+                       && bank_state[i].remote_port == cur.remote_port;
+      listening[i] = bank_state[i].state == ST_LISTEN;
+      open[i] = bank_state[i].state != ST_CLOSED && bank_state[i].state != ST_LISTEN;
+    end
+  end
+
+  assign tuple_busy = (bus_ev.data[3:0] == CMD_LISTEN) ? |(port_match & listening)
+                                                      : |(tuple_match & open);
+
+  // INITIAL SEQUENCE NUMBERS
+  // The ISS is a 32-bit count of core cycles, so it steps 125 times a
+  // microsecond and wraps in about 34 seconds.
+  logic [31:0] iss_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iss_count <= '0;
+    end else begin
+      iss_count <= iss_count + 32'd1;
+    end
+  end
+
+  // UPDATE ENGINE
+  logic [IDX_W-1:0] bus_index;
+  sock_state_t state_next;
+
+  assign bus_index = (bus_ev.socket < SOCK_W'(SOCKETS)) ? IDX_W'(bus_ev.socket) : '0;
+
+  socket_engine u_engine (
+    .tick_now        (tick_now),
+    .iss_count       (iss_count),
+    .bus_ev          (bus_ev),
+    .cur             (cur),
+    .cur_desc        (cur_desc),
+    .offered         (offered[bus_index]),
+    .tuple_busy      (tuple_busy),
+    .chk_ack_is_una  (chk_ack_is_una),
+    .chk_ack_is_nxt  (chk_ack_is_nxt),
+    .chk_ack_old     (chk_ack_old),
+    .chk_ack_ahead   (chk_ack_ahead),
+    .chk_ack_delta   (chk_ack_delta),
+    .chk_seq_is_rcv  (chk_seq_is_rcv),
+    .chk_in_window   (chk_in_window),
+    .nxt             (state_next)
+  );
+
+  // DESCRIPTOR STAGES
+  logic desc_valid;
+  logic [SOCK_W-1:0] desc_socket;
+  sock_desc_t desc_next;
+
+  socket_descriptor #(
+    .SOCKETS (SOCKETS)
+  ) u_descriptor (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .update_valid   (bus_valid),
+    .update_socket  (bus_ev.socket),
+    .update_state   (state_next),
+    .settling       (settling),
+    .desc_write     (desc_valid),
+    .desc_socket    (desc_socket),
+    .desc_next      (desc_next)
+  );
+
+  // SOCKETS
+  genvar s;
+  generate
+    for (s = 0; s < SOCKETS; s++) begin : g_socket
+      assign state_write[s] = bus_valid && bus_ev.socket == SOCK_W'(s);
+      assign desc_write[s] = desc_valid && desc_socket == SOCK_W'(s);
+      assign busy[s] = state_write[s] || settling[s];
+
+      socket_bank u_bank (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .state_write  (state_write[s]),
+        .state_next   (state_next),
+        .desc_write   (desc_write[s]),
+        .desc_next    (desc_next),
+        .state        (bank_state[s]),
+        .desc         (bank_desc[s])
+      );
+
+      // A copy of the descriptor may be in the builder from the first cycle
+      // it was shown until the builder reports the segment.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          offered[s] <= 1'b0;
+        end else if (state_write[s] && bus_ev.kind == EV_TX_SENT) begin
+          offered[s] <= 1'b0;
+        end else if (sock_tx_req[s]) begin
+          offered[s] <= 1'b1;
+        end
+      end
+
+      // VIEWS
+      assign snd_una[s] = bank_state[s].snd_una;
+      assign snd_nxt[s] = bank_state[s].snd_nxt;
+      assign rx_free[s] = bank_desc[s].free;
+      assign sock_state[s] = bank_state[s].state;
+      assign sock_local_port[s] = bank_state[s].local_port;
+      assign sock_remote_ip[s] = bank_state[s].remote_ip;
+      assign sock_remote_port[s] = bank_state[s].remote_port;
+      assign sock_rcv_nxt[s] = bank_state[s].rcv_nxt;
+      assign sock_rx_wr_ptr[s] = bank_state[s].rx_wr_ptr;
+      assign sock_rx_rd_ptr[s] = bank_state[s].rx_rd_ptr;
+      assign sock_rx_base[s] = bank_state[s].rx_base;
+      assign sock_rx_size[s] = bank_state[s].rx_size;
+      assign sock_tx_req[s] = bank_desc[s].req && !settling[s];
+      assign sock_tx_flags[s] = bank_desc[s].flags;
+      assign sock_tx_seq[s] = bank_desc[s].seq;
+      assign sock_tx_wnd[s] = bank_desc[s].free;
+      assign sock_tx_len[s] = bank_desc[s].len;
+      assign sock_tx_ptr[s] = bank_state[s].tx_nxt_ptr;
+      assign sock_tx_base[s] = bank_state[s].tx_base;
+      assign sock_tx_size[s] = bank_state[s].tx_size;
+      assign sock_mss[s] = bank_state[s].local_mss;
+      assign sock_rtx_armed[s] = bank_state[s].rtx_armed;
+      assign sock_rtx_deadline[s] = bank_state[s].rtx_deadline;
+      assign sock_ka_armed[s] = bank_state[s].ka_armed;
+      assign sock_ka_deadline[s] = bank_state[s].ka_deadline;
+      assign sock_tw_armed[s] = bank_state[s].tw_armed;
+      assign sock_tw_deadline[s] = bank_state[s].tw_deadline;
+      assign sock_arp_req[s] = bank_state[s].state == ST_ARP_WAIT;
+      assign sock_irq[s] = |(bank_state[s].irq_flags & bank_state[s].irq_mask);
+    end
+  endgenerate
+
+  // HOST READ PORT
+  // The word is selected from the state read in the cycle of the request.
+  always_comb begin
+    sreg_rd_data = '0;
+    if (host_read && host_range) begin
+      case (host_addr)
+        SREG_STATUS: sreg_rd_data = {23'd0, cur.refused, 4'd0, cur.state};
+        SREG_IRQ: sreg_rd_data = {26'd0, cur.irq_flags};
+        SREG_IRQ_MASK: sreg_rd_data = {26'd0, cur.irq_mask};
+        SREG_LOCAL_PORT: sreg_rd_data = {16'd0, cur.local_port};
+        SREG_REMOTE_IP: sreg_rd_data = cur.remote_ip;
+        SREG_REMOTE_PORT: sreg_rd_data = {16'd0, cur.remote_port};
+        SREG_RX_REGION: sreg_rd_data = {21'd0, cur.rx_size, 3'd0, cur.rx_base};
+        SREG_TX_REGION: sreg_rd_data = {21'd0, cur.tx_size, 3'd0, cur.tx_base};
+        SREG_RX_WR_PTR: sreg_rd_data = {16'd0, cur.rx_wr_ptr};
+        SREG_RX_RD_PTR: sreg_rd_data = {16'd0, cur.rx_rd_ptr};
+        SREG_TX_WR_PTR: sreg_rd_data = {16'd0, cur.tx_wr_ptr};
+        SREG_TX_ACK_PTR: sreg_rd_data = {16'd0, cur.tx_una_ptr};
+        SREG_MSS: sreg_rd_data = {16'd0, cur.local_mss};
+        SREG_OPTIONS: sreg_rd_data = {24'd0, cur.retry_limit, 3'd0, cur.ka_enable};
+        SREG_SND_UNA: sreg_rd_data = cur.snd_una;
+        SREG_SND_NXT: sreg_rd_data = cur.snd_nxt;
+        SREG_RCV_NXT: sreg_rd_data = cur.rcv_nxt;
+        SREG_PEER_WND: sreg_rd_data = {16'd0, cur.snd_wnd};
+        default: sreg_rd_data = '0;
+      endcase
+    end
+  end
 
 endmodule

@@ -1,0 +1,145 @@
+// Fixed-priority grant of the five socket event sources onto one registered bus.
+module event_arbiter
+  import toe_pkg::*;
+#(
+  parameter int SOCKETS = 16
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  sock_event_t ev_parser,
+  input  logic ev_parser_valid,
+  output logic ev_parser_ready,
+  input  sock_event_t ev_builder,
+  input  logic ev_builder_valid,
+  output logic ev_builder_ready,
+  input  sock_event_t ev_arp,
+  input  logic ev_arp_valid,
+  output logic ev_arp_ready,
+  input  sock_event_t ev_host,
+  input  logic ev_host_valid,
+  output logic ev_host_ready,
+  input  sock_event_t ev_timer,
+  input  logic ev_timer_valid,
+  output logic ev_timer_ready,
+  input  logic [SOCKETS-1:0] busy,          // the socket is still being updated
+  input  logic read_hold,                   // the state read port serves the host this cycle
+  output logic grant,                       // an event is taken this cycle
+  output logic [SOCK_W-1:0] grant_socket,
+  output logic bus_valid,
+  output sock_event_t bus_ev
+);
+
+  // HOLDS
+  // A source waits while its socket is still being updated, so that the
+  // state read with its event and its checks are settled. An index past the
+  // last socket reads as socket 0; its event is taken and changes nothing.
+  localparam int IDX_W = $clog2(SOCKETS);
+
+  logic parser_hold;
+  logic builder_hold;
+  logic arp_hold;
+  logic host_hold;
+  logic timer_hold;
+
+  function automatic logic socket_busy(input logic [SOCK_W-1:0] socket, input logic [SOCKETS-1:0] flags);
+    logic [IDX_W-1:0] index;
+    index = (socket < SOCK_W'(SOCKETS)) ? IDX_W'(socket) : '0;
+    return flags[index];
+  endfunction
+
+  assign parser_hold = read_hold || socket_busy(ev_parser.socket, busy);
+  assign builder_hold = read_hold || socket_busy(ev_builder.socket, busy);
+  assign arp_hold = read_hold || socket_busy(ev_arp.socket, busy);
+  assign host_hold = read_hold || socket_busy(ev_host.socket, busy);
+  assign timer_hold = read_hold || socket_busy(ev_timer.socket, busy);
+
+  // GRANT
+  logic parser_go;
+  logic builder_go;
+  logic arp_go;
+  logic host_go;
+  logic timer_go;
+
+  assign parser_go = ev_parser_valid && !parser_hold;
+  assign builder_go = ev_builder_valid && !builder_hold;
+  assign arp_go = ev_arp_valid && !arp_hold;
+  assign host_go = ev_host_valid && !host_hold;
+  assign timer_go = ev_timer_valid && !timer_hold;
+
+  assign ev_parser_ready = parser_go;
+  assign ev_builder_ready = builder_go && !parser_go;
+  assign ev_arp_ready = arp_go && !parser_go && !builder_go;
+  assign ev_host_ready = host_go && !parser_go && !builder_go && !arp_go;
+  assign ev_timer_ready = timer_go && !parser_go && !builder_go && !arp_go && !host_go;
+
+  // SELECT
+  // Each source defines only some fields of the record. The others are
+  // dropped here, so that the select carries only what a kind uses.
+  sock_event_t from_parser;
+  sock_event_t from_builder;
+  sock_event_t from_arp;
+  sock_event_t from_host;
+  sock_event_t from_timer;
+  sock_event_t granted;
+
+  always_comb begin
+    from_parser = ev_parser;
+    from_parser.reg_addr = '0;
+    from_parser.data = '0;
+    from_builder = '0;
+    from_builder.kind = ev_builder.kind;
+    from_builder.socket = ev_builder.socket;
+    from_builder.flags = ev_builder.flags;
+    from_builder.seq = ev_builder.seq;
+    from_builder.len = ev_builder.len;
+    from_builder.data = ev_builder.data;
+    from_arp = '0;
+    from_arp.kind = ev_arp.kind;
+    from_arp.socket = ev_arp.socket;
+    from_host = '0;
+    from_host.kind = ev_host.kind;
+    from_host.socket = ev_host.socket;
+    from_host.reg_addr = ev_host.reg_addr;
+    from_host.data = ev_host.data;
+    from_timer = '0;
+    from_timer.kind = ev_timer.kind;
+    from_timer.socket = ev_timer.socket;
+    from_timer.data = {16'd0, ev_timer.data[15:0]};
+  end
+
+  always_comb begin
+    if (parser_go) begin
+      granted = from_parser;
+    end else if (builder_go) begin
+      granted = from_builder;
+    end else if (arp_go) begin
+      granted = from_arp;
+    end else if (host_go) begin
+      granted = from_host;
+    end else begin
+      granted = from_timer;
+    end
+  end
+
+  // BUS REGISTER
+  logic any_valid;
+
+  assign any_valid = parser_go || builder_go || arp_go || host_go || timer_go;
+  assign grant = any_valid;
+  assign grant_socket = granted.socket;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid <= 1'b0;
+    end else begin
+      bus_valid <= any_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (any_valid) begin
+      bus_ev <= granted;
+    end
+  end
+
+endmodule

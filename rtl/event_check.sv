@@ -1,0 +1,76 @@
+// Acknowledgement and sequence checks of a waiting segment against its socket, registered with the bus.
+module event_check
+  import toe_pkg::*;
+#(
+  parameter int SOCKETS = 16
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  sock_event_t ev_parser,
+  input  logic [SOCKETS-1:0][31:0] snd_una,
+  input  logic [SOCKETS-1:0][31:0] snd_nxt,
+  input  logic [SOCKETS-1:0][31:0] rcv_nxt,
+  input  logic [SOCKETS-1:0][15:0] rx_free,
+  output logic chk_ack_is_una,
+  output logic chk_ack_is_nxt,
+  output logic chk_ack_old,
+  output logic chk_ack_ahead,
+  output logic [16:0] chk_ack_delta,        // ack - snd_una
+  output logic chk_seq_is_rcv,
+  output logic chk_in_window                // seq lies in the receive window
+);
+
+  localparam int IDX_W = $clog2(SOCKETS);
+
+  // ADDRESSED SOCKET
+  logic [IDX_W-1:0] socket;
+  logic [31:0] una;
+  logic [31:0] nxt;
+  logic [31:0] rcv;
+  logic [15:0] free;
+
+  assign socket = (ev_parser.socket < SOCK_W'(SOCKETS)) ? IDX_W'(ev_parser.socket) : '0;
+  assign una = snd_una[socket];
+  assign nxt = snd_nxt[socket];
+  assign rcv = rcv_nxt[socket];
+  assign free = rx_free[socket];
+
+  // DIFFERENCES
+  // In-window is seq - rcv_nxt < free, taken as the sign of one
+  // three-operand difference, so that no compare follows a subtraction.
+  logic [31:0] ack_minus_una;
+  logic [31:0] ack_minus_nxt;
+  logic [31:0] seq_minus_rcv;
+  logic [31:0] seq_past_window;
+
+  assign ack_minus_una = ev_parser.ack - una;
+  assign ack_minus_nxt = ev_parser.ack - nxt;
+  assign seq_minus_rcv = ev_parser.seq - rcv;
+  assign seq_past_window = ev_parser.seq - rcv - {16'd0, free};
+
+  // CHECK REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chk_ack_is_una <= 1'b0;
+      chk_ack_is_nxt <= 1'b0;
+      chk_ack_old <= 1'b0;
+      chk_ack_ahead <= 1'b0;
+      chk_ack_delta <= '0;
+      chk_seq_is_rcv <= 1'b0;
+      chk_in_window <= 1'b0;
+    end else begin
+      chk_ack_is_una <= ev_parser.ack == una;
+      chk_ack_is_nxt <= ev_parser.ack == nxt;
+      chk_ack_old <= ack_minus_una[31];
+      chk_ack_ahead <= !ack_minus_nxt[31] && ev_parser.ack != nxt;
+      chk_ack_delta <= ack_minus_una[16:0];
+      chk_seq_is_rcv <= ev_parser.seq == rcv;
+      if (free == '0) begin
+        chk_in_window <= ev_parser.seq == rcv;
+      end else begin
+        chk_in_window <= !seq_minus_rcv[31] && seq_past_window[31];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1023 @@
+// Unit test of the socket array and the timer scan, driven on the event bus.
+`timescale 1ns / 1ps
+module socket_array_tb;
+  import toe_pkg::*;
+
+  parameter int SOCKETS = 16;
+
+  localparam logic [15:0] RTO = 16'd20;
+  localparam logic [15:0] KEEPALIVE = 16'd60;
+  localparam logic [31:0] PEER_IP = 32'h0A00_0001;
+  localparam int TICK_DIV = 4;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic scan_en = 1'b0;
+
+  always #4 clk = ~clk;
+
+  // ---------------------------------------------------------------------------
+  // DUT
+  sock_event_t ev_parser = '0;
+  logic ev_parser_valid = 1'b0;
+  logic ev_parser_ready;
+  sock_event_t ev_builder = '0;
+  logic ev_builder_valid = 1'b0;
+  logic ev_builder_ready;
+  sock_event_t ev_arp = '0;
+  logic ev_arp_valid = 1'b0;
+  logic ev_arp_ready;
+  sock_event_t ev_host = '0;
+  logic ev_host_valid = 1'b0;
+  logic ev_host_ready;
+  sock_event_t ev_timer;
+  logic ev_timer_valid;
+  logic ev_timer_ready;
+  logic sreg_rd_valid = 1'b0;
+  logic [SOCK_W-1:0] sreg_rd_socket = '0;
+  logic [5:0] sreg_rd_addr = '0;
+  logic [31:0] sreg_rd_data;
+  logic tick;
+  logic [15:0] tick_now;
+  logic [SOCKETS-1:0][3:0] sock_state;
+  logic [SOCKETS-1:0][15:0] sock_local_port;
+  logic [SOCKETS-1:0][31:0] sock_remote_ip;
+  logic [SOCKETS-1:0][15:0] sock_remote_port;
+  logic [SOCKETS-1:0][31:0] sock_rcv_nxt;
+  logic [SOCKETS-1:0][15:0] sock_rx_wr_ptr;
+  logic [SOCKETS-1:0][15:0] sock_rx_rd_ptr;
+  logic [SOCKETS-1:0][4:0] sock_rx_base;
+  logic [SOCKETS-1:0][2:0] sock_rx_size;
+  logic [SOCKETS-1:0] sock_tx_req;
+  logic [SOCKETS-1:0][7:0] sock_tx_flags;
+  logic [SOCKETS-1:0][31:0] sock_tx_seq;
+  logic [SOCKETS-1:0][15:0] sock_tx_wnd;
+  logic [SOCKETS-1:0][10:0] sock_tx_len;
+  logic [SOCKETS-1:0][15:0] sock_tx_ptr;
+  logic [SOCKETS-1:0][4:0] sock_tx_base;
+  logic [SOCKETS-1:0][2:0] sock_tx_size;
+  logic [SOCKETS-1:0][15:0] sock_mss;
+  logic [SOCKETS-1:0] sock_rtx_armed;
+  logic [SOCKETS-1:0][15:0] sock_rtx_deadline;
+  logic [SOCKETS-1:0] sock_ka_armed;
+  logic [SOCKETS-1:0][15:0] sock_ka_deadline;
+  logic [SOCKETS-1:0] sock_tw_armed;
+  logic [SOCKETS-1:0][15:0] sock_tw_deadline;
+  logic [SOCKETS-1:0] sock_arp_req;
+  logic [SOCKETS-1:0] sock_irq;
+
+  socket_array #(.SOCKETS(SOCKETS)) u_array (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .tick_now           (tick_now),
+    .ev_parser          (ev_parser),
+    .ev_parser_valid    (ev_parser_valid),
+    .ev_parser_ready    (ev_parser_ready),
+    .ev_builder         (ev_builder),
+    .ev_builder_valid   (ev_builder_valid),
+    .ev_builder_ready   (ev_builder_ready),
+    .ev_arp             (ev_arp),
+    .ev_arp_valid       (ev_arp_valid),
+    .ev_arp_ready       (ev_arp_ready),
+    .ev_host            (ev_host),
+    .ev_host_valid      (ev_host_valid),
+    .ev_host_ready      (ev_host_ready),
+    .ev_timer           (ev_timer),
+    .ev_timer_valid     (ev_timer_valid),
+    .ev_timer_ready     (ev_timer_ready),
+    .sreg_rd_valid      (sreg_rd_valid),
+    .sreg_rd_socket     (sreg_rd_socket),
+    .sreg_rd_addr       (sreg_rd_addr),
+    .sreg_rd_data       (sreg_rd_data),
+    .sock_state         (sock_state),
+    .sock_local_port    (sock_local_port),
+    .sock_remote_ip     (sock_remote_ip),
+    .sock_remote_port   (sock_remote_port),
+    .sock_rcv_nxt       (sock_rcv_nxt),
+    .sock_rx_wr_ptr     (sock_rx_wr_ptr),
+    .sock_rx_rd_ptr     (sock_rx_rd_ptr),
+    .sock_rx_base       (sock_rx_base),
+    .sock_rx_size       (sock_rx_size),
+    .sock_tx_req        (sock_tx_req),
+    .sock_tx_flags      (sock_tx_flags),
+    .sock_tx_seq        (sock_tx_seq),
+    .sock_tx_wnd        (sock_tx_wnd),
+    .sock_tx_len        (sock_tx_len),
+    .sock_tx_ptr        (sock_tx_ptr),
+    .sock_tx_base       (sock_tx_base),
+    .sock_tx_size       (sock_tx_size),
+    .sock_mss           (sock_mss),
+    .sock_rtx_armed     (sock_rtx_armed),
+    .sock_rtx_deadline  (sock_rtx_deadline),
+    .sock_ka_armed      (sock_ka_armed),
+    .sock_ka_deadline   (sock_ka_deadline),
+    .sock_tw_armed      (sock_tw_armed),
+    .sock_tw_deadline   (sock_tw_deadline),
+    .sock_arp_req       (sock_arp_req),
+    .sock_irq           (sock_irq)
+  );
+
+  timer_scan #(.SOCKETS(SOCKETS)) u_timer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cfg_tick_div       (24'(TICK_DIV)),
+    .tick               (tick),
+    .tick_now           (tick_now),
+    .sock_rtx_armed     (sock_rtx_armed),
+    .sock_rtx_deadline  (sock_rtx_deadline),
+    .sock_ka_armed      (sock_ka_armed),
+    .sock_ka_deadline   (sock_ka_deadline),
+    .sock_tw_armed      (sock_tw_armed),
+    .sock_tw_deadline   (sock_tw_deadline),
+    .ev                 (ev_timer),
+    .ev_valid           (ev_timer_valid),
+    .ev_ready           (ev_timer_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // CHECKING
+  int errors = 0;
+  int checks = 0;
+
+  task automatic expect_value(input string what, input logic [31:0] got, input logic [31:0] want);
+    checks++;
+    if (got !== want) begin
+      $display("FAIL %s: got %h want %h at %0t", what, got, want, $time);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_true(input string what, input logic condition);
+    checks++;
+    if (condition !== 1'b1) begin
+      $display("FAIL %s at %0t", what, $time);
+      errors++;
+    end
+  endtask
+
+  task automatic settle(input int cycles = 6);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SOURCES
+  // Every source drives after a falling edge and looks at its ready one step
+  // later, so the rising edge that follows takes the event.
+  task automatic post_parser(input sock_event_t e);
+    @(negedge clk);
+    ev_parser = e;
+    ev_parser_valid = 1'b1;
+    #1;
+    while (!ev_parser_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    ev_parser_valid = 1'b0;
+  endtask
+
+  task automatic post_host(input sock_event_t e);
+    @(negedge clk);
+    ev_host = e;
+    ev_host_valid = 1'b1;
+    #1;
+    while (!ev_host_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    ev_host_valid = 1'b0;
+  endtask
+
+  task automatic post_arp(input sock_event_t e);
+    @(negedge clk);
+    ev_arp = e;
+    ev_arp_valid = 1'b1;
+    #1;
+    while (!ev_arp_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    ev_arp_valid = 1'b0;
+  endtask
+
+  task automatic host_write(input int socket, input logic [5:0] register, input logic [31:0] data);
+    sock_event_t e;
+    e = '0;
+    e.kind = EV_HOST_WRITE;
+    e.socket = SOCK_W'(socket);
+    e.reg_addr = register;
+    e.data = data;
+    post_host(e);
+    settle();
+  endtask
+
+  task automatic host_command(input int socket, input logic [3:0] command);
+    sock_event_t e;
+    e = '0;
+    e.kind = EV_HOST_CMD;
+    e.socket = SOCK_W'(socket);
+    e.data = {28'd0, command};
+    post_host(e);
+    settle();
+  endtask
+
+  task automatic host_read(input int socket, input logic [5:0] register, output logic [31:0] data);
+    @(negedge clk);
+    sreg_rd_valid = 1'b1;
+    sreg_rd_socket = SOCK_W'(socket);
+    sreg_rd_addr = register;
+    @(negedge clk);
+    sreg_rd_valid = 1'b0;
+    data = sreg_rd_data;
+  endtask
+
+  task automatic expect_register(input string what, input int socket, input logic [5:0] register,
+                                 input logic [31:0] want);
+    logic [31:0] data;
+    host_read(socket, register, data);
+    expect_value(what, data, want);
+  endtask
+
+  task automatic arp_done(input int socket);
+    sock_event_t e;
+    e = '0;
+    e.kind = EV_ARP_DONE;
+    e.socket = SOCK_W'(socket);
+    post_arp(e);
+    settle();
+  endtask
+
+  // The parser's accept rule: in order, and the payload fits the free space.
+  task automatic peer_segment(input int socket, input logic [7:0] flags, input logic [31:0] seq,
+                              input logic [31:0] ack, input logic [15:0] wnd, input logic [15:0] len,
+                              input logic [15:0] mss = 16'd0, input logic [15:0] port = 16'd5555);
+    sock_event_t e;
+    logic [15:0] size;
+    logic [15:0] used;
+    size = (sock_rx_size[socket] == '0) ? 16'd0 : 16'h0200 << sock_rx_size[socket];
+    used = sock_rx_wr_ptr[socket] - sock_rx_rd_ptr[socket];
+    e = '0;
+    e.kind = EV_RX_SEG;
+    e.socket = SOCK_W'(socket);
+    e.flags = flags;
+    e.seq = seq;
+    e.ack = ack;
+    e.wnd = wnd;
+    e.len = len;
+    e.accept = len != 0 && seq == sock_rcv_nxt[socket] && len <= size - used;
+    e.mss = mss;
+    e.remote_ip = PEER_IP;
+    e.remote_port = port;
+    post_parser(e);
+    settle();
+  endtask
+
+  localparam logic [7:0] F_FIN = 8'h01;
+  localparam logic [7:0] F_SYN = 8'h02;
+  localparam logic [7:0] F_RST = 8'h04;
+  localparam logic [7:0] F_PSH = 8'h08;
+  localparam logic [7:0] F_ACK = 8'h10;
+
+  // ---------------------------------------------------------------------------
+  // BUILDER MODEL
+  // It copies a requesting socket's descriptor, takes a while to build, and
+  // reports the segment. A test can hold it between the copy and the report.
+  typedef struct {
+    int socket;
+    logic [7:0] flags;
+    logic [31:0] seq;
+    logic [31:0] ack;
+    logic [10:0] len;
+    logic [15:0] wnd;
+    logic [15:0] ptr;
+    logic [15:0] tick;
+  } segment_t;
+
+  segment_t sent [$];
+  bit builder_on = 1'b1;
+  bit builder_pause = 1'b0;                 // hold after the next copy
+  bit builder_paused = 1'b0;
+  int builder_last = SOCKETS - 1;
+  int build_cycles = 12;
+
+  initial begin
+    segment_t g;
+    sock_event_t e;
+    int pick;
+    forever begin
+      @(negedge clk);
+      pick = -1;
+      if (builder_on) begin
+        for (int k = 1; k <= SOCKETS; k++) begin
+          int i;
+          i = (builder_last + k) % SOCKETS;
+          if (pick < 0 && sock_tx_req[i]) begin
+            pick = i;
+          end
+        end
+      end
+      if (pick >= 0) begin
+        builder_last = pick;
+        g.socket = pick;
+        g.flags = sock_tx_flags[pick];
+        g.seq = sock_tx_seq[pick];
+        g.ack = sock_rcv_nxt[pick];
+        g.len = sock_tx_len[pick];
+        g.wnd = sock_tx_wnd[pick];
+        g.ptr = sock_tx_ptr[pick];
+        g.tick = tick_now;
+        repeat (build_cycles) @(negedge clk);
+        if (builder_pause) begin
+          builder_paused = 1'b1;
+          while (builder_pause) begin
+            @(negedge clk);
+          end
+          builder_paused = 1'b0;
+        end
+        sent.push_back(g);
+        e = '0;
+        e.kind = EV_TX_SENT;
+        e.socket = SOCK_W'(pick);
+        e.flags = g.flags;
+        e.seq = g.seq;
+        e.len = {5'd0, g.len};
+        e.data = {RTO, KEEPALIVE};
+        ev_builder = e;
+        ev_builder_valid = 1'b1;
+        #1;
+        while (!ev_builder_ready) begin
+          @(negedge clk);
+          #1;
+        end
+        @(negedge clk);
+        ev_builder_valid = 1'b0;
+        @(negedge clk);
+      end
+    end
+  end
+
+  // Wait for the next segment of a socket, or fail after a number of cycles.
+  task automatic next_segment(input int socket, output segment_t g, input int limit = 4000);
+    int waited;
+    int found;
+    waited = 0;
+    found = -1;
+    while (found < 0 && waited < limit) begin
+      foreach (sent[k]) begin
+        if (found < 0 && sent[k].socket == socket) begin
+          found = k;
+        end
+      end
+      if (found < 0) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    if (found < 0) begin
+      $display("FAIL no segment from socket %0d within %0d cycles at %0t", socket, limit, $time);
+      errors++;
+      g.socket = -1;
+      g.flags = '0;
+      g.seq = '0;
+      g.ack = '0;
+      g.len = '0;
+      g.wnd = '0;
+      g.ptr = '0;
+      g.tick = '0;
+    end else begin
+      g = sent[found];
+      sent.delete(found);
+    end
+  endtask
+
+  task automatic expect_segment(input string what, input int socket, input logic [7:0] flags,
+                                input logic [31:0] seq, input logic [10:0] len, output segment_t g);
+    next_segment(socket, g);
+    expect_value({what, " flags"}, {24'd0, g.flags}, {24'd0, flags});
+    expect_value({what, " seq"}, g.seq, seq);
+    expect_value({what, " len"}, {21'd0, g.len}, {21'd0, len});
+  endtask
+
+  task automatic expect_quiet(input string what, input int socket, input int cycles);
+    int count;
+    settle(cycles);
+    count = 0;
+    foreach (sent[k]) begin
+      if (sent[k].socket == socket) begin
+        count++;
+      end
+    end
+    expect_value({what, ": no segment"}, count, 0);
+  endtask
+
+  task automatic expect_state(input string what, input int socket, input logic [3:0] state);
+    expect_value({what, " state"}, {28'd0, sock_state[socket]}, {28'd0, state});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // CONNECTION HELPERS
+  task automatic configure(input int socket, input logic [15:0] port, input logic [31:0] options);
+    host_write(socket, SREG_LOCAL_PORT, {16'd0, port});
+    host_write(socket, SREG_RX_REGION, {21'd0, 3'd2, 3'd0, 5'(2 * socket)});
+    host_write(socket, SREG_TX_REGION, {21'd0, 3'd1, 3'd0, 5'(2 * socket + 1)});
+    host_write(socket, SREG_IRQ_MASK, 32'h3F);
+    host_write(socket, SREG_OPTIONS, options);
+  endtask
+
+  // Passive open to ESTABLISHED; returns our ISS and the peer's next seq.
+  task automatic passive_open(input int socket, input logic [15:0] port, input logic [31:0] peer_iss,
+                              input logic [15:0] peer_wnd, output logic [31:0] iss);
+    segment_t g;
+    configure(socket, port, 32'h0000_0030);
+    host_command(socket, CMD_LISTEN);
+    expect_state("listen", socket, ST_LISTEN);
+    peer_segment(socket, F_SYN, peer_iss, 32'd0, peer_wnd, 16'd0, 16'd1000, 16'(5000 + socket));
+    expect_state("syn to listener", socket, ST_SYN_RCVD);
+    next_segment(socket, g);
+    expect_value("syn-ack flags", {24'd0, g.flags}, {24'd0, F_SYN | F_ACK});
+    expect_value("syn-ack ack", g.ack, peer_iss + 1);
+    iss = g.seq;
+    peer_segment(socket, F_ACK, peer_iss + 1, iss + 1, peer_wnd, 16'd0);
+    expect_state("handshake done", socket, ST_ESTABLISHED);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TESTS
+  // Each test takes its own socket numbers, folded into the array's size, and
+  // leaves them closed with nothing queued.
+  function automatic int slot(input int n);
+    return n % SOCKETS;
+  endfunction
+
+  task automatic cleanup(input int s);
+    host_command(s, CMD_ABORT);
+    settle(100);
+    for (int k = sent.size() - 1; k >= 0; k--) begin
+      if (sent[k].socket == s) begin
+        sent.delete(k);
+      end
+    end
+    host_write(s, SREG_IRQ, 32'h3F);
+    host_write(s, SREG_LOCAL_PORT, 32'd0);
+  endtask
+  logic [31:0] value;
+  logic [31:0] iss;
+  logic [31:0] peer;
+  segment_t g;
+  segment_t g2;
+
+  task automatic test_passive_open_and_data();
+    int s;
+    s = slot(1);
+    $display("test: passive open, data both ways, peer closes first");
+    configure(s, 16'd80, 32'h0000_0030);
+    host_command(s, CMD_LISTEN);
+    expect_state("listen", s, ST_LISTEN);
+    expect_register("status after listen", s, SREG_STATUS, {28'd0, ST_LISTEN});
+
+    // SYN TO THE LISTENER
+    peer = 32'hFFFF_FF00;
+    peer_segment(s, F_SYN, peer, 32'd0, 16'd4000, 16'd0, 16'd1000, 16'd5555);
+    expect_state("syn", s, ST_SYN_RCVD);
+    expect_value("remote ip", sock_remote_ip[s], PEER_IP);
+    expect_value("remote port", {16'd0, sock_remote_port[s]}, 32'd5555);
+    expect_value("rcv_nxt after syn", sock_rcv_nxt[s], peer + 1);
+    next_segment(s, g);
+    expect_value("syn-ack flags", {24'd0, g.flags}, {24'd0, F_SYN | F_ACK});
+    expect_value("syn-ack len", {21'd0, g.len}, 32'd0);
+    expect_value("syn-ack window", {16'd0, g.wnd}, 32'd2048);
+    iss = g.seq;
+    settle();
+    expect_register("snd_nxt after syn-ack", s, SREG_SND_NXT, iss + 1);
+    expect_true("rtx armed after syn-ack", sock_rtx_armed[s]);
+
+    // THIRD SEGMENT
+    peer = peer + 1;
+    peer_segment(s, F_ACK, peer, iss + 1, 16'd4000, 16'd0);
+    expect_state("established", s, ST_ESTABLISHED);
+    expect_register("irq connected", s, SREG_IRQ, 32'h01);
+    expect_true("irq line", sock_irq[s]);
+    expect_true("rtx disarmed", !sock_rtx_armed[s]);
+    host_write(s, SREG_IRQ, 32'h01);
+    expect_register("irq cleared", s, SREG_IRQ, 32'h00);
+
+    // DATA FROM THE PEER
+    peer_segment(s, F_ACK | F_PSH, peer, iss + 1, 16'd4000, 16'd100);
+    expect_value("rcv_nxt after data", sock_rcv_nxt[s], peer + 100);
+    expect_value("rx_wr after data", {16'd0, sock_rx_wr_ptr[s]}, 32'd100);
+    expect_register("irq received", s, SREG_IRQ, 32'h02);
+    expect_segment("ack of data", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("ack number", g.ack, peer + 100);
+    expect_value("advertised window", {16'd0, g.wnd}, 32'd1948);
+    peer = peer + 100;
+
+    // DUPLICATE AND OUT OF ORDER
+    peer_segment(s, F_ACK | F_PSH, peer - 100, iss + 1, 16'd4000, 16'd100);
+    expect_value("duplicate not taken", sock_rcv_nxt[s], peer);
+    expect_segment("ack of duplicate", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("ack of duplicate number", g.ack, peer);
+    peer_segment(s, F_ACK | F_PSH, peer + 50, iss + 1, 16'd4000, 16'd10);
+    expect_value("out of order not taken", sock_rcv_nxt[s], peer);
+    expect_segment("ack of gap", s, F_ACK, iss + 1, 11'd0, g);
+    peer_segment(s, F_ACK, peer + 20000, iss + 1, 16'd4000, 16'd0);
+    expect_segment("ack of a bare ACK outside the window", s, F_ACK, iss + 1, 11'd0, g);
+    peer_segment(s, F_ACK, peer, iss + 1, 16'd4000, 16'd0);
+    expect_quiet("a bare ACK in the window draws nothing", s, 40);
+
+    // HOST READS AND WINDOW UPDATE
+    // 2048 bytes of region: fill to 1900 used so the window falls below one MSS.
+    peer_segment(s, F_ACK, peer, iss + 1, 16'd4000, 16'd1000);
+    expect_segment("ack 1000", s, F_ACK, iss + 1, 11'd0, g);
+    peer = peer + 1000;
+    peer_segment(s, F_ACK, peer, iss + 1, 16'd4000, 16'd800);
+    expect_segment("ack 800", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("window 148", {16'd0, g.wnd}, 32'd148);
+    peer = peer + 800;
+    host_write(s, SREG_RX_RD_PTR, 32'd500);
+    expect_quiet("no update below one MSS", s, 60);
+    host_write(s, SREG_RX_RD_PTR, 32'd1900);
+    expect_segment("window update", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("window after read", {16'd0, g.wnd}, 32'd2048);
+
+    // DATA TO THE PEER
+    host_write(s, SREG_TX_WR_PTR, 32'd300);
+    host_command(s, CMD_SEND);
+    expect_register("send accepted", s, SREG_STATUS, {28'd0, ST_ESTABLISHED});
+    expect_segment("first data", s, F_ACK | F_PSH, iss + 1, 11'd300, g);
+    expect_value("first data pointer", {16'd0, g.ptr}, 32'd0);
+    peer_segment(s, F_ACK, peer, iss + 301, 16'd4000, 16'd0);
+    expect_register("tx ack pointer", s, SREG_TX_ACK_PTR, 32'd300);
+    expect_register("irq sent", s, SREG_IRQ, 32'h06);
+    expect_true("rtx disarmed when all acked", !sock_rtx_armed[s]);
+
+    // SEGMENTS LIMITED BY THE PEER'S MSS AND WINDOW
+    host_write(s, SREG_TX_WR_PTR, 32'd2800);
+    expect_segment("mss segment 1", s, F_ACK | F_PSH, iss + 301, 11'd1000, g);
+    expect_segment("mss segment 2", s, F_ACK | F_PSH, iss + 1301, 11'd1000, g);
+    expect_value("mss segment 2 pointer", {16'd0, g.ptr}, 32'd1300);
+    expect_segment("tail segment", s, F_ACK | F_PSH, iss + 2301, 11'd500, g);
+    peer_segment(s, F_ACK, peer, iss + 1301, 16'd500, 16'd0);
+    expect_register("partial ack", s, SREG_SND_UNA, iss + 1301);
+    expect_true("rtx restarted", sock_rtx_armed[s]);
+    peer_segment(s, F_ACK, peer, iss + 2801, 16'd4000, 16'd0);
+    expect_register("all acked", s, SREG_TX_ACK_PTR, 32'd2800);
+
+    // THE PEER CLOSES FIRST
+    peer_segment(s, F_FIN | F_ACK, peer, iss + 2801, 16'd4000, 16'd0);
+    expect_state("close wait", s, ST_CLOSE_WAIT);
+    expect_value("rcv_nxt after fin", sock_rcv_nxt[s], peer + 1);
+    expect_true("irq peer closed", sock_irq[s]);
+    expect_segment("ack of fin", s, F_ACK, iss + 2801, 11'd0, g);
+    expect_value("ack of fin number", g.ack, peer + 1);
+    host_command(s, CMD_CLOSE);
+    expect_state("last ack", s, ST_LAST_ACK);
+    expect_segment("our fin", s, F_FIN | F_ACK, iss + 2801, 11'd0, g);
+    peer_segment(s, F_ACK, peer + 1, iss + 2802, 16'd4000, 16'd0);
+    expect_state("closed after last ack", s, ST_CLOSED);
+    expect_register("closed status", s, SREG_STATUS, 32'd0);
+    cleanup(s);
+  endtask
+
+  task automatic test_active_open_and_close();
+    int s;
+    s = slot(2);
+    $display("test: active open, we close first, TIME_WAIT");
+    configure(s, 16'd4321, 32'h0000_0030);
+    host_write(s, SREG_REMOTE_IP, PEER_IP);
+    host_write(s, SREG_REMOTE_PORT, 32'd80);
+    host_command(s, CMD_CONNECT);
+    expect_state("arp wait", s, ST_ARP_WAIT);
+    expect_true("arp request", sock_arp_req[s]);
+    arp_done(s);
+    expect_state("syn sent", s, ST_SYN_SENT);
+    next_segment(s, g);
+    expect_value("syn flags", {24'd0, g.flags}, {24'd0, F_SYN});
+    iss = g.seq;
+    peer = 32'h1234_0000;
+
+    // A SYN-ACK WITH THE WRONG ACK IS DROPPED, THE RIGHT ONE OPENS
+    peer_segment(s, F_SYN | F_ACK, peer, iss + 7, 16'd3000, 16'd0, 16'd400, 16'd80);
+    expect_state("bad syn-ack dropped", s, ST_SYN_SENT);
+    peer_segment(s, F_SYN | F_ACK, peer, iss + 1, 16'd3000, 16'd0, 16'd400, 16'd80);
+    expect_state("established", s, ST_ESTABLISHED);
+    expect_segment("ack of syn-ack", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("ack of syn-ack number", g.ack, peer + 1);
+    peer = peer + 1;
+
+    // PEER MSS LIMITS THE SEGMENT
+    host_write(s, SREG_TX_WR_PTR, 32'd1000);
+    expect_segment("peer mss segment", s, F_ACK | F_PSH, iss + 1, 11'd400, g);
+    expect_segment("peer mss segment 2", s, F_ACK | F_PSH, iss + 401, 11'd400, g);
+    expect_segment("peer mss segment 3", s, F_ACK | F_PSH, iss + 801, 11'd200, g);
+    peer_segment(s, F_ACK, peer, iss + 1001, 16'd3000, 16'd0);
+
+    // WE CLOSE FIRST
+    host_command(s, CMD_CLOSE);
+    expect_state("fin wait 1", s, ST_FIN_WAIT_1);
+    expect_segment("fin", s, F_FIN | F_ACK, iss + 1001, 11'd0, g);
+    peer_segment(s, F_ACK, peer, iss + 1002, 16'd3000, 16'd0);
+    expect_state("fin wait 2", s, ST_FIN_WAIT_2);
+    expect_true("fin wait 2 timer", sock_tw_armed[s]);
+    peer_segment(s, F_ACK | F_PSH, peer, iss + 1002, 16'd3000, 16'd20);
+    expect_value("data in fin wait 2", {16'd0, sock_rx_wr_ptr[s]}, 32'd20);
+    expect_segment("ack in fin wait 2", s, F_ACK, iss + 1002, 11'd0, g);
+    peer = peer + 20;
+    peer_segment(s, F_FIN | F_ACK, peer, iss + 1002, 16'd3000, 16'd0);
+    expect_state("time wait", s, ST_TIME_WAIT);
+    expect_segment("ack of fin", s, F_ACK, iss + 1002, 11'd0, g);
+    expect_value("ack of fin number", g.ack, peer + 1);
+
+    // RETRANSMITTED FIN IN TIME_WAIT IS ACKNOWLEDGED
+    peer_segment(s, F_FIN | F_ACK, peer, iss + 1002, 16'd3000, 16'd0);
+    value = {16'd0, tick_now};
+    expect_segment("ack of repeated fin", s, F_ACK, iss + 1002, 11'd0, g);
+    expect_state("still time wait", s, ST_TIME_WAIT);
+    while (sock_state[s] == ST_TIME_WAIT) begin
+      @(negedge clk);
+    end
+    expect_state("time wait over", s, ST_CLOSED);
+    expect_true("time wait lasted four timeouts", 16'(tick_now - value[15:0]) >= 4 * RTO - 2
+                && 16'(tick_now - value[15:0]) <= 4 * RTO + 16'(SOCKETS / TICK_DIV) + 3);
+    expect_value("no irq at the end of time wait", {26'd0, sock_irq[s]}, 32'd1);
+    cleanup(s);
+  endtask
+
+  task automatic test_retransmission();
+    int s;
+    logic [15:0] sent_tick [5];
+    s = slot(3);
+    $display("test: retransmission with backoff and the retry limit");
+    passive_open(s, 16'd81, 32'd7000, 16'd5000, iss);
+    host_write(s, SREG_OPTIONS, 32'h0000_0030);
+    host_write(s, SREG_TX_WR_PTR, 32'd200);
+    expect_segment("original", s, F_ACK | F_PSH, iss + 1, 11'd200, g);
+    sent_tick[0] = g.tick;
+    for (int r = 1; r <= 3; r++) begin
+      expect_segment($sformatf("retransmission %0d", r), s, F_ACK | F_PSH, iss + 1, 11'd200, g);
+      sent_tick[r] = g.tick;
+    end
+    expect_true("backoff doubles 1", 16'(sent_tick[2] - sent_tick[1]) > 16'(sent_tick[1] - sent_tick[0]) + RTO / 2);
+    expect_true("backoff doubles 2", 16'(sent_tick[3] - sent_tick[2]) > 16'(sent_tick[2] - sent_tick[1]) + RTO);
+    expect_register("retry count reached", s, SREG_STATUS, {28'd0, ST_ESTABLISHED});
+    next_segment(s, g, 20000);
+    expect_value("rst after the limit flags", {24'd0, g.flags}, {24'd0, F_RST});
+    expect_value("rst seq is snd_nxt", g.seq, iss + 201);
+    expect_state("closed by timeout", s, ST_CLOSED);
+    expect_register("timeout irq", s, SREG_IRQ, 32'h21);
+    expect_quiet("nothing after the rst", s, 300);
+    cleanup(s);
+  endtask
+
+  task automatic test_ack_resets_backoff();
+    int s;
+    s = slot(4);
+    $display("test: an ACK of new data resets the backoff");
+    passive_open(s, 16'd82, 32'd100, 16'd5000, iss);
+    host_write(s, SREG_TX_WR_PTR, 32'd100);
+    expect_segment("original", s, F_ACK | F_PSH, iss + 1, 11'd100, g);
+    expect_segment("retransmission", s, F_ACK | F_PSH, iss + 1, 11'd100, g);
+    peer_segment(s, F_ACK, 32'd101, iss + 51, 16'd5000, 16'd0);
+    expect_register("partial ack moves snd_una", s, SREG_SND_UNA, iss + 51);
+    expect_register("partial ack moves the pointer", s, SREG_TX_ACK_PTR, 32'd50);
+    expect_segment("resend from the ack", s, F_ACK | F_PSH, iss + 51, 11'd50, g);
+    expect_value("resend pointer", {16'd0, g.ptr}, 32'd50);
+    peer_segment(s, F_ACK, 32'd101, iss + 101, 16'd5000, 16'd0);
+    expect_true("all acked", !sock_rtx_armed[s]);
+    host_command(s, CMD_ABORT);
+    expect_segment("abort rst", s, F_RST, iss + 101, 11'd0, g);
+    cleanup(s);
+  endtask
+
+  task automatic test_zero_window();
+    int s;
+    int probes;
+    s = slot(5);
+    $display("test: zero-window probe with a lost window update");
+    passive_open(s, 16'd83, 32'd9000, 16'd5000, iss);
+    host_write(s, SREG_OPTIONS, 32'h0000_0020);
+    host_write(s, SREG_TX_WR_PTR, 32'd100);
+    expect_segment("data before the window closes", s, F_ACK | F_PSH, iss + 1, 11'd100, g);
+    peer_segment(s, F_ACK, 32'd9001, iss + 101, 16'd0, 16'd0);
+    expect_true("probe timer runs", !sock_rtx_armed[s]);
+    host_write(s, SREG_TX_WR_PTR, 32'd400);
+    expect_true("probe timer armed by new data", sock_rtx_armed[s]);
+    expect_quiet("nothing sent into a zero window", s, 40);
+
+    // PROBES, ANSWERED WITH A ZERO WINDOW, NEVER RUN OUT
+    for (probes = 0; probes < 4; probes++) begin
+      expect_segment($sformatf("probe %0d", probes), s, F_ACK | F_PSH, iss + 101, 11'd1, g);
+      peer_segment(s, F_ACK, 32'd9001, iss + 101, 16'd0, 16'd0);
+    end
+    expect_state("probed past the retry limit", s, ST_ESTABLISHED);
+
+    // THE WINDOW UPDATE IS LOST, THE NEXT PROBE FINDS THE WINDOW OPEN
+    expect_segment("probe after lost update", s, F_ACK | F_PSH, iss + 101, 11'd1, g);
+    peer_segment(s, F_ACK, 32'd9001, iss + 102, 16'd1000, 16'd0);
+    expect_segment("rest of the data", s, F_ACK | F_PSH, iss + 102, 11'd299, g);
+    expect_value("rest pointer", {16'd0, g.ptr}, 32'd101);
+    peer_segment(s, F_ACK, 32'd9001, iss + 401, 16'd1000, 16'd0);
+    expect_register("all data acked", s, SREG_TX_ACK_PTR, 32'd400);
+    expect_true("timer stopped", !sock_rtx_armed[s]);
+    cleanup(s);
+  endtask
+
+  task automatic test_keepalive();
+    int s;
+    s = slot(6);
+    $display("test: keepalive, answered and then unanswered");
+    passive_open(s, 16'd84, 32'd300, 16'd5000, iss);
+    host_write(s, SREG_OPTIONS, 32'h0000_0021);
+    expect_true("keepalive armed", sock_ka_armed[s]);
+    expect_segment("keepalive", s, F_ACK, iss, 11'd0, g);
+    peer_segment(s, F_ACK, 32'd301, iss + 1, 16'd5000, 16'd0);
+    expect_segment("keepalive after the answer", s, F_ACK, iss, 11'd0, g);
+    expect_segment("second unanswered keepalive", s, F_ACK, iss, 11'd0, g);
+    next_segment(s, g, 20000);
+    expect_value("keepalive abort rst", {24'd0, g.flags}, {24'd0, F_RST});
+    expect_state("closed by keepalive", s, ST_CLOSED);
+    expect_register("keepalive timeout irq", s, SREG_IRQ, 32'h21);
+    cleanup(s);
+  endtask
+
+  task automatic test_simultaneous_close();
+    int s;
+    s = slot(7);
+    $display("test: both sides close at once");
+    passive_open(s, 16'd85, 32'd500, 16'd5000, iss);
+    host_command(s, CMD_CLOSE);
+    expect_segment("our fin", s, F_FIN | F_ACK, iss + 1, 11'd0, g);
+    peer_segment(s, F_FIN | F_ACK, 32'd501, iss + 1, 16'd5000, 16'd0);
+    expect_state("closing", s, ST_CLOSING);
+    expect_segment("ack of their fin", s, F_ACK, iss + 2, 11'd0, g);
+    peer_segment(s, F_ACK, 32'd502, iss + 2, 16'd5000, 16'd0);
+    expect_state("time wait", s, ST_TIME_WAIT);
+    cleanup(s);
+  endtask
+
+  task automatic rst_into(input int s, input logic [31:0] seq, input string what, input logic [3:0] want);
+    peer_segment(s, F_RST, seq, 32'd0, 16'd0, 16'd0);
+    expect_state(what, s, want);
+  endtask
+
+  task automatic test_resets();
+    int s;
+    s = slot(8);
+    $display("test: RST in each state");
+
+    // LISTEN IGNORES A RST
+    configure(s, 16'd90, 32'h0000_0030);
+    host_command(s, CMD_LISTEN);
+    rst_into(s, 32'd1, "listen ignores rst", ST_LISTEN);
+
+    // SYN_RCVD OF A PASSIVE OPEN RETURNS TO LISTEN
+    peer_segment(s, F_SYN, 32'd1000, 32'd0, 16'd5000, 16'd0);
+    next_segment(s, g);
+    rst_into(s, 32'd5000, "out-of-window rst ignored", ST_SYN_RCVD);
+    rst_into(s, 32'd1001, "syn_rcvd back to listen", ST_LISTEN);
+    expect_register("no reset irq for a passive open", s, SREG_IRQ, 32'h00);
+
+    // ESTABLISHED
+    peer_segment(s, F_SYN, 32'd1000, 32'd0, 16'd5000, 16'd0);
+    next_segment(s, g);
+    iss = g.seq;
+    peer_segment(s, F_ACK, 32'd1001, iss + 1, 16'd5000, 16'd0);
+    expect_state("established", s, ST_ESTABLISHED);
+    rst_into(s, 32'd1500, "rst in window but not at rcv_nxt", ST_CLOSED);
+    expect_register("reset irq", s, SREG_IRQ, 32'h11);
+    host_write(s, SREG_IRQ, 32'h3F);
+
+    // SYN_SENT: ONLY A RST THAT ACKS OUR SYN
+    host_write(s, SREG_REMOTE_IP, PEER_IP);
+    host_write(s, SREG_REMOTE_PORT, 32'd7);
+    host_command(s, CMD_CONNECT);
+    arp_done(s);
+    next_segment(s, g);
+    iss = g.seq;
+    peer_segment(s, F_RST, 32'd0, 32'd0, 16'd0, 16'd0);
+    expect_state("rst without ack ignored in syn_sent", s, ST_SYN_SENT);
+    peer_segment(s, F_RST | F_ACK, 32'd0, iss + 5, 16'd0, 16'd0);
+    expect_state("rst with a wrong ack ignored", s, ST_SYN_SENT);
+    peer_segment(s, F_RST | F_ACK, 32'd0, iss + 1, 16'd0, 16'd0);
+    expect_state("rst acking the syn closes", s, ST_CLOSED);
+    expect_quiet("no reply to a rst", s, 40);
+    host_write(s, SREG_IRQ, 32'h3F);
+
+    // FIN_WAIT_1, FIN_WAIT_2, CLOSE_WAIT, CLOSING, LAST_ACK, TIME_WAIT
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] p;
+      logic [3:0] target;
+      p = 32'd2000 + 32'(k) * 32'd100;
+      host_command(s, CMD_LISTEN);
+      peer_segment(s, F_SYN, p, 32'd0, 16'd5000, 16'd0);
+      next_segment(s, g);
+      iss = g.seq;
+      p = p + 1;
+      peer_segment(s, F_ACK, p, iss + 1, 16'd5000, 16'd0);
+      case (k)
+        0: begin
+          target = ST_FIN_WAIT_1;
+          host_command(s, CMD_CLOSE);
+          next_segment(s, g);
+        end
+        1: begin
+          target = ST_FIN_WAIT_2;
+          host_command(s, CMD_CLOSE);
+          next_segment(s, g);
+          peer_segment(s, F_ACK, p, iss + 2, 16'd5000, 16'd0);
+        end
+        2: begin
+          target = ST_CLOSE_WAIT;
+          peer_segment(s, F_FIN | F_ACK, p, iss + 1, 16'd5000, 16'd0);
+          next_segment(s, g);
+          p = p + 1;
+        end
+        3: begin
+          target = ST_CLOSING;
+          host_command(s, CMD_CLOSE);
+          next_segment(s, g);
+          peer_segment(s, F_FIN | F_ACK, p, iss + 1, 16'd5000, 16'd0);
+          next_segment(s, g);
+          p = p + 1;
+        end
+        4: begin
+          target = ST_LAST_ACK;
+          peer_segment(s, F_FIN | F_ACK, p, iss + 1, 16'd5000, 16'd0);
+          next_segment(s, g);
+          p = p + 1;
+          host_command(s, CMD_CLOSE);
+          next_segment(s, g);
+        end
+        default: begin
+          target = ST_TIME_WAIT;
+          host_command(s, CMD_CLOSE);
+          next_segment(s, g);
+          peer_segment(s, F_FIN | F_ACK, p, iss + 2, 16'd5000, 16'd0);
+          next_segment(s, g);
+          p = p + 1;
+        end
+      endcase
+      expect_state($sformatf("reached state %0d", target), s, target);
+      rst_into(s, p + 32'd100000, $sformatf("out-of-window rst in state %0d", target), target);
+      rst_into(s, p, $sformatf("rst in state %0d", target), ST_CLOSED);
+      expect_register($sformatf("reset irq in state %0d", target), s, SREG_IRQ,
+                      (k >= 2) ? 32'h19 : 32'h11);
+      expect_quiet($sformatf("no reply to a rst in state %0d", target), s, 30);
+      host_write(s, SREG_IRQ, 32'h3F);
+    end
+    cleanup(s);
+  endtask
+
+  task automatic test_stale_sent();
+    int s;
+    s = slot(9);
+    $display("test: a stale TX_SENT after a retransmit timeout");
+    passive_open(s, 16'd86, 32'd40, 16'd5000, iss);
+    host_write(s, SREG_TX_WR_PTR, 32'd100);
+    expect_segment("first", s, F_ACK | F_PSH, iss + 1, 11'd100, g);
+    host_write(s, SREG_TX_WR_PTR, 32'd150);
+    builder_pause = 1'b1;
+    while (!builder_paused) begin
+      @(negedge clk);
+    end
+    // The copied descriptor is for seq iss + 101. Let the timer go back.
+    while (!(sock_tx_req[s] == 1'b0 && sock_rtx_armed[s] == 1'b0)) begin
+      @(negedge clk);
+    end
+    settle();
+    expect_register("snd_nxt went back", s, SREG_SND_NXT, iss + 1);
+    builder_pause = 1'b0;
+    next_segment(s, g);
+    expect_value("stale segment seq", g.seq, iss + 101);
+    settle();
+    expect_register("stale report changes nothing", s, SREG_SND_NXT, iss + 1);
+    expect_segment("resend from snd_una", s, F_ACK | F_PSH, iss + 1, 11'd150, g);
+    peer_segment(s, F_ACK, 32'd41, iss + 151, 16'd5000, 16'd0);
+    expect_register("acked", s, SREG_TX_ACK_PTR, 32'd150);
+    cleanup(s);
+  endtask
+
+  task automatic test_refusals();
+    int a;
+    int b;
+    int c;
+    int d;
+    $display("test: refused commands");
+    a = slot(10);
+    b = slot(11);
+    c = slot(12);
+    d = slot(13);
+    configure(a, 16'd80, 32'h0000_0030);
+    host_command(a, CMD_LISTEN);
+    expect_state("listener on a port whose last socket closed", a, ST_LISTEN);
+    configure(b, 16'd95, 32'h0000_0030);
+    host_command(b, CMD_LISTEN);
+    configure(c, 16'd95, 32'h0000_0030);
+    host_command(c, CMD_LISTEN);
+    expect_state("listen on a taken port refused", c, ST_CLOSED);
+    expect_register("refused flag", c, SREG_STATUS, 32'h100);
+    host_command(c, CMD_SEND);
+    expect_register("send in closed refused", c, SREG_STATUS, 32'h100);
+
+    // CONNECT ON A 4-TUPLE IN USE
+    host_write(c, SREG_LOCAL_PORT, 32'd4321);
+    host_write(c, SREG_REMOTE_IP, PEER_IP);
+    host_write(c, SREG_REMOTE_PORT, 32'd5013);
+    host_command(c, CMD_CONNECT);
+    expect_state("connect accepted", c, ST_ARP_WAIT);
+    expect_register("refused flag cleared", c, SREG_STATUS, {28'd0, ST_ARP_WAIT});
+    host_write(d, SREG_LOCAL_PORT, 32'd4321);
+    host_write(d, SREG_REMOTE_IP, PEER_IP);
+    host_write(d, SREG_REMOTE_PORT, 32'd5013);
+    host_command(d, CMD_CONNECT);
+    expect_state("duplicate connect refused", d, ST_CLOSED);
+    expect_register("duplicate refused flag", d, SREG_STATUS, 32'h100);
+    host_command(c, CMD_CLOSE);
+    expect_state("close in arp wait", c, ST_CLOSED);
+    host_command(d, CMD_CONNECT);
+    expect_state("connect after the other closed", d, ST_ARP_WAIT);
+    host_command(d, CMD_ABORT);
+    expect_state("abort in arp wait", d, ST_CLOSED);
+    expect_quiet("silent abort", d, 30);
+    cleanup(a);
+    cleanup(b);
+    cleanup(c);
+    cleanup(d);
+  endtask
+
+  task automatic test_ack_race();
+    int s;
+    s = slot(0);
+    $display("test: data arriving while an ACK is being built");
+    passive_open(s, 16'd87, 32'd60, 16'd5000, iss);
+    builder_pause = 1'b1;
+    peer_segment(s, F_ACK, 32'd61, iss + 1, 16'd5000, 16'd10);
+    while (!builder_paused) begin
+      @(negedge clk);
+    end
+    peer_segment(s, F_ACK, 32'd71, iss + 1, 16'd5000, 16'd10);
+    builder_pause = 1'b0;
+    expect_segment("ack of the first", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("first ack number", g.ack, 32'd71);
+    expect_segment("ack of the second", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("second ack number", g.ack, 32'd81);
+    host_command(s, CMD_ABORT);
+    next_segment(s, g);
+    cleanup(s);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // SEQUENCE
+  // The reset falls after time zero, so the gated banks, whose clocks do not
+  // run during reset, see its edge.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    settle(10);
+
+    // RESET VALUES
+    for (int s = 0; s < SOCKETS; s++) begin
+      expect_state("after reset", s, ST_CLOSED);
+      expect_true("no request after reset", !sock_tx_req[s]);
+      expect_true("no irq after reset", !sock_irq[s]);
+    end
+    expect_register("mss reset", 0, SREG_MSS, 32'd1460);
+    expect_register("options reset", 0, SREG_OPTIONS, 32'h80);
+    expect_register("socket past the last reads 0", 31, SREG_MSS, 32'd0);
+
+    test_passive_open_and_data();
+    test_active_open_and_close();
+    test_retransmission();
+    test_ack_resets_backoff();
+    test_zero_window();
+    test_keepalive();
+    test_simultaneous_close();
+    test_resets();
+    test_stale_sent();
+    test_refusals();
+    test_ack_race();
+
+    settle(20);
+    $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
+    if (errors == 0) begin
+      $display("socket_array_tb: 1 passed, 0 failed");
+    end else begin
+      $display("socket_array_tb: 0 passed, 1 failed");
+      $error("socket_array_tb failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL time-out");
+    $display("socket_array_tb: 0 passed, 1 failed");
+    $error("socket_array_tb timed out");
+    $finish;
+  end
+
+endmodule
