@@ -72,3 +72,81 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into four chains after the floorplan, so the synthesised netlist has neither"
+
+# CROSSINGS, FUNCTIONAL MODES
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the pin reset asserts at once and is released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_mode_ctrl.macrx_req_q", "u_core.u_mode_ctrl.mactx_req_q"]
+reason = "the core's reset requests for each MAC domain, released there through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+reason = "the CS pin, seen by the core only to clear its not-ready flag once CS is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_mode_ctrl.sel_mii", "u_core.u_mode_ctrl.sel_rmii",
+  "u_clocks.u_txmux.enable_mii", "u_clocks.u_txmux.enable_rmii", "u_clocks.u_rxmux.enable_mii", "u_clocks.u_rxmux.enable_rmii",
+]
+reason = "each MAC clock mux gate takes its select, and the other gate's enable, through falling-edge synchronisers on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_mode_ctrl.rmii_mode", "u_core.u_mode_ctrl.speed_10", "u_core.u_mode_ctrl.rx_stop",
+  "u_core.u_mac_rx.rx_stopped", "u_core.u_mac_rx.rx_abort_toggle",
+]
+reason = "interface levels that change only while the MAC domain is held or idle, and their acknowledgements"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_tx_builder.wr_gray", "u_core.u_mac_tx.rd_gray",
+  "u_core.u_host.u_cross.wptr_gray", "u_core.u_host.u_spi.fifo_rptr", "u_core.u_host.u_spi.xfer_tag",
+]
+reason = "Gray-coded ring and FIFO pointers and the Gray transfer tag, one bit changing at each step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.u_mac_rx.done_toggle", "u_core.u_rx_parser.u_fetch.free_toggle", "u_core.u_mac_rx.overflow_toggle",
+  "u_core.u_host.u_spi.wr_toggle", "u_core.u_host.u_spi.rd_toggle",
+]
+reason = "event toggles, one change for each frame, returned buffer, overflow or SPI byte group"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mac_rx.len0", "u_core.u_mac_rx.len1", "u_core.u_mac_rx.ok0", "u_core.u_mac_rx.ok1"]
+reason = "frame length and status, held from before the done toggle until the parser returns the buffer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_cross.entry_data", "u_core.u_host.u_cross.entry_tag"]
+reason = "prefetch FIFO words, written before the Gray write pointer that publishes them"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_core.u_host.u_spi.wr_slot_data", "u_core.u_host.u_spi.wr_slot_mask", "u_core.u_host.u_spi.wr_slot_line",
+  "u_core.u_host.u_spi.wr_last_slot", "u_core.u_host.u_spi.rd_line", "u_core.u_host.u_spi.rd_tag",
+]
+reason = "SPI hand-off registers, held from before their write or read toggle until the next byte group"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host.u_cross.not_ready", "u_core.u_mode_ctrl.core_rst_q", "u_core.u_rst_sys.sync_q2"]
+reason = "core-side resets of the SPI shift logic: they assert at once, and the shift logic is released only by the fall of CS, while SCLK is stopped"
+
+# CROSSINGS, SCAN SHIFT
+[[crossing]]
+scheme = "other"
+from = ["phy_rxd", "phy_rx_dv", "phy_rx_er", "spi_io", "spi_cs_n", "rst_n"]
+modes = ["scan_shift"]
+reason = "during shift the tester holds the functional pins and rst_n, and every flop takes its scan input"
