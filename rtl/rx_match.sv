@@ -173,7 +173,10 @@ module rx_match
   end
 
   // STAGE 3
-  // Size codes 6 and 7 are treated as 0, a region with no space.
+  // Size codes 6 and 7 are treated as 0, a region with no space. Payload is
+  // taken only in the states that can still receive it. SYN_RCVD is among
+  // them because the segment's ACK completes the handshake before its payload
+  // is applied.
   assign size_valid = (sel_size != 3'd0) && (sel_size <= 3'd5);
   assign size_bytes = size_valid ? (15'd512 << sel_size) : 15'd0;
   assign size_words_last = size_valid ? ((11'd64 << sel_size) - 11'd1) : 11'd0;
@@ -191,7 +194,8 @@ module rx_match
   always_ff @(posedge clk) begin
     if (stage2b_valid && seq_valid && !stage3_valid) begin
       seq_equal <= (seq == sel_rcv_nxt);
-      sync_state <= (sel_state >= ST_SYN_RCVD) && (sel_state <= ST_LAST_ACK);
+      sync_state <= (sel_state == ST_SYN_RCVD) || (sel_state == ST_ESTABLISHED)
+                 || (sel_state == ST_FIN_WAIT_1) || (sel_state == ST_FIN_WAIT_2);
       used <= size_valid ? (sel_wr_ptr - sel_rd_ptr) : 16'd0;
       size_less_len <= {3'd0, size_bytes} - {2'd0, tcp_len};
       region_first <= {sel_base, 7'd0};

@@ -819,13 +819,13 @@ module rx_parser_tb;
   endtask
 
   task automatic reject_case(input logic [31:0] seq, input logic [15:0] rd, input int len, input bit expect_accept,
-                             input string what);
+                             input string what, input logic [3:0] st = ST_ESTABLISHED);
     bytes_t f;
     bytes_t t;
     bytes_t p;
     clear_logs();
     clear_sockets();
-    set_socket(9 % SOCKETS, ST_ESTABLISHED, 16'd80, PEER_IP, 16'd5555, 32'hA000_0000, 16'd3000, rd, 5'd2, 3'd2);
+    set_socket(9 % SOCKETS, st, 16'd80, PEER_IP, 16'd5555, 32'hA000_0000, 16'd3000, rd, 5'd2, 3'd2);
     p = pattern(len, 3);
     t = tcp_segment(PEER_IP, LOCAL_IP, 16'd5555, 16'd80, seq, 32'h5000_0000, 8'h10, pattern(0, 0), p, 1'b0);
     f = ip_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 8'd6, t, 5, 16'h4000, 1'b0);
@@ -852,6 +852,10 @@ module rx_parser_tb;
     reject_case(32'hA000_0000, 16'd952, 1, 1'b0, "zero-window probe");
     reject_case(32'hA000_0000, 16'd952, 0, 1'b1, "empty segment into a full region");
     reject_case(32'hA000_0000, 16'd1000, 0, 1'b1, "pure ACK");
+    reject_case(32'hA000_0000, 16'd1000, 20, 1'b1, "data with the handshake's ACK", ST_SYN_RCVD);
+    reject_case(32'hA000_0000, 16'd1000, 20, 1'b1, "data after our FIN", ST_FIN_WAIT_2);
+    reject_case(32'hA000_0000, 16'd1000, 20, 1'b0, "data after the peer's FIN", ST_CLOSE_WAIT);
+    reject_case(32'hA000_0000, 16'd1000, 20, 1'b0, "data to a socket still in SYN_SENT", ST_SYN_SENT);
   endtask
 
   task automatic test_errors();
@@ -1102,13 +1106,75 @@ module rx_parser_tb;
     check(cnt_reset == 1 && events.size() == 0 && rx_free_toggle == 2'b00, "mid-frame reset, one frame");
   endtask
 
+  // Control outputs must be known from the first cycle after a reset.
+  task automatic check_known(input string what);
+    check(!$isunknown({rx_free_toggle, rx_drained, stg_re0, stg_re1, ev_valid, pw_valid, pp_valid, arp_pkt_valid,
+                       icmp_valid, rst_valid, cnt_rx_frame, cnt_rx_fcs_err, cnt_rx_ip_err, cnt_rx_tcp_err,
+                       cnt_rx_nomatch, cnt_rx_reset_drop, cnt_rx_icmp_drop, pw_chan, stg_addr}),
+          {what, ": a control output is unknown"});
+  endtask
+
+  // A core reset drops the receive crossing reset with it. The held frames
+  // are counted only when the crossing reset leads by three cycles or more.
+  task automatic core_reset(input int lead);
+    @(posedge clk);
+    rx_side_rst_n <= 1'b0;
+    repeat (lead) @(posedge clk);
+    rst_n <= 1'b0;
+    rx_done_toggle <= '0;
+    mac_turn = 0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    #1;
+    check_known("first cycle after a core reset");
+    rx_side_rst_n <= 1'b1;
+    @(posedge clk);
+    #1;
+    check_known("first cycle after the crossing reset");
+  endtask
+
+  task automatic test_core_reset();
+    bytes_t f;
+    bytes_t t;
+    for (int lead = 0; lead < 5; lead += 4) begin
+      clear_logs();
+      clear_sockets();
+      set_socket(2, ST_ESTABLISHED, 16'd80, PEER_IP, 16'd5555, 32'hA000_0000, 16'd0, 16'd0, 5'd8, 3'd3);
+      t = tcp_segment(PEER_IP, LOCAL_IP, 16'd5555, 16'd80, 32'hA000_0000, 32'd1, 8'h18, pattern(0, 0),
+                      pattern(900, 1), 1'b0);
+      f = ip_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 8'd6, t, 5, 16'h4000, 1'b0);
+      pw_ready = 1'b0;
+      stage(f, 1'b1);
+      stage(f, 1'b1);
+      repeat (50) @(posedge clk);
+      core_reset(lead);
+      pw_ready = 1'b1;
+      wait_done();
+      check(events.size() == 0 && rx_free_toggle == 2'b00, $sformatf("core reset lead %0d: event or release", lead));
+      if (lead >= 3) begin
+        check(cnt_reset == 2, $sformatf("core reset lead %0d: %0d drops", lead, cnt_reset));
+      end
+
+      clear_logs();
+      set_socket(2, ST_ESTABLISHED, 16'd80, PEER_IP, 16'd5555, 32'hA000_0000, 16'd0, 16'd0, 5'd8, 3'd3);
+      stage(f, 1'b1);
+      wait_done();
+      check(events.size() == 1 && events[0].accept && rx_free_toggle == 2'b01,
+            $sformatf("core reset lead %0d: next frame", lead));
+    end
+  endtask
+
   // RUN
   initial begin
     $display("rx_parser_tb: SOCKETS=%0d", SOCKETS);
     clear_sockets();
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    @(posedge clk);
+    #1;
+    check_known("first cycle after reset");
+    @(posedge clk);
     rx_side_rst_n <= 1'b1;
     repeat (4) @(posedge clk);
     check(rx_drained === 1'b1, "not drained after reset");
@@ -1126,6 +1192,7 @@ module rx_parser_tb;
     test_back_to_back();
     test_stalls();
     test_receive_reset();
+    test_core_reset();
 
     $display("rx_parser_tb: staging budget at most %0d cycles over %0d frames", budget_max, budget_samples);
     if (errors == 0) begin
