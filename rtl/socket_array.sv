@@ -226,6 +226,11 @@ module socket_array
   // UPDATE ENGINE
   logic [IDX_W-1:0] bus_index;
   sock_state_t state_next;
+  logic reply_rst;
+  logic reply_sent;
+  logic reply_valid;
+  logic [SOCK_W-1:0] reply_socket;
+  logic [31:0] reply_seq;
 
   assign bus_index = (bus_ev.socket < SOCK_W'(SOCKETS)) ? IDX_W'(bus_ev.socket) : '0;
 
@@ -244,8 +249,31 @@ module socket_array
     .chk_ack_delta   (chk_ack_delta),
     .chk_seq_is_rcv  (chk_seq_is_rcv),
     .chk_in_window   (chk_in_window),
-    .nxt             (state_next)
+    .reply_held      (reply_valid && reply_socket == bus_ev.socket),
+    .reply_seq       (reply_seq),
+    .nxt             (state_next),
+    .reply_rst       (reply_rst),
+    .reply_sent      (reply_sent)
   );
+
+  // RST REPLY SLOT
+  // An unacceptable ACK in SYN_SENT or SYN_RCVD is answered with a RST whose
+  // seq is that ACK. One slot serves every socket, since such replies are
+  // rare; a reply that finds it taken is dropped, and the peer's next
+  // retransmission draws it again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_valid <= 1'b0;
+      reply_socket <= '0;
+      reply_seq <= '0;
+    end else if (bus_valid && reply_sent) begin
+      reply_valid <= 1'b0;
+    end else if (bus_valid && reply_rst && !reply_valid) begin
+      reply_valid <= 1'b1;
+      reply_socket <= bus_ev.socket;
+      reply_seq <= bus_ev.ack;
+    end
+  end
 
   // DESCRIPTOR STAGES
   logic desc_valid;
@@ -260,6 +288,9 @@ module socket_array
     .update_valid   (bus_valid),
     .update_socket  (bus_ev.socket),
     .update_state   (state_next),
+    .reply_valid    (reply_valid),
+    .reply_socket   (reply_socket),
+    .reply_seq      (reply_seq),
     .settling       (settling),
     .desc_write     (desc_valid),
     .desc_socket    (desc_socket),

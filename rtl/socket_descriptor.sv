@@ -10,6 +10,9 @@ module socket_descriptor
   input  logic update_valid,                // the engine writes a socket this cycle
   input  logic [SOCK_W-1:0] update_socket,
   input  sock_state_t update_state,
+  input  logic reply_valid,                 // a RST reply waits for a socket
+  input  logic [SOCK_W-1:0] reply_socket,
+  input  logic [31:0] reply_seq,
   output logic [SOCKETS-1:0] settling,      // the descriptor of this socket is not written yet
   output logic desc_write,
   output logic [SOCK_W-1:0] desc_socket,
@@ -154,6 +157,7 @@ module socket_descriptor
                            && f_state != ST_SYN_SENT;
 
   logic send_rst;
+  logic send_reply;
   logic send_syn;
   logic send_data;
   logic send_fin;
@@ -165,6 +169,7 @@ module socket_descriptor
 
   assign probe_now = f_probing && f_flight_zero && f_usable == '0;
   assign send_rst = f_rst_pending;
+  assign send_reply = reply_valid && reply_socket == f_socket;
   assign send_syn = f_syn_unacked && f_flight_zero && st_syn_state;
   assign send_data = st_sending && !f_syn_unacked && !f_fin_sent && f_has_data && f_mss != '0
                      && (f_usable != '0 || probe_now);
@@ -187,11 +192,15 @@ module socket_descriptor
   assign threshold = (f_size < 16'(f_mss)) ? f_size : 16'(f_mss);
 
   always_comb begin
-    desc_next.req = send_rst || send_syn || send_data || send_fin || send_keepalive || send_ack;
+    desc_next.req = send_rst || send_reply || send_syn || send_data || send_fin || send_keepalive
+                    || send_ack;
     desc_next.len = '0;
     desc_next.seq = f_snd_nxt;
     if (send_rst) begin
       desc_next.flags = 8'(1 << TCP_RST);
+    end else if (send_reply) begin
+      desc_next.flags = 8'(1 << TCP_RST);
+      desc_next.seq = reply_seq;
     end else if (send_syn) begin
       desc_next.flags = (f_state == ST_SYN_SENT) ? 8'(1 << TCP_SYN) : 8'((1 << TCP_SYN) | (1 << TCP_ACK));
     end else if (send_data) begin

@@ -17,7 +17,11 @@ module socket_engine
   input  logic [16:0] chk_ack_delta,        // ack - snd_una
   input  logic chk_seq_is_rcv,
   input  logic chk_in_window,
-  output sock_state_t nxt
+  input  logic reply_held,                  // the reply slot holds a RST for this socket
+  input  logic [31:0] reply_seq,
+  output sock_state_t nxt,
+  output logic reply_rst,                   // answer the segment with RST, seq = its ack
+  output logic reply_sent                   // the builder sent the held reply
 );
 
   localparam logic [3:0] BACKOFF_MAX = 4'd15;
@@ -113,6 +117,7 @@ module socket_engine
   logic timer_current;
 
   assign sent_current = bus_ev.seq == cur.snd_nxt;
+  assign reply_sent = ev_tx_sent && seg_rst && reply_held && bus_ev.seq == reply_seq;
   assign keepalive_sent = !sent_current && cur.ka_pending && !seg_data
                           && bus_ev.flags == 8'(1 << TCP_ACK);
 
@@ -170,7 +175,7 @@ module socket_engine
   logic tx_nxt_add;
   logic tx_nxt_back;
   logic rtx_load;
-  logic [1:0] rtx_source;                   // 0 sent, 1 backed-off, 2 plain timeout, 3 four timeouts
+  logic [1:0] rtx_source;                   // 0 sent, 1 backed-off, 2 plain timeout
   logic ka_load;
   logic tw_load;
   logic ack_advance;
@@ -203,6 +208,7 @@ module socket_engine
     tw_load = 1'b0;
     ack_usable = 1'b0;
     ack_request = 1'b0;
+    reply_rst = 1'b0;
     state_after_ack = cur.state;
 
     // RECEIVED SEGMENT
@@ -224,7 +230,7 @@ module socket_engine
         end
       end else if (st_syn_sent) begin
         if (seg_ack && !chk_ack_is_nxt) begin
-          upd.refused = cur.refused;
+          reply_rst = !seg_rst;
         end else if (seg_rst) begin
           if (seg_ack) begin
             upd.state = ST_CLOSED;
@@ -303,6 +309,7 @@ module socket_engine
                 end
               end else begin
                 ack_usable = 1'b0;
+                reply_rst = 1'b1;
               end
             end else if (chk_ack_is_una) begin
               upd.snd_wnd = bus_ev.wnd;
@@ -397,7 +404,7 @@ module socket_engine
     end
 
     // SEGMENT SENT
-    if (ev_tx_sent && sent_current) begin
+    if (ev_tx_sent && sent_current && !reply_sent) begin
       if (seg_rst) begin
         upd.rst_pending = 1'b0;
       end else if (!st_closed) begin
@@ -609,39 +616,36 @@ module socket_engine
 
   // ---------------------------------------------------------------------------
   // ADDERS
+  // Every sum is formed from registered operands in parallel with the
+  // decisions above, which then only select among them. Where the decisions
+  // pick an operand, each candidate gets its own adder.
   logic [31:0] snd_nxt_sum;
   logic [15:0] tx_nxt_sum;
   logic [15:0] tx_una_sum;
-  logic [31:0] rcv_sum;
+  logic [31:0] rcv_sum_syn;
+  logic [31:0] rcv_sum_data;
   logic [15:0] rx_wr_sum;
-  logic [15:0] rtx_sum;
+  logic [15:0] rtx_sum_sent;
+  logic [15:0] rtx_sum_backoff;
+  logic [15:0] rtx_sum_plain;
   logic [15:0] tw_sum;
-  logic [15:0] ka_sum;
-  logic [14:0] rtx_operand;
-  logic [15:0] ka_operand;
-  logic [31:0] rcv_base;
+  logic [15:0] ka_sum_sent;
+  logic [15:0] ka_sum_stored;
   logic [15:0] rcv_length;
 
   assign snd_nxt_sum = cur.snd_nxt + {16'd0, bus_ev.len} + 32'(seg_syn || seg_fin);
   assign tx_nxt_sum = cur.tx_nxt_ptr + bus_ev.len;
   assign tx_una_sum = cur.tx_una_ptr + chk_ack_delta[15:0] - 16'(fin_acked);
-  assign rcv_base = rcv_from_seq ? bus_ev.seq : cur.rcv_nxt;
   assign rcv_length = seg_take ? bus_ev.len : 16'd0;
-  assign rcv_sum = rcv_base + {16'd0, rcv_length} + 32'(rcv_from_seq || fin_in_order);
+  assign rcv_sum_syn = bus_ev.seq + 32'd1;
+  assign rcv_sum_data = cur.rcv_nxt + {16'd0, rcv_length} + 32'(fin_in_order);
   assign rx_wr_sum = cur.rx_wr_ptr + bus_ev.len;
-
-  always_comb begin
-    case (rtx_source)
-      2'd0: rtx_operand = sent_interval;
-      2'd1: rtx_operand = rtx_interval;
-      default: rtx_operand = rto_interval;
-    endcase
-  end
-
-  assign ka_operand = ev_tx_sent ? bus_ev.data[15:0] : cur.ka_interval;
-  assign rtx_sum = tick_now + {1'b0, rtx_operand};
+  assign rtx_sum_sent = tick_now + {1'b0, sent_interval};
+  assign rtx_sum_backoff = tick_now + {1'b0, rtx_interval};
+  assign rtx_sum_plain = tick_now + {1'b0, rto_interval};
   assign tw_sum = tick_now + {1'b0, tw_interval};
-  assign ka_sum = tick_now + ka_operand;
+  assign ka_sum_sent = tick_now + bus_ev.data[15:0];
+  assign ka_sum_stored = tick_now + cur.ka_interval;
 
   // RESULT
   always_comb begin
@@ -654,7 +658,7 @@ module socket_engine
       nxt.snd_nxt = snd_nxt_sum;
     end
     if (rcv_add) begin
-      nxt.rcv_nxt = rcv_sum;
+      nxt.rcv_nxt = rcv_from_seq ? rcv_sum_syn : rcv_sum_data;
     end
     if (pointers_clear) begin
       nxt.rx_wr_ptr = '0;
@@ -677,10 +681,14 @@ module socket_engine
       nxt.tw_deadline = tw_sum;
     end
     if (rtx_load) begin
-      nxt.rtx_deadline = rtx_sum;
+      case (rtx_source)
+        2'd0: nxt.rtx_deadline = rtx_sum_sent;
+        2'd1: nxt.rtx_deadline = rtx_sum_backoff;
+        default: nxt.rtx_deadline = rtx_sum_plain;
+      endcase
     end
     if (ka_load) begin
-      nxt.ka_deadline = ka_sum;
+      nxt.ka_deadline = ev_tx_sent ? ka_sum_sent : ka_sum_stored;
     end
   end
 

@@ -600,7 +600,8 @@ module socket_array_tb;
 
     // A SYN-ACK WITH THE WRONG ACK IS DROPPED, THE RIGHT ONE OPENS
     peer_segment(s, F_SYN | F_ACK, peer, iss + 7, 16'd3000, 16'd0, 16'd400, 16'd80);
-    expect_state("bad syn-ack dropped", s, ST_SYN_SENT);
+    expect_state("bad syn-ack keeps syn_sent", s, ST_SYN_SENT);
+    expect_segment("rst answers a bad syn-ack", s, F_RST, iss + 7, 11'd0, g);
     peer_segment(s, F_SYN | F_ACK, peer, iss + 1, 16'd3000, 16'd0, 16'd400, 16'd80);
     expect_state("established", s, ST_ESTABLISHED);
     expect_segment("ack of syn-ack", s, F_ACK, iss + 1, 11'd0, g);
@@ -775,6 +776,9 @@ module socket_array_tb;
     // SYN_RCVD OF A PASSIVE OPEN RETURNS TO LISTEN
     peer_segment(s, F_SYN, 32'd1000, 32'd0, 16'd5000, 16'd0);
     next_segment(s, g);
+    peer_segment(s, F_ACK, 32'd1001, g.seq + 9, 16'd5000, 16'd0);
+    expect_state("bad ack keeps syn_rcvd", s, ST_SYN_RCVD);
+    expect_segment("rst answers a bad ack", s, F_RST, g.seq + 9, 11'd0, g2);
     rst_into(s, 32'd5000, "out-of-window rst ignored", ST_SYN_RCVD);
     rst_into(s, 32'd1001, "syn_rcvd back to listen", ST_LISTEN);
     expect_register("no reset irq for a passive open", s, SREG_IRQ, 32'h00);
