@@ -142,7 +142,15 @@ proc check_scan_enable_tree {max_fanout} {
   }
 }
 
-proc write_stage {name} {
+# A stage whose checks fail leaves its database under a name of its own,
+# for a look, and no database that a later stage would take.
+proc finish_stage {name checks} {
+  if {[catch {uplevel #0 $checks} message]} {
+    file delete -force $::flow_dir/$name.odb $::flow_dir/$name.def
+    write_db $::flow_dir/${name}_failed.odb
+    write_def $::flow_dir/${name}_failed.def
+    error $message
+  }
   write_db $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
 }

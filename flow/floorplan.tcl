@@ -62,6 +62,7 @@ source flow/macros.tcl
 source flow/scan_swap.tcl
 
 # CHECKS
-check_macros
 report_design_area
-write_stage 1_floorplan
+finish_stage 1_floorplan {
+  check_macros
+}

@@ -41,9 +41,10 @@ add_pdn_connect -grid memory_grid -layers {Metal5 TopMetal1}
 pdngen -failed_via_report $report_dir/2_pdn_failed_vias.rpt
 
 # CHECKS
-check_supply_pins
-foreach net {VDD VSS IOVDD IOVSS} {
-  check_power_grid -net $net -floorplanning -error_file $report_dir/2_pdn_$net.rpt
+finish_stage 2_pdn {
+  check_supply_pins
+  foreach net {VDD VSS IOVDD IOVSS} {
+    check_power_grid -net $net -floorplanning -error_file $report_dir/2_pdn_$net.rpt
+  }
+  check_macros
 }
-check_macros
-write_stage 2_pdn

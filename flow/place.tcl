@@ -21,10 +21,11 @@ improve_placement -random_seed $place_seed
 global_connect
 
 # CHECKS
-check_placement -verbose -report_file_name $report_dir/3_place_placement.rpt
-check_unconstrained $report_dir/3_place_unconstrained.rpt
-check_macros
-check_supply_pins
-check_scan_enable_tree $max_fanout
 report_design_area
-write_stage 3_place
+finish_stage 3_place {
+  check_placement -verbose -report_file_name $report_dir/3_place_placement.rpt
+  check_macros
+  check_supply_pins
+  check_scan_enable_tree $max_fanout
+  check_unconstrained $report_dir/3_place_unconstrained.rpt
+}

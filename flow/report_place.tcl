@@ -6,7 +6,6 @@ read_layout $flow_dir/3_place.odb
 read_constraints [dict get $mode_sdcs $mode]
 set_flow_layers
 estimate_parasitics -placement
-check_unconstrained $report_dir/3_place_${mode}_unconstrained.rpt
 
 # SLACK BY CLOCK
 proc slack_by_group {report_file} {
@@ -25,7 +24,8 @@ proc slack_by_group {report_file} {
   return $result
 }
 
-set summary [open $report_dir/3_place_$mode.summary w]
+set summary_file $report_dir/3_place_$mode.summary
+set summary [open $summary_file.part w]
 foreach {check delay} {setup max hold min} {
   set worst_file $report_dir/3_place_${mode}_${check}_worst.rpt
   set failing_file $report_dir/3_place_${mode}_${check}_failing.rpt
@@ -47,3 +47,7 @@ close $summary
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report_dir/3_place_${mode}_setup.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report_dir/3_place_${mode}_hold.rpt
+
+# CHECKS
+check_unconstrained $report_dir/3_place_${mode}_unconstrained.rpt
+file rename -force $summary_file.part $summary_file
