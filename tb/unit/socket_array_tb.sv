@@ -972,6 +972,39 @@ module socket_array_tb;
     cleanup(s);
   endtask
 
+  task automatic test_same_cycle();
+    int s;
+    int t;
+    s = slot(11);
+    t = slot(12);
+    $display("test: events of several sources in one cycle");
+    passive_open(s, 16'd88, 32'd800, 16'd5000, iss);
+    passive_open(t, 16'd89, 32'd900, 16'd5000, peer);
+    fork
+      peer_segment(s, F_ACK, 32'd801, iss + 1, 16'd5000, 16'd40);
+      host_write(s, SREG_TX_WR_PTR, 32'd30);
+    join
+    fork
+      peer_segment(t, F_ACK, 32'd901, peer + 1, 16'd5000, 16'd10);
+      host_write(t, SREG_TX_WR_PTR, 32'd20);
+    join
+    settle();
+    expect_value("segment taken beside a host write", {16'd0, sock_rx_wr_ptr[s]}, 32'd40);
+    expect_value("second socket's segment taken", {16'd0, sock_rx_wr_ptr[t]}, 32'd10);
+    for (int k = 0; k < 2; k++) begin
+      next_segment(s, g);
+      expect_value("first socket sends data or its ack", g.seq, iss + 1);
+      next_segment(t, g);
+      expect_value("second socket sends data or its ack", g.seq, peer + 1);
+    end
+    settle(60);
+    expect_register("first socket's data went out", s, SREG_SND_NXT, iss + 31);
+    expect_register("second socket's data went out", t, SREG_SND_NXT, peer + 21);
+    expect_register("first socket acked the peer", s, SREG_RCV_NXT, 32'd841);
+    cleanup(s);
+    cleanup(t);
+  endtask
+
   // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
@@ -1004,6 +1037,7 @@ module socket_array_tb;
     test_stale_sent();
     test_refusals();
     test_ack_race();
+    test_same_cycle();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
