@@ -14,6 +14,7 @@ module rx_fetch
   output logic [1:0] free_toggle,
   output logic frame_waiting,               // the buffer in turn holds a frame
   output logic [1:0] frames_held,           // staged frames not yet handed back
+  output logic done_arriving,               // a done toggle is one cycle from frames_held
   input  logic take,                        // sample length and status of the buffer in turn
   output logic [FRAME_LEN_W-1:0] frame_len,
   output logic frame_ok,
@@ -86,6 +87,7 @@ module rx_fetch
   end
 
   assign full = done_seen ^ free_toggle;
+  assign done_arriving = (done_sync != done_seen);
   assign frame_waiting = full[turn];
   assign frames_held = {1'b0, full[0]} + {1'b0, full[1]};
 

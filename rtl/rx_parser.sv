@@ -114,6 +114,7 @@ module rx_parser
   // FETCH
   logic frame_waiting;
   logic [1:0] frames_held;
+  logic done_arriving;
   logic fetch_take;
   logic fetch_start;
   logic fetch_free;
@@ -258,6 +259,7 @@ module rx_parser
     .free_toggle   (rx_free_toggle),
     .frame_waiting (frame_waiting),
     .frames_held   (frames_held),
+    .done_arriving (done_arriving),
     .take          (fetch_take),
     .frame_len     (frame_len),
     .frame_ok      (frame_ok),
@@ -894,13 +896,9 @@ module rx_parser
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rx_drained <= 1'b0;
-    end else begin
-      rx_drained <= (state == PS_IDLE) && (frames_held == '0);
-    end
-  end
+  // Drained is decoded from flops without a further register, so a frame that
+  // the MAC finished just before it reports stopped is seen here first.
+  assign rx_drained = (state == PS_IDLE) && (frames_held == '0) && !done_arriving;
 
   // OUTPUT RECORDS
   assign pp_valid = (state == PS_PARAM);

@@ -174,6 +174,7 @@ module rx_parser_tb;
   int budget_header = -1;
   int budget_first = -1;
   int stall_mode = 0;
+  int frame_cycles = 0;
   int read_cycle [512];
   sock_event_t events [$];
   int event_cycle [$];
@@ -646,6 +647,9 @@ module rx_parser_tb;
     clear_logs();
     f = arp_frame(48'hFFFF_FFFF_FFFF, 16'd1, PEER_MAC, PEER_IP, 48'd0, LOCAL_IP);
     stage(f, 1'b1);
+    repeat (3) @(posedge clk);
+    #1;
+    check(!rx_drained, "drained three cycles after a done toggle");
     wait_done();
     check(arp_seen == 1, "ARP request: no arp_pkt_valid");
     check(arp_op_seen == 16'd1 && arp_sha_seen == PEER_MAC && arp_spa_seen == PEER_IP && arp_tpa_seen == LOCAL_IP,
@@ -980,12 +984,20 @@ module rx_parser_tb;
   task automatic test_short_ack();
     bytes_t f;
     bytes_t t;
+    logic [1:0] free_before;
+    int start;
     clear_logs();
     clear_sockets();
     set_socket(6, ST_ESTABLISHED, 16'd23, PEER_IP, 16'd1234, 32'h0000_0100, 16'd40, 16'd40, 5'd0, 3'd1);
     t = tcp_segment(PEER_IP, LOCAL_IP, 16'd1234, 16'd23, 32'h0000_0100, 32'd77, 8'h11, pattern(0, 0), pattern(0, 0), 1'b0);
     f = ip_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 8'd6, t, 5, 16'h4000, 1'b0);
+    free_before = rx_free_toggle;
     stage(f, 1'b1);
+    start = cycle;
+    while (rx_free_toggle == free_before) begin
+      @(posedge clk);
+    end
+    frame_cycles = cycle - start;
     wait_done();
     check(f.size() == 60 && events.size() == 1 && events[0].accept && events[0].len == 16'd0
           && events[0].flags == 8'h11 && pw_count == 0, "padded FIN-ACK");
@@ -1195,6 +1207,7 @@ module rx_parser_tb;
     test_core_reset();
 
     $display("rx_parser_tb: staging budget at most %0d cycles over %0d frames", budget_max, budget_samples);
+    $display("rx_parser_tb: a minimum TCP frame holds its buffer for %0d cycles", frame_cycles);
     if (errors == 0) begin
       $display("rx_parser_tb: 1 passed, 0 failed");
     end else begin
