@@ -11,29 +11,29 @@ module event_check
   input  logic [SOCKETS-1:0][31:0] snd_nxt,
   input  logic [SOCKETS-1:0][31:0] rcv_nxt,
   input  logic [SOCKETS-1:0][15:0] rx_free,
-  output logic chk_ack_is_una,
-  output logic chk_ack_is_nxt,
-  output logic chk_ack_old,
-  output logic chk_ack_ahead,
-  output logic [16:0] chk_ack_delta,        // ack - snd_una
-  output logic chk_seq_is_rcv,
-  output logic chk_in_window                // seq lies in the receive window
+  output logic check_ack_is_una,
+  output logic check_ack_is_nxt,
+  output logic check_ack_old,
+  output logic check_ack_ahead,
+  output logic [16:0] check_ack_delta,        // ack - snd_una
+  output logic check_seq_is_rcv,
+  output logic check_in_window                // seq lies in the receive window
 );
 
   localparam int IDX_W = $clog2(SOCKETS);
 
   // ADDRESSED SOCKET
   logic [IDX_W-1:0] socket;
-  logic [31:0] una;
-  logic [31:0] nxt;
-  logic [31:0] rcv;
-  logic [15:0] free;
+  logic [31:0] socket_una;
+  logic [31:0] socket_nxt;
+  logic [31:0] socket_rcv;
+  logic [15:0] socket_free;
 
   assign socket = (ev_parser.socket < SOCK_W'(SOCKETS)) ? IDX_W'(ev_parser.socket) : '0;
-  assign una = snd_una[socket];
-  assign nxt = snd_nxt[socket];
-  assign rcv = rcv_nxt[socket];
-  assign free = rx_free[socket];
+  assign socket_una = snd_una[socket];
+  assign socket_nxt = snd_nxt[socket];
+  assign socket_rcv = rcv_nxt[socket];
+  assign socket_free = rx_free[socket];
 
   // DIFFERENCES
   // In-window is seq - rcv_nxt < free, taken as the sign of one
@@ -43,32 +43,32 @@ module event_check
   logic [31:0] seq_minus_rcv;
   logic [31:0] seq_past_window;
 
-  assign ack_minus_una = ev_parser.ack - una;
-  assign ack_minus_nxt = ev_parser.ack - nxt;
-  assign seq_minus_rcv = ev_parser.seq - rcv;
-  assign seq_past_window = ev_parser.seq - rcv - {16'd0, free};
+  assign ack_minus_una = ev_parser.ack - socket_una;
+  assign ack_minus_nxt = ev_parser.ack - socket_nxt;
+  assign seq_minus_rcv = ev_parser.seq - socket_rcv;
+  assign seq_past_window = ev_parser.seq - socket_rcv - {16'd0, socket_free};
 
   // CHECK REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chk_ack_is_una <= 1'b0;
-      chk_ack_is_nxt <= 1'b0;
-      chk_ack_old <= 1'b0;
-      chk_ack_ahead <= 1'b0;
-      chk_ack_delta <= '0;
-      chk_seq_is_rcv <= 1'b0;
-      chk_in_window <= 1'b0;
+      check_ack_is_una <= 1'b0;
+      check_ack_is_nxt <= 1'b0;
+      check_ack_old <= 1'b0;
+      check_ack_ahead <= 1'b0;
+      check_ack_delta <= '0;
+      check_seq_is_rcv <= 1'b0;
+      check_in_window <= 1'b0;
     end else begin
-      chk_ack_is_una <= ev_parser.ack == una;
-      chk_ack_is_nxt <= ev_parser.ack == nxt;
-      chk_ack_old <= ack_minus_una[31];
-      chk_ack_ahead <= !ack_minus_nxt[31] && ev_parser.ack != nxt;
-      chk_ack_delta <= ack_minus_una[16:0];
-      chk_seq_is_rcv <= ev_parser.seq == rcv;
-      if (free == '0) begin
-        chk_in_window <= ev_parser.seq == rcv;
+      check_ack_is_una <= ev_parser.ack == socket_una;
+      check_ack_is_nxt <= ev_parser.ack == socket_nxt;
+      check_ack_old <= ack_minus_una[31];
+      check_ack_ahead <= !ack_minus_nxt[31] && ev_parser.ack != socket_nxt;
+      check_ack_delta <= ack_minus_una[16:0];
+      check_seq_is_rcv <= ev_parser.seq == socket_rcv;
+      if (socket_free == '0) begin
+        check_in_window <= ev_parser.seq == socket_rcv;
       end else begin
-        chk_in_window <= !seq_minus_rcv[31] && seq_past_window[31];
+        check_in_window <= !seq_minus_rcv[31] && seq_past_window[31];
       end
     end
   end

@@ -14,7 +14,7 @@ package sock_pkg;
     logic syn_unacked;                      // our SYN is not acknowledged yet
     logic fin_sent;                         // snd_nxt lies past our FIN
     logic ack_pending;
-    logic ack_again;                        // a descriptor copied before the ACK request may be in flight
+    logic ack_again;                        // an older descriptor copy may be in flight
     logic rst_pending;
     logic ka_pending;
     logic probing;
@@ -77,6 +77,6 @@ package sock_pkg;
     logic flight_zero;                      // snd_nxt equals snd_una
     logic window_short;                     // free space below one MSS
     logic [15:0] window_limit;              // size minus one MSS, or 0
-  } sock_desc_t;
+  } sock_descriptor_t;
 
 endpackage

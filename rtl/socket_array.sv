@@ -63,9 +63,9 @@ module socket_array
 
   // BANKS
   sock_state_t [SOCKETS-1:0] bank_state;
-  sock_desc_t [SOCKETS-1:0] bank_desc;
+  sock_descriptor_t [SOCKETS-1:0] bank_descriptor;
   logic [SOCKETS-1:0] state_write;
-  logic [SOCKETS-1:0] desc_write;
+  logic [SOCKETS-1:0] descriptor_write;
   logic [SOCKETS-1:0] settling;
   logic [SOCKETS-1:0] busy;
   logic [SOCKETS-1:0] offered;
@@ -108,13 +108,13 @@ module socket_array
   );
 
   // SEGMENT CHECKS
-  logic chk_ack_is_una;
-  logic chk_ack_is_nxt;
-  logic chk_ack_old;
-  logic chk_ack_ahead;
-  logic [16:0] chk_ack_delta;
-  logic chk_seq_is_rcv;
-  logic chk_in_window;
+  logic check_ack_is_una;
+  logic check_ack_is_nxt;
+  logic check_ack_old;
+  logic check_ack_ahead;
+  logic [16:0] check_ack_delta;
+  logic check_seq_is_rcv;
+  logic check_in_window;
 
   event_check #(
     .SOCKETS (SOCKETS)
@@ -126,13 +126,13 @@ module socket_array
     .snd_nxt         (snd_nxt),
     .rcv_nxt         (sock_rcv_nxt),
     .rx_free         (rx_free),
-    .chk_ack_is_una  (chk_ack_is_una),
-    .chk_ack_is_nxt  (chk_ack_is_nxt),
-    .chk_ack_old     (chk_ack_old),
-    .chk_ack_ahead   (chk_ack_ahead),
-    .chk_ack_delta   (chk_ack_delta),
-    .chk_seq_is_rcv  (chk_seq_is_rcv),
-    .chk_in_window   (chk_in_window)
+    .check_ack_is_una  (check_ack_is_una),
+    .check_ack_is_nxt  (check_ack_is_nxt),
+    .check_ack_old     (check_ack_old),
+    .check_ack_ahead   (check_ack_ahead),
+    .check_ack_delta   (check_ack_delta),
+    .check_seq_is_rcv  (check_seq_is_rcv),
+    .check_in_window   (check_in_window)
   );
 
   // STATE READ
@@ -145,9 +145,9 @@ module socket_array
   logic host_read;
   logic host_range;
   logic [5:0] host_addr;
-  sock_state_t cur;
-  sock_desc_t cur_desc;
-  sock_desc_t read_desc;
+  sock_state_t current;
+  sock_descriptor_t current_descriptor;
+  sock_descriptor_t read_descriptor;
 
   assign read_socket = sreg_rd_valid ? sreg_rd_socket : grant_socket;
   assign read_index = (read_socket < SOCK_W'(SOCKETS)) ? IDX_W'(read_socket) : '0;
@@ -160,17 +160,17 @@ module socket_array
   );
 
   always_comb begin
-    read_desc = '0;
-    read_desc.has_data = bank_desc[read_index].has_data;
-    read_desc.unacked_data = bank_desc[read_index].unacked_data;
-    read_desc.flight_zero = bank_desc[read_index].flight_zero;
-    read_desc.window_short = bank_desc[read_index].window_short;
-    read_desc.window_limit = bank_desc[read_index].window_limit;
+    read_descriptor = '0;
+    read_descriptor.has_data = bank_descriptor[read_index].has_data;
+    read_descriptor.unacked_data = bank_descriptor[read_index].unacked_data;
+    read_descriptor.flight_zero = bank_descriptor[read_index].flight_zero;
+    read_descriptor.window_short = bank_descriptor[read_index].window_short;
+    read_descriptor.window_limit = bank_descriptor[read_index].window_limit;
   end
 
   always_ff @(posedge read_clk) begin
-    cur <= bank_state[read_index];
-    cur_desc <= read_desc;
+    current <= bank_state[read_index];
+    current_descriptor <= read_descriptor;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -199,9 +199,9 @@ module socket_array
 
   always_comb begin
     for (int i = 0; i < SOCKETS; i++) begin
-      port_match[i] = bank_state[i].local_port == cur.local_port;
-      tuple_match[i] = port_match[i] && bank_state[i].remote_ip == cur.remote_ip
-                       && bank_state[i].remote_port == cur.remote_port;
+      port_match[i] = bank_state[i].local_port == current.local_port;
+      tuple_match[i] = port_match[i] && bank_state[i].remote_ip == current.remote_ip
+                       && bank_state[i].remote_port == current.remote_port;
       listening[i] = bank_state[i].state == ST_LISTEN;
       open[i] = bank_state[i].state != ST_CLOSED && bank_state[i].state != ST_LISTEN;
     end
@@ -238,20 +238,20 @@ module socket_array
     .tick_now        (tick_now),
     .iss_count       (iss_count),
     .bus_ev          (bus_ev),
-    .cur             (cur),
-    .cur_desc        (cur_desc),
+    .current             (current),
+    .current_descriptor        (current_descriptor),
     .offered         (offered[bus_index]),
     .tuple_busy      (tuple_busy),
-    .chk_ack_is_una  (chk_ack_is_una),
-    .chk_ack_is_nxt  (chk_ack_is_nxt),
-    .chk_ack_old     (chk_ack_old),
-    .chk_ack_ahead   (chk_ack_ahead),
-    .chk_ack_delta   (chk_ack_delta),
-    .chk_seq_is_rcv  (chk_seq_is_rcv),
-    .chk_in_window   (chk_in_window),
+    .check_ack_is_una  (check_ack_is_una),
+    .check_ack_is_nxt  (check_ack_is_nxt),
+    .check_ack_old     (check_ack_old),
+    .check_ack_ahead   (check_ack_ahead),
+    .check_ack_delta   (check_ack_delta),
+    .check_seq_is_rcv  (check_seq_is_rcv),
+    .check_in_window   (check_in_window),
     .reply_held      (reply_valid && reply_socket == bus_ev.socket),
     .reply_seq       (reply_seq),
-    .nxt             (state_next),
+    .result             (state_next),
     .reply_rst       (reply_rst),
     .reply_sent      (reply_sent)
   );
@@ -276,9 +276,9 @@ module socket_array
   end
 
   // DESCRIPTOR STAGES
-  logic desc_valid;
-  logic [SOCK_W-1:0] desc_socket;
-  sock_desc_t desc_next;
+  logic descriptor_valid;
+  logic [SOCK_W-1:0] descriptor_socket;
+  sock_descriptor_t descriptor_next;
 
   socket_descriptor #(
     .SOCKETS (SOCKETS)
@@ -292,9 +292,9 @@ module socket_array
     .reply_socket   (reply_socket),
     .reply_seq      (reply_seq),
     .settling       (settling),
-    .desc_write     (desc_valid),
-    .desc_socket    (desc_socket),
-    .desc_next      (desc_next)
+    .descriptor_write     (descriptor_valid),
+    .descriptor_socket    (descriptor_socket),
+    .descriptor_next      (descriptor_next)
   );
 
   // SOCKETS
@@ -302,7 +302,7 @@ module socket_array
   generate
     for (s = 0; s < SOCKETS; s++) begin : g_socket
       assign state_write[s] = bus_valid && bus_ev.socket == SOCK_W'(s);
-      assign desc_write[s] = desc_valid && desc_socket == SOCK_W'(s);
+      assign descriptor_write[s] = descriptor_valid && descriptor_socket == SOCK_W'(s);
       assign busy[s] = state_write[s] || settling[s];
 
       socket_bank u_bank (
@@ -311,10 +311,10 @@ module socket_array
         .scan_en      (scan_en),
         .state_write  (state_write[s]),
         .state_next   (state_next),
-        .desc_write   (desc_write[s]),
-        .desc_next    (desc_next),
+        .descriptor_write   (descriptor_write[s]),
+        .descriptor_next    (descriptor_next),
         .state        (bank_state[s]),
-        .desc         (bank_desc[s])
+        .descriptor         (bank_descriptor[s])
       );
 
       // A copy of the descriptor may be in the builder from the first cycle
@@ -332,7 +332,7 @@ module socket_array
       // VIEWS
       assign snd_una[s] = bank_state[s].snd_una;
       assign snd_nxt[s] = bank_state[s].snd_nxt;
-      assign rx_free[s] = bank_desc[s].free;
+      assign rx_free[s] = bank_descriptor[s].free;
       assign sock_state[s] = bank_state[s].state;
       assign sock_local_port[s] = bank_state[s].local_port;
       assign sock_remote_ip[s] = bank_state[s].remote_ip;
@@ -342,11 +342,11 @@ module socket_array
       assign sock_rx_rd_ptr[s] = bank_state[s].rx_rd_ptr;
       assign sock_rx_base[s] = bank_state[s].rx_base;
       assign sock_rx_size[s] = bank_state[s].rx_size;
-      assign sock_tx_req[s] = bank_desc[s].req && !settling[s];
-      assign sock_tx_flags[s] = bank_desc[s].flags;
-      assign sock_tx_seq[s] = bank_desc[s].seq;
-      assign sock_tx_wnd[s] = bank_desc[s].free;
-      assign sock_tx_len[s] = bank_desc[s].len;
+      assign sock_tx_req[s] = bank_descriptor[s].req && !settling[s];
+      assign sock_tx_flags[s] = bank_descriptor[s].flags;
+      assign sock_tx_seq[s] = bank_descriptor[s].seq;
+      assign sock_tx_wnd[s] = bank_descriptor[s].free;
+      assign sock_tx_len[s] = bank_descriptor[s].len;
       assign sock_tx_ptr[s] = bank_state[s].tx_nxt_ptr;
       assign sock_tx_base[s] = bank_state[s].tx_base;
       assign sock_tx_size[s] = bank_state[s].tx_size;
@@ -368,24 +368,24 @@ module socket_array
     sreg_rd_data = '0;
     if (host_read && host_range) begin
       case (host_addr)
-        SREG_STATUS: sreg_rd_data = {23'd0, cur.refused, 4'd0, cur.state};
-        SREG_IRQ: sreg_rd_data = {26'd0, cur.irq_flags};
-        SREG_IRQ_MASK: sreg_rd_data = {26'd0, cur.irq_mask};
-        SREG_LOCAL_PORT: sreg_rd_data = {16'd0, cur.local_port};
-        SREG_REMOTE_IP: sreg_rd_data = cur.remote_ip;
-        SREG_REMOTE_PORT: sreg_rd_data = {16'd0, cur.remote_port};
-        SREG_RX_REGION: sreg_rd_data = {21'd0, cur.rx_size, 3'd0, cur.rx_base};
-        SREG_TX_REGION: sreg_rd_data = {21'd0, cur.tx_size, 3'd0, cur.tx_base};
-        SREG_RX_WR_PTR: sreg_rd_data = {16'd0, cur.rx_wr_ptr};
-        SREG_RX_RD_PTR: sreg_rd_data = {16'd0, cur.rx_rd_ptr};
-        SREG_TX_WR_PTR: sreg_rd_data = {16'd0, cur.tx_wr_ptr};
-        SREG_TX_ACK_PTR: sreg_rd_data = {16'd0, cur.tx_una_ptr};
-        SREG_MSS: sreg_rd_data = {16'd0, cur.local_mss};
-        SREG_OPTIONS: sreg_rd_data = {24'd0, cur.retry_limit, 3'd0, cur.ka_enable};
-        SREG_SND_UNA: sreg_rd_data = cur.snd_una;
-        SREG_SND_NXT: sreg_rd_data = cur.snd_nxt;
-        SREG_RCV_NXT: sreg_rd_data = cur.rcv_nxt;
-        SREG_PEER_WND: sreg_rd_data = {16'd0, cur.snd_wnd};
+        SREG_STATUS: sreg_rd_data = {23'd0, current.refused, 4'd0, current.state};
+        SREG_IRQ: sreg_rd_data = {26'd0, current.irq_flags};
+        SREG_IRQ_MASK: sreg_rd_data = {26'd0, current.irq_mask};
+        SREG_LOCAL_PORT: sreg_rd_data = {16'd0, current.local_port};
+        SREG_REMOTE_IP: sreg_rd_data = current.remote_ip;
+        SREG_REMOTE_PORT: sreg_rd_data = {16'd0, current.remote_port};
+        SREG_RX_REGION: sreg_rd_data = {21'd0, current.rx_size, 3'd0, current.rx_base};
+        SREG_TX_REGION: sreg_rd_data = {21'd0, current.tx_size, 3'd0, current.tx_base};
+        SREG_RX_WR_PTR: sreg_rd_data = {16'd0, current.rx_wr_ptr};
+        SREG_RX_RD_PTR: sreg_rd_data = {16'd0, current.rx_rd_ptr};
+        SREG_TX_WR_PTR: sreg_rd_data = {16'd0, current.tx_wr_ptr};
+        SREG_TX_ACK_PTR: sreg_rd_data = {16'd0, current.tx_una_ptr};
+        SREG_MSS: sreg_rd_data = {16'd0, current.local_mss};
+        SREG_OPTIONS: sreg_rd_data = {24'd0, current.retry_limit, 3'd0, current.ka_enable};
+        SREG_SND_UNA: sreg_rd_data = current.snd_una;
+        SREG_SND_NXT: sreg_rd_data = current.snd_nxt;
+        SREG_RCV_NXT: sreg_rd_data = current.rcv_nxt;
+        SREG_PEER_WND: sreg_rd_data = {16'd0, current.snd_wnd};
         default: sreg_rd_data = '0;
       endcase
     end

@@ -7,17 +7,17 @@ module socket_bank
   input  logic scan_en,
   input  logic state_write,                 // the update engine writes this socket
   input  sock_state_t state_next,
-  input  logic desc_write,                  // the descriptor stages write this socket
-  input  sock_desc_t desc_next,
+  input  logic descriptor_write,                  // the descriptor stages write this socket
+  input  sock_descriptor_t descriptor_next,
   output sock_state_t state,
-  output sock_desc_t desc
+  output sock_descriptor_t descriptor
 );
 
   // CLOCK GATES
   // Every flop of a bank is loaded whenever its clock runs, so the banks need
   // no hold multiplexers. Unchanged fields come back through the engine.
   logic state_clk;
-  logic desc_clk;
+  logic descriptor_clk;
 
   clk_gate u_state_gate (
     .clk      (clk),
@@ -26,11 +26,11 @@ module socket_bank
     .gclk     (state_clk)
   );
 
-  clk_gate u_desc_gate (
+  clk_gate u_descriptor_gate (
     .clk      (clk),
-    .en       (desc_write),
+    .en       (descriptor_write),
     .scan_en  (scan_en),
-    .gclk     (desc_clk)
+    .gclk     (descriptor_clk)
   );
 
   // STATE
@@ -43,11 +43,11 @@ module socket_bank
   end
 
   // DESCRIPTOR
-  always_ff @(posedge desc_clk or negedge rst_n) begin
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
-      desc <= '0;
+      descriptor <= '0;
     end else begin
-      desc <= desc_next;
+      descriptor <= descriptor_next;
     end
   end
 

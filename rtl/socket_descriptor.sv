@@ -14,147 +14,149 @@ module socket_descriptor
   input  logic [SOCK_W-1:0] reply_socket,
   input  logic [31:0] reply_seq,
   output logic [SOCKETS-1:0] settling,      // the descriptor of this socket is not written yet
-  output logic desc_write,
-  output logic [SOCK_W-1:0] desc_socket,
-  output sock_desc_t desc_next
+  output logic descriptor_write,
+  output logic [SOCK_W-1:0] descriptor_socket,
+  output sock_descriptor_t descriptor_next
 );
 
   // UPDATED STATE
-  logic u_valid;
-  logic [SOCK_W-1:0] u_socket;
-  logic [3:0] u_state;
-  logic u_syn_unacked;
-  logic u_fin_sent;
-  logic u_ack_pending;
-  logic u_rst_pending;
-  logic u_ka_pending;
-  logic u_probing;
-  logic [16:0] u_snd_una;
-  logic [31:0] u_snd_nxt;
-  logic [15:0] u_snd_wnd;
-  logic [15:0] u_tx_wr_ptr;
-  logic [15:0] u_tx_una_ptr;
-  logic [15:0] u_tx_nxt_ptr;
-  logic [15:0] u_rx_wr_ptr;
-  logic [15:0] u_rx_rd_ptr;
-  logic [2:0] u_rx_size;
-  logic [15:0] u_local_mss;
-  logic [10:0] u_peer_mss;
+  logic record_valid;
+  logic [SOCK_W-1:0] record_socket;
+  logic [3:0] record_state;
+  logic record_syn_unacked;
+  logic record_fin_sent;
+  logic record_ack_pending;
+  logic record_rst_pending;
+  logic record_ka_pending;
+  logic record_probing;
+  logic [16:0] record_snd_una;
+  logic [31:0] record_snd_nxt;
+  logic [15:0] record_snd_wnd;
+  logic [15:0] record_tx_wr_ptr;
+  logic [15:0] record_tx_una_ptr;
+  logic [15:0] record_tx_nxt_ptr;
+  logic [15:0] record_rx_wr_ptr;
+  logic [15:0] record_rx_rd_ptr;
+  logic [2:0] record_rx_size;
+  logic [15:0] record_local_mss;
+  logic [10:0] record_peer_mss;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      u_valid <= 1'b0;
-      u_socket <= '0;
+      record_valid <= 1'b0;
+      record_socket <= '0;
     end else begin
-      u_valid <= update_valid;
-      u_socket <= update_socket;
+      record_valid <= update_valid;
+      record_socket <= update_socket;
     end
   end
 
   always_ff @(posedge clk) begin
     if (update_valid) begin
-      u_state <= update_state.state;
-      u_syn_unacked <= update_state.syn_unacked;
-      u_fin_sent <= update_state.fin_sent;
-      u_ack_pending <= update_state.ack_pending;
-      u_rst_pending <= update_state.rst_pending;
-      u_ka_pending <= update_state.ka_pending;
-      u_probing <= update_state.probing;
-      u_snd_una <= update_state.snd_una[16:0];
-      u_snd_nxt <= update_state.snd_nxt;
-      u_snd_wnd <= update_state.snd_wnd;
-      u_tx_wr_ptr <= update_state.tx_wr_ptr;
-      u_tx_una_ptr <= update_state.tx_una_ptr;
-      u_tx_nxt_ptr <= update_state.tx_nxt_ptr;
-      u_rx_wr_ptr <= update_state.rx_wr_ptr;
-      u_rx_rd_ptr <= update_state.rx_rd_ptr;
-      u_rx_size <= update_state.rx_size;
-      u_local_mss <= update_state.local_mss;
-      u_peer_mss <= update_state.peer_mss;
+      record_state <= update_state.state;
+      record_syn_unacked <= update_state.syn_unacked;
+      record_fin_sent <= update_state.fin_sent;
+      record_ack_pending <= update_state.ack_pending;
+      record_rst_pending <= update_state.rst_pending;
+      record_ka_pending <= update_state.ka_pending;
+      record_probing <= update_state.probing;
+      record_snd_una <= update_state.snd_una[16:0];
+      record_snd_nxt <= update_state.snd_nxt;
+      record_snd_wnd <= update_state.snd_wnd;
+      record_tx_wr_ptr <= update_state.tx_wr_ptr;
+      record_tx_una_ptr <= update_state.tx_una_ptr;
+      record_tx_nxt_ptr <= update_state.tx_nxt_ptr;
+      record_rx_wr_ptr <= update_state.rx_wr_ptr;
+      record_rx_rd_ptr <= update_state.rx_rd_ptr;
+      record_rx_size <= update_state.rx_size;
+      record_local_mss <= update_state.local_mss;
+      record_peer_mss <= update_state.peer_mss;
     end
   end
 
   // FIRST STAGE: DIFFERENCES
-  // usable = wnd - (nxt - una) is taken as wnd + (una - nxt) in 18 bits, so
+  // usable = wnd - (result - una) is taken as wnd + (una - result) in 18 bits, so
   // it needs one adder. A carry out of bit 17 means the window covers the
   // bytes in flight.
   logic [16:0] flight_back;
   logic [17:0] window_sum;
   logic [15:0] size_bytes;
 
-  assign flight_back = u_snd_una - u_snd_nxt[16:0];
-  assign window_sum = {2'b00, u_snd_wnd} + {1'b0, flight_back};
-  assign size_bytes = (u_rx_size == '0) ? 16'd0 : 16'h0200 << u_rx_size;
+  assign flight_back = record_snd_una - record_snd_nxt[16:0];
+  assign window_sum = {2'b00, record_snd_wnd} + {1'b0, flight_back};
+  assign size_bytes = (record_rx_size == '0) ? 16'd0 : 16'h0200 << record_rx_size;
 
-  logic f_valid;
-  logic [SOCK_W-1:0] f_socket;
-  logic [3:0] f_state;
-  logic f_syn_unacked;
-  logic f_fin_sent;
-  logic f_ack_pending;
-  logic f_rst_pending;
-  logic f_ka_pending;
-  logic f_probing;
-  logic [31:0] f_snd_nxt;
-  logic [15:0] f_avail;                     // bytes from snd_nxt to the host's end
-  logic f_has_data;
-  logic f_unacked_data;
-  logic f_flight_zero;
-  logic [15:0] f_usable;                    // peer window left after the bytes in flight
-  logic [10:0] f_mss;
-  logic [15:0] f_size;
-  logic [15:0] f_free;
+  logic figure_valid;
+  logic [SOCK_W-1:0] figure_socket;
+  logic [3:0] figure_state;
+  logic figure_syn_unacked;
+  logic figure_fin_sent;
+  logic figure_ack_pending;
+  logic figure_rst_pending;
+  logic figure_ka_pending;
+  logic figure_probing;
+  logic [31:0] figure_snd_nxt;
+  logic [15:0] figure_avail;                     // bytes from snd_nxt to the host's end
+  logic figure_has_data;
+  logic figure_unacked_data;
+  logic figure_flight_zero;
+  logic [15:0] figure_usable;                    // peer window left after the bytes in flight
+  logic [10:0] figure_mss;
+  logic [15:0] figure_size;
+  logic [15:0] figure_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      f_valid <= 1'b0;
-      f_socket <= '0;
+      figure_valid <= 1'b0;
+      figure_socket <= '0;
     end else begin
-      f_valid <= u_valid;
-      f_socket <= u_socket;
+      figure_valid <= record_valid;
+      figure_socket <= record_socket;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (u_valid) begin
-      f_state <= u_state;
-      f_syn_unacked <= u_syn_unacked;
-      f_fin_sent <= u_fin_sent;
-      f_ack_pending <= u_ack_pending;
-      f_rst_pending <= u_rst_pending;
-      f_ka_pending <= u_ka_pending;
-      f_probing <= u_probing;
-      f_snd_nxt <= u_snd_nxt;
-      f_avail <= u_tx_wr_ptr - u_tx_nxt_ptr;
-      f_has_data <= u_tx_wr_ptr != u_tx_nxt_ptr;
-      f_unacked_data <= u_tx_wr_ptr != u_tx_una_ptr;
-      f_flight_zero <= u_snd_una == u_snd_nxt[16:0];
-      if (u_snd_una == u_snd_nxt[16:0]) begin
-        f_usable <= u_snd_wnd;
+    if (record_valid) begin
+      figure_state <= record_state;
+      figure_syn_unacked <= record_syn_unacked;
+      figure_fin_sent <= record_fin_sent;
+      figure_ack_pending <= record_ack_pending;
+      figure_rst_pending <= record_rst_pending;
+      figure_ka_pending <= record_ka_pending;
+      figure_probing <= record_probing;
+      figure_snd_nxt <= record_snd_nxt;
+      figure_avail <= record_tx_wr_ptr - record_tx_nxt_ptr;
+      figure_has_data <= record_tx_wr_ptr != record_tx_nxt_ptr;
+      figure_unacked_data <= record_tx_wr_ptr != record_tx_una_ptr;
+      figure_flight_zero <= record_snd_una == record_snd_nxt[16:0];
+      if (record_snd_una == record_snd_nxt[16:0]) begin
+        figure_usable <= record_snd_wnd;
       end else if (window_sum[17]) begin
-        f_usable <= window_sum[15:0];
+        figure_usable <= window_sum[15:0];
       end else begin
-        f_usable <= '0;
+        figure_usable <= '0;
       end
-      f_mss <= (u_local_mss < 16'(u_peer_mss)) ? u_local_mss[10:0] : u_peer_mss;
-      f_size <= size_bytes;
-      f_free <= size_bytes + u_rx_rd_ptr - u_rx_wr_ptr;
+      figure_mss <= (record_local_mss < 16'(record_peer_mss)) ? record_local_mss[10:0] : record_peer_mss;
+      figure_size <= size_bytes;
+      figure_free <= size_bytes + record_rx_rd_ptr - record_rx_wr_ptr;
     end
   end
 
   // SECOND STAGE: WHAT TO SEND
-  logic st_syn_state;
-  logic st_established;
-  logic st_sending;
-  logic st_fin_queued;
-  logic st_synchronised;
+  logic is_syn_state;
+  logic is_established;
+  logic is_sending;
+  logic is_fin_queued;
+  logic is_synchronised;
 
-  assign st_syn_state = f_state == ST_SYN_SENT || f_state == ST_SYN_RCVD || f_state == ST_FIN_WAIT_1;
-  assign st_established = f_state == ST_ESTABLISHED;
-  assign st_fin_queued = f_state == ST_FIN_WAIT_1 || f_state == ST_CLOSING || f_state == ST_LAST_ACK;
-  assign st_sending = st_established || f_state == ST_CLOSE_WAIT || st_fin_queued;
-  assign st_synchronised = f_state != ST_CLOSED && f_state != ST_LISTEN && f_state != ST_ARP_WAIT
-                           && f_state != ST_SYN_SENT;
+  assign is_syn_state = figure_state == ST_SYN_SENT || figure_state == ST_SYN_RCVD
+                        || figure_state == ST_FIN_WAIT_1;
+  assign is_established = figure_state == ST_ESTABLISHED;
+  assign is_fin_queued = figure_state == ST_FIN_WAIT_1 || figure_state == ST_CLOSING
+                         || figure_state == ST_LAST_ACK;
+  assign is_sending = is_established || figure_state == ST_CLOSE_WAIT || is_fin_queued;
+  assign is_synchronised = figure_state != ST_CLOSED && figure_state != ST_LISTEN
+                           && figure_state != ST_ARP_WAIT && figure_state != ST_SYN_SENT;
 
   logic send_rst;
   logic send_reply;
@@ -167,68 +169,70 @@ module socket_descriptor
   logic [10:0] data_length;
   logic [15:0] threshold;
 
-  assign probe_now = f_probing && f_flight_zero && f_usable == '0;
-  assign send_rst = f_rst_pending;
-  assign send_reply = reply_valid && reply_socket == f_socket;
-  assign send_syn = f_syn_unacked && f_flight_zero && st_syn_state;
-  assign send_data = st_sending && !f_syn_unacked && !f_fin_sent && f_has_data && f_mss != '0
-                     && (f_usable != '0 || probe_now);
-  assign send_fin = st_fin_queued && !f_syn_unacked && !f_fin_sent && !f_has_data;
-  assign send_keepalive = f_ka_pending && st_established;
-  assign send_ack = f_ack_pending && st_synchronised;
+  assign probe_now = figure_probing && figure_flight_zero && figure_usable == '0;
+  assign send_rst = figure_rst_pending;
+  assign send_reply = reply_valid && reply_socket == figure_socket;
+  assign send_syn = figure_syn_unacked && figure_flight_zero && is_syn_state;
+  assign send_data = is_sending && !figure_syn_unacked && !figure_fin_sent && figure_has_data
+                     && figure_mss != '0 && (figure_usable != '0 || probe_now);
+  assign send_fin = is_fin_queued && !figure_syn_unacked && !figure_fin_sent && !figure_has_data;
+  assign send_keepalive = figure_ka_pending && is_established;
+  assign send_ack = figure_ack_pending && is_synchronised;
 
   always_comb begin
     if (probe_now) begin
       data_length = 11'd1;
-    end else if (f_avail <= 16'(f_mss) && f_avail <= f_usable) begin
-      data_length = f_avail[10:0];
-    end else if (16'(f_mss) <= f_usable) begin
-      data_length = f_mss;
+    end else if (figure_avail <= 16'(figure_mss) && figure_avail <= figure_usable) begin
+      data_length = figure_avail[10:0];
+    end else if (16'(figure_mss) <= figure_usable) begin
+      data_length = figure_mss;
     end else begin
-      data_length = f_usable[10:0];
+      data_length = figure_usable[10:0];
     end
   end
 
-  assign threshold = (f_size < 16'(f_mss)) ? f_size : 16'(f_mss);
+  assign threshold = (figure_size < 16'(figure_mss)) ? figure_size : 16'(figure_mss);
 
   always_comb begin
-    desc_next.req = send_rst || send_reply || send_syn || send_data || send_fin || send_keepalive
+    descriptor_next.req = send_rst || send_reply || send_syn || send_data || send_fin || send_keepalive
                     || send_ack;
-    desc_next.len = '0;
-    desc_next.seq = f_snd_nxt;
+    descriptor_next.len = '0;
+    descriptor_next.seq = figure_snd_nxt;
     if (send_rst) begin
-      desc_next.flags = 8'(1 << TCP_RST);
+      descriptor_next.flags = 8'(1 << TCP_RST);
     end else if (send_reply) begin
-      desc_next.flags = 8'(1 << TCP_RST);
-      desc_next.seq = reply_seq;
+      descriptor_next.flags = 8'(1 << TCP_RST);
+      descriptor_next.seq = reply_seq;
     end else if (send_syn) begin
-      desc_next.flags = (f_state == ST_SYN_SENT) ? 8'(1 << TCP_SYN) : 8'((1 << TCP_SYN) | (1 << TCP_ACK));
+      descriptor_next.flags = 8'(1 << TCP_SYN);
+      descriptor_next.flags[TCP_ACK] = figure_state != ST_SYN_SENT;
     end else if (send_data) begin
-      desc_next.flags = 8'((1 << TCP_ACK) | (1 << TCP_PSH));
-      desc_next.len = data_length;
+      descriptor_next.flags = 8'((1 << TCP_ACK) | (1 << TCP_PSH));
+      descriptor_next.len = data_length;
     end else if (send_fin) begin
-      desc_next.flags = 8'((1 << TCP_FIN) | (1 << TCP_ACK));
+      descriptor_next.flags = 8'((1 << TCP_FIN) | (1 << TCP_ACK));
     end else if (send_keepalive) begin
-      desc_next.flags = 8'(1 << TCP_ACK);
-      desc_next.seq = f_snd_nxt - 32'd1;
+      descriptor_next.flags = 8'(1 << TCP_ACK);
+      descriptor_next.seq = figure_snd_nxt - 32'd1;
     end else begin
-      desc_next.flags = 8'(1 << TCP_ACK);
+      descriptor_next.flags = 8'(1 << TCP_ACK);
     end
-    desc_next.free = f_free;
-    desc_next.has_data = f_has_data;
-    desc_next.unacked_data = f_unacked_data;
-    desc_next.flight_zero = f_flight_zero;
-    desc_next.window_short = f_free < threshold;
-    desc_next.window_limit = f_size - threshold;
+    descriptor_next.free = figure_free;
+    descriptor_next.has_data = figure_has_data;
+    descriptor_next.unacked_data = figure_unacked_data;
+    descriptor_next.flight_zero = figure_flight_zero;
+    descriptor_next.window_short = figure_free < threshold;
+    descriptor_next.window_limit = figure_size - threshold;
   end
 
-  assign desc_write = f_valid;
-  assign desc_socket = f_socket;
+  assign descriptor_write = figure_valid;
+  assign descriptor_socket = figure_socket;
 
   // SETTLING SOCKETS
   always_comb begin
     for (int i = 0; i < SOCKETS; i++) begin
-      settling[i] = (u_valid && u_socket == SOCK_W'(i)) || (f_valid && f_socket == SOCK_W'(i));
+      settling[i] = (record_valid && record_socket == SOCK_W'(i))
+                    || (figure_valid && figure_socket == SOCK_W'(i));
     end
   end
 

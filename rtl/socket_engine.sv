@@ -6,20 +6,20 @@ module socket_engine
   input  logic [15:0] tick_now,
   input  logic [31:0] iss_count,
   input  sock_event_t bus_ev,
-  input  sock_state_t cur,                  // the addressed socket, read when the event was taken
-  input  sock_desc_t cur_desc,
+  input  sock_state_t current,                  // the addressed socket, read when the event was taken
+  input  sock_descriptor_t current_descriptor,
   input  logic offered,                     // the addressed socket's descriptor was shown
   input  logic tuple_busy,                  // another socket holds the 4-tuple or listens on the port
-  input  logic chk_ack_is_una,              // RX_SEG checks, taken with the event
-  input  logic chk_ack_is_nxt,
-  input  logic chk_ack_old,
-  input  logic chk_ack_ahead,
-  input  logic [16:0] chk_ack_delta,        // ack - snd_una
-  input  logic chk_seq_is_rcv,
-  input  logic chk_in_window,
+  input  logic check_ack_is_una,              // RX_SEG checks, taken with the event
+  input  logic check_ack_is_nxt,
+  input  logic check_ack_old,
+  input  logic check_ack_ahead,
+  input  logic [16:0] check_ack_delta,        // ack - snd_una
+  input  logic check_seq_is_rcv,
+  input  logic check_in_window,
   input  logic reply_held,                  // the reply slot holds a RST for this socket
   input  logic [31:0] reply_seq,
-  output sock_state_t nxt,
+  output sock_state_t result,
   output logic reply_rst,                   // answer the segment with RST, seq = its ack
   output logic reply_sent                   // the builder sent the held reply
 );
@@ -27,35 +27,35 @@ module socket_engine
   localparam logic [3:0] BACKOFF_MAX = 4'd15;
 
   // STATE GROUPS
-  logic st_closed;
-  logic st_listen;
-  logic st_arp_wait;
-  logic st_syn_sent;
-  logic st_syn_rcvd;
-  logic st_established;
-  logic st_fin_wait_1;
-  logic st_fin_wait_2;
-  logic st_closing;
-  logic st_time_wait;
-  logic st_close_wait;
-  logic st_last_ack;
-  logic st_synchronised;
-  logic st_sending;                         // may send data and FIN
+  logic is_closed;
+  logic is_listen;
+  logic is_arp_wait;
+  logic is_syn_sent;
+  logic is_syn_rcvd;
+  logic is_established;
+  logic is_fin_wait_1;
+  logic is_fin_wait_2;
+  logic is_closing;
+  logic is_time_wait;
+  logic is_close_wait;
+  logic is_last_ack;
+  logic is_synchronised;
+  logic is_sending;                         // may send data and FIN
 
-  assign st_closed = cur.state == ST_CLOSED;
-  assign st_listen = cur.state == ST_LISTEN;
-  assign st_arp_wait = cur.state == ST_ARP_WAIT;
-  assign st_syn_sent = cur.state == ST_SYN_SENT;
-  assign st_syn_rcvd = cur.state == ST_SYN_RCVD;
-  assign st_established = cur.state == ST_ESTABLISHED;
-  assign st_fin_wait_1 = cur.state == ST_FIN_WAIT_1;
-  assign st_fin_wait_2 = cur.state == ST_FIN_WAIT_2;
-  assign st_closing = cur.state == ST_CLOSING;
-  assign st_time_wait = cur.state == ST_TIME_WAIT;
-  assign st_close_wait = cur.state == ST_CLOSE_WAIT;
-  assign st_last_ack = cur.state == ST_LAST_ACK;
-  assign st_synchronised = !st_closed && !st_listen && !st_arp_wait && !st_syn_sent;
-  assign st_sending = st_established || st_close_wait || st_fin_wait_1 || st_closing || st_last_ack;
+  assign is_closed = current.state == ST_CLOSED;
+  assign is_listen = current.state == ST_LISTEN;
+  assign is_arp_wait = current.state == ST_ARP_WAIT;
+  assign is_syn_sent = current.state == ST_SYN_SENT;
+  assign is_syn_rcvd = current.state == ST_SYN_RCVD;
+  assign is_established = current.state == ST_ESTABLISHED;
+  assign is_fin_wait_1 = current.state == ST_FIN_WAIT_1;
+  assign is_fin_wait_2 = current.state == ST_FIN_WAIT_2;
+  assign is_closing = current.state == ST_CLOSING;
+  assign is_time_wait = current.state == ST_TIME_WAIT;
+  assign is_close_wait = current.state == ST_CLOSE_WAIT;
+  assign is_last_ack = current.state == ST_LAST_ACK;
+  assign is_synchronised = !is_closed && !is_listen && !is_arp_wait && !is_syn_sent;
+  assign is_sending = is_established || is_close_wait || is_fin_wait_1 || is_closing || is_last_ack;
 
   // EVENT DECODE
   logic ev_rx_seg;
@@ -116,18 +116,18 @@ module socket_engine
   logic keepalive_sent;
   logic timer_current;
 
-  assign sent_current = bus_ev.seq == cur.snd_nxt;
+  assign sent_current = bus_ev.seq == current.snd_nxt;
   assign reply_sent = ev_tx_sent && seg_rst && reply_held && bus_ev.seq == reply_seq;
-  assign keepalive_sent = !sent_current && cur.ka_pending && !seg_data
+  assign keepalive_sent = !sent_current && current.ka_pending && !seg_data
                           && bus_ev.flags == 8'(1 << TCP_ACK);
 
   always_comb begin
     if (ev_timer_rtx) begin
-      timer_current = cur.rtx_armed && cur.rtx_deadline == bus_ev.data[15:0];
+      timer_current = current.rtx_armed && current.rtx_deadline == bus_ev.data[15:0];
     end else if (ev_timer_ka) begin
-      timer_current = cur.ka_armed && cur.ka_deadline == bus_ev.data[15:0];
+      timer_current = current.ka_armed && current.ka_deadline == bus_ev.data[15:0];
     end else begin
-      timer_current = cur.tw_armed && cur.tw_deadline == bus_ev.data[15:0];
+      timer_current = current.tw_armed && current.tw_deadline == bus_ev.data[15:0];
     end
   end
 
@@ -138,10 +138,10 @@ module socket_engine
   logic [17:0] used_past_limit;
   logic window_opens;
 
-  assign used_past_limit = {2'b00, cur.rx_wr_ptr} - {2'b00, bus_ev.data[15:0]}
-                           - {2'b00, cur_desc.window_limit} - 18'd1;
-  assign window_opens = cur_desc.window_short && used_past_limit[17]
-                        && (bus_ev.data[15:0] <= cur.rx_wr_ptr || !used_past_limit[16]);
+  assign used_past_limit = {2'b00, current.rx_wr_ptr} - {2'b00, bus_ev.data[15:0]}
+                           - {2'b00, current_descriptor.window_limit} - 18'd1;
+  assign window_opens = current_descriptor.window_short && used_past_limit[17]
+                        && (bus_ev.data[15:0] <= current.rx_wr_ptr || !used_past_limit[16]);
 
   // TIMER INTERVALS
   logic [30:0] rto_backed_off;
@@ -152,12 +152,12 @@ module socket_engine
   logic [14:0] rto_interval;
   logic [14:0] tw_interval;                 // four timeouts
 
-  assign rto_backed_off = {15'd0, cur.rto} << cur.backoff;
-  assign sent_backed_off = {15'd0, bus_ev.data[31:16]} << cur.backoff;
-  assign rto_times_four = {cur.rto, 2'b00};
+  assign rto_backed_off = {15'd0, current.rto} << current.backoff;
+  assign sent_backed_off = {15'd0, bus_ev.data[31:16]} << current.backoff;
+  assign rto_times_four = {current.rto, 2'b00};
   assign rtx_interval = (rto_backed_off[30:15] != '0) ? 15'h7FFF : rto_backed_off[14:0];
   assign sent_interval = (sent_backed_off[30:15] != '0) ? 15'h7FFF : sent_backed_off[14:0];
-  assign rto_interval = cur.rto[15] ? 15'h7FFF : cur.rto[14:0];
+  assign rto_interval = current.rto[15] ? 15'h7FFF : current.rto[14:0];
   assign tw_interval = (rto_times_four[17:15] != '0) ? 15'h7FFF : rto_times_four[14:0];
 
   // ---------------------------------------------------------------------------
@@ -184,14 +184,14 @@ module socket_engine
   logic ack_usable;                         // the rest of the segment is processed
   logic [3:0] state_after_ack;
   logic ack_request;                        // an ACK is owed to the peer
-  sock_state_t upd;                         // the record before the additions
+  sock_state_t updated;                         // the record before the additions
 
-  assign ack_advance = !chk_ack_is_una && !chk_ack_old && !chk_ack_ahead;
-  assign fin_acked = cur.fin_sent && chk_ack_is_nxt;
-  assign fin_in_order = seg_fin && chk_seq_is_rcv && (seg_take || !seg_data);
+  assign ack_advance = !check_ack_is_una && !check_ack_old && !check_ack_ahead;
+  assign fin_acked = current.fin_sent && check_ack_is_nxt;
+  assign fin_in_order = seg_fin && check_seq_is_rcv && (seg_take || !seg_data);
 
   always_comb begin
-    upd = cur;
+    updated = current;
     snd_nxt_add = 1'b0;
     snd_nxt_back = 1'b0;
     snd_nxt_iss = 1'b0;
@@ -209,83 +209,83 @@ module socket_engine
     ack_usable = 1'b0;
     ack_request = 1'b0;
     reply_rst = 1'b0;
-    state_after_ack = cur.state;
+    state_after_ack = current.state;
 
     // RECEIVED SEGMENT
     if (ev_rx_seg) begin
-      if (st_listen) begin
+      if (is_listen) begin
         if (seg_syn && !seg_ack && !seg_rst) begin
-          upd.state = ST_SYN_RCVD;
-          upd.remote_ip = bus_ev.remote_ip;
-          upd.remote_port = bus_ev.remote_port;
+          updated.state = ST_SYN_RCVD;
+          updated.remote_ip = bus_ev.remote_ip;
+          updated.remote_port = bus_ev.remote_port;
           rcv_add = 1'b1;
           rcv_from_seq = 1'b1;
-          upd.snd_wnd = bus_ev.wnd;
-          upd.peer_mss = seg_mss;
-          upd.snd_una = iss_count;
+          updated.snd_wnd = bus_ev.wnd;
+          updated.peer_mss = seg_mss;
+          updated.snd_una = iss_count;
           snd_nxt_iss = 1'b1;
-          upd.syn_unacked = 1'b1;
-          upd.retries = '0;
-          upd.backoff = '0;
+          updated.syn_unacked = 1'b1;
+          updated.retries = '0;
+          updated.backoff = '0;
         end
-      end else if (st_syn_sent) begin
-        if (seg_ack && !chk_ack_is_nxt) begin
+      end else if (is_syn_sent) begin
+        if (seg_ack && !check_ack_is_nxt) begin
           reply_rst = !seg_rst;
         end else if (seg_rst) begin
           if (seg_ack) begin
-            upd.state = ST_CLOSED;
-            upd.irq_flags[SIRQ_RESET] = 1'b1;
-            upd.rtx_armed = 1'b0;
+            updated.state = ST_CLOSED;
+            updated.irq_flags[SIRQ_RESET] = 1'b1;
+            updated.rtx_armed = 1'b0;
           end
         end else if (seg_syn) begin
           rcv_add = 1'b1;
           rcv_from_seq = 1'b1;
-          upd.snd_wnd = bus_ev.wnd;
-          upd.peer_mss = seg_mss;
-          upd.retries = '0;
-          upd.backoff = '0;
-          upd.rtx_armed = 1'b0;
+          updated.snd_wnd = bus_ev.wnd;
+          updated.peer_mss = seg_mss;
+          updated.retries = '0;
+          updated.backoff = '0;
+          updated.rtx_armed = 1'b0;
           if (seg_ack) begin
-            upd.state = ST_ESTABLISHED;
-            upd.snd_una = bus_ev.ack;
-            upd.syn_unacked = 1'b0;
+            updated.state = ST_ESTABLISHED;
+            updated.snd_una = bus_ev.ack;
+            updated.syn_unacked = 1'b0;
             ack_request = 1'b1;
-            upd.irq_flags[SIRQ_CONNECTED] = 1'b1;
-            upd.ka_armed = cur.ka_enable;
+            updated.irq_flags[SIRQ_CONNECTED] = 1'b1;
+            updated.ka_armed = current.ka_enable;
             ka_load = 1'b1;
           end else begin
-            upd.state = ST_SYN_RCVD;
+            updated.state = ST_SYN_RCVD;
             snd_nxt_back = 1'b1;
           end
         end
-      end else if (st_synchronised) begin
+      end else if (is_synchronised) begin
         if (seg_rst) begin
-          if (chk_in_window) begin
-            upd.rtx_armed = 1'b0;
-            upd.ka_armed = 1'b0;
-            upd.tw_armed = 1'b0;
-            upd.ack_pending = 1'b0;
-            upd.ka_pending = 1'b0;
-            upd.probing = 1'b0;
-            if (st_syn_rcvd && cur.passive) begin
-              upd.state = ST_LISTEN;
+          if (check_in_window) begin
+            updated.rtx_armed = 1'b0;
+            updated.ka_armed = 1'b0;
+            updated.tw_armed = 1'b0;
+            updated.ack_pending = 1'b0;
+            updated.ka_pending = 1'b0;
+            updated.probing = 1'b0;
+            if (is_syn_rcvd && current.passive) begin
+              updated.state = ST_LISTEN;
             end else begin
-              upd.state = ST_CLOSED;
-              upd.irq_flags[SIRQ_RESET] = 1'b1;
+              updated.state = ST_CLOSED;
+              updated.irq_flags[SIRQ_RESET] = 1'b1;
             end
           end
         end else begin
-          upd.ka_count = '0;
-          if (st_established) begin
-            upd.ka_armed = cur.ka_enable;
+          updated.ka_count = '0;
+          if (is_established) begin
+            updated.ka_armed = current.ka_enable;
             ka_load = 1'b1;
           end
-          if (st_fin_wait_2) begin
+          if (is_fin_wait_2) begin
             tw_load = 1'b1;
           end
 
           if (seg_syn && !seg_ack) begin
-            if (cur.syn_unacked) begin
+            if (current.syn_unacked) begin
               snd_nxt_back = 1'b1;
             end else begin
               ack_request = 1'b1;
@@ -293,107 +293,108 @@ module socket_engine
           end else if (seg_ack) begin
             // ACKNOWLEDGEMENT
             ack_usable = 1'b1;
-            if (cur.syn_unacked) begin
-              if (chk_ack_is_nxt) begin
-                upd.snd_una = bus_ev.ack;
-                upd.snd_wnd = bus_ev.wnd;
-                upd.syn_unacked = 1'b0;
-                upd.retries = '0;
-                upd.backoff = '0;
-                upd.rtx_armed = 1'b0;
-                if (st_syn_rcvd) begin
+            if (current.syn_unacked) begin
+              if (check_ack_is_nxt) begin
+                updated.snd_una = bus_ev.ack;
+                updated.snd_wnd = bus_ev.wnd;
+                updated.syn_unacked = 1'b0;
+                updated.retries = '0;
+                updated.backoff = '0;
+                updated.rtx_armed = 1'b0;
+                if (is_syn_rcvd) begin
                   state_after_ack = ST_ESTABLISHED;
-                  upd.irq_flags[SIRQ_CONNECTED] = 1'b1;
-                  upd.ka_armed = cur.ka_enable;
+                  updated.irq_flags[SIRQ_CONNECTED] = 1'b1;
+                  updated.ka_armed = current.ka_enable;
                   ka_load = 1'b1;
                 end
               end else begin
                 ack_usable = 1'b0;
                 reply_rst = 1'b1;
               end
-            end else if (chk_ack_is_una) begin
-              upd.snd_wnd = bus_ev.wnd;
-              if (cur.probing && bus_ev.wnd == '0) begin
-                upd.retries = '0;
+            end else if (check_ack_is_una) begin
+              updated.snd_wnd = bus_ev.wnd;
+              if (current.probing && bus_ev.wnd == '0) begin
+                updated.retries = '0;
               end
-              if (chk_ack_is_nxt && st_sending) begin
-                if (bus_ev.wnd == '0 && cur_desc.has_data && !cur.rtx_armed) begin
-                  upd.rtx_armed = 1'b1;
+              if (check_ack_is_nxt && is_sending) begin
+                if (bus_ev.wnd == '0 && current_descriptor.has_data && !current.rtx_armed) begin
+                  updated.rtx_armed = 1'b1;
                   rtx_load = 1'b1;
                 end else if (bus_ev.wnd != '0) begin
-                  upd.rtx_armed = 1'b0;
+                  updated.rtx_armed = 1'b0;
                 end
               end
             end else if (ack_advance) begin
-              upd.snd_una = bus_ev.ack;
+              updated.snd_una = bus_ev.ack;
               tx_una_add = 1'b1;
-              upd.snd_wnd = bus_ev.wnd;
-              upd.retries = '0;
-              upd.backoff = '0;
-              upd.probing = 1'b0;
-              if (chk_ack_delta != {16'd0, fin_acked}) begin
-                upd.irq_flags[SIRQ_SENT] = 1'b1;
+              updated.snd_wnd = bus_ev.wnd;
+              updated.retries = '0;
+              updated.backoff = '0;
+              updated.probing = 1'b0;
+              if (check_ack_delta != {16'd0, fin_acked}) begin
+                updated.irq_flags[SIRQ_SENT] = 1'b1;
               end
-              if (!chk_ack_is_nxt) begin
-                upd.rtx_armed = 1'b1;
+              if (!check_ack_is_nxt) begin
+                updated.rtx_armed = 1'b1;
                 rtx_load = 1'b1;
                 rtx_source = 2'd2;
-              end else if (bus_ev.wnd == '0 && cur_desc.has_data && st_sending && !cur.fin_sent) begin
-                upd.rtx_armed = 1'b1;
+              end else if (bus_ev.wnd == '0 && current_descriptor.has_data && is_sending
+                           && !current.fin_sent) begin
+                updated.rtx_armed = 1'b1;
                 rtx_load = 1'b1;
                 rtx_source = 2'd2;
               end else begin
-                upd.rtx_armed = 1'b0;
+                updated.rtx_armed = 1'b0;
               end
               if (fin_acked) begin
-                if (st_fin_wait_1) begin
+                if (is_fin_wait_1) begin
                   state_after_ack = ST_FIN_WAIT_2;
-                  upd.tw_armed = 1'b1;
+                  updated.tw_armed = 1'b1;
                   tw_load = 1'b1;
-                end else if (st_closing) begin
+                end else if (is_closing) begin
                   state_after_ack = ST_TIME_WAIT;
-                  upd.tw_armed = 1'b1;
+                  updated.tw_armed = 1'b1;
                   tw_load = 1'b1;
-                end else if (st_last_ack) begin
+                end else if (is_last_ack) begin
                   state_after_ack = ST_CLOSED;
-                  upd.ka_armed = 1'b0;
+                  updated.ka_armed = 1'b0;
                   ack_usable = 1'b0;
                 end
               end
-            end else if (chk_ack_ahead) begin
+            end else if (check_ack_ahead) begin
               ack_request = 1'b1;
               ack_usable = 1'b0;
             end
 
             // PAYLOAD AND FIN
-            upd.state = state_after_ack;
+            updated.state = state_after_ack;
             if (ack_usable) begin
               if (seg_syn) begin
                 ack_request = 1'b1;
               end else if (!seg_data && !seg_fin) begin
-                ack_request = !chk_in_window;
+                ack_request = !check_in_window;
               end else begin
                 ack_request = 1'b1;
                 if (seg_take) begin
                   rx_wr_add = 1'b1;
                   rcv_add = 1'b1;
-                  upd.irq_flags[SIRQ_RECEIVED] = 1'b1;
+                  updated.irq_flags[SIRQ_RECEIVED] = 1'b1;
                 end
                 if (fin_in_order) begin
                   rcv_add = 1'b1;
-                  upd.irq_flags[SIRQ_PEER_CLOSED] = 1'b1;
+                  updated.irq_flags[SIRQ_PEER_CLOSED] = 1'b1;
                   if (state_after_ack == ST_ESTABLISHED) begin
-                    upd.state = ST_CLOSE_WAIT;
-                    upd.ka_armed = 1'b0;
+                    updated.state = ST_CLOSE_WAIT;
+                    updated.ka_armed = 1'b0;
                   end else if (state_after_ack == ST_FIN_WAIT_1) begin
-                    upd.state = ST_CLOSING;
+                    updated.state = ST_CLOSING;
                   end else if (state_after_ack == ST_FIN_WAIT_2) begin
-                    upd.state = ST_TIME_WAIT;
-                    upd.tw_armed = 1'b1;
+                    updated.state = ST_TIME_WAIT;
+                    updated.tw_armed = 1'b1;
                     tw_load = 1'b1;
                   end
                 end
-                if (st_time_wait && seg_fin) begin
+                if (is_time_wait && seg_fin) begin
                   tw_load = 1'b1;
                 end
               end
@@ -406,211 +407,214 @@ module socket_engine
     // SEGMENT SENT
     if (ev_tx_sent && sent_current && !reply_sent) begin
       if (seg_rst) begin
-        upd.rst_pending = 1'b0;
-      end else if (!st_closed) begin
+        updated.rst_pending = 1'b0;
+      end else if (!is_closed) begin
         snd_nxt_add = 1'b1;
         tx_nxt_add = 1'b1;
-        upd.rto = bus_ev.data[31:16];
-        upd.ka_interval = bus_ev.data[15:0];
+        updated.rto = bus_ev.data[31:16];
+        updated.ka_interval = bus_ev.data[15:0];
         if (seg_ack) begin
-          upd.ack_pending = cur.ack_again;
-          upd.ack_again = 1'b0;
+          updated.ack_pending = current.ack_again;
+          updated.ack_again = 1'b0;
         end
         if (seg_fin) begin
-          upd.fin_sent = 1'b1;
+          updated.fin_sent = 1'b1;
         end
-        if ((seg_data || seg_syn || seg_fin) && !cur.rtx_armed) begin
-          upd.rtx_armed = 1'b1;
+        if ((seg_data || seg_syn || seg_fin) && !current.rtx_armed) begin
+          updated.rtx_armed = 1'b1;
           rtx_load = 1'b1;
           rtx_source = 2'd0;
         end
       end
     end
     if (ev_tx_sent && keepalive_sent) begin
-      upd.ka_pending = 1'b0;
-      upd.ka_interval = bus_ev.data[15:0];
-      upd.ka_armed = cur.ka_enable && st_established;
+      updated.ka_pending = 1'b0;
+      updated.ka_interval = bus_ev.data[15:0];
+      updated.ka_armed = current.ka_enable && is_established;
       ka_load = 1'b1;
     end
 
     // HOST COMMAND
     if (ev_host_cmd) begin
-      upd.refused = 1'b1;
+      updated.refused = 1'b1;
       if (command == CMD_LISTEN) begin
-        if (st_closed && !tuple_busy) begin
-          upd.refused = 1'b0;
-          upd.state = ST_LISTEN;
-          upd.passive = 1'b1;
+        if (is_closed && !tuple_busy) begin
+          updated.refused = 1'b0;
+          updated.state = ST_LISTEN;
+          updated.passive = 1'b1;
           pointers_clear = 1'b1;
         end
       end else if (command == CMD_CONNECT) begin
-        if (st_closed && !tuple_busy) begin
-          upd.refused = 1'b0;
-          upd.state = ST_ARP_WAIT;
-          upd.passive = 1'b0;
+        if (is_closed && !tuple_busy) begin
+          updated.refused = 1'b0;
+          updated.state = ST_ARP_WAIT;
+          updated.passive = 1'b0;
           pointers_clear = 1'b1;
         end
       end else if (command == CMD_SEND) begin
-        upd.refused = !(st_established || st_close_wait);
+        updated.refused = !(is_established || is_close_wait);
       end else if (command == CMD_CLOSE) begin
-        if (st_listen || st_arp_wait || st_syn_sent) begin
-          upd.refused = 1'b0;
-          upd.state = ST_CLOSED;
-          upd.rtx_armed = 1'b0;
-        end else if (st_syn_rcvd || st_established) begin
-          upd.refused = 1'b0;
-          upd.state = ST_FIN_WAIT_1;
-          upd.ka_armed = 1'b0;
-        end else if (st_close_wait) begin
-          upd.refused = 1'b0;
-          upd.state = ST_LAST_ACK;
+        if (is_listen || is_arp_wait || is_syn_sent) begin
+          updated.refused = 1'b0;
+          updated.state = ST_CLOSED;
+          updated.rtx_armed = 1'b0;
+        end else if (is_syn_rcvd || is_established) begin
+          updated.refused = 1'b0;
+          updated.state = ST_FIN_WAIT_1;
+          updated.ka_armed = 1'b0;
+        end else if (is_close_wait) begin
+          updated.refused = 1'b0;
+          updated.state = ST_LAST_ACK;
         end
       end else if (command == CMD_ABORT) begin
-        upd.refused = 1'b0;
-        upd.state = ST_CLOSED;
-        upd.rtx_armed = 1'b0;
-        upd.ka_armed = 1'b0;
-        upd.tw_armed = 1'b0;
-        upd.ack_pending = 1'b0;
-        upd.ka_pending = 1'b0;
-        upd.probing = 1'b0;
-        upd.rst_pending = st_synchronised && !st_time_wait;
+        updated.refused = 1'b0;
+        updated.state = ST_CLOSED;
+        updated.rtx_armed = 1'b0;
+        updated.ka_armed = 1'b0;
+        updated.tw_armed = 1'b0;
+        updated.ack_pending = 1'b0;
+        updated.ka_pending = 1'b0;
+        updated.probing = 1'b0;
+        updated.rst_pending = is_synchronised && !is_time_wait;
       end
     end
 
     // HOST REGISTER WRITE
     if (ev_host_write) begin
       case (register)
-        SREG_IRQ: upd.irq_flags = cur.irq_flags & ~bus_ev.data[5:0];
-        SREG_IRQ_MASK: upd.irq_mask = bus_ev.data[5:0];
-        SREG_LOCAL_PORT: upd.local_port = bus_ev.data[15:0];
-        SREG_REMOTE_IP: upd.remote_ip = bus_ev.data;
-        SREG_REMOTE_PORT: upd.remote_port = bus_ev.data[15:0];
+        SREG_IRQ: updated.irq_flags = current.irq_flags & ~bus_ev.data[5:0];
+        SREG_IRQ_MASK: updated.irq_mask = bus_ev.data[5:0];
+        SREG_LOCAL_PORT: updated.local_port = bus_ev.data[15:0];
+        SREG_REMOTE_IP: updated.remote_ip = bus_ev.data;
+        SREG_REMOTE_PORT: updated.remote_port = bus_ev.data[15:0];
         SREG_RX_REGION: begin
-          upd.rx_base = bus_ev.data[4:0];
-          upd.rx_size = bus_ev.data[10:8];
+          updated.rx_base = bus_ev.data[4:0];
+          updated.rx_size = bus_ev.data[10:8];
         end
         SREG_TX_REGION: begin
-          upd.tx_base = bus_ev.data[4:0];
-          upd.tx_size = bus_ev.data[10:8];
+          updated.tx_base = bus_ev.data[4:0];
+          updated.tx_size = bus_ev.data[10:8];
         end
         SREG_RX_RD_PTR: begin
-          upd.rx_rd_ptr = bus_ev.data[15:0];
-          ack_request = window_opens && (st_established || st_fin_wait_1 || st_fin_wait_2);
+          updated.rx_rd_ptr = bus_ev.data[15:0];
+          ack_request = window_opens && (is_established || is_fin_wait_1 || is_fin_wait_2);
         end
         SREG_TX_WR_PTR: begin
-          upd.tx_wr_ptr = bus_ev.data[15:0];
-          if (st_sending && !cur.syn_unacked && cur_desc.flight_zero && cur.snd_wnd == '0
-              && !cur.rtx_armed && bus_ev.data[15:0] != cur.tx_nxt_ptr) begin
-            upd.rtx_armed = 1'b1;
+          updated.tx_wr_ptr = bus_ev.data[15:0];
+          if (is_sending && !current.syn_unacked && current_descriptor.flight_zero
+              && current.snd_wnd == '0 && !current.rtx_armed
+              && bus_ev.data[15:0] != current.tx_nxt_ptr) begin
+            updated.rtx_armed = 1'b1;
             rtx_load = 1'b1;
           end
         end
-        SREG_MSS: upd.local_mss = bus_ev.data[15:0];
+        SREG_MSS: updated.local_mss = bus_ev.data[15:0];
         SREG_OPTIONS: begin
-          upd.ka_enable = bus_ev.data[0];
-          upd.retry_limit = bus_ev.data[7:4];
-          if (st_established && bus_ev.data[0] && !cur.ka_armed) begin
-            upd.ka_armed = 1'b1;
+          updated.ka_enable = bus_ev.data[0];
+          updated.retry_limit = bus_ev.data[7:4];
+          if (is_established && bus_ev.data[0] && !current.ka_armed) begin
+            updated.ka_armed = 1'b1;
             ka_load = 1'b1;
           end else if (!bus_ev.data[0]) begin
-            upd.ka_armed = 1'b0;
+            updated.ka_armed = 1'b0;
           end
         end
-        default: upd.refused = cur.refused;
+        default: updated.refused = current.refused;
       endcase
     end
 
     // RETRANSMIT TIMEOUT
     if (ev_timer_rtx && timer_current) begin
-      upd.rtx_armed = 1'b0;
-      if ((st_syn_sent || st_syn_rcvd || st_sending)
-          && (!cur_desc.flight_zero || (cur_desc.has_data && cur.snd_wnd == '0))) begin
-        if (cur.retries == cur.retry_limit) begin
-          upd.state = ST_CLOSED;
-          upd.irq_flags[SIRQ_TIMEOUT] = 1'b1;
-          upd.rst_pending = 1'b1;
-          upd.ka_armed = 1'b0;
-          upd.ack_pending = 1'b0;
-          upd.probing = 1'b0;
+      updated.rtx_armed = 1'b0;
+      if ((is_syn_sent || is_syn_rcvd || is_sending)
+          && (!current_descriptor.flight_zero
+              || (current_descriptor.has_data && current.snd_wnd == '0))) begin
+        if (current.retries == current.retry_limit) begin
+          updated.state = ST_CLOSED;
+          updated.irq_flags[SIRQ_TIMEOUT] = 1'b1;
+          updated.rst_pending = 1'b1;
+          updated.ka_armed = 1'b0;
+          updated.ack_pending = 1'b0;
+          updated.probing = 1'b0;
         end else begin
-          upd.retries = cur.retries + 4'd1;
-          upd.backoff = (cur.backoff == BACKOFF_MAX) ? cur.backoff : cur.backoff + 4'd1;
+          updated.retries = current.retries + 4'd1;
+          updated.backoff = current.backoff + 4'(current.backoff != BACKOFF_MAX);
           snd_nxt_back = 1'b1;
           tx_nxt_back = 1'b1;
-          upd.fin_sent = 1'b0;
-          upd.probing = cur.snd_wnd == '0 && cur_desc.unacked_data && !cur.syn_unacked;
+          updated.fin_sent = 1'b0;
+          updated.probing = current.snd_wnd == '0 && current_descriptor.unacked_data
+                            && !current.syn_unacked;
         end
       end
     end
 
     // KEEPALIVE TIMEOUT
     if (ev_timer_ka && timer_current) begin
-      upd.ka_armed = 1'b0;
-      if (st_established && cur.ka_enable && cur_desc.flight_zero && !cur_desc.has_data
-          && !cur.ack_pending) begin
-        if (cur.ka_count == cur.retry_limit) begin
-          upd.state = ST_CLOSED;
-          upd.irq_flags[SIRQ_TIMEOUT] = 1'b1;
-          upd.rst_pending = 1'b1;
-          upd.rtx_armed = 1'b0;
+      updated.ka_armed = 1'b0;
+      if (is_established && current.ka_enable && current_descriptor.flight_zero
+          && !current_descriptor.has_data && !current.ack_pending) begin
+        if (current.ka_count == current.retry_limit) begin
+          updated.state = ST_CLOSED;
+          updated.irq_flags[SIRQ_TIMEOUT] = 1'b1;
+          updated.rst_pending = 1'b1;
+          updated.rtx_armed = 1'b0;
         end else begin
-          upd.ka_count = cur.ka_count + 4'd1;
-          upd.ka_pending = 1'b1;
+          updated.ka_count = current.ka_count + 4'd1;
+          updated.ka_pending = 1'b1;
         end
       end
     end
 
     // TIME_WAIT AND FIN_WAIT_2 TIMEOUT
     if (ev_timer_tw && timer_current) begin
-      upd.tw_armed = 1'b0;
-      if (st_time_wait || st_fin_wait_2) begin
-        upd.state = ST_CLOSED;
-        upd.ack_pending = 1'b0;
+      updated.tw_armed = 1'b0;
+      if (is_time_wait || is_fin_wait_2) begin
+        updated.state = ST_CLOSED;
+        updated.ack_pending = 1'b0;
       end
     end
 
     // NEXT HOP
-    if (ev_arp_done && st_arp_wait) begin
-      upd.state = ST_SYN_SENT;
-      upd.snd_una = iss_count;
+    if (ev_arp_done && is_arp_wait) begin
+      updated.state = ST_SYN_SENT;
+      updated.snd_una = iss_count;
       snd_nxt_iss = 1'b1;
-      upd.syn_unacked = 1'b1;
-      upd.retries = '0;
-      upd.backoff = '0;
+      updated.syn_unacked = 1'b1;
+      updated.retries = '0;
+      updated.backoff = '0;
     end
-    if (ev_arp_fail && st_arp_wait) begin
-      upd.state = ST_CLOSED;
-      upd.irq_flags[SIRQ_TIMEOUT] = 1'b1;
+    if (ev_arp_fail && is_arp_wait) begin
+      updated.state = ST_CLOSED;
+      updated.irq_flags[SIRQ_TIMEOUT] = 1'b1;
     end
 
     // ACK REQUEST
     // A descriptor the builder copied before this request carries an older
     // acknowledgement, so its TX_SENT must leave one more ACK pending.
     if (ack_request) begin
-      upd.ack_pending = 1'b1;
-      upd.ack_again = cur.ack_again || offered;
+      updated.ack_pending = 1'b1;
+      updated.ack_again = current.ack_again || offered;
     end
 
     // OPENING
     if (pointers_clear) begin
-      upd.rx_rd_ptr = '0;
-      upd.tx_wr_ptr = '0;
-      upd.syn_unacked = 1'b0;
-      upd.fin_sent = 1'b0;
-      upd.ack_pending = 1'b0;
-      upd.ack_again = 1'b0;
-      upd.rst_pending = 1'b0;
-      upd.ka_pending = 1'b0;
-      upd.probing = 1'b0;
-      upd.retries = '0;
-      upd.backoff = '0;
-      upd.ka_count = '0;
-      upd.peer_mss = DEFAULT_MSS;
-      upd.snd_wnd = '0;
-      upd.rtx_armed = 1'b0;
-      upd.ka_armed = 1'b0;
-      upd.tw_armed = 1'b0;
+      updated.rx_rd_ptr = '0;
+      updated.tx_wr_ptr = '0;
+      updated.syn_unacked = 1'b0;
+      updated.fin_sent = 1'b0;
+      updated.ack_pending = 1'b0;
+      updated.ack_again = 1'b0;
+      updated.rst_pending = 1'b0;
+      updated.ka_pending = 1'b0;
+      updated.probing = 1'b0;
+      updated.retries = '0;
+      updated.backoff = '0;
+      updated.ka_count = '0;
+      updated.peer_mss = DEFAULT_MSS;
+      updated.snd_wnd = '0;
+      updated.rtx_armed = 1'b0;
+      updated.ka_armed = 1'b0;
+      updated.tw_armed = 1'b0;
     end
   end
 
@@ -633,62 +637,62 @@ module socket_engine
   logic [15:0] ka_sum_stored;
   logic [15:0] rcv_length;
 
-  assign snd_nxt_sum = cur.snd_nxt + {16'd0, bus_ev.len} + 32'(seg_syn || seg_fin);
-  assign tx_nxt_sum = cur.tx_nxt_ptr + bus_ev.len;
-  assign tx_una_sum = cur.tx_una_ptr + chk_ack_delta[15:0] - 16'(fin_acked);
+  assign snd_nxt_sum = current.snd_nxt + {16'd0, bus_ev.len} + 32'(seg_syn || seg_fin);
+  assign tx_nxt_sum = current.tx_nxt_ptr + bus_ev.len;
+  assign tx_una_sum = current.tx_una_ptr + check_ack_delta[15:0] - 16'(fin_acked);
   assign rcv_length = seg_take ? bus_ev.len : 16'd0;
   assign rcv_sum_syn = bus_ev.seq + 32'd1;
-  assign rcv_sum_data = cur.rcv_nxt + {16'd0, rcv_length} + 32'(fin_in_order);
-  assign rx_wr_sum = cur.rx_wr_ptr + bus_ev.len;
+  assign rcv_sum_data = current.rcv_nxt + {16'd0, rcv_length} + 32'(fin_in_order);
+  assign rx_wr_sum = current.rx_wr_ptr + bus_ev.len;
   assign rtx_sum_sent = tick_now + {1'b0, sent_interval};
   assign rtx_sum_backoff = tick_now + {1'b0, rtx_interval};
   assign rtx_sum_plain = tick_now + {1'b0, rto_interval};
   assign tw_sum = tick_now + {1'b0, tw_interval};
   assign ka_sum_sent = tick_now + bus_ev.data[15:0];
-  assign ka_sum_stored = tick_now + cur.ka_interval;
+  assign ka_sum_stored = tick_now + current.ka_interval;
 
   // RESULT
   always_comb begin
-    nxt = upd;
+    result = updated;
     if (snd_nxt_iss) begin
-      nxt.snd_nxt = iss_count;
+      result.snd_nxt = iss_count;
     end else if (snd_nxt_back) begin
-      nxt.snd_nxt = cur.snd_una;
+      result.snd_nxt = current.snd_una;
     end else if (snd_nxt_add) begin
-      nxt.snd_nxt = snd_nxt_sum;
+      result.snd_nxt = snd_nxt_sum;
     end
     if (rcv_add) begin
-      nxt.rcv_nxt = rcv_from_seq ? rcv_sum_syn : rcv_sum_data;
+      result.rcv_nxt = rcv_from_seq ? rcv_sum_syn : rcv_sum_data;
     end
     if (pointers_clear) begin
-      nxt.rx_wr_ptr = '0;
-      nxt.tx_una_ptr = '0;
-      nxt.tx_nxt_ptr = '0;
+      result.rx_wr_ptr = '0;
+      result.tx_una_ptr = '0;
+      result.tx_nxt_ptr = '0;
     end else begin
       if (rx_wr_add) begin
-        nxt.rx_wr_ptr = rx_wr_sum;
+        result.rx_wr_ptr = rx_wr_sum;
       end
       if (tx_una_add) begin
-        nxt.tx_una_ptr = tx_una_sum;
+        result.tx_una_ptr = tx_una_sum;
       end
       if (tx_nxt_back) begin
-        nxt.tx_nxt_ptr = cur.tx_una_ptr;
+        result.tx_nxt_ptr = current.tx_una_ptr;
       end else if (tx_nxt_add) begin
-        nxt.tx_nxt_ptr = tx_nxt_sum;
+        result.tx_nxt_ptr = tx_nxt_sum;
       end
     end
     if (tw_load) begin
-      nxt.tw_deadline = tw_sum;
+      result.tw_deadline = tw_sum;
     end
     if (rtx_load) begin
       case (rtx_source)
-        2'd0: nxt.rtx_deadline = rtx_sum_sent;
-        2'd1: nxt.rtx_deadline = rtx_sum_backoff;
-        default: nxt.rtx_deadline = rtx_sum_plain;
+        2'd0: result.rtx_deadline = rtx_sum_sent;
+        2'd1: result.rtx_deadline = rtx_sum_backoff;
+        default: result.rtx_deadline = rtx_sum_plain;
       endcase
     end
     if (ka_load) begin
-      nxt.ka_deadline = ev_tx_sent ? ka_sum_sent : ka_sum_stored;
+      result.ka_deadline = ev_tx_sent ? ka_sum_sent : ka_sum_stored;
     end
   end
 

@@ -660,8 +660,10 @@ module socket_array_tb;
       expect_segment($sformatf("retransmission %0d", r), s, F_ACK | F_PSH, iss + 1, 11'd200, g);
       sent_tick[r] = g.tick;
     end
-    expect_true("backoff doubles 1", 16'(sent_tick[2] - sent_tick[1]) > 16'(sent_tick[1] - sent_tick[0]) + RTO / 2);
-    expect_true("backoff doubles 2", 16'(sent_tick[3] - sent_tick[2]) > 16'(sent_tick[2] - sent_tick[1]) + RTO);
+    expect_true("backoff doubles 1",
+                16'(sent_tick[2] - sent_tick[1]) > 16'(sent_tick[1] - sent_tick[0]) + RTO / 2);
+    expect_true("backoff doubles 2",
+                16'(sent_tick[3] - sent_tick[2]) > 16'(sent_tick[2] - sent_tick[1]) + RTO);
     expect_register("retry count reached", s, SREG_STATUS, {28'd0, ST_ESTABLISHED});
     next_segment(s, g, 20000);
     expect_value("rst after the limit flags", {24'd0, g.flags}, {24'd0, F_RST});
@@ -758,7 +760,8 @@ module socket_array_tb;
     cleanup(s);
   endtask
 
-  task automatic rst_into(input int s, input logic [31:0] seq, input string what, input logic [3:0] want);
+  task automatic rst_into(input int s, input logic [31:0] seq, input string what,
+                          input logic [3:0] want);
     peer_segment(s, F_RST, seq, 32'd0, 16'd0, 16'd0);
     expect_state(what, s, want);
   endtask
