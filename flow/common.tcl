@@ -108,35 +108,64 @@ proc check_supply_pins {} {
   }
 }
 
-# The scan enable reaches every scan pin through a buffer tree whose nets
-# keep to the library's fanout limit.
-proc check_scan_enable_tree {max_fanout} {
+# Cells of the scan enable's tree and the pins that it ends on. Every end
+# must see the enable itself, not its inverse.
+proc scan_enable_tree {} {
   set block [ord::get_db_block]
-  set pending [list [[[pad_of_port $block scan_en] findITerm p2c] getNet]]
-  set nets 0
-  set worst 0
+  set pending [list [list [[[pad_of_port $block scan_en] findITerm p2c] getNet] 0]]
+  set cells {}
+  set ends {}
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net inverted
     set pending [lrange $pending 1 end]
-    incr nets
-    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      incr loads
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set is_buffer [string match sg13g2_buf_* $master]
+      set is_inverter [string match sg13g2_inv_* $master]
+      if {!$is_buffer && !$is_inverter} {
+        if {$inverted} {
+          error "the scan enable reaches [$inst getName] inverted"
+        }
+        lappend ends $iterm
+        continue
+      }
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$inverted != $is_inverter}]]
         }
       }
     }
+  }
+  return [list $cells $ends]
+}
+
+# The scan enable reaches every scan pin through a buffer tree whose nets
+# keep to the library's fanout limit.
+proc check_scan_enable_tree {max_fanout} {
+  set block [ord::get_db_block]
+  lassign [scan_enable_tree] cells ends
+  set nets [list [[[pad_of_port $block scan_en] findITerm p2c] getNet]]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set worst 0
+  foreach net $nets {
+    set loads [llength [lmap iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]]
     set worst [expr {max($worst, $loads)}]
   }
-  puts "scan enable tree: $nets nets, largest fanout $worst"
+  puts "scan enable tree: [llength $cells] cells, [llength $ends] ends, largest fanout $worst"
   if {$worst > $max_fanout} {
     error "the scan enable tree has a net with $worst loads"
   }

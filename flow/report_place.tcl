@@ -2,7 +2,11 @@ source flow/settings.tcl
 source flow/common.tcl
 set_thread_count $thread_count
 set mode $::env(REPORT_MODE)
-read_layout $flow_dir/3_place.odb
+set stage 3_place
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+}
+read_layout $flow_dir/$stage.odb
 read_constraints [dict get $mode_sdcs $mode]
 set_flow_layers
 estimate_parasitics -placement
@@ -24,11 +28,11 @@ proc slack_by_group {report_file} {
   return $result
 }
 
-set summary_file $report_dir/3_place_$mode.summary
+set summary_file $report_dir/${stage}_$mode.summary
 set summary [open $summary_file.part w]
 foreach {check delay} {setup max hold min} {
-  set worst_file $report_dir/3_place_${mode}_${check}_worst.rpt
-  set failing_file $report_dir/3_place_${mode}_${check}_failing.rpt
+  set worst_file $report_dir/${stage}_${mode}_${check}_worst.rpt
+  set failing_file $report_dir/${stage}_${mode}_${check}_failing.rpt
   report_checks -path_delay $delay -group_path_count 1 -digits 3 -format end > $worst_file
   report_checks -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max 0 -digits 3 -format end > $failing_file
@@ -45,9 +49,9 @@ foreach {check delay} {setup max hold min} {
 }
 close $summary
 
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report_dir/3_place_${mode}_setup.rpt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report_dir/3_place_${mode}_hold.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $report_dir/${stage}_${mode}_setup.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded > $report_dir/${stage}_${mode}_hold.rpt
 
 # CHECKS
-check_unconstrained $report_dir/3_place_${mode}_unconstrained.rpt
+check_unconstrained $report_dir/${stage}_${mode}_unconstrained.rpt
 file rename -force $summary_file.part $summary_file

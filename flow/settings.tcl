@@ -102,6 +102,8 @@ set scan_swap_map [dict create \
 set lockup_rising sg13g2_dllrq_1  ;# open while the launching clock is low
 set lockup_falling sg13g2_dlhrq_1 ;# open while the launching clock is high
 set tie_high_cell sg13g2_tiehi
+set scan_enable_leaf_buffer sg13g2_buf_4
+set scan_enable_trunk_buffer sg13g2_buf_8
 set synchroniser_patterns {u_sync* *_sync_* u_rst_*}  ;# u_rst_* are the reset synchronisers
 
 # PLACEMENT
