@@ -142,4 +142,19 @@ module event_arbiter
     end
   end
 
+  // INTERFACE CHECKS
+  logic [2:0] ready_count;
+
+  assign ready_count = 3'(ev_parser_ready) + 3'(ev_builder_ready) + 3'(ev_arp_ready)
+                       + 3'(ev_host_ready) + 3'(ev_timer_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (ready_count <= 3'd1)
+        else $error("event_arbiter: more than one source taken in a cycle");
+      assert (!(read_hold && any_valid))
+        else $error("event_arbiter: an event taken in a host read cycle");
+    end
+  end
+
 endmodule

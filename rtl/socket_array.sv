@@ -362,6 +362,19 @@ module socket_array
     end
   endgenerate
 
+  // INTERFACE CHECKS
+  // A socket's state is never written while its descriptor is still being
+  // built from an earlier write, and a TX_SENT never leaves snd_nxt behind
+  // snd_una.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((state_write & settling) == '0)
+        else $error("socket_array: a socket written again before its descriptor");
+      assert (!(bus_valid && state_next.snd_nxt - state_next.snd_una > 32'h0001_0001))
+        else $error("socket_array: more than a window and a FIN in flight");
+    end
+  end
+
   // HOST READ PORT
   // The word is selected from the state read in the cycle of the request.
   always_comb begin
