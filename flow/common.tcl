@@ -171,6 +171,35 @@ proc check_scan_enable_tree {max_fanout} {
   }
 }
 
+# Cells and their area, memories and the core's utilisation, into a report
+proc report_size {report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set channel [open $report_file w]
+  puts $channel [format "cells %d" $cells]
+  puts $channel [format "cell_area_um2 %.0f" $cell_area]
+  puts $channel [format "macro_area_um2 %.0f" $macro_area]
+  puts $channel [format "core_area_um2 %.0f" $core_area]
+  puts $channel [format "utilisation_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  close $channel
+  puts "size: $cells cells, [format %.0f $cell_area] um2 of cells"
+}
+
 # A stage whose checks fail leaves its database under a name of its own,
 # for a look, and no database that a later stage would take.
 proc finish_stage {name checks} {

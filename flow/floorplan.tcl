@@ -62,7 +62,7 @@ source flow/macros.tcl
 source flow/scan_swap.tcl
 
 # CHECKS
-report_design_area
+report_size $report_dir/1_floorplan_size.rpt
 finish_stage 1_floorplan {
   check_macros
 }

@@ -27,7 +27,7 @@ improve_placement -random_seed $place_seed
 global_connect
 
 # CHECKS
-report_design_area
+report_size $report_dir/3_place_size.rpt
 finish_stage 3_place {
   check_placement -verbose -report_file_name $report_dir/3_place_placement.rpt
   check_macros
