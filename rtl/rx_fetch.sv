@@ -47,9 +47,9 @@ module rx_fetch
   logic issue;
   logic [2:0] in_use;                       // words read and not yet popped
   logic dout_valid;
-  logic rdq_valid;
-  logic [31:0] rdq0;
-  logic [31:0] rdq1;
+  logic read_valid;
+  logic [31:0] read_data0;
+  logic [31:0] read_data1;
 
   logic [QDEPTH-1:0][31:0] queue;
   logic [1:0] queue_wr;
@@ -131,7 +131,7 @@ module rx_fetch
       stg_re1 <= 1'b0;
       stg_addr <= '0;
       dout_valid <= 1'b0;
-      rdq_valid <= 1'b0;
+      read_valid <= 1'b0;
       in_use <= '0;
     end else if (abort) begin
       read_ptr <= '0;
@@ -139,7 +139,7 @@ module rx_fetch
       stg_re0 <= 1'b0;
       stg_re1 <= 1'b0;
       dout_valid <= 1'b0;
-      rdq_valid <= 1'b0;
+      read_valid <= 1'b0;
       in_use <= '0;
     end else if (start) begin
       read_ptr <= '0;
@@ -147,7 +147,7 @@ module rx_fetch
       stg_re0 <= 1'b0;
       stg_re1 <= 1'b0;
       dout_valid <= 1'b0;
-      rdq_valid <= 1'b0;
+      read_valid <= 1'b0;
       in_use <= '0;
     end else begin
       stg_re0 <= issue && !turn;
@@ -158,15 +158,15 @@ module rx_fetch
         reads_left <= reads_left - 1'b1;
       end
       dout_valid <= stg_re0 || stg_re1;
-      rdq_valid <= dout_valid;
+      read_valid <= dout_valid;
       in_use <= in_use + {2'b00, issue} - {2'b00, pop};
     end
   end
 
   // DOUT straight into a flop
   always_ff @(posedge clk) begin
-    rdq0 <= stg_rdata0;
-    rdq1 <= stg_rdata1;
+    read_data0 <= stg_rdata0;
+    read_data1 <= stg_rdata1;
   end
 
   // WORD QUEUE
@@ -180,19 +180,19 @@ module rx_fetch
       queue_rd <= '0;
       queue_count <= '0;
     end else begin
-      if (rdq_valid) begin
+      if (read_valid) begin
         queue_wr <= queue_wr + 1'b1;
       end
       if (pop) begin
         queue_rd <= queue_rd + 1'b1;
       end
-      queue_count <= queue_count + {2'b00, rdq_valid} - {2'b00, pop};
+      queue_count <= queue_count + {2'b00, read_valid} - {2'b00, pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rdq_valid) begin
-      queue[queue_wr] <= turn ? rdq1 : rdq0;
+    if (read_valid) begin
+      queue[queue_wr] <= turn ? read_data1 : read_data0;
     end
   end
 

@@ -126,19 +126,19 @@ module rx_parser
   logic pop;
 
   // WORD POSITION
-  logic [STAGE_AW-1:0] widx;                // index of the head word
-  logic [15:0] prev_low;
-  logic [31:0] shifted;                     // frame bytes 4*widx-2 to 4*widx+1
+  logic [STAGE_AW-1:0] word_index;          // index of the head word
+  logic [15:0] previous_low;
+  logic [31:0] shifted;                     // frame bytes 4*word_index-2 to 4*word_index+1
   region_t region;
   logic [3:0] ip_left;                      // IPv4 header words still to come
-  logic [3:0] l4_idx;                       // TCP or ICMP header word, saturating
+  logic [3:0] l4_word;                      // TCP or ICMP header word, saturating
   logic [16:0] remain;                      // bytes from the head word to the IPv4 end
   logic [16:0] remain_next;
-  logic [2:0] nbytes;                       // bytes of the head word before the IPv4 end
-  logic [2:0] nbytes_next;
+  logic [2:0] head_bytes;                   // bytes of the head word before the IPv4 end
+  logic [2:0] head_bytes_next;
   logic last_word;
-  logic [3:0] ihl_eff;
-  logic [3:0] doff_eff;
+  logic [3:0] ihl_used;
+  logic [3:0] doff_used;
   logic [31:0] word_summed;
 
   // FIELDS
@@ -200,35 +200,35 @@ module rx_parser
   logic [2:0] start_byte;
 
   // OPTIONS
-  logic opt_active;
-  logic opt_hold;
+  logic option_active;
+  logic option_hold;
   logic [15:0] mss;
   logic mss_found;
 
   // PAYLOAD AND COPY WRITES
   logic for_us;
   logic in_payload;
-  logic pay_write;
-  logic pay_take;
-  logic pay_ready;
-  logic pay_push;
-  logic [SBUF_AW-1:0] pay_addr;
-  logic [63:0] pay_data;
-  logic [7:0] pay_mask;
-  logic pay_busy;
+  logic payload_write;
+  logic payload_take;
+  logic payload_ready;
+  logic payload_push;
+  logic [SBUF_AW-1:0] payload_addr;
+  logic [63:0] payload_data;
+  logic [7:0] payload_mask;
+  logic payload_busy;
   logic [31:0] pair_high;
   logic pair_pending;
   logic copy_push;
   logic copy_flush;
-  logic wq_push;
-  logic [SBUF_AW-1:0] wq_addr;
-  logic [63:0] wq_data;
-  logic [7:0] wq_mask;
-  logic wq_space;
-  logic wq_empty;
+  logic queue_push;
+  logic [SBUF_AW-1:0] queue_addr;
+  logic [63:0] queue_data;
+  logic [7:0] queue_mask;
+  logic queue_space;
+  logic queue_empty;
 
   // HOLDS
-  logic hold_pay;
+  logic hold_payload;
   logic hold_copy;
 
   // DECISION
@@ -277,14 +277,14 @@ module rx_parser
   );
 
   // FRAME STEPS
-  assign fetch_take = (state == PS_IDLE) && frame_waiting && wq_empty && !abort;
+  assign fetch_take = (state == PS_IDLE) && frame_waiting && queue_empty && !abort;
   assign fetch_start = ((state == PS_TAKE) && frame_ok) || restart;
   assign init = fetch_start || abort;
 
   assign match_pending = is_ipv4 && proto_tcp && doff_got && !match_done;
   // The checksums settle six cycles after their last word, which for TCP is
   // the pseudo-header length injected in the first cycle of the flush.
-  assign flush_done = (flush_wait == 3'd6) && !pay_busy && !pair_pending && wq_empty && !match_pending;
+  assign flush_done = (flush_wait == 3'd6) && !payload_busy && !pair_pending && queue_empty && !match_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,63 +382,63 @@ module rx_parser
                     || ((state == PS_EVENT) && ev_ready));
 
   // WORD HEAD
-  assign shifted = {prev_low, head_word[31:16]};
-  assign pop = head_valid && (state == PS_RUN) && !restart && !opt_hold && !hold_pay && !hold_copy;
+  assign shifted = {previous_low, head_word[31:16]};
+  assign pop = head_valid && (state == PS_RUN) && !restart && !option_hold && !hold_payload && !hold_copy;
 
   // IPv4 END TRACKING
   // Counts the bytes of the head word that lie before the end of the IPv4
   // datagram. The count starts at word 6, and earlier words are summed whole.
-  assign remain_next = (widx == 9'd5) ? ({1'b0, ip_total} - 17'd8) : (remain - 17'd4);
+  assign remain_next = (word_index == 9'd5) ? ({1'b0, ip_total} - 17'd8) : (remain - 17'd4);
 
   always_comb begin
     if (remain_next[16] || (remain_next == '0)) begin
-      nbytes_next = 3'd0;
+      head_bytes_next = 3'd0;
     end else if (remain_next >= 17'd4) begin
-      nbytes_next = 3'd4;
+      head_bytes_next = 3'd4;
     end else begin
-      nbytes_next = remain_next[2:0];
+      head_bytes_next = remain_next[2:0];
     end
   end
 
-  assign ihl_eff = (shifted[27:24] < 4'd5) ? 4'd5 : shifted[27:24];
-  assign doff_eff = (doff < 4'd5) ? 4'd5 : doff;
+  assign ihl_used = (shifted[27:24] < 4'd5) ? 4'd5 : shifted[27:24];
+  assign doff_used = (doff < 4'd5) ? 4'd5 : doff;
 
   // WORD POSITION
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      widx <= '0;
-      prev_low <= '0;
+      word_index <= '0;
+      previous_low <= '0;
       region <= RG_ETH;
       ip_left <= '0;
-      l4_idx <= '0;
+      l4_word <= '0;
       remain <= '0;
-      nbytes <= '0;
+      head_bytes <= '0;
       last_word <= 1'b0;
     end else if (init) begin
-      widx <= '0;
-      prev_low <= '0;
+      word_index <= '0;
+      previous_low <= '0;
       region <= RG_ETH;
       ip_left <= '0;
-      l4_idx <= '0;
+      l4_word <= '0;
       remain <= '0;
-      nbytes <= '0;
+      head_bytes <= '0;
       last_word <= 1'b0;
     end else if (pop) begin
-      widx <= widx + 1'b1;
-      prev_low <= head_word[15:0];
+      word_index <= word_index + 1'b1;
+      previous_low <= head_word[15:0];
       remain <= remain_next;
-      nbytes <= nbytes_next;
-      last_word <= (nbytes_next != 3'd0) && (remain_next <= 17'd4);
+      head_bytes <= head_bytes_next;
+      last_word <= (head_bytes_next != 3'd0) && (remain_next <= 17'd4);
       case (region)
         RG_ETH: begin
-          if (widx == 9'd3) begin
+          if (word_index == 9'd3) begin
             region <= RG_NET;
           end
         end
 
         RG_NET: begin
-          if (widx == 9'd4) begin
-            ip_left <= ihl_eff - 1'b1;
+          if (word_index == 9'd4) begin
+            ip_left <= ihl_used - 1'b1;
           end else if (is_ipv4) begin
             ip_left <= ip_left - 1'b1;
             if (ip_left == 4'd1) begin
@@ -448,10 +448,10 @@ module rx_parser
         end
 
         RG_L4: begin
-          if (l4_idx != 4'd15) begin
-            l4_idx <= l4_idx + 1'b1;
+          if (l4_word != 4'd15) begin
+            l4_word <= l4_word + 1'b1;
           end
-          if (proto_tcp && doff_got && (l4_idx == (doff_eff - 1'b1))) begin
+          if (proto_tcp && doff_got && (l4_word == (doff_used - 1'b1))) begin
             region <= RG_PAY;
           end
         end
@@ -495,7 +495,7 @@ module rx_parser
       arp_format_ok <= 1'b0;
       arp_length_ok <= 1'b0;
     end else if (pop && (region != RG_L4) && (region != RG_PAY)) begin
-      case (widx)
+      case (word_index)
         9'd0: begin
           mac_high_local <= (shifted[15:0] == cfg_local_mac[47:32]);
           mac_high_bcast <= (shifted[15:0] == 16'hFFFF);
@@ -541,7 +541,7 @@ module rx_parser
 
   always_ff @(posedge clk) begin
     if (pop && (region != RG_L4) && (region != RG_PAY)) begin
-      case (widx)
+      case (word_index)
         9'd2: begin
           src_mac[47:16] <= shifted;
         end
@@ -604,7 +604,7 @@ module rx_parser
     end else begin
       restart <= 1'b0;
       if (pop && (region == RG_L4)) begin
-        case (l4_idx)
+        case (l4_word)
           4'd0: begin
             icmp_kind <= shifted[31:16];
             if (!copy_mode && is_ipv4 && proto_icmp && mac_local && dst_ip_ok && version_ok && not_fragment
@@ -633,7 +633,7 @@ module rx_parser
 
   always_ff @(posedge clk) begin
     if (pop && (region == RG_L4)) begin
-      case (l4_idx)
+      case (l4_word)
         4'd0: begin
           src_port <= shifted[31:16];
           dst_port <= shifted[15:0];
@@ -659,11 +659,11 @@ module rx_parser
   end
 
   // CHECKSUMS
-  assign word_summed = shifted & {{8{nbytes > 3'd0}}, {8{nbytes > 3'd1}}, {8{nbytes > 3'd2}}, {8{nbytes > 3'd3}}};
+  assign word_summed = shifted & {{8{head_bytes > 3'd0}}, {8{head_bytes > 3'd1}}, {8{head_bytes > 3'd2}}, {8{head_bytes > 3'd3}}};
   assign ip_sum_add = pop && is_ipv4 && (region == RG_NET);
   assign pseudo_inject = (state == PS_FLUSH) && (flush_wait == 3'd0) && proto_tcp;
   assign l4_sum_add = (pop && is_ipv4 && ((region == RG_L4) || (region == RG_PAY)))
-                   || (pop && is_ipv4 && proto_tcp && (region == RG_NET) && ((widx == 9'd7) || (widx == 9'd8)))
+                   || (pop && is_ipv4 && proto_tcp && (region == RG_NET) && ((word_index == 9'd7) || (word_index == 9'd8)))
                    || pseudo_inject;
 
   always_comb begin
@@ -695,7 +695,7 @@ module rx_parser
   );
 
   // SOCKET MATCH
-  assign match_compare = pop && (region == RG_L4) && (l4_idx == 4'd0) && is_ipv4 && proto_tcp;
+  assign match_compare = pop && (region == RG_L4) && (l4_word == 4'd0) && is_ipv4 && proto_tcp;
 
   rx_match #(
     .SOCKETS (SOCKETS)
@@ -720,7 +720,7 @@ module rx_parser
     .seq              (seq),
     .tcp_len          (l4_len),
     .doff_valid       (doff_got),
-    .doff             (doff_eff),
+    .doff             (doff_used),
     .flags            (flags),
     .done             (match_done),
     .hit_exact        (hit_exact),
@@ -737,16 +737,16 @@ module rx_parser
   );
 
   // MSS OPTION OF A SYN
-  assign opt_active = head_valid && (state == PS_RUN) && (region == RG_L4) && proto_tcp && doff_got
-                   && flags[TCP_SYN] && (l4_idx >= 4'd5);
+  assign option_active = head_valid && (state == PS_RUN) && (region == RG_L4) && proto_tcp && doff_got
+                   && flags[TCP_SYN] && (l4_word >= 4'd5);
 
-  rx_optscan u_optscan (
+  rx_options u_options (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (init),
-    .active    (opt_active),
+    .active    (option_active),
     .word      (shifted),
-    .hold      (opt_hold),
+    .hold      (option_hold),
     .mss       (mss),
     .mss_found (mss_found)
   );
@@ -757,9 +757,9 @@ module rx_parser
   // open then, but no pointer moves until it is known.
   assign for_us = mac_local && dst_ip_ok && version_ok && not_fragment && (ihl >= 4'd5);
   assign in_payload = (region == RG_PAY) && !copy_mode;
-  assign pay_write = write_payload && for_us && (nbytes != 3'd0);
-  assign hold_pay = in_payload && (!match_done || (pay_write && !pay_ready));
-  assign pay_take = pop && in_payload && pay_write;
+  assign payload_write = write_payload && for_us && (head_bytes != 3'd0);
+  assign hold_payload = in_payload && (!match_done || (payload_write && !payload_ready));
+  assign payload_take = pop && in_payload && payload_write;
 
   rx_realign u_realign (
     .clk          (clk),
@@ -770,24 +770,24 @@ module rx_parser
     .start_addr   (start_addr),
     .start_offset (start_offset),
     .start_byte   (start_byte),
-    .ready        (pay_ready),
-    .take         (pay_take),
+    .ready        (payload_ready),
+    .take         (payload_take),
     .word         (shifted),
-    .nbytes       (nbytes),
+    .byte_count   (head_bytes),
     .last         (last_word),
-    .space        (wq_space),
-    .push         (pay_push),
-    .push_addr    (pay_addr),
-    .push_data    (pay_data),
-    .push_mask    (pay_mask),
-    .busy         (pay_busy)
+    .space        (queue_space),
+    .push         (payload_push),
+    .push_addr    (payload_addr),
+    .push_data    (payload_data),
+    .push_mask    (payload_mask),
+    .busy         (payload_busy)
   );
 
   // ECHO REQUEST COPY
   // Staging words 2k and 2k+1 form socket-buffer word k of the ICMP region.
-  assign hold_copy = copy_mode && widx[0] && !wq_space;
-  assign copy_push = pop && copy_mode && widx[0];
-  assign copy_flush = (state == PS_FLUSH) && pair_pending && wq_space;
+  assign hold_copy = copy_mode && word_index[0] && !queue_space;
+  assign copy_push = pop && copy_mode && word_index[0];
+  assign copy_flush = (state == PS_FLUSH) && pair_pending && queue_space;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -795,34 +795,34 @@ module rx_parser
     end else if (init) begin
       pair_pending <= 1'b0;
     end else if (pop && copy_mode) begin
-      pair_pending <= !widx[0];
+      pair_pending <= !word_index[0];
     end else if (copy_flush) begin
       pair_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && copy_mode && !widx[0]) begin
+    if (pop && copy_mode && !word_index[0]) begin
       pair_high <= head_word;
     end
   end
 
   // WRITE QUEUE
-  assign wq_push = pay_push || copy_push || copy_flush;
-  assign wq_addr = copy_mode ? (ICMP_REGION + {4'd0, widx[8:1]}) : pay_addr;
-  assign wq_data = copy_mode ? {pair_high, (copy_flush ? 32'd0 : head_word)} : pay_data;
-  assign wq_mask = copy_mode ? 8'hFF : pay_mask;
+  assign queue_push = payload_push || copy_push || copy_flush;
+  assign queue_addr = copy_mode ? (ICMP_REGION + {4'd0, word_index[8:1]}) : payload_addr;
+  assign queue_data = copy_mode ? {pair_high, (copy_flush ? 32'd0 : head_word)} : payload_data;
+  assign queue_mask = copy_mode ? 8'hFF : payload_mask;
 
-  rx_wqueue u_wqueue (
+  rx_write_queue u_write_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .abort     (abort),
-    .push      (wq_push),
-    .push_addr (wq_addr),
-    .push_data (wq_data),
-    .push_mask (wq_mask),
-    .space     (wq_space),
-    .empty     (wq_empty),
+    .push      (queue_push),
+    .push_addr (queue_addr),
+    .push_data (queue_data),
+    .push_mask (queue_mask),
+    .space     (queue_space),
+    .empty     (queue_empty),
     .pw_valid  (pw_valid),
     .pw_ready  (pw_ready),
     .pw_addr   (pw_addr),
@@ -833,7 +833,7 @@ module rx_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pw_chan <= '0;
-    end else if (wq_push) begin
+    end else if (queue_push) begin
       pw_chan <= copy_mode ? ICMP_CHAN : CHAN_W'(match_socket);
     end
   end
@@ -967,8 +967,8 @@ module rx_parser
       end
       if (init || (pw_valid && pw_ready)) begin
         budget_armed <= 1'b0;
-      end else if (pop && (region == RG_L4) && proto_tcp && doff_got && (l4_idx == (doff_eff - 1'b1))) begin
-        header_read <= read_cycle[widx[1:0]];
+      end else if (pop && (region == RG_L4) && proto_tcp && doff_got && (l4_word == (doff_used - 1'b1))) begin
+        header_read <= read_cycle[word_index[1:0]];
         budget_stall <= '0;
         budget_armed <= 1'b1;
       end else if (budget_armed && pw_valid && !pw_ready) begin

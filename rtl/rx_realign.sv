@@ -14,7 +14,7 @@ module rx_realign
   output logic ready,
   input  logic take,
   input  logic [31:0] word,                 // first byte in [31:24]
-  input  logic [2:0] nbytes,                // 1 to 4
+  input  logic [2:0] byte_count,            // 1 to 4
   input  logic last,
   // SOCKET-BUFFER WORDS
   input  logic space,                       // the write queue takes a word this cycle
@@ -26,8 +26,8 @@ module rx_realign
 );
 
   logic [2:0] fill;                         // next byte position in the word
-  logic [63:0] acc_data;
-  logic [7:0] acc_mask;
+  logic [63:0] pending_data;
+  logic [7:0] pending_mask;
   logic [SBUF_AW-1:0] addr;
   logic [10:0] offset;
   logic flush;
@@ -53,7 +53,7 @@ module rx_realign
 
   // PLACE THE WORD AT THE FILL POSITION
   always_comb begin
-    case (nbytes)
+    case (byte_count)
       3'd1: byte_valid = 4'b1000;
       3'd2: byte_valid = 4'b1100;
       3'd3: byte_valid = 4'b1110;
@@ -64,7 +64,7 @@ module rx_realign
   assign word_masked = word & {{8{byte_valid[3]}}, {8{byte_valid[2]}}, {8{byte_valid[1]}}, {8{byte_valid[0]}}};
   assign placed_data = {word_masked, 64'd0} >> {fill_now, 3'b000};
   assign placed_mask = {byte_valid, 8'd0} >> fill_now;
-  assign total = {1'b0, fill_now} + {1'b0, nbytes};
+  assign total = {1'b0, fill_now} + {1'b0, byte_count};
   assign emit = take && (total[3] || last);
   assign flush_now = flush && space;
   assign advance = emit || flush_now;
@@ -75,34 +75,34 @@ module rx_realign
   // OUTPUT WORD
   assign push = advance;
   assign push_addr = addr_now;
-  assign push_data = flush ? acc_data : (acc_data | placed_data[95:32]);
-  assign push_mask = flush ? acc_mask : (acc_mask | placed_mask[11:4]);
+  assign push_data = flush ? pending_data : (pending_data | placed_data[95:32]);
+  assign push_mask = flush ? pending_mask : (pending_mask | placed_mask[11:4]);
 
   // STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b1;
       fill <= '0;
-      acc_mask <= '0;
+      pending_mask <= '0;
       addr <= '0;
       offset <= '0;
       flush <= 1'b0;
     end else if (clear) begin
       fresh <= 1'b1;
       fill <= '0;
-      acc_mask <= '0;
+      pending_mask <= '0;
       flush <= 1'b0;
     end else begin
       if (take) begin
         fresh <= 1'b0;
         fill <= total[2:0];
         if (emit) begin
-          acc_mask <= {placed_mask[3:0], 4'd0};
+          pending_mask <= {placed_mask[3:0], 4'd0};
         end else begin
-          acc_mask <= acc_mask | placed_mask[11:4];
+          pending_mask <= pending_mask | placed_mask[11:4];
         end
       end else if (flush_now) begin
-        acc_mask <= '0;
+        pending_mask <= '0;
       end
 
       if (take && last && total[3] && (total[2:0] != 3'd0)) begin
@@ -128,24 +128,24 @@ module rx_realign
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_data <= '0;
+      pending_data <= '0;
     end else if (clear) begin
-      acc_data <= '0;
+      pending_data <= '0;
     end else if (take) begin
       if (emit) begin
-        acc_data <= {placed_data[31:0], 32'd0};
+        pending_data <= {placed_data[31:0], 32'd0};
       end else begin
-        acc_data <= acc_data | placed_data[95:32];
+        pending_data <= pending_data | placed_data[95:32];
       end
     end else if (flush_now) begin
-      acc_data <= '0;
+      pending_data <= '0;
     end
   end
 
   // REALIGNER RULES
   take_when_ready: assert property (@(posedge clk) disable iff (!rst_n) (!take || ready))
     else $error("rx_realign: word taken while not ready");
-  take_some_bytes: assert property (@(posedge clk) disable iff (!rst_n) (!take || ((nbytes != 3'd0) && (nbytes <= 3'd4))))
+  take_some_bytes: assert property (@(posedge clk) disable iff (!rst_n) (!take || ((byte_count != 3'd0) && (byte_count <= 3'd4))))
     else $error("rx_realign: payload word without bytes");
 
 endmodule

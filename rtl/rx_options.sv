@@ -1,5 +1,5 @@
 // Byte-serial scan of TCP options for the MSS option of a SYN.
-module rx_optscan (
+module rx_options (
   input  logic clk,
   input  logic rst_n,
   input  logic clear,
@@ -18,13 +18,13 @@ module rx_optscan (
     OPT_MSS_HI,
     OPT_MSS_LO,
     OPT_DONE
-  } opt_state_t;
+  } option_state_t;
 
-  opt_state_t state;
+  option_state_t state;
   logic [1:0] pos;                          // byte of the word under scan
   logic [5:0] skip;                         // option bytes left after the current one
   logic [7:0] mss_high;
-  logic [7:0] opt_byte;
+  logic [7:0] option_byte;
   logic scanning;
 
   assign scanning = active && (state != OPT_DONE);
@@ -32,10 +32,10 @@ module rx_optscan (
 
   always_comb begin
     case (pos)
-      2'd0: opt_byte = word[31:24];
-      2'd1: opt_byte = word[23:16];
-      2'd2: opt_byte = word[15:8];
-      default: opt_byte = word[7:0];
+      2'd0: option_byte = word[31:24];
+      2'd1: option_byte = word[23:16];
+      2'd2: option_byte = word[15:8];
+      default: option_byte = word[7:0];
     endcase
   end
 
@@ -58,11 +58,11 @@ module rx_optscan (
       pos <= pos + 1'b1;
       case (state)
         OPT_KIND: begin
-          if (opt_byte == 8'd0) begin
+          if (option_byte == 8'd0) begin
             state <= OPT_DONE;
-          end else if (opt_byte == 8'd1) begin
+          end else if (option_byte == 8'd1) begin
             state <= OPT_KIND;
-          end else if (opt_byte == 8'd2) begin
+          end else if (option_byte == 8'd2) begin
             state <= OPT_MSS_LEN;
           end else begin
             state <= OPT_LEN;
@@ -71,16 +71,16 @@ module rx_optscan (
 
         OPT_LEN,
         OPT_MSS_LEN: begin
-          if ((state == OPT_MSS_LEN) && (opt_byte == 8'd4)) begin
+          if ((state == OPT_MSS_LEN) && (option_byte == 8'd4)) begin
             state <= OPT_MSS_HI;
-          end else if (opt_byte < 8'd2) begin
+          end else if (option_byte < 8'd2) begin
             state <= OPT_DONE;
-          end else if (opt_byte == 8'd2) begin
+          end else if (option_byte == 8'd2) begin
             state <= OPT_KIND;
-          end else if (opt_byte > 8'd40) begin
+          end else if (option_byte > 8'd40) begin
             state <= OPT_DONE;
           end else begin
-            skip <= opt_byte[5:0] - 6'd3;
+            skip <= option_byte[5:0] - 6'd3;
             state <= OPT_SKIP;
           end
         end
@@ -94,12 +94,12 @@ module rx_optscan (
         end
 
         OPT_MSS_HI: begin
-          mss_high <= opt_byte;
+          mss_high <= option_byte;
           state <= OPT_MSS_LO;
         end
 
         OPT_MSS_LO: begin
-          mss <= {mss_high, opt_byte};
+          mss <= {mss_high, option_byte};
           mss_found <= 1'b1;
           state <= OPT_DONE;
         end

@@ -1,5 +1,5 @@
 // Two-entry queue of socket-buffer writes from the receive parser.
-module rx_wqueue
+module rx_write_queue
   import toe_pkg::*;
 (
   input  logic clk,
@@ -72,10 +72,10 @@ module rx_wqueue
 
   // QUEUE RULES
   push_with_space: assert property (@(posedge clk) disable iff (!rst_n) (!push || space))
-    else $error("rx_wqueue: push into a full queue");
+    else $error("rx_write_queue: push into a full queue");
 
-  // Checked with a copy of the offer, because the bench and synthesis front
-  // ends take only plain properties.
+  // Checked against a copy of the offer, because the synthesis front end reads
+  // only plain properties.
   logic offer_stalled;
   logic [SBUF_AW-1:0] offer_addr;
 
@@ -91,6 +91,6 @@ module rx_wqueue
 
   offer_held: assert property (@(posedge clk) disable iff (!rst_n)
       (!offer_stalled || (pw_valid && (pw_addr == offer_addr))))
-    else $error("rx_wqueue: a write was withdrawn or changed before it was taken");
+    else $error("rx_write_queue: a write was withdrawn or changed before it was taken");
 
 endmodule
