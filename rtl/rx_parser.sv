@@ -608,7 +608,7 @@ module rx_parser
           4'd0: begin
             icmp_kind <= shifted[31:16];
             if (!copy_mode && is_ipv4 && proto_icmp && mac_local && dst_ip_ok && version_ok && not_fragment
-                && (shifted[31:16] == 16'h0800)) begin
+                && (ihl == 4'd5) && (shifted[31:16] == 16'h0800)) begin
               restart <= icmp_ready;
               icmp_busy <= !icmp_ready;
             end
@@ -848,7 +848,9 @@ module rx_parser
                && ((arp_op == 16'd1) || (arp_op == 16'd2));
   assign tcp_frame = ip_frame && ip_header_ok && proto_tcp;
   assign tcp_ok = (l4_sum == 16'hFFFF) && (doff >= 4'd5) && (l4_len >= 16'd20) && ({10'd0, doff, 2'b00} <= l4_len);
-  assign icmp_echo = ip_frame && ip_header_ok && proto_icmp && (icmp_kind == 16'h0800);
+  // The echo responder rebuilds a header without options in place, so a
+  // request with IPv4 options is not answered.
+  assign icmp_echo = ip_frame && ip_header_ok && proto_icmp && (ihl == 4'd5) && (icmp_kind == 16'h0800);
   assign icmp_ok = copy_mode && (l4_sum == 16'hFFFF) && (l4_len >= 16'd8);
 
   // DISPATCH PULSES AND COUNTERS
@@ -927,7 +929,9 @@ module rx_parser
   assign arp_pkt_spa = src_ip;
   assign arp_pkt_tpa = arp_tpa;
 
-  assign icmp_len = frame_len;
+  // The datagram end, which differs from the frame length only for a padded
+  // minimum frame, so that the reply carries no padding.
+  assign icmp_len = ip_end[FRAME_LEN_W-1:0];
   assign icmp_src_mac = src_mac;
   assign icmp_src_ip = src_ip;
   assign icmp_csum = icmp_sum_field;

@@ -675,14 +675,14 @@ module rx_parser_tb;
     bytes_t m;
     int wrong;
     logic [7:0] b;
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 4; variant++) begin
       clear_logs();
-      m = icmp_echo((variant == 0) ? 32 : ((variant == 1) ? 1 : 1472), 1'b0);
+      m = icmp_echo((variant == 0) ? 32 : ((variant == 1) ? 1 : ((variant == 2) ? 1472 : 0)), 1'b0);
       f = ip_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 8'd1, m, 5, 16'h4000, 1'b0);
       stage(f, 1'b1);
       wait_done();
       check(icmp_seen == 1, $sformatf("echo %0d: no icmp_valid", variant));
-      check(icmp_len_seen == FRAME_LEN_W'(f.size()) && icmp_mac_seen == PEER_MAC && icmp_ip_seen == PEER_IP
+      check(icmp_len_seen == FRAME_LEN_W'(34 + m.size()) && icmp_mac_seen == PEER_MAC && icmp_ip_seen == PEER_IP
             && icmp_csum_seen == {m[2], m[3]}, $sformatf("echo %0d: fields", variant));
       wrong = 0;
       foreach (f[k]) begin
@@ -696,6 +696,13 @@ module rx_parser_tb;
         check(chan_seen[i] == CHAN_W'(SOCKETS + CHAN_ICMP), "echo: write outside the ICMP channel");
       end
     end
+
+    clear_logs();
+    m = icmp_echo(40, 1'b0);
+    f = ip_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 8'd1, m, 6, 16'h0000, 1'b0);
+    stage(f, 1'b1);
+    wait_done();
+    check(icmp_seen == 0 && cnt_icmp_drop == 0 && cnt_ip == 0 && pw_count == 0, "echo with IPv4 options");
 
     clear_logs();
     m = icmp_echo(40, 1'b1);
