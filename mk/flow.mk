@@ -28,4 +28,4 @@ picture: doc/images/placed.png
 $(FLOW_DIR)/reports/3_place.png: flow/picture.tcl $(FLOW_DIR)/3_place.odb
 doc/images/placed.png: $(FLOW_DIR)/reports/3_place.png
 	mkdir -p $(dir $@)
-	magick $< -resize 800x800 $@
+	magick $< -resize 800x800 -colors 32 $@

@@ -8,13 +8,20 @@ to them. Areas are in square micrometres and include the pads and
 memories. The first three rows are described in ``synth_constraints.rst``
 and the next three in ``synth_full.rst``.
 
-==================  ========  ===========  ========  ========  ====  ========  ====  ==========
-run                 commit    stage        WNS (ns)  TNS (ns)  hold  overflow  DRC   area (um2)
-==================  ========  ===========  ========  ========  ====  ========  ====  ==========
-synth_rmii_sdc      ff0a631   synthesis    -29.35    -316.75   n/a   n/a       n/a   2,711,869
-synth_cs_before     ff0a631   synthesis    -18.66    -129.66   n/a   n/a       n/a   2,711,643
-synth_cs_after      377ad2a   synthesis    -0.83     -6.65     n/a   n/a       n/a   2,711,330
-synth_full_8        0f9382a   synthesis    -1.83     -373.14   n/a   n/a       n/a   3,611,018
-synth_full_16       0f9382a   synthesis    -2.70     -1200.13  n/a   n/a       n/a   3,907,908
-synth_full_24       0f9382a   synthesis    -3.82     -2462.69  n/a   n/a       n/a   4,203,974
-==================  ========  ===========  ========  ========  ====  ========  ====  ==========
+Placement runs are timed on estimated wires at the slow corner with ideal
+clocks, in every mode. Their WNS is that of the worst path group and their
+TNS the total of the worst mode; hold comes before any hold repair, and
+overflow and DRC wait for global routing. ``place_first`` is described in
+``place_first.rst``.
+
+==================  ========  ===========  ========  ========  =====  ========  ====  ==========
+run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
+==================  ========  ===========  ========  ========  =====  ========  ====  ==========
+synth_rmii_sdc      ff0a631   synthesis    -29.35    -316.75   n/a    n/a       n/a   2,711,869
+synth_cs_before     ff0a631   synthesis    -18.66    -129.66   n/a    n/a       n/a   2,711,643
+synth_cs_after      377ad2a   synthesis    -0.83     -6.65     n/a    n/a       n/a   2,711,330
+synth_full_8        0f9382a   synthesis    -1.83     -373.14   n/a    n/a       n/a   3,611,018
+synth_full_16       0f9382a   synthesis    -2.70     -1200.13  n/a    n/a       n/a   3,907,908
+synth_full_24       0f9382a   synthesis    -3.82     -2462.69  n/a    n/a       n/a   4,203,974
+place_first         d56a20d   placement    -19.11    -268.76   -0.70  n/a       n/a   4,298,334
+==================  ========  ===========  ========  ========  =====  ========  ====  ==========
