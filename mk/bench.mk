@@ -1,0 +1,61 @@
+# TOP-LEVEL TESTBENCH
+# Verilator builds the bench once; each run is one +test= of it. The file
+# lists here are the ones that design.json gives the sign-off bench check.
+BENCH_DIR    ?= $(BUILD)/tb
+BENCH_TOP    := meerkat_toe_tb
+BENCH_RUNS   := workload workload_rmii arp_icmp tcp retransmit review_rx review_spi \
+                resets reset_sweep mode_switch speed10
+BENCH_RTL    := rtl/toe_pkg.sv rtl/sock_pkg.sv \
+                $(filter-out rtl/toe_pkg.sv rtl/sock_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES  := tb/model/bench_if.sv tb/model/net_pkg.sv tb/model/peer_pkg.sv tb/model/bfm_pkg.sv \
+                tb/bench_pkg.sv tb/tests_pkg.sv tb/meerkat_toe_tb.sv
+BENCH_INC    :=
+BENCH_DEPS   := $(BENCH_FILES)
+
+# Kit models, in the order their definitions need
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+
+VERILATOR       ?= verilator
+BENCH_VFLAGS    := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint \
+                   -Wno-style -Wno-SPECIFYIGN -Wno-ASSIGNIN --top-module $(BENCH_TOP) -j $(THREADS)
+BENCH_EXE       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+BENCH_PERIOD_NS ?= 8
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS)) test-pair
+
+bench-build: $(BENCH_EXE)
+
+$(BENCH_EXE): $(BENCH_RTL) $(BENCH_DEPS)
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) $(BENCH_VFLAGS) -Mdir $(BENCH_DIR)/obj $(addprefix -I,$(BENCH_INC)) \
+	  $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# One run: its log, its wall time, and a fail unless the last line is BENCH PASS
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_EXE)
+	@mkdir -p $(BENCH_DIR)/runs
+	@start=$$(date +%s.%N); \
+	  $(BENCH_EXE) +verilator+quiet +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/runs/$*.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(tail -n 1 $(BENCH_DIR)/runs/$*.log); \
+	  printf '%-14s %6.1f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$$last"; \
+	  grep -q "BENCH FAIL" $(BENCH_DIR)/runs/$*.log && exit 1; \
+	  test "$$last" = "BENCH PASS"
+
+# Every run, with a count of passes and fails at the end
+bench: $(BENCH_EXE)
+	@passed=0; failed=0; \
+	  for run in $(BENCH_RUNS); do \
+	    if $(MAKE) --no-print-directory bench-$$run; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); fi; \
+	  done; \
+	  echo "bench: $$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
