@@ -1,9 +1,7 @@
 // Fixed-priority grant of the five socket event sources onto one registered bus.
 module event_arbiter
   import toe_pkg::*;
-#(
-  parameter int SOCKETS = 16
-) (
+(
   input  logic clk,
   input  logic rst_n,
   input  sock_event_t ev_parser,
@@ -21,8 +19,10 @@ module event_arbiter
   input  sock_event_t ev_timer,
   input  logic ev_timer_valid,
   output logic ev_timer_ready,
-  input  logic [SOCKETS-1:0] busy,          // the socket is still being updated
+  input  logic [2:0] update_valid,          // sockets still being updated: bus, record, descriptor
+  input  logic [2:0][SOCK_W-1:0] update_socket,
   input  logic read_hold,                   // the state read port serves the host this cycle
+  input  logic parser_read,                 // the segment's checks read its socket in time
   output logic grant,                       // an event is taken this cycle
   output logic [SOCK_W-1:0] grant_socket,
   output logic bus_valid,
@@ -31,27 +31,31 @@ module event_arbiter
 
   // HOLDS
   // A source waits while its socket is still being updated, so that the
-  // state read with its event and its checks are settled. An index past the
-  // last socket reads as socket 0; its event is taken and changes nothing.
-  localparam int IDX_W = $clog2(SOCKETS);
-
+  // state read with its event and its checks are settled. The socket is
+  // compared with the three updates in flight rather than looked up in a
+  // vector, which keeps ready a few gates from the registers.
   logic parser_hold;
   logic builder_hold;
   logic arp_hold;
   logic host_hold;
   logic timer_hold;
 
-  function automatic logic socket_busy(input logic [SOCK_W-1:0] socket, input logic [SOCKETS-1:0] flags);
-    logic [IDX_W-1:0] index;
-    index = (socket < SOCK_W'(SOCKETS)) ? IDX_W'(socket) : '0;
-    return flags[index];
+  function automatic logic updating(input logic [SOCK_W-1:0] socket, input logic [2:0] valid,
+                                    input logic [2:0][SOCK_W-1:0] updates);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      found = found || (valid[i] && updates[i] == socket);
+    end
+    return found;
   endfunction
 
-  assign parser_hold = read_hold || socket_busy(ev_parser.socket, busy);
-  assign builder_hold = read_hold || socket_busy(ev_builder.socket, busy);
-  assign arp_hold = read_hold || socket_busy(ev_arp.socket, busy);
-  assign host_hold = read_hold || socket_busy(ev_host.socket, busy);
-  assign timer_hold = read_hold || socket_busy(ev_timer.socket, busy);
+  assign parser_hold = read_hold || !parser_read
+                       || updating(ev_parser.socket, update_valid, update_socket);
+  assign builder_hold = read_hold || updating(ev_builder.socket, update_valid, update_socket);
+  assign arp_hold = read_hold || updating(ev_arp.socket, update_valid, update_socket);
+  assign host_hold = read_hold || updating(ev_host.socket, update_valid, update_socket);
+  assign timer_hold = read_hold || updating(ev_timer.socket, update_valid, update_socket);
 
   // GRANT
   logic parser_go;

@@ -7,10 +7,13 @@ module event_check
   input  logic clk,
   input  logic rst_n,
   input  sock_event_t ev_parser,
+  input  logic ev_parser_valid,
+  input  logic [SOCKETS-1:0] busy,          // the socket is still being updated
   input  logic [SOCKETS-1:0][31:0] snd_una,
   input  logic [SOCKETS-1:0][31:0] snd_nxt,
   input  logic [SOCKETS-1:0][31:0] rcv_nxt,
   input  logic [SOCKETS-1:0][15:0] rx_free,
+  output logic parser_read,                 // the socket's figures were read a cycle ago and still hold
   output logic check_ack_is_una,
   output logic check_ack_is_nxt,
   output logic check_ack_old,
@@ -23,17 +26,38 @@ module event_check
   localparam int IDX_W = $clog2(SOCKETS);
 
   // ADDRESSED SOCKET
+  // The socket's figures are read a cycle ahead of the checks, so that the
+  // multiplexer and the subtractions fall in different cycles. The read
+  // counts only while the event and the socket have not changed since, so
+  // the arbiter holds a segment for at least one cycle.
   logic [IDX_W-1:0] socket;
+  logic [IDX_W-1:0] read_socket;
+  logic read_valid;
   logic [31:0] socket_una;
   logic [31:0] socket_nxt;
   logic [31:0] socket_rcv;
   logic [15:0] socket_free;
 
   assign socket = (ev_parser.socket < SOCK_W'(SOCKETS)) ? IDX_W'(ev_parser.socket) : '0;
-  assign socket_una = snd_una[socket];
-  assign socket_nxt = snd_nxt[socket];
-  assign socket_rcv = rcv_nxt[socket];
-  assign socket_free = rx_free[socket];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_socket <= '0;
+    end else begin
+      read_valid <= ev_parser_valid && !busy[socket];
+      read_socket <= socket;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    socket_una <= snd_una[socket];
+    socket_nxt <= snd_nxt[socket];
+    socket_rcv <= rcv_nxt[socket];
+    socket_free <= rx_free[socket];
+  end
+
+  assign parser_read = read_valid && read_socket == socket;
 
   // DIFFERENCES
   // In-window is seq - rcv_nxt < free, taken as the sign of one

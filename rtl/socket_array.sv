@@ -74,14 +74,14 @@ module socket_array
   logic [SOCKETS-1:0][15:0] rx_free;
 
   // EVENT BUS
+  logic [1:0] stage_valid;
+  logic [1:0][SOCK_W-1:0] stage_socket;
   logic grant;
   logic [SOCK_W-1:0] grant_socket;
   logic bus_valid;
   sock_event_t bus_ev;
 
-  event_arbiter #(
-    .SOCKETS (SOCKETS)
-  ) u_arbiter (
+  event_arbiter u_arbiter (
     .clk               (clk),
     .rst_n             (rst_n),
     .ev_parser         (ev_parser),
@@ -99,8 +99,10 @@ module socket_array
     .ev_timer          (ev_timer),
     .ev_timer_valid    (ev_timer_valid),
     .ev_timer_ready    (ev_timer_ready),
-    .busy              (busy),
+    .update_valid      ({stage_valid, bus_valid}),
+    .update_socket     ({stage_socket, bus_ev.socket}),
     .read_hold         (sreg_rd_valid),
+    .parser_read       (parser_read),
     .grant             (grant),
     .grant_socket      (grant_socket),
     .bus_valid         (bus_valid),
@@ -108,6 +110,7 @@ module socket_array
   );
 
   // SEGMENT CHECKS
+  logic parser_read;
   logic check_ack_is_una;
   logic check_ack_is_nxt;
   logic check_ack_old;
@@ -122,10 +125,13 @@ module socket_array
     .clk             (clk),
     .rst_n           (rst_n),
     .ev_parser       (ev_parser),
+    .ev_parser_valid (ev_parser_valid),
+    .busy            (busy),
     .snd_una         (snd_una),
     .snd_nxt         (snd_nxt),
     .rcv_nxt         (sock_rcv_nxt),
     .rx_free         (rx_free),
+    .parser_read     (parser_read),
     .check_ack_is_una  (check_ack_is_una),
     .check_ack_is_nxt  (check_ack_is_nxt),
     .check_ack_old     (check_ack_old),
@@ -292,6 +298,8 @@ module socket_array
     .reply_socket   (reply_socket),
     .reply_seq      (reply_seq),
     .settling       (settling),
+    .stage_valid    (stage_valid),
+    .stage_socket   (stage_socket),
     .descriptor_write     (descriptor_valid),
     .descriptor_socket    (descriptor_socket),
     .descriptor_next      (descriptor_next)

@@ -14,6 +14,8 @@ module socket_descriptor
   input  logic [SOCK_W-1:0] reply_socket,
   input  logic [31:0] reply_seq,
   output logic [SOCKETS-1:0] settling,      // the descriptor of this socket is not written yet
+  output logic [1:0] stage_valid,           // the sockets in the two stages
+  output logic [1:0][SOCK_W-1:0] stage_socket,
   output logic descriptor_write,
   output logic [SOCK_W-1:0] descriptor_socket,
   output sock_descriptor_t descriptor_next
@@ -86,6 +88,14 @@ module socket_descriptor
   assign window_sum = {2'b00, record_snd_wnd} + {1'b0, flight_back};
   assign size_bytes = (record_rx_size == '0) ? 16'd0 : 16'h0200 << record_rx_size;
 
+  logic local_below_peer;
+  logic local_below_size;
+  logic peer_below_size;
+
+  assign local_below_peer = record_local_mss < 16'(record_peer_mss);
+  assign local_below_size = record_local_mss < size_bytes;
+  assign peer_below_size = 16'(record_peer_mss) < size_bytes;
+
   logic figure_valid;
   logic [SOCK_W-1:0] figure_socket;
   logic [3:0] figure_state;
@@ -102,6 +112,7 @@ module socket_descriptor
   logic figure_flight_zero;
   logic [15:0] figure_usable;                    // peer window left after the bytes in flight
   logic [10:0] figure_mss;
+  logic [15:0] figure_threshold;            // one MSS, or the region if it is smaller
   logic [15:0] figure_size;
   logic [15:0] figure_free;
 
@@ -136,7 +147,14 @@ module socket_descriptor
       end else begin
         figure_usable <= '0;
       end
-      figure_mss <= (record_local_mss < 16'(record_peer_mss)) ? record_local_mss[10:0] : record_peer_mss;
+      figure_mss <= local_below_peer ? record_local_mss[10:0] : record_peer_mss;
+      if (local_below_peer && local_below_size) begin
+        figure_threshold <= record_local_mss;
+      end else if (!local_below_peer && peer_below_size) begin
+        figure_threshold <= 16'(record_peer_mss);
+      end else begin
+        figure_threshold <= size_bytes;
+      end
       figure_size <= size_bytes;
       figure_free <= size_bytes + record_rx_rd_ptr - record_rx_wr_ptr;
     end
@@ -167,7 +185,6 @@ module socket_descriptor
   logic send_ack;
   logic probe_now;
   logic [10:0] data_length;
-  logic [15:0] threshold;
 
   assign probe_now = figure_probing && figure_flight_zero && figure_usable == '0;
   assign send_rst = figure_rst_pending;
@@ -190,8 +207,6 @@ module socket_descriptor
       data_length = figure_usable[10:0];
     end
   end
-
-  assign threshold = (figure_size < 16'(figure_mss)) ? figure_size : 16'(figure_mss);
 
   always_comb begin
     descriptor_next.req = send_rst || send_reply || send_syn || send_data || send_fin || send_keepalive
@@ -221,11 +236,13 @@ module socket_descriptor
     descriptor_next.has_data = figure_has_data;
     descriptor_next.unacked_data = figure_unacked_data;
     descriptor_next.flight_zero = figure_flight_zero;
-    descriptor_next.window_short = figure_free < threshold;
-    descriptor_next.window_limit = figure_size - threshold;
+    descriptor_next.window_short = figure_free < figure_threshold;
+    descriptor_next.window_limit = figure_size - figure_threshold;
   end
 
   assign descriptor_write = figure_valid;
+  assign stage_valid = {figure_valid, record_valid};
+  assign stage_socket = {figure_socket, record_socket};
   assign descriptor_socket = figure_socket;
 
   // SETTLING SOCKETS

@@ -995,15 +995,32 @@ module socket_array_tb;
     expect_value("segment taken beside a host write", {16'd0, sock_rx_wr_ptr[s]}, 32'd40);
     expect_value("second socket's segment taken", {16'd0, sock_rx_wr_ptr[t]}, 32'd10);
     for (int k = 0; k < 2; k++) begin
-      next_segment(s, g);
-      expect_value("first socket sends data or its ack", g.seq, iss + 1);
-      next_segment(t, g);
-      expect_value("second socket sends data or its ack", g.seq, peer + 1);
+      logic data_seen;
+      logic ack_seen;
+      int socket;
+      logic [31:0] first;
+      logic [31:0] received;
+      socket = (k == 0) ? s : t;
+      first = (k == 0) ? iss + 1 : peer + 1;
+      received = (k == 0) ? 32'd841 : 32'd911;
+      data_seen = 1'b0;
+      ack_seen = 1'b0;
+      for (int n = 0; n < 2 && !(data_seen && ack_seen); n++) begin
+        next_segment(socket, g);
+        if (g.len != '0) begin
+          expect_value("data of the host write", g.seq, first);
+          data_seen = 1'b1;
+        end
+        ack_seen = ack_seen || g.ack == received;
+      end
+      expect_true("data sent beside the segment", data_seen);
+      expect_true("the segment acknowledged", ack_seen);
     end
-    settle(60);
-    expect_register("first socket's data went out", s, SREG_SND_NXT, iss + 31);
-    expect_register("second socket's data went out", t, SREG_SND_NXT, peer + 21);
-    expect_register("first socket acked the peer", s, SREG_RCV_NXT, 32'd841);
+    peer_segment(s, F_ACK, 32'd841, iss + 31, 16'd5000, 16'd0);
+    peer_segment(t, F_ACK, 32'd911, peer + 21, 16'd5000, 16'd0);
+    expect_register("first socket's data acknowledged", s, SREG_TX_ACK_PTR, 32'd30);
+    expect_register("second socket's data acknowledged", t, SREG_TX_ACK_PTR, 32'd20);
+    expect_register("first socket took the segment", s, SREG_RCV_NXT, 32'd841);
     cleanup(s);
     cleanup(t);
   endtask
