@@ -724,6 +724,7 @@ module rx_parser_tb;
   task automatic test_syn_listener();
     bytes_t f;
     bytes_t t;
+    bytes_t o;
     clear_logs();
     clear_sockets();
     set_socket(5, ST_LISTEN, 16'd8080, 32'd0, 16'd0, 32'd0, 16'd0, 16'd0, 5'd4, 3'd2);
@@ -755,6 +756,37 @@ module rx_parser_tb;
     stage(f, 1'b1);
     wait_done();
     check(events.size() == 1 && events[0].mss == 16'd0, "SYN without options: event or MSS");
+
+    // MSS behind three NOPs and a window scale, so it spans two words.
+    clear_logs();
+    o.delete();
+    o.push_back(8'd1);
+    o.push_back(8'd3);
+    o.push_back(8'd3);
+    o.push_back(8'd2);
+    o.push_back(8'd1);
+    o.push_back(8'd2);
+    o.push_back(8'd4);
+    put16(o, 16'd1400);
+    t = tcp_segment(PEER_IP, LOCAL_IP, 16'd40002, 16'd8080, 32'h3000_0000, 32'd0, 8'h02, o, pattern(0, 0), 1'b0);
+    f = ip_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 8'd6, t, 5, 16'h4000, 1'b0);
+    stage(f, 1'b1);
+    wait_done();
+    check(events.size() == 1 && events[0].mss == 16'd1400, "SYN with the MSS across two words");
+
+    // An option of length 0 ends the scan without an MSS.
+    clear_logs();
+    o.delete();
+    o.push_back(8'd8);
+    o.push_back(8'd0);
+    o.push_back(8'd2);
+    o.push_back(8'd4);
+    put16(o, 16'd1200);
+    t = tcp_segment(PEER_IP, LOCAL_IP, 16'd40003, 16'd8080, 32'h3000_0000, 32'd0, 8'h02, o, pattern(0, 0), 1'b0);
+    f = ip_frame(LOCAL_MAC, PEER_MAC, PEER_IP, LOCAL_IP, 8'd6, t, 5, 16'h4000, 1'b0);
+    stage(f, 1'b1);
+    wait_done();
+    check(events.size() == 1 && events[0].mss == 16'd0, "SYN with a malformed option");
   endtask
 
   task automatic data_case(input int offset, input int len, input int doff_extra, input int ihl, input string what);
