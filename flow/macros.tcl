@@ -80,7 +80,7 @@ set params_y [expr {$north_lower_y - $back_gap - $param_height}]
 put_macro [lindex $params 0] $right_x $params_y R0
 
 # STAGING COLUMN
-# Against the west edge: RX0 and RX1 face across the receive MAC's
+# Near the west edge: RX0 and RX1 face across the receive MAC's
 # channel, TX stands back to back with RX1 and faces the transmit MAC.
 set rx0_y [expr {$north_lower_y - $back_gap - $stage_height}]
 set rx1_y [expr {$rx0_y - $access_channel - $stage_height}]
@@ -88,9 +88,10 @@ set tx_y [expr {$rx1_y - $back_gap - $stage_height}]
 if {$tx_y < $south_upper_y + $bank_height + $access_channel} {
   error "the staging column leaves no room for the transmit MAC above the south band"
 }
-put_macro [dict get $staging rxstage0] $core_x0 $rx0_y R0
-put_macro [dict get $staging rxstage1] $core_x0 $rx1_y MX
-put_macro [dict get $staging txstage] $core_x0 $tx_y R0
+set stage_x [expr {$core_x0 + $staging_inset}]
+put_macro [dict get $staging rxstage0] $stage_x $rx0_y R0
+put_macro [dict get $staging rxstage1] $stage_x $rx1_y MX
+put_macro [dict get $staging txstage] $stage_x $tx_y R0
 
 # KEEP-OUTS
 # No rows within the halo of a memory; the gaps in the middle of each band

@@ -61,9 +61,11 @@ set ring_space 50.0               ;# pad row to core, room for the core ring
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # Pads from west to east (south, north) or from south to north (west, east).
-# A dash leaves a slot free, so that clk_sys sits at the middle of the south side.
+# A dash leaves a slot free, so that clk_sys sits at the middle of the south
+# side. On the west the transmit pads face the transmit MAC under the
+# staging column and the receive pads the channel between RX0 and RX1.
 set pad_sides [dict create \
-  west {VSS VDD phy_tx_en phy_txd[0] phy_txd[1] phy_txd[2] phy_txd[3] IOVSS IOVDD phy_rx_er phy_rx_dv phy_rxd[0] phy_rxd[1] phy_rxd[2] phy_rxd[3] VSS VDD} \
+  west {VSS VDD IOVSS phy_tx_en phy_txd[0] phy_txd[1] phy_txd[2] phy_txd[3] phy_rx_er phy_rx_dv phy_rxd[0] phy_rxd[1] phy_rxd[2] phy_rxd[3] IOVDD VSS VDD} \
   east {VSS VDD irq_n spi_io[0] spi_io[1] IOVSS IOVDD spi_io[2] spi_io[3] spi_cs_n VSS VDD} \
   south {VSS VDD mii_txclk mii_rxclk rmii_refclk IOVSS clk_sys IOVDD rst_n - sclk VSS VDD} \
   north {VSS VDD test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] IOVSS IOVDD scan_out[0] scan_out[1] scan_out[2] scan_out[3] VSS VDD}]
@@ -71,7 +73,8 @@ set pad_sides [dict create \
 # MACROS
 set macro_halo 10.0               ;# keep-out around every memory
 set access_channel 120.0          ;# between facing pin edges of a band or the staging pair
-set band_gap 100.0                ;# between the two memories of a band row
+set band_gap 160.0                ;# between the two memories of a band row, the way into its channel
+set staging_inset 40.0            ;# from the west edge, a corridor for the PHY pads' wires
 set back_gap 20.0                 ;# between memories placed back to back
 set gap_density 30                ;# largest cell density in percent in the gaps of a band
 
@@ -91,6 +94,7 @@ set sram_metal5_pitch 20.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 
 # SCAN
 set scan_chain_count 4

@@ -15,8 +15,10 @@ $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tc
 $(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
 $(FLOW_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_pdn.odb
 
-# Placed timing at the slow corner, one mode a run
-place_reports: $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/reports/3_place_$(mode).summary)
+# Placed timing at the slow corner, one mode a run, and a trial global route
+place_reports: $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/reports/3_place_$(mode).summary) \
+               $(FLOW_DIR)/reports/3_place_congestion.rpt
+$(FLOW_DIR)/reports/3_place_congestion.rpt: flow/report_congestion.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_place.odb
 
 # Floorplan and scan targets, on the grid and on the placed layout
 check_floorplan: $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/3_place.odb
