@@ -18,6 +18,12 @@ $(FLOW_DIR)/reports/3_place_%.summary: flow/report_place.tcl flow/settings.tcl f
 	  > $(FLOW_DIR)/logs/3_place_$*.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/3_place_$*.log; exit 1; }
 
+$(FLOW_DIR)/reports/3_place_congestion.rpt:
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(LAYPNR) -exit flow/report_congestion.tcl > $(FLOW_DIR)/logs/3_place_congestion.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/3_place_congestion.log; exit 1; }
+	grep -h "GRT-9010\|overflow" $(FLOW_DIR)/logs/3_place_congestion.log || true
+
 $(FLOW_DIR)/reports/3_place.png:
 	@mkdir -p $(FLOW_DIR)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \
