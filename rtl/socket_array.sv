@@ -74,6 +74,7 @@ module socket_array
   logic [SOCKETS-1:0][15:0] rx_free;
 
   // EVENT BUS
+  logic parser_read;
   logic [1:0] stage_valid;
   logic [1:0][SOCK_W-1:0] stage_socket;
   logic grant;
@@ -110,7 +111,6 @@ module socket_array
   );
 
   // SEGMENT CHECKS
-  logic parser_read;
   logic check_ack_is_una;
   logic check_ack_is_nxt;
   logic check_ack_old;
