@@ -11,8 +11,9 @@ and the next three in ``synth_full.rst``.
 Placement runs are timed on estimated wires at the slow corner with ideal
 clocks, in every mode. Their WNS is that of the worst path group and their
 TNS the total of the worst mode; hold comes before any hold repair, and
-overflow and DRC wait for global routing. ``place_first`` is described in
-``place_first.rst``.
+DRC waits for the router. Overflow is that of a trial global route, in
+gcell edges over their full capacity. ``place_first`` and
+``place_channels`` are described in their own records.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -23,5 +24,6 @@ synth_cs_after      377ad2a   synthesis    -0.83     -6.65     n/a    n/a       
 synth_full_8        0f9382a   synthesis    -1.83     -373.14   n/a    n/a       n/a   3,611,018
 synth_full_16       0f9382a   synthesis    -2.70     -1200.13  n/a    n/a       n/a   3,907,908
 synth_full_24       0f9382a   synthesis    -3.82     -2462.69  n/a    n/a       n/a   4,203,974
-place_first         d56a20d   placement    -19.11    -268.76   -0.70  n/a       n/a   4,298,334
+place_first         d56a20d   placement    -19.11    -268.76   -0.70  0         n/a   4,298,334
+place_channels      c193924   placement    -19.01    -217.79   -0.71  0         n/a   4,310,241
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
