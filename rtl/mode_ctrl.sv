@@ -31,10 +31,13 @@ module mode_ctrl
 
   // A soft reset lasts 256 cycles. The MAC domain request drops after 128, and the
   // other 128 (1 us) cover two edges of a 2.5 MHz MII clock through the MAC's
-  // reset synchroniser before the core side leaves reset.
+  // reset synchroniser before the core side leaves reset. In a core reset the
+  // crossing halves go first and the rest of the core 8 cycles later, so that the
+  // parser and builder count what the reset drops before they are reset themselves.
   localparam int RESET_W = 9;
   localparam logic [RESET_W-1:0] RESET_CYCLES = 9'd256;
   localparam logic [RESET_W-1:0] MAC_RELEASE_AT = 9'd128;
+  localparam logic [RESET_W-1:0] CORE_AT = 9'd249;           // 8 cycles after the request
   localparam int WAIT_W = 16;
   localparam logic [WAIT_W-1:0] SELECT_GAP = 16'd255;
   localparam logic [WAIT_W-1:0] CLOCK_WAIT = 16'd4095;
@@ -115,7 +118,7 @@ module mode_ctrl
       macrx_req_q <= 1'b1;
       mactx_req_q <= 1'b1;
     end else begin
-      core_rst_q <= core_count == '0 && !soft_core_req;
+      core_rst_q <= core_count == '0 || (core_rst_q && core_count > CORE_AT);
       rx_side_rst_q <= rx_count == '0 && !seq_reset && !soft_core_req && !soft_macrx_req;
       tx_side_rst_q <= tx_count == '0 && !seq_reset && !soft_core_req && !soft_mactx_req;
       macrx_req_q <= rx_count > MAC_RELEASE_AT || seq_reset || soft_core_req || soft_macrx_req;
@@ -264,7 +267,9 @@ module mode_ctrl
     end
   end
 
-  a_one_select: assert property (@(posedge clk) !(sel_mii && sel_rmii))
+  // INTERFACE RULES
+  // The check passes on unknown selects, which four-state simulation shows before reset.
+  a_one_select: assert property (@(posedge clk) !(sel_mii === 1'b1 && sel_rmii === 1'b1))
     else $error("both clock mux selects are high");
 
 endmodule

@@ -121,6 +121,10 @@ module mode_ctrl_tb;
       $display("FAIL RMII raised in the cycle MII dropped at %0t", $time);
       errors++;
     end
+    if (!core_rst_n && (rx_side_rst_n || tx_side_rst_n) && !test_mode) begin
+      $display("FAIL a crossing half left reset before the core at %0t", $time);
+      errors++;
+    end
     if (cnt_switch_drop) drops++;
     rmii_last <= rmii_mode;
     speed_last <= speed_10;
@@ -262,19 +266,40 @@ module mode_ctrl_tb;
     @(posedge tx_hold);
     repeat (20) @(posedge clk);
     pulse(soft_core_req);
-    @(posedge clk);
-    check(!core_rst_n && !rx_side_rst_n && !tx_side_rst_n, "core reset holds every half");
+    check(!rx_side_rst_n && !tx_side_rst_n && core_rst_n, "crossing halves reset ahead of the core");
     check(macrx_rst_req && mactx_rst_req, "core reset holds both MAC domains");
     check(mode_busy && tx_hold, "switch goes on through a core reset");
-    measure_low(core_rst_n, cycles);
-    check(cycles >= 250 && cycles <= 260, "core reset length");
+    cycles = 0;
+    while (core_rst_n && cycles < 20) begin
+      @(negedge clk);
+      cycles++;
+    end
+    check(cycles == 8, $sformatf("core reset follows the crossing halves by %0d cycles", cycles));
+    cycles = 0;
+    while (!core_rst_n && cycles < 400) begin
+      check(!rx_side_rst_n && !tx_side_rst_n, "crossing halves held while the core is");
+      @(negedge clk);
+      cycles++;
+    end
+    check(cycles == 249, $sformatf("core reset length %0d", cycles));
+    check(rx_side_rst_n && tx_side_rst_n, "crossing halves released with the core");
     tx_idle = 1'b1;
     wait_idle(4 * 65536, "switch across a core reset");
     check(sel_rmii && !sel_mii && rmii_mode && !tx_hold, "RMII applied across a core reset");
 
     // SOFT CORE RESET WITH AN INTERFACE RUNNING KEEPS IT
+    // A second request 100 cycles in restarts the reset without releasing the core.
     pulse(soft_core_req);
-    repeat (300) @(posedge clk);
+    repeat (100) @(posedge clk);
+    pulse(soft_core_req);
+    cycles = 0;
+    while (!core_rst_n && cycles < 400) begin
+      check(!rx_side_rst_n, "receive half held while the core is");
+      @(negedge clk);
+      cycles++;
+    end
+    check(cycles >= 250 && cycles <= 260, $sformatf("restarted core reset ends %0d cycles after the second request", cycles));
+    repeat (100) @(posedge clk);
     check(core_rst_n && sel_rmii && !mode_busy && !tx_hold, "interface kept through a core reset");
 
     // BACK TO NO INTERFACE
