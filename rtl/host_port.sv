@@ -59,6 +59,7 @@ module host_port
   input  logic cnt_rx_tcp_err,
   input  logic cnt_rx_nomatch,
   input  logic cnt_rx_reset_drop,
+  input  logic cnt_line_reset_drop,         // counted with cnt_rx_reset_drop, may pulse with it
   input  logic cnt_rx_icmp_drop,
   input  logic cnt_switch_drop,
   input  logic cnt_tx_frame,
@@ -208,6 +209,7 @@ module host_port
     .cnt_rx_tcp_err     (cnt_rx_tcp_err),
     .cnt_rx_nomatch     (cnt_rx_nomatch),
     .cnt_rx_reset_drop  (cnt_rx_reset_drop),
+    .cnt_line_reset_drop (cnt_line_reset_drop),
     .cnt_rx_icmp_drop   (cnt_rx_icmp_drop),
     .cnt_switch_drop    (cnt_switch_drop),
     .cnt_tx_frame       (cnt_tx_frame),

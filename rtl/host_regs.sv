@@ -73,6 +73,7 @@ module host_regs
   input  logic cnt_rx_tcp_err,
   input  logic cnt_rx_nomatch,
   input  logic cnt_rx_reset_drop,
+  input  logic cnt_line_reset_drop,         // counted with cnt_rx_reset_drop, may pulse with it
   input  logic cnt_rx_icmp_drop,
   input  logic cnt_switch_drop,
   input  logic cnt_tx_frame,
@@ -82,6 +83,7 @@ module host_regs
 );
 
   localparam int COUNTERS = 13;
+  localparam int RESET_DROPS = 6;           // counts the parser's and the pads' drops
   localparam logic [3:0] VERSION = 4'd1;
   localparam logic [23:0] TICK_DIV_RESET = 24'd125000;
 
@@ -667,13 +669,29 @@ module host_regs
 
     assign clear = (word_bits(R_COUNTERS + 6'(i), reg_first, bits_first, reg_second, bits_second) != '0);
 
-    always_ff @(posedge clk or negedge por_n) begin
-      if (!por_n) begin
-        counter[i] <= '0;
-      end else if (clear) begin
-        counter[i] <= 16'(count_event[i]);
-      end else if (count_event[i] && counter[i] != 16'hFFFF) begin
-        counter[i] <= counter[i] + 16'd1;
+    if (i == RESET_DROPS) begin : g_two_sources
+      logic [1:0] step;
+
+      assign step = {1'b0, count_event[i]} + {1'b0, cnt_line_reset_drop};
+
+      always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+          counter[i] <= '0;
+        end else if (clear) begin
+          counter[i] <= {14'd0, step};
+        end else if (step != 2'd0 && counter[i] != 16'hFFFF) begin
+          counter[i] <= (step[1] && counter[i] == 16'hFFFE) ? 16'hFFFF : counter[i] + {14'd0, step};
+        end
+      end
+    end else begin : g_one_source
+      always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+          counter[i] <= '0;
+        end else if (clear) begin
+          counter[i] <= 16'(count_event[i]);
+        end else if (count_event[i] && counter[i] != 16'hFFFF) begin
+          counter[i] <= counter[i] + 16'd1;
+        end
       end
     end
   end

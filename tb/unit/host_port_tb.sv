@@ -71,6 +71,8 @@ module host_port_tb;
   logic [63:0] prm_rdata;
   logic cnt_rx_frame = 1'b0;
   logic cnt_tx_frame = 1'b0;
+  logic cnt_rx_reset_drop = 1'b0;
+  logic cnt_line_reset_drop = 1'b0;
 
   assign spi_io_in = host_drive ? host_io : (spi_io_oe[0] ? spi_io_out : 4'hF);
 
@@ -130,7 +132,8 @@ module host_port_tb;
     .cnt_rx_ip_err      (1'b0),
     .cnt_rx_tcp_err     (1'b0),
     .cnt_rx_nomatch     (1'b0),
-    .cnt_rx_reset_drop  (1'b0),
+    .cnt_rx_reset_drop  (cnt_rx_reset_drop),
+    .cnt_line_reset_drop (cnt_line_reset_drop),
     .cnt_rx_icmp_drop   (1'b0),
     .cnt_switch_drop    (1'b0),
     .cnt_tx_frame       (cnt_tx_frame),
@@ -476,6 +479,7 @@ module host_port_tb;
   logic [7:0] payload[$];
   logic [31:0] value;
   int first_events;
+  realtime latest;
 
   initial begin
     #1;
@@ -527,15 +531,78 @@ module host_port_tb;
     fork
       write_word(24'h000064, 32'd0);
       begin
-        // An event in the clearing cycle counts.
+        // An event in the clearing cycle counts. It is driven from the falling
+        // edge, because the simulator may resume the wait in the time step of the
+        // rising edge that raised chip_write.
         wait (dut.u_regs.chip_write);
-        cnt_tx_frame <= 1'b1;
-        @(posedge clk_sys);
-        cnt_tx_frame <= 1'b0;
+        @(negedge clk_sys);
+        cnt_tx_frame = 1'b1;
+        @(negedge clk_sys);
+        cnt_tx_frame = 1'b0;
       end
     join
     read_word(24'h000064, value);
     check(value == 32'd1, $sformatf("TX_FRAMES after a clear with an event reads %0d", value));
+
+    // RX_RESET_DROPS takes the parser's and the pads' pulses, together or apart.
+    @(negedge clk_sys);
+    cnt_rx_reset_drop = 1'b1;
+    cnt_line_reset_drop = 1'b1;
+    @(negedge clk_sys);
+    cnt_line_reset_drop = 1'b0;
+    @(negedge clk_sys);
+    cnt_rx_reset_drop = 1'b0;
+    cnt_line_reset_drop = 1'b1;
+    @(negedge clk_sys);
+    cnt_line_reset_drop = 1'b0;
+    read_word(24'h000058, value);
+    check(value == 32'd4, $sformatf("RX_RESET_DROPS after two pulses together and two apart reads %0d", value));
+    fork
+      write_word(24'h000058, 32'd0);
+      begin
+        wait (dut.u_regs.chip_write);
+        @(negedge clk_sys);
+        cnt_rx_reset_drop = 1'b1;
+        cnt_line_reset_drop = 1'b1;
+        @(negedge clk_sys);
+        cnt_rx_reset_drop = 1'b0;
+        cnt_line_reset_drop = 1'b0;
+      end
+    join
+    read_word(24'h000058, value);
+    check(value == 32'd2, $sformatf("RX_RESET_DROPS after a clear with two events reads %0d", value));
+    force dut.u_regs.counter[6] = 16'hFFFE;
+    release dut.u_regs.counter[6];
+    @(negedge clk_sys);
+    cnt_rx_reset_drop = 1'b1;
+    cnt_line_reset_drop = 1'b1;
+    @(negedge clk_sys);
+    cnt_rx_reset_drop = 1'b0;
+    cnt_line_reset_drop = 1'b0;
+    read_word(24'h000058, value);
+    check(value == 32'hFFFF, $sformatf("RX_RESET_DROPS saturates from FFFE with two events at %h", value));
+
+    // SOFT RESET REQUEST
+    // The mode controller starts the crossing halves' reset one cycle after the
+    // request and the rest of the core 9 cycles after it. The interface gives
+    // 18 cycles (144 ns) from the rise of CS to the core reset, so the request
+    // must come within 9 cycles, whatever the phase of CS to the core clock.
+    latest = 0.0;
+    for (int phase = 0; phase < 8; phase++) begin
+      #(1.0 * phase + 0.3);
+      fork
+        spi_write(24'h00000B, '{8'h01});
+        begin
+          realtime cs_rise;
+          @(posedge spi_cs_n);
+          cs_rise = $realtime;
+          wait (soft_core_req);
+          if ($realtime - cs_rise > latest) latest = $realtime - cs_rise;
+        end
+      join
+    end
+    $display("core reset request at most %0.1f ns after CS rise", latest);
+    check(latest <= 9 * 8.0, $sformatf("core reset request %0.1f ns after CS rise", latest));
 
     // INTERRUPT
     read_word(24'h000028, value);
