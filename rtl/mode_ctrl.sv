@@ -1,4 +1,4 @@
-// Core and MAC resets and the MII to RMII switch sequence.
+// Resets, the interface switch sequence and the count of frames lost while mac_rx is held.
 module mode_ctrl
   import toe_pkg::*;
 (
@@ -14,6 +14,7 @@ module mode_ctrl
   input  logic rx_stopped,                  // mac_rx_clk level
   input  logic rx_abort_toggle,             // mac_rx_clk toggle
   input  logic rx_drained,
+  input  logic phy_rx_dv,                   // pad net, asynchronous to clk
   output logic core_rst_n,
   output logic rx_side_rst_n,
   output logic tx_side_rst_n,
@@ -26,7 +27,8 @@ module mode_ctrl
   output logic rmii_mode,
   output logic speed_10,
   output logic mode_busy,
-  output logic cnt_switch_drop
+  output logic cnt_switch_drop,
+  output logic cnt_line_reset_drop
 );
 
   // A soft reset lasts 256 cycles. The MAC domain request drops after 128, and the
@@ -48,6 +50,11 @@ module mode_ctrl
   localparam logic [1:0] MODE_MII = 2'd1;
   localparam logic [1:0] MODE_RMII = 2'd2;
 
+  // A frame start is a carrier rise after 63 quiet cycles (504 ns). This is longer
+  // than the low half of RMII's CRS_DV toggle at a frame end (200 ns at 10 Mb/s)
+  // and shorter than the least interframe gap a receiver must accept (640 ns).
+  localparam int QUIET_W = 6;
+
   typedef enum logic [2:0] {
     M_IDLE,
     M_HOLD_TX,                              // builder stops, mac_tx drains the ring
@@ -64,6 +71,7 @@ module mode_ctrl
   logic [1:0] applied;
   logic [1:0] requested;
   logic seq_reset;                          // sequence holds both MAC domains
+  logic seq_stop;                           // sequence holds mac_rx
   logic stopped_sync;
   logic abort_sync;
   logic abort_seen;
@@ -152,10 +160,8 @@ module mode_ctrl
   always_ff @(posedge clk or negedge rx_side_rst_n) begin
     if (!rx_side_rst_n) begin
       abort_seen <= 1'b0;
-      cnt_switch_drop <= 1'b0;
     end else begin
       abort_seen <= abort_sync;
-      cnt_switch_drop <= abort_sync != abort_seen;
     end
   end
 
@@ -184,7 +190,7 @@ module mode_ctrl
       applied <= MODE_NONE;
       seq_reset <= 1'b0;
       tx_hold <= 1'b1;
-      rx_stop <= 1'b0;
+      seq_stop <= 1'b0;
       sel_mii <= 1'b0;
       sel_rmii <= 1'b0;
       rmii_mode <= 1'b0;
@@ -198,6 +204,7 @@ module mode_ctrl
           if (core_rst_q && requested != applied) begin
             target <= requested;
             tx_hold <= 1'b1;
+            seq_stop <= applied == MODE_NONE;
             mode_busy <= 1'b1;
             // With no mode applied the MACs have no clock and hold nothing.
             state <= (applied == MODE_NONE) ? M_RESET : M_HOLD_TX;
@@ -206,14 +213,17 @@ module mode_ctrl
 
         M_HOLD_TX: begin
           if (tx_idle || waited_out) begin
-            rx_stop <= 1'b1;
+            seq_stop <= 1'b1;
             wait_count <= '0;
             state <= M_STOP_RX;
           end
         end
 
+        // A stopped report can still be left from a hold released just before, so it
+        // is taken only after 256 cycles, which cover the three MAC clocks at 2.5 MHz
+        // that mac_rx needs to answer the new stop.
         M_STOP_RX: begin
-          if (stopped_sync || waited_out) begin
+          if ((stopped_sync && wait_count >= SELECT_GAP) || waited_out) begin
             wait_count <= '0;
             state <= M_DRAIN;
           end
@@ -253,7 +263,7 @@ module mode_ctrl
         M_RELEASE: begin
           if (wait_count == RELEASE_WAIT) begin
             tx_hold <= target == MODE_NONE;
-            rx_stop <= 1'b0;
+            seq_stop <= 1'b0;
             applied <= target;
             mode_busy <= 1'b0;
             state <= M_IDLE;
@@ -264,6 +274,99 @@ module mode_ctrl
           state <= M_IDLE;
         end
       endcase
+    end
+  end
+
+  // RECEIVE HOLD
+  // rx_stop holds mac_rx from the stop of a switch or the start of a receive reset
+  // until the MAC runs again and reports itself stopped, and it is released only on
+  // a quiet line. A frame that starts after the release is then taken from its
+  // preamble, and every frame that started before it is known to be lost.
+  logic line_on;
+  logic rx_reset_req;
+  logic release_ok;
+  logic hold_switch;                        // a switch holds mac_rx, else a reset
+
+  assign line_on = applied != MODE_NONE || state != M_IDLE;
+  assign rx_reset_req = (soft_core_req || soft_macrx_req) && line_on;
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      rx_stop <= 1'b0;
+      hold_switch <= 1'b0;
+    end else if (!line_on) begin
+      rx_stop <= 1'b0;
+      hold_switch <= 1'b0;
+    end else if (seq_stop) begin
+      rx_stop <= 1'b1;
+      hold_switch <= 1'b1;
+    end else if (rx_reset_req) begin
+      rx_stop <= 1'b1;
+    end else if (release_ok) begin
+      rx_stop <= 1'b0;
+      hold_switch <= 1'b0;
+    end
+  end
+
+  // LINE WATCHER
+  // The carrier is watched at the pad, because a frame that starts while mac_rx is
+  // held meets no receive logic.
+  logic dv_sync;
+  logic [QUIET_W-1:0] quiet_count;
+  logic line_quiet;
+  logic frame_start;
+  logic frame_counted;                      // the latest frame is already counted
+  logic abort_event;
+  logic count_start;
+  logic count_cut;
+  logic count_abort;
+
+  sync_bit u_sync_dv (
+    .clk   (clk),
+    .rst_n (por_n),
+    .d     (phy_rx_dv),
+    .q     (dv_sync)
+  );
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      quiet_count <= '0;
+    end else if (dv_sync) begin
+      quiet_count <= '0;
+    end else if (!line_quiet) begin
+      quiet_count <= quiet_count + 1'b1;
+    end
+  end
+
+  assign line_quiet = &quiet_count;
+  assign frame_start = dv_sync && line_quiet;
+  assign release_ok = !seq_stop && rx_count == '0 && rx_side_rst_q && !macrx_req_q && stopped_sync
+                   && line_quiet && !dv_sync;
+  assign abort_event = abort_sync != abort_seen;
+
+  // Each frame is counted once. A start while held counts at once, a frame on the
+  // line when a receive reset starts counts as cut by it, and a frame that mac_rx
+  // had taken counts when its abort toggle arrives, unless the watcher has already
+  // counted it. The toggle of a frame is seen at least two MAC clocks after the
+  // watcher saw it start, and no frame starts within an interframe gap, so a toggle
+  // never meets a start in one cycle.
+  assign count_start = frame_start && (rx_stop || rx_reset_req);
+  assign count_cut = rx_reset_req && dv_sync && !frame_start && !frame_counted;
+  assign count_abort = abort_event && !frame_start && !frame_counted;
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      frame_counted <= 1'b0;
+      cnt_switch_drop <= 1'b0;
+      cnt_line_reset_drop <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame_counted <= count_start;
+      end else if (count_cut || count_abort) begin
+        frame_counted <= 1'b1;
+      end
+      cnt_switch_drop <= (count_start && hold_switch) || count_abort;
+      cnt_line_reset_drop <= (count_start && !hold_switch) || (count_cut && !count_abort);
     end
   end
 

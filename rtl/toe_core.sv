@@ -64,6 +64,7 @@ module toe_core
   logic        rx_abort_toggle;      // mac_rx_clk, a frame was cut by rx_stop
   logic        rx_drained;           // parser holds no staged frame
   logic        cnt_switch_drop;
+  logic        cnt_line_reset_drop;  // a frame lost at the pads while mac_rx was held by a reset
 
   // RECEIVE STAGING
   logic        rxs_we;
@@ -291,6 +292,7 @@ module toe_core
     .rx_stopped      (rx_stopped),
     .rx_abort_toggle (rx_abort_toggle),
     .rx_drained      (rx_drained),
+    .phy_rx_dv       (phy_rx_dv),
     .core_rst_n      (core_rst_n),
     .rx_side_rst_n   (rx_side_rst_n),
     .tx_side_rst_n   (tx_side_rst_n),
@@ -303,7 +305,8 @@ module toe_core
     .rmii_mode       (rmii_mode),
     .speed_10        (speed_10),
     .mode_busy       (mode_busy),
-    .cnt_switch_drop (cnt_switch_drop)
+    .cnt_switch_drop (cnt_switch_drop),
+    .cnt_line_reset_drop (cnt_line_reset_drop)
   );
 
   rst_sync u_rst_macrx (
@@ -850,6 +853,7 @@ module toe_core
     .cnt_rx_reset_drop  (cnt_rx_reset_drop),
     .cnt_rx_icmp_drop   (cnt_rx_icmp_drop),
     .cnt_switch_drop    (cnt_switch_drop),
+    .cnt_line_reset_drop (cnt_line_reset_drop),
     .cnt_tx_frame       (cnt_tx_frame),
     .cnt_arp_reply      (cnt_arp_reply),
     .cnt_icmp_reply     (cnt_icmp_reply),

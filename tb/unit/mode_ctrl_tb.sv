@@ -1,4 +1,4 @@
-// Unit test of the reset generator and the interface switch sequence.
+// Unit test of the reset generator, the interface switch sequence and the count of frames lost at the pads.
 `timescale 1ns / 1ps
 module mode_ctrl_tb;
 
@@ -15,6 +15,7 @@ module mode_ctrl_tb;
   logic rx_stopped;
   logic rx_abort_toggle;
   logic rx_drained = 1'b1;
+  logic phy_rx_dv = 1'b0;
   logic core_rst_n;
   logic rx_side_rst_n;
   logic tx_side_rst_n;
@@ -28,6 +29,7 @@ module mode_ctrl_tb;
   logic speed_10;
   logic mode_busy;
   logic cnt_switch_drop;
+  logic cnt_line_reset_drop;
   int errors = 0;
 
   always #4.0 clk = ~clk;
@@ -45,6 +47,7 @@ module mode_ctrl_tb;
     .rx_stopped      (rx_stopped),
     .rx_abort_toggle (rx_abort_toggle),
     .rx_drained      (rx_drained),
+    .phy_rx_dv       (phy_rx_dv),
     .core_rst_n      (core_rst_n),
     .rx_side_rst_n   (rx_side_rst_n),
     .tx_side_rst_n   (tx_side_rst_n),
@@ -57,17 +60,24 @@ module mode_ctrl_tb;
     .rmii_mode       (rmii_mode),
     .speed_10        (speed_10),
     .mode_busy       (mode_busy),
-    .cnt_switch_drop (cnt_switch_drop)
+    .cnt_switch_drop (cnt_switch_drop),
+    .cnt_line_reset_drop (cnt_line_reset_drop)
   );
 
   // RECEIVE MAC MODEL ON ITS OWN CLOCK
-  // A frame in flight is cut once when rx_stop arrives; the domain reset clears the toggle.
+  // A frame is taken at a carrier rise while the MAC is not stopped and delivered
+  // at the carrier fall. rx_stop cuts a frame in flight once, and the domain reset
+  // loses it and clears the toggle. After a reset the carrier must be seen low
+  // before a rise counts, as mac_rx discards a frame that it meets halfway.
   logic mac_running = 1'b1;
   logic frame_in_flight = 1'b0;
   logic stop_meta = 1'b0;
   logic stop_sync = 1'b0;
   logic mac_stopped = 1'b0;
   logic mac_toggle = 1'b0;
+  logic line_q = 1'b1;
+  logic line_last = 1'b1;
+  int delivered = 0;
 
   initial begin
     forever begin
@@ -82,12 +92,22 @@ module mode_ctrl_tb;
       stop_sync <= 1'b0;
       mac_stopped <= 1'b0;
       mac_toggle <= 1'b0;
+      frame_in_flight <= 1'b0;
+      line_q <= 1'b1;
+      line_last <= 1'b1;
     end else begin
       stop_meta <= rx_stop;
       stop_sync <= stop_meta;
+      line_q <= phy_rx_dv;
+      line_last <= line_q;
       if (stop_sync && frame_in_flight) begin
         mac_toggle <= ~mac_toggle;
         frame_in_flight <= 1'b0;
+      end else if (frame_in_flight && line_last && !line_q) begin
+        frame_in_flight <= 1'b0;
+        delivered++;
+      end else if (!stop_sync && line_q && !line_last) begin
+        frame_in_flight <= 1'b1;
       end
       mac_stopped <= stop_sync;
     end
@@ -98,6 +118,7 @@ module mode_ctrl_tb;
 
   // INVARIANTS
   int drops = 0;
+  int line_drops = 0;
   logic rmii_last = 1'b0;
   logic speed_last = 1'b0;
   logic sel_mii_last = 1'b0;
@@ -125,7 +146,12 @@ module mode_ctrl_tb;
       $display("FAIL a crossing half left reset before the core at %0t", $time);
       errors++;
     end
+    if (cnt_switch_drop && cnt_line_reset_drop) begin
+      $display("FAIL two drop pulses in one cycle at %0t", $time);
+      errors++;
+    end
     if (cnt_switch_drop) drops++;
+    if (cnt_line_reset_drop) line_drops++;
     rmii_last <= rmii_mode;
     speed_last <= speed_10;
     sel_mii_last <= sel_mii;
@@ -164,6 +190,33 @@ module mode_ctrl_tb;
     check(!mode_busy, {what, ": sequence finished"});
   endtask
 
+  // The hold on mac_rx ends on a quiet line once the MAC reports itself stopped.
+  task automatic wait_receive(input string what);
+    int n;
+    n = 0;
+    while (rx_stop && n < 400) begin
+      @(posedge clk);
+      n++;
+    end
+    check(!rx_stop, {what, ": receive released"});
+  endtask
+
+  // One frame on the PHY carrier, optionally ending in RMII's CRS_DV toggle at 10 Mb/s.
+  int frames_sent = 0;
+
+  task automatic line_frame(input real length_ns, input int toggles = 0);
+    phy_rx_dv = 1'b1;
+    #(length_ns);
+    for (int i = 0; i < toggles; i++) begin
+      phy_rx_dv = 1'b0;
+      #200.0;
+      phy_rx_dv = 1'b1;
+      #200.0;
+    end
+    phy_rx_dv = 1'b0;
+    frames_sent++;
+  endtask
+
   // Cycles for which a signal holds the given value, counted from now.
   task automatic measure_low(ref logic signal, output int cycles);
     cycles = 0;
@@ -177,6 +230,8 @@ module mode_ctrl_tb;
     int cycles;
     int tx_wait;
     int start_drops;
+    int start_lines;
+    int start_delivered;
 
     // POWER-UP
     repeat (4) @(posedge clk);
@@ -192,7 +247,8 @@ module mode_ctrl_tb;
     cfg_phy_mode = 2'd1;
     wait_idle(10000, "first MII selection");
     check(sel_mii && !sel_rmii && !rmii_mode && !speed_10, "MII applied");
-    check(!tx_hold && !rx_stop && !macrx_rst_req && !mactx_rst_req, "released after MII");
+    check(!tx_hold && !macrx_rst_req && !mactx_rst_req, "released after MII");
+    wait_receive("first MII selection");
 
     // MII TO RMII WITH A FRAME IN FLIGHT AND A SLOW TRANSMIT DRAIN
     start_drops = drops;
@@ -260,6 +316,93 @@ module mode_ctrl_tb;
     measure_low(tx_side_rst_n, cycles);
     check(cycles >= 250 && cycles <= 260, "transmit reset length");
 
+    // FRAMES LOST AT THE PADS IN A RECEIVE RESET
+    // One frame is on the line when the reset starts, and one starts while the MAC
+    // domain is held and lasts past its end, ending in a CRS_DV toggle. rx_stop
+    // stays up until the line is quiet, and the MAC takes the next frame whole.
+    wait_receive("transmit reset");
+    start_drops = drops;
+    start_lines = line_drops;
+    start_delivered = delivered;
+    fork
+      begin
+        line_frame(2500.0);
+        #700.0;
+        line_frame(3000.0, 5);
+        #700.0;
+        line_frame(4000.0);
+      end
+      begin
+        #1500.0;
+        pulse(soft_macrx_req);
+        #5000.0;
+        check(rx_stop && rx_side_rst_n && !macrx_rst_req, "receive held while the line is busy");
+      end
+    join
+    #1000.0;
+    check(!rx_stop, "receive released after a quiet line");
+    check(line_drops == start_lines + 2, $sformatf("%0d frames counted lost in a receive reset, want 2",
+                                                    line_drops - start_lines));
+    check(delivered == start_delivered + 1, "frame after the hold taken whole");
+    check(drops == start_drops, "no switch drop in a reset");
+
+    // A frame taken by the MAC and cut by a core reset counts once, and a frame
+    // that ends before a reset does not count.
+    start_lines = line_drops;
+    start_delivered = delivered;
+    fork
+      line_frame(4000.0);
+      begin
+        #2000.0;
+        pulse(soft_core_req);
+      end
+    join
+    #3000.0;
+    line_frame(2000.0);
+    #500.0;
+    pulse(soft_macrx_req);
+    #4000.0;
+    check(!rx_stop, "receive released after the resets");
+    check(line_drops == start_lines + 1, $sformatf("%0d frames counted lost in a core reset, want 1",
+                                                    line_drops - start_lines));
+    check(delivered == start_delivered + 1, "frame before the reset delivered");
+
+    // FRAMES LOST AT THE PADS IN A SWITCH
+    // The frame that the MAC has taken is cut by rx_stop and counted once, and the
+    // next one, which starts while mac_rx is held, counts as a switch drop too.
+    start_drops = drops;
+    start_lines = line_drops;
+    start_delivered = delivered;
+    fork
+      begin
+        line_frame(6000.0);
+        #700.0;
+        line_frame(3000.0);
+      end
+      begin
+        #1000.0;
+        cfg_phy_mode = 2'd2;
+      end
+    join
+    wait_idle(4 * 65536, "MII to RMII under traffic");
+    wait_receive("MII to RMII under traffic");
+    check(drops == start_drops + 2, $sformatf("%0d switch drops for two frames", drops - start_drops));
+    check(line_drops == start_lines && delivered == start_delivered, "no other count in a switch");
+
+    // A frame that starts just after rx_stop rises is taken by the MAC and then cut,
+    // and still counts once.
+    start_drops = drops;
+    start_delivered = delivered;
+    cfg_phy_mode = 2'd1;
+    @(posedge rx_stop);
+    #5.0;
+    line_frame(4000.0);
+    wait_idle(4 * 65536, "RMII to MII with a frame at the stop");
+    wait_receive("RMII to MII with a frame at the stop");
+    check(drops == start_drops + 1, $sformatf("%0d switch drops for a frame at the stop", drops - start_drops));
+    check(delivered == start_delivered, "frame at the stop not delivered");
+    check(frames_sent == 8, $sformatf("%0d line frames sent", frames_sent));
+
     // SOFT CORE RESET IN MID-SEQUENCE: THE SWITCH GOES ON
     tx_idle = 1'b0;
     cfg_phy_mode = 2'd2;
@@ -289,6 +432,7 @@ module mode_ctrl_tb;
 
     // SOFT CORE RESET WITH AN INTERFACE RUNNING KEEPS IT
     // A second request 100 cycles in restarts the reset without releasing the core.
+    wait_receive("switch across a core reset");
     pulse(soft_core_req);
     repeat (100) @(posedge clk);
     pulse(soft_core_req);
@@ -306,6 +450,21 @@ module mode_ctrl_tb;
     cfg_phy_mode = 2'd0;
     wait_idle(4 * 65536, "switch to none");
     check(!sel_mii && !sel_rmii && tx_hold, "no interface, transmit held");
+
+    // With no interface applied, nothing on the line is counted and mac_rx is free.
+    start_drops = drops;
+    start_lines = line_drops;
+    fork
+      line_frame(3000.0);
+      begin
+        #1000.0;
+        pulse(soft_macrx_req);
+        #500.0;
+        pulse(soft_core_req);
+      end
+    join
+    repeat (300) @(posedge clk);
+    check(drops == start_drops && line_drops == start_lines && !rx_stop, "nothing counted without an interface");
 
     // SCAN: RESETS FROM THE PIN
     test_mode = 1'b1;

@@ -1,4 +1,4 @@
-// Interface switches under traffic both ways: clock muxes, mode controller, reset synchronisers and both MACs.
+// Interface switches and receive resets under traffic: clock muxes, mode controller, reset synchronisers and both MACs.
 `timescale 1ns / 1ps
 module switch_tb;
   import toe_pkg::*;
@@ -25,6 +25,7 @@ module switch_tb;
   logic sclk_core;
   logic por_n;
   logic [1:0] cfg_phy_mode = 2'd0;
+  logic soft_macrx_req = 1'b0;
   logic tx_idle;
   logic rx_stopped;
   logic rx_abort_toggle;
@@ -40,8 +41,11 @@ module switch_tb;
   logic speed_10;
   logic mode_busy;
   logic cnt_switch_drop;
+  logic cnt_line_reset_drop;
   logic mac_rx_rst_n;
   logic mac_tx_rst_n;
+  logic [3:0] net_rxd = '0;                // PHY lines, also watched by mode_ctrl
+  logic net_dv = 1'b0;
 
   toe_clocks u_clocks (
     .clk_sys     (clk_sys),
@@ -67,12 +71,13 @@ module switch_tb;
     .cfg_phy_mode    (cfg_phy_mode),
     .cfg_speed_10    (1'b0),
     .soft_core_req   (1'b0),
-    .soft_macrx_req  (1'b0),
+    .soft_macrx_req  (soft_macrx_req),
     .soft_mactx_req  (1'b0),
     .tx_idle         (tx_idle),
     .rx_stopped      (rx_stopped),
     .rx_abort_toggle (rx_abort_toggle),
     .rx_drained      (rx_drained),
+    .phy_rx_dv       (net_dv),
     .core_rst_n      (core_rst_n),
     .rx_side_rst_n   (rx_side_rst_n),
     .tx_side_rst_n   (tx_side_rst_n),
@@ -85,7 +90,8 @@ module switch_tb;
     .rmii_mode       (rmii_mode),
     .speed_10        (speed_10),
     .mode_busy       (mode_busy),
-    .cnt_switch_drop (cnt_switch_drop)
+    .cnt_switch_drop (cnt_switch_drop),
+    .cnt_line_reset_drop (cnt_line_reset_drop)
   );
 
   rst_sync u_rst_macrx (.clk(mac_rx_clk), .arst_n(~macrx_rst_req & rst_n), .test_mode(1'b0), .rst_n(mac_rx_rst_n));
@@ -115,8 +121,6 @@ module switch_tb;
   );
 
   // RECEIVE PATH, FED BY A NETWORK MODEL
-  logic [3:0] net_rxd = '0;
-  logic net_dv = 1'b0;
   logic rxs_we;
   logic rxs_buf;
   logic [STAGE_AW-1:0] rxs_addr;
@@ -234,6 +238,9 @@ module switch_tb;
   int delivered = 0;
   int skipped = 0;
   int switch_drops = 0;
+  int line_drops = 0;
+  int staged_drops = 0;                    // what the parser would count in a receive reset
+  int held_frames = 0;
 
   always @(posedge clk_sys or negedge rx_side_rst_n) begin
     if (!rx_side_rst_n) begin
@@ -246,8 +253,14 @@ module switch_tb;
   end
 
   always @(posedge clk_sys) if (cnt_switch_drop) switch_drops++;
+  always @(posedge clk_sys) if (cnt_line_reset_drop) line_drops++;
 
   assign rx_drained = done_sync == done_seen;
+
+  // A receive reset drops every frame that the parser holds, the one it is taking
+  // included, and the parser counts them.
+  always @(negedge clk_sys) held_frames = $countones(done_sync ^ done_seen);
+  always @(negedge rx_side_rst_n) staged_drops += held_frames;
 
   // Received frames carry their number in the first two bytes.
   function automatic byte unsigned net_byte(input int frame, input int index);
@@ -259,13 +272,15 @@ module switch_tb;
   logic switched = 1'b0;
   int last_frame = -1;
 
-  always @(posedge clk_sys) if (mode_busy) switched <= 1'b1;
+  // A gap in the frame numbers is allowed only across a switch or a receive hold.
+  always @(posedge clk_sys) if (mode_busy || rx_stop) switched <= 1'b1;
 
-  task automatic take_frame(input int buffer);
+  task automatic take_frame(input int buffer, output logic taken);
     int len;
     logic ok;
     logic [31:0] word;
     int frame;
+    taken = 1'b0;
     len = buffer ? len1 : len0;
     ok = buffer ? ok1 : ok0;
     if (!ok) begin
@@ -279,18 +294,10 @@ module switch_tb;
       rxp_addr = STAGE_AW'(w);
       @(negedge clk_sys);
       rxp_re[buffer] = 1'b0;
+      if (!rx_side_rst_n) return;
       word = buffer ? rxp_rdata1 : rxp_rdata0;
       if (w == 0) begin
         frame = int'(word[31:16]);
-        if (frame <= last_frame) begin
-          $display("FAIL frame %0d delivered after %0d", frame, last_frame);
-          errors++;
-        end
-        if (frame != last_frame + 1 && !switched) begin
-          $display("FAIL frames %0d to %0d missing without a switch", last_frame + 1, frame - 1);
-          errors++;
-        end
-        if (frame != last_frame + 1) skipped += frame - last_frame - 1;
         if (len != frame_len(frame)) begin
           $display("FAIL frame %0d length %0d want %0d", frame, len, frame_len(frame));
           errors++;
@@ -304,9 +311,19 @@ module switch_tb;
         end
       end
     end
+    if (frame <= last_frame) begin
+      $display("FAIL frame %0d delivered after %0d", frame, last_frame);
+      errors++;
+    end
+    if (frame != last_frame + 1 && !switched) begin
+      $display("FAIL frames %0d to %0d missing without a switch or reset", last_frame + 1, frame - 1);
+      errors++;
+    end
+    if (frame != last_frame + 1) skipped += frame - last_frame - 1;
     last_frame = frame;
-    switched = mode_busy;
+    switched = mode_busy || rx_stop;
     delivered++;
+    taken = 1'b1;
   endtask
 
   initial begin
@@ -317,7 +334,9 @@ module switch_tb;
         free_toggle = '0;
         next_buf = 0;
       end else if (done_sync[next_buf] != done_seen[next_buf]) begin
-        take_frame(next_buf);
+        logic taken;
+        take_frame(next_buf, taken);
+        if (!taken) continue;
         done_seen[next_buf] = done_sync[next_buf];
         @(negedge clk_sys);
         free_toggle[next_buf] = ~free_toggle[next_buf];
@@ -439,7 +458,29 @@ module switch_tb;
     rx_edge = $realtime;
   end
 
-  // FIVE SWITCHES UNDER TRAFFIC
+  // RECEIVE RESETS
+  // A reset 2 us into a frame cuts it in the MAC. A reset 300 ns after a frame ends
+  // finds that frame staged (the MAC hands it over within 224 ns at 100 Mb/s), and
+  // the next frame starts while the MAC domain is still held. Both points keep
+  // clear of the hand-over, whose outcome depends on the MAC clock's phase.
+  int resets = 0;
+
+  task automatic receive_reset(input logic in_gap);
+    if (in_gap) begin
+      @(negedge net_dv);
+      #300;
+    end else begin
+      @(posedge net_dv);
+      #2000;
+    end
+    @(negedge clk_sys);
+    soft_macrx_req = 1'b1;
+    @(negedge clk_sys);
+    soft_macrx_req = 1'b0;
+    resets++;
+  endtask
+
+  // FIVE SWITCHES AND SIX RECEIVE RESETS UNDER TRAFFIC
   initial begin
     #100 rst_n = 1'b1;
     #500;
@@ -448,7 +489,9 @@ module switch_tb;
       int delivered_before;
       @(negedge mode_busy);
       delivered_before = delivered;
-      #($urandom_range(150000, 250000) * 1.0);
+      #($urandom_range(60000, 100000) * 1.0);
+      receive_reset(i[0]);
+      #($urandom_range(90000, 150000) * 1.0);
       if (delivered == delivered_before) begin
         $display("FAIL no traffic in %s", rmii_mode ? "RMII" : "MII");
         errors++;
@@ -463,13 +506,17 @@ module switch_tb;
     disable fork;
     #5000;
     $display("transmit: %0d frames written, %0d seen whole on the line", sent, tx_seen);
-    $display("receive: %0d frames sent, %0d delivered, %0d missing at switches, %0d counted switch drops",
-             generated, delivered, skipped, switch_drops);
+    $display("receive: %0d frames sent, %0d delivered, %0d missing, counted %0d switch drops, %0d reset drops at the pads and %0d staged frames in %0d resets",
+             generated, delivered, skipped, switch_drops, line_drops, staged_drops, resets);
     $display("narrowest mux output pulse %0.2f ns", narrowest);
-    // Frames cut by rx_stop are counted; frames that arrive while the receive domain
-    // is held in reset meet no logic and are missing without a count.
-    if (switch_drops < 3 || switch_drops > skipped) begin
-      $display("FAIL %0d switch drops counted for %0d missing frames over five switches", switch_drops, skipped);
+    // Every missing frame is counted exactly once, and each reset cuts a frame.
+    if (switch_drops + line_drops + staged_drops != skipped) begin
+      $display("FAIL %0d drops counted for %0d missing frames", switch_drops + line_drops + staged_drops, skipped);
+      errors++;
+    end
+    if (switch_drops < 5 || line_drops < resets) begin
+      $display("FAIL %0d switch drops over five switches and %0d reset drops over %0d resets",
+               switch_drops, line_drops, resets);
       errors++;
     end
     if (sent != tx_seen) begin
