@@ -201,7 +201,11 @@ MAC receive         ``mac_rx`` and the core side of the receive crossing; the   
                     staged frames are dropped
 ==================  ============================================================  ===========
 
-Cycles are core cycles (256 cycles are 2.048 us). A length covers the slowest
+Cycles are core cycles (256 cycles are 2.048 us). A core-engine reset puts
+the core-side halves of the crossings into reset first and the rest of the core
+8 cycles later, and all leave reset together, 256 cycles after the first. The
+parser and the builder thereby count what the reset drops before they are reset
+themselves. A length covers the slowest
 clock, a 2.5 MHz MII clock (400 ns), through every synchroniser: a reset
 synchroniser releases two edges of its own clock after its request drops, and a
 crossing's two-flop synchroniser needs two edges on its side to flush. Five
@@ -214,10 +218,31 @@ divider, ``phy_mode``, speed), the counters and the interrupt status and mask
 registers are reset by ``rst_n`` alone, so they survive a soft reset.
 
 A core-engine reset closes every socket at once without sending anything. A
-received frame that it cuts is dropped and counted in ``RX_RESET_DROPS``. A
 transmit frame that it or a MAC transmit reset cuts is lost without a count,
-and the socket concerned (if still open) retransmits it. A MAC receive reset
-counts every frame that it drops in ``RX_RESET_DROPS``.
+and the socket concerned (if still open) retransmits it.
+
+A core-engine reset and a MAC receive reset count the received frames that they
+drop in ``RX_RESET_DROPS``, one count a frame:
+
+* every frame that the parser holds when the reset starts, staged or in work,
+  except one whose socket event has already been offered, because that event
+  completes
+* the frame whose carrier (``phy_rx_dv``) is up at the pins when the reset
+  starts
+* every frame whose carrier rises at the pins while ``mac_rx`` is held.
+
+``mac_rx`` is held from the start of the reset until it runs again after the
+reset and the carrier has been low for 504 ns. A frame that starts later is
+received whole. Note that while the line stays busy the hold lasts past the end
+of the reset by up to one frame. A carrier rise counts as a frame start only
+after 504 ns of low carrier, so the CRS_DV toggle at the end of an RMII frame is
+not taken for a new frame. With no interface applied nothing is counted.
+
+Two cases are not counted exactly. A frame whose carrier falls in the last few
+MAC clock cycles before the reset starts (about 2 us at 10 Mb/s MII and 224 ns
+at 100 Mb/s MII) may be lost before ``mac_rx`` hands it over, and is then not
+counted. A frame already dropped for lack of a staging buffer whose carrier is
+still up when the reset starts is counted again in ``RX_RESET_DROPS``.
 
 SPI port and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -252,8 +277,9 @@ access in the first cycle after a MAC reset    accepted, a MAC reset does not to
                                                the SPI port
 =============================================  ====================================
 
-A soft reset starts within 16 core cycles of the rise of CS that ends the
-writing transfer. A host that wants to know when the core is back polls with
+A soft reset starts within 10 core cycles of the rise of CS that ends the
+writing transfer, and a core-engine reset holds the whole core within 18 core
+cycles (144 ns). A host that wants to know when the core is back polls with
 STATUS until it reads ``A5``, starting at least 200 ns after that CS rise.
 The ``CORE_RESET`` interrupt bit records that a core reset happened, so a
 host can tell that writes of an interrupted transfer may be lost.
@@ -344,14 +370,28 @@ offset  name                   counts
 ``4C``  ``RX_TCP_ERRORS``      TCP segments dropped for a bad checksum
 ``50``  ``RX_UNMATCHED``       TCP segments that matched no socket
 ``54``  ``RX_OVERFLOW_DROPS``  frames dropped because both staging buffers were full
-``58``  ``RX_RESET_DROPS``     frames dropped by a core or MAC receive reset
-``5C``  ``RX_SWITCH_DROPS``    frames cut by an interface switch
+``58``  ``RX_RESET_DROPS``     frames dropped by a core or MAC receive reset, as given
+                               under Resets
+``5C``  ``RX_SWITCH_DROPS``    frames lost to an interface switch, as given below
 ``60``  ``RX_ICMP_DROPS``      echo requests dropped while the echo responder was busy
 ``64``  ``TX_FRAMES``          frames written to the transmit ring
 ``68``  ``ARP_REPLIES``        ARP replies sent
 ``6C``  ``ICMP_REPLIES``       echo replies sent
 ``70``  ``RSTS_SENT``          RSTs sent for unmatched segments
 ======  =====================  =====================================================
+
+``RX_SWITCH_DROPS`` counts, one count a frame, the frame that ``mac_rx`` was
+receiving when the switch stopped it, and every frame whose carrier rises at the
+pins from that stop until ``mac_rx`` runs again on the new interface and the
+carrier has been low for 504 ns. This can be up to one frame after
+``STATUS[1]`` clears. A frame that starts later is received whole. The first
+selection after ``rst_n`` counts the frames that start while it runs, and a
+switch to no interface counts none after it ends. A receive reset during a
+switch counts in ``RX_RESET_DROPS`` only a frame on the line that is not counted
+yet, and later frames still count in ``RX_SWITCH_DROPS``. Each wait of the
+switch sequence ends after 65536 core cycles, and frames that the parser still
+holds when it stops waiting for the staging buffers to empty are counted in
+``RX_RESET_DROPS``.
 
 Interrupt
 ~~~~~~~~~
