@@ -162,6 +162,14 @@ Resets
 
 ``core_rst_n`` resets every ``clk_sys`` unit. ``rx_side_rst_n`` and
 ``tx_side_rst_n`` reset the core-side halves of the receive and transmit
-crossings; the parser and builder abort the frame in work and count it.
-``mode_ctrl`` asserts them with the MAC domain resets, and a core reset asserts
-all of them.
+crossings; the parser and builder abort the frame in work, and the parser
+counts each frame that it held. ``mode_ctrl`` asserts them with the MAC domain
+resets. On a soft core reset they fall 8 cycles ahead of ``core_rst_n``, so
+that the parser's drop pulses are counted before the core stops, and all
+three rise together.
+
+While the MAC receive domain is held, ``mode_ctrl`` watches ``phy_rx_dv``
+through a synchroniser and counts every frame that starts on the line, in
+``RX_SWITCH_DROPS`` during a switch and in ``RX_RESET_DROPS`` during a reset.
+The MAC is released only after the line has been quiet for 504 ns, so a frame
+is never taken from its middle.
