@@ -24,19 +24,24 @@ module timer_scan
   localparam logic [IDX_W-1:0] LAST = IDX_W'(SOCKETS - 1);
 
   // TICK DIVIDER
+  // The divider counts up to the configured period, so that a new TICK_DIV
+  // takes effect at once rather than after the old period runs out.
   logic [23:0] div_count;
+  logic [23:0] div_next;
+
+  assign div_next = div_count + 24'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       div_count <= '0;
       tick <= 1'b0;
       tick_now <= '0;
-    end else if (div_count == '0) begin
-      div_count <= (cfg_tick_div == '0) ? '0 : cfg_tick_div - 24'd1;
+    end else if (div_next >= cfg_tick_div) begin
+      div_count <= '0;
       tick <= 1'b1;
       tick_now <= tick_now + 16'd1;
     end else begin
-      div_count <= div_count - 24'd1;
+      div_count <= div_next;
       tick <= 1'b0;
     end
   end

@@ -25,6 +25,7 @@ module timer_scan_tb;
   int last_tick = -1;
   int tick_gap_bad = 0;
   int ready_random = 0;
+  logic [15:0] value;
 
   always #4 clk = ~clk;
 
@@ -119,6 +120,19 @@ module timer_scan_tb;
     repeat (60) @(posedge clk);
     if (tick_gap_bad != 0 || tick_now < 16'd13 || tick_now > 16'd16) begin
       $display("FAIL tick: %0d bad gaps, tick_now %0d after 60 cycles", tick_gap_bad, tick_now);
+      errors++;
+    end
+    // A SHORTER PERIOD TAKES EFFECT AT ONCE
+    @(negedge clk);
+    cfg_tick_div = 24'd1000;
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    value = tick_now;
+    cfg_tick_div = 24'd3;
+    repeat (12) @(posedge clk);
+    #1;
+    if (16'(tick_now - value) < 16'd3) begin
+      $display("FAIL a shorter tick period waited for the old one: %0d ticks in 12 cycles", 16'(tick_now - value));
       errors++;
     end
     @(negedge clk);
