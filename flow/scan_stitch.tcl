@@ -156,19 +156,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach member [lindex $chains $chain] {
     set inst [dict get $member inst]
 
-    # Lockup latch between trees, open in the launching flop's idle phase
-    if {$previous ne "" && [dict get $previous source] ne [dict get $member source]
-        && [dict get $previous falling] == [dict get $member falling]} {
+    # Lockup latch at every change of tree, so that each path between
+    # trees goes through one. It opens while the launching clock is low,
+    # or high between two falling-edge flops.
+    if {$previous ne "" && [dict get $previous source] ne [dict get $member source]} {
       set launching [dict get $previous inst]
       set clock_net [[$launching findITerm CLK] getNet]
       lassign [$launching getLocation] x y
       set tie [add_cell $tie_high_cell scan_tie_${chain}_$chain_lockups $x $y]
       set tie_net [output_net $tie L_HI]
-      if {[dict get $previous falling]} {
-        set latch [add_cell $lockup_falling scan_lockup_${chain}_$chain_lockups $x $y]
+      if {[dict get $previous falling] && [dict get $member falling]} {
+        set latch [add_cell $lockup_open_high scan_lockup_${chain}_$chain_lockups $x $y]
         [$latch findITerm GATE] connect $clock_net
       } else {
-        set latch [add_cell $lockup_rising scan_lockup_${chain}_$chain_lockups $x $y]
+        set latch [add_cell $lockup_open_low scan_lockup_${chain}_$chain_lockups $x $y]
         [$latch findITerm GATE_N] connect $clock_net
       }
       [$latch findITerm RESET_B] connect $tie_net

@@ -103,8 +103,8 @@ set scan_swap_map [dict create \
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
-set lockup_rising sg13g2_dllrq_1  ;# open while the launching clock is low
-set lockup_falling sg13g2_dlhrq_1 ;# open while the launching clock is high
+set lockup_open_low sg13g2_dllrq_1    ;# lockup latch, open while its clock is low
+set lockup_open_high sg13g2_dlhrq_1   ;# and open while it is high
 set tie_high_cell sg13g2_tiehi
 set scan_enable_leaf_buffer sg13g2_buf_4
 set scan_enable_trunk_buffer sg13g2_buf_8

@@ -572,7 +572,7 @@ def check_scan(layout, masters, settings, failures):
                 previous_source, previous_falling = netlist.clock_source(previous)
                 if falling and not previous_falling:
                     failures.add(f"chain {chain}: falling-edge {instance} follows rising-edge {previous}")
-                if source != previous_source and falling == previous_falling and not latch_since:
+                if source != previous_source and not latch_since:
                     failures.add(f"chain {chain}: {previous} and {instance} lie in different trees with no lockup latch")
             members.append(instance)
             previous = instance
