@@ -16,6 +16,7 @@ module event_check
   output logic parser_read,                 // the socket's figures were read a cycle ago and still hold
   output logic check_ack_is_una,
   output logic check_ack_is_nxt,
+  output logic check_ack_is_syn,            // ack = snd_una + 1, the ACK of our SYN
   output logic check_ack_old,
   output logic check_ack_ahead,
   output logic [16:0] check_ack_delta,        // ack - snd_una
@@ -77,6 +78,7 @@ module event_check
     if (!rst_n) begin
       check_ack_is_una <= 1'b0;
       check_ack_is_nxt <= 1'b0;
+      check_ack_is_syn <= 1'b0;
       check_ack_old <= 1'b0;
       check_ack_ahead <= 1'b0;
       check_ack_delta <= '0;
@@ -85,6 +87,7 @@ module event_check
     end else begin
       check_ack_is_una <= ev_parser.ack == socket_una;
       check_ack_is_nxt <= ev_parser.ack == socket_nxt;
+      check_ack_is_syn <= ack_minus_una == 32'd1;
       check_ack_old <= ack_minus_una[31];
       check_ack_ahead <= !ack_minus_nxt[31] && ev_parser.ack != socket_nxt;
       check_ack_delta <= ack_minus_una[16:0];

@@ -113,6 +113,7 @@ module socket_array
   // SEGMENT CHECKS
   logic check_ack_is_una;
   logic check_ack_is_nxt;
+  logic check_ack_is_syn;
   logic check_ack_old;
   logic check_ack_ahead;
   logic [16:0] check_ack_delta;
@@ -134,6 +135,7 @@ module socket_array
     .parser_read     (parser_read),
     .check_ack_is_una  (check_ack_is_una),
     .check_ack_is_nxt  (check_ack_is_nxt),
+    .check_ack_is_syn  (check_ack_is_syn),
     .check_ack_old     (check_ack_old),
     .check_ack_ahead   (check_ack_ahead),
     .check_ack_delta   (check_ack_delta),
@@ -250,6 +252,7 @@ module socket_array
     .tuple_busy      (tuple_busy),
     .check_ack_is_una  (check_ack_is_una),
     .check_ack_is_nxt  (check_ack_is_nxt),
+    .check_ack_is_syn  (check_ack_is_syn),
     .check_ack_old     (check_ack_old),
     .check_ack_ahead   (check_ack_ahead),
     .check_ack_delta   (check_ack_delta),

@@ -12,6 +12,7 @@ module socket_engine
   input  logic tuple_busy,                  // another socket holds the 4-tuple or listens on the port
   input  logic check_ack_is_una,              // RX_SEG checks, taken with the event
   input  logic check_ack_is_nxt,
+  input  logic check_ack_is_syn,            // ack = snd_una + 1
   input  logic check_ack_old,
   input  logic check_ack_ahead,
   input  logic [16:0] check_ack_delta,        // ack - snd_una
@@ -167,6 +168,7 @@ module socket_engine
   logic snd_nxt_add;                        // snd_nxt from its adder
   logic snd_nxt_back;                       // snd_nxt back to snd_una
   logic snd_nxt_iss;
+  logic snd_nxt_acked;                      // snd_nxt to the ACK of our SYN
   logic rcv_add;
   logic rcv_from_seq;                       // the rcv_nxt adder starts from the segment's seq
   logic rx_wr_add;
@@ -195,6 +197,7 @@ module socket_engine
     snd_nxt_add = 1'b0;
     snd_nxt_back = 1'b0;
     snd_nxt_iss = 1'b0;
+    snd_nxt_acked = 1'b0;
     rcv_add = 1'b0;
     rcv_from_seq = 1'b0;
     rx_wr_add = 1'b0;
@@ -229,7 +232,10 @@ module socket_engine
           updated.backoff = '0;
         end
       end else if (is_syn_sent) begin
-        if (seg_ack && !check_ack_is_nxt) begin
+        // The ACK of our SYN is judged against snd_una + 1, not snd_nxt,
+        // because a timeout may have moved snd_nxt back to the SYN before
+        // the SYN-ACK of the first try arrives.
+        if (seg_ack && !check_ack_is_syn) begin
           reply_rst = !seg_rst;
         end else if (seg_rst) begin
           if (seg_ack) begin
@@ -248,6 +254,7 @@ module socket_engine
           if (seg_ack) begin
             updated.state = ST_ESTABLISHED;
             updated.snd_una = bus_ev.ack;
+            snd_nxt_acked = 1'b1;
             updated.syn_unacked = 1'b0;
             ack_request = 1'b1;
             updated.irq_flags[SIRQ_CONNECTED] = 1'b1;
@@ -294,8 +301,9 @@ module socket_engine
             // ACKNOWLEDGEMENT
             ack_usable = 1'b1;
             if (current.syn_unacked) begin
-              if (check_ack_is_nxt) begin
+              if (check_ack_is_syn) begin
                 updated.snd_una = bus_ev.ack;
+                snd_nxt_acked = 1'b1;
                 updated.snd_wnd = bus_ev.wnd;
                 updated.syn_unacked = 1'b0;
                 updated.retries = '0;
@@ -656,6 +664,8 @@ module socket_engine
     result = updated;
     if (snd_nxt_iss) begin
       result.snd_nxt = iss_count;
+    end else if (snd_nxt_acked) begin
+      result.snd_nxt = bus_ev.ack;
     end else if (snd_nxt_back) begin
       result.snd_nxt = current.snd_una;
     end else if (snd_nxt_add) begin

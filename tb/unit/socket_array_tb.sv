@@ -1025,6 +1025,38 @@ module socket_array_tb;
     cleanup(t);
   endtask
 
+  task automatic test_syn_ack_after_timeout();
+    int s;
+    s = slot(14);
+    $display("test: the SYN-ACK of the first SYN arrives after its timeout");
+    configure(s, 16'd4400, 32'h0000_0030);
+    host_write(s, SREG_REMOTE_IP, PEER_IP);
+    host_write(s, SREG_REMOTE_PORT, 32'd81);
+    host_command(s, CMD_CONNECT);
+    arp_done(s);
+    expect_segment("first syn", s, F_SYN, sock_tx_seq[s], 11'd0, g);
+    iss = g.seq;
+    builder_pause = 1'b1;
+    while (!builder_paused) begin
+      @(negedge clk);
+    end
+    expect_register("syn timed out", s, SREG_SND_NXT, iss);
+    peer_segment(s, F_SYN | F_ACK, 32'd5000, iss + 1, 16'd3000, 16'd0, 16'd1000, 16'd81);
+    expect_state("established by the late syn-ack", s, ST_ESTABLISHED);
+    expect_register("snd_nxt past the syn", s, SREG_SND_NXT, iss + 1);
+    builder_pause = 1'b0;
+    expect_segment("the second syn was already copied", s, F_SYN, iss, 11'd0, g);
+    expect_segment("ack of the syn-ack", s, F_ACK, iss + 1, 11'd0, g);
+    expect_value("ack of the syn-ack number", g.ack, 32'd5001);
+    settle(100);
+    foreach (sent[k]) begin
+      if (sent[k].socket == s) begin
+        expect_value("only ACKs follow", {24'd0, sent[k].flags}, {24'd0, F_ACK});
+      end
+    end
+    cleanup(s);
+  endtask
+
   // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
@@ -1058,6 +1090,7 @@ module socket_array_tb;
     test_refusals();
     test_ack_race();
     test_same_cycle();
+    test_syn_ack_after_timeout();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
