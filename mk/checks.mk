@@ -99,10 +99,10 @@ check-utilisation:
 # On the final GDS, or until it exists on a GDS streamed from the DEF
 check-tm2:
 	@mkdir -p $(CHECKS_DIR)
-	@rm -f $(CHECKS_DIR)/tm2.txt $(CHECKS_DIR)/streamed.gds
+	@rm -f $(CHECKS_DIR)/tm2.txt $(CHECKS_DIR)/streamed_*.gds
 	@gds=$(CHECK_GDS); \
 	  if [ -z "$$gds" ]; then \
-	    gds=$(CHECKS_DIR)/streamed.gds; \
+	    gds=$(CHECKS_DIR)/streamed_$(notdir $(basename $(CHECK_DEF))).gds; \
 	    $(PYTHON_EXE) scripts/stream_def.py $(CHECK_DEF) $$gds > $(CHECKS_DIR)/tm2.log 2>&1; \
 	  fi; \
 	  $(PYTHON_EXE) scripts/tm2_spacing.py $$gds $(CHECKS_DIR)/tm2.txt >> $(CHECKS_DIR)/tm2.log 2>&1; true

@@ -59,7 +59,7 @@ set result [expr {$hold_pct <= $limit_pct ? "PASS" : "FAIL"}]
 set channel [open $report_file w]
 puts $channel "hold buffers"
 puts $channel "layout        $layout_def"
-puts $channel "counted as     instances named [join $hold_names {, }] and cells [join $hold_masters {, }]"
+puts $channel "counted as    instances named [join $hold_names {, }] and cells [join $hold_masters {, }]"
 puts $channel [format "cells         %d, %.1f um2" $cell_count $cell_area]
 puts $channel [format "hold cells    %d, %.1f um2" $hold_count $hold_area]
 dict for {name count} $hold_by_master {
