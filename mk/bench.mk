@@ -5,8 +5,9 @@ BENCH_DIR    ?= $(BUILD)/tb
 BENCH_TOP    := meerkat_toe_tb
 BENCH_RUNS   := workload workload_rmii arp_icmp tcp retransmit review_rx review_spi \
                 resets reset_sweep mode_switch speed10
-BENCH_RTL    := rtl/toe_pkg.sv rtl/sock_pkg.sv \
-                $(filter-out rtl/toe_pkg.sv rtl/sock_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL    := $(BENCH_RTL_DIR)/toe_pkg.sv $(BENCH_RTL_DIR)/sock_pkg.sv \
+                $(filter-out %/toe_pkg.sv %/sock_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 BENCH_FILES  := tb/model/bench_if.sv tb/model/net_pkg.sv tb/model/peer_pkg.sv tb/model/bfm_pkg.sv \
                 tb/bench_pkg.sv tb/tests_pkg.sv tb/meerkat_toe_tb.sv
 BENCH_INC    :=

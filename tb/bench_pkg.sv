@@ -100,6 +100,8 @@ package bench_pkg;
     spi_host host;
     phy_model phy;
     real period_ns = 8.0;
+    logic [47:0] chip_mac = CHIP_MAC;
+    logic [31:0] chip_ip = CHIP_IP;
 
     function new(input virtual bench_drive_if drive_pins, input virtual bench_sense_if sense_pins,
                  input real clock_period_ns);
@@ -268,15 +270,15 @@ package bench_pkg;
       check(value[31:8] == 24'h4D5401, $sformatf("ID reads %08h", value));
       sockets = int'(value[7:0]);
       check(sockets >= 8 && sockets <= 24, $sformatf("ID gives %0d sockets", sockets));
-      put48(mac, CHIP_MAC);
+      put48(mac, chip_mac);
       spi_write(REG_MAC_HI, mac);
-      reg_write(REG_IP, CHIP_IP);
+      reg_write(REG_IP, chip_ip);
       reg_write(REG_NETMASK, NETMASK);
       reg_write(REG_GATEWAY, GATEWAY_IP);
       tick_div = tick;
       reg_write(REG_TICK_DIV, tick);
       reg_read(REG_MAC_LO, value);
-      check(value[31:16] == CHIP_MAC[15:0], $sformatf("MAC_LO reads %08h after a 6-byte write", value));
+      check(value[31:16] == chip_mac[15:0], $sformatf("MAC_LO reads %08h after a 6-byte write", value));
       phy.rmii = (mode == 2);
       phy.speed_10 = speed_10;
       set_interface(mode, speed_10);
@@ -335,8 +337,8 @@ package bench_pkg;
                                          input logic [15:0] chip_port, input int index);
       tcp_peer peer;
       logic [47:0] mac;
-      mac = ((ip & NETMASK) == (CHIP_IP & NETMASK)) ? host_mac(index) : GATEWAY_MAC;
-      peer = new(name, mac, ip, port, CHIP_MAC, CHIP_IP, chip_port, 32'h1000_0000 * 32'(index + 1) + 32'hFFFF_F000);
+      mac = ((ip & NETMASK) == (chip_ip & NETMASK)) ? host_mac(index) : GATEWAY_MAC;
+      peer = new(name, mac, ip, port, chip_mac, chip_ip, chip_port, 32'h1000_0000 * 32'(index + 1) + 32'hFFFF_F000);
       peers.push_back(peer);
       return peer;
     endfunction
@@ -358,36 +360,40 @@ package bench_pkg;
         fail($sformatf("chip frame %0d: %s", chip_frames, p.error));
         return;
       end
-      if (p.src_mac != CHIP_MAC) fail($sformatf("chip frame from MAC %012h: %s", p.src_mac, p.text()));
+      if (p.src_mac != chip_mac) fail($sformatf("chip frame from MAC %012h: %s", p.src_mac, p.text()));
 
       if (p.kind == KIND_ARP) begin
-        if (p.arp_sha != CHIP_MAC || p.arp_spa != CHIP_IP) fail($sformatf("ARP from the chip names %s", p.text()));
+        if (p.arp_sha != chip_mac || p.arp_spa != chip_ip) fail($sformatf("ARP from the chip names %s", p.text()));
         if (p.arp_op == ARP_REQUEST) begin
           if (p.dst_mac != BROADCAST) fail($sformatf("ARP request to %012h", p.dst_mac));
           arp_requests.push_back(p);
           arp_request_times.push_back($realtime);
+          if (trace_segments) note($sformatf("chip > %s", p.text()));
           foreach (arp_host_ip[i]) begin
             if (arp_host_ip[i] == p.arp_tpa && !arp_host_mute[i]) begin
               packet reply;
               reply = new();
-              reply.set_arp(ARP_REPLY, arp_host_mac[i], arp_host_ip[i], CHIP_MAC, CHIP_IP, CHIP_MAC);
+              reply.set_arp(ARP_REPLY, arp_host_mac[i], arp_host_ip[i], chip_mac, chip_ip, chip_mac);
               wire_out.push_back(reply);
+              if (trace_segments) note($sformatf("bench > %s", reply.text()));
             end
           end
         end else begin
           arp_replies.push_back(p);
+          if (trace_segments) note($sformatf("chip > %s", p.text()));
         end
         return;
       end
 
       if (p.kind == KIND_ICMP) begin
-        if (p.src_ip != CHIP_IP) fail($sformatf("ICMP from %s", ip_text(p.src_ip)));
+        if (p.src_ip != chip_ip) fail($sformatf("ICMP from %s", ip_text(p.src_ip)));
         icmp_replies.push_back(p);
+        if (trace_segments) note($sformatf("chip > %s", p.text()));
         return;
       end
 
       if (p.kind == KIND_TCP) begin
-        if (p.src_ip != CHIP_IP) fail($sformatf("TCP from %s: %s", ip_text(p.src_ip), p.text()));
+        if (p.src_ip != chip_ip) fail($sformatf("TCP from %s: %s", ip_text(p.src_ip), p.text()));
         matched = 1'b0;
         foreach (peers[i]) begin
           if (!matched && p.dst_ip == peers[i].ip && p.dst_port == peers[i].port && p.src_port == peers[i].chip_port) begin
@@ -429,6 +435,7 @@ package bench_pkg;
               at = (next_peer + k) % peers.size();
               if (peers[at].outbox.size() > 0) begin
                 p = peers[at].outbox.pop_front();
+                peers[at].refresh(p);
                 next_peer = (at + 1) % peers.size();
                 found = 1'b1;
               end

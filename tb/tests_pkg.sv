@@ -258,12 +258,811 @@ package tests_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // workload: minimum frames both ways at line rate on four sockets
+    // ---------------------------------------------------------------------------
+    // The peers send 6-byte segments (60-byte frames) back to back, the host
+    // queues 6 bytes on one socket every frame time, and the chip's own frames
+    // are data segments and ACKs. The figure is the core cycles per received
+    // and sent frame pair over the measured window.
+    bit host_done;
+
+    task automatic test_workload(input int mode, input int window_frames);
+      tcp_peer load[4];
+      int received_at_start;
+      int sent_at_start;
+      int first;
+      int last;
+      int sent_in_window;
+      real cycles_per_pair;
+      realtime window_start;
+      realtime window_end;
+      int value;
+      realtime latency;
+
+      watchdog_limit = 4ms;
+      bring_up(mode);
+      for (int s = 0; s < 4; s++) begin
+        load[s] = add_peer($sformatf("load-%0d", s), 32'h0A00_0014 + 32'(s), 16'(41000 + s), 16'(5000 + s), 10 + s);
+        load[s].segment_size = 6;
+        load[s].rto = 400us;
+        socket_setup(s, 16'(5000 + s), 4 * s, 4, 16 + 2 * s, 2, 400);
+        open_passive(s, load[s]);
+      end
+
+      // ACK LATENCY ON A QUIET LINE
+      stream(load[0], 6, 100);
+      wait_peer_state(load[0], P_ESTABLISHED, 1us);
+      begin
+        int frames_before;
+        realtime start;
+        frames_before = phy.tx_count;
+        start = $realtime;
+        while (phy.tx_count == frames_before && $realtime - start < 50us) #(20ns);
+        latency = phy.tx_start_times[phy.tx_start_times.size() - 1] - phy.rx_end_times[phy.rx_end_times.size() - 1];
+        note($sformatf("ACK of a minimum segment leaves %0.0f ns (%0.0f cycles) after the segment ends",
+                       latency, cycles_between(0, latency)));
+        check(latency > 0 && cycles_between(0, latency) <= 300,
+              $sformatf("ACK of a minimum segment after %0.0f cycles, over 300", cycles_between(0, latency)));
+      end
+      #20us;
+
+      // LOAD
+      for (int s = 0; s < 4; s++) stream(load[s], 6 * (window_frames / 4 + 12), 100 + s);
+      host_done = 1'b0;
+      fork
+        begin
+          // the host queues 6 bytes every 840 cycles, socket by socket
+          for (int i = 0; i < window_frames + 40; i++) begin
+            realtime start;
+            start = $realtime;
+            host_queue(i % 4, pattern(200 + i % 4, host_tx[i % 4].size(), 6));
+            if ($realtime - start < period_ns * 840.0 * 1ns) #(period_ns * 840.0 * 1ns - ($realtime - start));
+          end
+          host_done = 1'b1;
+        end
+      join_none
+
+      // MEASURED WINDOW
+      received_at_start = phy.rx_start_times.size();
+      while (phy.rx_start_times.size() <= received_at_start + 20) #(1us);
+      first = received_at_start + 20;
+      window_start = phy.rx_start_times[first];
+      while (phy.rx_start_times.size() < first + window_frames + 1 && $realtime - window_start < 2ms) #(1us);
+      last = phy.rx_start_times.size() - 1;
+      window_end = phy.rx_start_times[last];
+      sent_in_window = 0;
+      foreach (phy.tx_start_times[i]) begin
+        if (phy.tx_start_times[i] >= window_start && phy.tx_start_times[i] < window_end) sent_in_window++;
+      end
+      cycles_per_pair = cycles_between(window_start, window_end)
+                      / real'((last - first) < sent_in_window ? (last - first) : sent_in_window);
+      note($sformatf("window of %0.1f us: %0d frames received, %0d sent, minimum gap sent %0d bits",
+                     (window_end - window_start) / 1us, last - first, sent_in_window, phy.tx_min_gap_bits));
+      $display("FIGURE frame_cycles %0d", int'(cycles_per_pair));
+      check(last - first >= window_frames, $sformatf("only %0d frames received in the window", last - first));
+      check(int'(cycles_per_pair) <= 840, $sformatf("%0.1f core cycles per frame pair, over 840", cycles_per_pair));
+
+      // EVERY BYTE BOTH WAYS
+      while (!host_done) #(1us);
+      for (int s = 0; s < 4; s++) drain(s, load[s], 600us);
+      counter(CNT_RX_OVERFLOW_DROPS, value);
+      check(value == 0, $sformatf("RX_OVERFLOW_DROPS reads %0d under line-rate load", value));
+      counter(CNT_RX_FCS_ERRORS, value);
+      check(value == 0, $sformatf("RX_FCS_ERRORS reads %0d", value));
+      counter(CNT_RX_TCP_ERRORS, value);
+      check(value == 0, $sformatf("RX_TCP_ERRORS reads %0d", value));
+      counter(CNT_RX_FRAMES, value);
+      check(value == phy.rx_sent % 65536, $sformatf("RX_FRAMES reads %0d, the PHY sent %0d", value, phy.rx_sent));
+      #20us;
+      counter(CNT_TX_FRAMES, value);
+      check(value == phy.tx_count % 65536, $sformatf("TX_FRAMES reads %0d, the line carried %0d", value, phy.tx_count));
+    endtask
+
+    // Queues payload without asking for room; the caller keeps within the region
+    task automatic host_queue(input int s, input bytes_t data);
+      int offset;
+      offset = int'(tx_wr_ptr[s]) % tx_size[s];
+      if (offset + data.size() > tx_size[s]) begin
+        host_send(s, data);
+        return;
+      end
+      spi_write(SOCKET_BUFFER + 24'(tx_base[s] + offset), data);
+      foreach (data[i]) host_tx[s].push_back(data[i]);
+      tx_wr_ptr[s] += 16'(data.size());
+      sreg_write(s, S_TX_WR_PTR, {16'h0, tx_wr_ptr[s]});
+      sreg_write(s, S_CMD, CMD_SEND);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // arp_icmp: ARP replies, next-hop resolution, retries and failure, echo
+    // ---------------------------------------------------------------------------
+    task automatic test_arp_icmp();
+      tcp_peer near;
+      tcp_peer far;
+      tcp_peer cached;
+      packet request;
+      logic [31:0] value;
+      int count;
+      int requests;
+      realtime spacing;
+      logic [47:0] asker_mac;
+      logic [31:0] asker_ip;
+
+      watchdog_limit = 3ms;
+      bring_up(1, 1'b0, 16);                // 128 ns ticks, so an ARP retry is 12.8 us
+      asker_mac = host_mac(5);
+      asker_ip = 32'h0A00_0032;
+      add_arp_host(asker_ip, asker_mac);
+      add_arp_host(32'h0A00_001F, host_mac(6));
+      add_arp_host(GATEWAY_IP, GATEWAY_MAC);
+      add_arp_host(32'h0A00_004D, host_mac(7));
+      mute_arp_host(32'h0A00_004D, 1'b1);
+
+      // REPLY TO A REQUEST FOR THE LOCAL ADDRESS, NONE FOR ANOTHER
+      request = new();
+      request.set_arp(ARP_REQUEST, asker_mac, asker_ip, 48'h0, 32'h0A00_0063, BROADCAST);
+      wire_send(request);
+      request = new();
+      request.set_arp(ARP_REQUEST, asker_mac, asker_ip, 48'h0, chip_ip, BROADCAST);
+      wire_send(request);
+      #30us;
+      check(arp_replies.size() == 1, $sformatf("%0d ARP replies to one request for the local address", arp_replies.size()));
+      if (arp_replies.size() > 0) begin
+        packet reply;
+        reply = arp_replies[0];
+        check(reply.dst_mac == asker_mac && reply.arp_tha == asker_mac && reply.arp_tpa == asker_ip,
+              $sformatf("ARP reply %s to %012h", reply.text(), reply.dst_mac));
+      end
+      counter(CNT_ARP_REPLIES, count);
+      check(count == 1, $sformatf("ARP_REPLIES reads %0d", count));
+
+      // A CACHED NEXT HOP NEEDS NO REQUEST
+      cached = add_peer("cached", asker_ip, 16'd7000, 16'd6000, 5);
+      socket_setup(0, 16'd6000, 0, 1, 1, 1, 3000);
+      requests = arp_requests.size();
+      open_active(0, cached);
+      check(arp_requests.size() == requests, "CONNECT to a host in the cache sent an ARP request");
+
+      // ON THE SUBNET, RESOLVED AT THE SECOND REQUEST
+      near = add_peer("near", 32'h0A00_001F, 16'd7001, 16'd6001, 6);
+      socket_setup(1, 16'd6001, 2, 1, 3, 1, 3000);
+      mute_arp_host(near.ip, 1'b1);
+      requests = arp_requests.size();
+      sreg_write(1, S_REMOTE_IP, near.ip);
+      sreg_write(1, S_REMOTE_PORT, {16'h0, near.port});
+      near.listen();
+      command(1, CMD_CONNECT);
+      expect_state(1, ST_ARP_WAIT, 10us, "connect on the subnet");
+      while (arp_requests.size() == requests) #(1us);
+      mute_arp_host(near.ip, 1'b0);
+      expect_state(1, ST_ESTABLISHED, 100us, "connect after an ARP retry");
+      // the reply takes a frame time, so a third request may already be on the line
+      check(arp_requests.size() == requests + 2 || arp_requests.size() == requests + 3,
+            $sformatf("%0d ARP requests for a host that answers the second", arp_requests.size() - requests));
+      if (arp_requests.size() >= requests + 2) begin
+        check(arp_requests[requests].arp_tpa == near.ip, $sformatf("ARP asks %s", ip_text(arp_requests[requests].arp_tpa)));
+        spacing = arp_request_times[requests + 1] - arp_request_times[requests];
+        check(spacing > 99.0 * 16 * period_ns * 1ns && spacing < 102.0 * 16 * period_ns * 1ns + 7us,
+              $sformatf("ARP retry after %0.2f us, not 100 ticks", spacing / 1us));
+      end
+      stream(near, 300, 31);
+      host_send(1, pattern(32, 0, 200));
+      drain(1, near, 200us);
+
+      // OFF THE SUBNET, THROUGH THE GATEWAY
+      far = add_peer("far", 32'hC0A8_0709, 16'd7002, 16'd6002, 7);
+      socket_setup(2, 16'd6002, 4, 1, 5, 1, 3000);
+      requests = arp_requests.size();
+      open_active(2, far);
+      check(arp_requests.size() > requests && arp_requests[arp_requests.size() - 1].arp_tpa == GATEWAY_IP,
+            "CONNECT off the subnet does not ask for the gateway");
+      sreg_read(2, S_PEER_MAC_HI, value);
+      check(value == GATEWAY_MAC[47:16], $sformatf("next hop off the subnet %08h", value));
+      stream(far, 100, 33);
+      host_send(2, pattern(34, 0, 100));
+      drain(2, far, 200us);
+
+      // NO ANSWER: THREE REQUESTS, THEN TIMEOUT
+      socket_setup(3, 16'd6003, 6, 1, 7, 1, 3000);
+      requests = arp_requests.size();
+      sreg_write(3, S_REMOTE_IP, 32'h0A00_004D);
+      sreg_write(3, S_REMOTE_PORT, 32'd7003);
+      command(3, CMD_CONNECT);
+      expect_state(3, ST_CLOSED, 4.5 * 100 * 16 * period_ns * 1ns, "ARP without an answer");
+      expect_flag(3, F_TIMEOUT, "ARP without an answer");
+      check(arp_requests.size() == requests + 3, $sformatf("%0d ARP requests without an answer", arp_requests.size() - requests));
+
+      // ECHO
+      test_echo(asker_mac, asker_ip);
+    endtask
+
+    task automatic wait_replies(input int count, input realtime limit);
+      realtime start;
+      start = $realtime;
+      while (icmp_replies.size() < count && $realtime - start < limit) #(2us);
+      #20us;
+    endtask
+
+    function packet echo_request(input logic [47:0] mac, input logic [31:0] ip, input int sequence_number,
+                                 input int length);
+      packet p;
+      p = new();
+      p.set_echo(mac, chip_mac, ip, chip_ip, 16'h4D54, 16'(sequence_number));
+      for (int i = 0; i < length; i++) p.payload.push_back(pattern_byte(500 + sequence_number, i));
+      return p;
+    endfunction
+
+    function void check_echo_reply(input packet reply, input packet request);
+      bit same;
+      same = reply.payload.size() == request.payload.size();
+      foreach (request.payload[i]) if (same && reply.payload[i] != request.payload[i]) same = 1'b0;
+      check(reply.icmp_type == 8'd0 && reply.icmp_code == 8'd0 && reply.icmp_id == request.icmp_id
+            && reply.icmp_seq == request.icmp_seq && reply.dst_ip == request.src_ip && reply.dst_mac == request.src_mac,
+            $sformatf("echo reply %s to %012h", reply.text(), reply.dst_mac));
+      check(same, $sformatf("echo reply carries %0d bytes that differ from the %0d sent", reply.payload.size(),
+                            request.payload.size()));
+    endfunction
+
+    task automatic test_echo(input logic [47:0] mac, input logic [31:0] ip);
+      packet short_request;
+      packet long_request;
+      packet first;
+      packet second;
+      packet third;
+      int count;
+      int replies_before;
+      tcp_peer bulk;
+
+      short_request = echo_request(mac, ip, 1, 56);
+      long_request = echo_request(mac, ip, 2, 1472);
+      replies_before = icmp_replies.size();
+      wire_send(short_request);
+      wire_send(long_request);
+      begin
+        packet other;
+        other = echo_request(mac, ip, 3, 20);
+        other.dst_ip = 32'h0A00_0063;
+        wire_send(other);
+      end
+      wait_replies(replies_before + 2, 400us);
+      check(icmp_replies.size() == replies_before + 2, $sformatf("%0d echo replies to two requests", icmp_replies.size() - replies_before));
+      if (icmp_replies.size() >= replies_before + 2) begin
+        check_echo_reply(icmp_replies[replies_before], short_request);
+        check_echo_reply(icmp_replies[replies_before + 1], long_request);
+      end
+
+      // BUSY RESPONDER: the ring holds a 1514-byte segment, so the first
+      // request waits for room and the second finds the responder busy
+      bulk = add_peer("bulk", 32'h0A00_0028, 16'd7010, 16'd6010, 8);
+      socket_setup(4, 16'd6010, 8, 2, 10, 2, 3000);
+      open_passive(4, bulk);
+      counter(CNT_RX_ICMP_DROPS, count);
+      check(count == 0, $sformatf("RX_ICMP_DROPS reads %0d before the busy case", count));
+      replies_before = icmp_replies.size();
+      first = echo_request(mac, ip, 4, 1000);
+      second = echo_request(mac, ip, 5, 18);
+      host_send(4, pattern(41, 0, 1460));
+      while (!phy.tx_busy) #(20ns);
+      wire_send(first);
+      wire_send(second);
+      #250us;
+      counter(CNT_RX_ICMP_DROPS, count);
+      check(count == 1, $sformatf("RX_ICMP_DROPS reads %0d after a request to a busy responder", count));
+      check(icmp_replies.size() == replies_before + 1, $sformatf("%0d replies to a request and one to a busy responder",
+                                                          icmp_replies.size() - replies_before));
+      if (icmp_replies.size() > replies_before) check_echo_reply(icmp_replies[replies_before], first);
+      third = echo_request(mac, ip, 6, 100);
+      wire_send(third);
+      wait_replies(replies_before + 2, 100us);
+      check(icmp_replies.size() == replies_before + 2, "no reply once the responder is free again");
+      if (icmp_replies.size() >= replies_before + 2) check_echo_reply(icmp_replies[replies_before + 1], third);
+      counter(CNT_ICMP_REPLIES, count);
+      check(count == 4, $sformatf("ICMP_REPLIES reads %0d after four replies", count));
+      drain(4, bulk, 200us);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // retransmit: loss, backoff, retry limit, keepalive, zero-window probing
+    // ---------------------------------------------------------------------------
+    task automatic test_retransmit();
+      tcp_peer lossy;
+      tcp_peer mute;
+      tcp_peer idle;
+      tcp_peer slow;
+      logic [31:0] value;
+      int first;
+      realtime gaps[$];
+      watchdog_limit = 4ms;
+      bring_up(1);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_MASK, 32'h1);
+
+      // LOST SEGMENTS, GO-BACK-N
+      lossy = add_peer("lossy", 32'h0A00_000A, 16'd42000, 16'd90, 0);
+      lossy.segment_size = 400;
+      socket_setup(0, 16'd90, 0, 2, 2, 2, 200, 0, 500);
+      open_passive(0, lossy);
+      lossy.drop_incoming_data = 1;
+      host_send(0, pattern(51, 0, 1000));
+      stream(lossy, 800, 52);
+      lossy.drop_outgoing = 1;
+      drain(0, lossy, 500us);
+      check(lossy.dropped_in == 1 && lossy.data_segments_in >= 3,
+            $sformatf("lost segment not resent: %0d segments, %0d dropped", lossy.data_segments_in, lossy.dropped_in));
+
+      // BACKOFF AND RETRY LIMIT
+      mute = add_peer("mute", 32'h0A00_000B, 16'd42001, 16'd91, 1);
+      socket_setup(1, 16'd91, 4, 1, 5, 1, 20, 0, 1460, 'h30);
+      open_passive(1, mute);
+      clear_flags(0);
+      clear_flags(1);
+      mute.silent = 1'b1;
+      first = mute.segments_in;
+      host_send(1, pattern(53, 0, 100));
+      expect_state(1, ST_CLOSED, 600us, "retry limit");
+      #10us;
+      expect_flag(1, F_TIMEOUT, "retry limit");
+      #10us;
+      reg_read(REG_SOCK_IRQ, value);
+      check(value == 32'h2, $sformatf("SOCK_IRQ reads %08h with socket 1 timed out", value));
+      check(sense.irq_n == 1'b0, "irq_n high with a socket TIMEOUT flag enabled");
+      sreg_read(1, S_IRQ, value);
+      sreg_write(1, S_IRQ, value);
+      #100ns;
+      check(sense.irq_n == 1'b1, "irq_n low after the socket flags were cleared");
+      // intervals between the copies of the one data segment
+      for (int i = first + 1; i < mute.segment_times.size(); i++) begin
+        if (mute.segment_lengths[i] > 0 && mute.segment_lengths[i - 1] > 0) begin
+          gaps.push_back(mute.segment_times[i] - mute.segment_times[i - 1]);
+        end
+      end
+      note($sformatf("%0d segments to a silent peer, the last with flags %s", mute.segments_in - first,
+                     mute.last_in == null ? "-" : flags_text(mute.last_in.flags)));
+      check(mute.last_in != null && mute.last_in.flags[2], "no RST when the retry limit passed");
+      check(gaps.size() == 3, $sformatf("%0d retransmissions with a limit of 3", gaps.size()));
+      for (int i = 0; i + 1 < gaps.size(); i++) begin
+        real ratio;
+        ratio = gaps[i + 1] / gaps[i];
+        check(ratio > 1.9 && ratio < 2.1, $sformatf("retransmit interval %0.1f us then %0.1f us, not doubled",
+                                                    gaps[i] / 1us, gaps[i + 1] / 1us));
+      end
+      if (gaps.size() > 0) check(gaps[0] > 19us && gaps[0] < 23us, $sformatf("first retransmission after %0.1f us, not 20 ticks", gaps[0] / 1us));
+
+      // KEEPALIVE, ANSWERED THEN NOT
+      idle = add_peer("idle", 32'h0A00_000C, 16'd42002, 16'd92, 2);
+      socket_setup(2, 16'd92, 6, 1, 7, 1, 30, 50, 1460, 'h31);
+      open_passive(2, idle);
+      clear_flags(0);
+      clear_flags(2);
+      #200us;
+      check(idle.keepalives_in >= 2, $sformatf("%0d answered keepalives in 200 us at 50 ticks", idle.keepalives_in));
+      check(idle.state == P_ESTABLISHED, "keepalive broke the connection");
+      first = idle.keepalives_in;
+      idle.answer_keepalives = 1'b0;
+      expect_state(2, ST_CLOSED, 400us, "unanswered keepalives");
+      expect_flag(2, F_TIMEOUT, "unanswered keepalives");
+      #10us;
+      check(idle.resets_in == 1, $sformatf("%0d RSTs after unanswered keepalives", idle.resets_in));
+      if (idle.keepalive_times.size() >= first + 2) begin
+        realtime between;
+        between = idle.keepalive_times[first + 1] - idle.keepalive_times[first];
+        check(between > 49us && between < 52us, $sformatf("unanswered keepalives %0.1f us apart, not 50 ticks", between / 1us));
+      end
+      check(idle.keepalives_in - first == 3, $sformatf("%0d unanswered keepalives with a limit of 3", idle.keepalives_in - first));
+
+      // ZERO WINDOW, THEN A LOST WINDOW UPDATE
+      slow = add_peer("slow", 32'h0A00_000D, 16'd42003, 16'd93, 3);
+      socket_setup(3, 16'd93, 8, 1, 9, 1, 20, 0, 200, 'h20);
+      open_passive(3, slow);
+      slow.stop_reading(600);
+      host_send(3, pattern(54, 0, 900));
+      wait_peer_bytes(slow, 600, 100us);
+      #10us;
+      begin
+        logic [31:0] una;
+        logic [31:0] nxt;
+        logic [31:0] window;
+        sreg_read(3, S_SND_UNA, una);
+        sreg_read(3, S_SND_NXT, nxt);
+        sreg_read(3, S_PEER_WND, window);
+        note($sformatf("after 600 bytes into a 600-byte window: SND_UNA %08h SND_NXT %08h PEER_WND %0d, peer acknowledged %08h",
+                       una, nxt, window[15:0], slow.rcv_nxt));
+        check(una == slow.rcv_nxt, $sformatf("SND_UNA %08h after the peer acknowledged %08h", una, slow.rcv_nxt));
+      end
+      #240us;
+      socket_state(3, value);
+      check(value[3:0] == ST_ESTABLISHED, $sformatf("zero-window probing closed the socket (state %0d)", value[3:0]));
+      check(slow.probes_in >= 3, $sformatf("%0d zero-window probes in 250 us with a limit of 2", slow.probes_in));
+      slow.drop_outgoing = 1;
+      slow.set_window(4096, $realtime);
+      check(slow.dropped_out == 1, "window update was not lost");
+      drain(3, slow, 1500us);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // review_rx: R1 (rejects write nothing), R5 (exact match wins), S1 (RST rules)
+    // ---------------------------------------------------------------------------
+    task automatic expect_rx_wr_ptr(input int s, input int value, input string what);
+      logic [31:0] word;
+      sreg_read(s, S_RX_WR_PTR, word);
+      check(word[15:0] == 16'(value), $sformatf("%s: RX_WR_PTR reads %0d, expected %0d", what, word[15:0], value));
+    endtask
+
+    task automatic test_review_rx();
+      tcp_peer full;
+      tcp_peer client_a;
+      tcp_peer client_b;
+      tcp_peer client_c;
+      tcp_peer stranger;
+      packet p;
+      int state;
+      int count;
+      int rsts;
+      logic [31:0] value;
+      watchdog_limit = 3ms;
+      bring_up(1);
+
+      // R1: ONE BYTE FREE IN A 1 KB REGION
+      full = add_peer("full", 32'h0A00_000A, 16'd43000, 16'd100, 0);
+      full.segment_size = 341;
+      socket_setup(0, 16'd100, 0, 1, 1, 1, 400);
+      open_passive(0, full);
+      stream(full, 1023, 61);
+      wait_acked(full, 1023, 200us);
+      expect_rx_wr_ptr(0, 1023, "1023 bytes in");
+      full.hold_data = 1'b1;
+      stream(full, 200, 61);
+      full.snd_max = full.iss + 1 + 1025;      // covers the crafted segments below
+
+      // a duplicate of the last segment
+      p = craft(full, TCP_ACK | TCP_PSH, full.iss + 1 + 682, full.rcv_nxt);
+      for (int i = 682; i < 1023; i++) p.payload.push_back(full.tx_data[i]);
+      count = full.segments_in;
+      wire_send(p);
+      wait_segment(full, count + 1, 80us);
+      check(full.last_in != null && full.last_in.ack == full.iss + 1 + 1023 && full.last_in.window == 16'd1,
+            $sformatf("duplicate answered with %s", full.last_in == null ? "nothing" : full.last_in.text()));
+      expect_rx_wr_ptr(0, 1023, "duplicate");
+
+      // new data that does not fit the one free byte
+      p = craft(full, TCP_ACK | TCP_PSH, full.iss + 1 + 1023, full.rcv_nxt);
+      for (int i = 1023; i < 1123; i++) p.payload.push_back(full.tx_data[i]);
+      count = full.segments_in;
+      wire_send(p);
+      wait_segment(full, count + 1, 80us);
+      check(full.last_in != null && full.last_in.ack == full.iss + 1 + 1023,
+            $sformatf("oversized segment answered with %s", full.last_in == null ? "nothing" : full.last_in.text()));
+      expect_rx_wr_ptr(0, 1023, "oversized segment");
+
+      // a one-byte probe fits exactly, the next finds the window shut
+      p = craft(full, TCP_ACK, full.iss + 1 + 1023, full.rcv_nxt);
+      p.payload.push_back(full.tx_data[1023]);
+      count = full.segments_in;
+      wire_send(p);
+      wait_segment(full, count + 1, 80us);
+      expect_rx_wr_ptr(0, 1024, "probe into the last byte");
+      check(full.last_in != null && full.last_in.ack == full.iss + 1 + 1024 && full.last_in.window == 16'd0,
+            $sformatf("last byte answered with %s", full.last_in == null ? "nothing" : full.last_in.text()));
+      p = craft(full, TCP_ACK, full.iss + 1 + 1024, full.rcv_nxt);
+      p.payload.push_back(full.tx_data[1024]);
+      count = full.segments_in;
+      wire_send(p);
+      wait_segment(full, count + 1, 80us);
+      expect_rx_wr_ptr(0, 1024, "probe into a zero window");
+      check(full.last_in != null && full.last_in.ack == full.iss + 1 + 1024 && full.last_in.window == 16'd0,
+            $sformatf("zero-window probe answered with %s", full.last_in == null ? "nothing" : full.last_in.text()));
+      p = craft(full, TCP_ACK | TCP_PSH, full.iss + 1 + 341, full.rcv_nxt);
+      for (int i = 341; i < 682; i++) p.payload.push_back(full.tx_data[i]);
+      wire_send(p);
+      #30us;
+      expect_rx_wr_ptr(0, 1024, "duplicate into a zero window");
+
+      // the unread kilobyte byte for byte, then the rest of the stream
+      host_receive(0);
+      compare_streams(0, full, 1'b0);
+      check(host_rx[0].size() == 1024, $sformatf("host read %0d bytes, expected 1024", host_rx[0].size()));
+      full.snd_nxt = full.iss + 1 + 1024;
+      full.snd_una = full.iss + 1 + 1024;
+      full.snd_max = full.snd_nxt;
+      full.hold_data = 1'b0;
+      drain(0, full, 300us);
+
+      // R5: TWO CLIENTS ON ONE PORT AND A LISTENER KEPT OPEN
+      client_a = add_peer("client-a", 32'h0A00_000B, 16'd43001, 16'd80, 1);
+      client_b = add_peer("client-b", 32'h0A00_000C, 16'd43002, 16'd80, 2);
+      client_c = add_peer("client-c", 32'h0A00_000D, 16'd43003, 16'd80, 3);
+      socket_setup(1, 16'd80, 2, 1, 3, 1, 400);
+      socket_setup(2, 16'd80, 4, 1, 5, 1, 400);
+      socket_setup(3, 16'd80, 6, 1, 7, 1, 400);
+      open_passive(1, client_a);
+      command(2, CMD_LISTEN);
+      command(3, CMD_LISTEN, 1'b1);
+      client_b.connect($realtime);
+      expect_state(2, ST_ESTABLISHED, 100us, "second client on port 80");
+      command(3, CMD_LISTEN);
+      stream(client_a, 1500, 62);
+      stream(client_b, 1500, 63);
+      host_send(1, pattern(64, 0, 700));
+      host_send(2, pattern(65, 0, 700));
+      drain(1, client_a, 400us);
+      drain(2, client_b, 400us);
+      socket_state(3, state);
+      check(state == ST_LISTEN, $sformatf("listener on port 80 in state %0d after two clients' data", state));
+      client_c.connect($realtime);
+      expect_state(3, ST_ESTABLISHED, 100us, "third client to the kept listener");
+      sreg_read(3, S_REMOTE_IP, value);
+      check(value == client_c.ip, $sformatf("listener took a SYN from %s", ip_text(value)));
+
+      // S1: RST RULES OF THE RESPONDER
+      stranger = add_peer("stranger", 32'h0A00_000E, 16'd43004, 16'd4444, 4);
+      stranger.silent = 1'b1;
+      counter(CNT_RSTS_SENT, rsts);
+      count = stray_tcp.size();
+      wire_send(craft(stranger, TCP_RST, 32'h1234_5678, 0));
+      wire_send(craft(stranger, TCP_RST | TCP_ACK, 32'h1234_5678, 32'h0BAD_F00D));
+      begin
+        // a RST that matches only the listener on port 80
+        packet to_listener;
+        to_listener = craft(stranger, TCP_RST, 32'h2234_5678, 0);
+        to_listener.dst_port = 16'd80;
+        wire_send(to_listener);
+      end
+      #40us;
+      check(stranger.segments_in == 0 && stray_tcp.size() == count, "an unmatched RST drew a reply");
+      counter(CNT_RSTS_SENT, value);
+      check(int'(value) == rsts, $sformatf("RSTS_SENT moved from %0d to %0d for RSTs", rsts, value));
+      socket_state(3, state);
+      check(state == ST_ESTABLISHED, $sformatf("socket 3 in state %0d after a stray RST", state));
+
+      // an unmatched segment with ACK draws RST at its ACK, one without ACK a RST-ACK
+      wire_send(craft(stranger, TCP_ACK | TCP_PSH, 32'h3000_0000, 32'h4000_0000, 10));
+      wait_segment(stranger, 1, 40us);
+      if (stranger.last_in != null) begin
+        p = stranger.last_in;
+        check(p.flags == TCP_RST && p.seq == 32'h4000_0000 && p.src_port == 16'd4444 && p.dst_port == stranger.port,
+              $sformatf("RST for an unmatched ACK: %s", p.text()));
+      end
+      begin
+        packet syn;
+        syn = craft(stranger, TCP_SYN, 32'h5000_0000, 0);
+        syn.mss_option = 1460;
+        wire_send(syn);
+      end
+      wait_segment(stranger, 2, 40us);
+      if (stranger.segments_in >= 2) begin
+        p = stranger.last_in;
+        check(p.flags == (TCP_RST | TCP_ACK) && p.ack == 32'h5000_0001 && p.seq == 32'h0,
+              $sformatf("RST for an unmatched SYN: %s", p.text()));
+      end
+      counter(CNT_RSTS_SENT, value);
+      check(int'(value) == rsts + 2, $sformatf("RSTS_SENT reads %0d after two RSTs", value));
+      counter(CNT_RX_UNMATCHED, value);
+      check(value >= 4, $sformatf("RX_UNMATCHED reads %0d after four unmatched segments", value));
+    endtask
+
+    task automatic wait_acked(input tcp_peer peer, input int count, input realtime limit);
+      realtime start;
+      start = $realtime;
+      while (peer.data_acked() < count && $realtime - start < limit) #(2us);
+      check(peer.data_acked() >= count, $sformatf("%s: %0d of %0d bytes acknowledged", peer.name, peer.data_acked(), count));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // review_spi: R2, R3, R4, R9 and S2 at 33 MHz in quad mode
+    // ---------------------------------------------------------------------------
+    task automatic test_review_spi();
+      bytes_t data;
+      bytes_t expected;
+      bytes_t got;
+      logic [7:0] status;
+      logic [31:0] value;
+      tcp_peer sender;
+      tcp_peer big;
+      int replies;
+      watchdog_limit = 3ms;
+
+      // R2: FIRST TRANSFER 3 US AFTER RST_N
+      phy.mii_clocks_on = 1'b1;
+      phy.rmii_clock_on = 1'b0;
+      pin_reset(2.5us);
+      host.last_cs_rise = $realtime;
+      host.cs_high = 3us;
+      spi_read(REG_ID, 4, data, status);
+      host.cs_high = 50ns;
+      check(status == 8'hA5 && get32(data, 0) >> 8 == 32'h4D5401,
+            $sformatf("first READ 3 us after rst_n: status %02h, ID %08h", status, get32(data, 0)));
+      configure_chip(1, 1'b0, 125);
+
+      // R2 AND S2: TRANSFERS ACROSS A CORE RESET
+      spi_write(SOCKET_BUFFER + 24'h400, pattern(70, 0, 64));
+      reg_write(REG_RESET, 32'h1);
+      expect_ready = 1'b0;
+      // a read that starts in the reset and ends after it
+      host.read(SOCKET_BUFFER + 24'h400, 60, got, status);
+      check(status == 8'h25, $sformatf("READ across the end of a core reset answered %02h", status));
+      foreach (got[i]) if (got[i] != 8'h25) begin
+        fail($sformatf("READ across a core reset returned %02h at byte %0d, not 25", got[i], i));
+        break;
+      end
+      // a write that starts in the reset and ends after it
+      reg_write(REG_RESET, 32'h1);
+      host.write(SOCKET_BUFFER + 24'h400, pattern(71, 0, 64));
+      // polls until ready; the transfer after the first A5 is the first allowed
+      status_poll(20us, status);
+      check(status == 8'hA5, "STATUS never reads A5 after a core reset");
+      expect_ready = 1'b1;
+      spi_read(SOCKET_BUFFER + 24'h400, 64, got, status);
+      check(status == 8'hA5, $sformatf("first READ after a core reset answered %02h", status));
+      check(same_bytes(got, pattern(70, 0, 64)), "a WRITE across the end of a core reset changed the buffer");
+      reg_read(REG_IRQ_STATUS, value);
+      check(value[1], $sformatf("IRQ_STATUS %08h lacks the core reset bit", value));
+      reg_read(REG_IP, value);
+      check(value == chip_ip, $sformatf("IP reads %08h after a core reset", value));
+
+      // R3: WRITES OF 1 TO 9 BYTES, CS 2 NS AFTER THE LAST EDGE
+      host.cs_lag = 2.0ns;
+      for (int length = 1; length <= 9; length++) begin
+        for (int offset = 0; offset < 8; offset += 3) begin
+          logic [23:0] address;
+          address = SOCKET_BUFFER + 24'h800 + 24'(16 * length + offset);
+          spi_write(address, pattern(80 + length, offset, length));
+          host.cs_lag = 15.152ns;
+          spi_read(address, length, got, status);
+          host.cs_lag = 2.0ns;
+          check(same_bytes(got, pattern(80 + length, offset, length)),
+                $sformatf("%0d-byte write at offset %0d with an early CS rise reads back wrong", length, offset));
+        end
+      end
+      // chip registers take byte enables
+      reg_write(REG_GATEWAY, 32'h0A00_0001);
+      data.delete();
+      data.push_back(8'hC0);
+      spi_write(REG_GATEWAY, data);
+      host.cs_lag = 15.152ns;
+      reg_read(REG_GATEWAY, value);
+      check(value == 32'hC000_0001, $sformatf("1-byte write to GATEWAY reads back %08h", value));
+      reg_write(REG_GATEWAY, GATEWAY_IP);
+
+      // a 1460-byte payload ending mid-word, sent as one segment
+      sender = add_peer("sender", 32'h0A00_000A, 16'd44000, 16'd110, 0);
+      socket_setup(0, 16'd110, 0, 2, 2, 2, 2000);
+      open_passive(0, sender);
+      host.cs_lag = 2.0ns;
+      data = pattern(90, 0, 1460);
+      spi_write(SOCKET_BUFFER + 24'(tx_base[0]), data);
+      host.cs_lag = 15.152ns;
+      foreach (data[i]) host_tx[0].push_back(data[i]);
+      tx_wr_ptr[0] = 16'd1460;
+      sreg_write(0, S_TX_WR_PTR, 32'd1460);
+      sreg_write(0, S_CMD, CMD_SEND);
+      spi_read(SOCKET_BUFFER + 24'(tx_base[0]) + 24'd1448, 12, got, status);
+      expected.delete();
+      for (int i = 1448; i < 1460; i++) expected.push_back(data[i]);
+      check(same_bytes(got, expected), "the last word of a 1460-byte write reads back wrong");
+      wait_peer_bytes(sender, 1460, 300us);
+      compare_streams(0, sender, 1'b1);
+
+      // R4: READS CUT IN THE DUMMY CYCLES AND MID-WORD, TO ANOTHER SOCKET
+      spi_write(SOCKET_BUFFER + 24'h1000, pattern(91, 0, 48));
+      spi_write(SOCKET_BUFFER + 24'h1400, pattern(92, 0, 48));
+      for (int cut = 8; cut <= 40; cut++) begin
+        logic [23:0] first_address;
+        logic [23:0] next_address;
+        int first_id;
+        int next_id;
+        first_id = cut % 2 == 0 ? 91 : 92;
+        next_id = cut % 2 == 0 ? 92 : 91;
+        first_address = SOCKET_BUFFER + (cut % 2 == 0 ? 24'h1000 : 24'h1400) + 24'(cut % 8);
+        next_address = SOCKET_BUFFER + (cut % 2 == 0 ? 24'h1400 : 24'h1000) + 24'(cut % 5);
+        u_read_cut(first_address, cut);
+        spi_read(next_address, 24, got, status);
+        check(status == 8'hA5 && same_bytes(got, pattern(next_id, cut % 5, 24)),
+              $sformatf("read after one cut at cycle %0d returns stale bytes", cut));
+      end
+      // socket registers of different sockets
+      socket_setup(5, 16'd5555, 10, 1, 11, 1, 100);
+      socket_setup(6, 16'd6666, 12, 1, 13, 1, 100);
+      for (int cut = 20; cut <= 36; cut += 4) begin
+        u_read_cut(sreg(5, S_LOCAL_PORT), cut);
+        sreg_read(6, S_LOCAL_PORT, value);
+        check(value == 32'd6666, $sformatf("LOCAL_PORT of socket 6 reads %0d after a cut read of socket 5", value));
+      end
+
+      // R9: HOST READS OF A SOCKET WHILE A MAXIMUM SEGMENT IS WRITTEN INTO IT
+      big = add_peer("big", 32'h0A00_000B, 16'd44001, 16'd111, 1);
+      socket_setup(1, 16'd111, 4, 4, 8, 1, 2000);
+      open_passive(1, big);
+      stream(big, 1460, 93);
+      wait_acked(big, 1460, 300us);
+      host_receive(1);
+      compare_streams(1, big, 1'b0);
+      stream(big, 1460, 93);
+      replies = 0;
+      while (!phy.rx_busy) #(20ns);
+      while (phy.rx_busy && $realtime - phy.rx_start_times[phy.rx_start_times.size() - 1] < 118us) #(100ns);
+      repeat (6) begin
+        // reads of data already received, while the new segment is written
+        spi_read(SOCKET_BUFFER + 24'(rx_base[1] + 16 * replies), 16, got, status);
+        expected.delete();
+        for (int i = 0; i < 16; i++) expected.push_back(big.tx_data[16 * replies + i]);
+        check(status == 8'hA5 && same_bytes(got, expected), $sformatf("read %0d during a segment write: status %02h", replies, status));
+        sreg_read(1, S_RX_RD_PTR, value);
+        check(value == 32'd1460, $sformatf("RX_RD_PTR reads %0d during a segment write", value));
+        replies++;
+      end
+      drain(1, big, 300us);
+      check(not_ready_count == 0, $sformatf("%0d not-ready answers to reads outside core resets", not_ready_count));
+    endtask
+
+    // A READ raised at the given cycle; its answer is not judged
+    task automatic u_read_cut(input logic [23:0] address, input int cut);
+      bytes_t got;
+      logic [7:0] status;
+      host.lock();
+      host.read(address, 16, got, status, cut);
+      host.unlock();
+    endtask
+
+    function bit same_bytes(input bytes_t a, input bytes_t b);
+      if (a.size() != b.size()) return 1'b0;
+      foreach (a[i]) if (a[i] !== b[i]) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // speed10: 10 Mb/s on MII, then on RMII
+    // ---------------------------------------------------------------------------
+    task automatic test_speed10();
+      tcp_peer slow_client;
+      packet request;
+      int replies;
+      watchdog_limit = 4ms;
+      phy.mii_clocks_on = 1'b1;
+      phy.rmii_clock_on = 1'b1;
+      phy.rmii = 1'b0;
+      phy.speed_10 = 1'b1;
+      pin_reset(2.5us);
+      wait_ready_after_pin_reset();
+      configure_chip(1, 1'b1, 125);
+      add_arp_host(32'h0A00_000A, host_mac(0));
+
+      slow_client = add_peer("client-10", 32'h0A00_000A, 16'd45000, 16'd120, 0);
+      slow_client.rto = 2ms;
+      socket_setup(0, 16'd120, 0, 1, 1, 1, 3000);
+      open_passive(0, slow_client);
+      stream(slow_client, 100, 95);
+      host_send(0, pattern(96, 0, 60));
+      drain(0, slow_client, 600us);
+      check(phy.tx_min_gap_bits >= 96, $sformatf("gap of %0d bit times at 10 Mb/s", phy.tx_min_gap_bits));
+
+      // switch to RMII at 10 Mb/s; the PHY follows once the chip has switched
+      replies = icmp_replies.size();
+      set_interface(2, 1'b1);
+      phy.rmii = 1'b1;
+      request = echo_request(host_mac(0), 32'h0A00_000A, 40, 18);
+      wire_send(request);
+      wait_replies(replies + 1, 300us);
+      check(icmp_replies.size() == replies + 1, "no echo reply on RMII at 10 Mb/s");
+      if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], request);
+      stream(slow_client, 60, 95);
+      host_send(0, pattern(96, 60, 40));
+      drain(0, slow_client, 800us);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // DISPATCH
     // ---------------------------------------------------------------------------
     task automatic run_test(input string name);
       note($sformatf("run %s, clk_sys period %0.3f ns", name, period_ns));
       case (name)
         "tcp": test_tcp();
+        "workload": test_workload(1, 120);
+        "workload_rmii": test_workload(2, 60);
+        "arp_icmp": test_arp_icmp();
+        "retransmit": test_retransmit();
+        "review_rx": test_review_rx();
+        "review_spi": test_review_spi();
+        "speed10": test_speed10();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask

@@ -183,7 +183,10 @@ package bfm_pkg;
     int tx_count = 0;
     bit tx_busy = 1'b0;
     int tx_min_gap_bits = 1 << 30;
+    bit tolerate_cuts = 1'b0;               // a reset may cut a frame on the line
+    int cut_frames = 0;
     string errors[$];
+    bit rx_abort = 1'b0;                    // ends the frame on the line at once
 
     logic [7:0] tx_line[$];
     logic [3:0] tx_nibble;
@@ -279,8 +282,8 @@ package bfm_pkg;
         rx_busy = 1'b1;
         rx_length = frame.size();
 
-        // idle gap, in symbols of the interface
-        repeat (gap * (in_rmii ? 4 : 2)) rx_symbol_wait(in_rmii);
+        // idle gap in symbols of the interface; the symbol that ends the last frame is its first
+        repeat (gap * (in_rmii ? 4 : 2) - (rx_sent > 0 ? 1 : 0)) rx_symbol_wait(in_rmii);
 
         for (int i = 0; i < 7; i++) line.push_back(8'h55);
         line.push_back(8'hD5);
@@ -288,7 +291,9 @@ package bfm_pkg;
         for (int i = 0; i < 4; i++) line.push_back(fcs[8*i +: 8]);
 
         rx_start_times.push_back($realtime);
+        rx_abort = 1'b0;
         foreach (line[i]) begin
+          if (rx_abort) break;
           for (int s = 0; s < (in_rmii ? 4 : 2); s++) begin
             rx_symbol_wait(in_rmii);
             drive.phy_rx_dv = 1'b1;
@@ -311,33 +316,41 @@ package bfm_pkg;
       bytes_t frame;
       logic [31:0] fcs;
       int preamble;
+      string fault;
+      fault = "";
       preamble = 0;
       while (preamble < tx_line.size() && tx_line[preamble] == 8'h55) preamble++;
       if (preamble != 7 || tx_line.size() <= 7 || tx_line[7] != 8'hD5) begin
-        errors.push_back($sformatf("frame %0d: %0d preamble bytes and SFD %02h", tx_count,
-                                   preamble, tx_line.size() > 7 ? tx_line[7] : 8'h00));
+        fault = $sformatf("frame %0d: %0d preamble bytes and SFD %02h", tx_count, preamble,
+                          tx_line.size() > 7 ? tx_line[7] : 8'h00);
       end
       for (int i = 8; i < tx_line.size(); i++) frame.push_back(tx_line[i]);
       if (frame.size() < 64) begin
-        errors.push_back($sformatf("frame %0d of %0d bytes with FCS, under 64", tx_count, frame.size()));
+        fault = $sformatf("frame %0d of %0d bytes with FCS, under 64", tx_count, frame.size());
       end else begin
         fcs = eth_fcs(frame, 0, frame.size() - 4);
         if ({frame[frame.size() - 1], frame[frame.size() - 2], frame[frame.size() - 3],
              frame[frame.size() - 4]} != fcs) begin
-          errors.push_back($sformatf("frame %0d of %0d bytes has a bad FCS", tx_count, frame.size()));
+          fault = $sformatf("frame %0d of %0d bytes has a bad FCS", tx_count, frame.size());
         end
         repeat (4) void'(frame.pop_back());
       end
-      tx_frames.push_back(frame);
       tx_count++;
+      if (fault != "") begin
+        if (tolerate_cuts) cut_frames++;
+        else errors.push_back(fault);
+        return;
+      end
+      tx_frames.push_back(frame);
     endfunction
 
     // TRANSMIT MONITOR
     // Samples on the falling edge, half a period after the chip launches.
     task automatic transmit_monitor();
+      bit in_rmii;
+      in_rmii = rmii;
       forever begin
-        bit in_rmii;
-        in_rmii = rmii;
+        if (!tx_busy) in_rmii = rmii;
         if (in_rmii) @(negedge sense.rmii_refclk);
         else @(negedge sense.mii_txclk);
 

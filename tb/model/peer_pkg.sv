@@ -52,13 +52,14 @@ package peer_pkg;
     realtime rto = 200us;
     realtime sent_at;
     int retransmits = 0;
-    int max_in_flight_segments = 64;
+    int max_in_flight_segments = 4;         // built ahead in the outbox
 
     // RECEIVE SIDE
     bytes_t rx_data;                        // bytes taken in order from the chip
     logic [31:0] irs;
     logic [31:0] rcv_nxt;
     int rcv_window = 16384;                 // window it advertises
+    int unread_limit = -1;                  // >= 0: window is this less the bytes taken since
     int mss_option = 1460;                  // -1 sends no option
     bit fin_received = 1'b0;
     bit ack_each_segment = 1'b1;
@@ -73,11 +74,14 @@ package peer_pkg;
     int syns_in = 0;
     int fins_in = 0;
     int acks_out = 0;
+    int window_updates_out = 0;
     int window_updates_in = 0;
     logic [31:0] last_rst_seq;
     realtime keepalive_times[$];
     realtime probe_times[$];
     realtime data_times[$];
+    realtime segment_times[$];
+    int segment_lengths[$];
     int largest_segment = 0;
 
     // FAULT INJECTION
@@ -86,6 +90,7 @@ package peer_pkg;
     int dropped_in = 0;
     int dropped_out = 0;
     bit answer_keepalives = 1'b1;
+    bit hold_data = 1'b0;                   // sends no new data while set
     bit silent = 1'b0;                      // answers nothing
 
     packet last_in;
@@ -132,11 +137,25 @@ package peer_pkg;
       foreach (data[i]) tx_data.push_back(data[i]);
     endfunction
 
+    int unread_mark = 0;
+
+    function int window_now();
+      int window;
+      window = rcv_window;
+      if (unread_limit >= 0) window = unread_limit - (rx_data.size() - unread_mark);
+      return window < 0 ? 0 : window > 65535 ? 65535 : window;
+    endfunction
+
+    // The application stops reading: the window closes as data arrives
+    function void stop_reading(input int buffer_bytes);
+      unread_limit = buffer_bytes;
+      unread_mark = rx_data.size();
+    endfunction
+
     function packet segment(input logic [7:0] flags, input logic [31:0] seq_number);
       packet p;
       p = new();
-      p.set_tcp(mac, chip_mac, ip, chip_ip, port, chip_port, seq_number, rcv_nxt, flags,
-                16'(rcv_window < 0 ? 0 : rcv_window > 65535 ? 65535 : rcv_window));
+      p.set_tcp(mac, chip_mac, ip, chip_ip, port, chip_port, seq_number, rcv_nxt, flags, 16'(window_now()));
       return p;
     endfunction
 
@@ -149,7 +168,15 @@ package peer_pkg;
       outbox.push_back(p);
     endfunction
 
+    // Acknowledgement and window as they stand when the segment leaves
+    function void refresh(input packet p);
+      if (p.flags[4]) p.ack = rcv_nxt;
+      p.window = 16'(window_now());
+    endfunction
+
+    // A queued segment takes the acknowledgement with it when it leaves
     function void send_ack();
+      foreach (outbox[i]) if (outbox[i].flags[4]) return;
       emit(segment(TCP_ACK, snd_nxt));
       acks_out++;
     endfunction
@@ -179,9 +206,13 @@ package peer_pkg;
     // Window the peer offers from now on; a rise is announced with an ACK
     function void set_window(input int window, input realtime now);
       bit opens;
-      opens = window > rcv_window;
+      opens = window > window_now();
       rcv_window = window;
-      if (opens && state != P_CLOSED) send_ack();
+      unread_limit = -1;
+      if (opens && state != P_CLOSED) begin
+        emit(segment(TCP_ACK, snd_nxt));
+        window_updates_out++;
+      end
     endfunction
 
     function void check_common(input packet p);
@@ -204,6 +235,8 @@ package peer_pkg;
       length = p.tcp_length();
       segments_in++;
       last_in = p;
+      segment_times.push_back(now);
+      segment_lengths.push_back(length);
       check_common(p);
 
       if (silent) return;
@@ -297,8 +330,8 @@ package peer_pkg;
           keepalives_in++;
           keepalive_times.push_back(now);
           if (answer_keepalives) send_ack();
-        end else if (p.seq != rcv_nxt) begin
-          error($sformatf("empty segment at %08h, expected %08h: %s", p.seq, rcv_nxt, p.text()));
+        end else if (seq_diff(p.seq, rcv_nxt) < 0) begin
+          error($sformatf("empty segment at %08h, below %08h: %s", p.seq, rcv_nxt, p.text()));
         end
       end
       if (length > 0) begin
@@ -311,15 +344,15 @@ package peer_pkg;
           // only after a loss that this bench made
           if (dropped_in == 0) error($sformatf("gap: segment at %08h, expected %08h", p.seq, rcv_nxt));
           took_space = 1'b1;
-        end else if (rcv_window <= 0) begin
+        end else if (window_now() <= 0) begin
           if (length != 1) error($sformatf("%0d bytes into a zero window: %s", length, p.text()));
           probes_in++;
           probe_times.push_back(now);
           took_space = 1'b1;
         end else begin
           int taken;
-          taken = length < rcv_window ? length : rcv_window;
-          if (length > rcv_window) error($sformatf("%0d bytes into a window of %0d: %s", length, rcv_window, p.text()));
+          taken = length < window_now() ? length : window_now();
+          if (length > window_now()) error($sformatf("%0d bytes into a window of %0d: %s", length, window_now(), p.text()));
           for (int i = 0; i < taken; i++) rx_data.push_back(p.payload[i]);
           rcv_nxt += 32'(taken);
           took_space = 1'b1;
@@ -348,6 +381,7 @@ package peer_pkg;
     function void pump(input realtime now);
       int in_flight;
       if (state != P_ESTABLISHED && state != P_CLOSE_WAIT) return;
+      if (hold_data) return;
       in_flight = 0;
       forever begin
         int offset;
