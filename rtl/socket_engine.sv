@@ -14,7 +14,9 @@ module socket_engine
   input  logic check_ack_is_nxt,
   input  logic check_ack_is_syn,            // ack = snd_una + 1
   input  logic check_ack_old,
-  input  logic check_ack_ahead,
+  input  logic check_ack_past_nxt,          // ack beyond snd_nxt, after a timeout
+  input  logic check_ack_is_max,
+  input  logic check_ack_ahead,             // ack beyond the highest number sent
   input  logic [16:0] check_ack_delta,        // ack - snd_una
   input  logic check_seq_is_rcv,
   input  logic check_in_window,
@@ -169,6 +171,8 @@ module socket_engine
   logic snd_nxt_back;                       // snd_nxt back to snd_una
   logic snd_nxt_iss;
   logic snd_nxt_acked;                      // snd_nxt to the ACK of our SYN
+  logic snd_nxt_ack;                        // snd_nxt up to an ACK beyond it
+  logic tx_nxt_ack;
   logic rcv_add;
   logic rcv_from_seq;                       // the rcv_nxt adder starts from the segment's seq
   logic rx_wr_add;
@@ -189,7 +193,7 @@ module socket_engine
   sock_state_t updated;                         // the record before the additions
 
   assign ack_advance = !check_ack_is_una && !check_ack_old && !check_ack_ahead;
-  assign fin_acked = current.fin_sent && check_ack_is_nxt;
+  assign fin_acked = current.fin_in_max && check_ack_is_max;
   assign fin_in_order = seg_fin && check_seq_is_rcv && (seg_take || !seg_data);
 
   always_comb begin
@@ -198,6 +202,8 @@ module socket_engine
     snd_nxt_back = 1'b0;
     snd_nxt_iss = 1'b0;
     snd_nxt_acked = 1'b0;
+    snd_nxt_ack = 1'b0;
+    tx_nxt_ack = 1'b0;
     rcv_add = 1'b0;
     rcv_from_seq = 1'b0;
     rx_wr_add = 1'b0;
@@ -333,8 +339,15 @@ module socket_engine
                 end
               end
             end else if (ack_advance) begin
+              // An ACK beyond snd_nxt covers bytes sent before a timeout moved
+              // snd_nxt back; snd_nxt then follows it.
               updated.snd_una = bus_ev.ack;
               tx_una_add = 1'b1;
+              if (check_ack_past_nxt) begin
+                snd_nxt_ack = 1'b1;
+                tx_nxt_ack = 1'b1;
+                updated.fin_sent = fin_acked;
+              end
               updated.snd_wnd = bus_ev.wnd;
               updated.retries = '0;
               updated.backoff = '0;
@@ -342,7 +355,7 @@ module socket_engine
               if (check_ack_delta != {16'd0, fin_acked}) begin
                 updated.irq_flags[SIRQ_SENT] = 1'b1;
               end
-              if (!check_ack_is_nxt) begin
+              if (!check_ack_is_nxt && !check_ack_past_nxt) begin
                 updated.rtx_armed = 1'b1;
                 rtx_load = 1'b1;
                 rtx_source = 2'd2;
@@ -427,6 +440,7 @@ module socket_engine
         end
         if (seg_fin) begin
           updated.fin_sent = 1'b1;
+          updated.fin_in_max = 1'b1;
         end
         if ((seg_data || seg_syn || seg_fin) && !current.rtx_armed) begin
           updated.rtx_armed = 1'b1;
@@ -610,6 +624,7 @@ module socket_engine
       updated.tx_wr_ptr = '0;
       updated.syn_unacked = 1'b0;
       updated.fin_sent = 1'b0;
+      updated.fin_in_max = 1'b0;
       updated.ack_pending = 1'b0;
       updated.ack_again = 1'b0;
       updated.rst_pending = 1'b0;
@@ -646,6 +661,14 @@ module socket_engine
   logic [15:0] rcv_length;
 
   assign snd_nxt_sum = current.snd_nxt + {16'd0, bus_ev.len} + 32'(seg_syn || seg_fin);
+
+  // A resend after a timeout moves snd_nxt up again without passing the
+  // highest number sent; only a segment that passes it moves snd_max.
+  logic [17:0] sent_past_max;
+  logic sent_beyond_max;
+
+  assign sent_past_max = snd_nxt_sum[17:0] - current.snd_max;
+  assign sent_beyond_max = !sent_past_max[17] && sent_past_max != '0;
   assign tx_nxt_sum = current.tx_nxt_ptr + bus_ev.len;
   assign tx_una_sum = current.tx_una_ptr + check_ack_delta[15:0] - 16'(fin_acked);
   assign rcv_length = seg_take ? bus_ev.len : 16'd0;
@@ -664,12 +687,17 @@ module socket_engine
     result = updated;
     if (snd_nxt_iss) begin
       result.snd_nxt = iss_count;
-    end else if (snd_nxt_acked) begin
+    end else if (snd_nxt_acked || snd_nxt_ack) begin
       result.snd_nxt = bus_ev.ack;
     end else if (snd_nxt_back) begin
       result.snd_nxt = current.snd_una;
     end else if (snd_nxt_add) begin
       result.snd_nxt = snd_nxt_sum;
+    end
+    if (snd_nxt_iss) begin
+      result.snd_max = iss_count[17:0];
+    end else if (snd_nxt_add && sent_beyond_max) begin
+      result.snd_max = snd_nxt_sum[17:0];
     end
     if (rcv_add) begin
       result.rcv_nxt = rcv_from_seq ? rcv_sum_syn : rcv_sum_data;
@@ -687,6 +715,8 @@ module socket_engine
       end
       if (tx_nxt_back) begin
         result.tx_nxt_ptr = current.tx_una_ptr;
+      end else if (tx_nxt_ack) begin
+        result.tx_nxt_ptr = tx_una_sum;
       end else if (tx_nxt_add) begin
         result.tx_nxt_ptr = tx_nxt_sum;
       end

@@ -1057,6 +1057,43 @@ module socket_array_tb;
     cleanup(s);
   endtask
 
+  task automatic test_late_ack();
+    int s;
+    s = slot(15);
+    $display("test: an ACK of data sent before a timeout arrives after it");
+    passive_open(s, 16'd4500, 32'd70, 16'd5000, iss);
+    host_write(s, SREG_TX_WR_PTR, 32'd200);
+    expect_segment("data", s, F_ACK | F_PSH, iss + 1, 11'd200, g);
+    builder_pause = 1'b1;
+    while (!builder_paused) begin
+      @(negedge clk);
+    end
+    expect_register("timeout moved snd_nxt back", s, SREG_SND_NXT, iss + 1);
+    peer_segment(s, F_ACK, 32'd71, iss + 151, 16'd5000, 16'd0);
+    expect_register("late partial ack taken", s, SREG_SND_UNA, iss + 151);
+    expect_register("snd_nxt follows the ack", s, SREG_SND_NXT, iss + 151);
+    expect_register("pointer follows the ack", s, SREG_TX_ACK_PTR, 32'd150);
+    builder_pause = 1'b0;
+    next_segment(s, g);
+    expect_value("the copy in the builder was the resend", g.seq, iss + 1);
+    expect_segment("rest of the data", s, F_ACK | F_PSH, iss + 151, 11'd50, g);
+    expect_value("rest pointer", {16'd0, g.ptr}, 32'd150);
+
+    // FIN ACKED ONLY AFTER A TIMEOUT
+    host_command(s, CMD_CLOSE);
+    expect_segment("fin", s, F_FIN | F_ACK, iss + 201, 11'd0, g);
+    builder_pause = 1'b1;
+    while (!builder_paused) begin
+      @(negedge clk);
+    end
+    peer_segment(s, F_ACK, 32'd71, iss + 202, 16'd5000, 16'd0);
+    expect_state("late ack of data and fin", s, ST_FIN_WAIT_2);
+    expect_register("all data acked", s, SREG_TX_ACK_PTR, 32'd200);
+    expect_register("snd_nxt past the fin", s, SREG_SND_NXT, iss + 202);
+    builder_pause = 1'b0;
+    cleanup(s);
+  endtask
+
   // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
@@ -1091,6 +1128,7 @@ module socket_array_tb;
     test_ack_race();
     test_same_cycle();
     test_syn_ack_after_timeout();
+    test_late_ack();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
