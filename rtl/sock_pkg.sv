@@ -70,7 +70,7 @@ package sock_pkg;
   // TRANSMIT DESCRIPTOR AND FIGURES DERIVED WITH IT
   typedef struct packed {
     logic req;
-    logic [7:0] flags;
+    logic [TCP_ACK:0] flags;                // FIN to ACK; the header's upper flags stay 0
     logic [10:0] len;
     logic [31:0] seq;
     logic [15:0] free;                      // receive region free space, the advertised window

@@ -363,7 +363,7 @@ module socket_array
       assign sock_rx_base[s] = bank_state[s].rx_base;
       assign sock_rx_size[s] = bank_state[s].rx_size;
       assign sock_tx_req[s] = bank_descriptor[s].req && !settling[s];
-      assign sock_tx_flags[s] = bank_descriptor[s].flags;
+      assign sock_tx_flags[s] = 8'(bank_descriptor[s].flags);
       assign sock_tx_seq[s] = bank_descriptor[s].seq;
       assign sock_tx_wnd[s] = bank_descriptor[s].free;
       assign sock_tx_len[s] = bank_descriptor[s].len;

@@ -214,23 +214,23 @@ module socket_descriptor
     descriptor_next.len = '0;
     descriptor_next.seq = figure_snd_nxt;
     if (send_rst) begin
-      descriptor_next.flags = 8'(1 << TCP_RST);
+      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_RST);
     end else if (send_reply) begin
-      descriptor_next.flags = 8'(1 << TCP_RST);
+      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_RST);
       descriptor_next.seq = reply_seq;
     end else if (send_syn) begin
-      descriptor_next.flags = 8'(1 << TCP_SYN);
+      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_SYN);
       descriptor_next.flags[TCP_ACK] = figure_state != ST_SYN_SENT;
     end else if (send_data) begin
-      descriptor_next.flags = 8'((1 << TCP_ACK) | (1 << TCP_PSH));
+      descriptor_next.flags = (TCP_ACK + 1)'((1 << TCP_ACK) | (1 << TCP_PSH));
       descriptor_next.len = data_length;
     end else if (send_fin) begin
-      descriptor_next.flags = 8'((1 << TCP_FIN) | (1 << TCP_ACK));
+      descriptor_next.flags = (TCP_ACK + 1)'((1 << TCP_FIN) | (1 << TCP_ACK));
     end else if (send_keepalive) begin
-      descriptor_next.flags = 8'(1 << TCP_ACK);
+      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_ACK);
       descriptor_next.seq = figure_snd_nxt - 32'd1;
     end else begin
-      descriptor_next.flags = 8'(1 << TCP_ACK);
+      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_ACK);
     end
     descriptor_next.free = figure_free;
     descriptor_next.has_data = figure_has_data;
