@@ -161,7 +161,6 @@ module socket_array
   logic [5:0] host_addr;
   sock_state_t current;
   sock_descriptor_t current_descriptor;
-  sock_descriptor_t read_descriptor;
 
   assign read_socket = sreg_rd_valid ? sreg_rd_socket : grant_socket;
   assign read_index = (read_socket < SOCK_W'(SOCKETS)) ? IDX_W'(read_socket) : '0;
@@ -173,18 +172,29 @@ module socket_array
     .gclk     (read_clk)
   );
 
-  always_comb begin
-    read_descriptor = '0;
-    read_descriptor.has_data = bank_descriptor[read_index].has_data;
-    read_descriptor.unacked_data = bank_descriptor[read_index].unacked_data;
-    read_descriptor.flight_zero = bank_descriptor[read_index].flight_zero;
-    read_descriptor.window_short = bank_descriptor[read_index].window_short;
-    read_descriptor.window_limit = bank_descriptor[read_index].window_limit;
-  end
+  // Only the figures the engine uses are read from the descriptor bank.
+  logic current_has_data;
+  logic current_unacked_data;
+  logic current_flight_zero;
+  logic current_window_short;
+  logic [15:0] current_window_limit;
 
   always_ff @(posedge read_clk) begin
     current <= bank_state[read_index];
-    current_descriptor <= read_descriptor;
+    current_has_data <= bank_descriptor[read_index].has_data;
+    current_unacked_data <= bank_descriptor[read_index].unacked_data;
+    current_flight_zero <= bank_descriptor[read_index].flight_zero;
+    current_window_short <= bank_descriptor[read_index].window_short;
+    current_window_limit <= bank_descriptor[read_index].window_limit;
+  end
+
+  always_comb begin
+    current_descriptor = '0;
+    current_descriptor.has_data = current_has_data;
+    current_descriptor.unacked_data = current_unacked_data;
+    current_descriptor.flight_zero = current_flight_zero;
+    current_descriptor.window_short = current_window_short;
+    current_descriptor.window_limit = current_window_limit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
