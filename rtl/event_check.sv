@@ -22,9 +22,9 @@ module event_check
   output logic check_ack_past_nxt,          // ack beyond snd_nxt
   output logic check_ack_is_max,            // ack equals the highest number sent
   output logic check_ack_ahead,             // ack beyond the highest number sent
-  output logic [16:0] check_ack_delta,        // ack - snd_una
+  output logic [16:0] check_ack_delta,      // ack - snd_una
   output logic check_seq_is_rcv,
-  output logic check_in_window                // seq lies in the receive window
+  output logic check_in_window              // seq lies in the receive window
 );
 
   localparam int IDX_W = $clog2(SOCKETS);

@@ -7,7 +7,7 @@ module socket_bank
   input  logic scan_en,
   input  logic state_write,                 // the update engine writes this socket
   input  sock_state_t state_next,
-  input  logic descriptor_write,                  // the descriptor stages write this socket
+  input  logic descriptor_write,            // the descriptor stages write this socket
   input  sock_descriptor_t descriptor_next,
   output sock_state_t state,
   output sock_descriptor_t descriptor

@@ -106,11 +106,11 @@ module socket_descriptor
   logic figure_ka_pending;
   logic figure_probing;
   logic [31:0] figure_snd_nxt;
-  logic [15:0] figure_avail;                     // bytes from snd_nxt to the host's end
+  logic [15:0] figure_avail;                // bytes from snd_nxt to the host's end
   logic figure_has_data;
   logic figure_unacked_data;
   logic figure_flight_zero;
-  logic [15:0] figure_usable;                    // peer window left after the bytes in flight
+  logic [15:0] figure_usable;               // peer window left after the bytes in flight
   logic [10:0] figure_mss;
   logic [15:0] figure_threshold;            // one MSS, or the region if it is smaller
   logic [15:0] figure_size;

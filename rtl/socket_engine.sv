@@ -6,18 +6,18 @@ module socket_engine
   input  logic [15:0] tick_now,
   input  logic [31:0] iss_count,
   input  sock_event_t bus_ev,
-  input  sock_state_t current,                  // the addressed socket, read when the event was taken
+  input  sock_state_t current,              // the addressed socket, read when the event was taken
   input  sock_descriptor_t current_descriptor,
   input  logic offered,                     // the addressed socket's descriptor was shown
   input  logic tuple_busy,                  // another socket holds the 4-tuple or listens on the port
-  input  logic check_ack_is_una,              // RX_SEG checks, taken with the event
+  input  logic check_ack_is_una,            // RX_SEG checks, taken with the event
   input  logic check_ack_is_nxt,
   input  logic check_ack_is_syn,            // ack = snd_una + 1
   input  logic check_ack_old,
   input  logic check_ack_past_nxt,          // ack beyond snd_nxt, after a timeout
   input  logic check_ack_is_max,
   input  logic check_ack_ahead,             // ack beyond the highest number sent
-  input  logic [16:0] check_ack_delta,        // ack - snd_una
+  input  logic [16:0] check_ack_delta,      // ack - snd_una
   input  logic check_seq_is_rcv,
   input  logic check_in_window,
   input  logic reply_held,                  // the reply slot holds a RST for this socket
@@ -190,7 +190,7 @@ module socket_engine
   logic ack_usable;                         // the rest of the segment is processed
   logic [3:0] state_after_ack;
   logic ack_request;                        // an ACK is owed to the peer
-  sock_state_t updated;                         // the record before the additions
+  sock_state_t updated;                     // the record before the additions
 
   assign ack_advance = !check_ack_is_una && !check_ack_old && !check_ack_ahead;
   assign fin_acked = current.fin_in_max && check_ack_is_max;
