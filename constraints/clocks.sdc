@@ -12,7 +12,21 @@ set_clock_uncertainty -setup 0.6 [get_clocks rmii_refclk]
 set_clock_uncertainty -setup 0.9 [get_clocks sclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# BOARD CLOCKS
+# spi_cs_n and phy_rx_dv are timed against a pad clock and also sampled by
+# the core through a synchroniser. Their budgets count from virtual copies
+# of the pad clocks at the pins (the *_board clocks), which clock no
+# register, and their asynchronous use from pins_async, a virtual clock of
+# no phase to any other, so that the two uses are constrained apart.
+create_clock -name sclk_board -period 30.3
+create_clock -name pins_async -period 8.0
+
 # TEST PINS
 # In the functional modes the board ties the test pins low, so the test
 # muxes pass the pad clocks and every flop takes its functional input.
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
+
+# The layout joins the last flop of each scan chain to its scan_out pad.
+# Nothing reads scan_out in these modes, so the pad inputs are held at 0,
+# which keeps the chain ends from being timed to the pins.
+set_case_analysis 0 [get_pins {u_pad_scan_out0/c2p u_pad_scan_out1/c2p u_pad_scan_out2/c2p u_pad_scan_out3/c2p}]

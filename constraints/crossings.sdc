@@ -43,3 +43,8 @@ set_false_path -hold -from [get_clocks sclk] -to [get_clocks clk_sys]
 # each domain; irq_n is sampled by the host at any time.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -to [get_ports irq_n]
+
+# The core's synchronisers take spi_cs_n and phy_rx_dv at any time; their
+# paths are bounded from pins_async like the crossings above.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pins_async] -to [get_clocks clk_sys]
+set_false_path -hold -from [get_clocks pins_async] -to [get_clocks clk_sys]

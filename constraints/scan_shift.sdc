@@ -23,19 +23,17 @@ set_output_delay -clock clk_sys -min 0.0 $scan_outputs
 set_output_delay -clock clk_sys -max 20.0 $scan_outputs
 
 # FUNCTIONAL PINS
-set functional_inputs [get_ports {phy_rxd[*] phy_rx_dv phy_rx_er spi_cs_n spi_io[*]}]
-set_input_delay -clock clk_sys -min 0.0 $functional_inputs
-set_input_delay -clock clk_sys -max 20.0 $functional_inputs
+# During shift the tester holds the functional inputs at their idle levels,
+# CS high and the rest low.
+set_case_analysis 1 [get_ports spi_cs_n]
+set_case_analysis 0 [get_ports {phy_rxd[*] phy_rx_dv phy_rx_er spi_io[*]}]
 
-set functional_outputs [get_ports {phy_txd[*] phy_tx_en spi_io[*] irq_n}]
+set functional_outputs [get_ports {phy_txd[*] phy_tx_en irq_n}]
 set_output_delay -clock clk_sys -min 0.0 $functional_outputs
 set_output_delay -clock clk_sys -max 20.0 $functional_outputs
 
-# While scan_en is high every flop takes its scan input, and the tester
-# strobes only scan_out. The functional pins carry the scan budget, and
-# their paths, which end or start at functional flop inputs and outputs,
-# are not timed.
-set_false_path -from $functional_inputs
+# The tester strobes only scan_out during shift, so the functional outputs
+# carry the scan budget but their paths from the chain flops are not timed.
 set_false_path -to $functional_outputs
 
 # rst_n reaches every reset pin through the synchronisers' bypass, and the

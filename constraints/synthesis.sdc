@@ -14,8 +14,3 @@ set_case_analysis 0 [get_pins {u_clocks.u_txmux.u_or/A u_clocks.u_rxmux.u_or/A}]
 # The pad's input and output halves of each spi_io pin join only outside
 # the chip; synthesis would otherwise time a path from the pin to itself.
 set_false_path -from [get_ports {spi_io[*]}] -to [get_ports {spi_io[*]}]
-
-# spi_cs_n reaches the core only at a synchroniser's first stage, with no
-# logic between, and its 25.3 ns input delay to SCLK would otherwise set the
-# core's aim.
-set_false_path -from [get_ports spi_cs_n] -to [get_clocks clk_sys]

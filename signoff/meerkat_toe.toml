@@ -1,5 +1,7 @@
 include = "signoff/meerkat_toe.limits.toml"
 design = "design.json"
+# Virtual copies of the pad clocks, which carry the budgets of the pins that the core also samples
+related_clocks = [["sclk_board", "sclk"], ["mii_rxclk_board", "mii_rxclk"], ["rmii_refclk_board", "rmii_refclk"]]
 
 [files]
 synth = "build/synth/meerkat_toe.v"
@@ -44,6 +46,12 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout puts between scan chain segments on different clock trees"
+
 # MEMORIES
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -86,8 +94,9 @@ reason = "the core's reset requests for each MAC domain, released there through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["spi_cs_n"]
-reason = "the CS pin, seen by the core only to clear its not-ready flag once CS is high"
+from = ["spi_cs_n", "phy_rx_dv"]
+to = ["u_core.u_host.u_cross.u_sync_cs.sync_q1", "u_core.u_mode_ctrl.u_sync_dv.sync_q1"]
+reason = "pins that the core samples: CS to clear its not-ready flag once CS is high, RX_DV to count frames that arrive while the receive MAC is held"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -147,6 +156,6 @@ reason = "core-side resets of the SPI shift logic: they assert at once, and the 
 # CROSSINGS, SCAN SHIFT
 [[crossing]]
 scheme = "other"
-from = ["phy_rxd", "phy_rx_dv", "phy_rx_er", "spi_io", "spi_cs_n", "rst_n"]
+from = ["rst_n"]
 modes = ["scan_shift"]
-reason = "during shift the tester holds the functional pins and rst_n, and every flop takes its scan input"
+reason = "in test mode rst_n passes the reset synchronisers, and the tester holds it high through shift"
