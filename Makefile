@@ -1,7 +1,7 @@
 # Meerkat-TOE build entry points. Stage rules live in mk/ and, for the tools
 # that the flow names, in tools/.
 
-SOCKETS ?= 16
+SOCKETS ?= 24
 THREADS ?= 8
 BUILD   ?= build
 

@@ -1,6 +1,6 @@
 // Meerkat-TOE chip: pad ring, clock and reset cells, and the socket engine core.
 module meerkat_toe #(
-  parameter int SOCKETS = 16
+  parameter int SOCKETS = 24
 ) (
   // WEST, PHY
   output wire [3:0] phy_txd,

@@ -2,7 +2,7 @@
 module toe_core
   import toe_pkg::*;
 #(
-  parameter int SOCKETS = 16
+  parameter int SOCKETS = 24
 ) (
   input  logic       clk_sys,
   input  logic       mac_rx_clk,
