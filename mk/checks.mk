@@ -109,7 +109,9 @@ check-tm2:
 	$(call verdict,$(CHECKS_DIR)/tm2.txt)
 
 # STITCHED NETLIST
-# Written from the layout for the scan shift simulation
+# Written afresh from the layout for the scan shift simulation, since
+# CHECK_DEF may name another layout than the last run's
+.PHONY: $(CHECKS_DIR)/stitched.v
 $(CHECKS_DIR)/stitched.v: $(CHECK_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) CHECK_NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $(CHECKS_DIR)/stitched.log 2>&1 \

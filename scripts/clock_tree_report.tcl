@@ -24,7 +24,7 @@ foreach net [sta::find_all_clk_nets] {
 set unbuilt [lsort -integer -decreasing -index 1 $unbuilt]
 if {[llength $unbuilt] > 0} {
   lassign [lindex $unbuilt 0] net loads
-  lappend failures "trees not built: [llength $unbuilt] clock nets drive more than $max_fanout sinks ($net drives $loads)"
+  lappend failures "trees not built or incomplete: [llength $unbuilt] clock nets drive more than $max_fanout sinks ($net drives $loads)"
 }
 
 # ACTIVE EDGE OF EACH SINK KIND
