@@ -60,3 +60,17 @@ bench: $(BENCH_EXE)
 	  done; \
 	  echo "bench: $$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
+
+# Two chips back to back, outside the sign-off bench since that one has one chip
+PAIR_EXE := $(BENCH_DIR)/pair/Vpair_tb
+
+$(PAIR_EXE): $(BENCH_RTL) $(BENCH_FILES) tb/pair_tb.sv
+	@mkdir -p $(BENCH_DIR)/pair
+	$(VERILATOR) $(subst $(BENCH_TOP),pair_tb,$(BENCH_VFLAGS)) -Mdir $(BENCH_DIR)/pair \
+	  $(KIT_MODELS) $(BENCH_RTL) $(filter-out tb/tests_pkg.sv tb/meerkat_toe_tb.sv,$(BENCH_FILES)) tb/pair_tb.sv \
+	  > $(BENCH_DIR)/pair/build.log 2>&1 || { tail -30 $(BENCH_DIR)/pair/build.log; exit 1; }
+
+test-pair: $(PAIR_EXE)
+	@$(PAIR_EXE) +verilator+quiet > $(BENCH_DIR)/pair/run.log 2>&1; \
+	  grep -v "Verilog \$$finish" $(BENCH_DIR)/pair/run.log | tail -n 3; \
+	  test "$$(grep -v 'Verilog \$$finish' $(BENCH_DIR)/pair/run.log | tail -n 1)" = "BENCH PASS"

@@ -148,7 +148,7 @@ package bench_pkg;
       $display("[%0.3f us] %s: %0d checks, %0d misses", $realtime / 1us, test_name, checks, fails.size());
       if (fails.size() == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %s: %s", test_name, fails[0]);
-      $finish;
+      $finish(0);
     endtask
 
     // WATCHDOG
@@ -646,6 +646,19 @@ package bench_pkg;
         #5us;
       end
       compare_streams(s, peer, 1'b1);
+      if (host_rx[s].size() < peer.tx_data.size() || peer.rx_data.size() < host_tx[s].size()) note_counters();
+    endtask
+
+    // Counters for the record of a miss
+    task automatic note_counters();
+      string text;
+      text = "counters:";
+      for (int at = 'h40; at <= 'h70; at += 4) begin
+        int value;
+        counter(24'(at), value);
+        text = {text, $sformatf(" %02h=%0d", at, value)};
+      end
+      note(text);
     endtask
 
     // Passive open: the socket listens and the peer connects

@@ -156,6 +156,7 @@ package tests_pkg;
       check(state == ST_CLOSED, $sformatf("ABORT in LISTEN leaves state %0d", state));
 
       // CLOSE, HOST FIRST: FIN_WAIT_1, FIN_WAIT_2, TIME_WAIT, CLOSED
+      sreg_write(0, S_TIMERS, {16'd40, 16'd0});
       clear_flags(0);
       command(0, CMD_CLOSE);
       wait_peer_state(a, P_CLOSE_WAIT, 100us);
@@ -163,7 +164,7 @@ package tests_pkg;
       a.close($realtime);
       expect_state(0, ST_TIME_WAIT, 50us, "peer FIN after host close");
       expect_flag(0, F_PEER_CLOSED, "peer FIN");
-      expect_state(0, ST_CLOSED, 2500us, "TIME_WAIT of four timeouts");
+      expect_state(0, ST_CLOSED, 400us, "TIME_WAIT of four timeouts");
       check(a.state == P_CLOSED, $sformatf("client-a left in %s", a.state.name()));
 
       // CLOSE, PEER FIRST: CLOSE_WAIT, LAST_ACK, CLOSED
@@ -353,7 +354,7 @@ package tests_pkg;
       check(value == 0, $sformatf("RX_TCP_ERRORS reads %0d", value));
       counter(CNT_RX_FRAMES, value);
       check(value == phy.rx_sent % 65536, $sformatf("RX_FRAMES reads %0d, the PHY sent %0d", value, phy.rx_sent));
-      #20us;
+      wait_line_quiet(30us);
       counter(CNT_TX_FRAMES, value);
       check(value == phy.tx_count % 65536, $sformatf("TX_FRAMES reads %0d, the line carried %0d", value, phy.tx_count));
     endtask
@@ -1049,6 +1050,402 @@ package tests_pkg;
       drain(0, slow_client, 800us);
     endtask
 
+    // The peer stops, and its frames not yet on the line are dropped
+    function void silence(input tcp_peer peer);
+      peer.silent = 1'b1;
+      peer.outbox.delete();
+      phy.flush();
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // resets: each reset alone in traffic, the first access after each, all together
+    // ---------------------------------------------------------------------------
+    // Time from CS fall to CS rise of a 4-byte register write
+    function realtime write_duration();
+      return host.cs_lead + 15.0 * 2.0 * host.half_period + host.cs_lag;
+    endfunction
+
+    // Writes RESET so that CS rises at the given time
+    task automatic reset_at(input logic [2:0] which, input realtime cs_rise);
+      realtime start;
+      start = cs_rise - write_duration();
+      if (start > $realtime) #(start - $realtime);
+      else fail($sformatf("reset write for %0.3f us started late", cs_rise / 1us));
+      reg_write(REG_RESET, {29'h0, which});
+    endtask
+
+    // Earliest time at which the spec has every soft reset over, from the CS rise
+    function realtime reset_end_after(input realtime cs_rise);
+      return cs_rise + (10 + 256) * period_ns * 1ns;
+    endfunction
+
+    // End of the frame now starting on the line
+    function realtime frame_end_of(input int length);
+      return phy.rx_start_times[phy.rx_start_times.size() - 1]
+           + real'(2 * (8 + length + 4)) * phy.mii_rx_period;
+    endfunction
+
+    task automatic wait_long_frame(input int length);
+      int seen;
+      seen = phy.rx_start_times.size();
+      while (!(phy.rx_busy && phy.rx_length == length && phy.rx_start_times.size() > seen)) #(20ns);
+    endtask
+
+    task automatic wait_line_quiet(input realtime quiet);
+      realtime start;
+      start = $realtime;
+      while ($realtime - start < quiet) begin
+        if (phy.rx_busy || phy.tx_busy || phy.rx_queue.size() > 0) start = $realtime;
+        #(100ns);
+      end
+    endtask
+
+    // An echo whose preamble starts in the first MAC clock cycles after a reset
+    task automatic echo_after_reset(input realtime cs_rise, input int sequence_number, input string what);
+      packet request;
+      int replies;
+      replies = icmp_replies.size();
+      request = echo_request(host_mac(9), 32'h0A00_0063, sequence_number, 18);
+      phy.send_at(request.build(), reset_end_after(cs_rise) + 3 * phy.mii_rx_period);
+      wait_replies(replies + 1, 60us);
+      check(icmp_replies.size() == replies + 1, $sformatf("%s: no answer to a frame in the first cycles after", what));
+      if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], request);
+    endtask
+
+    task automatic test_resets();
+      tcp_peer stream_peer;
+      tcp_peer second;
+      tcp_peer third;
+      int drops_before;
+      int value;
+      logic [31:0] word;
+      realtime cs_rise;
+      int frames_before;
+      watchdog_limit = 4ms;
+      bring_up(1);
+      add_arp_host(32'h0A00_0063, host_mac(9));
+
+      stream_peer = add_peer("stream", 32'h0A00_000A, 16'd46000, 16'd130, 0);
+      stream_peer.rto = 300us;
+      socket_setup(0, 16'd130, 0, 8, 16, 2, 400);
+      open_passive(0, stream_peer);
+      stream(stream_peer, 3 * 1460, 101);
+      host_send(0, pattern(102, 0, 1000));
+
+      // MAC RECEIVE RESET 1 US AFTER A MAXIMUM FRAME, THE NEXT ON THE LINE (S3)
+      counter(CNT_RX_RESET_DROPS, drops_before);
+      wait_long_frame(1514);
+      cs_rise = frame_end_of(1514) + 1us;
+      reset_at(3'b100, cs_rise);
+      spi_read(REG_ID, 4, data_scratch, status_scratch);
+      check(status_scratch == 8'hA5, "SPI access right after a MAC receive reset refused");
+      #3us;
+      counter(CNT_RX_RESET_DROPS, value);
+      check(value == drops_before + 2, $sformatf("MAC receive reset with one frame in the parser and one on the line: RX_RESET_DROPS moved by %0d, expected 2",
+                                                 value - drops_before));
+      drain(0, stream_peer, 1500us);
+
+      // A FRAME IN THE FIRST CYCLES AFTER A MAC RECEIVE RESET
+      wait_line_quiet(2us);
+      counter(CNT_RX_RESET_DROPS, drops_before);
+      cs_rise = $realtime + write_duration() + 100ns;
+      fork
+        echo_after_reset(cs_rise, 61, "MAC receive reset");
+      join_none
+      reset_at(3'b100, cs_rise);
+      #80us;
+      counter(CNT_RX_RESET_DROPS, value);
+      check(value == drops_before, $sformatf("a MAC receive reset on a quiet line counted %0d drops", value - drops_before));
+
+      // MAC TRANSMIT RESET IN A MAXIMUM FRAME
+      phy.tolerate_cuts = 1'b1;
+      frames_before = phy.cut_frames;
+      host_send(0, pattern(102, 1000, 1460));
+      while (!phy.tx_busy) #(20ns);
+      #20us;
+      reg_write(REG_RESET, 32'h2);
+      spi_read(REG_ID, 4, data_scratch, status_scratch);
+      check(status_scratch == 8'hA5, "SPI access right after a MAC transmit reset refused");
+      #10us;
+      phy.tolerate_cuts = 1'b0;
+      check(phy.cut_frames == frames_before + 1, $sformatf("%0d frames cut by a MAC transmit reset in a frame", phy.cut_frames - frames_before));
+      stream(stream_peer, 1000, 101);
+      drain(0, stream_peer, 1000us);
+
+      // CORE RESET IN TRAFFIC: NOTHING STALE AFTER IT (S4)
+      stream(stream_peer, 2 * 1460, 101);
+      host_send(0, pattern(102, 2460, 1200));
+      wait_long_frame(1514);
+      #30us;
+      phy.tolerate_cuts = 1'b1;
+      silence(stream_peer);
+      reg_write(REG_RESET, 32'h1);
+      cs_rise = $realtime;
+      status_poll(20us, status_scratch);
+      check(status_scratch == 8'hA5, "STATUS never reads A5 after a core reset in traffic");
+      wait_line_quiet(1us);
+      phy.tolerate_cuts = 1'b0;
+      frames_before = phy.tx_count;
+      reg_read(REG_IP, word);
+      check(word == chip_ip, $sformatf("IP reads %08h after a core reset", word));
+      reg_read(REG_TICK_DIV, word);
+      check(word == 32'(tick_div), $sformatf("TICK_DIV reads %0d after a core reset", word));
+      counter(CNT_RX_FRAMES, value);
+      check(value > 0, "RX_FRAMES cleared by a core reset");
+      reg_read(REG_IRQ_STATUS, word);
+      check(word[1], $sformatf("IRQ_STATUS %08h lacks the core reset bit", word));
+      socket_state(0, value);
+      check(value == ST_CLOSED, $sformatf("socket 0 in state %0d after a core reset", value));
+      #60us;
+      check(phy.tx_count == frames_before, $sformatf("%0d frames sent after a core reset with no socket open", phy.tx_count - frames_before));
+      for (int i = frames_before; i < phy.tx_count && i < phy.tx_start_times.size(); i++) begin
+        note($sformatf("frame %0d left at %0.3f us, %0.3f us after the reset write", i, phy.tx_start_times[i] / 1us,
+                       (phy.tx_start_times[i] - cs_rise) / 1us));
+      end
+
+      // A FRAME IN THE FIRST CYCLES AFTER A CORE RESET
+      wait_line_quiet(2us);
+      cs_rise = $realtime + write_duration() + 100ns;
+      fork
+        echo_after_reset(cs_rise, 62, "core reset");
+      join_none
+      reset_at(3'b001, cs_rise);
+      #80us;
+
+      // A NEW CONNECTION AFTER THE CORE RESET
+      second = add_peer("second", 32'h0A00_000B, 16'd46001, 16'd131, 1);
+      socket_setup(1, 16'd131, 16, 4, 20, 2, 400);
+      open_passive(1, second);
+      stream(second, 1500, 103);
+      host_send(1, pattern(104, 0, 1000));
+      drain(1, second, 600us);
+      check(stream_peer.segments_in == stream_peer.segment_times.size(), "stale segment");
+
+      // ALL THREE SOFT RESETS TOGETHER IN TRAFFIC
+      stream(second, 1500, 103);
+      host_send(1, pattern(104, 1000, 1000));
+      #40us;
+      phy.tolerate_cuts = 1'b1;
+      silence(second);
+      frames_before = second.segments_in;
+      reg_write(REG_RESET, 32'h7);
+      status_poll(20us, status_scratch);
+      check(status_scratch == 8'hA5, "STATUS never reads A5 after all three resets");
+      wait_line_quiet(1us);
+      phy.tolerate_cuts = 1'b0;
+      socket_state(1, value);
+      check(value == ST_CLOSED, $sformatf("socket 1 in state %0d after all three resets", value));
+      #20us;
+      check(second.segments_in <= frames_before + 1, "segments after all three resets");
+      third = add_peer("third", 32'h0A00_000C, 16'd46002, 16'd132, 2);
+      socket_setup(2, 16'd132, 0, 4, 4, 2, 400);
+      open_passive(2, third);
+      stream(third, 1500, 105);
+      host_send(2, pattern(106, 0, 800));
+      drain(2, third, 400us);
+
+      // RST_N AT ITS MINIMUM LENGTH IN TRAFFIC, THEN DURING A SOFT RESET
+      stream(third, 1500, 105);
+      #30us;
+      silence(third);
+      phy.tolerate_cuts = 1'b1;
+      pin_reset(2us);
+      wait_ready_after_pin_reset();
+      phy.tolerate_cuts = 1'b0;
+      reg_read(REG_IP, word);
+      check(word == 32'h0, $sformatf("IP reads %08h after rst_n", word));
+      reg_read(REG_TICK_DIV, word);
+      check(word == 32'd125000, $sformatf("TICK_DIV reads %0d after rst_n", word));
+      reg_read(REG_IRQ_STATUS, word);
+      check(word == 32'h2, $sformatf("IRQ_STATUS reads %08h after rst_n", word));
+      counter(CNT_RX_FRAMES, value);
+      check(value == 0, $sformatf("RX_FRAMES reads %0d after rst_n", value));
+      wait_line_quiet(2us);
+      frames_before = phy.tx_count;
+      begin
+        packet request;
+        int sent;
+        sent = phy.rx_sent;
+        request = echo_request(host_mac(9), 32'h0A00_0063, 63, 18);
+        wire_send(request);
+        while (phy.rx_sent == sent) #(1us);
+      end
+      #20us;
+      check(phy.tx_count == frames_before, "a frame left with no interface applied after rst_n");
+      counter(CNT_RX_RESET_DROPS, value);
+      check(value == 0, $sformatf("RX_RESET_DROPS reads %0d with no interface applied", value));
+      phy.tolerate_cuts = 1'b1;
+      reg_write(REG_RESET, 32'h1);
+      #1us;
+      pin_reset(2us);
+      wait_ready_after_pin_reset();
+      phy.tolerate_cuts = 1'b0;
+      configure_chip(1, 1'b0, 125);
+      begin
+        packet request;
+        int replies;
+        replies = icmp_replies.size();
+        request = echo_request(host_mac(9), 32'h0A00_0063, 64, 30);
+        wire_send(request);
+        wait_replies(replies + 1, 60us);
+        check(icmp_replies.size() == replies + 1, "no echo reply after rst_n during a soft reset");
+      end
+    endtask
+
+    bytes_t data_scratch;
+    logic [7:0] status_scratch;
+
+    // ---------------------------------------------------------------------------
+    // reset_sweep: rst_n stepped over the crossings of SPI write, receive and transmit
+    // ---------------------------------------------------------------------------
+    task automatic pin_reset_at(input realtime start, input realtime length);
+      if (start > $realtime) #(start - $realtime);
+      drive.rst_n = 1'b0;
+      #(length);
+      drive.rst_n = 1'b1;
+    endtask
+
+    task automatic test_reset_sweep();
+      logic [31:0] word;
+      int value;
+      int replies;
+      packet request;
+      realtime last_edge;
+      realtime frame_end;
+      watchdog_limit = 4ms;
+      bring_up(1);
+
+      // SPI WRITE HAND-OFF: rst_n from the last SCLK edge of a write, 2 ns steps
+      for (int step = 0; step < 20; step++) begin
+        last_edge = $realtime + 50ns + host.cs_lead + 15.0 * 2.0 * host.half_period;
+        if (host.last_cs_rise + host.cs_high > $realtime) last_edge += host.last_cs_rise + host.cs_high - $realtime;
+        fork
+          pin_reset_at(last_edge + step * 2ns, 2us);
+        join_none
+        #50ns;
+        reg_write(REG_NETMASK, 32'hFFFF_0000 | 32'(step));
+        while (drive.rst_n == 1'b1) #(1ns);
+        while (drive.rst_n == 1'b0) #(1ns);
+        wait_ready_after_pin_reset();
+        reg_read(REG_NETMASK, word);
+        check(word == 32'h0, $sformatf("NETMASK reads %08h after rst_n %0d ns past the last edge of its write", word, 2 * step));
+        reg_read(REG_IP, word);
+        check(word == 32'h0, $sformatf("IP reads %08h after rst_n in a write to NETMASK", word));
+      end
+
+      // RECEIVE CROSSING: rst_n from the end of a frame, one MII clock a step
+      for (int step = 0; step < 10; step++) begin
+        configure_chip(1, 1'b0, 125);
+        wait_line_quiet(1us);
+        request = echo_request(host_mac(9), 32'h0A00_0063, 100 + step, 18);
+        wire_send(request);
+        while (!phy.rx_busy) #(10ns);
+        frame_end = frame_end_of(60);
+        pin_reset_at(frame_end + step * phy.mii_rx_period, 2us);
+        wait_ready_after_pin_reset();
+        configure_chip(1, 1'b0, 125);
+        counter(CNT_RX_FRAMES, value);
+        check(value == 0, $sformatf("RX_FRAMES reads %0d after rst_n %0d MII clocks past a frame end", value, step));
+        replies = icmp_replies.size();
+        request = echo_request(host_mac(9), 32'h0A00_0063, 200 + step, 18);
+        wire_send(request);
+        wait_replies(replies + 1, 40us);
+        check(icmp_replies.size() == replies + 1, $sformatf("%0d replies after rst_n %0d MII clocks past a frame end",
+                                                            icmp_replies.size() - replies, step));
+        if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], request);
+        counter(CNT_RX_FRAMES, value);
+        check(value == 1, $sformatf("RX_FRAMES reads %0d after one frame", value));
+      end
+
+      // TRANSMIT CROSSING: rst_n while an echo reply is built and handed to the MAC, 80 ns steps
+      for (int step = 0; step < 10; step++) begin
+        int frames_before;
+        wait_line_quiet(1us);
+        request = echo_request(host_mac(9), 32'h0A00_0063, 300 + step, 18);
+        wire_send(request);
+        while (!phy.rx_busy) #(10ns);
+        frame_end = frame_end_of(60);
+        phy.tolerate_cuts = 1'b1;
+        pin_reset_at(frame_end + 200ns + step * 80ns, 2us);
+        frames_before = phy.tx_count;
+        wait_ready_after_pin_reset();
+        phy.tolerate_cuts = 1'b0;
+        configure_chip(1, 1'b0, 125);
+        #20us;
+        check(phy.tx_count == frames_before, $sformatf("%0d frames sent after rst_n in a reply, %0d ns past the request",
+                                                       phy.tx_count - frames_before, 200 + 80 * step));
+        replies = icmp_replies.size();
+        request = echo_request(host_mac(9), 32'h0A00_0063, 400 + step, 18);
+        wire_send(request);
+        wait_replies(replies + 1, 40us);
+        check(icmp_replies.size() == replies + 1, $sformatf("%0d replies after rst_n in a reply", icmp_replies.size() - replies));
+        if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], request);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // mode_switch: MII and RMII in turn under traffic, a frame cut at each switch
+    // ---------------------------------------------------------------------------
+    task automatic test_mode_switch();
+      tcp_peer mover;
+      int value;
+      int frames;
+      int switch_drops;
+      logic [31:0] word;
+      realtime cs_rise;
+      watchdog_limit = 4ms;
+      bring_up(1);
+      phy.mii_clocks_on = 1'b1;
+      phy.rmii_clock_on = 1'b1;
+      reg_write(REG_IRQ_STATUS, 32'h7);
+
+      mover = add_peer("mover", 32'h0A00_000A, 16'd47000, 16'd140, 0);
+      mover.rto = 600us;
+      socket_setup(0, 16'd140, 0, 16, 16, 4, 400);
+      open_passive(0, mover);
+      stream(mover, 2 * 1460, 111);
+      host_send(0, pattern(112, 0, 1500));
+
+      for (int k = 0; k < 4; k++) begin
+        int mode;
+        mode = (k % 2 == 0) ? 2 : 1;
+        wait_long_frame(1514);
+        #10us;
+        // the PHY finishes the frame on the old interface and sends the next on the new one
+        reg_write(REG_CONTROL, 32'(mode));
+        cs_rise = $realtime;
+        do begin
+          #2us;
+          reg_read(REG_STATUS, word);
+        end while ((word[1] || word[2] != (mode == 2)) && $realtime - cs_rise < 700us);
+        check(!word[1] && word[2] == (mode == 2), $sformatf("switch %0d not done: STATUS %08h", k, word));
+        note($sformatf("switch %0d to %s took %0.1f us", k, mode == 2 ? "RMII" : "MII", ($realtime - cs_rise) / 1us));
+        phy.rmii = (mode == 2);
+        foreach (phy.tx_start_times[i]) begin
+          check(phy.tx_start_times[i] < cs_rise + 1us || phy.tx_start_times[i] > $realtime - 2us,
+                $sformatf("a frame started %0.2f us into switch %0d", (phy.tx_start_times[i] - cs_rise) / 1us, k));
+        end
+        reg_read(REG_IRQ_STATUS, word);
+        check(word[2], $sformatf("IRQ_STATUS %08h lacks the switch bit after switch %0d", word, k));
+        reg_write(REG_IRQ_STATUS, 32'h4);
+        stream(mover, 2 * 1460, 111);
+        host_send(0, pattern(112, 1500 + 800 * k, 800));
+        #50us;
+      end
+
+      drain(0, mover, 1500us);
+      counter(CNT_RX_SWITCH_DROPS, switch_drops);
+      counter(CNT_RX_FRAMES, frames);
+      note($sformatf("%0d frames sent to the chip, RX_FRAMES %0d, RX_SWITCH_DROPS %0d", phy.rx_sent, frames, switch_drops));
+      check(switch_drops >= 4, $sformatf("RX_SWITCH_DROPS reads %0d after four switches that each cut a frame", switch_drops));
+      check(frames + switch_drops == phy.rx_sent, $sformatf("%0d frames sent, %0d received and %0d counted as switch drops",
+                                                            phy.rx_sent, frames, switch_drops));
+      counter(CNT_RX_FCS_ERRORS, value);
+      check(value == 0, $sformatf("RX_FCS_ERRORS reads %0d after the switches", value));
+      counter(CNT_RX_RESET_DROPS, value);
+      check(value == 0, $sformatf("RX_RESET_DROPS reads %0d after the switches", value));
+    endtask
+
     // ---------------------------------------------------------------------------
     // DISPATCH
     // ---------------------------------------------------------------------------
@@ -1063,6 +1460,9 @@ package tests_pkg;
         "review_rx": test_review_rx();
         "review_spi": test_review_spi();
         "speed10": test_speed10();
+        "resets": test_resets();
+        "reset_sweep": test_reset_sweep();
+        "mode_switch": test_mode_switch();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask

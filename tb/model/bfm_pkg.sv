@@ -169,6 +169,7 @@ package bfm_pkg;
     int rx_gap_bytes[$];
     bit rx_bad_fcs[$];
     int rx_error_at[$];
+    realtime rx_start_at[$];                // 0 for as soon as the gap allows
     int rx_sent = 0;
     bit rx_busy = 1'b0;
     bit rx_in_rmii = 1'b0;
@@ -246,6 +247,22 @@ package bfm_pkg;
       rx_gap_bytes.push_back(gap_bytes < 12 ? 12 : gap_bytes);
       rx_bad_fcs.push_back(bad_fcs);
       rx_error_at.push_back(error_at);
+      rx_start_at.push_back(0);
+    endfunction
+
+    // A frame whose first preamble symbol goes out at the first symbol edge from start
+    function void send_at(input bytes_t frame, input realtime start);
+      send(frame);
+      rx_start_at[rx_start_at.size() - 1] = start;
+    endfunction
+
+    // Drops the frames not yet started
+    function void flush();
+      rx_queue.delete();
+      rx_gap_bytes.delete();
+      rx_bad_fcs.delete();
+      rx_error_at.delete();
+      rx_start_at.delete();
     endfunction
 
     function int rx_pending();
@@ -270,6 +287,7 @@ package bfm_pkg;
         int gap;
         int error_at;
         bit in_rmii;
+        realtime start_at;
 
         while (rx_queue.size() == 0) #(40ns);
         in_rmii = rmii;
@@ -279,11 +297,16 @@ package bfm_pkg;
         error_at = rx_error_at.pop_front();
         fcs = eth_fcs(frame, 0, frame.size());
         if (rx_bad_fcs.pop_front()) fcs ^= 32'h0000_0100;
+        start_at = rx_start_at.pop_front();
         rx_busy = 1'b1;
         rx_length = frame.size();
 
         // idle gap in symbols of the interface; the symbol that ends the last frame is its first
-        repeat (gap * (in_rmii ? 4 : 2) - (rx_sent > 0 ? 1 : 0)) rx_symbol_wait(in_rmii);
+        if (start_at > 0) begin
+          if (start_at > $realtime) #(start_at - $realtime);
+        end else begin
+          repeat (gap * (in_rmii ? 4 : 2) - (rx_sent > 0 ? 1 : 0)) rx_symbol_wait(in_rmii);
+        end
 
         for (int i = 0; i < 7; i++) line.push_back(8'h55);
         line.push_back(8'hD5);
