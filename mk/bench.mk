@@ -46,7 +46,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_EXE)
 	@start=$$(date +%s.%N); \
 	  $(BENCH_EXE) +verilator+quiet +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/runs/$*.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  last=$$(tail -n 1 $(BENCH_DIR)/runs/$*.log); \
+	  last=$$(grep -v 'Verilog \$$finish' $(BENCH_DIR)/runs/$*.log | tail -n 1); \
 	  printf '%-14s %6.1f s  %s\n' $* $$(echo "$$end - $$start" | bc) "$$last"; \
 	  grep -q "BENCH FAIL" $(BENCH_DIR)/runs/$*.log && exit 1; \
 	  test "$$last" = "BENCH PASS"

@@ -237,6 +237,7 @@ package bench_pkg;
     task automatic pin_reset(input realtime length);
       drive.rst_n = 1'b0;
       #(length);
+      phy.watching = 1'b1;
       drive.rst_n = 1'b1;
     endtask
 

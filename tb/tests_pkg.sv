@@ -131,6 +131,18 @@ package tests_pkg;
       check(b.chip_mss == 512, $sformatf("SYN carries MSS %0d", b.chip_mss));
       sreg_read(1, S_PEER_MAC_HI, value);
       check(value == b.mac[47:16], $sformatf("ARP fills PEER_MAC_HI %08h", value));
+
+      // a repeated SYN-ACK matches the socket exactly and must not draw a RST
+      begin
+        packet again;
+        again = craft(b, TCP_SYN | TCP_ACK, b.iss, b.irs + 1);
+        again.mss_option = 1460;
+        wire_send(again);
+        #30us;
+        check(b.resets_in == 0, "a repeated SYN-ACK to an established socket drew a RST");
+        socket_state(1, state);
+        check(state == ST_ESTABLISHED, $sformatf("a repeated SYN-ACK left socket 1 in state %0d", state));
+      end
       stream(b, 1500, 3);
       host_send(1, pattern(4, 0, 1800));
       drain(1, b, 1500us);
@@ -708,6 +720,18 @@ package tests_pkg;
       full.segment_size = 341;
       socket_setup(0, 16'd100, 0, 1, 1, 1, 400);
       open_passive(0, full);
+
+      // a segment inside the window but past RCV_NXT is not taken
+      p = craft(full, TCP_ACK | TCP_PSH, full.iss + 1 + 5, full.rcv_nxt, 10, 60);
+      count = full.segments_in;
+      full.snd_max = full.iss + 1 + 15;
+      wire_send(p);
+      wait_segment(full, count + 1, 80us);
+      check(full.last_in != null && full.last_in.ack == full.iss + 1,
+            $sformatf("out-of-order segment answered with %s", full.last_in == null ? "nothing" : full.last_in.text()));
+      expect_rx_wr_ptr(0, 0, "out-of-order segment");
+      full.snd_max = full.iss + 1;
+
       stream(full, 1023, 61);
       wait_acked(full, 1023, 200us);
       expect_rx_wr_ptr(0, 1023, "1023 bytes in");

@@ -185,6 +185,7 @@ package bfm_pkg;
     bit tx_busy = 1'b0;
     int tx_min_gap_bits = 1 << 30;
     bit tolerate_cuts = 1'b0;               // a reset may cut a frame on the line
+    bit watching = 1'b0;                    // set once a reset has defined the outputs
     int cut_frames = 0;
     string errors[$];
     bit rx_abort = 1'b0;                    // ends the frame on the line at once
@@ -376,6 +377,13 @@ package bfm_pkg;
         if (!tx_busy) in_rmii = rmii;
         if (in_rmii) @(negedge sense.rmii_refclk);
         else @(negedge sense.mii_txclk);
+
+        // outputs mean nothing until a reset has acted on them
+        if (!watching) begin
+          tx_busy = 1'b0;
+          idle_symbols = 1 << 20;
+          continue;
+        end
 
         if (in_rmii && sense.phy_txd[3:2] != 2'b00) errors.push_back("RMII TXD[3:2] driven high");
 
