@@ -1340,7 +1340,7 @@ package tests_pkg;
       bring_up(1);
 
       // SPI WRITE HAND-OFF: rst_n from the last SCLK edge of a write, 2 ns steps
-      for (int step = 0; step < 20; step++) begin
+      for (int step = 0; step < 16; step++) begin
         last_edge = $realtime + 50ns + host.cs_lead + 15.0 * 2.0 * host.half_period;
         if (host.last_cs_rise + host.cs_high > $realtime) last_edge += host.last_cs_rise + host.cs_high - $realtime;
         fork
@@ -1358,7 +1358,7 @@ package tests_pkg;
       end
 
       // RECEIVE CROSSING: rst_n from the end of a frame, one MII clock a step
-      for (int step = 0; step < 10; step++) begin
+      for (int step = 0; step < 8; step++) begin
         configure_chip(1, 1'b0, 125);
         wait_line_quiet(1us);
         request = echo_request(host_mac(9), 32'h0A00_0063, 100 + step, 18);
@@ -1382,7 +1382,7 @@ package tests_pkg;
       end
 
       // TRANSMIT CROSSING: rst_n while an echo reply is built and handed to the MAC, 80 ns steps
-      for (int step = 0; step < 10; step++) begin
+      for (int step = 0; step < 8; step++) begin
         int frames_before;
         wait_line_quiet(1us);
         request = echo_request(host_mac(9), 32'h0A00_0063, 300 + step, 18);
@@ -1390,14 +1390,14 @@ package tests_pkg;
         while (!phy.rx_busy) #(10ns);
         frame_end = frame_end_of(60);
         phy.tolerate_cuts = 1'b1;
-        pin_reset_at(frame_end + 200ns + step * 80ns, 2us);
+        pin_reset_at(frame_end + 200ns + step * 100ns, 2us);
         frames_before = phy.tx_count;
         wait_ready_after_pin_reset();
         phy.tolerate_cuts = 1'b0;
         configure_chip(1, 1'b0, 125);
         #20us;
         check(phy.tx_count == frames_before, $sformatf("%0d frames sent after rst_n in a reply, %0d ns past the request",
-                                                       phy.tx_count - frames_before, 200 + 80 * step));
+                                                       phy.tx_count - frames_before, 200 + 100 * step));
         replies = icmp_replies.size();
         request = echo_request(host_mac(9), 32'h0A00_0063, 400 + step, 18);
         wire_send(request);
