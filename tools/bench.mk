@@ -1,12 +1,12 @@
 # FOUR-STATE BENCH RUN
 # One run of the top-level testbench in poppy, four states from a seeded
-# start: make bench-poppy RUN=tcp. The file lists come from mk/bench.mk.
+# start: make bench-four-state RUN=tcp. The file lists come from mk/bench.mk.
 POPPY      ?= poppy
 RUN        ?= speed10
 POPPY_SEED ?= 1
 
-.PHONY: bench-poppy
-bench-poppy:
+.PHONY: bench-four-state
+bench-four-state:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
 	@$(POPPY) sim -DFUNCTIONAL --timescale 1ns/1ps -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) \
