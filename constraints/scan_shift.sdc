@@ -18,6 +18,13 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay -clock clk_sys -min 0.0 $scan_inputs
 set_input_delay -clock clk_sys -max 20.0 $scan_inputs
 
+# The tester sets scan_en a whole cycle ahead of the first shift edge and
+# holds it through shift, so the falling-edge flops at the heads of the
+# chains first use it at the falling edge a cycle after the rising edge
+# that launches it, not half a cycle after.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -fall_to [get_clocks clk_sys]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -fall_to [get_clocks clk_sys]
+
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay -clock clk_sys -min 0.0 $scan_outputs
 set_output_delay -clock clk_sys -max 20.0 $scan_outputs
