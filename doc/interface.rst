@@ -343,13 +343,18 @@ only those bytes. A 6-byte write at ``10`` sets the local MAC address in wire
 order.
 
 ``phy_mode`` selects the PHY interface. A change starts the switch sequence:
-the core stops transmitting, lets ``mac_tx`` finish its frame, stops
-``mac_rx`` (a frame cut there is counted in ``RX_SWITCH_DROPS``), lets the
-parser empty both staging buffers, holds both MAC domains in reset, switches
-the clock muxes, and releases them. ``STATUS[1]`` is set from the write until
-the new interface runs, and ``IRQ_STATUS[2]`` is set when it clears. After
-``rst_n`` the interface is none, so no frame moves until the host selects
-one. ``speed_10`` takes effect with the next switch or MAC reset.
+the core starts no new transmit frame, lets ``mac_tx`` send every frame that
+is already in the transmit ring, stops ``mac_rx`` (a frame cut there is
+counted in ``RX_SWITCH_DROPS``), lets the parser empty both staging buffers,
+holds both MAC domains in reset, switches the clock muxes, and releases them.
+Frames therefore still leave on the old interface after the write, for as
+long as the ring takes to empty (up to 2 KB of frames). ``STATUS[1]`` is set
+from the write until the new interface runs, and ``IRQ_STATUS[2]`` is set when
+it clears. After ``rst_n`` the interface is none, so no frame moves until the
+host selects one. ``speed_10`` takes effect while both MAC domains are held in
+reset together: in the next switch, core-engine reset, or reset of both MAC
+domains by one ``RESET`` write. A reset of one MAC domain alone keeps the
+speed.
 
 The timer tick is the unit of every socket timer. ``TICK_DIV`` of 125000 gives
 1 ms. A testbench may use a small value to shorten timeouts. 0 is treated as 1.
