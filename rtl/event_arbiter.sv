@@ -19,20 +19,21 @@ module event_arbiter
   input  sock_event_t ev_timer,
   input  logic ev_timer_valid,
   output logic ev_timer_ready,
-  input  logic [2:0] update_valid,          // sockets still being updated: bus, record, descriptor
-  input  logic [2:0][SOCK_W-1:0] update_socket,
+  input  logic [3:0] update_valid,          // sockets still being updated: bus and descriptor stages
+  input  logic [3:0][SOCK_W-1:0] update_socket,
   input  logic read_hold,                   // the state read port serves the host this cycle
   input  logic parser_read,                 // the segment's checks read its socket in time
   output logic grant,                       // an event is taken this cycle
   output logic [SOCK_W-1:0] grant_socket,
   output logic bus_valid,
-  output sock_event_t bus_ev
+  output sock_event_t bus_ev,
+  output logic [EV_ARP_FAIL:EV_RX_SEG] bus_kind  // bus_ev.kind as one bit each
 );
 
   // HOLDS
   // A source waits while its socket is still being updated, so that the
   // state read with its event and its checks are settled. The socket is
-  // compared with the three updates in flight rather than looked up in a
+  // compared with the four updates in flight rather than looked up in a
   // vector, which keeps ready a few gates from the registers.
   logic parser_hold;
   logic builder_hold;
@@ -40,11 +41,11 @@ module event_arbiter
   logic host_hold;
   logic timer_hold;
 
-  function automatic logic updating(input logic [SOCK_W-1:0] socket, input logic [2:0] valid,
-                                    input logic [2:0][SOCK_W-1:0] updates);
+  function automatic logic updating(input logic [SOCK_W-1:0] socket, input logic [3:0] valid,
+                                    input logic [3:0][SOCK_W-1:0] updates);
     logic found;
     found = 1'b0;
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 4; i++) begin
       found = found || (valid[i] && updates[i] == socket);
     end
     return found;
@@ -127,6 +128,9 @@ module event_arbiter
 
   // BUS REGISTER
   logic any_valid;
+  logic [15:0] granted_kind;
+
+  assign granted_kind = 16'd1 << granted.kind;
 
   assign any_valid = parser_go || builder_go || arp_go || host_go || timer_go;
   assign grant = any_valid;
@@ -143,6 +147,7 @@ module event_arbiter
   always_ff @(posedge clk) begin
     if (any_valid) begin
       bus_ev <= granted;
+      bus_kind <= granted_kind[EV_ARP_FAIL:EV_RX_SEG];
     end
   end
 

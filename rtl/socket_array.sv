@@ -76,12 +76,13 @@ module socket_array
 
   // EVENT BUS
   logic parser_read;
-  logic [1:0] stage_valid;
-  logic [1:0][SOCK_W-1:0] stage_socket;
+  logic [2:0] stage_valid;
+  logic [2:0][SOCK_W-1:0] stage_socket;
   logic grant;
   logic [SOCK_W-1:0] grant_socket;
   logic bus_valid;
   sock_event_t bus_ev;
+  logic [EV_ARP_FAIL:EV_RX_SEG] bus_kind;
 
   event_arbiter u_arbiter (
     .clk               (clk),
@@ -108,7 +109,8 @@ module socket_array
     .grant             (grant),
     .grant_socket      (grant_socket),
     .bus_valid         (bus_valid),
-    .bus_ev            (bus_ev)
+    .bus_ev            (bus_ev),
+    .bus_kind          (bus_kind)
   );
 
   // SEGMENT CHECKS
@@ -124,29 +126,29 @@ module socket_array
   logic check_in_window;
 
   event_check #(
-    .SOCKETS (SOCKETS)
+    .SOCKETS  (SOCKETS)
   ) u_check (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .ev_parser       (ev_parser),
-    .ev_parser_valid (ev_parser_valid),
-    .busy            (busy),
-    .snd_una         (snd_una),
-    .snd_nxt         (snd_nxt),
-    .snd_max         (snd_max),
-    .rcv_nxt         (sock_rcv_nxt),
-    .rx_free         (rx_free),
-    .parser_read     (parser_read),
-    .check_ack_is_una  (check_ack_is_una),
-    .check_ack_is_nxt  (check_ack_is_nxt),
-    .check_ack_is_syn  (check_ack_is_syn),
-    .check_ack_old     (check_ack_old),
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .ev_parser           (ev_parser),
+    .ev_parser_valid     (ev_parser_valid),
+    .busy                (busy),
+    .snd_una             (snd_una),
+    .snd_nxt             (snd_nxt),
+    .snd_max             (snd_max),
+    .rcv_nxt             (sock_rcv_nxt),
+    .rx_free             (rx_free),
+    .parser_read         (parser_read),
+    .check_ack_is_una    (check_ack_is_una),
+    .check_ack_is_nxt    (check_ack_is_nxt),
+    .check_ack_is_syn    (check_ack_is_syn),
+    .check_ack_old       (check_ack_old),
     .check_ack_past_nxt  (check_ack_past_nxt),
-    .check_ack_is_max  (check_ack_is_max),
-    .check_ack_ahead   (check_ack_ahead),
-    .check_ack_delta   (check_ack_delta),
-    .check_seq_is_rcv  (check_seq_is_rcv),
-    .check_in_window   (check_in_window)
+    .check_ack_is_max    (check_ack_is_max),
+    .check_ack_ahead     (check_ack_ahead),
+    .check_ack_delta     (check_ack_delta),
+    .check_seq_is_rcv    (check_seq_is_rcv),
+    .check_in_window     (check_in_window)
   );
 
   // STATE READ
@@ -179,8 +181,14 @@ module socket_array
   logic current_window_short;
   logic [15:0] current_window_limit;
 
+  logic [15:0] read_state;
+  logic [ST_LAST_ACK:0] current_state;      // current.state as one bit each
+
+  assign read_state = 16'd1 << bank_state[read_index].state;
+
   always_ff @(posedge read_clk) begin
     current <= bank_state[read_index];
+    current_state <= read_state[ST_LAST_ACK:0];
     current_has_data <= bank_descriptor[read_index].has_data;
     current_unacked_data <= bank_descriptor[read_index].unacked_data;
     current_flight_zero <= bank_descriptor[read_index].flight_zero;
@@ -236,14 +244,22 @@ module socket_array
 
   // INITIAL SEQUENCE NUMBERS
   // The ISS is a 32-bit count of core cycles, so it steps 125 times a
-  // microsecond and wraps in about 34 seconds.
+  // microsecond and wraps in about 34 seconds. Its upper half counts the
+  // wraps of the lower half one cycle late, which keeps each incrementer at
+  // 16 bits and does not matter for an ISS.
   logic [31:0] iss_count;
+  logic iss_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iss_count <= '0;
+      iss_carry <= 1'b0;
     end else begin
-      iss_count <= iss_count + 32'd1;
+      iss_count[15:0] <= iss_count[15:0] + 16'd1;
+      iss_carry <= iss_count[15:0] == 16'hFFFF;
+      if (iss_carry) begin
+        iss_count[31:16] <= iss_count[31:16] + 16'd1;
+      end
     end
   end
 
@@ -259,28 +275,30 @@ module socket_array
   assign bus_index = (bus_ev.socket < SOCK_W'(SOCKETS)) ? IDX_W'(bus_ev.socket) : '0;
 
   socket_engine u_engine (
-    .tick_now        (tick_now),
-    .iss_count       (iss_count),
-    .bus_ev          (bus_ev),
+    .tick_now            (tick_now),
+    .iss_count           (iss_count),
+    .bus_ev              (bus_ev),
+    .bus_kind            (bus_kind),
     .current             (current),
-    .current_descriptor        (current_descriptor),
-    .offered         (offered[bus_index]),
-    .tuple_busy      (tuple_busy),
-    .check_ack_is_una  (check_ack_is_una),
-    .check_ack_is_nxt  (check_ack_is_nxt),
-    .check_ack_is_syn  (check_ack_is_syn),
-    .check_ack_old     (check_ack_old),
+    .current_state       (current_state),
+    .current_descriptor  (current_descriptor),
+    .offered             (offered[bus_index]),
+    .tuple_busy          (tuple_busy),
+    .check_ack_is_una    (check_ack_is_una),
+    .check_ack_is_nxt    (check_ack_is_nxt),
+    .check_ack_is_syn    (check_ack_is_syn),
+    .check_ack_old       (check_ack_old),
     .check_ack_past_nxt  (check_ack_past_nxt),
-    .check_ack_is_max  (check_ack_is_max),
-    .check_ack_ahead   (check_ack_ahead),
-    .check_ack_delta   (check_ack_delta),
-    .check_seq_is_rcv  (check_seq_is_rcv),
-    .check_in_window   (check_in_window),
-    .reply_held      (reply_valid && reply_socket == bus_ev.socket),
-    .reply_seq       (reply_seq),
-    .result             (state_next),
-    .reply_rst       (reply_rst),
-    .reply_sent      (reply_sent)
+    .check_ack_is_max    (check_ack_is_max),
+    .check_ack_ahead     (check_ack_ahead),
+    .check_ack_delta     (check_ack_delta),
+    .check_seq_is_rcv    (check_seq_is_rcv),
+    .check_in_window     (check_in_window),
+    .reply_held          (reply_valid && reply_socket == bus_ev.socket),
+    .reply_seq           (reply_seq),
+    .result              (state_next),
+    .reply_rst           (reply_rst),
+    .reply_sent          (reply_sent)
   );
 
   // RST REPLY SLOT
@@ -308,22 +326,22 @@ module socket_array
   sock_descriptor_t descriptor_next;
 
   socket_descriptor #(
-    .SOCKETS (SOCKETS)
+    .SOCKETS  (SOCKETS)
   ) u_descriptor (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .update_valid   (bus_valid),
-    .update_socket  (bus_ev.socket),
-    .update_state   (state_next),
-    .reply_valid    (reply_valid),
-    .reply_socket   (reply_socket),
-    .reply_seq      (reply_seq),
-    .settling       (settling),
-    .stage_valid    (stage_valid),
-    .stage_socket   (stage_socket),
-    .descriptor_write     (descriptor_valid),
-    .descriptor_socket    (descriptor_socket),
-    .descriptor_next      (descriptor_next)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .update_valid       (bus_valid),
+    .update_socket      (bus_ev.socket),
+    .update_state       (state_next),
+    .reply_valid        (reply_valid),
+    .reply_socket       (reply_socket),
+    .reply_seq          (reply_seq),
+    .settling           (settling),
+    .stage_valid        (stage_valid),
+    .stage_socket       (stage_socket),
+    .descriptor_write   (descriptor_valid),
+    .descriptor_socket  (descriptor_socket),
+    .descriptor_next    (descriptor_next)
   );
 
   // SOCKETS
@@ -335,15 +353,15 @@ module socket_array
       assign busy[s] = state_write[s] || settling[s];
 
       socket_bank u_bank (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .state_write  (state_write[s]),
-        .state_next   (state_next),
-        .descriptor_write   (descriptor_write[s]),
-        .descriptor_next    (descriptor_next),
-        .state        (bank_state[s]),
-        .descriptor         (bank_descriptor[s])
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .state_write       (state_write[s]),
+        .state_next        (state_next),
+        .descriptor_write  (descriptor_write[s]),
+        .descriptor_next   (descriptor_next),
+        .state             (bank_state[s]),
+        .descriptor        (bank_descriptor[s])
       );
 
       // A copy of the descriptor may be in the builder from the first cycle

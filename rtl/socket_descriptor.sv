@@ -1,4 +1,4 @@
-// Transmit descriptor of the socket just updated, built over two stages and written into its bank.
+// Transmit descriptor of the socket just updated, built over two stages and registered for its bank.
 module socket_descriptor
   import toe_pkg::*;
   import sock_pkg::*;
@@ -14,8 +14,8 @@ module socket_descriptor
   input  logic [SOCK_W-1:0] reply_socket,
   input  logic [31:0] reply_seq,
   output logic [SOCKETS-1:0] settling,      // the descriptor of this socket is not written yet
-  output logic [1:0] stage_valid,           // the sockets in the two stages
-  output logic [1:0][SOCK_W-1:0] stage_socket,
+  output logic [2:0] stage_valid,           // the sockets in the three stages
+  output logic [2:0][SOCK_W-1:0] stage_socket,
   output logic descriptor_write,
   output logic [SOCK_W-1:0] descriptor_socket,
   output sock_descriptor_t descriptor_next
@@ -208,48 +208,73 @@ module socket_descriptor
     end
   end
 
+  sock_descriptor_t built;
+
   always_comb begin
-    descriptor_next.req = send_rst || send_reply || send_syn || send_data || send_fin || send_keepalive
+    built.req = send_rst || send_reply || send_syn || send_data || send_fin || send_keepalive
                     || send_ack;
-    descriptor_next.len = '0;
-    descriptor_next.seq = figure_snd_nxt;
+    built.len = '0;
+    built.seq = figure_snd_nxt;
     if (send_rst) begin
-      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_RST);
+      built.flags = (TCP_ACK + 1)'(1 << TCP_RST);
     end else if (send_reply) begin
-      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_RST);
-      descriptor_next.seq = reply_seq;
+      built.flags = (TCP_ACK + 1)'(1 << TCP_RST);
+      built.seq = reply_seq;
     end else if (send_syn) begin
-      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_SYN);
-      descriptor_next.flags[TCP_ACK] = figure_state != ST_SYN_SENT;
+      built.flags = (TCP_ACK + 1)'(1 << TCP_SYN);
+      built.flags[TCP_ACK] = figure_state != ST_SYN_SENT;
     end else if (send_data) begin
-      descriptor_next.flags = (TCP_ACK + 1)'((1 << TCP_ACK) | (1 << TCP_PSH));
-      descriptor_next.len = data_length;
+      built.flags = (TCP_ACK + 1)'((1 << TCP_ACK) | (1 << TCP_PSH));
+      built.len = data_length;
     end else if (send_fin) begin
-      descriptor_next.flags = (TCP_ACK + 1)'((1 << TCP_FIN) | (1 << TCP_ACK));
+      built.flags = (TCP_ACK + 1)'((1 << TCP_FIN) | (1 << TCP_ACK));
     end else if (send_keepalive) begin
-      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_ACK);
-      descriptor_next.seq = figure_snd_nxt - 32'd1;
+      built.flags = (TCP_ACK + 1)'(1 << TCP_ACK);
+      built.seq = figure_snd_nxt - 32'd1;
     end else begin
-      descriptor_next.flags = (TCP_ACK + 1)'(1 << TCP_ACK);
+      built.flags = (TCP_ACK + 1)'(1 << TCP_ACK);
     end
-    descriptor_next.free = figure_free;
-    descriptor_next.has_data = figure_has_data;
-    descriptor_next.unacked_data = figure_unacked_data;
-    descriptor_next.flight_zero = figure_flight_zero;
-    descriptor_next.window_short = figure_free < figure_threshold;
-    descriptor_next.window_limit = figure_size - figure_threshold;
+    built.free = figure_free;
+    built.has_data = figure_has_data;
+    built.unacked_data = figure_unacked_data;
+    built.flight_zero = figure_flight_zero;
+    built.window_short = figure_free < figure_threshold;
+    built.window_limit = figure_size - figure_threshold;
   end
 
-  assign descriptor_write = figure_valid;
-  assign stage_valid = {figure_valid, record_valid};
-  assign stage_socket = {figure_socket, record_socket};
-  assign descriptor_socket = figure_socket;
+  // OUTPUT REGISTER
+  // The descriptor is registered once more before it fans out to every
+  // bank, so that the wide broadcast starts from a flop.
+  logic out_valid;
+  logic [SOCK_W-1:0] out_socket;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_socket <= '0;
+    end else begin
+      out_valid <= figure_valid;
+      out_socket <= figure_socket;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (figure_valid) begin
+      descriptor_next <= built;
+    end
+  end
+
+  assign descriptor_write = out_valid;
+  assign descriptor_socket = out_socket;
+  assign stage_valid = {out_valid, figure_valid, record_valid};
+  assign stage_socket = {out_socket, figure_socket, record_socket};
 
   // SETTLING SOCKETS
   always_comb begin
     for (int i = 0; i < SOCKETS; i++) begin
       settling[i] = (record_valid && record_socket == SOCK_W'(i))
-                    || (figure_valid && figure_socket == SOCK_W'(i));
+                    || (figure_valid && figure_socket == SOCK_W'(i))
+                    || (out_valid && out_socket == SOCK_W'(i));
     end
   end
 

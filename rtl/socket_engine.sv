@@ -6,7 +6,9 @@ module socket_engine
   input  logic [15:0] tick_now,
   input  logic [31:0] iss_count,
   input  sock_event_t bus_ev,
+  input  logic [EV_ARP_FAIL:EV_RX_SEG] bus_kind,  // bus_ev.kind as one bit each
   input  sock_state_t current,              // the addressed socket, read when the event was taken
+  input  logic [ST_LAST_ACK:0] current_state,  // current.state as one bit each
   input  sock_descriptor_t current_descriptor,
   input  logic offered,                     // the addressed socket's descriptor was shown
   input  logic tuple_busy,                  // another socket holds the 4-tuple or listens on the port
@@ -45,18 +47,18 @@ module socket_engine
   logic is_synchronised;
   logic is_sending;                         // may send data and FIN
 
-  assign is_closed = current.state == ST_CLOSED;
-  assign is_listen = current.state == ST_LISTEN;
-  assign is_arp_wait = current.state == ST_ARP_WAIT;
-  assign is_syn_sent = current.state == ST_SYN_SENT;
-  assign is_syn_rcvd = current.state == ST_SYN_RCVD;
-  assign is_established = current.state == ST_ESTABLISHED;
-  assign is_fin_wait_1 = current.state == ST_FIN_WAIT_1;
-  assign is_fin_wait_2 = current.state == ST_FIN_WAIT_2;
-  assign is_closing = current.state == ST_CLOSING;
-  assign is_time_wait = current.state == ST_TIME_WAIT;
-  assign is_close_wait = current.state == ST_CLOSE_WAIT;
-  assign is_last_ack = current.state == ST_LAST_ACK;
+  assign is_closed = current_state[ST_CLOSED];
+  assign is_listen = current_state[ST_LISTEN];
+  assign is_arp_wait = current_state[ST_ARP_WAIT];
+  assign is_syn_sent = current_state[ST_SYN_SENT];
+  assign is_syn_rcvd = current_state[ST_SYN_RCVD];
+  assign is_established = current_state[ST_ESTABLISHED];
+  assign is_fin_wait_1 = current_state[ST_FIN_WAIT_1];
+  assign is_fin_wait_2 = current_state[ST_FIN_WAIT_2];
+  assign is_closing = current_state[ST_CLOSING];
+  assign is_time_wait = current_state[ST_TIME_WAIT];
+  assign is_close_wait = current_state[ST_CLOSE_WAIT];
+  assign is_last_ack = current_state[ST_LAST_ACK];
   assign is_synchronised = !is_closed && !is_listen && !is_arp_wait && !is_syn_sent;
   assign is_sending = is_established || is_close_wait || is_fin_wait_1 || is_closing || is_last_ack;
 
@@ -71,15 +73,15 @@ module socket_engine
   logic ev_arp_done;
   logic ev_arp_fail;
 
-  assign ev_rx_seg = bus_ev.kind == EV_RX_SEG;
-  assign ev_tx_sent = bus_ev.kind == EV_TX_SENT;
-  assign ev_host_cmd = bus_ev.kind == EV_HOST_CMD;
-  assign ev_host_write = bus_ev.kind == EV_HOST_WRITE;
-  assign ev_timer_rtx = bus_ev.kind == EV_TIMER_RTX;
-  assign ev_timer_ka = bus_ev.kind == EV_TIMER_KA;
-  assign ev_timer_tw = bus_ev.kind == EV_TIMER_TW;
-  assign ev_arp_done = bus_ev.kind == EV_ARP_DONE;
-  assign ev_arp_fail = bus_ev.kind == EV_ARP_FAIL;
+  assign ev_rx_seg = bus_kind[EV_RX_SEG];
+  assign ev_tx_sent = bus_kind[EV_TX_SENT];
+  assign ev_host_cmd = bus_kind[EV_HOST_CMD];
+  assign ev_host_write = bus_kind[EV_HOST_WRITE];
+  assign ev_timer_rtx = bus_kind[EV_TIMER_RTX];
+  assign ev_timer_ka = bus_kind[EV_TIMER_KA];
+  assign ev_timer_tw = bus_kind[EV_TIMER_TW];
+  assign ev_arp_done = bus_kind[EV_ARP_DONE];
+  assign ev_arp_fail = bus_kind[EV_ARP_FAIL];
 
   logic seg_syn;
   logic seg_ack;
@@ -174,7 +176,6 @@ module socket_engine
   logic snd_nxt_ack;                        // snd_nxt up to an ACK beyond it
   logic tx_nxt_ack;
   logic rcv_add;
-  logic rcv_from_seq;                       // the rcv_nxt adder starts from the segment's seq
   logic rx_wr_add;
   logic pointers_clear;
   logic tx_una_add;
@@ -193,6 +194,19 @@ module socket_engine
   sock_state_t updated;                     // the record before the additions
 
   assign ack_advance = !check_ack_is_una && !check_ack_old && !check_ack_ahead;
+
+  // The retransmit deadline's interval depends on the event alone, so the
+  // adder's operand is picked from registers; the deep decisions above only
+  // choose whether the sum is loaded.
+  always_comb begin
+    if (ev_tx_sent) begin
+      rtx_source = 2'd0;
+    end else if (ev_rx_seg && ack_advance) begin
+      rtx_source = 2'd2;
+    end else begin
+      rtx_source = 2'd1;
+    end
+  end
   assign fin_acked = current.fin_in_max && check_ack_is_max;
   assign fin_in_order = seg_fin && check_seq_is_rcv && (seg_take || !seg_data);
 
@@ -205,14 +219,12 @@ module socket_engine
     snd_nxt_ack = 1'b0;
     tx_nxt_ack = 1'b0;
     rcv_add = 1'b0;
-    rcv_from_seq = 1'b0;
     rx_wr_add = 1'b0;
     pointers_clear = 1'b0;
     tx_una_add = 1'b0;
     tx_nxt_add = 1'b0;
     tx_nxt_back = 1'b0;
     rtx_load = 1'b0;
-    rtx_source = 2'd1;
     ka_load = 1'b0;
     tw_load = 1'b0;
     ack_usable = 1'b0;
@@ -228,7 +240,6 @@ module socket_engine
           updated.remote_ip = bus_ev.remote_ip;
           updated.remote_port = bus_ev.remote_port;
           rcv_add = 1'b1;
-          rcv_from_seq = 1'b1;
           updated.snd_wnd = bus_ev.wnd;
           updated.peer_mss = seg_mss;
           updated.snd_una = iss_count;
@@ -251,7 +262,6 @@ module socket_engine
           end
         end else if (seg_syn) begin
           rcv_add = 1'b1;
-          rcv_from_seq = 1'b1;
           updated.snd_wnd = bus_ev.wnd;
           updated.peer_mss = seg_mss;
           updated.retries = '0;
@@ -358,12 +368,10 @@ module socket_engine
               if (!check_ack_is_nxt && !check_ack_past_nxt) begin
                 updated.rtx_armed = 1'b1;
                 rtx_load = 1'b1;
-                rtx_source = 2'd2;
               end else if (bus_ev.wnd == '0 && current_descriptor.has_data && is_sending
                            && !current.fin_sent) begin
                 updated.rtx_armed = 1'b1;
                 rtx_load = 1'b1;
-                rtx_source = 2'd2;
               end else begin
                 updated.rtx_armed = 1'b0;
               end
@@ -445,7 +453,6 @@ module socket_engine
         if ((seg_data || seg_syn || seg_fin) && !current.rtx_armed) begin
           updated.rtx_armed = 1'b1;
           rtx_load = 1'b1;
-          rtx_source = 2'd0;
         end
       end
     end
@@ -644,17 +651,15 @@ module socket_engine
   // ---------------------------------------------------------------------------
   // ADDERS
   // Every sum is formed from registered operands in parallel with the
-  // decisions above, which then only select among them. Where the decisions
-  // pick an operand, each candidate gets its own adder.
+  // decisions above, which then only select among the sums.
   logic [31:0] snd_nxt_sum;
   logic [15:0] tx_nxt_sum;
   logic [15:0] tx_una_sum;
-  logic [31:0] rcv_sum_syn;
-  logic [31:0] rcv_sum_data;
+  logic [31:0] rcv_base;
+  logic [31:0] rcv_sum;
   logic [15:0] rx_wr_sum;
-  logic [15:0] rtx_sum_sent;
-  logic [15:0] rtx_sum_backoff;
-  logic [15:0] rtx_sum_plain;
+  logic [14:0] rtx_operand;
+  logic [15:0] rtx_sum;
   logic [15:0] tw_sum;
   logic [15:0] ka_sum_sent;
   logic [15:0] ka_sum_stored;
@@ -671,13 +676,21 @@ module socket_engine
   assign sent_beyond_max = !sent_past_max[17] && sent_past_max != '0;
   assign tx_nxt_sum = current.tx_nxt_ptr + bus_ev.len;
   assign tx_una_sum = current.tx_una_ptr + check_ack_delta[15:0] - 16'(fin_acked);
-  assign rcv_length = seg_take ? bus_ev.len : 16'd0;
-  assign rcv_sum_syn = bus_ev.seq + 32'd1;
-  assign rcv_sum_data = current.rcv_nxt + {16'd0, rcv_length} + 32'(fin_in_order);
+  // rcv_nxt moves past a SYN from the segment's seq, and past payload and a
+  // FIN from itself; the SYN flag alone picks the operands.
+  assign rcv_base = seg_syn ? bus_ev.seq : current.rcv_nxt;
+  assign rcv_length = (seg_take && !seg_syn) ? bus_ev.len : 16'd0;
+  assign rcv_sum = rcv_base + {16'd0, rcv_length} + 32'(seg_syn || fin_in_order);
   assign rx_wr_sum = current.rx_wr_ptr + bus_ev.len;
-  assign rtx_sum_sent = tick_now + {1'b0, sent_interval};
-  assign rtx_sum_backoff = tick_now + {1'b0, rtx_interval};
-  assign rtx_sum_plain = tick_now + {1'b0, rto_interval};
+  always_comb begin
+    case (rtx_source)
+      2'd0: rtx_operand = sent_interval;
+      2'd1: rtx_operand = rtx_interval;
+      default: rtx_operand = rto_interval;
+    endcase
+  end
+
+  assign rtx_sum = tick_now + {1'b0, rtx_operand};
   assign tw_sum = tick_now + {1'b0, tw_interval};
   assign ka_sum_sent = tick_now + bus_ev.data[15:0];
   assign ka_sum_stored = tick_now + current.ka_interval;
@@ -700,7 +713,7 @@ module socket_engine
       result.snd_max = snd_nxt_sum[17:0];
     end
     if (rcv_add) begin
-      result.rcv_nxt = rcv_from_seq ? rcv_sum_syn : rcv_sum_data;
+      result.rcv_nxt = rcv_sum;
     end
     if (pointers_clear) begin
       result.rx_wr_ptr = '0;
@@ -725,11 +738,7 @@ module socket_engine
       result.tw_deadline = tw_sum;
     end
     if (rtx_load) begin
-      case (rtx_source)
-        2'd0: result.rtx_deadline = rtx_sum_sent;
-        2'd1: result.rtx_deadline = rtx_sum_backoff;
-        default: result.rtx_deadline = rtx_sum_plain;
-      endcase
+      result.rtx_deadline = rtx_sum;
     end
     if (ka_load) begin
       result.ka_deadline = ev_tx_sent ? ka_sum_sent : ka_sum_stored;

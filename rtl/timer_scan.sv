@@ -25,23 +25,31 @@ module timer_scan
 
   // TICK DIVIDER
   // The divider counts up to the configured period, so that a new TICK_DIV
-  // takes effect at once rather than after the old period runs out.
+  // takes effect at once rather than after the old period runs out. The last
+  // count is registered from TICK_DIV, so the compare and the increment run
+  // side by side; a new period applies one cycle later.
   logic [23:0] div_count;
-  logic [23:0] div_next;
+  logic [23:0] div_last;
 
-  assign div_next = div_count + 24'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_last <= '0;
+    end else begin
+      div_last <= (cfg_tick_div == '0) ? '0 : cfg_tick_div - 24'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       div_count <= '0;
       tick <= 1'b0;
       tick_now <= '0;
-    end else if (div_next >= cfg_tick_div) begin
+    end else if (div_count >= div_last) begin
       div_count <= '0;
       tick <= 1'b1;
       tick_now <= tick_now + 16'd1;
     end else begin
-      div_count <= div_next;
+      div_count <= div_count + 24'd1;
       tick <= 1'b0;
     end
   end
