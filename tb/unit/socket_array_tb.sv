@@ -934,6 +934,7 @@ module socket_array_tb;
     host_write(c, SREG_REMOTE_PORT, 32'd5013);
     host_command(c, CMD_CONNECT);
     expect_state("connect accepted", c, ST_ARP_WAIT);
+    rst_into(c, 32'd0, "arp_wait ignores a rst", ST_ARP_WAIT);
     expect_register("refused flag cleared", c, SREG_STATUS, {28'd0, ST_ARP_WAIT});
     host_write(d, SREG_LOCAL_PORT, 32'd4321);
     host_write(d, SREG_REMOTE_IP, PEER_IP);
