@@ -30,3 +30,9 @@ set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 # Nothing reads scan_out in these modes, so the pad inputs are held at 0,
 # which keeps the chain ends from being timed to the pins.
 set_case_analysis 0 [get_pins {u_pad_scan_out0/c2p u_pad_scan_out1/c2p u_pad_scan_out2/c2p u_pad_scan_out3/c2p}]
+
+# SCAN DATA
+# With scan_en at 0 every scan flop takes D, so its scan input is never
+# sampled in these modes. Its checks, and the chain paths between clock
+# trees that they would time, belong to scan_shift.
+set_disable_timing -from CLK -to SCD [get_lib_cells sg13g2_sdf*]
