@@ -13,7 +13,7 @@ clocks, in every mode. Their WNS is that of the worst path group and their
 TNS the total of the worst mode; hold comes before any hold repair, and
 DRC waits for the router. Overflow is that of a trial global route, in
 gcell edges over their full capacity. ``place_first`` and
-``place_channels`` are described in their own records, ``synth_16`` and
+``place_channels`` are described in their own records, ``synth_24`` and
 ``place_sdc`` in ``place_constraints.rst``.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
@@ -27,6 +27,6 @@ synth_full_16       0f9382a   synthesis    -2.70     -1200.13  n/a    n/a       
 synth_full_24       0f9382a   synthesis    -3.82     -2462.69  n/a    n/a       n/a   4,203,974
 place_first         d56a20d   placement    -19.11    -268.76   -0.70  0         n/a   4,298,334
 place_channels      c193924   placement    -19.01    -217.79   -0.71  0         n/a   4,310,241
-synth_16            515daa5   synthesis    -3.29     n/a       n/a    n/a       n/a   4,249,512
+synth_24            515daa5   synthesis    -3.29     -3231.07  n/a    n/a       n/a   4,249,512
 place_sdc           515daa5   placement    -4.07     -44.54    -0.70  n/a       n/a   4,249,512
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

@@ -3,9 +3,10 @@ Constraints on the placed layout
 
 The layout was taken through placement with scan swap and stitching (four
 chains, 6 lockup latches) on the RTL at 515daa5, which synthesises to
-84,772 cells at 16 sockets. Each mode's constraints were then timed at the
-slow corner with ideal clocks and placement parasitics, and the early
-sign-off run was made on the placed DEF. The layout showed four faults of
+84,772 cells at 24 sockets, the value that the Makefile now sets. Each
+mode's constraints were then timed at the slow corner with ideal clocks
+and placement parasitics, and the early sign-off run was made on the
+placed DEF. The layout showed four faults of
 the constraints that the synthesised netlist could not show, since it has
 no scan chains and no pin-to-core paths of full length.
 

@@ -48,12 +48,31 @@ synth_cs_before       -18.62         -12.99                met
 synth_cs_after        -0.83          -0.39                 met
 ====================  =============  ====================  ================
 
-Open
-----
+Pins that are timed and synchronised
+------------------------------------
 
-The CS synchroniser path stays bounded in sign-off's modes, where it will
-miss by about 18 ns, since no bound of one core period can hold a path that
-starts 25.3 ns after an SCLK edge. Either the core stops sampling the CS
-pin (the not-ready flag is its only reader) or the miss is listed with its
-figure. The multicycle needs the bench to assert that the first SCLK edge
-after CS falls is a rising one, at least 5 ns later.
+The CS synchroniser path stayed bounded in sign-off's modes after these
+runs, and would have missed there by about 18 ns, since no bound of one
+core period can hold a path that starts 25.3 ns after an SCLK edge. Later
+RTL added a second such pin, ``phy_rx_dv``, which the core samples to count
+frames that arrive while the receive MAC is held (23.5 ns short at the
+first placement).
+
+Both pins now keep their budgets against virtual copies of their pad
+clocks at the pins (``sclk_board``, ``mii_rxclk_board``,
+``rmii_refclk_board``), which clock no register, and carry a second input
+delay of 0 against ``pins_async``, a virtual clock of no phase. The board
+clocks are cut from ``clk_sys`` and ``pins_async`` from the pad clocks, and
+the paths from ``pins_async`` into the core's synchronisers have the same
+8 ns bound as every other crossing. The synthesis-only cut of the CS path
+went with it.
+
+======================  =====================  =====================
+path                    before (ns)            after, placed (ns)
+======================  =====================  =====================
+spi_cs_n to u_sync_cs   -18.62 (netlist)       4.67
+phy_rx_dv to u_sync_dv  -23.49 (placed)        3.24
+======================  =====================  =====================
+
+The multicycle of the SPI output flops needs the bench to assert that the
+first SCLK edge after CS falls is a rising one, at least 5 ns later.
