@@ -22,10 +22,11 @@ Causes
   recovery the timer checked at the falling edge before the CS release, a
   miss of 13 ns.
 
-From the ``rmii`` run::
+The worst paths of the ``rmii`` run, from ``units.txt``::
 
-    the clock of 8.00 ns is missed by 18.65 ns, at clk_sys, sclk by 29.35 ns,
-    rmii_refclk by 4.88 ns, mii_rxclk by 9.20 ns
+    (ports)            -29.350   9  spi_io[0] -> spi_io[0]
+    u_core.u_host      -18.681   9  spi_cs_n -> u_core.u_host.u_cross.u_sync_cs.sync_q1$_DFF_PP0_/D
+    u_core.u_mac_rx     -9.233   5  phy_rxd[0] -> u_core.u_mac_rx.rxd_q[0]$_DFF_PP0_/D
 
 Fixes
 -----

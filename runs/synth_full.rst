@@ -20,8 +20,8 @@ Cell counts include the 57 pads and 12 memories. Each socket adds about
 1,640 cells and 517 registers, so even 24 sockets stay near 83,000 cells,
 about 17,000 under the planned 100,000. At 16 the standard cells take
 1.38 mm2 beside 1.70 mm2 of memories, 3.09 mm2 placed. The last column is
-synthesis's own estimate of the layout (FLOW-040 of its log), whose paths
-are the ones listed below.
+synthesis's own estimate of the layout, given at the end of its log, whose
+paths are the ones listed below.
 
 Worst paths by unit
 -------------------
