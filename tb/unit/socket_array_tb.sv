@@ -1112,6 +1112,15 @@ module socket_array_tb;
       expect_true("no request after reset", !sock_tx_req[s]);
       expect_true("no irq after reset", !sock_irq[s]);
     end
+    // In a four-state run every control output must be known after reset.
+    checks++;
+    if ((^{sock_state, sock_tx_req, sock_tx_flags, sock_tx_len, sock_rtx_armed, sock_ka_armed,
+           sock_tw_armed, sock_arp_req, sock_irq, ev_parser_ready, ev_builder_ready,
+           ev_arp_ready, ev_host_ready, ev_timer_ready, ev_timer_valid, tick, tick_now,
+           sreg_rd_data}) === 1'bx) begin
+      $display("FAIL a control output is unknown after reset");
+      errors++;
+    end
     expect_register("mss reset", 0, SREG_MSS, 32'd1460);
     expect_register("options reset", 0, SREG_OPTIONS, 32'h80);
     expect_register("socket past the last reads 0", 31, SREG_MSS, 32'd0);
