@@ -40,11 +40,15 @@ module mode_ctrl
   localparam logic [RESET_W-1:0] RESET_CYCLES = 9'd256;
   localparam logic [RESET_W-1:0] MAC_RELEASE_AT = 9'd128;
   localparam logic [RESET_W-1:0] CORE_AT = 9'd249;           // 8 cycles after the request
-  localparam int WAIT_W = 16;
-  localparam logic [WAIT_W-1:0] SELECT_GAP = 16'd255;
-  localparam logic [WAIT_W-1:0] CLOCK_WAIT = 16'd4095;
-  localparam logic [WAIT_W-1:0] RELEASE_WAIT = 16'd127;
-  localparam logic [WAIT_W-1:0] TIMEOUT = 16'hFFFF;
+  localparam int WAIT_W = 19;
+  localparam logic [WAIT_W-1:0] SELECT_GAP = 19'd255;
+  localparam logic [WAIT_W-1:0] CLOCK_WAIT = 19'd4095;
+  localparam logic [WAIT_W-1:0] RELEASE_WAIT = 19'd127;
+  localparam logic [WAIT_W-1:0] TIMEOUT = 19'h0FFFF;
+
+  // A full transmit ring of minimum frames takes 2.15 ms to leave at 10 Mb/s,
+  // so the wait for it is 2**19 cycles (4.2 ms) at that speed.
+  localparam logic [WAIT_W-1:0] TIMEOUT_SLOW = 19'h7FFFF;
 
   localparam logic [1:0] MODE_NONE = 2'd0;
   localparam logic [1:0] MODE_MII = 2'd1;
@@ -76,9 +80,11 @@ module mode_ctrl
   logic abort_sync;
   logic abort_seen;
   logic waited_out;
+  logic drain_waited_out;                   // the wait for the transmit ring ran out
 
   assign requested = (cfg_phy_mode == MODE_MII || cfg_phy_mode == MODE_RMII) ? cfg_phy_mode : MODE_NONE;
   assign waited_out = wait_count == TIMEOUT;
+  assign drain_waited_out = wait_count == (speed_10 ? TIMEOUT_SLOW : TIMEOUT);
 
   // SOFT RESET COUNTERS
   logic [RESET_W-1:0] core_count;
@@ -177,8 +183,9 @@ module mode_ctrl
   end
 
   // SWITCH SEQUENCE
-  // Each wait on the MAC side or the parser ends after 65536 cycles at most, so a
-  // dead old clock cannot hold the sequence. The applied mode survives a core reset
+  // Each wait on the MAC side or the parser ends after 65536 cycles at most, and
+  // the wait for the transmit ring at 10 Mb/s after 2**19, so a dead old clock
+  // cannot hold the sequence. The applied mode survives a core reset
   // like the phy_mode register. Transmit is held while no mode is applied, so no
   // frame waits in the ring for a clock and is then lost in the first selection's
   // reset.
@@ -212,7 +219,7 @@ module mode_ctrl
         end
 
         M_HOLD_TX: begin
-          if (tx_idle || waited_out) begin
+          if (tx_idle || drain_waited_out) begin
             seq_stop <= 1'b1;
             wait_count <= '0;
             state <= M_STOP_RX;

@@ -288,13 +288,37 @@ module mode_ctrl_tb;
     check(sel_rmii && speed_10, "10 Mb/s applied by a reset of both MAC domains");
     check(drops == start_drops + 1, "no drop without a frame");
 
+    // 10 MB/S: THE SWITCH WAITS FOR A FULL TRANSMIT RING
+    // A full ring takes 2.15 ms to leave at 10 Mb/s, past the 65536-cycle wait.
+    tx_idle = 1'b0;
+    cfg_phy_mode = 2'd1;
+    @(posedge tx_hold);
+    repeat (270000) @(posedge clk);
+    check(!rx_stop && mode_busy, "switch at 10 Mb/s still waits for the ring after 2.15 ms");
+    tx_idle = 1'b1;
+    wait_idle(10000, "RMII to MII at 10 Mb/s");
+    check(sel_mii && !sel_rmii && speed_10, "MII at 10 Mb/s applied");
+    wait_receive("RMII to MII at 10 Mb/s");
+    cfg_phy_mode = 2'd2;
+    wait_idle(10000, "MII to RMII at 10 Mb/s");
+    check(sel_rmii && !sel_mii && speed_10, "RMII at 10 Mb/s applied again");
+    wait_receive("MII to RMII at 10 Mb/s");
+
     // DEAD MAC CLOCK: EVERY WAIT TIMES OUT
+    // The transmit wait runs at the old speed, 10 Mb/s, so it lasts 2**19 cycles.
     mac_running = 1'b0;
     tx_idle = 1'b0;
     rx_drained = 1'b0;
     cfg_phy_mode = 2'd1;
     cfg_speed_10 = 1'b0;
-    wait_idle(4 * 65536 + 10000, "dead clock");
+    @(posedge tx_hold);
+    tx_wait = 0;
+    while (!rx_stop && tx_wait < 600000) begin
+      @(posedge clk);
+      tx_wait++;
+    end
+    check(tx_wait >= 524000 && tx_wait <= 524400, $sformatf("transmit wait at 10 Mb/s ran out after %0d cycles", tx_wait));
+    wait_idle(3 * 65536 + 10000, "dead clock");
     check(sel_mii && !sel_rmii, "MII applied after time-outs");
     mac_running = 1'b1;
     tx_idle = 1'b1;
@@ -480,7 +504,7 @@ module mode_ctrl_tb;
   end
 
   initial begin
-    #5_000_000;
+    #16_000_000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
