@@ -394,8 +394,10 @@ selection after ``rst_n`` counts the frames that start while it runs, and a
 switch to no interface counts none after it ends. A receive reset during a
 switch counts in ``RX_RESET_DROPS`` only a frame on the line that is not counted
 yet, and later frames still count in ``RX_SWITCH_DROPS``. Each wait of the
-switch sequence ends after 65536 core cycles, and frames that the parser still
-holds when it stops waiting for the staging buffers to empty are counted in
+switch sequence ends after 65536 core cycles, except the wait for the transmit
+ring at 10 Mb/s, which ends after 524288 (4.2 ms, about twice the time a full
+ring takes to leave at that speed). Frames that the parser still holds when it
+stops waiting for the staging buffers to empty are counted in
 ``RX_RESET_DROPS``.
 
 Interrupt
