@@ -218,8 +218,8 @@ crossing. The SPI shift logic has no clock-driven reset synchroniser, because
 SCLK runs only during a transfer. *Meerkat-TOE interface* gives each reset's
 effect and minimum length.
 
-To switch the interface the core stops transmitting, lets ``mac_tx`` finish,
-stops ``mac_rx`` (a frame cut there is counted in ``rx_switch_drops``), lets
+To switch the interface the core starts no new transmit frame, lets
+``mac_tx`` send every frame already in the transmit ring, stops ``mac_rx`` (a frame cut there is counted in ``rx_switch_drops``), lets
 the parser empty both staging buffers, holds both MAC domains and their
 crossing halves in reset, changes the mux selects, waits for the new clocks,
 and releases the resets.
