@@ -13,8 +13,8 @@ clocks, in every mode. Their WNS is that of the worst path group and their
 TNS the total of the worst mode; hold comes before any hold repair, and
 DRC waits for the router. Overflow is that of a trial global route, in
 gcell edges over their full capacity. ``place_first`` and
-``place_channels`` are described in their own records, ``synth_24`` and
-``place_sdc`` in ``place_constraints.rst``.
+``place_channels`` are described in their own records, ``synth_24``,
+``place_sdc`` and ``place_sdc_2`` in ``place_constraints.rst``.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -29,4 +29,5 @@ place_first         d56a20d   placement    -19.11    -268.76   -0.70  0         
 place_channels      c193924   placement    -19.01    -217.79   -0.71  0         n/a   4,310,241
 synth_24            515daa5   synthesis    -3.29     -3231.07  n/a    n/a       n/a   4,249,512
 place_sdc           515daa5   placement    -4.07     -44.54    -0.70  n/a       n/a   4,249,512
+place_sdc_2         8f16d6d   placement    -4.52     -615.72   -0.71  n/a       n/a   4,271,425
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

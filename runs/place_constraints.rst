@@ -55,6 +55,20 @@ the constraint change. With the fixes, the early sign-off run on the placed
 DEF passes its constraint checks (sdc, constrained, exceptions) in all
 three modes.
 
+The same flow at 8f16d6d (86,198 cells at 24 sockets, with the socket
+array's and timer scan's deep paths cut in the RTL) gives, by group:
+
+===========  ==========  ===========  ==========  ==========  =================
+mode         clk_sys     sclk         MAC clocks  crossings   asynchronous
+===========  ==========  ===========  ==========  ==========  =================
+mii, rmii    0.012       1.748        0.000       0.993       -0.094
+scan_shift   -4.523      n/a          n/a         0.799       -1.229
+===========  ==========  ===========  ==========  ==========  =================
+
+The MAC clock groups end at the lockup latches, which borrow to 0. The
+early sign-off run in the project's own folder, lock included, passes on
+that placed DEF.
+
 Open
 ----
 
