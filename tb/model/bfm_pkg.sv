@@ -181,6 +181,7 @@ package bfm_pkg;
     bytes_t tx_frames[$];
     realtime tx_start_times[$];
     realtime tx_end_times[$];
+    int tx_lengths[$];                      // bytes after the SFD, FCS included
     int tx_count = 0;
     bit tx_busy = 1'b0;
     int tx_min_gap_bits = 1 << 30;
@@ -422,9 +423,16 @@ package bfm_pkg;
           if (tx_busy) begin
             tx_busy = 1'b0;
             tx_end_times.push_back($realtime);
-            if (in_rmii && speed_10 && tx_hold != 0) errors.push_back("RMII 10 Mb/s frame ends inside a dibit");
-            if (tx_symbol % (in_rmii ? 4 : 2) != 0) errors.push_back($sformatf("frame %0d ends inside a byte", tx_count));
-            check_frame();
+            tx_lengths.push_back(tx_line.size() - 8);
+            // a reset may stop the MAC after any nibble or dibit
+            if (tolerate_cuts && (tx_symbol % (in_rmii ? 4 : 2) != 0 || (in_rmii && speed_10 && tx_hold != 0))) begin
+              cut_frames++;
+              tx_count++;
+            end else begin
+              if (in_rmii && speed_10 && tx_hold != 0) errors.push_back("RMII 10 Mb/s frame ends inside a dibit");
+              if (tx_symbol % (in_rmii ? 4 : 2) != 0) errors.push_back($sformatf("frame %0d ends inside a byte", tx_count));
+              check_frame();
+            end
           end
           idle_symbols++;
         end
