@@ -436,7 +436,7 @@ package bench_pkg;
               at = (next_peer + k) % peers.size();
               if (peers[at].outbox.size() > 0) begin
                 p = peers[at].outbox.pop_front();
-                peers[at].refresh(p);
+                peers[at].refresh(p, $realtime);
                 next_peer = (at + 1) % peers.size();
                 found = 1'b1;
               end

@@ -82,6 +82,7 @@ package peer_pkg;
     realtime data_times[$];
     realtime segment_times[$];
     int segment_lengths[$];
+    int segment_offsets[$];                 // stream offset of the first payload byte
     int largest_segment = 0;
 
     // FAULT INJECTION
@@ -168,10 +169,12 @@ package peer_pkg;
       outbox.push_back(p);
     endfunction
 
-    // Acknowledgement and window as they stand when the segment leaves
-    function void refresh(input packet p);
+    // Acknowledgement and window as they stand when the segment leaves. The
+    // retransmit timeout counts from the last segment that took sequence space.
+    function void refresh(input packet p, input realtime now);
       if (p.flags[4]) p.ack = rcv_nxt;
       p.window = 16'(window_now());
+      if (p.payload.size() > 0 || p.flags[0] || p.flags[1]) sent_at = now;
     endfunction
 
     // A queued segment takes the acknowledgement with it when it leaves
@@ -237,6 +240,7 @@ package peer_pkg;
       last_in = p;
       segment_times.push_back(now);
       segment_lengths.push_back(length);
+      segment_offsets.push_back(seq_diff(p.seq, irs) - 1);
       check_common(p);
 
       if (silent) return;
@@ -439,7 +443,9 @@ package peer_pkg;
       if (state != P_ESTABLISHED && state != P_CLOSE_WAIT && state != P_FIN_WAIT_1 && state != P_CLOSING
           && state != P_LAST_ACK) return;
       if (seq_diff(snd_max, snd_una) > 0 && now - sent_at > rto) begin
+        // copies still waiting for the line would only repeat the resend
         retransmits++;
+        outbox.delete();
         snd_nxt = snd_una;
         if (fin_sent && !fin_acked) begin
           fin_sent = 1'b0;
