@@ -585,7 +585,7 @@ package tests_pkg;
       logic [31:0] value;
       int first;
       realtime gaps[$];
-      watchdog_limit = 4ms;
+      watchdog_limit = 6ms;
       bring_up(1);
       reg_write(REG_IRQ_STATUS, 32'h7);
       reg_write(REG_IRQ_MASK, 32'h1);
@@ -664,12 +664,15 @@ package tests_pkg;
       check(idle.keepalives_in - first == 3, $sformatf("%0d unanswered keepalives with a limit of 3", idle.keepalives_in - first));
 
       // ZERO WINDOW, THEN A LOST WINDOW UPDATE
+      // The peer offers 600 bytes from its SYN on and never moves the right
+      // edge back. The timeout of 200 ticks exceeds a segment time plus a full
+      // transmit ring, because the timer starts when the segment enters the ring.
       slow = add_peer("slow", 32'h0A00_000D, 16'd42003, 16'd93, 3);
-      socket_setup(3, 16'd93, 8, 1, 9, 1, 20, 0, 200, 'h20);
-      open_passive(3, slow);
       slow.stop_reading(600);
+      socket_setup(3, 16'd93, 8, 1, 9, 1, 200, 0, 200, 'h10);
+      open_passive(3, slow);
       host_send(3, pattern(54, 0, 900));
-      wait_peer_bytes(slow, 600, 100us);
+      wait_peer_bytes(slow, 600, 150us);
       #10us;
       begin
         logic [31:0] una;
@@ -681,15 +684,29 @@ package tests_pkg;
         note($sformatf("after 600 bytes into a 600-byte window: SND_UNA %08h SND_NXT %08h PEER_WND %0d, peer acknowledged %08h",
                        una, nxt, window[15:0], slow.rcv_nxt));
         check(una == slow.rcv_nxt, $sformatf("SND_UNA %08h after the peer acknowledged %08h", una, slow.rcv_nxt));
+        check(nxt == slow.rcv_nxt, $sformatf("SND_NXT %08h past the zero window at %08h", nxt, slow.rcv_nxt));
+        check(window[15:0] == 16'h0, $sformatf("PEER_WND reads %0d after a zero window", window[15:0]));
       end
-      #240us;
+
+      // two probes answered with a zero window, one past the retry limit of 1
+      begin
+        realtime start;
+        start = $realtime;
+        while (slow.probes_in < 2 && $realtime - start < 1000us) #(2us);
+      end
+      #10us;
       socket_state(3, value);
       check(value[3:0] == ST_ESTABLISHED, $sformatf("zero-window probing closed the socket (state %0d)", value[3:0]));
-      check(slow.probes_in >= 3, $sformatf("%0d zero-window probes in 250 us with a limit of 2", slow.probes_in));
+      check(slow.probes_in >= 2, $sformatf("%0d zero-window probes with a retry limit of 1", slow.probes_in));
+      check(slow.resets_in == 0, "a RST to a peer that answers every probe");
+      if (slow.probe_times.size() >= 2) begin
+        check(slow.probe_times[1] - slow.probe_times[0] > 199us,
+              $sformatf("probes %0.1f us apart, under the 200-tick timeout", (slow.probe_times[1] - slow.probe_times[0]) / 1us));
+      end
       slow.drop_outgoing = 1;
       slow.set_window(4096, $realtime);
       check(slow.dropped_out == 1, "window update was not lost");
-      drain(3, slow, 1500us);
+      drain(3, slow, 2000us);
     endtask
 
     // ---------------------------------------------------------------------------
