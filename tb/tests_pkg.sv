@@ -1424,6 +1424,73 @@ package tests_pkg;
       end
     endtask
 
+    // Line time of a frame of the given length without FCS, preamble to FCS
+    function realtime line_time(input int length, input bit speed_10);
+      return real'(8 * (8 + (length < 60 ? 60 : length) + 4)) * (speed_10 ? 100ns : 10ns);
+    endfunction
+
+    // Waits for irq_n with only the switch bit enabled. The interrupt follows the
+    // end of a switch within two core cycles, well before a held frame can reach
+    // the line, so the PHY can change over in time for it.
+    task automatic wait_switch_end(input int k, input realtime limit, output realtime done_at);
+      realtime start;
+      start = $realtime;
+      while (sense.irq_n !== 1'b0 && $realtime - start < limit) #(20ns);
+      done_at = $realtime;
+      check(sense.irq_n === 1'b0, $sformatf("no interrupt %0.1f us after switch %0d was written", limit / 1us, k));
+    endtask
+
+    task automatic check_switch_status(input int k, input int mode);
+      logic [31:0] word;
+      reg_read(REG_STATUS, word);
+      check(!word[1] && word[2] == (mode == 2) && word[0], $sformatf("after switch %0d STATUS reads %08h", k, word));
+      reg_read(REG_IRQ_STATUS, word);
+      check(word[2], $sformatf("IRQ_STATUS %08h lacks the switch bit after switch %0d", word, k));
+      reg_write(REG_IRQ_STATUS, 32'h4);
+      #100ns;
+      check(sense.irq_n === 1'b1, $sformatf("irq_n low after the switch bit of switch %0d was cleared", k));
+    endtask
+
+    // Frames that start after the CONTROL write of a switch: the ring may only
+    // empty back to back, then the line stays quiet until the switch ends.
+    task automatic check_switch_frames(input int k, input int first, input realtime write_end, input realtime busy_until,
+                                       input bit speed_10);
+      realtime idle_from;
+      realtime bit_time;
+      int ring_bytes;
+      bit_time = speed_10 ? 100ns : 10ns;
+      idle_from = write_end;
+      if (first > 0 && first - 1 < phy.tx_end_times.size() && phy.tx_end_times[first - 1] > idle_from) begin
+        idle_from = phy.tx_end_times[first - 1];
+      end
+      ring_bytes = 0;
+      for (int i = first; i < phy.tx_start_times.size() && phy.tx_start_times[i] <= busy_until; i++) begin
+        realtime allowed;
+        // the gap, room for the MAC to fetch the next frame, and after an idle
+        // line the rest of a frame that the builder was writing at the write
+        allowed = 196.0 * bit_time + ((idle_from == write_end) ? 5us : 0us);
+        check(phy.tx_start_times[i] - idle_from <= allowed,
+              $sformatf("a frame started %0.2f us into switch %0d, %0.2f us after the line went quiet",
+                        (phy.tx_start_times[i] - write_end) / 1us, k, (phy.tx_start_times[i] - idle_from) / 1us));
+        if (i < phy.tx_lengths.size()) ring_bytes += phy.tx_lengths[i];
+        idle_from = i < phy.tx_end_times.size() ? phy.tx_end_times[i] : $realtime;
+      end
+      // the ring's 2 KB, one frame that the builder was writing, and padding
+      check(ring_bytes <= 2048 + 1518 + 32, $sformatf("%0d bytes left during switch %0d, more than the ring held", ring_bytes, k));
+    endtask
+
+    // Segments with payload from the given stream offset on may start only after the switch
+    task automatic check_held_payload(input int k, input tcp_peer peer, input int offset, input realtime busy_until,
+                                      input bit speed_10);
+      foreach (peer.segment_times[i]) begin
+        if (peer.segment_lengths[i] > 0 && peer.segment_offsets[i] + peer.segment_lengths[i] > offset) begin
+          check(peer.segment_times[i] - line_time(54 + peer.segment_lengths[i], speed_10) > busy_until,
+                $sformatf("payload written after the CONTROL write of switch %0d left %0.2f us before the switch ended",
+                          k, (busy_until - peer.segment_times[i] + line_time(54 + peer.segment_lengths[i], speed_10)) / 1us));
+        end
+      end
+    endtask
+
     // ---------------------------------------------------------------------------
     // mode_switch: MII and RMII in turn under traffic, a frame cut at each switch
     // ---------------------------------------------------------------------------
@@ -1432,16 +1499,16 @@ package tests_pkg;
       int value;
       int frames;
       int switch_drops;
-      logic [31:0] word;
       realtime cs_rise;
       watchdog_limit = 4ms;
       bring_up(1);
       phy.mii_clocks_on = 1'b1;
       phy.rmii_clock_on = 1'b1;
       reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_MASK, 32'h4);
 
       mover = add_peer("mover", 32'h0A00_000A, 16'd47000, 16'd140, 0);
-      mover.rto = 600us;
+      mover.rto = 300us;
       socket_setup(0, 16'd140, 0, 16, 16, 4, 400);
       open_passive(0, mover);
       stream(mover, 2 * 1460, 111);
@@ -1449,29 +1516,30 @@ package tests_pkg;
 
       for (int k = 0; k < 4; k++) begin
         int mode;
+        int first;
+        int held_from;
+        realtime done_at;
+        realtime busy_until;
         mode = (k % 2 == 0) ? 2 : 1;
         wait_long_frame(1514);
         #10us;
-        // the PHY finishes the frame on the old interface and sends the next on the new one
+        // the receive frame is cut, and frames still in the ring leave on the old interface
         reg_write(REG_CONTROL, 32'(mode));
         cs_rise = $realtime;
-        do begin
-          #2us;
-          reg_read(REG_STATUS, word);
-        end while ((word[1] || word[2] != (mode == 2)) && $realtime - cs_rise < 700us);
-        check(!word[1] && word[2] == (mode == 2), $sformatf("switch %0d not done: STATUS %08h", k, word));
-        note($sformatf("switch %0d to %s took %0.1f us", k, mode == 2 ? "RMII" : "MII", ($realtime - cs_rise) / 1us));
+        first = phy.tx_start_times.size();
+        held_from = host_tx[0].size();
+        host_send(0, pattern(112, held_from, 100));
+        wait_switch_end(k, 700us, done_at);
         phy.rmii = (mode == 2);
-        foreach (phy.tx_start_times[i]) begin
-          check(phy.tx_start_times[i] < cs_rise + 1us || phy.tx_start_times[i] > $realtime - 2us,
-                $sformatf("a frame started %0.2f us into switch %0d", (phy.tx_start_times[i] - cs_rise) / 1us, k));
-        end
-        reg_read(REG_IRQ_STATUS, word);
-        check(word[2], $sformatf("IRQ_STATUS %08h lacks the switch bit after switch %0d", word, k));
-        reg_write(REG_IRQ_STATUS, 32'h4);
+        busy_until = done_at - 2.0 * period_ns * 1ns;
+        note($sformatf("switch %0d to %s took %0.1f us, %0d frames left after the write", k, mode == 2 ? "RMII" : "MII",
+                       (done_at - cs_rise) / 1us, phy.tx_start_times.size() - first));
+        check_switch_frames(k, first, cs_rise, busy_until, 1'b0);
+        check_switch_status(k, mode);
         stream(mover, 2 * 1460, 111);
-        host_send(0, pattern(112, 1500 + 800 * k, 800));
+        host_send(0, pattern(112, host_tx[0].size(), 700));
         #50us;
+        check_held_payload(k, mover, held_from, busy_until, 1'b0);
       end
 
       drain(0, mover, 1500us);
