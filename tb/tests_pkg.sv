@@ -1058,7 +1058,11 @@ package tests_pkg;
       tcp_peer slow_client;
       packet request;
       int replies;
-      watchdog_limit = 4ms;
+      int first;
+      int queued;
+      realtime cs_rise;
+      realtime done_at;
+      watchdog_limit = 6ms;
       phy.mii_clocks_on = 1'b1;
       phy.rmii_clock_on = 1'b1;
       phy.rmii = 1'b0;
@@ -1066,28 +1070,53 @@ package tests_pkg;
       pin_reset(2.5us);
       wait_ready_after_pin_reset();
       configure_chip(1, 1'b1, 125);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_MASK, 32'h4);
       add_arp_host(32'h0A00_000A, host_mac(0));
 
       slow_client = add_peer("client-10", 32'h0A00_000A, 16'd45000, 16'd120, 0);
       slow_client.rto = 2ms;
-      socket_setup(0, 16'd120, 0, 1, 1, 1, 3000);
+      socket_setup(0, 16'd120, 0, 1, 2, 2, 3000);
       open_passive(0, slow_client);
       stream(slow_client, 100, 95);
       host_send(0, pattern(96, 0, 60));
       drain(0, slow_client, 600us);
       check(phy.tx_min_gap_bits >= 96, $sformatf("gap of %0d bit times at 10 Mb/s", phy.tx_min_gap_bits));
 
-      // switch to RMII at 10 Mb/s; the PHY follows once the chip has switched
-      replies = icmp_replies.size();
-      set_interface(2, 1'b1);
+      // SWITCH TO RMII DURING A MAXIMUM FRAME
+      // A 1460-byte segment and a 40-byte one wait in the ring. Both must leave
+      // whole on MII, and the switch ends only after them.
+      wait_line_quiet(30us);
+      queued = phy.tx_start_times.size();
+      host_send(0, pattern(96, 60, 1500));
+      while (phy.tx_start_times.size() == queued) #(1us);
+      #200us;
+      reg_write(REG_CONTROL, {27'h0, 1'b1, 2'b00, 2'd2});
+      cs_rise = $realtime;
+      first = phy.tx_start_times.size();
+      wait_switch_end(0, 3ms, done_at);
       phy.rmii = 1'b1;
+      note($sformatf("switch to RMII at 10 Mb/s took %0.1f us, %0d frames left after the write", (done_at - cs_rise) / 1us,
+                     phy.tx_start_times.size() - first));
+      check(phy.tx_lengths.size() >= queued + 2 && phy.tx_lengths[queued] == 1518 && phy.tx_lengths[queued + 1] == 98,
+            $sformatf("the frames queued before the switch did not leave as 1518 and 98 bytes (%0d frames, the first of %0d)",
+                      phy.tx_lengths.size() - queued, phy.tx_lengths.size() > queued ? phy.tx_lengths[queued] : 0));
+      if (phy.tx_end_times.size() >= queued + 2) begin
+        check(phy.tx_end_times[queued + 1] < done_at, "the switch ended before the transmit ring was empty");
+      end
+      check(phy.cut_frames == 0, $sformatf("%0d frames cut by the switch", phy.cut_frames));
+      check_switch_frames(0, first, cs_rise, done_at - 2.0 * period_ns * 1ns, 1'b1);
+      check_switch_status(0, 2);
+
+      // RMII AT 10 Mb/s
+      replies = icmp_replies.size();
       request = echo_request(host_mac(0), 32'h0A00_000A, 40, 18);
       wire_send(request);
       wait_replies(replies + 1, 300us);
       check(icmp_replies.size() == replies + 1, "no echo reply on RMII at 10 Mb/s");
       if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], request);
       stream(slow_client, 60, 95);
-      host_send(0, pattern(96, 60, 40));
+      host_send(0, pattern(96, 1560, 40));
       drain(0, slow_client, 800us);
     endtask
 
