@@ -19,6 +19,7 @@
     "rtl/meerkat_toe.sv",
     "rtl/mode_ctrl.sv",
     "rtl/param_port.sv",
+    "rtl/rst_bypass.sv",
     "rtl/rst_responder.sv",
     "rtl/rst_sync.sv",
     "rtl/rst_sync_neg.sv",

@@ -40,13 +40,35 @@ module host_spi #(
   // RESETS
   // The shift logic is held while CS is high, while the core is in reset and
   // while the not-ready flag is set, and is released by the fall of CS.
+  logic shift_hold_n;
+  logic frame_hold_n;
   logic shift_rst_n;
   logic frame_rst_n;
   logic out_rst_n;
 
-  assign shift_rst_n = test_mode ? por_n : (~spi_cs_n & core_rst_n & ~not_ready);
-  assign frame_rst_n = test_mode ? por_n : (~spi_cs_n & por_n);
-  assign out_rst_n = test_mode ? por_n : (~spi_cs_n & por_n);
+  assign shift_hold_n = ~spi_cs_n & core_rst_n & ~not_ready;
+  assign frame_hold_n = ~spi_cs_n & por_n;
+
+  rst_bypass u_shift_reset_bypass (
+    .test_mode        (test_mode),
+    .test_rst_n       (por_n),
+    .functional_rst_n (shift_hold_n),
+    .rst_n            (shift_rst_n)
+  );
+
+  rst_bypass u_frame_reset_bypass (
+    .test_mode        (test_mode),
+    .test_rst_n       (por_n),
+    .functional_rst_n (frame_hold_n),
+    .rst_n            (frame_rst_n)
+  );
+
+  rst_bypass u_out_reset_bypass (
+    .test_mode        (test_mode),
+    .test_rst_n       (por_n),
+    .functional_rst_n (frame_hold_n),
+    .rst_n            (out_rst_n)
+  );
 
   // FRAME COUNTER FOR THE STATUS ANSWER
   // Reset by CS and rst_n but not by the core reset, so it keeps the phase of

@@ -140,9 +140,27 @@ module mode_ctrl
     end
   end
 
-  assign core_rst_n = test_mode ? por_n : core_rst_q;
-  assign rx_side_rst_n = test_mode ? por_n : rx_side_rst_q;
-  assign tx_side_rst_n = test_mode ? por_n : tx_side_rst_q;
+  rst_bypass u_core_reset_bypass (
+    .test_mode        (test_mode),
+    .test_rst_n       (por_n),
+    .functional_rst_n (core_rst_q),
+    .rst_n            (core_rst_n)
+  );
+
+  rst_bypass u_rx_side_reset_bypass (
+    .test_mode        (test_mode),
+    .test_rst_n       (por_n),
+    .functional_rst_n (rx_side_rst_q),
+    .rst_n            (rx_side_rst_n)
+  );
+
+  rst_bypass u_tx_side_reset_bypass (
+    .test_mode        (test_mode),
+    .test_rst_n       (por_n),
+    .functional_rst_n (tx_side_rst_q),
+    .rst_n            (tx_side_rst_n)
+  );
+
   assign macrx_rst_req = macrx_req_q & ~test_mode;
   assign mactx_rst_req = mactx_req_q & ~test_mode;
 

@@ -20,6 +20,11 @@ module rst_sync_neg (
   end
 
   // Scan drives every reset from the pin, so the chain flops stay out of it.
-  assign rst_n = test_mode ? arst_n : sync_q2;
+  rst_bypass u_reset_bypass (
+    .test_mode        (test_mode),
+    .test_rst_n       (arst_n),
+    .functional_rst_n (sync_q2),
+    .rst_n            (rst_n)
+  );
 
 endmodule

@@ -1,4 +1,4 @@
-// Unit test of the synchronisers, the reset synchroniser and the clock gate.
+// Unit test of the synchronisers, the reset synchronisers and the clock gate.
 `timescale 1ns / 1ps
 module sync_tb;
 
@@ -10,6 +10,7 @@ module sync_tb;
   logic arst_n = 1'b0;
   logic test_mode = 1'b0;
   logic srst_n;
+  logic srst_neg_n;
   logic en = 1'b0;
   logic scan_en = 1'b0;
   logic gclk;
@@ -21,6 +22,7 @@ module sync_tb;
   sync_bit u_sync (.clk(clk), .rst_n(rst_n), .d(d), .q(q));
   sync_bit_neg u_sync_neg (.clk(clk), .rst_n(rst_n), .d(d), .q(q_neg));
   rst_sync u_rst (.clk(clk), .arst_n(arst_n), .test_mode(test_mode), .rst_n(srst_n));
+  rst_sync_neg u_rst_neg (.clk(clk), .arst_n(arst_n), .test_mode(test_mode), .rst_n(srst_neg_n));
   clk_gate u_gate (.clk(clk), .en(en), .scan_en(scan_en), .gclk(gclk));
 
   always @(posedge gclk) gclk_edges++;
@@ -51,18 +53,25 @@ module sync_tb;
 
     // RESET SYNCHRONISER
     #1 check(srst_n, 1'b0, "rst_sync held");
+    check(srst_neg_n, 1'b0, "rst_sync_neg held");
     arst_n = 1'b1;
     @(posedge clk);
     #1 check(srst_n, 1'b0, "rst_sync after one edge");
     @(posedge clk);
     #1 check(srst_n, 1'b1, "rst_sync released after two edges");
+    check(srst_neg_n, 1'b0, "rst_sync_neg after one falling edge");
+    @(negedge clk);
+    #1 check(srst_neg_n, 1'b1, "rst_sync_neg released after two falling edges");
     #2 arst_n = 1'b0;
     #0.1 check(srst_n, 1'b0, "rst_sync asserts at once");
+    check(srst_neg_n, 1'b0, "rst_sync_neg asserts at once");
     test_mode = 1'b1;
     arst_n = 1'b1;
     #0.1 check(srst_n, 1'b1, "rst_sync passes arst_n in test mode");
+    check(srst_neg_n, 1'b1, "rst_sync_neg passes arst_n in test mode");
     arst_n = 1'b0;
     #0.1 check(srst_n, 1'b0, "rst_sync follows arst_n in test mode");
+    check(srst_neg_n, 1'b0, "rst_sync_neg follows arst_n in test mode");
     test_mode = 1'b0;
     arst_n = 1'b1;
 
