@@ -186,6 +186,16 @@ module arp_unit
   logic [SOCKET_W-1:0] candidate_index;
   logic [31:0] candidate_ip;
 
+  // The requests and addresses are read through copies padded with zeros to a
+  // power of two, so that every value of an index register reads a defined entry.
+  localparam int SLOTS = 1 << SOCKET_W;
+
+  logic [SLOTS-1:0] slot_arp_req;
+  logic [SLOTS-1:0][31:0] slot_remote_ip;
+
+  assign slot_arp_req = SLOTS'(sock_arp_req);
+  assign slot_remote_ip = (SLOTS * 32)'(sock_remote_ip);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_index <= '0;
@@ -193,13 +203,13 @@ module arp_unit
       candidate_index <= '0;
     end else begin
       scan_index <= (scan_index == SOCKET_W'(SOCKETS - 1)) ? '0 : scan_index + 1'b1;
-      candidate <= sock_arp_req[scan_index];
+      candidate <= slot_arp_req[scan_index];
       candidate_index <= scan_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_ip <= sock_remote_ip[scan_index];
+    candidate_ip <= slot_remote_ip[scan_index];
   end
 
   // RESOLUTION
@@ -340,7 +350,7 @@ module arp_unit
             end else begin
               res_send <= 1'b1;
             end
-          end else if (resolving && !sock_arp_req[res_socket]) begin
+          end else if (resolving && !slot_arp_req[res_socket]) begin
             resolving <= 1'b0;
             res_waiting <= 1'b0;
             res_send <= 1'b0;

@@ -222,23 +222,56 @@ module tx_builder
 
   assign syn = flags[TCP_SYN];
 
+  // SOCKET FIELDS BY INDEX
+  // The fields are read through copies padded with zeros to a power of two, so
+  // that every value of the index register reads a defined entry.
+  localparam int SLOTS = 1 << SOCKET_W;
+
+  logic [SLOTS-1:0] slot_tx_req;
+  logic [SLOTS-1:0][7:0] slot_tx_flags;
+  logic [SLOTS-1:0][31:0] slot_tx_seq;
+  logic [SLOTS-1:0][31:0] slot_rcv_nxt;
+  logic [SLOTS-1:0][15:0] slot_tx_wnd;
+  logic [SLOTS-1:0][10:0] slot_tx_len;
+  logic [SLOTS-1:0][15:0] slot_tx_ptr;
+  logic [SLOTS-1:0][4:0] slot_tx_base;
+  logic [SLOTS-1:0][2:0] slot_tx_size;
+  logic [SLOTS-1:0][15:0] slot_mss;
+  logic [SLOTS-1:0][15:0] slot_local_port;
+  logic [SLOTS-1:0][15:0] slot_remote_port;
+  logic [SLOTS-1:0][31:0] slot_remote_ip;
+
+  assign slot_tx_req = SLOTS'(sock_tx_req);
+  assign slot_tx_flags = (SLOTS * 8)'(sock_tx_flags);
+  assign slot_tx_seq = (SLOTS * 32)'(sock_tx_seq);
+  assign slot_rcv_nxt = (SLOTS * 32)'(sock_rcv_nxt);
+  assign slot_tx_wnd = (SLOTS * 16)'(sock_tx_wnd);
+  assign slot_tx_len = (SLOTS * 11)'(sock_tx_len);
+  assign slot_tx_ptr = (SLOTS * 16)'(sock_tx_ptr);
+  assign slot_tx_base = (SLOTS * 5)'(sock_tx_base);
+  assign slot_tx_size = (SLOTS * 3)'(sock_tx_size);
+  assign slot_mss = (SLOTS * 16)'(sock_mss);
+  assign slot_local_port = (SLOTS * 16)'(sock_local_port);
+  assign slot_remote_port = (SLOTS * 16)'(sock_remote_port);
+  assign slot_remote_ip = (SLOTS * 32)'(sock_remote_ip);
+
   always_ff @(posedge clk) begin
     if (state == S_SELECT) begin
-      flags <= sock_tx_flags[socket];
-      seq <= sock_tx_seq[socket];
-      ack <= sock_tx_flags[socket][TCP_ACK] ? sock_rcv_nxt[socket] : 32'd0;
-      window <= sock_tx_wnd[socket];
-      pointer <= sock_tx_ptr[socket][13:0];
-      region_base <= sock_tx_base[socket];
-      region_size <= sock_tx_size[socket];
-      mss <= sock_mss[socket];
-      local_port <= sock_local_port[socket];
-      remote_port <= sock_remote_port[socket];
-      remote_ip <= sock_remote_ip[socket];
+      flags <= slot_tx_flags[socket];
+      seq <= slot_tx_seq[socket];
+      ack <= slot_tx_flags[socket][TCP_ACK] ? slot_rcv_nxt[socket] : 32'd0;
+      window <= slot_tx_wnd[socket];
+      pointer <= slot_tx_ptr[socket][13:0];
+      region_base <= slot_tx_base[socket];
+      region_size <= slot_tx_size[socket];
+      mss <= slot_mss[socket];
+      local_port <= slot_local_port[socket];
+      remote_port <= slot_remote_port[socket];
+      remote_ip <= slot_remote_ip[socket];
       local_ip <= cfg_local_ip;
       ident <= ident_next;
       if (is_socket) begin
-        length <= sock_tx_len[socket];
+        length <= slot_tx_len[socket];
       end else if (responder == 2'(CHAN_ARP)) begin
         length <= arp_tx_len;
       end else if (responder == 2'(CHAN_ICMP)) begin
@@ -307,7 +340,7 @@ module tx_builder
         param_count <= param_count + 2'd1;
       end
       param_pending <= param_pending + 2'(pb_valid && pb_ready) - 2'(pb_rvalid);
-      if (state == S_SELECT && is_socket && sock_tx_req[socket]) begin
+      if (state == S_SELECT && is_socket && slot_tx_req[socket]) begin
         pb_valid <= 1'b1;
         pb_addr <= PARAM_AW'({socket, 1'b0});
       end else if (pb_valid && pb_ready) begin
@@ -782,7 +815,7 @@ module tx_builder
         end
         S_SELECT: begin
           payload_ready <= 1'b0;
-          if (is_socket && !sock_tx_req[socket]) begin
+          if (is_socket && !slot_tx_req[socket]) begin
             state <= S_IDLE;
           end else begin
             state <= S_PREP;
