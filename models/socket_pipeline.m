@@ -714,7 +714,7 @@ ruleset pc: 0..SEGMENT_CHOICES; bc: boolean; ac: 0..2 do
           assert isundefined(sock.snd_una) | builder_event.seq < sock.snd_una
                | !isundefined(tx_region[builder_event.seq % TX_REGION])
                  & tx_region[builder_event.seq % TX_REGION] = builder_event.seq
-            "builder sent a payload byte that the host has not written";
+            "builder sent a byte the host has not written";
         end;
         Post(builder_event, FROM_BUILDER);
         builder := BUILDER_POST;
