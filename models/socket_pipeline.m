@@ -11,8 +11,7 @@ const
 
 type
   seq_t: 0..SEQ_MAX;
-  window_t: 0..2;
-  length_t: 0..1;
+  window_t: 0..1;
   pointer_t: 0..2 * RX_REGION - 1;
   generation_t: 0..1;
   room_t: 0..RX_REGION;
@@ -161,7 +160,7 @@ begin
 end;
 
 -- TRANSMIT DESCRIPTOR
--- What the socket asks the builder to send, with the priority of the RTL.
+-- What the socket asks the builder to send, in priority order.
 function WantsData(): boolean;
 begin
   return Sending(sock.state) & sock.snd_nxt < sock.tx_wr
