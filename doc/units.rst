@@ -113,6 +113,8 @@ kind            fields and meaning
 ``HOST_CMD``    ``data[3:0]`` is a command code ``CMD_*``.
 ``HOST_WRITE``  A socket register write: ``reg_addr`` and ``data``.
 ``TIMER_RTX``   The retransmit deadline passed (also used for the zero-window probe).
+                ``data[15:0]`` carries the deadline that the scan saw; a socket
+                applies a timer event only while that deadline is still armed.
 ``TIMER_KA``    The keepalive deadline passed.
 ``TIMER_TW``    The TIME_WAIT or FIN_WAIT_2 deadline passed.
 ``ARP_DONE``    The next hop's MAC is in the parameter RAM.
