@@ -143,6 +143,7 @@ package net_pkg;
     logic [7:0] flags;
     logic [15:0] window;
     int mss_option = -1;                    // -1 for none
+    bytes_t options_before;                 // option bytes ahead of the MSS option
 
     bytes_t payload;
 
@@ -242,7 +243,9 @@ package net_pkg;
         // LAYER 4
         if (kind == KIND_TCP) begin
           int header_bytes;
-          header_bytes = (mss_option >= 0) ? 24 : 20;
+          int option_bytes;
+          option_bytes = options_before.size() + ((mss_option >= 0) ? 4 : 0);
+          header_bytes = 20 + 4 * ((option_bytes + 3) / 4);
           put16(l4, src_port);
           put16(l4, dst_port);
           put32(l4, seq);
@@ -252,11 +255,13 @@ package net_pkg;
           put16(l4, window);
           put16(l4, 16'h0000);
           put16(l4, 16'h0000);
+          foreach (options_before[i]) l4.push_back(options_before[i]);
           if (mss_option >= 0) begin
             l4.push_back(8'd2);
             l4.push_back(8'd4);
             put16(l4, 16'(mss_option));
           end
+          while (l4.size() < header_bytes) l4.push_back(8'h00);
           foreach (payload[i]) l4.push_back(payload[i]);
           sum = {16'h0, src_ip[31:16]} + {16'h0, src_ip[15:0]} + {16'h0, dst_ip[31:16]}
               + {16'h0, dst_ip[15:0]} + 32'(PROTO_TCP) + 32'(l4.size());

@@ -61,6 +61,7 @@ package peer_pkg;
     int rcv_window = 16384;                 // window it advertises
     int unread_limit = -1;                  // >= 0: window is this less the bytes taken since
     int mss_option = 1460;                  // -1 sends no option
+    bytes_t syn_options;                    // other options, ahead of the MSS
     bit fin_received = 1'b0;
     bit ack_each_segment = 1'b1;
 
@@ -191,6 +192,7 @@ package peer_pkg;
       p = segment(TCP_SYN, iss);
       p.ack = 32'h0;
       p.mss_option = mss_option;
+      p.options_before = syn_options;
       snd_nxt = iss + 1;
       snd_max = snd_nxt;
       sent_at = now;
@@ -286,6 +288,8 @@ package peer_pkg;
           state = P_SYN_RCVD;
           reply = segment(TCP_SYN | TCP_ACK, iss);
           reply.mss_option = mss_option;
+        reply.options_before = syn_options;
+          reply.options_before = syn_options;
           snd_nxt = iss + 1;
           snd_max = snd_nxt;
           sent_at = now;
@@ -436,6 +440,7 @@ package peer_pkg;
         retransmits++;
         reply = segment(TCP_SYN | TCP_ACK, iss);
         reply.mss_option = mss_option;
+        reply.options_before = syn_options;
         sent_at = now;
         emit(reply);
         return;
