@@ -101,6 +101,9 @@ package tests_pkg;
       a = add_peer("client-a", 32'h0A00_000A, 16'd40000, 16'd80, 0);
       a.mss_option = 700;
       a.segment_size = 600;
+      // NOP, NOP, timestamps, NOP, window scale and SACK permitted ahead of the MSS
+      a.syn_options = '{8'd1, 8'd1, 8'd8, 8'd10, 8'd0, 8'd0, 8'd1, 8'd2, 8'd0, 8'd0, 8'd0, 8'd0, 8'd1, 8'd3, 8'd3, 8'd7,
+                        8'd4, 8'd2};
       socket_setup(0, 16'd80, 0, 1, 1, 1, 400);
       open_passive(0, a);
       check(a.chip_mss == 1460, $sformatf("SYN-ACK carries MSS %0d", a.chip_mss));
@@ -115,7 +118,7 @@ package tests_pkg;
       stream(a, 2900, 1);
       host_send(0, pattern(2, 0, 2300));
       drain(0, a, 1500us);
-      check(a.largest_segment <= 700, $sformatf("chip segment of %0d bytes against the peer's MSS of 700", a.largest_segment));
+      check(a.largest_segment == 700, $sformatf("largest chip segment of %0d bytes against the peer's MSS of 700", a.largest_segment));
       sreg_read(0, S_TX_ACK_PTR, value);
       check(value[15:0] == 16'(2300), $sformatf("TX_ACK_PTR reads %0d after 2300 bytes", value[15:0]));
       sreg_read(0, S_RX_WR_PTR, value);
@@ -192,8 +195,14 @@ package tests_pkg;
 
       // CLOSE AT ONCE FROM BOTH SIDES: CLOSING
       c = add_peer("client-c", 32'h0A00_000C, 16'd40001, 16'd81, 2);
+      c.syn_options = '{8'd0};              // the MSS option after the end of the list is padding
       socket_setup(2, 16'd81, 4, 1, 5, 1, 40);
       open_passive(2, c);
+      host_send(2, pattern(5, 0, 1000));
+      wait_peer_bytes(c, 1000, 200us);
+      check(c.largest_segment == 536, $sformatf("largest chip segment of %0d bytes to a SYN whose MSS follows the end of the options",
+                                                c.largest_segment));
+      compare_streams(2, c, 1'b1);
       a.silent = 1'b1;
       c.ack_each_segment = 1'b0;
       c.close($realtime);
@@ -880,6 +889,54 @@ package tests_pkg;
       check(int'(value) == rsts + 2, $sformatf("RSTS_SENT reads %0d after two RSTs", value));
       counter(CNT_RX_UNMATCHED, value);
       check(value >= 4, $sformatf("RX_UNMATCHED reads %0d after four unmatched segments", value));
+
+      // RECEIVE ERRORS: each frame dropped, counted once and answered by nothing
+      begin
+        int fcs_errors;
+        int ip_errors;
+        int tcp_errors;
+        int frames;
+        int replies;
+        int segments;
+        logic [31:0] rcv_nxt;
+        bytes_t frame;
+        counter(CNT_RX_FCS_ERRORS, fcs_errors);
+        counter(CNT_RX_IP_ERRORS, ip_errors);
+        counter(CNT_RX_TCP_ERRORS, tcp_errors);
+        counter(CNT_RX_FRAMES, frames);
+        sreg_read(3, S_RCV_NXT, rcv_nxt);
+        replies = icmp_replies.size();
+        segments = client_c.segments_in;
+        phy.send(echo_request(host_mac(9), 32'h0A00_0063, 900, 18).build(), 12, 1'b1);
+        phy.send(echo_request(host_mac(9), 32'h0A00_0063, 901, 18).build(), 12, 1'b0, 30);
+        frame = echo_request(host_mac(9), 32'h0A00_0063, 902, 18).build();
+        while (frame.size() > 59) void'(frame.pop_back());
+        phy.send(frame);
+        phy.send(echo_request(host_mac(9), 32'h0A00_0063, 903, 1473).build());
+        p = echo_request(host_mac(9), 32'h0A00_0063, 904, 18);
+        p.bad_ip_checksum = 1'b1;
+        phy.send(p.build());
+        p = craft(client_c, TCP_ACK | TCP_PSH, client_c.snd_nxt, client_c.rcv_nxt, 20, 70);
+        p.bad_l4_checksum = 1'b1;
+        phy.send(p.build());
+        wait_wire_idle(300us);
+        #20us;
+        expect_counter(CNT_RX_FCS_ERRORS, "RX_FCS_ERRORS after a bad FCS, RX_ER, 63 and 1519 bytes", fcs_errors + 4, fcs_errors + 4);
+        expect_counter(CNT_RX_IP_ERRORS, "RX_IP_ERRORS after a bad header checksum", ip_errors + 1, ip_errors + 1);
+        expect_counter(CNT_RX_TCP_ERRORS, "RX_TCP_ERRORS after a bad TCP checksum", tcp_errors + 1, tcp_errors + 1);
+        expect_counter(CNT_RX_FRAMES, "RX_FRAMES after two frames with a good FCS", frames + 2, frames + 2);
+        check(icmp_replies.size() == replies, $sformatf("%0d echo replies to bad frames", icmp_replies.size() - replies));
+        expect_rx_wr_ptr(3, 0, "segment with a bad TCP checksum");
+        sreg_read(3, S_RCV_NXT, value);
+        check(value == rcv_nxt, $sformatf("RCV_NXT moved from %08h to %08h on a bad TCP checksum", rcv_nxt, value));
+        check(client_c.segments_in == segments || client_c.last_in.ack == rcv_nxt,
+              "a segment with a bad TCP checksum was acknowledged");
+        p = echo_request(host_mac(9), 32'h0A00_0063, 905, 18);
+        wire_send(p);
+        wait_replies(replies + 1, 60us);
+        check(icmp_replies.size() == replies + 1, "no echo reply after the bad frames");
+        if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], p);
+      end
     endtask
 
     task automatic wait_acked(input tcp_peer peer, input int count, input realtime limit);
