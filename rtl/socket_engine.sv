@@ -148,6 +148,27 @@ module socket_engine
   assign window_opens = current_descriptor.window_short && used_past_limit[17]
                         && (bus_ev.data[15:0] <= current.rx_wr_ptr || !used_past_limit[16]);
 
+  // POINTER WRITES
+  // The host's read pointer may move only up to the write pointer, and its
+  // write pointer only forward and at most one region past TX_ACK_PTR. Other
+  // writes are ignored, so a wrong pointer can neither free unread data nor
+  // send bytes the host never wrote.
+  logic [15:0] read_step;
+  logic [15:0] read_limit;
+  logic [15:0] write_span;
+  logic [15:0] write_span_old;
+  logic [15:0] tx_size_bytes;
+  logic read_in_range;
+  logic write_in_range;
+
+  assign read_step = bus_ev.data[15:0] - current.rx_rd_ptr;
+  assign read_limit = current.rx_wr_ptr - current.rx_rd_ptr;
+  assign write_span = bus_ev.data[15:0] - current.tx_una_ptr;
+  assign write_span_old = current.tx_wr_ptr - current.tx_una_ptr;
+  assign tx_size_bytes = (current.tx_size == '0) ? 16'd0 : 16'h0200 << current.tx_size;
+  assign read_in_range = read_step <= read_limit;
+  assign write_in_range = write_span >= write_span_old && write_span <= tx_size_bytes;
+
   // TIMER INTERVALS
   logic [30:0] rto_backed_off;
   logic [30:0] sent_backed_off;
@@ -525,16 +546,19 @@ module socket_engine
           updated.tx_size = bus_ev.data[10:8];
         end
         SREG_RX_RD_PTR: begin
-          updated.rx_rd_ptr = bus_ev.data[15:0];
-          ack_request = window_opens && (is_established || is_fin_wait_1 || is_fin_wait_2);
+          if (read_in_range) begin
+            updated.rx_rd_ptr = bus_ev.data[15:0];
+            ack_request = window_opens && (is_established || is_fin_wait_1 || is_fin_wait_2);
+          end
         end
         SREG_TX_WR_PTR: begin
-          updated.tx_wr_ptr = bus_ev.data[15:0];
-          if (is_sending && !current.syn_unacked && current_descriptor.flight_zero
-              && current.snd_wnd == '0 && !current.rtx_armed
-              && bus_ev.data[15:0] != current.tx_nxt_ptr) begin
-            updated.rtx_armed = 1'b1;
-            rtx_load = 1'b1;
+          if (write_in_range && (is_established || is_close_wait) && !current.syn_unacked) begin
+            updated.tx_wr_ptr = bus_ev.data[15:0];
+            if (current_descriptor.flight_zero && current.snd_wnd == '0 && !current.rtx_armed
+                && bus_ev.data[15:0] != current.tx_nxt_ptr) begin
+              updated.rtx_armed = 1'b1;
+              rtx_load = 1'b1;
+            end
           end
         end
         SREG_MSS: updated.local_mss = bus_ev.data[15:0];

@@ -474,6 +474,7 @@ module socket_array_tb;
     s = slot(1);
     $display("test: passive open, data both ways, peer closes first");
     configure(s, 16'd80, 32'h0000_0030);
+    host_write(s, SREG_TX_REGION, {21'd0, 3'd3, 3'd0, 5'd20});
     host_command(s, CMD_LISTEN);
     expect_state("listen", s, ST_LISTEN);
     expect_register("status after listen", s, SREG_STATUS, {28'd0, ST_LISTEN});
@@ -553,6 +554,15 @@ module socket_array_tb;
     expect_register("irq sent", s, SREG_IRQ, 32'h06);
     expect_true("rtx disarmed when all acked", !sock_rtx_armed[s]);
 
+    // POINTER WRITES OUT OF RANGE ARE IGNORED
+    host_write(s, SREG_TX_WR_PTR, 32'd200);
+    expect_register("write pointer never moves back", s, SREG_TX_WR_PTR, 32'd300);
+    host_write(s, SREG_TX_WR_PTR, 32'd300 + 32'd4097);
+    expect_register("write pointer never passes the region", s, SREG_TX_WR_PTR, 32'd300);
+    host_write(s, SREG_RX_RD_PTR, 32'd1901);
+    expect_register("read pointer never passes the write pointer", s, SREG_RX_RD_PTR, 32'd1900);
+    expect_quiet("no segment for ignored writes", s, 40);
+
     // SEGMENTS LIMITED BY THE PEER'S MSS AND WINDOW
     host_write(s, SREG_TX_WR_PTR, 32'd2800);
     expect_segment("mss segment 1", s, F_ACK | F_PSH, iss + 301, 11'd1000, g);
@@ -618,6 +628,8 @@ module socket_array_tb;
     // WE CLOSE FIRST
     host_command(s, CMD_CLOSE);
     expect_state("fin wait 1", s, ST_FIN_WAIT_1);
+    host_write(s, SREG_TX_WR_PTR, 32'd1010);
+    expect_register("no data after CLOSE", s, SREG_TX_WR_PTR, 32'd1000);
     expect_segment("fin", s, F_FIN | F_ACK, iss + 1001, 11'd0, g);
     peer_segment(s, F_ACK, peer, iss + 1002, 16'd3000, 16'd0);
     expect_state("fin wait 2", s, ST_FIN_WAIT_2);
@@ -976,6 +988,54 @@ module socket_array_tb;
     cleanup(s);
   endtask
 
+  // A data segment and a TX_WR_PTR write for one socket, offered in the same
+  // cycle; each source drops its valid once taken.
+  task automatic segment_and_write(input int socket, input logic [31:0] seq, input logic [31:0] ack,
+                                   input logic [15:0] len, input logic [31:0] pointer);
+    sock_event_t segment;
+    sock_event_t write;
+    logic parser_done;
+    logic host_done;
+    segment = '0;
+    segment.kind = EV_RX_SEG;
+    segment.socket = SOCK_W'(socket);
+    segment.flags = F_ACK;
+    segment.seq = seq;
+    segment.ack = ack;
+    segment.wnd = 16'd5000;
+    segment.len = len;
+    segment.accept = seq == sock_rcv_nxt[socket];
+    write = '0;
+    write.kind = EV_HOST_WRITE;
+    write.socket = SOCK_W'(socket);
+    write.reg_addr = SREG_TX_WR_PTR;
+    write.data = pointer;
+    @(negedge clk);
+    ev_parser = segment;
+    ev_parser_valid = 1'b1;
+    ev_host = write;
+    ev_host_valid = 1'b1;
+    parser_done = 1'b0;
+    host_done = 1'b0;
+    while (!(parser_done && host_done)) begin
+      #1;
+      if (ev_parser_ready) begin
+        parser_done = 1'b1;
+      end
+      if (ev_host_ready) begin
+        host_done = 1'b1;
+      end
+      @(negedge clk);
+      if (parser_done) begin
+        ev_parser_valid = 1'b0;
+      end
+      if (host_done) begin
+        ev_host_valid = 1'b0;
+      end
+    end
+    settle();
+  endtask
+
   task automatic test_same_cycle();
     int s;
     int t;
@@ -984,14 +1044,8 @@ module socket_array_tb;
     $display("test: events of several sources in one cycle");
     passive_open(s, 16'd88, 32'd800, 16'd5000, iss);
     passive_open(t, 16'd89, 32'd900, 16'd5000, peer);
-    fork
-      peer_segment(s, F_ACK, 32'd801, iss + 1, 16'd5000, 16'd40);
-      host_write(s, SREG_TX_WR_PTR, 32'd30);
-    join
-    fork
-      peer_segment(t, F_ACK, 32'd901, peer + 1, 16'd5000, 16'd10);
-      host_write(t, SREG_TX_WR_PTR, 32'd20);
-    join
+    segment_and_write(s, 32'd801, iss + 1, 16'd40, 32'd30);
+    segment_and_write(t, 32'd901, peer + 1, 16'd10, 32'd20);
     settle();
     expect_value("segment taken beside a host write", {16'd0, sock_rx_wr_ptr[s]}, 32'd40);
     expect_value("second socket's segment taken", {16'd0, sock_rx_wr_ptr[t]}, 32'd10);
