@@ -18,7 +18,7 @@ module socket_engine
   input  logic check_ack_old,
   input  logic check_ack_past_nxt,          // ack beyond snd_nxt, after a timeout
   input  logic check_ack_is_max,
-  input  logic check_ack_ahead,             // ack beyond the highest number sent
+  input  logic check_ack_ahead,             // ack beyond the highest number sent, ignored
   input  logic [16:0] check_ack_delta,      // ack - snd_una
   input  logic check_seq_is_rcv,
   input  logic check_in_window,
@@ -411,9 +411,6 @@ module socket_engine
                   ack_usable = 1'b0;
                 end
               end
-            end else if (check_ack_ahead) begin
-              ack_request = 1'b1;
-              ack_usable = 1'b0;
             end
 
             // PAYLOAD AND FIN

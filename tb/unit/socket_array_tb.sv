@@ -1134,6 +1134,13 @@ module socket_array_tb;
     expect_segment("rest of the data", s, F_ACK | F_PSH, iss + 151, 11'd50, g);
     expect_value("rest pointer", {16'd0, g.ptr}, 32'd150);
 
+    // AN ACK PAST EVERYTHING SENT IS IGNORED, ITS PAYLOAD TAKEN
+    peer_segment(s, F_ACK, 32'd71, iss + 32'd100000, 16'd5000, 16'd10);
+    expect_register("ack past everything sent ignored", s, SREG_SND_UNA, iss + 151);
+    expect_register("its payload taken", s, SREG_RCV_NXT, 32'd81);
+    expect_segment("ack of that payload", s, F_ACK, iss + 201, 11'd0, g);
+    expect_value("ack of that payload number", g.ack, 32'd81);
+
     // FIN ACKED ONLY AFTER A TIMEOUT
     host_command(s, CMD_CLOSE);
     expect_segment("fin", s, F_FIN | F_ACK, iss + 201, 11'd0, g);
@@ -1141,7 +1148,7 @@ module socket_array_tb;
     while (!builder_paused) begin
       @(negedge clk);
     end
-    peer_segment(s, F_ACK, 32'd71, iss + 202, 16'd5000, 16'd0);
+    peer_segment(s, F_ACK, 32'd81, iss + 202, 16'd5000, 16'd0);
     expect_state("late ack of data and fin", s, ST_FIN_WAIT_2);
     expect_register("all data acked", s, SREG_TX_ACK_PTR, 32'd200);
     expect_register("snd_nxt past the fin", s, SREG_SND_NXT, iss + 202);
