@@ -8,20 +8,42 @@ supplies, and which views the build hands over.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the last routed database into
-``build/handoff/``. None of them is committed; each is rebuilt from the
-checkout.
+``make handoff`` writes the views of the final routed database into
+``build/handoff/`` in a few minutes. None of them is committed; each
+is rebuilt from the checkout. The modes are ``mii``, ``rmii`` and
+``scan_shift``, and the corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
 
-===================  ==========================================================
-view                 contents
-===================  ==========================================================
-``meerkat_toe.gds``  the chip: cells, pads, bond pads, seal ring and fill
-``meerkat_toe.lef``  the chip's outline and pins
-``meerkat_toe.lib``  timing views at the slow, typical and fast corners
-``meerkat_toe.v``    the routed netlist with scan
-``meerkat_toe.spef`` parasitics of each corner
-``*.sdc``            the constraints of each mode
-===================  ==========================================================
+================================  ===============================================
+view                              contents
+================================  ===============================================
+``meerkat_toe.gds``               the chip: cells, pads, bond pads, seal ring
+                                  and fill
+``meerkat_toe.lef``               the chip's outline, the bond pads as pins on
+                                  TopMetal2, and every metal blocked over the die
+``meerkat_toe_MODE_CORNER.lib``   a timing model for each mode and corner
+``meerkat_toe.v``                 the routed netlist with scan, without bond
+                                  pads and fillers
+``meerkat_toe_CORNER.spef``       parasitics of each corner
+``MODE.sdc``                      the constraints of each mode, with
+                                  ``board.sdc``, ``clocks.sdc``, ``host.sdc``
+                                  and ``crossings.sdc``, which they read
+================================  ===============================================
+
+The parasitics come from one extraction with the kit's nominal rules and
+the technology LEF's via resistance. The slow file scales every capacitance
+by 1.12 and the fast one by 0.88 through its ``*C_UNIT`` line, the spread of
+the kit's maximum and minimum rule sets, as sign-off does.
+
+Each corner's models are written in a session of their own, from these
+parasitics and the mode constraints without the board's driving cell, so an
+input arc holds only the chip's own delay. Note the following limits of the
+models:
+
+* Path exceptions with ``-to`` or ``-through`` are left out, so a model can
+  be tighter than sign-off where such an exception applies.
+* Every supply is given the core voltage of the corner, though the pads in
+  them are timed with the I/O ring at 3.0 V, 3.3 V and 3.6 V.
 
 Clocks
 ------

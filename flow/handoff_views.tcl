@@ -1,0 +1,157 @@
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $thread_count
+
+set handoff_dir $::env(HANDOFF_DIR)
+set final_db $flow_dir/final.odb
+set model_sdc_dir $handoff_dir/work/model_sdc
+set handoff_corner ""
+if {[info exists ::env(HANDOFF_CORNER)]} {
+  set handoff_corner $::env(HANDOFF_CORNER)
+}
+if {![file exists $final_db]} {
+  error "no final database $final_db"
+}
+
+# CORNERS
+# Cells, pads, memories and the capacitance scale of the extracted wires.
+# The kit's extraction rules are nominal, so the slow and fast corners
+# scale every capacitance by the spread of its maximum and minimum rule
+# sets, as sign-off does. The memories have no -40 C view, so the fast
+# corner takes the -55 C one.
+set corner_views [dict create \
+  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C 1.12} \
+  typ_1p20V_25C {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C 1} \
+  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C 0.88}]
+
+if {$handoff_corner eq ""} {
+  read_db $final_db
+
+  # ABSTRACT AND NETLIST
+  # Nothing is routed over a chip, so every layer in use blocks the whole die.
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/meerkat_toe.lef
+
+  # Bond pads, pad and core fillers have no simulation model.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {COVER COVER_BUMP PAD_SPACER CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $handoff_dir/meerkat_toe.v
+
+  # MODE CONSTRAINTS
+  # The committed files as they are, and copies for the timing models
+  # without the board's driving cell, which the model would count into
+  # every arc from an input.
+  file mkdir $model_sdc_dir
+  foreach sdc_file [glob constraints/*.sdc] {
+    if {[file tail $sdc_file] eq "synthesis.sdc"} {
+      continue
+    }
+    file copy -force $sdc_file $handoff_dir
+    set source [open $sdc_file]
+    set copy [open $model_sdc_dir/[file tail $sdc_file] w]
+    while {[gets $source line] >= 0} {
+      if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $copy $line
+      }
+    }
+    close $source
+    close $copy
+  }
+
+  # VIA RESISTANCE
+  # The flow's wire values leave the cuts at a tenth of the technology
+  # LEF's resistance in the database. Sign-off extracts with the LEF's.
+  set cut_resistance [dict create]
+  set layer ""
+  set source [open $tech_lef]
+  while {[gets $source line] >= 0} {
+    regsub {#.*} $line "" line
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && ![dict exists $cut_resistance $layer] && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cut_resistance $layer $ohms
+    }
+  }
+  close $source
+  foreach tech_layer [[ord::get_db_tech] getLayers] {
+    set name [$tech_layer getName]
+    if {[$tech_layer getType] eq "CUT" && [dict exists $cut_resistance $name]} {
+      $tech_layer setResistance [dict get $cut_resistance $name]
+    }
+  }
+
+  # PARASITICS
+  extract_parasitics -ext_model_file $extraction_rules
+  set nominal_spef $handoff_dir/work/meerkat_toe_nominal.spef
+  write_spef $nominal_spef
+
+  # One copy a corner, differing only in the capacitance unit
+  dict for {corner views} $corner_views {
+    set scale [lindex $views 3]
+    set source [open $nominal_spef]
+    set copy [open $handoff_dir/meerkat_toe_$corner.spef w]
+    fconfigure $source -translation binary
+    fconfigure $copy -translation binary
+    set scaled 0
+    while {[gets $source line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        puts $copy "*C_UNIT $scale PF"
+        set scaled 1
+        break
+      }
+      puts $copy $line
+    }
+    fcopy $source $copy
+    close $source
+    close $copy
+    if {!$scaled} {
+      error "$nominal_spef has no capacitance unit of 1 PF"
+    }
+  }
+  file delete $nominal_spef
+  exit
+}
+
+# TIMING MODELS OF ONE CORNER
+# One corner a session, because several corners in one session give the
+# fast model the slow corner's clock-to-output delays.
+if {![dict exists $corner_views $handoff_corner]} {
+  error "no corner $handoff_corner"
+}
+lassign [dict get $corner_views $handoff_corner] cell_view pad_view sram_view
+
+# The model takes its nominal conditions from the library read last, so
+# the standard cells come after the memories' -55 C views.
+set libs {}
+foreach master $sram_masters {
+  set lib $platform_dir/lib/${master}_$sram_view.lib
+  if {![file exists $lib]} {
+    set lib $sram_dir/lib/${master}_$sram_view.lib
+  }
+  lappend libs $lib
+}
+lappend libs $platform_dir/lib/sg13g2_io_$pad_view.lib $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $final_db
+read_spef $handoff_dir/meerkat_toe_$handoff_corner.spef
+report_parasitic_annotation
+
+foreach mode [dict keys $mode_sdcs] {
+  read_constraints $model_sdc_dir/[file tail [dict get $mode_sdcs $mode]] $mode
+  define_scene $mode -mode $mode -liberty $libs
+}
+foreach mode [dict keys $mode_sdcs] {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  set model_file $handoff_dir/meerkat_toe_${mode}_$handoff_corner.lib
+  write_timing_model -scene $mode -library_name meerkat_toe_${mode}_$handoff_corner -cell_name meerkat_toe $model_file
+}
