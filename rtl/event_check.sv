@@ -11,7 +11,6 @@ module event_check
   input  logic [SOCKETS-1:0] busy,          // the socket is still being updated
   input  logic [SOCKETS-1:0][31:0] snd_una,
   input  logic [SOCKETS-1:0][31:0] snd_nxt,
-  input  logic [SOCKETS-1:0][17:0] snd_max,
   input  logic [SOCKETS-1:0][31:0] rcv_nxt,
   input  logic [SOCKETS-1:0][15:0] rx_free,
   output logic parser_read,                 // the socket's figures were read a cycle ago and still hold
@@ -19,9 +18,7 @@ module event_check
   output logic check_ack_is_nxt,
   output logic check_ack_is_syn,            // ack = snd_una + 1, the ACK of our SYN
   output logic check_ack_old,
-  output logic check_ack_past_nxt,          // ack beyond snd_nxt
-  output logic check_ack_is_max,            // ack equals the highest number sent
-  output logic check_ack_ahead,             // ack beyond the highest number sent
+  output logic check_ack_ahead,             // ack beyond snd_nxt
   output logic [16:0] check_ack_delta,      // ack - snd_una
   output logic check_seq_is_rcv,
   output logic check_in_window              // seq lies in the receive window
@@ -39,7 +36,6 @@ module event_check
   logic read_valid;
   logic [31:0] socket_una;
   logic [31:0] socket_nxt;
-  logic [17:0] socket_max;
   logic [31:0] socket_rcv;
   logic [15:0] socket_free;
 
@@ -58,7 +54,6 @@ module event_check
   always_ff @(posedge clk) begin
     socket_una <= snd_una[socket];
     socket_nxt <= snd_nxt[socket];
-    socket_max <= snd_max[socket];
     socket_rcv <= rcv_nxt[socket];
     socket_free <= rx_free[socket];
   end
@@ -72,18 +67,11 @@ module event_check
   logic [31:0] ack_minus_nxt;
   logic [31:0] seq_minus_rcv;
   logic [31:0] seq_past_window;
-  logic [17:0] max_minus_ack;
-  logic ack_near;                           // ack lies less than 2**17 above snd_una
 
   assign ack_minus_una = ev_parser.ack - socket_una;
   assign ack_minus_nxt = ev_parser.ack - socket_nxt;
   assign seq_minus_rcv = ev_parser.seq - socket_rcv;
   assign seq_past_window = ev_parser.seq - socket_rcv - {16'd0, socket_free};
-
-  // The highest number sent is kept in 18 bits, which is enough, because
-  // it never lies more than a window, a FIN and a probe above snd_una.
-  assign max_minus_ack = socket_max - ev_parser.ack[17:0];
-  assign ack_near = ack_minus_una[31:17] == '0;
 
   // CHECK REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,8 +80,6 @@ module event_check
       check_ack_is_nxt <= 1'b0;
       check_ack_is_syn <= 1'b0;
       check_ack_old <= 1'b0;
-      check_ack_past_nxt <= 1'b0;
-      check_ack_is_max <= 1'b0;
       check_ack_ahead <= 1'b0;
       check_ack_delta <= '0;
       check_seq_is_rcv <= 1'b0;
@@ -103,9 +89,7 @@ module event_check
       check_ack_is_nxt <= ev_parser.ack == socket_nxt;
       check_ack_is_syn <= ack_minus_una == 32'd1;
       check_ack_old <= ack_minus_una[31];
-      check_ack_past_nxt <= !ack_minus_nxt[31] && ev_parser.ack != socket_nxt;
-      check_ack_is_max <= ack_near && max_minus_ack == '0;
-      check_ack_ahead <= !ack_minus_una[31] && !(ack_near && !max_minus_ack[17]);
+      check_ack_ahead <= !ack_minus_nxt[31] && ev_parser.ack != socket_nxt;
       check_ack_delta <= ack_minus_una[16:0];
       check_seq_is_rcv <= ev_parser.seq == socket_rcv;
       if (socket_free == '0) begin

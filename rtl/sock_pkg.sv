@@ -23,8 +23,6 @@ package sock_pkg;
     logic [15:0] remote_port;
     logic [31:0] snd_una;
     logic [31:0] snd_nxt;
-    logic [17:0] snd_max;                   // low bits of the highest number sent
-    logic fin_in_max;                       // our FIN lies just below snd_max
     logic [15:0] snd_wnd;
     logic [31:0] rcv_nxt;
     logic [4:0] rx_base;

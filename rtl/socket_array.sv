@@ -71,7 +71,6 @@ module socket_array
   logic [SOCKETS-1:0] offered;
   logic [SOCKETS-1:0][31:0] snd_una;
   logic [SOCKETS-1:0][31:0] snd_nxt;
-  logic [SOCKETS-1:0][17:0] snd_max;
   logic [SOCKETS-1:0][15:0] rx_free;
 
   // EVENT BUS
@@ -118,8 +117,6 @@ module socket_array
   logic check_ack_is_nxt;
   logic check_ack_is_syn;
   logic check_ack_old;
-  logic check_ack_past_nxt;
-  logic check_ack_is_max;
   logic check_ack_ahead;
   logic [16:0] check_ack_delta;
   logic check_seq_is_rcv;
@@ -135,7 +132,6 @@ module socket_array
     .busy                (busy),
     .snd_una             (snd_una),
     .snd_nxt             (snd_nxt),
-    .snd_max             (snd_max),
     .rcv_nxt             (sock_rcv_nxt),
     .rx_free             (rx_free),
     .parser_read         (parser_read),
@@ -143,8 +139,6 @@ module socket_array
     .check_ack_is_nxt    (check_ack_is_nxt),
     .check_ack_is_syn    (check_ack_is_syn),
     .check_ack_old       (check_ack_old),
-    .check_ack_past_nxt  (check_ack_past_nxt),
-    .check_ack_is_max    (check_ack_is_max),
     .check_ack_ahead     (check_ack_ahead),
     .check_ack_delta     (check_ack_delta),
     .check_seq_is_rcv    (check_seq_is_rcv),
@@ -288,8 +282,6 @@ module socket_array
     .check_ack_is_nxt    (check_ack_is_nxt),
     .check_ack_is_syn    (check_ack_is_syn),
     .check_ack_old       (check_ack_old),
-    .check_ack_past_nxt  (check_ack_past_nxt),
-    .check_ack_is_max    (check_ack_is_max),
     .check_ack_ahead     (check_ack_ahead),
     .check_ack_delta     (check_ack_delta),
     .check_seq_is_rcv    (check_seq_is_rcv),
@@ -379,7 +371,6 @@ module socket_array
       // VIEWS
       assign snd_una[s] = bank_state[s].snd_una;
       assign snd_nxt[s] = bank_state[s].snd_nxt;
-      assign snd_max[s] = bank_state[s].snd_max;
       assign rx_free[s] = bank_descriptor[s].free;
       assign sock_state[s] = bank_state[s].state;
       assign sock_local_port[s] = bank_state[s].local_port;

@@ -16,9 +16,7 @@ module socket_engine
   input  logic check_ack_is_nxt,
   input  logic check_ack_is_syn,            // ack = snd_una + 1
   input  logic check_ack_old,
-  input  logic check_ack_past_nxt,          // ack beyond snd_nxt, after a timeout
-  input  logic check_ack_is_max,
-  input  logic check_ack_ahead,             // ack beyond the highest number sent, ignored
+  input  logic check_ack_ahead,             // ack beyond snd_nxt, ignored
   input  logic [16:0] check_ack_delta,      // ack - snd_una
   input  logic check_seq_is_rcv,
   input  logic check_in_window,
@@ -116,15 +114,29 @@ module socket_engine
   // SENT SEGMENT AND TIMER CHECKS
   // The builder's TX_SENT counts only while snd_nxt still equals the seq it
   // sent, so a segment overtaken by a timeout or a reset changes nothing. A
-  // timer event counts only while the deadline it carries is still armed.
+  // keepalive is known by its flags while one is requested. A timer event
+  // counts only while the deadline it carries is still armed.
   logic sent_current;
   logic keepalive_sent;
   logic timer_current;
 
   assign sent_current = bus_ev.seq == current.snd_nxt;
   assign reply_sent = ev_tx_sent && seg_rst && reply_held && bus_ev.seq == reply_seq;
-  assign keepalive_sent = !sent_current && current.ka_pending && !seg_data
+  assign keepalive_sent = !sent_current && current.ka_pending && is_established && !seg_data
                           && bus_ev.flags == 8'(1 << TCP_ACK);
+
+  // A sent segment also counts only while the state still sends its kind.
+  logic sent_fits;
+
+  always_comb begin
+    if (seg_syn) begin
+      sent_fits = seg_ack ? current.syn_unacked && !is_syn_sent : is_syn_sent;
+    end else if (seg_data || seg_fin) begin
+      sent_fits = is_sending && !current.syn_unacked;
+    end else begin
+      sent_fits = is_synchronised;
+    end
+  end
 
   always_comb begin
     if (ev_timer_rtx) begin
@@ -194,8 +206,6 @@ module socket_engine
   logic snd_nxt_back;                       // snd_nxt back to snd_una
   logic snd_nxt_iss;
   logic snd_nxt_acked;                      // snd_nxt to the ACK of our SYN
-  logic snd_nxt_ack;                        // snd_nxt up to an ACK beyond it
-  logic tx_nxt_ack;
   logic rcv_add;
   logic rx_wr_add;
   logic pointers_clear;
@@ -228,7 +238,7 @@ module socket_engine
       rtx_source = 2'd1;
     end
   end
-  assign fin_acked = current.fin_in_max && check_ack_is_max;
+  assign fin_acked = current.fin_sent && check_ack_is_nxt;
   assign fin_in_order = seg_fin && check_seq_is_rcv && (seg_take || !seg_data);
 
   always_comb begin
@@ -237,8 +247,6 @@ module socket_engine
     snd_nxt_back = 1'b0;
     snd_nxt_iss = 1'b0;
     snd_nxt_acked = 1'b0;
-    snd_nxt_ack = 1'b0;
-    tx_nxt_ack = 1'b0;
     rcv_add = 1'b0;
     rx_wr_add = 1'b0;
     pointers_clear = 1'b0;
@@ -370,15 +378,8 @@ module socket_engine
                 end
               end
             end else if (ack_advance) begin
-              // An ACK beyond snd_nxt covers bytes sent before a timeout moved
-              // snd_nxt back; snd_nxt then follows it.
               updated.snd_una = bus_ev.ack;
               tx_una_add = 1'b1;
-              if (check_ack_past_nxt) begin
-                snd_nxt_ack = 1'b1;
-                tx_nxt_ack = 1'b1;
-                updated.fin_sent = fin_acked;
-              end
               updated.snd_wnd = bus_ev.wnd;
               updated.retries = '0;
               updated.backoff = '0;
@@ -386,7 +387,7 @@ module socket_engine
               if (check_ack_delta != {16'd0, fin_acked}) begin
                 updated.irq_flags[SIRQ_SENT] = 1'b1;
               end
-              if (!check_ack_is_nxt && !check_ack_past_nxt) begin
+              if (!check_ack_is_nxt) begin
                 updated.rtx_armed = 1'b1;
                 rtx_load = 1'b1;
               end else if (bus_ev.wnd == '0 && current_descriptor.has_data && is_sending
@@ -455,7 +456,8 @@ module socket_engine
     if (ev_tx_sent && sent_current && !reply_sent) begin
       if (seg_rst) begin
         updated.rst_pending = 1'b0;
-      end else if (!is_closed) begin
+      end else if (sent_fits) begin
+        updated.ka_pending = 1'b0;
         snd_nxt_add = 1'b1;
         tx_nxt_add = 1'b1;
         updated.rto = bus_ev.data[31:16];
@@ -466,7 +468,6 @@ module socket_engine
         end
         if (seg_fin) begin
           updated.fin_sent = 1'b1;
-          updated.fin_in_max = 1'b1;
         end
         if ((seg_data || seg_syn || seg_fin) && !current.rtx_armed) begin
           updated.rtx_armed = 1'b1;
@@ -652,7 +653,6 @@ module socket_engine
       updated.tx_wr_ptr = '0;
       updated.syn_unacked = 1'b0;
       updated.fin_sent = 1'b0;
-      updated.fin_in_max = 1'b0;
       updated.ack_pending = 1'b0;
       updated.ack_again = 1'b0;
       updated.rst_pending = 1'b0;
@@ -687,14 +687,6 @@ module socket_engine
   logic [15:0] rcv_length;
 
   assign snd_nxt_sum = current.snd_nxt + {16'd0, bus_ev.len} + 32'(seg_syn || seg_fin);
-
-  // A resend after a timeout moves snd_nxt up again without passing the
-  // highest number sent; only a segment that passes it moves snd_max.
-  logic [17:0] sent_past_max;
-  logic sent_beyond_max;
-
-  assign sent_past_max = snd_nxt_sum[17:0] - current.snd_max;
-  assign sent_beyond_max = !sent_past_max[17] && sent_past_max != '0;
   assign tx_nxt_sum = current.tx_nxt_ptr + bus_ev.len;
   assign tx_una_sum = current.tx_una_ptr + check_ack_delta[15:0] - 16'(fin_acked);
   // rcv_nxt moves past a SYN from the segment's seq, and past payload and a
@@ -721,17 +713,12 @@ module socket_engine
     result = updated;
     if (snd_nxt_iss) begin
       result.snd_nxt = iss_count;
-    end else if (snd_nxt_acked || snd_nxt_ack) begin
+    end else if (snd_nxt_acked) begin
       result.snd_nxt = bus_ev.ack;
     end else if (snd_nxt_back) begin
       result.snd_nxt = current.snd_una;
     end else if (snd_nxt_add) begin
       result.snd_nxt = snd_nxt_sum;
-    end
-    if (snd_nxt_iss) begin
-      result.snd_max = iss_count[17:0];
-    end else if (snd_nxt_add && sent_beyond_max) begin
-      result.snd_max = snd_nxt_sum[17:0];
     end
     if (rcv_add) begin
       result.rcv_nxt = rcv_sum;
@@ -749,8 +736,6 @@ module socket_engine
       end
       if (tx_nxt_back) begin
         result.tx_nxt_ptr = current.tx_una_ptr;
-      end else if (tx_nxt_ack) begin
-        result.tx_nxt_ptr = tx_una_sum;
       end else if (tx_nxt_add) begin
         result.tx_nxt_ptr = tx_nxt_sum;
       end

@@ -1125,18 +1125,23 @@ module socket_array_tb;
     end
     expect_register("timeout moved snd_nxt back", s, SREG_SND_NXT, iss + 1);
     peer_segment(s, F_ACK, 32'd71, iss + 151, 16'd5000, 16'd0);
-    expect_register("late partial ack taken", s, SREG_SND_UNA, iss + 151);
-    expect_register("snd_nxt follows the ack", s, SREG_SND_NXT, iss + 151);
-    expect_register("pointer follows the ack", s, SREG_TX_ACK_PTR, 32'd150);
+    expect_register("an ack past snd_nxt is ignored", s, SREG_SND_UNA, iss + 1);
+    expect_register("snd_nxt stays at the rewind", s, SREG_SND_NXT, iss + 1);
     builder_pause = 1'b0;
     next_segment(s, g);
     expect_value("the copy in the builder was the resend", g.seq, iss + 1);
-    expect_segment("rest of the data", s, F_ACK | F_PSH, iss + 151, 11'd50, g);
-    expect_value("rest pointer", {16'd0, g.ptr}, 32'd150);
+    settle();
+    expect_register("the resend counts", s, SREG_SND_NXT, iss + 201);
+    peer_segment(s, F_ACK, 32'd71, iss + 151, 16'd5000, 16'd0);
+    expect_register("the same ack now taken", s, SREG_SND_UNA, iss + 151);
+    expect_register("pointer follows the ack", s, SREG_TX_ACK_PTR, 32'd150);
+    expect_true("timer restarted for the rest", sock_rtx_armed[s]);
+    peer_segment(s, F_ACK, 32'd71, iss + 201, 16'd5000, 16'd0);
+    expect_true("timer stopped when all is acked", !sock_rtx_armed[s]);
 
     // AN ACK PAST EVERYTHING SENT IS IGNORED, ITS PAYLOAD TAKEN
     peer_segment(s, F_ACK, 32'd71, iss + 32'd100000, 16'd5000, 16'd10);
-    expect_register("ack past everything sent ignored", s, SREG_SND_UNA, iss + 151);
+    expect_register("ack past everything sent ignored", s, SREG_SND_UNA, iss + 201);
     expect_register("its payload taken", s, SREG_RCV_NXT, 32'd81);
     expect_segment("ack of that payload", s, F_ACK, iss + 201, 11'd0, g);
     expect_value("ack of that payload number", g.ack, 32'd81);
@@ -1149,10 +1154,34 @@ module socket_array_tb;
       @(negedge clk);
     end
     peer_segment(s, F_ACK, 32'd81, iss + 202, 16'd5000, 16'd0);
-    expect_state("late ack of data and fin", s, ST_FIN_WAIT_2);
+    expect_state("ack of a fin sent before the rewind ignored", s, ST_FIN_WAIT_1);
+    builder_pause = 1'b0;
+    expect_segment("fin resent", s, F_FIN | F_ACK, iss + 201, 11'd0, g);
+    peer_segment(s, F_ACK, 32'd81, iss + 202, 16'd5000, 16'd0);
+    expect_state("ack of the resent fin", s, ST_FIN_WAIT_2);
     expect_register("all data acked", s, SREG_TX_ACK_PTR, 32'd200);
     expect_register("snd_nxt past the fin", s, SREG_SND_NXT, iss + 202);
+    cleanup(s);
+  endtask
+
+  task automatic test_sent_after_reopen();
+    int s;
+    s = slot(16);
+    $display("test: a segment sent before an abort and a new LISTEN is reported after them");
+    passive_open(s, 16'd4600, 32'd90, 16'd5000, iss);
+    builder_pause = 1'b1;
+    host_write(s, SREG_TX_WR_PTR, 32'd60);
+    while (!builder_paused) begin
+      @(negedge clk);
+    end
+    host_command(s, CMD_ABORT);
+    host_command(s, CMD_LISTEN);
+    expect_state("listening again", s, ST_LISTEN);
     builder_pause = 1'b0;
+    expect_segment("the data copied before the abort", s, F_ACK | F_PSH, iss + 1, 11'd60, g);
+    settle();
+    expect_register("its report changes nothing in LISTEN", s, SREG_SND_NXT, iss + 1);
+    expect_quiet("nothing to send in LISTEN", s, 60);
     cleanup(s);
   endtask
 
@@ -1200,6 +1229,7 @@ module socket_array_tb;
     test_same_cycle();
     test_syn_ack_after_timeout();
     test_late_ack();
+    test_sent_after_reopen();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
