@@ -573,6 +573,27 @@ package bench_pkg;
       sreg_write(s, S_RX_RD_PTR, {16'h0, rx_rd_ptr[s]});
     endtask
 
+    // Writes payload at TX_WR_PTR, in two pieces where the region wraps, and
+    // moves the pointer without a SEND; the caller keeps within the room
+    task automatic host_write(input int s, input bytes_t data);
+      int done;
+      done = 0;
+      while (done < data.size()) begin
+        int offset;
+        int piece;
+        bytes_t chunk;
+        offset = int'(tx_wr_ptr[s]) % tx_size[s];
+        piece = data.size() - done;
+        if (piece > tx_size[s] - offset) piece = tx_size[s] - offset;
+        for (int i = 0; i < piece; i++) chunk.push_back(data[done + i]);
+        spi_write(SOCKET_BUFFER + 24'(tx_base[s] + offset), chunk);
+        foreach (chunk[i]) host_tx[s].push_back(chunk[i]);
+        tx_wr_ptr[s] += 16'(piece);
+        done += piece;
+      end
+      sreg_write(s, S_TX_WR_PTR, {16'h0, tx_wr_ptr[s]});
+    endtask
+
     // Queues payload and sends it, waiting for room in the transmit region
     task automatic host_send(input int s, input bytes_t data, input realtime limit = 2ms);
       int done;

@@ -116,6 +116,13 @@ package peer_pkg;
       snd_max = initial_seq;
     endfunction
 
+    function void set_iss(input logic [31:0] value);
+      iss = value;
+      snd_una = value;
+      snd_nxt = value;
+      snd_max = value;
+    endfunction
+
     function void error(input string text);
       errors.push_back($sformatf("%s: %s", name, text));
     endfunction
