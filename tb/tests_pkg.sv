@@ -91,6 +91,7 @@ package tests_pkg;
       tcp_peer c;
       tcp_peer d;
       tcp_peer e;
+      packet p;
       logic [31:0] value;
       int state;
       watchdog_limit = 6ms;
@@ -155,6 +156,8 @@ package tests_pkg;
       socket_setup(2, 16'd80, 4, 1, 5, 1, 40);
       command(2, CMD_SEND, 1'b1);
       command(2, CMD_CLOSE, 1'b1);
+      sreg_write(2, S_REMOTE_IP, 32'h0A00_004D);
+      sreg_write(2, S_REMOTE_PORT, 32'd9999);
       command(2, CMD_LISTEN);
       socket_setup(3, 16'd80, 6, 1, 7, 1, 40);
       command(3, CMD_LISTEN, 1'b1);
@@ -166,6 +169,15 @@ package tests_pkg;
       command(3, CMD_ABORT);
       socket_state(3, state);
       check(state == ST_CLOSED, $sformatf("ABORT in CLOSED leaves state %0d", state));
+      // a listener has no peer, so an active open from its port is taken even
+      // where the listener's remote fields hold the same address and port
+      sreg_write(3, S_LOCAL_PORT, 32'd80);
+      sreg_write(3, S_REMOTE_IP, 32'h0A00_004D);
+      sreg_write(3, S_REMOTE_PORT, 32'd9999);
+      command(3, CMD_CONNECT);
+      command(3, CMD_ABORT);
+      socket_state(3, state);
+      check(state == ST_CLOSED, $sformatf("ABORT in ARP_WAIT leaves state %0d", state));
       command(2, CMD_ABORT);
       socket_state(2, state);
       check(state == ST_CLOSED, $sformatf("ABORT in LISTEN leaves state %0d", state));
@@ -237,9 +249,21 @@ package tests_pkg;
 
       // RST IN ESTABLISHED: OUT OF WINDOW IGNORED, IN WINDOW CLOSES
       e = add_peer("client-e", 32'h0A00_000E, 16'd40003, 16'd83, 4);
+      e.set_iss(32'h0000_2000);             // bit 14 of RCV_NXT clear
       socket_setup(4, 16'd83, 8, 1, 9, 1, 100);
       open_passive(4, e);
       clear_flags(4);
+
+      // a segment without ACK changes nothing, not even the peer's window
+      p = craft(e, TCP_PSH, e.snd_nxt, e.rcv_nxt);
+      p.window = 16'd0;
+      wire_send(p);
+      #20us;
+      sreg_read(4, S_PEER_WND, value);
+      check(value[15:0] == 16'(e.window_now()), $sformatf("PEER_WND reads %0d after a segment without ACK", value[15:0]));
+      socket_state(4, state);
+      check(state == ST_ESTABLISHED, $sformatf("a segment without ACK leaves state %0d", state));
+
       wire_send(craft(e, TCP_RST, e.snd_nxt + 32'd5000, 0));
       #20us;
       socket_state(4, state);
@@ -402,6 +426,7 @@ package tests_pkg;
       tcp_peer near;
       tcp_peer far;
       tcp_peer cached;
+      tcp_peer late;
       packet request;
       logic [31:0] value;
       int count;
@@ -493,6 +518,15 @@ package tests_pkg;
       expect_state(3, ST_CLOSED, 4.5 * 100 * 16 * period_ns * 1ns, "ARP without an answer");
       expect_flag(3, F_TIMEOUT, "ARP without an answer");
       check(arp_requests.size() == requests + 3, $sformatf("%0d ARP requests without an answer", arp_requests.size() - requests));
+
+      // the next resolution after a failed one completes
+      add_arp_host(32'h0A00_003C, host_mac(4));
+      late = add_peer("late", 32'h0A00_003C, 16'd7004, 16'd6004, 4);
+      socket_setup(5, 16'd6004, 12, 1, 13, 1, 3000);
+      open_active(5, late);
+      stream(late, 50, 35);
+      host_send(5, pattern(36, 0, 50));
+      drain(5, late, 200us);
 
       // ECHO
       test_echo(asker_mac, asker_ip);
@@ -586,6 +620,11 @@ package tests_pkg;
     // ---------------------------------------------------------------------------
     // retransmit: loss, backoff, retry limit, keepalive, zero-window probing
     // ---------------------------------------------------------------------------
+    // Socket k of a spread over the array: 1, 10, 19 and 4 at 24 sockets, 1 to 4 at 8
+    function int spread_socket(input int k);
+      return (9 * k + 1) % sockets;
+    endfunction
+
     task automatic test_retransmit();
       tcp_peer lossy;
       tcp_peer mute;
@@ -594,42 +633,51 @@ package tests_pkg;
       logic [31:0] value;
       int first;
       realtime gaps[$];
+      int lossy_socket;
+      int mute_socket;
+      int idle_socket;
+      int slow_socket;
       watchdog_limit = 6ms;
       bring_up(1);
+      // sockets spread over the array, so every bit of a socket number is used
+      lossy_socket = spread_socket(0);
+      mute_socket = spread_socket(1);
+      idle_socket = spread_socket(2);
+      slow_socket = spread_socket(3);
       reg_write(REG_IRQ_STATUS, 32'h7);
       reg_write(REG_IRQ_MASK, 32'h1);
 
       // LOST SEGMENTS, GO-BACK-N
       lossy = add_peer("lossy", 32'h0A00_000A, 16'd42000, 16'd90, 0);
       lossy.segment_size = 400;
-      socket_setup(0, 16'd90, 0, 2, 2, 2, 200, 0, 500);
-      open_passive(0, lossy);
+      socket_setup(lossy_socket, 16'd90, 0, 2, 2, 2, 200, 0, 500);
+      open_passive(lossy_socket, lossy);
       lossy.drop_incoming_data = 1;
-      host_send(0, pattern(51, 0, 1000));
+      host_send(lossy_socket, pattern(51, 0, 1000));
       stream(lossy, 800, 52);
       lossy.drop_outgoing = 1;
-      drain(0, lossy, 500us);
+      drain(lossy_socket, lossy, 500us);
       check(lossy.dropped_in == 1 && lossy.data_segments_in >= 3,
             $sformatf("lost segment not resent: %0d segments, %0d dropped", lossy.data_segments_in, lossy.dropped_in));
 
       // BACKOFF AND RETRY LIMIT
       mute = add_peer("mute", 32'h0A00_000B, 16'd42001, 16'd91, 1);
-      socket_setup(1, 16'd91, 4, 1, 5, 1, 20, 0, 1460, 'h30);
-      open_passive(1, mute);
-      clear_flags(0);
-      clear_flags(1);
+      socket_setup(mute_socket, 16'd91, 4, 1, 5, 1, 20, 0, 1460, 'h30);
+      open_passive(mute_socket, mute);
+      clear_flags(lossy_socket);
+      clear_flags(mute_socket);
       mute.silent = 1'b1;
       first = mute.segments_in;
-      host_send(1, pattern(53, 0, 100));
-      expect_state(1, ST_CLOSED, 600us, "retry limit");
+      host_send(mute_socket, pattern(53, 0, 100));
+      expect_state(mute_socket, ST_CLOSED, 600us, "retry limit");
       #10us;
-      expect_flag(1, F_TIMEOUT, "retry limit");
+      expect_flag(mute_socket, F_TIMEOUT, "retry limit");
       #10us;
       reg_read(REG_SOCK_IRQ, value);
-      check(value == 32'h2, $sformatf("SOCK_IRQ reads %08h with socket 1 timed out", value));
+      check(value == 32'h1 << mute_socket, $sformatf("SOCK_IRQ reads %08h with socket %0d timed out", value, mute_socket));
       check(sense.irq_n == 1'b0, "irq_n high with a socket TIMEOUT flag enabled");
-      sreg_read(1, S_IRQ, value);
-      sreg_write(1, S_IRQ, value);
+      sreg_read(mute_socket, S_IRQ, value);
+      sreg_write(mute_socket, S_IRQ, value);
       #100ns;
       check(sense.irq_n == 1'b1, "irq_n low after the socket flags were cleared");
       // intervals between the copies of the one data segment
@@ -642,27 +690,29 @@ package tests_pkg;
                      mute.last_in == null ? "-" : flags_text(mute.last_in.flags)));
       check(mute.last_in != null && mute.last_in.flags[2], "no RST when the retry limit passed");
       check(gaps.size() == 3, $sformatf("%0d retransmissions with a limit of 3", gaps.size()));
-      for (int i = 0; i + 1 < gaps.size(); i++) begin
-        real ratio;
-        ratio = gaps[i + 1] / gaps[i];
-        check(ratio > 1.9 && ratio < 2.1, $sformatf("retransmit interval %0.1f us then %0.1f us, not doubled",
-                                                    gaps[i] / 1us, gaps[i + 1] / 1us));
+      // each interval doubles the last, within the one-tick resolution of the timers
+      foreach (gaps[i]) begin
+        realtime tick;
+        realtime nominal;
+        tick = real'(tick_div) * period_ns * 1ns;
+        nominal = real'(20 << i) * tick;
+        check(gaps[i] > nominal - 1.5 * tick && gaps[i] < nominal + 3.0 * tick,
+              $sformatf("retransmission %0d after %0.1f us, not %0.0f ticks", i + 1, gaps[i] / 1us, nominal / tick));
       end
-      if (gaps.size() > 0) check(gaps[0] > 19us && gaps[0] < 23us, $sformatf("first retransmission after %0.1f us, not 20 ticks", gaps[0] / 1us));
 
       // KEEPALIVE, ANSWERED THEN NOT
       idle = add_peer("idle", 32'h0A00_000C, 16'd42002, 16'd92, 2);
-      socket_setup(2, 16'd92, 6, 1, 7, 1, 30, 50, 1460, 'h31);
-      open_passive(2, idle);
-      clear_flags(0);
-      clear_flags(2);
+      socket_setup(idle_socket, 16'd92, 6, 1, 7, 1, 30, 50, 1460, 'h31);
+      open_passive(idle_socket, idle);
+      clear_flags(lossy_socket);
+      clear_flags(idle_socket);
       #200us;
       check(idle.keepalives_in >= 2, $sformatf("%0d answered keepalives in 200 us at 50 ticks", idle.keepalives_in));
       check(idle.state == P_ESTABLISHED, "keepalive broke the connection");
       first = idle.keepalives_in;
       idle.answer_keepalives = 1'b0;
-      expect_state(2, ST_CLOSED, 400us, "unanswered keepalives");
-      expect_flag(2, F_TIMEOUT, "unanswered keepalives");
+      expect_state(idle_socket, ST_CLOSED, 400us, "unanswered keepalives");
+      expect_flag(idle_socket, F_TIMEOUT, "unanswered keepalives");
       #10us;
       check(idle.resets_in == 1, $sformatf("%0d RSTs after unanswered keepalives", idle.resets_in));
       if (idle.keepalive_times.size() >= first + 2) begin
@@ -678,18 +728,18 @@ package tests_pkg;
       // transmit ring, because the timer starts when the segment enters the ring.
       slow = add_peer("slow", 32'h0A00_000D, 16'd42003, 16'd93, 3);
       slow.stop_reading(600);
-      socket_setup(3, 16'd93, 8, 1, 9, 1, 200, 0, 200, 'h10);
-      open_passive(3, slow);
-      host_send(3, pattern(54, 0, 900));
+      socket_setup(slow_socket, 16'd93, 8, 1, 9, 1, 200, 0, 200, 'h10);
+      open_passive(slow_socket, slow);
+      host_send(slow_socket, pattern(54, 0, 900));
       wait_peer_bytes(slow, 600, 150us);
       #10us;
       begin
         logic [31:0] una;
         logic [31:0] nxt;
         logic [31:0] window;
-        sreg_read(3, S_SND_UNA, una);
-        sreg_read(3, S_SND_NXT, nxt);
-        sreg_read(3, S_PEER_WND, window);
+        sreg_read(slow_socket, S_SND_UNA, una);
+        sreg_read(slow_socket, S_SND_NXT, nxt);
+        sreg_read(slow_socket, S_PEER_WND, window);
         note($sformatf("after 600 bytes into a 600-byte window: SND_UNA %08h SND_NXT %08h PEER_WND %0d, peer acknowledged %08h",
                        una, nxt, window[15:0], slow.rcv_nxt));
         check(una == slow.rcv_nxt, $sformatf("SND_UNA %08h after the peer acknowledged %08h", una, slow.rcv_nxt));
@@ -704,7 +754,7 @@ package tests_pkg;
         while (slow.probes_in < 2 && $realtime - start < 1000us) #(2us);
       end
       #10us;
-      socket_state(3, value);
+      socket_state(slow_socket, value);
       check(value[3:0] == ST_ESTABLISHED, $sformatf("zero-window probing closed the socket (state %0d)", value[3:0]));
       check(slow.probes_in >= 2, $sformatf("%0d zero-window probes with a retry limit of 1", slow.probes_in));
       check(slow.resets_in == 0, "a RST to a peer that answers every probe");
@@ -715,7 +765,7 @@ package tests_pkg;
       slow.drop_outgoing = 1;
       slow.set_window(4096, $realtime);
       check(slow.dropped_out == 1, "window update was not lost");
-      drain(3, slow, 2000us);
+      drain(slow_socket, slow, 2000us);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -887,6 +937,38 @@ package tests_pkg;
       end
       counter(CNT_RSTS_SENT, value);
       check(int'(value) == rsts + 2, $sformatf("RSTS_SENT reads %0d after two RSTs", value));
+
+      // two unmatched segments while the builder waits for ring room: each RST answers its own
+      begin
+        tcp_peer late_ack;
+        tcp_peer late_syn;
+        packet syn;
+        late_ack = add_peer("stranger-ack", 32'h0A00_000F, 16'd43005, 16'd4445, 5);
+        late_syn = add_peer("stranger-syn", 32'h0A00_0010, 16'd43006, 16'd4446, 6);
+        late_ack.silent = 1'b1;
+        late_syn.silent = 1'b1;
+        host_write(1, pattern(64, host_tx[1].size(), 1000));
+        host_write(2, pattern(65, host_tx[2].size(), 1000));
+        sreg_write(1, S_CMD, CMD_SEND);
+        sreg_write(2, S_CMD, CMD_SEND);
+        wire_send(craft(late_ack, TCP_ACK | TCP_PSH, 32'h6000_0000, 32'h6100_0000, 10));
+        syn = craft(late_syn, TCP_SYN, 32'h7000_0000, 0);
+        syn.mss_option = 1460;
+        wire_send(syn);
+        drain(1, client_a, 300us);
+        drain(2, client_b, 300us);
+        wait_segment(late_ack, 1, 200us);
+        #20us;
+        // the interface leaves open whether a busy responder answers the second
+        check(late_ack.segments_in == 1 && late_ack.last_in.flags == TCP_RST && late_ack.last_in.seq == 32'h6100_0000,
+              $sformatf("RST for an unmatched ACK behind a full ring: %s", late_ack.last_in == null ? "none" : late_ack.last_in.text()));
+        check(late_syn.segments_in == 0
+              || (late_syn.segments_in == 1 && late_syn.last_in.flags == (TCP_RST | TCP_ACK) && late_syn.last_in.ack == 32'h7000_0001),
+              $sformatf("RST for an unmatched SYN behind a full ring: %s", late_syn.last_in == null ? "none" : late_syn.last_in.text()));
+        counter(CNT_RSTS_SENT, value);
+        check(int'(value) == rsts + 3 + late_syn.segments_in, $sformatf("RSTS_SENT reads %0d after %0d RSTs", value,
+                                                                         3 + late_syn.segments_in));
+      end
       counter(CNT_RX_UNMATCHED, value);
       check(value >= 4, $sformatf("RX_UNMATCHED reads %0d after four unmatched segments", value));
 
