@@ -1185,6 +1185,43 @@ module socket_array_tb;
     cleanup(s);
   endtask
 
+  task automatic test_fin_overtaken();
+    int s;
+    s = slot(17);
+    $display("test: a FIN overtaken by a timeout, and old SYNs in ESTABLISHED");
+    passive_open(s, 16'd4700, 32'd3000, 16'd5000, iss);
+
+    // OLD SYNS DRAW AN ACK AND CHANGE NOTHING
+    peer_segment(s, F_SYN, 32'd3000, 32'd0, 16'd5000, 16'd0);
+    expect_segment("ack of an old syn", s, F_ACK, iss + 1, 11'd0, g);
+    peer_segment(s, F_SYN, 32'd3001 + 32'h8000_0000, 32'd0, 16'd5000, 16'd0);
+    expect_segment("ack of a syn half the space away", s, F_ACK, iss + 1, 11'd0, g);
+    expect_state("old syns change nothing", s, ST_ESTABLISHED);
+    expect_value("rcv_nxt kept", sock_rcv_nxt[s], 32'd3001);
+
+    // THE FIN'S REPORT COMES AFTER THE TIMEOUT
+    host_write(s, SREG_TX_WR_PTR, 32'd30);
+    expect_segment("segment", s, F_ACK | F_PSH, iss + 1, 11'd30, g);
+    builder_pause = 1'b1;
+    host_command(s, CMD_CLOSE);
+    while (!builder_paused) begin
+      @(negedge clk);
+    end
+    while (sock_rtx_armed[s]) begin
+      @(negedge clk);
+    end
+    settle();
+    builder_pause = 1'b0;
+    expect_segment("the fin copied before the timeout", s, F_FIN | F_ACK, iss + 31, 11'd0, g);
+    settle();
+    expect_register("its report changes nothing", s, SREG_SND_NXT, iss + 1);
+    expect_segment("segment resent", s, F_ACK | F_PSH, iss + 1, 11'd30, g);
+    expect_segment("fin resent", s, F_FIN | F_ACK, iss + 31, 11'd0, g);
+    peer_segment(s, F_ACK, 32'd3001, iss + 32, 16'd5000, 16'd0);
+    expect_state("fin acknowledged", s, ST_FIN_WAIT_2);
+    cleanup(s);
+  endtask
+
   // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
@@ -1230,6 +1267,7 @@ module socket_array_tb;
     test_syn_ack_after_timeout();
     test_late_ack();
     test_sent_after_reopen();
+    test_fin_overtaken();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
