@@ -73,6 +73,25 @@ module timer_scan
     end
   end
 
+  // PADDED VIEWS
+  // The scan index wraps at the last socket, but the views are padded with
+  // zeros to a power of two so that every index value reads a defined entry.
+  localparam int PADDED = 1 << IDX_W;
+
+  logic [PADDED-1:0] rtx_armed_padded;
+  logic [PADDED-1:0] ka_armed_padded;
+  logic [PADDED-1:0] tw_armed_padded;
+  logic [PADDED-1:0][15:0] rtx_deadline_padded;
+  logic [PADDED-1:0][15:0] ka_deadline_padded;
+  logic [PADDED-1:0][15:0] tw_deadline_padded;
+
+  assign rtx_armed_padded = PADDED'(sock_rtx_armed);
+  assign ka_armed_padded = PADDED'(sock_ka_armed);
+  assign tw_armed_padded = PADDED'(sock_tw_armed);
+  assign rtx_deadline_padded = (PADDED * 16)'(sock_rtx_deadline);
+  assign ka_deadline_padded = (PADDED * 16)'(sock_ka_deadline);
+  assign tw_deadline_padded = (PADDED * 16)'(sock_tw_deadline);
+
   // SAMPLE STAGE
   logic sample_valid;
   logic sample_rtx_armed;
@@ -92,16 +111,16 @@ module timer_scan
     end else begin
       sample_valid <= 1'b1;
       sample_index <= read_index;
-      sample_rtx_armed <= sock_rtx_armed[read_index];
-      sample_ka_armed <= sock_ka_armed[read_index];
-      sample_tw_armed <= sock_tw_armed[read_index];
+      sample_rtx_armed <= rtx_armed_padded[read_index];
+      sample_ka_armed <= ka_armed_padded[read_index];
+      sample_tw_armed <= tw_armed_padded[read_index];
     end
   end
 
   always_ff @(posedge clk) begin
-    sample_rtx_deadline <= sock_rtx_deadline[read_index];
-    sample_ka_deadline <= sock_ka_deadline[read_index];
-    sample_tw_deadline <= sock_tw_deadline[read_index];
+    sample_rtx_deadline <= rtx_deadline_padded[read_index];
+    sample_ka_deadline <= ka_deadline_padded[read_index];
+    sample_tw_deadline <= tw_deadline_padded[read_index];
   end
 
   // EXPIRY TEST
