@@ -111,8 +111,9 @@ unit               clock          function
                                   96-bit gap
 ``rx_parser``      ``clk_sys``    Ethernet, ARP, IPv4, ICMP, TCP with checksums;
                                   4-tuple match; accept decision; dispatch
-``socket_array``   ``clk_sys``    ``SOCKETS`` state machines, each a clock-gated
-                                  bank of flops, one event bus
+``socket_array``   ``clk_sys``    ``SOCKETS`` socket states, each a clock-gated
+                                  bank of flops, updated by one shared engine
+                                  from one event bus
 ``timer_scan``     ``clk_sys``    timebase; one socket a cycle; retransmit,
                                   probe, keepalive and TIME_WAIT deadlines
 ``sbuf_arbiter``   ``clk_sys``    round robin over ``SOCKETS`` + 4 channels,
@@ -127,6 +128,16 @@ unit               clock          function
                    ``clk_sys``    registers, counters, interrupt
 ``mode_ctrl``      ``clk_sys``    resets and the interface switch sequence
 ================== ============== ==============================================
+
+Only one socket changes in a cycle, so the socket array has one update engine.
+When an event is granted, its socket's state is read into a register, the
+engine computes the new state and the socket's bank loads it on its own gated
+clock. A second gated bank per socket holds its transmit descriptor, which is
+rebuilt over three stages after each update. A socket's views change two
+cycles after its event is accepted, and a source that posts to a socket waits
+while that socket is being updated. Per-socket update logic was tried first
+and came to 78,000 cells at 16 sockets; the shared engine keeps the array near
+1,100 cells a socket.
 
 The match produces two vectors: exact 4-tuple matches and listening sockets on
 the local port. An exact match wins. Otherwise a SYN goes to the
