@@ -164,3 +164,209 @@ seven cycles against eight, SRAM read capture, transmit clock-to-out, RMII and
 SPI input hold with a short tree and one delay cell a pin, and static IR drop.
 The SRAMs' enable setup is positive (0.3 to 0.97 ns), not negative as first
 written, and still fits the cycle.
+
+Review of later changes
+-----------------------
+
+The changes made to the architecture during implementation were reviewed in the
+same way, against the requirements and the current *Meerkat-TOE
+specification*, *Unit interfaces* and *Meerkat-TOE interface*. They are the
+shared update engine of the socket array with its descriptor banks, the drain
+of the transmit ring before an interface switch, the early reset of the
+crossing halves with the line watcher on ``phy_rx_dv``, the single-cell
+test-mode reset bypasses, and the start of the retransmit timer at the ring
+write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 38 10
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - One socket sends a long stream and nothing else asks for the builder.
+       Its ``TX_SENT`` is accepted in cycle T and its state changes at T+2, but
+       the descriptor is rebuilt over the next three stages and still shows
+       the segment just sent, while the builder may take the socket again from
+       T+2. The segment is then written twice, the socket ignores the second
+       ``TX_SENT``, and the copy leaves on the line and counts in
+       ``TX_FRAMES``. After an accepted RST or an ABORT a stale data segment
+       can leave from a closed socket in the same way.
+     - high
+     - Mask ``sock_tx_req`` from the acceptance of any event for a socket
+       until its descriptor is rebuilt, or make the builder's wait cover the
+       rebuild, and give the figure in *Unit interfaces*. Test: one socket
+       sends 64 KB with the responders idle, and every sequence number leaves
+       once.
+     - open
+   * - L2
+     - A socket sends and receives at once. An ``RX_SEG`` that accepts 1,460
+       bytes into a 2 KB receive region moves ``sock_rcv_nxt`` at T+2, while
+       the descriptor's window shows the old free space for three more stages.
+       A frame taken by the builder in that gap acknowledges the new data and
+       advertises the old window, 1,460 bytes past the free space. The peer's
+       next segments do not fit and are rejected, and the next ACK shrinks the
+       window.
+     - medium
+     - Carry the acknowledgement number in the descriptor, so that both come
+       from one rebuild, or apply the mask of L1. Test: two-way transfer with
+       the host holding its reads, and the right window edge (ACK plus window)
+       never moves back.
+     - open
+   * - L3
+     - With views changing two cycles after acceptance, the engine has one
+       cycle from the state register to the banks. An ``RX_SEG`` that
+       acknowledges data needs ``ack - snd_una`` and ``snd_nxt - ack`` on 32
+       bits (about 8 levels, side by side), ``TX_ACK_PTR`` plus the 16-bit
+       difference (about 6 levels), the selection by state and compare (2 to
+       3 levels) and the broadcast to 24 banks (2 to 3 buffer levels). That is
+       about 19 levels against the 12 to 15 that fit 8 ns at the slow corner.
+     - medium
+     - Hold the difference between ``SND_UNA`` and ``TX_ACK_PTR`` in the
+       socket state, since it changes only when a SYN or FIN is acknowledged,
+       so the new pointer is formed beside the compare. Otherwise add an
+       engine stage and move the view latency, the wait and the builder's
+       guard by one cycle. The engine's worst path is checked in the first
+       synthesis.
+     - open
+   * - L4
+     - The table of concurrent requests in *Meerkat-TOE interface* applies
+       events for one socket that meet one a cycle. A source now waits while
+       its socket is being updated, so five events for one socket taken from
+       cycle T are applied at T+2, T+4, T+6, T+8 and T+10. A testbench written
+       from the table flags correct behaviour.
+     - low
+     - Correct the table to one every two cycles for one socket. Test: all
+       five sources post to one socket in one cycle.
+     - open
+   * - L5
+     - One ``CONTROL`` write changes ``phy_mode`` and clears ``speed_10``
+       while the ring holds a 1,514-byte frame at 10 Mb/s. The frame takes
+       1,538 byte times (153,800 core cycles) to leave at the old speed, but a
+       wait that takes its limit from the written speed ends after 65,536
+       cycles, and the MAC transmit reset cuts the frame on the line. The
+       interface does not say which speed sets the limit. It also calls
+       524,288 cycles about twice the drain of a full ring, but 42 frames of
+       42 bytes take 352,800 cycles, so the margin is 1.5 times.
+     - medium
+     - Take the limit from the speed of the running interface and state it
+       with the worst drain. Test: the write above behind a full ring, with no
+       frame cut.
+     - open
+   * - L6
+     - The host writes ``phy_mode`` again while ``STATUS[1]`` is set, for
+       example MII and then RMII 1 ms apart during a 10 Mb/s drain. The drain
+       alone can now last 2.8 ms, so the case is easy to reach, and no outcome
+       is given for it although both requests meet on one register.
+     - low
+     - State that a write during a switch is taken when the switch ends, and
+       starts another if ``phy_mode`` differs from the applied interface.
+       Test: two writes during one drain.
+     - open
+   * - L7
+     - *Unit interfaces* says that ``core_rst_n`` resets every ``clk_sys``
+       unit, and ``mode_ctrl`` is one, although it times the core-engine reset
+       and runs the line watcher and the switch sequence. Read so, the watcher
+       is held for the 248 cycles of ``core_rst_n``, and a frame whose carrier
+       rises 1 us into the reset is neither received nor counted. A core-engine
+       reset during a switch would also clear the sequence and the applied
+       interface while ``phy_mode`` survives, so no interface runs afterwards.
+     - medium
+     - State that ``mode_ctrl`` is reset by ``rst_n`` alone, like the
+       configuration and the counters, and that a switch in progress completes
+       across a core-engine reset. Test: carrier rises at each point of a
+       core-engine reset count once each, and a core-engine reset in each step
+       of a switch.
+     - open
+   * - L8
+     - At 10 Mb/s MII the stop request reaches ``mac_rx`` through its
+       synchroniser two or three receive clock edges (800 to 1,200 ns) after
+       ``mode_ctrl`` issues it, while the watcher sees the pin within 24 ns. If
+       the watcher counts from the request, a carrier that rises in between is
+       counted twice, by ``mac_rx`` as the frame it cut and by the watcher. If
+       it counts from the acknowledgement, a carrier that rises after the
+       MAC's last sample and before the acknowledgement is counted by neither,
+       and the interface lists no such inexact case for a switch.
+     - medium
+     - ``mac_rx`` returns its last carrier sample with the stop
+       acknowledgement, and the watcher counts from the acknowledgement,
+       adding one when the pin is up then and that sample was low. Test:
+       carrier rises swept in 8 ns steps across the stop at 10 and 100 Mb/s,
+       each counted once.
+     - open
+   * - L9
+     - At a core-engine reset with both staging buffers held and a frame on
+       the line, the parser's two drop pulses and the watcher's count for the
+       carrier fall within the first of the 8 cycles before ``core_rst_n``,
+       and all go to ``RX_RESET_DROPS``. At a switch, the cut-frame toggle of ``mac_rx`` and
+       the watcher can meet on ``RX_SWITCH_DROPS`` in the same way. No
+       document says that a counter adds more than one a cycle, and one that
+       does not loses counts.
+     - low
+     - Add the number of pulses in the cycle, or serialise the sources, and
+       say so in *Unit interfaces*. Test: the reset above adds exactly 3.
+     - open
+   * - L10
+     - After 504 ns of quiet line the release of ``mac_rx`` still passes its
+       reset synchroniser, two receive clock edges (up to 800 ns at 10 Mb/s
+       MII). A carrier that rises in that gap is not counted, so the frame is
+       received whole only if ``mac_rx``, once released, takes a frame whose
+       ``phy_rx_dv`` is already up and looks for the SFD. *Unit interfaces*
+       does not state that, and a MAC that first waits for ``phy_rx_dv`` low
+       loses the frame without a count.
+     - low
+     - State that behaviour for ``mac_rx``. Test: carrier rises swept across
+       the release at 10 Mb/s in MII and RMII, each frame received or counted
+       once.
+     - open
+   * - L11
+     - The retransmit timer now also times the ring ahead of the segment. A
+       58-byte SYN (16 words) written behind 41 frames of 42 bytes waits 3,444
+       byte times, 2.76 ms at 10 Mb/s and 276 us at 100 Mb/s, and a deadline
+       can pass up to one tick early. At the default 1 ms tick a retransmit
+       field of 3 ticks or less then expires at 10 Mb/s before the SYN has
+       left, as does a field under about 36 ticks with an 8 us testbench tick
+       at 100 Mb/s, and each such expiry resends, doubles the timeout and
+       spends a retry. No lower bound for the field is given.
+     - low
+     - Give the bound in *Meerkat-TOE interface* (ring drain at the running
+       speed plus one tick) and keep testbench timeouts above it. Test: 10
+       Mb/s behind a full ring with the field at the bound, and no resend
+       before the first copy has left.
+     - open
+   * - L12
+     - Deadlines count as expired when ``tick_now - deadline`` is below
+       ``2**15``, so one armed 2**15 ticks or more ahead has expired at once,
+       yet the ``TIMERS`` fields take any 16-bit value. A keepalive interval of
+       45,000 ticks (45 s at the default tick) is armed already expired, so the
+       socket counts a keepalive at each scan visit, passes the retry limit
+       within microseconds, sends RST and closes with ``TIMEOUT`` while the
+       peer is alive. A retransmit field above 8,192 ticks gives a TIME_WAIT
+       of four timeouts that ends at once.
+     - medium
+     - Clamp both fields, and the four retransmit timeouts, to ``7FFF`` in the
+       engine and state it in the interface, or narrow the fields to 15 bits.
+       Test: keepalive interval 45,000 and retransmit field 12,000 with a short
+       tick.
+     - open
+
+The review found these sound, and nothing needs to change for them. The event
+bus carries about one ``RX_SEG`` and one ``TX_SENT`` per 840-cycle frame pair
+and at most two host events per 60-cycle host line, well under 5% of its cycles
+at 24 sockets. The parser waits at most one cycle for its socket, the builder
+three, and the ARP unit, the host and the timer scan a few more, well inside
+the 60 ns between host bytes. The descriptor rebuild holds one socket a stage,
+so updates one a cycle never meet in it. The scan returns to a socket no sooner
+than 8 cycles later and a stale deadline is discarded, so no timer event is
+applied twice. ``mac_tx`` moves ``rd_gray`` only after the FCS and the gap, so
+the drain cuts no frame, and its worst case at 100 Mb/s (35,280 cycles) fits
+the 65,536 limit. The 8 cycles before ``core_rst_n`` cover the parser's at most
+two drop pulses and its offered event, which has the highest priority. The 256-cycle lengths of
+the crossing halves and MAC domains cover five 400 ns periods. The 504 ns quiet
+time lies above the 200 ns low phase of the RMII end-of-frame toggle at 10 Mb/s
+and below the 960 ns gap at 100 Mb/s. A single mux cell whose select is a
+static pin, fixed by case analysis in each mode, cannot pass a glitch from
+either input.
