@@ -196,12 +196,12 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        ``TX_FRAMES``. After an accepted RST or an ABORT a stale data segment
        can leave from a closed socket in the same way.
      - high
-     - Mask ``sock_tx_req`` from the acceptance of any event for a socket
-       until its descriptor is rebuilt, or make the builder's wait cover the
-       rebuild, and give the figure in *Unit interfaces*. Test: one socket
-       sends 64 KB with the responders idle, and every sequence number leaves
-       once.
-     - open
+     - None needed: ``sock_tx_req`` is already low from the state change
+       until the descriptor is rebuilt, and the builder copies a socket only
+       in a cycle in which its request is high, so no copy is older than the
+       state. *Unit interfaces* now gives the rule and its cycles.
+     - ``socket_array_tb`` 64 KB stream with the builder back at T+2;
+       ``tx_builder_tb`` withdrawn request
    * - L2
      - A socket sends and receives at once. An ``RX_SEG`` that accepts 1,460
        bytes into a 2 KB receive region moves ``sock_rcv_nxt`` at T+2, while
@@ -211,11 +211,11 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        next segments do not fit and are rejected, and the next ACK shrinks the
        window.
      - medium
-     - Carry the acknowledgement number in the descriptor, so that both come
-       from one rebuild, or apply the mask of L1. Test: two-way transfer with
-       the host holding its reads, and the right window edge (ACK plus window)
-       never moves back.
-     - open
+     - None needed, as for L1: the acknowledgement number and the window are
+       copied in one cycle in which the request is high, so both come from
+       the same update.
+     - ``socket_array_tb`` two-way transfer, right edge checked on every
+       segment
    * - L3
      - With views changing two cycles after acceptance, the engine has one
        cycle from the state register to the banks. An ``RX_SEG`` that

@@ -134,8 +134,19 @@ first payload byte, and the window to advertise. The acknowledgement number is
 responders, copies the descriptor, reads the parameter words, builds and writes
 the frame, then posts ``TX_SENT``. The socket applies ``TX_SENT`` only while
 its ``snd_nxt`` still equals the ``seq`` of the event, so a segment overtaken by
-a retransmit timeout or a reset changes nothing. The builder takes no new
-descriptor from a socket until two cycles after its ``TX_SENT`` was accepted.
+a retransmit timeout or a reset changes nothing.
+
+The descriptor is rebuilt over three cycles after the socket's state changes,
+and ``sock_tx_req`` is held low for exactly those cycles (cycles T+2 to T+4
+for an event accepted in cycle T). In any cycle in which ``sock_tx_req`` is
+high, the descriptor and the state views therefore come from the same update.
+The builder copies the descriptor, ``sock_rcv_nxt`` and the other socket fields
+in one cycle, and only if the socket's ``sock_tx_req`` is high in that cycle.
+A request that was seen when the socket was chosen but is low at the copy is
+dropped, and the socket is chosen again once it asks. After its ``TX_SENT``
+is accepted in cycle T, the builder chooses again no earlier than T+3, from
+requests seen from T+2 on, so it never copies the segment that it has just
+sent.
 
 Responders
 ----------

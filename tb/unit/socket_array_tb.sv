@@ -302,6 +302,9 @@ module socket_array_tb;
   bit builder_paused = 1'b0;
   int builder_last = SOCKETS - 1;
   int build_cycles = 12;
+  int builder_gap = 1;                      // cycles after a report before the next copy
+  logic [15:0] builder_rto = RTO;
+  logic [15:0] builder_keepalive = KEEPALIVE;
 
   initial begin
     segment_t g;
@@ -344,7 +347,7 @@ module socket_array_tb;
         e.flags = g.flags;
         e.seq = g.seq;
         e.len = {5'd0, g.len};
-        e.data = {RTO, KEEPALIVE};
+        e.data = {builder_rto, builder_keepalive};
         ev_builder = e;
         ev_builder_valid = 1'b1;
         #1;
@@ -354,7 +357,7 @@ module socket_array_tb;
         end
         @(negedge clk);
         ev_builder_valid = 1'b0;
-        @(negedge clk);
+        repeat (builder_gap) @(negedge clk);
       end
     end
   end
@@ -1223,6 +1226,169 @@ module socket_array_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // STREAMS WITH A FAST BUILDER
+  // The builder model copies again two cycles after its report was accepted,
+  // the earliest that any builder could, or once the descriptor is rebuilt.
+  task automatic fast_builder(input logic on, input int gap = 0);
+    if (on) begin
+      builder_rto = 16'd2000;
+      build_cycles = 4;
+      builder_gap = gap;
+    end else begin
+      builder_rto = RTO;
+      build_cycles = 12;
+      builder_gap = 1;
+    end
+  endtask
+
+  task automatic test_long_stream();
+    int s;
+    int total;
+    int acked;
+    int segments;
+    logic [31:0] next_seq;
+    s = slot(18);
+    $display("test: a 64 KB stream, the builder back two cycles after each report");
+    fast_builder(1'b1);
+    passive_open(s, 16'd4800, 32'd100, 16'd16384, iss);
+    host_write(s, SREG_TX_REGION, {21'd0, 3'd5, 3'd0, 5'd16});
+    total = 65536;
+    acked = 0;
+    segments = 0;
+    next_seq = iss + 1;
+    host_write(s, SREG_TX_WR_PTR, 32'd16384);
+    while (acked < total && errors == 0) begin
+      next_segment(s, g);
+      if (g.socket < 0) begin
+        break;
+      end
+      if (g.len == '0) begin
+        continue;
+      end
+      segments++;
+      if (g.seq != next_seq) begin
+        $display("FAIL stream segment at seq %h, want %h (%0d bytes) at %0t", g.seq, next_seq, g.len, $time);
+        errors++;
+      end
+      next_seq = g.seq + 32'(g.len);
+      acked = int'(next_seq - iss - 1);
+      peer_segment(s, F_ACK, 32'd101, next_seq, 16'd16384, 16'd0);
+      host_write(s, SREG_TX_WR_PTR, 32'((acked + 16384 < total) ? acked + 16384 : total) & 32'hFFFF);
+    end
+    checks++;
+    expect_value("stream acknowledged", next_seq, iss + 1 + 32'(total));
+    expect_quiet("nothing after the stream", s, 100);
+    $display("stream: %0d segments", segments);
+    fast_builder(1'b0);
+    cleanup(s);
+  endtask
+
+  // End of everything that a socket has sent so far, as the peer sees it.
+  function automatic logic [31:0] sent_end(input int socket, input logic [31:0] floor);
+    logic [31:0] last;
+    last = floor;
+    foreach (sent[k]) begin
+      if (sent[k].socket == socket && sent[k].len != '0
+          && $signed(sent[k].seq + 32'(sent[k].len) - last) > 0) begin
+        last = sent[k].seq + 32'(sent[k].len);
+      end
+    end
+    return last;
+  endfunction
+
+  // Both ends send at once while the host holds its reads. The builder comes
+  // back after a varying pause, so that its copy falls on every cycle around
+  // the update of a peer segment. The right edge of the window (ACK plus
+  // window) that the socket advertises never moves back.
+  task automatic test_two_way();
+    int s;
+    int taken;
+    logic [31:0] right_edge;
+    logic [31:0] edge_now;
+    logic [31:0] next_seq;
+    logic [15:0] read_ptr;
+    logic [15:0] size;
+    logic [15:0] used;
+    sock_event_t e;
+    s = slot(19);
+    $display("test: data both ways, the builder copying while segments arrive");
+    fast_builder(1'b1, 3);
+    passive_open(s, 16'd4900, 32'd5000, 16'd60000, iss);
+    host_write(s, SREG_TX_REGION, {21'd0, 3'd5, 3'd0, 5'd16});
+    host_write(s, SREG_MSS, 32'd100);
+    host_write(s, SREG_TX_WR_PTR, 32'd16000);
+    peer = 32'd5001;
+    read_ptr = '0;
+    taken = 0;
+    for (int round = 0; round < 48; round++) begin
+      // TIMED TO THE BUILDER
+      #1;
+      while (!(ev_builder_valid && ev_builder_ready && int'(ev_builder.socket) == s)) begin
+        @(negedge clk);
+        #1;
+      end
+      builder_gap = 3 + round % 8;
+
+      // PEER SEGMENT
+      size = 16'h0200 << sock_rx_size[s];
+      used = sock_rx_wr_ptr[s] - sock_rx_rd_ptr[s];
+      e = '0;
+      e.kind = EV_RX_SEG;
+      e.socket = SOCK_W'(s);
+      e.flags = F_ACK;
+      e.seq = peer;
+      e.ack = sent_end(s, iss + 1);
+      e.wnd = 16'd60000;
+      e.len = 16'd100;
+      e.accept = peer == sock_rcv_nxt[s] && 16'd100 <= size - used;
+      post_parser(e);
+      repeat (2) @(negedge clk);
+      if (e.accept) begin
+        peer = peer + 32'd100;
+        taken++;
+      end
+
+      // THE HOST READS ONLY WHEN THE REGION IS NEARLY FULL
+      if (16'(sock_rx_wr_ptr[s] - read_ptr) >= 16'd1900) begin
+        read_ptr = sock_rx_wr_ptr[s];
+        host_write(s, SREG_RX_RD_PTR, {16'd0, read_ptr});
+      end
+    end
+    settle(300);
+
+    // EVERY SEGMENT IN SENDING ORDER
+    right_edge = '0;
+    next_seq = iss + 1;
+    for (int k = 0; k < sent.size(); k++) begin
+      if (sent[k].socket == s) begin
+        edge_now = sent[k].ack + {16'd0, sent[k].wnd};
+        checks++;
+        if (right_edge != '0 && $signed(edge_now - right_edge) < 0) begin
+          $display("FAIL right edge moved back from %h to %h (ack %h, window %0d) at segment %0d",
+                   right_edge, edge_now, sent[k].ack, sent[k].wnd, k);
+          errors++;
+        end
+        if (right_edge == '0 || $signed(edge_now - right_edge) > 0) begin
+          right_edge = edge_now;
+        end
+        if (sent[k].len != '0) begin
+          checks++;
+          if (sent[k].seq != next_seq) begin
+            $display("FAIL two-way segment at seq %h, want %h", sent[k].seq, next_seq);
+            errors++;
+          end
+          next_seq = sent[k].seq + 32'(sent[k].len);
+        end
+      end
+    end
+    expect_true("the peer's segments were taken", taken >= 30);
+    expect_value("right edge after the last read", right_edge, sock_rcv_nxt[s] + 32'd2048 - 32'(16'(sock_rx_wr_ptr[s] - read_ptr)));
+    $display("two-way: %0d peer segments taken, data sent to %0d", taken, int'(next_seq - iss - 1));
+    fast_builder(1'b0);
+    cleanup(s);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
   // run during reset, see its edge.
@@ -1268,6 +1434,8 @@ module socket_array_tb;
     test_late_ack();
     test_sent_after_reopen();
     test_fin_overtaken();
+    test_long_stream();
+    test_two_way();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);

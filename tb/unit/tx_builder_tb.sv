@@ -639,6 +639,32 @@ module tx_builder_tb;
     end
     if (frames_checked != 3) fail("single frames not received");
 
+    // REQUEST WITHDRAWN BEFORE THE COPY
+    // The request is seen for one cycle and is low, with the old descriptor
+    // still shown, in the cycle that the builder would copy it, as while a
+    // socket's descriptor is rebuilt. Only the new descriptor may be sent.
+    begin
+      desc_t old_desc;
+      int committed_before;
+      committed_before = frames_committed;
+      @(negedge clk);
+      old_desc = random_desc(1);
+      old_desc.flags = 8'h18;
+      desc[5] = old_desc;
+      sock_tx_req[5] = 1'b1;
+      @(negedge clk);
+      sock_tx_req[5] = 1'b0;
+      repeat (3) @(negedge clk);
+      desc[5] = random_desc(1);
+      desc[5].flags = 8'h10;
+      desc[5].seq = old_desc.seq + 32'd1;
+      sock_tx_req[5] = 1'b1;
+      run_until_quiet("withdrawn request", 4000);
+      if (frames_committed != committed_before + 1) begin
+        fail($sformatf("%0d frames for one request withdrawn and raised again", frames_committed - committed_before));
+      end
+    end
+
     // RANDOM TRAFFIC
     @(negedge clk);
     stress = 1;
