@@ -109,6 +109,7 @@ package bench_pkg;
       sense = sense_pins;
       period_ns = clock_period_ns;
       drive.rst_n = 1'b0;
+      drive.test_mode = 1'b0;
       host = new(drive_pins, sense_pins);
       phy = new(drive_pins, sense_pins);
     endfunction
@@ -234,10 +235,32 @@ package bench_pkg;
     int sockets = 16;
     int tick_div = 125;
 
+    // A two-state simulation from a random start gives no reset edge to a flop
+    // whose reset input already starts low, as a flop behind a reset
+    // synchroniser on a stopped clock does. Every clock therefore runs while
+    // rst_n is low, so that a clock edge takes such a flop through its reset
+    // branch. The first reset of a run also raises test_mode for 1 us, which
+    // drives every reset from the pin and every tree from clk_sys, the MAC
+    // trees that have no clock before an interface is applied included.
+    bit reset_given = 1'b0;
+
     task automatic pin_reset(input realtime length);
+      bit mii_on;
+      bit rmii_on;
+      mii_on = phy.mii_clocks_on;
+      rmii_on = phy.rmii_clock_on;
+      phy.mii_clocks_on = 1'b1;
+      phy.rmii_clock_on = 1'b1;
       drive.rst_n = 1'b0;
+      if (!reset_given) begin
+        drive.test_mode = 1'b1;
+        #1us;
+        drive.test_mode = 1'b0;
+      end
       #(length);
-      phy.watching = 1'b1;
+      phy.mii_clocks_on = mii_on;
+      phy.rmii_clock_on = rmii_on;
+      reset_given = 1'b1;
       drive.rst_n = 1'b1;
     endtask
 
@@ -262,6 +285,7 @@ package bench_pkg;
       end while ((value[1] || value[2] != (mode == 2)) && $realtime - start < 200us);
       check(!value[1] && value[2] == (mode == 2) && value[0],
             $sformatf("interface %0d not applied: STATUS %08h", mode, value));
+      phy.watching = 1'b1;
     endtask
 
     task automatic configure_chip(input int mode, input bit speed_10, input int tick);

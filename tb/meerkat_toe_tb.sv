@@ -16,6 +16,7 @@ module meerkat_toe_tb;
   logic [3:0] phy_rxd;
   logic phy_rx_dv;
   logic phy_rx_er;
+  logic test_mode;
   wire [3:0] spi_io;
   wire irq_n;
   wire [3:0] phy_txd;
@@ -39,6 +40,7 @@ module meerkat_toe_tb;
   always @(drive.phy_rxd) phy_rxd <= drive.phy_rxd;
   always @(drive.phy_rx_dv) phy_rx_dv <= drive.phy_rx_dv;
   always @(drive.phy_rx_er) phy_rx_er <= drive.phy_rx_er;
+  always @(drive.test_mode) test_mode <= drive.test_mode;
 
   assign spi_io = spi_oe ? spi_out : 4'bzzzz;
   assign sense.spi_in = spi_io;
@@ -65,7 +67,7 @@ module meerkat_toe_tb;
     .clk_sys     (clk_sys),
     .rst_n       (rst_n),
     .sclk        (sclk),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (4'b0000),
     .scan_out    (scan_out)

@@ -129,6 +129,7 @@ module pair_tb;
   logic mii_rxclk_a;
   logic [3:0] rxd_a;
   logic rx_dv_a;
+  logic test_mode_a;
   wire [3:0] spi_io_a;
   wire irq_n_a;
   wire [3:0] txd_a;
@@ -145,6 +146,7 @@ module pair_tb;
   always @(drive_a.mii_rxclk) mii_rxclk_a <= drive_a.mii_rxclk;
   always @(drive_a.phy_rxd) rxd_a <= drive_a.phy_rxd;
   always @(drive_a.phy_rx_dv) rx_dv_a <= drive_a.phy_rx_dv;
+  always @(drive_a.test_mode) test_mode_a <= drive_a.test_mode;
 
   assign spi_io_a = spi_oe_a ? spi_out_a : 4'bzzzz;
   assign sense_a.spi_in = spi_io_a;
@@ -171,7 +173,7 @@ module pair_tb;
     .clk_sys     (clk_sys),
     .rst_n       (rst_n_a),
     .sclk        (sclk_a),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode_a),
     .scan_en     (1'b0),
     .scan_in     (4'b0000),
     .scan_out    (scan_out_a)
@@ -187,6 +189,7 @@ module pair_tb;
   logic mii_rxclk_b;
   logic [3:0] rxd_b;
   logic rx_dv_b;
+  logic test_mode_b;
   wire [3:0] spi_io_b;
   wire irq_n_b;
   wire [3:0] txd_b;
@@ -202,6 +205,7 @@ module pair_tb;
   always @(drive_b.mii_rxclk) mii_rxclk_b <= drive_b.mii_rxclk;
   always @(drive_b.phy_rxd) rxd_b <= drive_b.phy_rxd;
   always @(drive_b.phy_rx_dv) rx_dv_b <= drive_b.phy_rx_dv;
+  always @(drive_b.test_mode) test_mode_b <= drive_b.test_mode;
 
   assign spi_io_b = spi_oe_b ? spi_out_b : 4'bzzzz;
   assign sense_b.spi_in = spi_io_b;
@@ -228,7 +232,7 @@ module pair_tb;
     .clk_sys     (clk_sys),
     .rst_n       (rst_n_b),
     .sclk        (sclk_b),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode_b),
     .scan_en     (1'b0),
     .scan_in     (4'b0000),
     .scan_out    (scan_out_b)

@@ -14,6 +14,7 @@ interface bench_drive_if;
   logic [3:0] phy_rxd;
   logic       phy_rx_dv;
   logic       phy_rx_er;
+  logic       test_mode;
 endinterface
 
 // Read by the bench only

@@ -186,7 +186,7 @@ package bfm_pkg;
     bit tx_busy = 1'b0;
     int tx_min_gap_bits = 1 << 30;
     bit tolerate_cuts = 1'b0;               // a reset may cut a frame on the line
-    bit watching = 1'b0;                    // set once a reset has defined the outputs
+    bit watching = 1'b0;                    // set once a reset has defined the transmit pins
     int cut_frames = 0;
     string errors[$];
     bit rx_abort = 1'b0;                    // ends the frame on the line at once
@@ -337,6 +337,11 @@ package bfm_pkg;
       end
     endtask
 
+    // Each error carries its time, since the bench lists them only at the end of a run
+    function void error(input string text);
+      errors.push_back($sformatf("at %0.3f us, %s", $realtime / 1us, text));
+    endfunction
+
     function void check_frame();
       bytes_t frame;
       logic [31:0] fcs;
@@ -363,7 +368,7 @@ package bfm_pkg;
       tx_count++;
       if (fault != "") begin
         if (tolerate_cuts) cut_frames++;
-        else errors.push_back(fault);
+        else error(fault);
         return;
       end
       tx_frames.push_back(frame);
@@ -386,7 +391,7 @@ package bfm_pkg;
           continue;
         end
 
-        if (in_rmii && sense.phy_txd[3:2] != 2'b00) errors.push_back("RMII TXD[3:2] driven high");
+        if (in_rmii && sense.phy_txd[3:2] != 2'b00) error("RMII TXD[3:2] driven high");
 
         if (sense.phy_tx_en) begin
           if (!tx_busy) begin
@@ -394,7 +399,7 @@ package bfm_pkg;
             gap_bits = in_rmii ? idle_symbols * 2 / (speed_10 ? 10 : 1) : idle_symbols * 4;
             if (gap_bits < tx_min_gap_bits) tx_min_gap_bits = gap_bits;
             if (tx_count > 0 && gap_bits < 96) begin
-              errors.push_back($sformatf("gap of %0d bit times before frame %0d", gap_bits, tx_count));
+              error($sformatf("gap of %0d bit times before frame %0d", gap_bits, tx_count));
             end
             tx_busy = 1'b1;
             tx_line.delete();
@@ -410,7 +415,7 @@ package bfm_pkg;
               if (tx_symbol % 4 == 3) tx_line[tx_line.size() - 1][7:4] = tx_nibble;
               tx_symbol++;
             end else if (sense.phy_txd[1:0] != tx_nibble[2*((tx_symbol - 1) % 2) +: 2]) begin
-              errors.push_back($sformatf("frame %0d: RMII dibit %0d not held for ten cycles", tx_count, tx_symbol - 1));
+              error($sformatf("frame %0d: RMII dibit %0d not held for ten cycles", tx_count, tx_symbol - 1));
             end
             tx_hold = speed_10 ? (tx_hold + 1) % 10 : 0;
           end else begin
@@ -429,8 +434,8 @@ package bfm_pkg;
               cut_frames++;
               tx_count++;
             end else begin
-              if (in_rmii && speed_10 && tx_hold != 0) errors.push_back("RMII 10 Mb/s frame ends inside a dibit");
-              if (tx_symbol % (in_rmii ? 4 : 2) != 0) errors.push_back($sformatf("frame %0d ends inside a byte", tx_count));
+              if (in_rmii && speed_10 && tx_hold != 0) error("RMII 10 Mb/s frame ends inside a dibit");
+              if (tx_symbol % (in_rmii ? 4 : 2) != 0) error($sformatf("frame %0d ends inside a byte", tx_count));
               check_frame();
             end
           end
