@@ -231,7 +231,17 @@ module host_spi #(
     end
     if (byte_written) begin
       wr_slot_line[slot] <= addr[23:3];
-      wr_slot_data[slot][8*(7-byte_offset) +: 8] <= {nibble, spi_io_in};
+    end
+
+    // Every byte lane is written at a constant index. A part-select with a
+    // variable base becomes a shift by a negative amount once synthesis has
+    // read it, and simulators disagree on that form.
+    for (int s = 0; s < 2; s++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (byte_written && slot == 1'(s) && byte_offset == 3'(7 - b)) begin
+          wr_slot_data[s][8*b +: 8] <= {nibble, spi_io_in};
+        end
+      end
     end
   end
 
