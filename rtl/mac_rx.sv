@@ -229,7 +229,11 @@ module mac_rx
         crc <= crc_next;
         if (!count[11]) begin
           count <= count + 12'd1;
-          word_acc[{~count[1:0], 3'b000} +: 8] <= byte_q;
+          for (int b = 0; b < 4; b++) begin
+            if (count[1:0] == 2'(3 - b)) begin
+              word_acc[8*b +: 8] <= byte_q;
+            end
+          end
           if (count[1:0] == 2'd3) begin
             stg_we <= 1'b1;
             stg_addr <= count[10:2];
