@@ -36,7 +36,7 @@ check-scan-shift: $(CHECKS_DIR)/stitched.v tests/scan_shift_tb.sv
 	  $(CHECKS_DIR)/scan-shift.log $(POPPY_MODELS)
 
 # EQUIVALENCE
-# The synthesised netlist by default; EQ_NETLIST names a later one
+# The synthesised netlist, or the later one that EQ_NETLIST names
 eqcheck: $(EQ_NETLIST)
 	@tools/eqcheck/run.sh $(EQ_NETLIST) $(CHECKS_DIR)/eqcheck $(CHECKS_DIR)/eqcheck.txt $(EQ_BUDGET_S) \
 	  $(SYNTH_DIR)/stages $(RTL_FILES)
