@@ -239,9 +239,11 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        cycle T are applied at T+2, T+4, T+6, T+8 and T+10. A testbench written
        from the table flags correct behaviour.
      - low
-     - Correct the table to one every two cycles for one socket. Test: all
-       five sources post to one socket in one cycle.
-     - open
+     - Table corrected to one event every five cycles for one socket. The
+       segment was also taken last, because its checks take a cycle, so a
+       host command could overtake it. The arbiter now holds the other
+       sources for a socket while a segment for it waits.
+     - ``socket_array_tb`` five sources in one cycle
    * - L5
      - One ``CONTROL`` write changes ``phy_mode`` and clears ``speed_10``
        while the ring holds a 1,514-byte frame at 10 Mb/s. The frame takes

@@ -641,9 +641,9 @@ host and engine on one region                   no conflict: the host writes ``R
                                                 ``TX_WR_PTR``, the engine ``RX_WR_PTR`` and
                                                 ``TX_ACK_PTR``; the engine never writes past
                                                 ``RX_RD_PTR`` nor reads past ``TX_WR_PTR``
-events for one socket in one cycle (segment,    applied one a cycle in the order parser, builder,
-sent frame, ARP, host, timer)                   ARP unit, host, timer scan, each two cycles after
-                                                it is taken
+events for one socket in one cycle (segment,    taken one every five cycles in the order parser,
+sent frame, ARP, host, timer)                   builder, ARP unit, host, timer scan, and each
+                                                applied two cycles after it is taken
 host command and a segment on one socket        the segment first, then the command
 host write to a socket register the engine      applied in event order; the later one stands
 also updates (``IRQ``, peer address)

@@ -53,10 +53,25 @@ module event_arbiter
 
   assign parser_hold = read_hold || !parser_read
                        || updating(ev_parser.socket, update_valid, update_socket);
-  assign builder_hold = read_hold || updating(ev_builder.socket, update_valid, update_socket);
-  assign arp_hold = read_hold || updating(ev_arp.socket, update_valid, update_socket);
-  assign host_hold = read_hold || updating(ev_host.socket, update_valid, update_socket);
-  assign timer_hold = read_hold || updating(ev_timer.socket, update_valid, update_socket);
+
+  // A segment needs a cycle for its checks before it can be taken. No other
+  // source overtakes it on its socket in the meantime, so that events for one
+  // socket offered together are applied in priority order.
+  logic builder_behind;
+  logic arp_behind;
+  logic host_behind;
+  logic timer_behind;
+
+  assign builder_behind = ev_parser_valid && ev_parser.socket == ev_builder.socket;
+  assign arp_behind = ev_parser_valid && ev_parser.socket == ev_arp.socket;
+  assign host_behind = ev_parser_valid && ev_parser.socket == ev_host.socket;
+  assign timer_behind = ev_parser_valid && ev_parser.socket == ev_timer.socket;
+
+  assign builder_hold = read_hold || builder_behind
+                        || updating(ev_builder.socket, update_valid, update_socket);
+  assign arp_hold = read_hold || arp_behind || updating(ev_arp.socket, update_valid, update_socket);
+  assign host_hold = read_hold || host_behind || updating(ev_host.socket, update_valid, update_socket);
+  assign timer_hold = read_hold || timer_behind || updating(ev_timer.socket, update_valid, update_socket);
 
   // GRANT
   logic parser_go;

@@ -33,6 +33,12 @@ module socket_array_tb;
   sock_event_t ev_timer;
   logic ev_timer_valid;
   logic ev_timer_ready;
+  sock_event_t scan_ev;
+  logic scan_valid;
+  logic scan_ready;
+  logic timer_override = 1'b0;              // the test posts timer events itself
+  sock_event_t forced_timer = '0;
+  logic forced_timer_valid = 1'b0;
   logic sreg_rd_valid = 1'b0;
   logic [SOCK_W-1:0] sreg_rd_socket = '0;
   logic [5:0] sreg_rd_addr = '0;
@@ -130,10 +136,14 @@ module socket_array_tb;
     .sock_ka_deadline   (sock_ka_deadline),
     .sock_tw_armed      (sock_tw_armed),
     .sock_tw_deadline   (sock_tw_deadline),
-    .ev                 (ev_timer),
-    .ev_valid           (ev_timer_valid),
-    .ev_ready           (ev_timer_ready)
+    .ev                 (scan_ev),
+    .ev_valid           (scan_valid),
+    .ev_ready           (scan_ready)
   );
+
+  assign ev_timer = timer_override ? forced_timer : scan_ev;
+  assign ev_timer_valid = timer_override ? forced_timer_valid : scan_valid;
+  assign scan_ready = !timer_override && ev_timer_ready;
 
   // ---------------------------------------------------------------------------
   // CHECKING
@@ -1389,6 +1399,94 @@ module socket_array_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ALL FIVE SOURCES ON ONE SOCKET
+  // Every source offers an event for one socket in the same cycle. They are
+  // taken in priority order, one every five cycles, since a source waits
+  // until the socket's previous update has left the descriptor stages.
+  task automatic test_five_sources();
+    int s;
+    int cycle;
+    int taken [5];
+    logic [4:0] offered;
+    logic [4:0] ready;
+    sock_event_t e;
+    s = slot(20);
+    $display("test: all five sources offer an event for one socket in one cycle");
+    passive_open(s, 16'd5100, 32'd700, 16'd5000, iss);
+    builder_on = 1'b0;
+    settle(40);
+    timer_override = 1'b1;
+
+    @(negedge clk);
+    e = '0;
+    e.kind = EV_RX_SEG;
+    e.socket = SOCK_W'(s);
+    e.flags = F_ACK;
+    e.seq = 32'd701;
+    e.ack = iss + 1;
+    e.wnd = 16'd4000;
+    ev_parser = e;
+    e = '0;
+    e.kind = EV_TX_SENT;
+    e.socket = SOCK_W'(s);
+    e.flags = F_ACK;
+    e.seq = iss;
+    e.data = {RTO, KEEPALIVE};
+    ev_builder = e;
+    e = '0;
+    e.kind = EV_ARP_DONE;
+    e.socket = SOCK_W'(s);
+    ev_arp = e;
+    e = '0;
+    e.kind = EV_HOST_WRITE;
+    e.socket = SOCK_W'(s);
+    e.reg_addr = SREG_IRQ_MASK;
+    e.data = 32'h15;
+    ev_host = e;
+    e = '0;
+    e.kind = EV_TIMER_KA;
+    e.socket = SOCK_W'(s);
+    e.data = {16'd0, 16'h1234};
+    forced_timer = e;
+    {ev_parser_valid, ev_builder_valid, ev_arp_valid, ev_host_valid, forced_timer_valid} = 5'b11111;
+    for (int k = 0; k < 5; k++) begin
+      taken[k] = -1;
+    end
+    cycle = 0;
+    while ((ev_parser_valid || ev_builder_valid || ev_arp_valid || ev_host_valid || forced_timer_valid)
+           && cycle < 60) begin
+      #1;
+      offered = {ev_parser_valid, ev_builder_valid, ev_arp_valid, ev_host_valid, forced_timer_valid};
+      ready = {ev_parser_ready, ev_builder_ready, ev_arp_ready, ev_host_ready, ev_timer_ready};
+      for (int k = 0; k < 5; k++) begin
+        if (offered[4 - k] && ready[4 - k]) begin
+          taken[k] = cycle;
+        end
+      end
+      @(negedge clk);
+      cycle++;
+      if (taken[0] == cycle - 1) ev_parser_valid = 1'b0;
+      if (taken[1] == cycle - 1) ev_builder_valid = 1'b0;
+      if (taken[2] == cycle - 1) ev_arp_valid = 1'b0;
+      if (taken[3] == cycle - 1) ev_host_valid = 1'b0;
+      if (taken[4] == cycle - 1) forced_timer_valid = 1'b0;
+    end
+    $display("five sources taken at cycles %0d %0d %0d %0d %0d (parser, builder, ARP, host, timer)",
+             taken[0], taken[1], taken[2], taken[3], taken[4]);
+    expect_true("the segment is taken after one cycle for its checks", taken[0] == 1);
+    for (int k = 1; k < 5; k++) begin
+      expect_value($sformatf("source %0d taken five cycles after the one before", k), taken[k], taken[k - 1] + 5);
+    end
+    timer_override = 1'b0;
+    builder_on = 1'b1;
+    settle();
+    expect_state("the events changed nothing else", s, ST_ESTABLISHED);
+    expect_register("the host write applied", s, SREG_IRQ_MASK, 32'h15);
+    expect_register("the segment's window applied", s, SREG_PEER_WND, 32'd4000);
+    cleanup(s);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
   // run during reset, see its edge.
@@ -1436,6 +1534,7 @@ module socket_array_tb;
     test_fin_overtaken();
     test_long_stream();
     test_two_way();
+    test_five_sources();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
