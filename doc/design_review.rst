@@ -254,10 +254,12 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        524,288 cycles about twice the drain of a full ring, but 42 frames of
        42 bytes take 352,800 cycles, so the margin is 1.5 times.
      - medium
-     - Take the limit from the speed of the running interface and state it
-       with the worst drain. Test: the write above behind a full ring, with no
-       frame cut.
-     - open
+     - None needed: the wait takes the speed of the running interface, which
+       changes only while both MAC domains are held, so the write above waits
+       524,288 cycles. *Meerkat-TOE interface* now says so and gives the worst
+       drain, 352,800 cycles, a margin of 1.5 times.
+     - ``mode_ctrl_tb`` write of ``phy_mode`` and ``speed_10`` behind a
+       352,800-cycle ring; dead-clock case
    * - L6
      - The host writes ``phy_mode`` again while ``STATUS[1]`` is set, for
        example MII and then RMII 1 ms apart during a 10 Mb/s drain. The drain

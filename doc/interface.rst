@@ -356,6 +356,15 @@ reset together: in the next switch, core-engine reset, or reset of both MAC
 domains by one ``RESET`` write. A reset of one MAC domain alone keeps the
 speed.
 
+Each wait of the switch sequence ends after 65536 core cycles, except the wait
+for the transmit ring while the running interface is at 10 Mb/s, which ends
+after 524288 (4.2 ms). The speed is that of the running interface, so a
+``CONTROL`` write that also changes ``speed_10`` does not shorten the wait. A
+full ring holds at most 42 frames of 42 bytes (12 words each), and each takes
+84 byte times on the line with its pad, FCS, preamble and gap. A full ring
+therefore leaves in 352,800 cycles (2.82 ms) at 10 Mb/s and 35,280 (282 us) at
+100 Mb/s, and the waits are 1.5 and 1.9 times as long.
+
 The timer tick is the unit of every socket timer. ``TICK_DIV`` of 125000 gives
 1 ms. A testbench may use a small value to shorten timeouts. 0 is treated as 1.
 
@@ -393,12 +402,9 @@ carrier has been low for 504 ns. This can be up to one frame after
 selection after ``rst_n`` counts the frames that start while it runs, and a
 switch to no interface counts none after it ends. A receive reset during a
 switch counts in ``RX_RESET_DROPS`` only a frame on the line that is not counted
-yet, and later frames still count in ``RX_SWITCH_DROPS``. Each wait of the
-switch sequence ends after 65536 core cycles, except the wait for the transmit
-ring at 10 Mb/s, which ends after 524288 (4.2 ms, about twice the time a full
-ring takes to leave at that speed). Frames that the parser still holds when it
-stops waiting for the staging buffers to empty are counted in
-``RX_RESET_DROPS``.
+yet, and later frames still count in ``RX_SWITCH_DROPS``. Frames that the parser
+still holds when it stops waiting for the staging buffers to empty are counted
+in ``RX_RESET_DROPS``.
 
 Interrupt
 ~~~~~~~~~

@@ -46,8 +46,9 @@ module mode_ctrl
   localparam logic [WAIT_W-1:0] RELEASE_WAIT = 19'd127;
   localparam logic [WAIT_W-1:0] TIMEOUT = 19'h0FFFF;
 
-  // A full transmit ring of minimum frames takes 2.15 ms to leave at 10 Mb/s,
-  // so the wait for it is 2**19 cycles (4.2 ms) at that speed.
+  // A full transmit ring of 42-byte frames takes 2.82 ms to leave at 10 Mb/s,
+  // so the wait for it is 2**19 cycles (4.2 ms) while the running interface
+  // is at that speed.
   localparam logic [WAIT_W-1:0] TIMEOUT_SLOW = 19'h7FFFF;
 
   localparam logic [1:0] MODE_NONE = 2'd0;

@@ -289,12 +289,12 @@ module mode_ctrl_tb;
     check(drops == start_drops + 1, "no drop without a frame");
 
     // 10 MB/S: THE SWITCH WAITS FOR A FULL TRANSMIT RING
-    // A full ring takes 2.15 ms to leave at 10 Mb/s, past the 65536-cycle wait.
+    // A full ring takes up to 2.82 ms to leave at 10 Mb/s, past the 65536-cycle wait.
     tx_idle = 1'b0;
     cfg_phy_mode = 2'd1;
     @(posedge tx_hold);
     repeat (270000) @(posedge clk);
-    check(!rx_stop && mode_busy, "switch at 10 Mb/s still waits for the ring after 2.15 ms");
+    check(!rx_stop && mode_busy, "switch at 10 Mb/s still waits for the ring after 2.16 ms");
     tx_idle = 1'b1;
     wait_idle(10000, "RMII to MII at 10 Mb/s");
     check(sel_mii && !sel_rmii && speed_10, "MII at 10 Mb/s applied");
@@ -303,6 +303,30 @@ module mode_ctrl_tb;
     wait_idle(10000, "MII to RMII at 10 Mb/s");
     check(sel_rmii && !sel_mii && speed_10, "RMII at 10 Mb/s applied again");
     wait_receive("MII to RMII at 10 Mb/s");
+
+    // ONE CONTROL WRITE CHANGES THE INTERFACE AND CLEARS SPEED_10
+    // The wait for the ring takes the running speed, so a ring of 42 frames of
+    // 42 bytes, 352,800 cycles at 10 Mb/s, leaves whole before the MAC
+    // transmit reset. The new speed applies in the switch.
+    tx_idle = 1'b0;
+    cfg_phy_mode = 2'd1;
+    cfg_speed_10 = 1'b0;
+    @(posedge tx_hold);
+    tx_wait = 0;
+    while (tx_wait < 352800 && !mactx_rst_req && !rx_stop) begin
+      @(posedge clk);
+      tx_wait++;
+    end
+    check(tx_wait == 352800, $sformatf("switch held for the ring at the running speed, cut after %0d cycles", tx_wait));
+    tx_idle = 1'b1;
+    wait_idle(10000, "RMII at 10 Mb/s to MII at 100 Mb/s");
+    check(sel_mii && !sel_rmii && !speed_10, "MII at 100 Mb/s applied");
+    wait_receive("RMII at 10 Mb/s to MII at 100 Mb/s");
+    cfg_phy_mode = 2'd2;
+    cfg_speed_10 = 1'b1;
+    wait_idle(10000, "back to RMII at 10 Mb/s");
+    check(sel_rmii && speed_10, "RMII at 10 Mb/s applied once more");
+    wait_receive("back to RMII at 10 Mb/s");
 
     // DEAD MAC CLOCK: EVERY WAIT TIMES OUT
     // The transmit wait runs at the old speed, 10 Mb/s, so it lasts 2**19 cycles.
@@ -504,7 +528,7 @@ module mode_ctrl_tb;
   end
 
   initial begin
-    #16_000_000;
+    #30_000_000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
