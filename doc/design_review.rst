@@ -295,12 +295,14 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        MAC's last sample and before the acknowledgement is counted by neither,
        and the interface lists no such inexact case for a switch.
      - medium
-     - ``mac_rx`` returns its last carrier sample with the stop
-       acknowledgement, and the watcher counts from the acknowledgement,
-       adding one when the pin is up then and that sample was low. Test:
-       carrier rises swept in 8 ns steps across the stop at 10 and 100 Mb/s,
-       each counted once.
-     - open
+     - The watcher counts from the request and a cut frame counts only when
+       the watcher has not, so MII at 10 Mb/s counts once. The case held for
+       RMII at 10 Mb/s: between ``mac_rx``'s samples, one in ten reference
+       cycles, the stop overtook a carrier that rose up to 190 ns before the
+       request, which then counted nowhere. ``mac_rx`` now refuses a new frame
+       only on a stop seen at its previous sample.
+     - ``rx_hold_tb`` stop sweeps in 8 ns steps, MII and RMII at 10 and
+       100 Mb/s
    * - L9
      - At a core-engine reset with both staging buffers held and a frame on
        the line, the parser's two drop pulses and the watcher's count for the

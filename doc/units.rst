@@ -193,3 +193,9 @@ through a synchroniser and counts every frame that starts on the line, in
 ``RX_SWITCH_DROPS`` during a switch and in ``RX_RESET_DROPS`` during a reset.
 The MAC is released only after the line has been quiet for 504 ns, so a frame
 is never taken from its middle.
+
+In a switch the watcher counts from the cycle in which ``rx_stop`` rises.
+``mac_rx`` refuses a new frame only on a stop that it had already seen at its
+previous sample point, so a frame whose carrier rose before ``rx_stop`` is
+taken and then cut, and its abort toggle counts it. The toggle does not count
+a frame that the watcher has already counted, so each frame counts once.

@@ -109,6 +109,21 @@ module mac_rx
 
   assign tick = !(rmii && slow) || divider == 4'd9;
 
+  // STOP AT THE SAMPLE POINTS
+  // A new frame is refused only on a stop that was there at the previous
+  // sample point. Between the samples of RMII at 10 Mb/s the stop can overtake
+  // a carrier that rose before it was requested, and that frame must still be
+  // taken, so that it is cut and counted here rather than lost uncounted.
+  logic stop_sampled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_sampled <= 1'b1;
+    end else if (tick) begin
+      stop_sampled <= stop;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divider <= '0;
@@ -250,7 +265,7 @@ module mac_rx
         end
 
         RX_IDLE: begin
-          if (tick && dv_q && !stop) begin
+          if (tick && dv_q && !stop_sampled) begin
             state <= RX_PREAMBLE;
           end
         end
