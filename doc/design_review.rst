@@ -279,12 +279,11 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        reset during a switch would also clear the sequence and the applied
        interface while ``phy_mode`` survives, so no interface runs afterwards.
      - medium
-     - State that ``mode_ctrl`` is reset by ``rst_n`` alone, like the
-       configuration and the counters, and that a switch in progress completes
-       across a core-engine reset. Test: carrier rises at each point of a
-       core-engine reset count once each, and a core-engine reset in each step
-       of a switch.
-     - open
+     - None needed: ``mode_ctrl`` already runs on ``rst_n`` alone, so its
+       watcher counts through a core reset and a switch completes. Both
+       documents now say so.
+     - ``rx_hold_tb`` carrier across a core reset; ``mode_ctrl_tb`` core
+       reset in every step of a switch
    * - L8
      - At 10 Mb/s MII the stop request reaches ``mac_rx`` through its
        synchroniser two or three receive clock edges (800 to 1,200 ns) after

@@ -201,6 +201,9 @@ MAC receive         ``mac_rx`` and the core side of the receive crossing; the   
                     staged frames are dropped
 ==================  ============================================================  ===========
 
+A switch of the interface in progress goes on through a core-engine reset and
+completes on the interface written.
+
 Cycles are core cycles (256 cycles are 2.048 us). A core-engine reset puts
 the core-side halves of the crossings into reset first and the rest of the core
 8 cycles later, and all leave reset together, 256 cycles after the first. The

@@ -180,7 +180,11 @@ visits one socket a cycle.
 Resets
 ------
 
-``core_rst_n`` resets every ``clk_sys`` unit. ``rx_side_rst_n`` and
+``core_rst_n`` resets every ``clk_sys`` unit except ``mode_ctrl``, which times
+the core reset and runs on ``rst_n`` alone, like the configuration and the
+counters. Its switch sequence, the applied interface and the line watcher
+therefore go on through a core reset: a switch in progress completes, and the
+watcher counts frames from the first cycle of the reset. ``rx_side_rst_n`` and
 ``tx_side_rst_n`` reset the core-side halves of the receive and transmit
 crossings; the parser and builder abort the frame in work, and the parser
 counts each frame that it held. ``mode_ctrl`` asserts them with the MAC domain

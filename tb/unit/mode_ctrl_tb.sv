@@ -477,10 +477,48 @@ module mode_ctrl_tb;
     tx_idle = 1'b1;
     wait_idle(4 * 65536, "switch across a core reset");
     check(sel_rmii && !sel_mii && rmii_mode && !tx_hold, "RMII applied across a core reset");
+    wait_receive("switch across a core reset");
+
+    // A CORE RESET IN EVERY LATER STEP OF A SWITCH
+    // The sequence and the applied interface are reset by por_n alone, so the
+    // switch ends on its target whichever step the core reset meets.
+    for (int step = 2; step <= 6; step++) begin
+      logic [1:0] goal;
+      int n;
+      goal = sel_rmii ? 2'd1 : 2'd2;
+      rx_drained = step != 3;
+      cfg_phy_mode = goal;
+      n = 0;
+      while (int'(u_dut.state) != step && n < 300000) begin
+        @(posedge clk);
+        n++;
+      end
+      check(int'(u_dut.state) == step, $sformatf("switch reached step %0d", step));
+      repeat ((step == 4 || step == 5) ? 100 : 3) @(posedge clk);
+      pulse(soft_core_req);
+      check(mode_busy && !rx_side_rst_n, $sformatf("core reset started in step %0d", step));
+      n = 0;
+      while (mode_busy && n < 4 * 65536) begin
+        @(posedge clk);
+        n++;
+        if (n == 400) rx_drained = 1'b1;
+      end
+      check(!mode_busy, $sformatf("switch with a core reset in step %0d finished", step));
+      if (goal == 2'd1) begin
+        check(sel_mii && !sel_rmii && !rmii_mode && !tx_hold, $sformatf("MII applied across a core reset in step %0d", step));
+      end else begin
+        check(sel_rmii && !sel_mii && rmii_mode && !tx_hold, $sformatf("RMII applied across a core reset in step %0d", step));
+      end
+      wait_receive($sformatf("core reset in step %0d", step));
+    end
+    if (!sel_rmii) begin
+      cfg_phy_mode = 2'd2;
+      wait_idle(4 * 65536, "back to RMII");
+      wait_receive("back to RMII");
+    end
 
     // SOFT CORE RESET WITH AN INTERFACE RUNNING KEEPS IT
     // A second request 100 cycles in restarts the reset without releasing the core.
-    wait_receive("switch across a core reset");
     pulse(soft_core_req);
     repeat (100) @(posedge clk);
     pulse(soft_core_req);
