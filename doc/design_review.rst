@@ -266,10 +266,11 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        alone can now last 2.8 ms, so the case is easy to reach, and no outcome
        is given for it although both requests meet on one register.
      - low
-     - State that a write during a switch is taken when the switch ends, and
-       starts another if ``phy_mode`` differs from the applied interface.
-       Test: two writes during one drain.
-     - open
+     - None needed: the sequence keeps its target, and a write during a
+       switch is taken when it ends, starting a second switch if ``phy_mode``
+       differs from the applied interface. *Meerkat-TOE interface* now states
+       it.
+     - ``mode_ctrl_tb`` two writes during one drain
    * - L7
      - *Unit interfaces* says that ``core_rst_n`` resets every ``clk_sys``
        unit, and ``mode_ctrl`` is one, although it times the core-engine reset

@@ -354,10 +354,17 @@ Frames therefore still leave on the old interface after the write, for as
 long as the ring takes to empty (up to 2 KB of frames). ``STATUS[1]`` is set
 from the write until the new interface runs, and ``IRQ_STATUS[2]`` is set when
 it clears. After ``rst_n`` the interface is none, so no frame moves until the
-host selects one. ``speed_10`` takes effect while both MAC domains are held in
-reset together: in the next switch, core-engine reset, or reset of both MAC
-domains by one ``RESET`` write. A reset of one MAC domain alone keeps the
-speed.
+host selects one.
+
+A write to ``phy_mode`` while ``STATUS[1]`` is set does not change the switch
+in progress. It is taken when that switch ends: if ``phy_mode`` then differs
+from the applied interface, a second switch starts in the next cycle, so
+``STATUS[1]`` clears for one cycle and ``IRQ_STATUS[2]`` is set at the end of
+each switch. The last value written is the interface that runs at the end.
+
+``speed_10`` takes effect while both MAC domains are held in reset together:
+in the next switch, core-engine reset, or reset of both MAC domains by one
+``RESET`` write. A reset of one MAC domain alone keeps the speed.
 
 Each wait of the switch sequence ends after 65536 core cycles, except the wait
 for the transmit ring while the running interface is at 10 Mb/s, which ends

@@ -517,6 +517,37 @@ module mode_ctrl_tb;
       wait_receive("back to RMII");
     end
 
+    // TWO WRITES DURING ONE DRAIN
+    // A write during a switch is taken when the switch ends. The first switch
+    // goes to its target, and a second one starts at once because phy_mode
+    // then differs from the applied interface.
+    begin
+      int busy_falls;
+      logic mii_seen;
+      logic busy_last;
+      tx_idle = 1'b0;
+      cfg_phy_mode = 2'd1;
+      @(posedge tx_hold);
+      repeat (1000) @(posedge clk);
+      cfg_phy_mode = 2'd2;
+      repeat (1000) @(posedge clk);
+      check(mode_busy && !rx_stop, "second write waits in the drain");
+      tx_idle = 1'b1;
+      busy_falls = 0;
+      mii_seen = 1'b0;
+      busy_last = 1'b1;
+      for (int n = 0; n < 4 * 65536 && !(busy_falls == 2 && !mode_busy); n++) begin
+        @(posedge clk);
+        if (busy_last && !mode_busy) busy_falls++;
+        if (sel_mii) mii_seen = 1'b1;
+        busy_last = mode_busy;
+      end
+      check(busy_falls == 2, $sformatf("%0d switch ends for two writes", busy_falls));
+      check(mii_seen, "the first write applied");
+      check(sel_rmii && !sel_mii && rmii_mode && !tx_hold, "the second write applied last");
+      wait_receive("two writes during one drain");
+    end
+
     // SOFT CORE RESET WITH AN INTERFACE RUNNING KEEPS IT
     // A second request 100 cycles in restarts the reset without releasing the core.
     pulse(soft_core_req);
