@@ -312,9 +312,11 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        document says that a counter adds more than one a cycle, and one that
        does not loses counts.
      - low
-     - Add the number of pulses in the cycle, or serialise the sources, and
-       say so in *Unit interfaces*. Test: the reset above adds exactly 3.
-     - open
+     - None needed: ``RX_RESET_DROPS`` adds both pulses of a cycle, the parser
+       sends its drops one a cycle, and ``mode_ctrl`` raises at most one drop
+       pulse a cycle. *Unit interfaces* now says so.
+     - ``host_port_tb`` reset of three frames adds exactly 3; ``mode_ctrl_tb``
+       one drop pulse a cycle
    * - L10
      - After 504 ns of quiet line the release of ``mac_rx`` still passes its
        reset synchroniser, two receive clock edges (up to 800 ns at 10 Mb/s

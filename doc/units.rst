@@ -203,3 +203,9 @@ In a switch the watcher counts from the cycle in which ``rx_stop`` rises.
 previous sample point, so a frame whose carrier rose before ``rx_stop`` is
 taken and then cut, and its abort toggle counts it. The toggle does not count
 a frame that the watcher has already counted, so each frame counts once.
+
+``RX_RESET_DROPS`` adds the parser's ``cnt_rx_reset_drop`` and the watcher's
+``cnt_line_reset_drop``, which may pulse in the same cycle. The parser sends
+its drops one a cycle, and ``mode_ctrl`` raises at most one of
+``cnt_switch_drop`` and ``cnt_line_reset_drop`` in a cycle, so
+``RX_SWITCH_DROPS`` has a single source.

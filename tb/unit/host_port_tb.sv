@@ -582,6 +582,20 @@ module host_port_tb;
     read_word(24'h000058, value);
     check(value == 32'hFFFF, $sformatf("RX_RESET_DROPS saturates from FFFE with two events at %h", value));
 
+    // A core reset with both staging buffers held and a frame on the line: the
+    // parser's two drops come one a cycle, and the pads' drop meets the first.
+    write_word(24'h000058, 32'd0);
+    settle();
+    @(negedge clk_sys);
+    cnt_rx_reset_drop = 1'b1;
+    cnt_line_reset_drop = 1'b1;
+    @(negedge clk_sys);
+    cnt_line_reset_drop = 1'b0;
+    @(negedge clk_sys);
+    cnt_rx_reset_drop = 1'b0;
+    read_word(24'h000058, value);
+    check(value == 32'd3, $sformatf("RX_RESET_DROPS after a reset of three frames reads %0d", value));
+
     // SOFT RESET REQUEST
     // The mode controller starts the crossing halves' reset one cycle after the
     // request and the rest of the core 9 cycles after it. The interface gives
