@@ -326,10 +326,10 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        does not state that, and a MAC that first waits for ``phy_rx_dv`` low
        loses the frame without a count.
      - low
-     - State that behaviour for ``mac_rx``. Test: carrier rises swept across
-       the release at 10 Mb/s in MII and RMII, each frame received or counted
-       once.
-     - open
+     - None needed: once it sees ``rx_stop`` low, ``mac_rx`` takes a frame
+       whose carrier is already up and looks for its SFD. *Unit interfaces*
+       now states it.
+     - ``rx_hold_tb`` release sweeps, MII and RMII at 10 Mb/s
    * - L11
      - The retransmit timer now also times the ring ahead of the segment. A
        58-byte SYN (16 words) written behind 41 frames of 42 bytes waits 3,444

@@ -202,7 +202,10 @@ In a switch the watcher counts from the cycle in which ``rx_stop`` rises.
 ``mac_rx`` refuses a new frame only on a stop that it had already seen at its
 previous sample point, so a frame whose carrier rose before ``rx_stop`` is
 taken and then cut, and its abort toggle counts it. The toggle does not count
-a frame that the watcher has already counted, so each frame counts once.
+a frame that the watcher has already counted, so each frame counts once. Once
+``rx_stop`` falls, ``mac_rx`` takes a frame whose carrier is already up and
+looks for its SFD. It sees the release within four of its sample points,
+well before the SFD of a frame that started after the release.
 
 ``RX_RESET_DROPS`` adds the parser's ``cnt_rx_reset_drop`` and the watcher's
 ``cnt_line_reset_drop``, which may pulse in the same cycle. The parser sends
