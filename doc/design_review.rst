@@ -340,11 +340,11 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        at 100 Mb/s, and each such expiry resends, doubles the timeout and
        spends a retry. No lower bound for the field is given.
      - low
-     - Give the bound in *Meerkat-TOE interface* (ring drain at the running
-       speed plus one tick) and keep testbench timeouts above it. Test: 10
-       Mb/s behind a full ring with the field at the bound, and no resend
-       before the first copy has left.
-     - open
+     - Documented: *Meerkat-TOE interface* gives the least retransmit field,
+       a full ring at the running speed plus one tick (4 ticks at 10 Mb/s and
+       2 at 100 Mb/s at the default tick). The RTL is unchanged.
+     - ``socket_array_tb`` deadline against the tick phase; the top-level
+       run at 10 Mb/s behind a full ring is not yet written
    * - L12
      - Deadlines count as expired when ``tick_now - deadline`` is below
        ``2**15``, so one armed 2**15 ticks or more ahead has expired at once,

@@ -596,6 +596,14 @@ Retransmission
   the retry count. When the count passes the ``OPTIONS`` retry limit, the
   socket sends RST, closes and sets ``TIMEOUT``.
 
+  The timer starts when a segment is written into the transmit ring, so its
+  first timeout also covers the frames queued ahead of it, and a deadline can
+  pass up to one tick early. The retransmit field must therefore exceed the
+  time a full ring takes to leave at the running speed (see Chip registers)
+  by at least one tick, or a first copy still in the ring is sent again and
+  spends a retry. At the default 1 ms tick that is at least 4 ticks at
+  10 Mb/s and 2 ticks at 100 Mb/s.
+
 Zero-window probe
   The retransmit timer also runs while data waits, nothing is unacknowledged
   and the peer's window is zero. On expiry the socket sends one byte from

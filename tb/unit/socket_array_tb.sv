@@ -1487,6 +1487,63 @@ module socket_array_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // RETRANSMIT DEADLINE AGAINST THE TICK
+  // A deadline lies exactly the interval after the tick count of the cycle in
+  // which the engine applies the report, and it is raised only once the count
+  // reaches it. It can therefore pass up to one tick early in time, never more.
+  task automatic test_deadline_phase();
+    int s;
+    int report_cycle;
+    int cycle;
+    logic [15:0] tick_before;
+    logic [15:0] deadline;
+    logic [15:0] interval;
+    s = slot(21);
+    $display("test: retransmit deadlines against the phase of the tick");
+    passive_open(s, 16'd5200, 32'd800, 16'd5000, iss);
+    host_write(s, SREG_OPTIONS, 32'h0000_0060);
+    host_write(s, SREG_TX_WR_PTR, 32'd50);
+    for (int r = 0; r < 5; r++) begin
+      interval = RTO << r;
+
+      // THE REPORT AND THE LOAD
+      build_cycles = 12 + r;
+      #1;
+      while (!(ev_builder_valid && ev_builder_ready && int'(ev_builder.socket) == s)) begin
+        @(negedge clk);
+        #1;
+      end
+      report_cycle = 0;
+      tick_before = tick_now;
+      @(negedge clk);
+      report_cycle++;
+      tick_before = tick_now;
+      @(negedge clk);
+      report_cycle++;
+      deadline = sock_rtx_deadline[s];
+      expect_true($sformatf("retransmit %0d armed by the report", r), sock_rtx_armed[s]);
+      expect_value($sformatf("retransmit %0d deadline from the tick of the report", r),
+                   {16'd0, 16'(deadline - tick_before)}, {16'd0, interval});
+
+      // THE EXPIRY
+      cycle = report_cycle;
+      while (sock_rtx_armed[s] && cycle < 64 * int'(interval) + 200) begin
+        @(negedge clk);
+        cycle++;
+      end
+      expect_true($sformatf("retransmit %0d expired", r), !sock_rtx_armed[s]);
+      expect_true($sformatf("retransmit %0d not before the tick count reached it", r),
+                  $signed(16'(tick_now - deadline)) >= 0);
+      expect_true($sformatf("retransmit %0d at most one tick early (%0d cycles)", r, cycle),
+                  cycle >= (int'(interval) - 1) * TICK_DIV + 1);
+      expect_true($sformatf("retransmit %0d late by at most one scan (%0d cycles)", r, cycle),
+                  cycle <= int'(interval) * TICK_DIV + SOCKETS + 8);
+    end
+    build_cycles = 12;
+    cleanup(s);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
   // run during reset, see its edge.
@@ -1535,6 +1592,7 @@ module socket_array_tb;
     test_long_stream();
     test_two_way();
     test_five_sources();
+    test_deadline_phase();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
