@@ -355,11 +355,11 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        peer is alive. A retransmit field above 8,192 ticks gives a TIME_WAIT
        of four timeouts that ends at once.
      - medium
-     - Clamp both fields, and the four retransmit timeouts, to ``7FFF`` in the
-       engine and state it in the interface, or narrow the fields to 15 bits.
-       Test: keepalive interval 45,000 and retransmit field 12,000 with a short
-       tick.
-     - open
+     - The engine now limits the keepalive interval to ``7FFF`` ticks, as it
+       already limited the retransmit timeouts and ``TIME_WAIT``, and
+       *Meerkat-TOE interface* states the limit.
+     - ``socket_array_tb`` keepalive interval 45,000 and retransmit field
+       12,000
 
 The review found these sound, and nothing needs to change for them. The event
 bus carries about one ``RX_SEG`` and one ``TX_SENT`` per 840-cycle frame pair

@@ -475,6 +475,11 @@ back as written. The parameter RAM is not reset, so the host must write ``TIMERS
 and ``IP_FIELDS`` before it opens the socket. The chip writes the next hop MAC itself, from
 the SYN of a passive open or from ARP for an active open.
 
+Timer deadlines are compared in 16-bit serial arithmetic, so no timer is set
+more than ``7FFF`` ticks (32.8 s at the default tick) ahead. A retransmit field
+or a keepalive interval above ``7FFF`` counts as ``7FFF``, and so does a
+``TIME_WAIT`` of four timeouts that would be longer.
+
 States
 ~~~~~~
 

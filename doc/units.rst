@@ -174,8 +174,9 @@ Timebase
 
 ``timer_scan`` pulses ``tick`` every ``cfg_tick_div`` core cycles and counts
 ``tick_now``. Deadlines are ``tick_now`` values, compared in 16-bit serial
-arithmetic (expired when ``tick_now - deadline`` is below ``2**15``). The scan
-visits one socket a cycle.
+arithmetic (expired when ``tick_now - deadline`` is below ``2**15``). The
+engine sets every deadline at most ``7FFF`` ticks ahead of ``tick_now``, so
+none counts as expired when it is set. The scan visits one socket a cycle.
 
 Resets
 ------

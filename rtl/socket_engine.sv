@@ -182,6 +182,8 @@ module socket_engine
   assign write_in_range = write_span >= write_span_old && write_span <= tx_size_bytes;
 
   // TIMER INTERVALS
+  // Deadlines are compared in 16-bit serial arithmetic, so every interval is
+  // limited to 7FFF ticks; a longer one would be armed already expired.
   logic [30:0] rto_backed_off;
   logic [30:0] sent_backed_off;
   logic [17:0] rto_times_four;
@@ -189,6 +191,8 @@ module socket_engine
   logic [14:0] sent_interval;               // the sent segment's rto << backoff
   logic [14:0] rto_interval;
   logic [14:0] tw_interval;                 // four timeouts
+  logic [14:0] ka_sent_interval;            // the sent segment's keepalive interval
+  logic [14:0] ka_stored_interval;
 
   assign rto_backed_off = {15'd0, current.rto} << current.backoff;
   assign sent_backed_off = {15'd0, bus_ev.data[31:16]} << current.backoff;
@@ -197,6 +201,8 @@ module socket_engine
   assign sent_interval = (sent_backed_off[30:15] != '0) ? 15'h7FFF : sent_backed_off[14:0];
   assign rto_interval = current.rto[15] ? 15'h7FFF : current.rto[14:0];
   assign tw_interval = (rto_times_four[17:15] != '0) ? 15'h7FFF : rto_times_four[14:0];
+  assign ka_sent_interval = bus_ev.data[15] ? 15'h7FFF : bus_ev.data[14:0];
+  assign ka_stored_interval = current.ka_interval[15] ? 15'h7FFF : current.ka_interval[14:0];
 
   // ---------------------------------------------------------------------------
   // NEXT STATE
@@ -705,8 +711,8 @@ module socket_engine
 
   assign rtx_sum = tick_now + {1'b0, rtx_operand};
   assign tw_sum = tick_now + {1'b0, tw_interval};
-  assign ka_sum_sent = tick_now + bus_ev.data[15:0];
-  assign ka_sum_stored = tick_now + current.ka_interval;
+  assign ka_sum_sent = tick_now + {1'b0, ka_sent_interval};
+  assign ka_sum_stored = tick_now + {1'b0, ka_stored_interval};
 
   // RESULT
   always_comb begin

@@ -1544,6 +1544,66 @@ module socket_array_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // LONG INTERVALS
+  // Deadlines are compared in 16-bit serial arithmetic, so none may be armed
+  // more than 7FFF ticks ahead. A keepalive interval of 45,000 and a
+  // retransmit field of 12,000 (TIME_WAIT of 48,000) are limited to that.
+  function automatic logic [15:0] ahead(input logic [15:0] deadline);
+    return 16'(deadline - tick_now);
+  endfunction
+
+  function automatic logic near_limit(input logic [15:0] deadline, input logic [15:0] margin);
+    return ahead(deadline) <= 16'h7FFF && ahead(deadline) >= 16'h7FFF - margin;
+  endfunction
+
+  task automatic test_long_intervals();
+    int s;
+    int waited;
+    logic [15:0] start_tick;
+    s = slot(22);
+    $display("test: a keepalive interval of 45000 ticks and a retransmit field of 12000");
+    builder_rto = 16'd12000;
+    builder_keepalive = 16'd45000;
+    passive_open(s, 16'd5300, 32'd900, 16'd5000, iss);
+
+    // KEEPALIVE FROM THE OPTIONS WRITE, THE SEGMENT SENT AND THE ANSWER
+    host_write(s, SREG_OPTIONS, 32'h0000_0021);
+    expect_true("keepalive armed", sock_ka_armed[s]);
+    expect_true("keepalive armed 7FFF ahead", near_limit(sock_ka_deadline[s], 16'd2));
+    start_tick = tick_now;
+    expect_quiet("no keepalive at once", s, 2000);
+    expect_state("the socket stays open", s, ST_ESTABLISHED);
+    next_segment(s, g, 4 * 32768 + 2000);
+    expect_value("keepalive flags", {24'd0, g.flags}, {24'd0, F_ACK});
+    expect_true($sformatf("keepalive after 7FFF ticks (%0d)", 16'(g.tick - start_tick)),
+                16'(g.tick - start_tick) >= 16'h7FFD && 16'(g.tick - start_tick) <= 16'h8010);
+    settle();
+    expect_true("keepalive rearmed 7FFF ahead by its report", near_limit(sock_ka_deadline[s], 16'd16));
+    peer_segment(s, F_ACK, 32'd901, iss + 1, 16'd5000, 16'd0);
+    expect_true("keepalive rearmed 7FFF ahead by the answer", near_limit(sock_ka_deadline[s], 16'd4));
+
+    // RETRANSMIT FIELD BELOW THE LIMIT IS KEPT
+    host_write(s, SREG_TX_WR_PTR, 32'd40);
+    expect_segment("data", s, F_ACK | F_PSH, iss + 1, 11'd40, g);
+    settle();
+    expect_true("retransmit armed 12000 ahead", ahead(sock_rtx_deadline[s]) >= 16'd11998
+                && ahead(sock_rtx_deadline[s]) <= 16'd12000);
+    peer_segment(s, F_ACK, 32'd901, iss + 41, 16'd5000, 16'd0);
+
+    // FOUR TIMEOUTS OF FIN_WAIT_2
+    host_command(s, CMD_CLOSE);
+    expect_segment("fin", s, F_FIN | F_ACK, iss + 41, 11'd0, g);
+    peer_segment(s, F_ACK, 32'd901, iss + 42, 16'd5000, 16'd0);
+    expect_state("fin wait 2", s, ST_FIN_WAIT_2);
+    expect_true("fin wait 2 timer 7FFF ahead", near_limit(sock_tw_deadline[s], 16'd4));
+    settle(2000);
+    expect_state("fin wait 2 lasts", s, ST_FIN_WAIT_2);
+    builder_rto = RTO;
+    builder_keepalive = KEEPALIVE;
+    cleanup(s);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // SEQUENCE
   // The reset falls after time zero, so the gated banks, whose clocks do not
   // run during reset, see its edge.
@@ -1593,6 +1653,7 @@ module socket_array_tb;
     test_two_way();
     test_five_sources();
     test_deadline_phase();
+    test_long_intervals();
 
     settle(20);
     $display("socket_array_tb: %0d checks, %0d errors", checks, errors);
