@@ -225,13 +225,16 @@ write. Cases were worked cycle by cycle at 24 sockets and at 10 and 100 Mb/s.
        3 levels) and the broadcast to 24 banks (2 to 3 buffer levels). That is
        about 19 levels against the 12 to 15 that fit 8 ns at the slow corner.
      - medium
-     - Hold the difference between ``SND_UNA`` and ``TX_ACK_PTR`` in the
-       socket state, since it changes only when a SYN or FIN is acknowledged,
-       so the new pointer is formed beside the compare. Otherwise add an
-       engine stage and move the view latency, the wait and the builder's
-       guard by one cycle. The engine's worst path is checked in the first
-       synthesis.
-     - open
+     - Open. Synthesis at 24 sockets confirms the depth and shows deeper
+       paths than the pointer update: from the state read register through
+       the check of an ``RX_RD_PTR`` write into the bank's ACK request is 36
+       cells, 3.0 ns short of 8 ns (2.6 ns before L4 and L12) with ideal
+       clocks and wires by fan-out before repair, and the retransmit deadline
+       misses by 2.2 ns. The cure
+       is an engine stage, with the host pointer checks and the timer operands
+       formed in the grant cycle as the segment checks are. That moves the
+       view latency and every wait by one cycle, and is not made yet.
+     - ``make synth``, ``units.txt`` of the socket array
    * - L4
      - The table of concurrent requests in *Meerkat-TOE interface* applies
        events for one socket that meet one a cycle. A source now waits while
