@@ -244,6 +244,9 @@ module mac_rx
         crc <= crc_next;
         if (!count[11]) begin
           count <= count + 12'd1;
+
+          // Each byte lane is written at a constant index, because a
+          // variable part-select here is read differently once synthesized.
           for (int b = 0; b < 4; b++) begin
             if (count[1:0] == 2'(3 - b)) begin
               word_acc[8*b +: 8] <= byte_q;
