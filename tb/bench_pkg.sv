@@ -237,11 +237,11 @@ package bench_pkg;
 
     // A two-state simulation from a random start gives no reset edge to a flop
     // whose reset input already starts low, as a flop behind a reset
-    // synchroniser on a stopped clock does. Every clock therefore runs while
-    // rst_n is low, so that a clock edge takes such a flop through its reset
-    // branch. The first reset of a run also raises test_mode for 1 us, which
-    // drives every reset from the pin and every tree from clk_sys, the MAC
-    // trees that have no clock before an interface is applied included.
+    // synchroniser on a stopped clock does. The first reset of a run therefore
+    // raises test_mode, which drives every reset from the pin and every tree
+    // from clk_sys, and then takes rst_n from high to low, so that every flop
+    // sees the edge. Every clock also runs while rst_n is low, for the flops
+    // on the clock inputs themselves.
     bit reset_given = 1'b0;
 
     task automatic pin_reset(input realtime length);
@@ -251,16 +251,20 @@ package bench_pkg;
       rmii_on = phy.rmii_clock_on;
       phy.mii_clocks_on = 1'b1;
       phy.rmii_clock_on = 1'b1;
-      drive.rst_n = 1'b0;
       if (!reset_given) begin
         drive.test_mode = 1'b1;
+        drive.rst_n = 1'b1;
+        #20ns;
+        drive.rst_n = 1'b0;
         #1us;
         drive.test_mode = 1'b0;
       end
+      drive.rst_n = 1'b0;
       #(length);
       phy.mii_clocks_on = mii_on;
       phy.rmii_clock_on = rmii_on;
       reset_given = 1'b1;
+      phy.watching = 1'b1;
       drive.rst_n = 1'b1;
     endtask
 
@@ -285,7 +289,6 @@ package bench_pkg;
       end while ((value[1] || value[2] != (mode == 2)) && $realtime - start < 200us);
       check(!value[1] && value[2] == (mode == 2) && value[0],
             $sformatf("interface %0d not applied: STATUS %08h", mode, value));
-      phy.watching = 1'b1;
     endtask
 
     task automatic configure_chip(input int mode, input bit speed_10, input int tick);
