@@ -650,7 +650,7 @@ package tests_pkg;
       // LOST SEGMENTS, GO-BACK-N
       lossy = add_peer("lossy", 32'h0A00_000A, 16'd42000, 16'd90, 0);
       lossy.segment_size = 400;
-      socket_setup(lossy_socket, 16'd90, 0, 2, 2, 2, 200, 0, 500);
+      socket_setup(lossy_socket, 16'd90, 0, 2, 2, 2, 300, 0, 500);
       open_passive(lossy_socket, lossy);
       lossy.drop_incoming_data = 1;
       host_send(lossy_socket, pattern(51, 0, 1000));
@@ -724,11 +724,11 @@ package tests_pkg;
 
       // ZERO WINDOW, THEN A LOST WINDOW UPDATE
       // The peer offers 600 bytes from its SYN on and never moves the right
-      // edge back. The timeout of 200 ticks exceeds a segment time plus a full
-      // transmit ring, because the timer starts when the segment enters the ring.
+      // edge back. The timeout of 300 ticks exceeds the 282 us that a full
+      // transmit ring takes to leave by more than a tick, as the interface asks.
       slow = add_peer("slow", 32'h0A00_000D, 16'd42003, 16'd93, 3);
       slow.stop_reading(600);
-      socket_setup(slow_socket, 16'd93, 8, 1, 9, 1, 200, 0, 200, 'h10);
+      socket_setup(slow_socket, 16'd93, 8, 1, 9, 1, 300, 0, 200, 'h10);
       open_passive(slow_socket, slow);
       host_send(slow_socket, pattern(54, 0, 900));
       wait_peer_bytes(slow, 600, 150us);
@@ -751,7 +751,7 @@ package tests_pkg;
       begin
         realtime start;
         start = $realtime;
-        while (slow.probes_in < 2 && $realtime - start < 1000us) #(2us);
+        while (slow.probes_in < 2 && $realtime - start < 1500us) #(2us);
       end
       #10us;
       socket_state(slow_socket, value);
@@ -759,13 +759,13 @@ package tests_pkg;
       check(slow.probes_in >= 2, $sformatf("%0d zero-window probes with a retry limit of 1", slow.probes_in));
       check(slow.resets_in == 0, "a RST to a peer that answers every probe");
       if (slow.probe_times.size() >= 2) begin
-        check(slow.probe_times[1] - slow.probe_times[0] > 199us,
-              $sformatf("probes %0.1f us apart, under the 200-tick timeout", (slow.probe_times[1] - slow.probe_times[0]) / 1us));
+        check(slow.probe_times[1] - slow.probe_times[0] > 299us,
+              $sformatf("probes %0.1f us apart, under the 300-tick timeout", (slow.probe_times[1] - slow.probe_times[0]) / 1us));
       end
       slow.drop_outgoing = 1;
       slow.set_window(4096, $realtime);
       check(slow.dropped_out == 1, "window update was not lost");
-      drain(slow_socket, slow, 2000us);
+      drain(slow_socket, slow, 3000us);
     endtask
 
     // ---------------------------------------------------------------------------
