@@ -275,6 +275,14 @@ package tests_pkg;
       check(state == ST_CLOSED, $sformatf("RST inside the window leaves state %0d", state));
       expect_flag(4, F_RESET, "accepted RST");
       check(e.resets_in == 0, "accepted RST drew a RST");
+      // no timer or pending ACK of the closed socket may send anything later
+      begin
+        int segments;
+        segments = e.segments_in;
+        #200us;
+        check(e.segments_in == segments, $sformatf("%0d segments after an accepted RST closed the socket",
+                                                   e.segments_in - segments));
+      end
 
       // ABORT IN ESTABLISHED SENDS RST
       e = add_peer("client-f", 32'h0A00_000E, 16'd40004, 16'd83, 4);
@@ -301,6 +309,24 @@ package tests_pkg;
       socket_state(5, state);
       check(state == ST_CLOSED, $sformatf("RST in SYN_SENT leaves state %0d", state));
       expect_flag(5, F_RESET, "RST in SYN_SENT");
+
+      // A LISTENER ON EVERY SOCKET IN TURN
+      // A listener has no peer, so an active open from its port is taken even
+      // where its remote fields name the same address and port.
+      sreg_write(0, S_REMOTE_IP, 32'h0A00_004D);
+      sreg_write(0, S_REMOTE_PORT, 32'd9999);
+      for (int k = 1; k < sockets; k++) begin
+        sreg_write(k, S_RX_REGION, 32'(1 << 8 | 20));
+        sreg_write(k, S_TX_REGION, 32'(1 << 8 | 21));
+        sreg_write(k, S_LOCAL_PORT, 32'(7000 + k));
+        sreg_write(k, S_REMOTE_IP, 32'h0A00_004D);
+        sreg_write(k, S_REMOTE_PORT, 32'd9999);
+        command(k, CMD_LISTEN);
+        sreg_write(0, S_LOCAL_PORT, 32'(7000 + k));
+        command(0, CMD_CONNECT);
+        command(0, CMD_ABORT);
+        command(k, CMD_ABORT);
+      end
     endtask
 
     // ---------------------------------------------------------------------------
@@ -690,6 +716,17 @@ package tests_pkg;
                      mute.last_in == null ? "-" : flags_text(mute.last_in.flags)));
       check(mute.last_in != null && mute.last_in.flags[2], "no RST when the retry limit passed");
       check(gaps.size() == 3, $sformatf("%0d retransmissions with a limit of 3", gaps.size()));
+      // a silent peer still sees every copy start at the first byte, and the RST at SND_NXT
+      for (int i = first; i < mute.segment_offsets.size(); i++) begin
+        if (mute.segment_lengths[i] > 0) begin
+          check(mute.segment_offsets[i] == 0, $sformatf("copy %0d to a silent peer starts at byte %0d", i - first,
+                                                        mute.segment_offsets[i]));
+        end
+      end
+      if (mute.last_in != null && mute.last_in.flags[2]) begin
+        check(mute.last_in.seq == mute.irs + 32'd101, $sformatf("RST at %08h, SND_NXT is %08h", mute.last_in.seq,
+                                                                mute.irs + 32'd101));
+      end
       // each interval doubles the last, within the one-tick resolution of the timers
       foreach (gaps[i]) begin
         realtime tick;
