@@ -239,9 +239,9 @@ package bench_pkg;
     // whose reset input already starts low, as a flop behind a reset
     // synchroniser on a stopped clock does. The first reset of a run therefore
     // raises test_mode, which drives every reset from the pin and every tree
-    // from clk_sys, and then takes rst_n from high to low, so that every flop
-    // sees the edge. Every clock also runs while rst_n is low, for the flops
-    // on the clock inputs themselves.
+    // from clk_sys, and takes rst_n from high to low before the first clock
+    // edge, so that every flop sees the edge. Every clock also runs while
+    // rst_n is low, for the flops on the clock inputs themselves.
     bit reset_given = 1'b0;
 
     task automatic pin_reset(input realtime length);
@@ -254,7 +254,7 @@ package bench_pkg;
       if (!reset_given) begin
         drive.test_mode = 1'b1;
         drive.rst_n = 1'b1;
-        #20ns;
+        #1ns;
         drive.rst_n = 1'b0;
         #1us;
         drive.test_mode = 1'b0;
