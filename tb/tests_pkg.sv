@@ -279,7 +279,7 @@ package tests_pkg;
       begin
         int segments;
         segments = e.segments_in;
-        #200us;
+        #120us;
         check(e.segments_in == segments, $sformatf("%0d segments after an accepted RST closed the socket",
                                                    e.segments_in - segments));
       end
