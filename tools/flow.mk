@@ -29,3 +29,39 @@ $(FLOW_DIR)/reports/3_place.png:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+# CLOCK TREES TO THE FINAL DATABASE
+# One laypnr session a stage; the route stage takes its step by name.
+define laypnr_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	$(FLOW_ENV) $(2) $(LAYPNR) -exit $(1) > $(FLOW_DIR)/logs/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/$(notdir $(basename $@)).log; exit 1; }
+endef
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it;
+# 0 asks for none, and keeps repair_timing off the trees.
+LAYPNR_CTS_ARGS ?= -max_skew 0
+
+$(FLOW_DIR)/4_cts.odb:
+	$(call laypnr_stage,flow/cts.tcl,CTS_ARGS="$(LAYPNR_CTS_ARGS)")
+$(FLOW_DIR)/5_post_cts.odb:
+	$(call laypnr_stage,flow/post_cts.tcl)
+$(FLOW_DIR)/6_groute.odb:
+	$(call laypnr_stage,flow/route.tcl,ROUTE_STEP=global)
+$(FLOW_DIR)/7_fill.odb:
+	$(call laypnr_stage,flow/fill.tcl)
+$(FLOW_DIR)/8_route.odb:
+	$(call laypnr_stage,flow/route.tcl,ROUTE_STEP=detailed)
+	@grep -h "DRT-0199" $(FLOW_DIR)/logs/8_route.log | tail -1
+$(FLOW_DIR)/9_eco.odb:
+	$(call laypnr_stage,flow/eco.tcl)
+	@cat $(FLOW_DIR)/reports/9_eco.rpt
+$(FLOW_DIR)/final.def:
+	$(call laypnr_stage,flow/final.tcl)
+	@cat $(FLOW_DIR)/reports/final_slack.rpt
+
+$(FLOW_DIR)/reports/final.png:
+	@mkdir -p $(FLOW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1 \
+	  || { tail -30 $(FLOW_DIR)/logs/picture_final.log; exit 1; }
