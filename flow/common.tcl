@@ -9,9 +9,55 @@ proc read_layout {odb_file} {
   read_libraries
 }
 
+# The layout with a timing mode for each given mode's constraints, each
+# at the slow and the fast corner, for the stages after the clock tree.
+# The trees stand, so every clock is propagated.
+proc read_layout_modes {odb_file modes} {
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    read_liberty $lib
+  }
+  read_db $odb_file
+  foreach mode $modes {
+    read_constraints [dict get $::mode_sdcs $mode] $mode
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_libs
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Extraction for the timer. The bond pads carry their pin on every metal,
+# which the extraction would count as wire of the port nets (1.6 pF
+# each); sign-off's extraction leaves them out, so they are taken off
+# their nets meanwhile.
+proc extract_for_timing {spef_file} {
+  set block [ord::get_db_block]
+  set bond_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "COVER"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend bond_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+      }
+    }
+  }
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef_file
+  foreach entry $bond_pins {
+    lassign $entry iterm net
+    $iterm connect $net
+  }
+  read_spef $spef_file
+}
+
 # Every object query of the constraints must match something, so an
 # unmatched name stops the stage instead of leaving a path untimed.
-proc read_constraints {sdc_file} {
+proc read_constraints {sdc_file {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks}
   foreach query $queries {
     rename ::$query ::flow_plain_$query
@@ -23,7 +69,8 @@ proc read_constraints {sdc_file} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $sdc_file} message]
+  set mode_option [expr {$mode eq "" ? {} : [list -mode $mode]}]
+  set failed [catch {read_sdc {*}$mode_option $sdc_file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::flow_plain_$query ::$query

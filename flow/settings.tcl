@@ -39,9 +39,23 @@ foreach master $sram_masters {
 }
 set rc_script $platform_dir/setRC.tcl
 
+# The fast corner's views; the memories have no -40 C view, so they take
+# the -55 C one.
+set fast_libs [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  set folder $platform_dir/lib
+  if {![file exists $folder/${master}_fast_1p32V_m55C.lib]} {
+    set folder $sram_dir/lib
+  }
+  lappend fast_libs $folder/${master}_fast_1p32V_m55C.lib
+}
+
 # CONSTRAINTS
 # The flow times the main mode; reports cover every mode.
 set flow_mode rmii
+set repair_modes {rmii mii scan_shift}   ;# timed together after the clock tree
 set mode_sdcs [dict create \
   mii constraints/mii.sdc \
   rmii constraints/rmii.sdc \
@@ -90,11 +104,41 @@ set top2_pitch 60.0
 set sram_metal5_width 2.0
 set sram_metal5_pitch 20.0
 
+# CLOCK TREES
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_step 400.0        ;# longest trunk wire between two of its buffers, um
+set clock_tap_columns 4           ;# H-tree taps across the core, each way
+set clock_branch_cell sg13g2_buf_8
+set clock_leaf_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set clock_cluster_size 8          ;# the library's fanout limit
+set clock_buffer_distance 400.0   ;# longest wire between two buffers of a leaf tree, um
+set clock_mux_inset {230.0 40.0}  ;# clock cells from the core's south-west and south-east corners, um
+set clock_balance_tolerance 0.04  ;# ns
+# Delay cells that even out the trees. Behind the MAC clock muxes only
+# buffers are used, whose rise and fall delays match, so that the mux
+# output's low phase keeps its width.
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set clock_even_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+
+# REPAIR AFTER THE TREE
+# Hold into the memories' inputs grows with their clock slew, and the
+# extracted wires add to it; the margin covers both.
+set hold_margin 0.1
+set setup_margin 0.0
+set hold_buffer_cell sg13g2_dlygate4sd3_1
+set eco_setup_margin 0.2
+set eco_hold_margin 0.05
+
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10             ;# percent below the technology's ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b
+set route_seed 1
 
 # SCAN
 set scan_chain_count 4

@@ -31,3 +31,60 @@ $(FLOW_DIR)/reports/3_place.png: flow/picture.tcl $(FLOW_DIR)/3_place.odb
 doc/images/placed.png: $(FLOW_DIR)/reports/3_place.png
 	mkdir -p $(dir $@)
 	magick $< -resize 800x800 -colors 32 $@
+
+# CLOCK TREES TO GDS
+# Each stage starts from the database that the one before saved.
+.PHONY: cts post_cts groute route eco final gds route_picture
+
+cts: $(FLOW_DIR)/4_cts.odb
+post_cts: $(FLOW_DIR)/5_post_cts.odb
+groute: $(FLOW_DIR)/6_groute.odb
+route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
+final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/meerkat_toe.gds
+
+$(FLOW_DIR)/4_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/5_post_cts.odb: flow/post_cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/6_groute.odb: flow/route.tcl flow/antenna.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_post_cts.odb
+$(FLOW_DIR)/7_fill.odb: flow/fill.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_groute.odb
+$(FLOW_DIR)/8_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_fill.odb
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_route.odb
+$(FLOW_DIR)/final.def: flow/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_eco.odb
+
+# GDS
+# The kit's layouts for cells, pads, bond pads and memories, the seal ring
+# around the die, and fill for the density rules.
+KIT_KLAYOUT  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+               $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+GDS_CELLS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+               $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+               $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+               $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+               $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+KLAYOUT_SEAL = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+$(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/final.def
+	size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
+	  $(KLAYOUT_SEAL) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$size -rd height=$$size -rd output=$@ > $(FLOW_DIR)/logs/sealring.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/sealring.log; exit 1; }
+
+$(FLOW_DIR)/meerkat_toe.gds: scripts/gds_merge.py $(FLOW_DIR)/final.def $(FLOW_DIR)/sealring.gds
+	python3 scripts/gds_merge.py --def $(FLOW_DIR)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --seal $(FLOW_DIR)/sealring.gds --out $(FLOW_DIR)/merged.gds \
+	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	mv $(FLOW_DIR)/merged.gds $@
+
+# Picture of the routed layout for the documents
+route_picture: doc/images/routed.png
+doc/images/routed.png: $(FLOW_DIR)/reports/final.png
+	mkdir -p $(dir $@)
+	magick $< -resize 800x800 -colors 64 $@
+$(FLOW_DIR)/reports/final.png: flow/picture.tcl $(FLOW_DIR)/final.def

@@ -1,0 +1,392 @@
+# CORE AND TREE CELLS
+proc clock_setup {} {
+  set ::block [ord::get_db_block]
+  set ::db [ord::get_db]
+  set ::dbu [$::block getDefUnits]
+  set core [$::block getCoreArea]
+  set ::core_x0 [expr {[$core xMin] / double($::dbu)}]
+  set ::core_y0 [expr {[$core yMin] / double($::dbu)}]
+  set ::core_x1 [expr {[$core xMax] / double($::dbu)}]
+  set ::core_y1 [expr {[$core yMax] / double($::dbu)}]
+  set ::tree_cells {}
+  set ::clock_touched [dict create]
+  set ::delay_count 0
+  foreach inst [$::block getInsts] {
+    if {[regexp {^clk_delay_(\d+)$} [$inst getName] -> index]} {
+      set ::delay_count [expr {max($::delay_count, $index)}]
+    }
+  }
+}
+
+# Places are in microns, snapped to the sites and rows; the legaliser
+# moves a cell that lands on a memory to the nearest free site.
+proc put_cell {inst x y} {
+  set width [expr {[[$inst getMaster] getWidth] / double($::dbu)}]
+  set x [expr {max($::core_x0, min($::core_x1 - $width, $x - $width / 2))}]
+  set y [expr {max($::core_y0, min($::core_y1 - $::row_height, $y))}]
+  set x [expr {$::core_x0 + floor(($x - $::core_x0) / $::site_width) * $::site_width}]
+  set y [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height) * $::row_height}]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc clock_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  put_cell $inst $x $y
+  lappend ::tree_cells $name
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set iterm
+  }]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# A buffer at (x, y) that drives the given loads; returns its input. Its
+# net takes the buffer's name and _out, since a netlist can't give a net
+# and an instance one name.
+proc buffer_loads {master name x y loads} {
+  set inst [clock_cell $master $name $x $y]
+  set net [clock_net ${name}_out]
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set ::clock_touched [[$iterm getNet] getName] 1
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm X] connect $net
+  dict set ::clock_touched ${name}_out 1
+  return [$inst findITerm A]
+}
+
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
+}
+
+# FAMILIES OF TREES
+# Trees that must land together, each by its head net: the core taps and
+# the gated trees; the two MAC clock mux outputs and the falling-edge
+# leaves of the mux synchronisers; the rising and falling SPI leaves.
+proc clock_families {} {
+  set core {}
+  set mac {}
+  set spi {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^clk_tap_\d+_\d+$} $name] || $name eq "clk_spi_rise"} {
+      set net [[[$inst findITerm X] getNet] getName]
+      if {$name eq "clk_spi_rise"} {
+        lappend spi $net
+      } else {
+        lappend core $net
+      }
+    } elseif {[string match sg13g2_slgcp_* $master]} {
+      lappend core [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {$name in {u_clocks.u_txmux.u_or u_clocks.u_rxmux.u_or}} {
+      lappend mac [[[$inst findITerm X] getNet] getName]
+    }
+  }
+  foreach {mux family} {u_clocks.u_tm_mii_txclk mac u_clocks.u_tm_mii_rxclk mac u_clocks.u_tm_rmii_refclk mac u_clocks.u_tm_sclk spi} {
+    foreach iterm [loads_of [[[$::block findInst $mux] findITerm X] getNet]] {
+      if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend $family [[[[$iterm getInst] findITerm Y] getNet] getName]
+      }
+    }
+  }
+  return [dict create clk_sys $core mac $mac spi $spi]
+}
+
+# SINK TIMING
+# Sinks are timed on their active edge, from the pad edge.
+proc active_edge {pin} {
+  set lib_port [$pin liberty_port]
+  set cell [[$lib_port cell] liberty_cell]
+  foreach arc_set [$cell timing_arc_sets] {
+    if {[$arc_set role] eq "setup" && [[$arc_set from] name] eq [$lib_port name]} {
+      return [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+    }
+  }
+  return rise
+}
+
+# Late arrival at a pin on the given edge, counted from the pad edge, in
+# the scene that balance_scene names where several are loaded
+proc late_arrival {pin edge} {
+  set scene {}
+  if {[info exists ::balance_scene]} {
+    set scene [list -scene $::balance_scene]
+  }
+  sta::redirect_string_begin
+  report_arrival {*}$scene -digits 4 $pin
+  set text [sta::redirect_string_end]
+  set latest ""
+  foreach line [split [string trim $text] "\n"] {
+    if {![regexp {^\((\S+) (\^|v)\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock source early_rise late_rise early_fall late_fall]} {
+      continue
+    }
+    set late [expr {$edge eq "rise" ? $late_rise : $late_fall}]
+    if {$late eq "---"} {
+      continue
+    }
+    set waveform [[sta::find_clock $clock] waveform]
+    set late [expr {$late - [sta::time_sta_ui [lindex $waveform [expr {$source eq "^" ? 0 : 1}]]]}]
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+    }
+  }
+  return $latest
+}
+
+# Member net of a sink: the first member net on the way back to the pad
+proc member_of {iterm members} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[dict exists $members [$net getName]]} {
+      return [$net getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input NULL
+    foreach pin {A CLK} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Latest sinks of each member, as {late pin} pairs, the latest first.
+# Only the few latest of each are timed again after a round, since a
+# delay at the head of a member moves all of its sinks alike.
+proc latest_by_member {members pins} {
+  set result [dict create]
+  foreach pin $pins {
+    set member [member_of [sta::sta_to_db_pin $pin] $members]
+    if {$member eq ""} {
+      continue
+    }
+    set late [late_arrival $pin [active_edge $pin]]
+    if {$late ne ""} {
+      dict lappend result $member [list $late $pin]
+    }
+  }
+  dict for {member entries} $result {
+    dict set result $member [lrange [lsort -real -decreasing -index 0 $entries] 0 4]
+  }
+  return $result
+}
+
+# DELAY CELLS
+# A delay cell goes in at the head of a member, ahead of the loads that
+# are not themselves the head of another member; the chain grows from the
+# head. Taking one out joins its loads back to the head.
+set delay_guess [dict create sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.20 \
+  sg13g2_buf_4 0.13 sg13g2_buf_2 0.10 sg13g2_buf_1 0.12]
+
+proc delay_member {net_name cell members} {
+  set net [$::block findNet $net_name]
+  set own {}
+  foreach iterm [loads_of $net] {
+    set output [[$iterm getInst] getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $members [[$output getNet] getName]]} {
+      continue
+    }
+    lappend own $iterm
+  }
+  lassign [centre_of [[driver_of $net] getInst]] x y
+  set name clk_delay_[incr ::delay_count]
+  set input [buffer_loads $cell $name $x $y $own]
+  $input connect $net
+  dict set members ${name}_out ${name}_out
+  return $members
+}
+
+proc undelay_member {net_name} {
+  set net [$::block findNet $net_name]
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {![string match clk_delay_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    dict set ::clock_touched $net_name 1
+    foreach load [loads_of $output] {
+      $load disconnect
+      $load connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return 1
+  }
+  return 0
+}
+
+proc has_delay {net_name} {
+  foreach iterm [loads_of [$::block findNet $net_name]] {
+    if {[string match clk_delay_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# BALANCE
+# Each family is evened out to its latest member, by delay cells at the
+# heads of the early ones, a quarter short of the aim by the cells' known
+# delay, so that a round seldom overshoots. With removal allowed, the aim
+# is the latest member that has no delay cells, and a later one gives its
+# nearest cell back. The timer is brought up to date by the given command
+# after each round.
+proc balance {family net_names cells allow_removal update} {
+  set members [dict create]
+  foreach name $net_names {
+    dict set members $name $name
+  }
+  set pins [all_registers -clock_pins]
+  set target ""
+  set report [open $::report_dir/clock_balance_$family.rpt a]
+  set inserted [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    uplevel #0 $update
+    set latest [latest_by_member $members $pins]
+    set pins {}
+    dict for {member entries} $latest {
+      lappend pins {*}[lmap entry $entries {lindex $entry 1}]
+    }
+
+    # Learn each cell's delay from what the last round's cells gave
+    set predicted 0.0
+    set gained 0.0
+    dict for {member entry} $inserted {
+      lassign $entry before guess
+      if {[dict exists $latest $member]} {
+        set predicted [expr {$predicted + $guess}]
+        set gained [expr {$gained + [lindex [dict get $latest $member] 0 0] - $before}]
+      }
+    }
+    if {$predicted > 0} {
+      set scale [expr {max(0.5, min(2.0, $gained / $predicted))}]
+      foreach cell $cells {
+        dict set ::delay_guess $cell [expr {[dict get $::delay_guess $cell] * $scale}]
+      }
+    }
+    if {$target eq ""} {
+      set natural {}
+      dict for {member entries} $latest {
+        if {!$allow_removal || ![has_delay $member]} {
+          lappend natural [lindex $entries 0 0]
+        }
+      }
+      if {[llength $natural] == 0} {
+        set natural [lmap entries [dict values $latest] {lindex $entries 0 0}]
+      }
+      set target [tcl::mathfunc::max {*}$natural]
+      puts $report "$family, aim [format %.3f $target] ns"
+      dict for {member entries} [lsort -stride 2 $latest] {
+        puts $report [format "%-40s %8.3f  %s" $member [lindex $entries 0 0] [get_full_name [lindex $entries 0 1]]]
+      }
+    }
+
+    # Cells ahead of each early member, short of the aim; a late one
+    # gives one back
+    set inserted [dict create]
+    set changed 0
+    dict for {member entries} $latest {
+      set before [lindex $entries 0 0]
+      set short [expr {$target - $before}]
+      if {$allow_removal && $short < -$::clock_balance_tolerance && [undelay_member $member]} {
+        incr changed
+        continue
+      }
+      set head $member
+      set guess 0.0
+      foreach cell $cells {
+        while {1.25 * [dict get $::delay_guess $cell] <= $short - $::clock_balance_tolerance / 2} {
+          set members [delay_member $head $cell $members]
+          set head clk_delay_${::delay_count}_out
+          set short [expr {$short - [dict get $::delay_guess $cell]}]
+          set guess [expr {$guess + [dict get $::delay_guess $cell]}]
+          incr changed
+        }
+      }
+      if {$guess > 0} {
+        dict set inserted $head [list $before $guess]
+      }
+    }
+    set lates [lmap entries [dict values $latest] {lindex $entries 0 0}]
+    set spread [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+    puts $report [format "round %d: aim %.3f ns, %d members, latest %.3f ns, spread %.3f ns, %d cells changed" \
+      $round $target [dict size $latest] [tcl::mathfunc::max {*}$lates] $spread $changed]
+    puts [format "%s round %d: aim %.3f ns, spread %.3f ns, %d cells changed" $family $round $target $spread $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  close $report
+  return [tcl::mathfunc::max {*}$lates]
+}
+
+# SCAN BRANCH
+# A MAC or SPI sink in scan_shift lands where it lands in its own mode,
+# less the way from its pad to the test mux, plus the branch to A1. Each
+# arm of the branch is set so that its trees land on the core latency.
+proc balance_branch {arm mux latency core_latency cells allow_removal update} {
+  set a0 [late_arrival [get_pins $mux/A0] rise]
+  set target [expr {$core_latency - ($latency - $a0)}]
+  set net_name [[[[$::block findInst $arm] findITerm X] getNet] getName]
+  set report [open $::report_dir/clock_balance_branch.rpt a]
+  for {set step 0} {$step < 4} {incr step} {
+    uplevel #0 $update
+    set a1 [late_arrival [get_pins $mux/A1] rise]
+    set short [expr {$target - $a1}]
+    puts $report [format "%s: A1 at %.3f ns, aim %.3f ns" $arm $a1 $target]
+    if {$allow_removal && $short < -$::clock_balance_tolerance && [undelay_member $net_name]} {
+      continue
+    }
+    set added 0
+    foreach cell $cells {
+      while {1.25 * [dict get $::delay_guess $cell] <= $short - $::clock_balance_tolerance / 2} {
+        delay_member $net_name $cell [dict create $net_name $net_name]
+        set short [expr {$short - [dict get $::delay_guess $cell]}]
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+  }
+  close $report
+}
