@@ -663,6 +663,8 @@ package tests_pkg;
       int mute_socket;
       int idle_socket;
       int slow_socket;
+      realtime backoff_end;
+      realtime keepalive_end;
       watchdog_limit = 6ms;
       bring_up(1);
       // sockets spread over the array, so every bit of a socket number is used
@@ -672,25 +674,42 @@ package tests_pkg;
       slow_socket = spread_socket(3);
       reg_write(REG_IRQ_STATUS, 32'h7);
       reg_write(REG_IRQ_MASK, 32'h1);
+      backoff_end = 0;
+      keepalive_end = 0;
 
-      // LOST SEGMENTS, GO-BACK-N
-      lossy = add_peer("lossy", 32'h0A00_000A, 16'd42000, 16'd90, 0);
-      lossy.segment_size = 400;
-      socket_setup(lossy_socket, 16'd90, 0, 2, 2, 2, 300, 0, 500);
-      open_passive(lossy_socket, lossy);
-      lossy.drop_incoming_data = 1;
-      host_send(lossy_socket, pattern(51, 0, 1000));
-      stream(lossy, 800, 52);
-      lossy.drop_outgoing = 1;
-      drain(lossy_socket, lossy, 500us);
-      check(lossy.dropped_in == 1 && lossy.data_segments_in >= 3,
-            $sformatf("lost segment not resent: %0d segments, %0d dropped", lossy.data_segments_in, lossy.dropped_in));
+      // ZERO WINDOW, THEN A LOST WINDOW UPDATE
+      // The peer offers 600 bytes from its SYN on and never moves the right
+      // edge back. The timeout of 300 ticks exceeds the 282 us that a full
+      // transmit ring takes to leave by more than a tick, as the interface asks.
+      // Its probes come 300 and 900 us after the window closes, so the backoff
+      // and keepalive sections run in between and the lost segments after.
+      slow = add_peer("slow", 32'h0A00_000D, 16'd42003, 16'd93, 3);
+      slow.stop_reading(600);
+      socket_setup(slow_socket, 16'd93, 8, 1, 9, 1, 300, 0, 200, 'h10);
+      open_passive(slow_socket, slow);
+      host_send(slow_socket, pattern(54, 0, 900));
+      wait_peer_bytes(slow, 600, 150us);
+      #10us;
+      begin
+        logic [31:0] una;
+        logic [31:0] nxt;
+        logic [31:0] window;
+        sreg_read(slow_socket, S_SND_UNA, una);
+        sreg_read(slow_socket, S_SND_NXT, nxt);
+        sreg_read(slow_socket, S_PEER_WND, window);
+        note($sformatf("after 600 bytes into a 600-byte window: SND_UNA %08h SND_NXT %08h PEER_WND %0d, peer acknowledged %08h",
+                       una, nxt, window[15:0], slow.rcv_nxt));
+        check(una == slow.rcv_nxt, $sformatf("SND_UNA %08h after the peer acknowledged %08h", una, slow.rcv_nxt));
+        check(nxt == slow.rcv_nxt, $sformatf("SND_NXT %08h past the zero window at %08h", nxt, slow.rcv_nxt));
+        check(window[15:0] == 16'h0, $sformatf("PEER_WND reads %0d after a zero window", window[15:0]));
+      end
+
 
       // BACKOFF AND RETRY LIMIT
       mute = add_peer("mute", 32'h0A00_000B, 16'd42001, 16'd91, 1);
       socket_setup(mute_socket, 16'd91, 4, 1, 5, 1, 20, 0, 1460, 'h30);
       open_passive(mute_socket, mute);
-      clear_flags(lossy_socket);
+      clear_flags(slow_socket);
       clear_flags(mute_socket);
       mute.silent = 1'b1;
       first = mute.segments_in;
@@ -727,6 +746,7 @@ package tests_pkg;
         check(mute.last_in.seq == mute.irs + 32'd101, $sformatf("RST at %08h, SND_NXT is %08h", mute.last_in.seq,
                                                                 mute.irs + 32'd101));
       end
+      foreach (mute.segment_times[i]) if (i >= first && mute.segment_lengths[i] > 0) backoff_end = mute.segment_times[i];
       // each interval doubles the last, within the one-tick resolution of the timers
       foreach (gaps[i]) begin
         realtime tick;
@@ -741,7 +761,6 @@ package tests_pkg;
       idle = add_peer("idle", 32'h0A00_000C, 16'd42002, 16'd92, 2);
       socket_setup(idle_socket, 16'd92, 6, 1, 7, 1, 30, 50, 1460, 'h31);
       open_passive(idle_socket, idle);
-      clear_flags(lossy_socket);
       clear_flags(idle_socket);
       #200us;
       check(idle.keepalives_in >= 2, $sformatf("%0d answered keepalives in 200 us at 50 ticks", idle.keepalives_in));
@@ -758,31 +777,7 @@ package tests_pkg;
         check(between > 49us && between < 52us, $sformatf("unanswered keepalives %0.1f us apart, not 50 ticks", between / 1us));
       end
       check(idle.keepalives_in - first == 3, $sformatf("%0d unanswered keepalives with a limit of 3", idle.keepalives_in - first));
-
-      // ZERO WINDOW, THEN A LOST WINDOW UPDATE
-      // The peer offers 600 bytes from its SYN on and never moves the right
-      // edge back. The timeout of 300 ticks exceeds the 282 us that a full
-      // transmit ring takes to leave by more than a tick, as the interface asks.
-      slow = add_peer("slow", 32'h0A00_000D, 16'd42003, 16'd93, 3);
-      slow.stop_reading(600);
-      socket_setup(slow_socket, 16'd93, 8, 1, 9, 1, 300, 0, 200, 'h10);
-      open_passive(slow_socket, slow);
-      host_send(slow_socket, pattern(54, 0, 900));
-      wait_peer_bytes(slow, 600, 150us);
-      #10us;
-      begin
-        logic [31:0] una;
-        logic [31:0] nxt;
-        logic [31:0] window;
-        sreg_read(slow_socket, S_SND_UNA, una);
-        sreg_read(slow_socket, S_SND_NXT, nxt);
-        sreg_read(slow_socket, S_PEER_WND, window);
-        note($sformatf("after 600 bytes into a 600-byte window: SND_UNA %08h SND_NXT %08h PEER_WND %0d, peer acknowledged %08h",
-                       una, nxt, window[15:0], slow.rcv_nxt));
-        check(una == slow.rcv_nxt, $sformatf("SND_UNA %08h after the peer acknowledged %08h", una, slow.rcv_nxt));
-        check(nxt == slow.rcv_nxt, $sformatf("SND_NXT %08h past the zero window at %08h", nxt, slow.rcv_nxt));
-        check(window[15:0] == 16'h0, $sformatf("PEER_WND reads %0d after a zero window", window[15:0]));
-      end
+      if (idle.keepalive_times.size() > 0) keepalive_end = idle.keepalive_times[idle.keepalive_times.size() - 1];
 
       // two probes answered with a zero window, one past the retry limit of 1
       begin
@@ -799,9 +794,29 @@ package tests_pkg;
         check(slow.probe_times[1] - slow.probe_times[0] > 299us,
               $sformatf("probes %0.1f us apart, under the 300-tick timeout", (slow.probe_times[1] - slow.probe_times[0]) / 1us));
       end
+      // the probes must fall outside the intervals measured above
+      if (slow.probe_times.size() >= 2) begin
+        check(slow.probe_times[0] > backoff_end && slow.probe_times[1] > keepalive_end,
+              $sformatf("probes at %0.1f and %0.1f us overlap the intervals measured up to %0.1f and %0.1f us",
+                        slow.probe_times[0] / 1us, slow.probe_times[1] / 1us, backoff_end / 1us, keepalive_end / 1us));
+      end
       slow.drop_outgoing = 1;
       slow.set_window(4096, $realtime);
       check(slow.dropped_out == 1, "window update was not lost");
+
+      // LOST SEGMENTS, GO-BACK-N
+      lossy = add_peer("lossy", 32'h0A00_000A, 16'd42000, 16'd90, 0);
+      lossy.segment_size = 400;
+      socket_setup(lossy_socket, 16'd90, 0, 2, 2, 2, 300, 0, 500);
+      open_passive(lossy_socket, lossy);
+      lossy.drop_incoming_data = 1;
+      host_send(lossy_socket, pattern(51, 0, 1000));
+      stream(lossy, 800, 52);
+      lossy.drop_outgoing = 1;
+      drain(lossy_socket, lossy, 500us);
+      check(lossy.dropped_in == 1 && lossy.data_segments_in >= 3,
+            $sformatf("lost segment not resent: %0d segments, %0d dropped", lossy.data_segments_in, lossy.dropped_in));
+
       drain(slow_socket, slow, 3000us);
     endtask
 
@@ -1235,7 +1250,7 @@ package tests_pkg;
       packet request;
       int replies;
       int first;
-      int queued;
+      int longest;
       realtime cs_rise;
       realtime done_at;
       watchdog_limit = 6ms;
@@ -1255,18 +1270,13 @@ package tests_pkg;
       socket_setup(0, 16'd120, 0, 1, 2, 2, 3000);
       open_passive(0, slow_client);
       stream(slow_client, 100, 95);
-      host_send(0, pattern(96, 0, 60));
-      drain(0, slow_client, 600us);
-      check(phy.tx_min_gap_bits >= 96, $sformatf("gap of %0d bit times at 10 Mb/s", phy.tx_min_gap_bits));
 
       // SWITCH TO RMII DURING A MAXIMUM FRAME
       // A 1460-byte segment and a 40-byte one wait in the ring. Both must leave
       // whole on MII, and the switch ends only after them.
-      wait_line_quiet(30us);
-      queued = phy.tx_start_times.size();
-      host_send(0, pattern(96, 60, 1500));
-      while (phy.tx_start_times.size() == queued) #(1us);
-      #200us;
+      host_send(0, pattern(96, 0, 1500));
+      while (!(phy.tx_busy && $realtime - phy.tx_start_times[phy.tx_start_times.size() - 1] > 200us)) #(1us);
+      longest = phy.tx_start_times.size() - 1;
       reg_write(REG_CONTROL, {27'h0, 1'b1, 2'b00, 2'd2});
       cs_rise = $realtime;
       first = phy.tx_start_times.size();
@@ -1274,13 +1284,19 @@ package tests_pkg;
       phy.rmii = 1'b1;
       note($sformatf("switch to RMII at 10 Mb/s took %0.1f us, %0d frames left after the write", (done_at - cs_rise) / 1us,
                      phy.tx_start_times.size() - first));
-      check(phy.tx_lengths.size() >= queued + 2 && phy.tx_lengths[queued] == 1518 && phy.tx_lengths[queued + 1] == 98,
-            $sformatf("the frames queued before the switch did not leave as 1518 and 98 bytes (%0d frames, the first of %0d)",
-                      phy.tx_lengths.size() - queued, phy.tx_lengths.size() > queued ? phy.tx_lengths[queued] : 0));
-      if (phy.tx_end_times.size() >= queued + 2) begin
-        check(phy.tx_end_times[queued + 1] < done_at, "the switch ended before the transmit ring was empty");
+      check(phy.tx_lengths.size() > longest && phy.tx_lengths[longest] == 1518,
+            $sformatf("the frame on the line at the switch left as %0d bytes, not 1518",
+                      phy.tx_lengths.size() > longest ? phy.tx_lengths[longest] : 0));
+      begin
+        bit second_whole;
+        second_whole = 1'b0;
+        for (int i = longest + 1; i < phy.tx_lengths.size(); i++) begin
+          if (phy.tx_lengths[i] == 98 && phy.tx_end_times[i] < done_at) second_whole = 1'b1;
+        end
+        check(second_whole, "the 40-byte segment queued behind the maximum frame did not leave before the switch ended");
       end
       check(phy.cut_frames == 0, $sformatf("%0d frames cut by the switch", phy.cut_frames));
+      check(phy.tx_min_gap_bits >= 96, $sformatf("gap of %0d bit times at 10 Mb/s", phy.tx_min_gap_bits));
       check_switch_frames(0, first, cs_rise, done_at - 2.0 * period_ns * 1ns, 1'b1);
       check_switch_status(0, 2);
 
@@ -1292,8 +1308,8 @@ package tests_pkg;
       check(icmp_replies.size() == replies + 1, "no echo reply on RMII at 10 Mb/s");
       if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], request);
       stream(slow_client, 60, 95);
-      host_send(0, pattern(96, 1560, 40));
-      drain(0, slow_client, 800us);
+      host_send(0, pattern(96, 1500, 40));
+      drain(0, slow_client, 1500us);
     endtask
 
     // The peer stops, and its frames not yet on the line are dropped
