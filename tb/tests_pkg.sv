@@ -321,12 +321,14 @@ package tests_pkg;
         sreg_write(k, S_LOCAL_PORT, 32'(7000 + k));
         sreg_write(k, S_REMOTE_IP, 32'h0A00_004D);
         sreg_write(k, S_REMOTE_PORT, 32'd9999);
-        command(k, CMD_LISTEN);
+        sreg_write(k, S_CMD, CMD_LISTEN);
         sreg_write(0, S_LOCAL_PORT, 32'(7000 + k));
         command(0, CMD_CONNECT);
-        command(0, CMD_ABORT);
-        command(k, CMD_ABORT);
+        sreg_write(0, S_CMD, CMD_ABORT);
+        sreg_write(k, S_CMD, CMD_ABORT);
       end
+      socket_state(sockets - 1, state);
+      check(state == ST_CLOSED, $sformatf("ABORT in LISTEN leaves socket %0d in state %0d", sockets - 1, state));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1389,7 +1391,7 @@ package tests_pkg;
 
       stream_peer = add_peer("stream", 32'h0A00_000A, 16'd46000, 16'd130, 0);
       stream_peer.rto = 300us;
-      socket_setup(0, 16'd130, 0, 8, 16, 2, 400);
+      socket_setup(0, 16'd130, 0, 8, 16, 2, 300);
       open_passive(0, stream_peer);
       stream(stream_peer, 3 * 1460, 101);
       host_send(0, pattern(102, 0, 1000));
@@ -1476,7 +1478,7 @@ package tests_pkg;
 
       // A NEW CONNECTION AFTER THE CORE RESET
       second = add_peer("second", 32'h0A00_000B, 16'd46001, 16'd131, 1);
-      socket_setup(1, 16'd131, 16, 4, 20, 2, 400);
+      socket_setup(1, 16'd131, 16, 4, 20, 2, 300);
       open_passive(1, second);
       stream(second, 1500, 103);
       host_send(1, pattern(104, 0, 1000));
@@ -1500,7 +1502,7 @@ package tests_pkg;
       #20us;
       check(second.segments_in <= frames_before + 1, "segments after all three resets");
       third = add_peer("third", 32'h0A00_000C, 16'd46002, 16'd132, 2);
-      socket_setup(2, 16'd132, 0, 4, 4, 2, 400);
+      socket_setup(2, 16'd132, 0, 4, 4, 2, 300);
       open_passive(2, third);
       stream(third, 1500, 105);
       host_send(2, pattern(106, 0, 800));
