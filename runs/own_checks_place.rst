@@ -72,7 +72,7 @@ Equivalence
 -----------
 
 Equivalence checking gave no answer, so it fails. The first four jobs
-below ran on this record's synthesis. The last ran on a synthesis of
+below ran on this record's synthesis. The last two ran on a synthesis of
 62c0100 from a clean copy of that commit, so that the reference and the
 netlist certainly come from the same RTL (72,865 cells, 18,763 registers).
 
@@ -99,6 +99,7 @@ free registers, no reset            7 min      no answer, no relation found
 free registers, rst_n, 8 cycles     50 min     no answer, budget used up
 same, test_mode held at 0           50 min     no answer, budget used up
 same, second run's stages as hints  60 min     no answer, budget used up
+same, clock gates as enables        60 min     no answer, budget used up
 ==================================  =========  ==============================
 
 Not run yet
