@@ -82,30 +82,31 @@ netlist certainly come from the same RTL (72,865 cells, 18,763 registers).
   job models the pads itself and takes that pin as an input.
 * Synthesis drops the registers that nothing reads (75 at 62c0100).
   Register by register pairing then stops at once on the registers without
-  a partner. ``unread: spare``, which would let them go, asks for a reset
+  a partner. The setting that would let such registers go asks for a reset
   on every register, and most datapath registers have none.
 * With free registers, ``rst_n`` named as the reset and the synthesis
   stages of a second run (pads as boxes, the only form that writes them)
-  as hints, the search for a relation between the registers used up its
-  share of the hour (2,878 s) with 4,291 registers unpaired. A netlist with
+  as guides, the search for matching registers took its whole share of the
+  hour (2,878 s) and left 4,291 registers unpaired. A netlist with
   one NAND made a NOR ended the same way, so the check does not yet tell a
   fault from a correct netlist.
 
-==================================  =========  ==============================
+==================================  =========  ================================
 job                                 time       verdict
-==================================  =========  ==============================
+==================================  =========  ================================
 paired registers, no reset          3 min      no answer, 188 unpaired
-free registers, no reset            7 min      no answer, no relation found
+free registers, no reset            7 min      no answer, no registers matched
 free registers, rst_n, 8 cycles     50 min     no answer, budget used up
 same, test_mode held at 0           50 min     no answer, budget used up
-same, second run's stages as hints  60 min     no answer, budget used up
+same, second run's stages as guide  60 min     no answer, budget used up
 same, clock gates as enables        60 min     no answer, budget used up
-==================================  =========  ==============================
+==================================  =========  ================================
 
 Not run yet
 -----------
 
 * Insertion, skew and clock-pin slew on a built tree with extracted
-  parasitics wait for the tree and the router.
+  parasitics waited for the tree and the router (see the record of the
+  first routed layout).
 * TopMetal2 spacing on the final GDS, with the pads' own layout merged.
 * A proof of equivalence, which needs the synthesis stages (above).
