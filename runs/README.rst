@@ -15,6 +15,9 @@ DRC waits for the router. Overflow is that of a trial global route, in
 gcell edges over their full capacity. ``place_first`` and
 ``place_channels`` are described in their own records, ``synth_24``,
 ``place_sdc`` and ``place_sdc_2`` in ``place_constraints.rst``.
+``signoff_first`` is the first whole sign-off, in ``signoff_first.rst``; its
+area is the standard-cell area, its layout the one that the tree and routing
+stages of 33b4dbd made before they were committed.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -30,4 +33,5 @@ place_channels      c193924   placement    -19.01    -217.79   -0.71  0         
 synth_24            515daa5   synthesis    -3.29     -3231.07  n/a    n/a       n/a   4,249,512
 place_sdc           515daa5   placement    -4.07     -44.54    -0.70  n/a       n/a   4,249,512
 place_sdc_2         8f16d6d   placement    -4.52     -615.72   -0.71  n/a       n/a   4,271,425
+signoff_first       33b4dbd   sign-off     -0.249    -2.158    -0.035 0         0     2,628,000
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
