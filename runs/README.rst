@@ -33,5 +33,5 @@ place_channels      c193924   placement    -19.01    -217.79   -0.71  0         
 synth_24            515daa5   synthesis    -3.29     -3231.07  n/a    n/a       n/a   4,249,512
 place_sdc           515daa5   placement    -4.07     -44.54    -0.70  n/a       n/a   4,249,512
 place_sdc_2         8f16d6d   placement    -4.52     -615.72   -0.71  n/a       n/a   4,271,425
-signoff_first       33b4dbd   sign-off     -0.249    -2.158    -0.035 0         0     2,628,000
+signoff_first       33b4dbd   sign-off     -0.249    -2.158    -0.04  0         0     2,628,000
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
