@@ -93,7 +93,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 35,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
