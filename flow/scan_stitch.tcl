@@ -44,6 +44,16 @@ proc clock_source {iterm} {
   }
 }
 
+# Owner and stage number of a synchroniser flop, from the register names
+# of the synchroniser wrappers (sync_q1 ahead of sync_q2); stage 0 for any
+# other flop.
+proc synchroniser_stage {name} {
+  if {[regexp {^(.*)[./]sync_q([0-9]+)(\$.*)?$} [string map {\\ ""} $name] -> owner stage]} {
+    return [list $owner $stage]
+  }
+  return [list "" 0]
+}
+
 proc is_synchroniser {name} {
   set parts [split [string map {\\ ""} $name] "./"]
   foreach part [lrange $parts 0 end-1] {
@@ -66,8 +76,9 @@ foreach inst [$block getInsts] {
     error "scan flop [$inst getName] has no clock tree"
   }
   lassign [$inst getLocation] x y
+  lassign [synchroniser_stage [$inst getName]] owner stage
   lappend flops [dict create inst $inst source $source falling $falling \
-    sync [is_synchroniser [$inst getName]] x $x y $y]
+    sync [is_synchroniser [$inst getName]] owner $owner stage $stage x $x y $y]
 }
 set flop_count [llength $flops]
 if {$flop_count == 0} {
@@ -95,34 +106,66 @@ foreach key [lsort [dict keys $groups]] {
     set direction [expr {$band_a % 2 ? -1 : 1}]
     return [expr {$direction * ([dict get $a x] - [dict get $b x])}]
   }}} [dict get $groups $key]]
-  lappend sequence {*}$ordered
-}
 
-set chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
-  set members [lrange $sequence $first $last]
-
-  # A chain never ends on a synchroniser flop: the last plain flop of the
-  # same tree moves to the end.
-  if {[dict get [lindex $members end] sync]} {
-    set tail_source [dict get [lindex $members end] source]
-    set moved 0
-    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-      set member [lindex $members $index]
-      if {![dict get $member sync] && [dict get $member source] eq $tail_source} {
-        set members [lreplace $members $index $index]
-        lappend members $member
-        set moved 1
-        break
-      }
-    }
-    if {!$moved} {
-      error "scan chain $chain can only end on a synchroniser"
+  # The stages of a synchroniser go in together, first stage ahead, where
+  # the walk meets the first of them. A first stage then feeds its own
+  # second stage in shift too, never a lockup latch or a scan output,
+  # which the crossing check would take as a second load.
+  set stages [dict create]
+  foreach flop $ordered {
+    if {[dict get $flop stage] > 0} {
+      dict lappend stages [dict get $flop owner] $flop
     }
   }
-  lappend chains $members
+  foreach flop $ordered {
+    set owner [dict get $flop owner]
+    if {[dict get $flop stage] == 0} {
+      lappend sequence $flop
+    } elseif {[dict exists $stages $owner]} {
+      lappend sequence {*}[lsort -command {apply {{a b} {
+        expr {[dict get $a stage] - [dict get $b stage]}
+      }}} [dict get $stages $owner]]
+      dict unset stages $owner
+    }
+  }
+}
+
+# A chain never ends on a synchroniser flop. The last plain flop of the
+# last tree moves to the end of the sequence, and every other cut moves
+# on past the synchroniser that it would split.
+if {[dict get [lindex $sequence end] sync]} {
+  set tail_source [dict get [lindex $sequence end] source]
+  set moved 0
+  for {set index [expr {$flop_count - 2}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $sequence $index]
+    if {![dict get $flop sync] && [dict get $flop source] eq $tail_source} {
+      set sequence [lreplace $sequence $index $index]
+      lappend sequence $flop
+      set moved 1
+      break
+    }
+  }
+  if {!$moved} {
+    error "the last scan chain can only end on a synchroniser"
+  }
+}
+set cuts {0}
+for {set chain 1} {$chain < $scan_chain_count} {incr chain} {
+  set cut [expr {$chain * $flop_count / $scan_chain_count}]
+  while {$cut < $flop_count && [dict get [lindex $sequence [expr {$cut - 1}]] sync]} {
+    incr cut
+  }
+  lappend cuts $cut
+}
+lappend cuts $flop_count
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [lindex $cuts $chain]
+  set last [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]
+  if {$last < $first} {
+    error "scan chain $chain has no flops"
+  }
+  lappend chains [lrange $sequence $first $last]
 }
 
 # STITCH
@@ -156,22 +199,23 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach member [lindex $chains $chain] {
     set inst [dict get $member inst]
 
-    # Lockup latch at every change of tree, so that each path between
-    # trees goes through one. It opens while the launching clock is low,
-    # or high between two falling-edge flops.
-    if {$previous ne "" && [dict get $previous source] ne [dict get $member source]} {
+    # Lockup latch where the chain changes tree between flops of one edge.
+    # It opens while the launching flop's clock pin is low, so it passes
+    # the bit half a cycle after launch and holds it past the capturing
+    # edge. A falling-edge flop into a rising-edge one needs none, since
+    # the capture comes half a cycle after the launch; a latch there that
+    # opened on the low pin would add a shift stage.
+    if {$previous ne "" && [dict get $previous falling] != [dict get $member falling]} {
+      if {[dict get $member falling]} {
+        error "scan chain $chain: falling-edge [$inst getName] follows a rising-edge flop"
+      }
+    } elseif {$previous ne "" && [dict get $previous source] ne [dict get $member source]} {
       set launching [dict get $previous inst]
-      set clock_net [[$launching findITerm CLK] getNet]
       lassign [$launching getLocation] x y
       set tie [add_cell $tie_high_cell scan_tie_${chain}_$chain_lockups $x $y]
       set tie_net [output_net $tie L_HI]
-      if {[dict get $previous falling] && [dict get $member falling]} {
-        set latch [add_cell $lockup_open_high scan_lockup_${chain}_$chain_lockups $x $y]
-        [$latch findITerm GATE] connect $clock_net
-      } else {
-        set latch [add_cell $lockup_open_low scan_lockup_${chain}_$chain_lockups $x $y]
-        [$latch findITerm GATE_N] connect $clock_net
-      }
+      set latch [add_cell $lockup_open_low scan_lockup_${chain}_$chain_lockups $x $y]
+      [$latch findITerm GATE_N] connect [[$launching findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
       set previous_net [output_net $latch Q]
@@ -203,3 +247,38 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 puts "scan stitch: $flop_count flops in $scan_chain_count chains, $lockups lockup latches"
+
+# FIRST STAGES
+# Every synchroniser first stage feeds scan flops of its own tree and
+# edge alone: no lockup latch and no scan_out pad.
+set flop_of [dict create]
+foreach flop $flops {
+  dict set flop_of [[dict get $flop inst] getName] $flop
+}
+set faults 0
+foreach flop $flops {
+  if {[dict get $flop stage] != 1} {
+    continue
+  }
+  set inst [dict get $flop inst]
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    set name [$load getName]
+    set allowed [dict exists $flop_of $name]
+    if {$allowed} {
+      set other [dict get $flop_of $name]
+      set allowed [expr {[dict get $other source] eq [dict get $flop source]
+                         && [dict get $other falling] == [dict get $flop falling]}]
+    }
+    if {!$allowed} {
+      puts "synchroniser first stage [$inst getName] feeds $name/[[$iterm getMTerm] getName]"
+      incr faults
+    }
+  }
+}
+if {$faults > 0} {
+  error "$faults synchroniser first stages feed a lockup latch, a scan output or another tree"
+}
