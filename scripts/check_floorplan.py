@@ -27,6 +27,7 @@ WIDE_WIDTH = 5.0
 WIDE_RUN = 50.0
 WIDE_SPACING = 5.0
 PLACED_UTILISATION_ROOM = 6.0  # points above the target left for the tree and repairs
+FIRST_STAGE = re.compile(r"(^|[./])sync_q1(\$|\[|$)")  # first register of every synchroniser wrapper
 
 SETTINGS_DUMP = r"""
 package require json::write
@@ -485,9 +486,9 @@ class Netlist:
             return instance, pin, inverted
         return None
 
-    def clock_source(self, instance):
+    def clock_source(self, instance, pin="CLK"):
         """Cell that starts the tree of a clock pin, and whether it arrives inverted."""
-        net = self.net_of.get((instance, "CLK"))
+        net = self.net_of.get((instance, pin))
         inverted = False
         while net in self.driver:
             driver, pin = self.driver[net]
@@ -509,6 +510,43 @@ class Netlist:
 def is_synchroniser(name, patterns):
     parts = re.split(r"[./]", name.replace("\\", ""))
     return any(fnmatch.fnmatch(part, pattern) for part in parts[:-1] for pattern in patterns)
+
+
+def is_first_stage(name):
+    return bool(FIRST_STAGE.search(name.replace("\\", "")))
+
+
+def check_junction(netlist, chain, previous, instance, latch, failures):
+    """The lockup latch, or its absence, between two neighbours of a chain.
+
+    Between flops of one edge in different trees a latch must open while
+    the launching clock pin is low. A falling-edge flop hands to a
+    rising-edge one half a cycle later without a latch; one that is there
+    must open while the launching pin is high, or it adds a shift stage.
+    """
+    source, falling = netlist.clock_source(instance)
+    previous_source, previous_falling = netlist.clock_source(previous)
+    launching = (previous_source, previous_falling)
+    if falling and not previous_falling:
+        failures.add(f"chain {chain}: falling-edge {instance} follows rising-edge {previous}")
+        return
+    if previous_falling and not falling:
+        wanted = "GATE"
+    elif source != previous_source:
+        wanted = "GATE_N"
+    else:
+        wanted = None
+    if latch is None:
+        if wanted == "GATE_N":
+            failures.add(f"chain {chain}: {previous} and {instance} lie in different trees with no lockup latch")
+        return
+    pins = netlist.master(latch)["pins"] if netlist.master(latch) else {}
+    gate = "GATE_N" if "GATE_N" in pins else "GATE"
+    if wanted is not None and gate != wanted:
+        phase = "low" if gate == "GATE_N" else "high"
+        failures.add(f"chain {chain}: lockup latch {latch} after {previous} opens while the launching clock pin is {phase}")
+    elif netlist.clock_source(latch, gate) != launching:
+        failures.add(f"chain {chain}: lockup latch {latch} is not on the clock of {previous}")
 
 
 def check_scan(layout, masters, settings, failures):
@@ -543,7 +581,7 @@ def check_scan(layout, masters, settings, failures):
         net = netlist.net_of.get((in_pad, "p2c"))
         members = []
         previous = None
-        latch_since = False
+        latch = None
         ended = False
         while net is not None:
             loads = netlist.through_buffers(net)
@@ -552,31 +590,33 @@ def check_scan(layout, masters, settings, failures):
                           or (instance == out_pad and pin == "c2p")]
             latches = [(instance, pin) for instance, pin, _ in loads
                        if fnmatch.fnmatch(netlist.master_name(instance), "sg13g2_dl*") and pin == "D"]
-            if not scan_loads and len(latches) == 1:
-                latch_since = True
-                net = netlist.net_of.get((latches[0][0], "Q"))
+            if not scan_loads and len(latches) == 1 and latch is None:
+                latch = latches[0][0]
+                net = netlist.net_of.get((latch, "Q"))
                 continue
             if len(scan_loads) != 1:
-                failures.add(f"chain {chain} branches or stops after {previous or in_pad}")
+                failures.add(f"chain {chain} branches or stops after {latch or previous or in_pad}")
                 break
             instance, pin = scan_loads[0]
+            first_stage = previous is not None and is_first_stage(previous)
             if instance == out_pad:
+                if first_stage:
+                    failures.add(f"chain {chain}: synchroniser first stage {previous} drives scan_out[{chain}]")
                 ended = True
                 break
             if instance in seen:
                 failures.add(f"chain {chain} loops at {instance}")
                 break
             seen.add(instance)
-            source, falling = netlist.clock_source(instance)
             if previous is not None:
-                previous_source, previous_falling = netlist.clock_source(previous)
-                if falling and not previous_falling:
-                    failures.add(f"chain {chain}: falling-edge {instance} follows rising-edge {previous}")
-                if source != previous_source and not latch_since:
-                    failures.add(f"chain {chain}: {previous} and {instance} lie in different trees with no lockup latch")
+                check_junction(netlist, chain, previous, instance, latch, failures)
+            if first_stage and latch is not None:
+                failures.add(f"chain {chain}: synchroniser first stage {previous} feeds lockup latch {latch}")
+            elif first_stage and netlist.clock_source(instance) != netlist.clock_source(previous):
+                failures.add(f"chain {chain}: synchroniser first stage {previous} feeds {instance} of another clock")
             members.append(instance)
             previous = instance
-            latch_since = False
+            latch = None
             net = netlist.net_of.get((instance, "Q"))
         failures.check(ended, f"chain {chain} does not reach scan_out[{chain}]")
         if members:
