@@ -17,7 +17,8 @@ gcell edges over their full capacity. ``place_first`` and
 ``place_sdc`` and ``place_sdc_2`` in ``place_constraints.rst``.
 ``signoff_first`` is the first whole sign-off, in ``signoff_first.rst``; its
 area is the standard-cell area, its layout the one that the tree and routing
-stages of 33b4dbd made before they were committed.
+stages of 33b4dbd made before they were committed. ``scan_stitch`` is the
+placement with the corrected scan stitch, in ``scan_stitch_fix.rst``.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -34,4 +35,5 @@ synth_24            515daa5   synthesis    -3.29     -3231.07  n/a    n/a       
 place_sdc           515daa5   placement    -4.07     -44.54    -0.70  n/a       n/a   4,249,512
 place_sdc_2         8f16d6d   placement    -4.52     -615.72   -0.71  n/a       n/a   4,271,425
 signoff_first       33b4dbd   sign-off     -0.249    -2.158    -0.04  0         0     2,628,000
+scan_stitch         e9b0b39   placement    -5.49     -50988.0  -0.71  0         n/a   4,707,960
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
