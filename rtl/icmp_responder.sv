@@ -199,12 +199,15 @@ module icmp_responder
   assign ready = state == S_IDLE;
 
   // INTERFACE CHECKS
-  // A check fails only on a known violation, so unknown values before reset pass.
+  // Held off in reset, where the inputs can still carry the state the
+  // flops powered up in. Unknown values pass as well.
   always_ff @(posedge clk) begin
-    assert ((valid && !ready) !== 1'b1)
-      else $error("icmp_responder: valid while busy");
-    assert ((valid && len < 11'd42) !== 1'b1)
-      else $error("icmp_responder: echo request shorter than its headers");
+    if (rst_n) begin
+      assert ((valid && !ready) !== 1'b1)
+        else $error("icmp_responder: valid while busy");
+      assert ((valid && len < 11'd42) !== 1'b1)
+        else $error("icmp_responder: echo request shorter than its headers");
+    end
   end
 
 endmodule

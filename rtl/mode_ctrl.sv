@@ -397,8 +397,9 @@ module mode_ctrl
   end
 
   // INTERFACE RULES
-  // The check passes on unknown selects, which four-state simulation shows before reset.
-  a_one_select: assert property (@(posedge clk) !(sel_mii === 1'b1 && sel_rmii === 1'b1))
+  // Held off in reset, and passes on unknown selects.
+  a_one_select: assert property (@(posedge clk) disable iff (!por_n)
+      !(sel_mii === 1'b1 && sel_rmii === 1'b1))
     else $error("both clock mux selects are high");
 
 endmodule

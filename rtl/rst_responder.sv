@@ -242,12 +242,15 @@ module rst_responder
   assign tx_len = FRAME_BYTES;
 
   // INTERFACE CHECKS
-  // A check fails only on a known violation, so unknown values before reset pass.
+  // Held off in reset, where the inputs can still carry the state the
+  // flops powered up in. Unknown values pass as well.
   always_ff @(posedge clk) begin
-    assert ((valid && flags[TCP_RST]) !== 1'b1)
-      else $error("rst_responder: asked to answer a segment that carries RST");
-    assert ((valid && !ready) !== 1'b1)
-      else $error("rst_responder: valid while busy");
+    if (rst_n) begin
+      assert ((valid && flags[TCP_RST]) !== 1'b1)
+        else $error("rst_responder: asked to answer a segment that carries RST");
+      assert ((valid && !ready) !== 1'b1)
+        else $error("rst_responder: valid while busy");
+    end
   end
 
 endmodule

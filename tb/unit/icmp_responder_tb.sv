@@ -208,8 +208,12 @@ module icmp_responder_tb;
   endtask
 
   initial begin
+    // A short request offered in reset must not trip the interface checks
+    valid = 1'b1;
+    len = '0;
     repeat (3) @(posedge clk);
     @(negedge clk);
+    valid = 1'b0;
     rst_n = 1'b1;
     @(posedge clk);
     if (!ready || iw_valid || tx_req) fail("not idle after reset");

@@ -204,8 +204,14 @@ module rst_responder_tb;
 
   initial begin
     for (int w = 0; w < 4096; w++) sbuf[w] = {$urandom, $urandom};
+
+    // A RST offered in reset must not trip the interface checks
+    valid = 1'b1;
+    flags = 8'h04;
     repeat (3) @(posedge clk);
     @(negedge clk);
+    valid = 1'b0;
+    flags = '0;
     rst_n = 1'b1;
     @(posedge clk);
     if (!ready || rw_valid || tx_req) fail("not idle after reset");
