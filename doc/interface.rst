@@ -643,6 +643,13 @@ Resets
   to the lowest-numbered listening socket, and an exact 4-tuple match always
   wins over a listener.
 
+  The RST responder holds one RST at a time. It is busy from the cycle it
+  takes a segment until that RST is written into the transmit ring, which
+  includes any wait for ring room. An unmatched segment that arrives in that
+  time is dropped and draws no RST. It is counted in ``RX_UNMATCHED`` like
+  every unmatched segment, but not in ``RSTS_SENT``, and no counter records
+  the missing RST.
+
 ARP
   The cache holds 16 entries in flops, filled from ARP requests and replies
   addressed to the chip, first into a free entry and then round robin, never
