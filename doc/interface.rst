@@ -509,8 +509,9 @@ command            effect by state
                    listens on the same local port.
 ``2`` CONNECT      ``CLOSED``: clear the four pointers, go to ``ARP_WAIT``
                    and resolve the next hop. Refused elsewhere, and refused if
-                   another open socket has the same local port, remote address
-                   and remote port.
+                   another open socket (in any state but ``CLOSED`` and
+                   ``LISTEN``) has the same local port, remote address and
+                   remote port. A listener on the same port never refuses it.
 ``3`` SEND         ``ESTABLISHED``, ``CLOSE_WAIT``: send the data up to
                    ``TX_WR_PTR``. Refused elsewhere.
 ``4`` CLOSE        ``LISTEN``, ``ARP_WAIT``, ``SYN_SENT``: go to ``CLOSED``.
