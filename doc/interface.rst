@@ -614,7 +614,11 @@ Zero-window probe
   The retransmit timer also runs while data waits, nothing is unacknowledged
   and the peer's window is zero. On expiry the socket sends one byte from
   ``SND_UNA`` as a probe, with the same backoff. An answer that still shows a
-  zero window resets the retry count, so a live peer is probed for ever.
+  zero window resets the retry count, so a live peer is probed for ever. It
+  does not reset the backoff, so the wait keeps doubling up to ``7FFF``
+  ticks (with a retransmit field of 300 ticks, the first three probes wait
+  300, 600 and 1200 ticks). Only an ACK for new data starts the backoff again
+  from the retransmit field.
 
 Keepalive
   With ``OPTIONS[0]`` set, an ``ESTABLISHED`` socket with nothing to send or
