@@ -404,6 +404,15 @@ offset  name                   counts
 ``70``  ``RSTS_SENT``          RSTs sent for unmatched segments
 ======  =====================  =====================================================
 
+A received frame is good when its FCS checks, ``phy_rx_er`` was not asserted
+while its data was received, and it holds 60 to 1514 bytes, both bounds
+included, from the destination address to the end of the payload or padding
+(64 to 1518 bytes with the FCS). Only whole bytes are counted, so a trailing
+nibble or dibit is ignored. ``RX_FRAMES`` counts the good frames and
+``RX_FCS_ERRORS`` every other frame that reached a staging buffer. A frame
+of 59 or 1515 bytes (63 or 1519 with the FCS) is therefore counted as an FCS
+error even when its FCS is correct.
+
 ``RX_SWITCH_DROPS`` counts, one count a frame, the frame that ``mac_rx`` was
 receiving when the switch stopped it, and every frame whose carrier rises at the
 pins from that stop until ``mac_rx`` runs again on the new interface and the
