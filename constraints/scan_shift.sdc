@@ -43,6 +43,7 @@ set_output_delay -clock clk_sys -max 20.0 $functional_outputs
 # carry the scan budget but their paths from the chain flops are not timed.
 set_false_path -to $functional_outputs
 
-# rst_n reaches every reset pin through the synchronisers' bypass, and the
-# tester keeps it high through shift.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# The tester keeps rst_n high through shift, so it is a constant in this
+# mode. In test mode it reaches every reset pin, and the parser's copy of its
+# crossing reset, through the synchronisers' bypass.
+set_case_analysis 1 [get_ports rst_n]

@@ -154,8 +154,3 @@ from = ["u_core.u_host.u_cross.not_ready", "u_core.u_mode_ctrl.core_rst_q", "u_c
 reason = "core-side resets of the SPI shift logic: they assert at once, and the shift logic is released only by the fall of CS, while SCLK is stopped"
 
 # CROSSINGS, SCAN SHIFT
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["scan_shift"]
-reason = "in test mode rst_n passes the reset synchronisers, and the tester holds it high through shift"
