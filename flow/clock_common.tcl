@@ -82,42 +82,122 @@ proc buffer_loads {master name x y loads} {
   return [$inst findITerm A]
 }
 
+# Two halves of the loads, cut across the longer side of their spread
+proc split_in_two {loads} {
+  set points [lmap iterm $loads {list {*}[centre_of [$iterm getInst]] $iterm}]
+  if {[llength $points] < 2} {
+    return [list $loads {}]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {[llength $sorted] / 2}]
+  return [list [lmap point [lrange $sorted 0 [expr {$cut - 1}]] {lindex $point 2}] \
+               [lmap point [lrange $sorted $cut end] {lindex $point 2}]]
+}
+
+# A tree of buffers under a net, built from the sinks up: the loads are
+# halved across their longer side until each group fits one buffer, which
+# stands at the group's middle; the buffers are grouped the same way until
+# the net itself can drive them. Every sink sees the same depth.
+proc bisection_tree {net prefix cell} {
+  set loads [loads_of $net]
+  set level 0
+  while {[llength $loads] > $::clock_cluster_size} {
+    set groups [list $loads]
+    while {[lsearch -exact [lmap group $groups {expr {[llength $group] > $::clock_cluster_size}}] 1] >= 0} {
+      set split {}
+      foreach group $groups {
+        if {[llength $group] > $::clock_cluster_size} {
+          lappend split {*}[split_in_two $group]
+        } else {
+          lappend split $group
+        }
+      }
+      set groups $split
+    }
+    set inputs {}
+    set index 0
+    foreach group $groups {
+      if {[llength $group] == 0} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [centre_of [$iterm getInst]] load_x load_y
+        set x [expr {$x + $load_x / [llength $group]}]
+        set y [expr {$y + $load_y / [llength $group]}]
+      }
+      lappend inputs [buffer_loads $cell ${prefix}_${level}_[incr index] $x $y $group]
+    }
+    set loads $inputs
+    incr level
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+    }
+  }
+  return $level
+}
+
 proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
 }
 
 # FAMILIES OF TREES
-# Trees that must land together, each by its head net: the core taps and
-# the gated trees; the two MAC clock mux outputs and the falling-edge
-# leaves of the mux synchronisers; the rising and falling SPI leaves.
+# Trees that must land together, each member by its head net: the core
+# taps and the gated trees; the MAC
+# trees' leaf groups and the falling-edge leaves of the mux
+# synchronisers; the SPI leaf groups. A lockup latch has a leaf of its own
+# and joins the family above it.
 proc clock_families {} {
   set core {}
   set mac {}
   set spi {}
+  set lockups {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[regexp {^clk_tap_\d+_\d+$} $name] || $name eq "clk_spi_rise"} {
-      set net [[[$inst findITerm X] getNet] getName]
-      if {$name eq "clk_spi_rise"} {
-        lappend spi $net
-      } else {
-        lappend core $net
-      }
-    } elseif {[string match sg13g2_slgcp_* $master]} {
-      lappend core [[[$inst findITerm GCLK] getNet] getName]
-    } elseif {$name in {u_clocks.u_txmux.u_or u_clocks.u_rxmux.u_or}} {
-      lappend mac [[[$inst findITerm X] getNet] getName]
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$output getNet] getName]
+    if {[regexp {^clk_tap_\d+_\d+$} $name] || [string match sg13g2_slgcp_* $master]} {
+      lappend core $net
+    } elseif {[regexp {^clk_mac_(tx|rx)_(near|group_\d+)$} $name]} {
+      lappend mac $net
+    } elseif {[regexp {^clk_spi_\d+_(near|group_\d+)$} $name]} {
+      lappend spi $net
+    } elseif {[regexp {^clk_lockup_\d+$} $name]} {
+      lappend lockups $inst
     }
   }
-  foreach {mux family} {u_clocks.u_tm_mii_txclk mac u_clocks.u_tm_mii_rxclk mac u_clocks.u_tm_rmii_refclk mac u_clocks.u_tm_sclk spi} {
+  foreach mux {u_clocks.u_tm_mii_txclk u_clocks.u_tm_mii_rxclk u_clocks.u_tm_rmii_refclk} {
     foreach iterm [loads_of [[[$::block findInst $mux] findITerm X] getNet]] {
       if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend $family [[[[$iterm getInst] findITerm Y] getNet] getName]
+        lappend mac [[[[$iterm getInst] findITerm Y] getNet] getName]
       }
     }
   }
-  return [dict create clk_sys $core mac $mac spi $spi]
+  set families [dict create clk_sys $core mac $mac spi $spi]
+  set owner [dict create]
+  dict for {family nets} $families {
+    foreach net $nets {
+      dict set owner $net $family
+    }
+  }
+  foreach inst $lockups {
+    set above [member_of [$inst findITerm A] $owner]
+    if {$above ne ""} {
+      dict lappend families [dict get $owner $above] [[[$inst findITerm X] getNet] getName]
+    }
+  }
+  return $families
 }
 
 # SINK TIMING
@@ -210,9 +290,11 @@ proc latest_by_member {members pins} {
 }
 
 # DELAY CELLS
-# A delay cell goes in at the head of a member, ahead of the loads that
+# A lockup latch's leaf takes delay cells in any family, since no register
+# times its clock from it. A delay cell goes in at the head of a member, ahead of the loads that
 # are not themselves the head of another member; the chain grows from the
-# head. Taking one out joins its loads back to the head.
+# head, the newest and smallest first. Taking one out takes that one,
+# and joins its loads back to the head.
 set delay_guess [dict create sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.20 \
   sg13g2_buf_4 0.13 sg13g2_buf_2 0.10 sg13g2_buf_1 0.12]
 
@@ -236,22 +318,29 @@ proc delay_member {net_name cell members} {
 
 proc undelay_member {net_name} {
   set net [$::block findNet $net_name]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clk_delay_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
     if {![string match clk_delay_* [$inst getName]]} {
       continue
     }
     set output [[$inst findITerm X] getNet]
-    dict set ::clock_touched $net_name 1
+    dict set ::clock_touched [$net getName] 1
     foreach load [loads_of $output] {
       $load disconnect
       $load connect $net
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
-    return 1
+    return [$net getName]
   }
-  return 0
+  return ""
 }
 
 proc has_delay {net_name} {
@@ -265,12 +354,13 @@ proc has_delay {net_name} {
 
 # BALANCE
 # Each family is evened out to its latest member, by delay cells at the
-# heads of the early ones, a quarter short of the aim by the cells' known
-# delay, so that a round seldom overshoots. With removal allowed, the aim
+# heads of the early ones, a fifth short of the aim by the delay that the
+# member's cells were seen to give, so that a round seldom overshoots. A
+# member that gave a cell back takes no more, which ends the rounds. With removal allowed, the aim
 # is the latest member that has no delay cells, and a later one gives its
 # nearest cell back. The timer is brought up to date by the given command
 # after each round.
-proc balance {family net_names cells allow_removal update} {
+proc balance {family net_names cells allow_removal update {rounds 8}} {
   set members [dict create]
   foreach name $net_names {
     dict set members $name $name
@@ -279,7 +369,9 @@ proc balance {family net_names cells allow_removal update} {
   set target ""
   set report [open $::report_dir/clock_balance_$family.rpt a]
   set inserted [dict create]
-  for {set round 0} {$round < 6} {incr round} {
+  set ratio [dict create]
+  set frozen [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
     uplevel #0 $update
     set latest [latest_by_member $members $pins]
     set pins {}
@@ -287,20 +379,13 @@ proc balance {family net_names cells allow_removal update} {
       lappend pins {*}[lmap entry $entries {lindex $entry 1}]
     }
 
-    # Learn each cell's delay from what the last round's cells gave
-    set predicted 0.0
-    set gained 0.0
+    # Each member learns what its own cells give against the table's
+    # guess, since a cell's delay follows the load that it drives.
     dict for {member entry} $inserted {
       lassign $entry before guess
       if {[dict exists $latest $member]} {
-        set predicted [expr {$predicted + $guess}]
-        set gained [expr {$gained + [lindex [dict get $latest $member] 0 0] - $before}]
-      }
-    }
-    if {$predicted > 0} {
-      set scale [expr {max(0.5, min(2.0, $gained / $predicted))}]
-      foreach cell $cells {
-        dict set ::delay_guess $cell [expr {[dict get $::delay_guess $cell] * $scale}]
+        set gained [expr {[lindex [dict get $latest $member] 0 0] - $before}]
+        dict set ratio $member [expr {max(0.3, min(3.0, $gained / $guess))}]
       }
     }
     if {$target eq ""} {
@@ -327,23 +412,40 @@ proc balance {family net_names cells allow_removal update} {
     dict for {member entries} $latest {
       set before [lindex $entries 0 0]
       set short [expr {$target - $before}]
-      if {$allow_removal && $short < -$::clock_balance_tolerance && [undelay_member $member]} {
-        incr changed
+      if {$allow_removal && $short < -2 * $::clock_balance_tolerance} {
+        set ahead [undelay_member $member]
+        if {$ahead ne ""} {
+          dict set frozen $ahead 1
+          incr changed
+          continue
+        }
+      }
+      if {[dict exists $frozen $member]} {
         continue
+      }
+      set scale 1.0
+      if {[dict exists $ratio $member]} {
+        set scale [dict get $ratio $member]
       }
       set head $member
       set guess 0.0
-      foreach cell $cells {
-        while {1.25 * [dict get $::delay_guess $cell] <= $short - $::clock_balance_tolerance / 2} {
+      set member_cells $cells
+      if {[string match clk_lockup_* $member]} {
+        set member_cells $::clock_delay_cells
+      }
+      foreach cell $member_cells {
+        set delay [expr {$scale * [dict get $::delay_guess $cell]}]
+        while {1.25 * $delay <= $short - $::clock_balance_tolerance / 2} {
           set members [delay_member $head $cell $members]
           set head clk_delay_${::delay_count}_out
-          set short [expr {$short - [dict get $::delay_guess $cell]}]
-          set guess [expr {$guess + [dict get $::delay_guess $cell]}]
+          set short [expr {$short - $delay}]
+          set guess [expr {$guess + $delay}]
           incr changed
         }
       }
       if {$guess > 0} {
-        dict set inserted $head [list $before $guess]
+        dict set inserted $head [list $before [expr {$guess / $scale}]]
+        dict set ratio $head $scale
       }
     }
     set lates [lmap entries [dict values $latest] {lindex $entries 0 0}]
@@ -363,22 +465,22 @@ proc balance {family net_names cells allow_removal update} {
 # A MAC or SPI sink in scan_shift lands where it lands in its own mode,
 # less the way from its pad to the test mux, plus the branch to A1. Each
 # arm of the branch is set so that its trees land on the core latency.
-proc balance_branch {arm mux latency core_latency cells allow_removal update} {
+proc balance_branch {arm mux latency core_latency cells allow_removal update {rounds 4}} {
   set a0 [late_arrival [get_pins $mux/A0] rise]
   set target [expr {$core_latency - ($latency - $a0)}]
   set net_name [[[[$::block findInst $arm] findITerm X] getNet] getName]
   set report [open $::report_dir/clock_balance_branch.rpt a]
-  for {set step 0} {$step < 4} {incr step} {
+  for {set step 0} {$step < $rounds} {incr step} {
     uplevel #0 $update
     set a1 [late_arrival [get_pins $mux/A1] rise]
     set short [expr {$target - $a1}]
     puts $report [format "%s: A1 at %.3f ns, aim %.3f ns" $arm $a1 $target]
-    if {$allow_removal && $short < -$::clock_balance_tolerance && [undelay_member $net_name]} {
+    if {$allow_removal && $short < -2 * $::clock_balance_tolerance && [undelay_member $net_name] ne ""} {
       continue
     }
     set added 0
     foreach cell $cells {
-      while {1.25 * [dict get $::delay_guess $cell] <= $short - $::clock_balance_tolerance / 2} {
+      while {[dict get $::delay_guess $cell] <= $short - $::clock_balance_tolerance / 2} {
         delay_member $net_name $cell [dict create $net_name $net_name]
         set short [expr {$short - [dict get $::delay_guess $cell]}]
         incr added

@@ -155,6 +155,7 @@ foreach iterm [loads_of $pad_net] {
 # Each memory shares its tap with its slice: the flops that drive its
 # inputs, directly or through one buffer, and the flops that take DOUT.
 set slice_count 0
+set sram_slices [dict create]
 foreach iterm $sram_loads {
   set sram [$iterm getInst]
   set box [$sram getBBox]
@@ -190,10 +191,12 @@ foreach iterm $sram_loads {
       }
     }
   }
+  dict set sram_slices [$sram getName] {}
   foreach source [lsort -unique $slice] {
     if {![is_register $source]} {
       continue
     }
+    dict lappend sram_slices [$sram getName] $source
     set clock_pin [$source findITerm CLK]
     if {[$clock_pin getNet] ne $pad_net} {
       continue
@@ -215,7 +218,7 @@ puts "core sinks: [llength $gate_loads] clock gates, [llength $sram_loads] memor
 # Taps at the middle of each square, an H over each two by two of them,
 # and an H over those; the two arms of the top H are returned, for a
 # root at the core's centre to drive. The loads come by tap, keyed
-# {column row}.
+# {column row}; a square without loads gets no tap and no arm.
 proc build_htree {prefix loads_by_tap cell} {
   set columns $::columns
   set pitch_x [expr {$::core_width / $columns}]
@@ -223,10 +226,10 @@ proc build_htree {prefix loads_by_tap cell} {
   set inputs [dict create]
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $columns} {incr row} {
-      set loads {}
-      if {[dict exists $loads_by_tap [list $column $row]]} {
-        set loads [dict get $loads_by_tap [list $column $row]]
+      if {![dict exists $loads_by_tap [list $column $row]]} {
+        continue
       }
+      set loads [dict get $loads_by_tap [list $column $row]]
       set x [expr {$::core_x0 + ($column + 0.5) * $pitch_x}]
       set y [expr {$::core_y0 + ($row + 0.5) * $pitch_y}]
       set name ${prefix}_tap_${column}_$row
@@ -253,8 +256,14 @@ proc build_htree {prefix loads_by_tap cell} {
           if {[lindex $member 0] != $column} continue
           lindex $member 2
         }]
+        if {[llength $pair] == 0} {
+          continue
+        }
         set x [expr {$::core_x0 + ($column + 0.5) * $span}]
         lappend arms [buffer_loads $cell ${prefix}_h${level}_arm_${column}_$group_row $x $y $pair]
+      }
+      if {[llength $arms] == 0} {
+        continue
       }
       set x [expr {$::core_x0 + ($group_column + 0.5) * 2 * $span}]
       dict set inputs $group [buffer_loads $cell ${prefix}_h${level}_${group_column}_$group_row $x $y $arms]
@@ -269,6 +278,9 @@ proc build_htree {prefix loads_by_tap cell} {
       if {[lindex $key 0] == $side} {
         lappend pair $input
       }
+    }
+    if {[llength $pair] == 0} {
+      continue
     }
     set x [expr {$::core_x0 + ($side + 0.5) * $::core_width / 2}]
     lappend arms [buffer_loads $cell ${prefix}_h${level}_arm_$side $x $::centre_y $pair]
@@ -314,9 +326,17 @@ foreach iterm $gate_loads {
   foreach load [loads_of $gated] {
     dict lappend loads [tap_of {*}[centre_of [$load getInst]]] $load
   }
+  set first_tap [llength $tap_nets]
   set gated_arms [build_htree clk_g$index $loads $clock_trunk_cell]
   lassign [centre_of $gate] x y
   [buffer_loads $clock_trunk_cell clk_g${index}_root $x $y $gated_arms] connect $gated
+
+  # A bisection tree under every gated tap, so that all of a gate's
+  # flops see the same depth.
+  foreach tap [lrange $tap_nets $first_tap end] {
+    bisection_tree $tap [string map {_out {}} [$tap getName]]_leaf [lindex $clock_leaf_cells 0]
+  }
+  set tap_nets [lrange $tap_nets 0 [expr {$first_tap - 1}]]
   incr index
 }
 set trunk_input [buffer_loads $clock_trunk_cell clk_centre $centre_x $centre_y $arms]
@@ -339,11 +359,10 @@ $trunk_input connect $pad_net
 puts "clk_sys: trunk of $steps buffers, [llength $core_taps] taps, [llength $gated_nets] gated trees"
 
 # LEAF TREES
-# The tree builder takes each tap, the gate tap, the two MAC clock mux
-# outputs, the SCLK test mux output and the clocks of the falling-edge
-# flops behind them. An inverted net gets a tree only when it is named,
-# and no net gets a balance against the others; that is done below, by
-# measured delay.
+# The tree builder takes each core tap and the clocks of the mux
+# synchronisers' falling-edge flops; an inverted net gets a tree only when
+# it is named. No tree gets a balance against the others; that is done
+# below, by measured delay.
 set leaf_nets $tap_nets
 set mac_nets {}
 foreach name {u_clocks.u_txmux.u_or u_clocks.u_rxmux.u_or} {
@@ -374,22 +393,6 @@ foreach iterm [loads_of $spi_net] {
 set spi_input [buffer_loads $clock_branch_cell clk_spi_rise $east_x [expr {$mux_y + 4 * $row_height}] $spi_rising]
 $spi_input connect $spi_net
 lappend spi_nets [$block findNet clk_spi_rise_out]
-
-# Two halves of the loads, cut across the longer side of their spread
-proc split_in_two {loads} {
-  set points [lmap iterm $loads {list {*}[centre_of [$iterm getInst]] $iterm}]
-  if {[llength $points] < 2} {
-    return [list $loads {}]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
-  set cut [expr {[llength $sorted] / 2}]
-  return [list [lmap point [lrange $sorted 0 [expr {$cut - 1}]] {lindex $point 2}] \
-               [lmap point [lrange $sorted $cut end] {lindex $point 2}]]
-}
 
 # The MAC and SPI trees start with a trunk of their own from the mux to
 # the middle of their far sinks, so that the leaf trees stay small; the
@@ -486,7 +489,29 @@ set index 0
 foreach net $spi_nets {
   lappend spi_leaves {*}[trunk_to_sinks $net clk_spi_[incr index]]
 }
-lappend leaf_nets {*}$mac_leaves {*}$sync_nets {*}$spi_leaves
+
+# The MAC and SPI leaf groups get bisection trees, whose depth is the same
+# for every sink, and the tree builder takes the synchronisers' leaves.
+foreach net [concat $mac_leaves $spi_leaves] {
+  bisection_tree $net [string map {_out {}} [$net getName]]_leaf [lindex $clock_leaf_cells 0]
+}
+lappend leaf_nets {*}$sync_nets
+
+# Each lockup latch closes on the other edge from the flops around it,
+# so it gets a leaf of its own, whose delay the balance sets alone.
+set lockup 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm GATE]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm GATE_N]
+  }
+  set net [$clock_pin getNet]
+  lassign [centre_of $inst] x y
+  [buffer_loads [lindex $clock_leaf_cells end] clk_lockup_[incr lockup] $x $y [list $clock_pin]] connect $net
+}
 
 # The router's own options for the tree builder come in CTS_ARGS.
 set cts_args {}
@@ -498,6 +523,32 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
   -sink_clustering_size $clock_cluster_size -buf_list $clock_leaf_cells -root_buf $clock_trunk_cell \
   -distance_between_buffers $clock_buffer_distance {*}$cts_args
 set_propagated_clock [all_clocks]
+
+# MEMORY CLOCKS ON THEIR SLICES' LEAVES
+# The tree builder hangs a memory's clock pin near the top of its tap's
+# tree, 0.8 ns ahead of the flops. Each pin moves to the leaf of its own
+# slice flops that has the most room under the fanout limit, so that the
+# memory and the flops that feed and take its data share one leaf.
+set moved_memories 0
+foreach iterm $sram_loads {
+  set sram [$iterm getInst]
+  set best ""
+  set best_loads $clock_cluster_size
+  foreach flop [dict get $sram_slices [$sram getName]] {
+    set leaf [[$flop findITerm CLK] getNet]
+    set loads [llength [loads_of $leaf]]
+    if {$loads < $best_loads} {
+      set best $leaf
+      set best_loads $loads
+    }
+  }
+  if {$best ne "" && $best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_memories
+  }
+}
+puts "memory clocks on a slice leaf: $moved_memories of [llength $sram_loads]"
 detailed_placement
 estimate_parasitics -placement
 
