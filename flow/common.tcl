@@ -28,6 +28,31 @@ proc read_layout_modes {odb_file modes} {
   }
 }
 
+# Hold uncertainty at the memories' clock pins, in every mode read
+proc memory_hold_margin {modes} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *_CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $::memory_hold_uncertainty [get_pins $pins]
+  }
+}
+
+proc repair_hold {margin} {
+  set_dont_use $::hold_dont_use
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $::hold_dont_use
+}
+
 # Extraction for the timer. The bond pads carry their pin on every metal,
 # which the extraction would count as wire of the port nets (1.6 pF
 # each); sign-off's extraction leaves them out, so they are taken off

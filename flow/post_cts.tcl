@@ -4,6 +4,7 @@ set_thread_count $thread_count
 read_layout_modes $flow_dir/4_cts.odb $repair_modes
 set_dont_use $dont_use_cells
 set_flow_layers
+memory_hold_margin $repair_modes
 estimate_parasitics -placement
 
 # SCAN ENABLE DELAY
@@ -119,7 +120,7 @@ puts [format "scan enable: %d falling-edge ends on a branch of their own, %d del
 # paths between trees.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 

@@ -6,6 +6,7 @@ set input [dict get {global 5_post_cts detailed 7_fill} $step]
 read_layout_modes $flow_dir/$input.odb $repair_modes
 set_dont_use $dont_use_cells
 set_flow_layers
+memory_hold_margin $repair_modes
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
@@ -23,7 +24,7 @@ if {$step eq "global"} {
   # Setup and hold on the routes, then the touched nets again
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
   global_connect

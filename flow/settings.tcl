@@ -122,12 +122,19 @@ set clock_even_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 # REPAIR AFTER THE TREE
 # Hold into the memories' inputs grows with their clock slew, and the
-# extracted wires add to it; the margin covers both.
-set hold_margin 0.1
+# extracted wires add to it: their clock pins get 0.1 ns of hold
+# uncertainty over the specification's 0.05. Every other end, the 23,000
+# scan shift paths among them, keeps a small margin, which holds the hold
+# buffers under 2% of the cell area.
+set memory_hold_uncertainty 0.15
+set hold_margin 0.02
 set setup_margin 0.0
 set hold_buffer_cell sg13g2_dlygate4sd3_1
+# Hold repair works with the longer delay cells alone: at the fast corner
+# dlygate4sd3_1 gives about twice the delay of buf_1 for each um2.
+set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
 set eco_setup_margin 0.2
-set eco_hold_margin 0.05
+set eco_hold_margin 0.02
 
 # ROUTING
 set min_routing_layer Metal2
