@@ -68,19 +68,33 @@ GDS_CELLS    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2
                $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
                $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
                $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
-KLAYOUT_SEAL = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+KLAYOUT_KIT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
 $(FLOW_DIR)/sealring.gds: $(FLOW_DIR)/final.def
 	size=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $<); \
-	  $(KLAYOUT_SEAL) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  $(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	    -rd width=$$size -rd height=$$size -rd output=$@ > $(FLOW_DIR)/logs/sealring.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/sealring.log; exit 1; }
 
-$(FLOW_DIR)/meerkat_toe.gds: scripts/gds_merge.py $(FLOW_DIR)/final.def $(FLOW_DIR)/sealring.gds
+$(FLOW_DIR)/merged.gds: scripts/gds_merge.py $(FLOW_DIR)/final.def $(FLOW_DIR)/sealring.gds
 	python3 scripts/gds_merge.py --def $(FLOW_DIR)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
-	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --seal $(FLOW_DIR)/sealring.gds --out $(FLOW_DIR)/merged.gds \
-	  > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
-	mv $(FLOW_DIR)/merged.gds $@
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --seal $(FLOW_DIR)/sealring.gds --out $(basename $@)_part.gds \
+	  > $(FLOW_DIR)/logs/gds_merge.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds_merge.log; exit 1; }
+	mv $(basename $@)_part.gds $@
+
+# The kit's metal fill on Metal1 to TopMetal2; its Activ and GatPoly fill
+# would also cover the cells, which the GDS may not have, so our own fill
+# puts those outside them, and adds Metal2 in the narrow gaps that the
+# kit's fill leaves between the routes.
+$(FLOW_DIR)/metal_fill.gds: $(FLOW_DIR)/merged.gds
+	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(basename $@)_part.gds -rd no_activ $< \
+	  > $(FLOW_DIR)/logs/metal_fill.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/metal_fill.log; exit 1; }
+	mv $(basename $@)_part.gds $@
+
+$(FLOW_DIR)/meerkat_toe.gds: scripts/gds_merge.py $(FLOW_DIR)/metal_fill.gds
+	python3 scripts/gds_merge.py --fill $(FLOW_DIR)/metal_fill.gds --lef $(GDS_LEFS) --out $(basename $@)_part.gds \
+	  > $(FLOW_DIR)/logs/gds_fill.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds_fill.log; exit 1; }
+	mv $(basename $@)_part.gds $@
 
 # Picture of the routed layout for the documents
 route_picture: doc/images/routed.png

@@ -45,6 +45,8 @@ METAL2 = (10, 0)
 METAL2_PIN = (10, 2)
 EDGE_SEAL = (39, 0)
 FILL = 22
+METAL2_SPACE = 0.42                 # fill to metal and to fill
+METAL2_BARS = [(0.5, 3.0), (3.0, 0.5), (0.5, 1.5), (1.5, 0.5)]
 
 
 def flat_region(layout, cell, layer):
@@ -54,19 +56,19 @@ def flat_region(layout, cell, layer):
     return db.Region(cell.begin_shapes_rec(index))
 
 
-def square_cell(layout, name, layer, size):
+def bar_cell(layout, name, layer, width, height):
     cell = layout.create_cell(name)
     index = layout.layer(layer[0], FILL)
-    side = int(round(size / layout.dbu))
-    cell.shapes(index).insert(db.Box(0, 0, side, side))
+    cell.shapes(index).insert(db.Box(0, 0, int(round(width / layout.dbu)), int(round(height / layout.dbu))))
     return cell
 
 
-def fill_with(top, region, cell, size, space):
+# Fill cells on a pitch of their size and the space; each piece of the
+# region gets its own origin, so that narrow gaps take what fits.
+def fill_with(top, region, cell, width, height, space):
     layout = top.layout()
-    side = int(round(size / layout.dbu))
-    pitch = int(round((size + space) / layout.dbu))
-    top.fill_region(region, cell.cell_index(), db.Box(0, 0, pitch, pitch), db.Point(0, 0))
+    pitch = db.Box(0, 0, int(round((width + space) / layout.dbu)), int(round((height + space) / layout.dbu)))
+    top.fill_region(region, cell.cell_index(), pitch, None)
 
 
 def add_fill(layout, top, keep_cells):
@@ -75,7 +77,7 @@ def add_fill(layout, top, keep_cells):
     in a checkerboard of 50 um fields so that the two keep 1.1 um apart;
     then Metal2 in the gaps that the kit's metal fill left."""
     um = 1 / layout.dbu
-    inside = flat_region(layout, top, EDGE_SEAL).holes() if layout.find_layer(*EDGE_SEAL) is not None else db.Region()
+    inside = flat_region(layout, top, EDGE_SEAL).holes()
     if inside.is_empty():
         inside = db.Region(top.bbox().enlarged(int(-70 * um)))
 
@@ -95,13 +97,18 @@ def add_fill(layout, top, keep_cells):
             (black if (column + row) % 2 == 0 else white).insert(tile)
     activ_area = free & black.sized(int(-0.6 * um))
     gatpoly_area = free & white.sized(int(-0.6 * um))
-    fill_with(top, activ_area, square_cell(layout, "fill_activ", ACTIV, 5.0), 5.0, 0.5)
-    fill_with(top, gatpoly_area, square_cell(layout, "fill_gatpoly", GATPOLY, 5.0), 5.0, 0.9)
+    fill_with(top, activ_area, bar_cell(layout, "fill_activ", ACTIV, 5.0, 5.0), 5.0, 5.0, 0.5)
+    fill_with(top, gatpoly_area, bar_cell(layout, "fill_gatpoly", GATPOLY, 5.0, 5.0), 5.0, 5.0, 0.9)
 
-    metal = flat_region(layout, top, METAL2) + flat_region(layout, top, METAL2_PIN) \
-        + flat_region(layout, top, (METAL2[0], FILL))
-    gaps = inside - metal.merged().sized(int(0.8 * um))
-    fill_with(top, gaps, square_cell(layout, "fill_metal2", METAL2, 2.0), 2.0, 0.6)
+    # The kit's Metal2 fill takes wide gaps only, and the upright Metal2
+    # routes leave narrow ones: bars across and along them, longest first,
+    # each pass keeping 0.42 um from all metal and fill so far.
+    for index, (width, height) in enumerate(METAL2_BARS):
+        metal = flat_region(layout, top, METAL2) + flat_region(layout, top, METAL2_PIN) \
+            + flat_region(layout, top, (METAL2[0], FILL))
+        gaps = inside - metal.merged().sized(int(METAL2_SPACE * um))
+        cell = bar_cell(layout, f"fill_metal2_{index}", METAL2, width, height)
+        fill_with(top, gaps, cell, width, height, METAL2_SPACE)
 
 
 def main():
