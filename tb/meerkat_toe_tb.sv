@@ -43,6 +43,16 @@ module meerkat_toe_tb;
   always @(drive.test_mode) test_mode <= drive.test_mode;
 
   assign spi_io = spi_oe ? spi_out : 4'bzzzz;
+
+  // MODE 0 AT THE CS FALL
+  // The constraints check the SPI output flops' recovery from the CS release
+  // at the second falling SCLK edge, which holds only while SCLK is low when
+  // CS falls, so that the first edge after it is a rising one.
+  always @(negedge spi_cs_n) begin
+    if (sclk !== 1'b0) begin
+      $error("SCLK is not low when spi_cs_n falls");
+    end
+  end
   assign sense.spi_in = spi_io;
   assign sense.clk_sys = clk_sys;
   assign sense.irq_n = irq_n;

@@ -54,6 +54,20 @@ module scan_shift_tb #(
     .scan_out    (scan_out)
   );
 
+  // SHIFT ENABLE AHEAD OF THE SHIFT
+  // The constraints time scan_en into the falling-edge chain heads over a
+  // whole cycle, which holds only while scan_en has been high since the
+  // rising edge before each falling shift edge.
+  logic scan_en_at_rise = 1'b0;
+
+  always @(posedge clk_sys) scan_en_at_rise <= scan_en;
+
+  always @(negedge clk_sys) begin
+    if (scan_en && !scan_en_at_rise) begin
+      $error("scan_en rose less than a cycle ahead of a falling shift edge");
+    end
+  end
+
   // SHIFT CYCLE
   // The clock rises at the start of each cycle and falls at its middle. The
   // output is strobed 5 ns after the rise, and the next input bit is driven
