@@ -23,6 +23,9 @@ def main():
     end = re.compile(r"^endmodule", re.M).search(text, body_start)
     body = text[body_start:end.start()]
 
+    # Bond pads are passive metal with no function, and no model exists for them
+    body, bonds = re.subn(r"^\s*bondpad_70x70\s+\S+\s*\([^;]*\);\s*\n", "", body, flags=re.M)
+
     # The removed ports' declarations become wires
     for port in ports:
         body, count = re.subn(rf"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?){re.escape(port)}\s*;",
