@@ -67,9 +67,10 @@ proc centre_of {inst} {
 # A buffer at (x, y) that drives the given loads; returns its input. Its
 # net takes the buffer's name and _out, since a netlist can't give a net
 # and an instance one name.
-proc buffer_loads {master name x y loads} {
+proc buffer_loads {master name x y loads {type CLOCK}} {
   set inst [clock_cell $master $name $x $y]
   set net [clock_net ${name}_out]
+  $net setSigType $type
   foreach iterm $loads {
     if {[$iterm getNet] ne "NULL"} {
       dict set ::clock_touched [[$iterm getNet] getName] 1
@@ -99,18 +100,40 @@ proc split_in_two {loads} {
 }
 
 # A tree of buffers under a net, built from the sinks up: the loads are
-# halved across their longer side until each group fits one buffer, which
-# stands at the group's middle; the buffers are grouped the same way until
-# the net itself can drive them. Every sink sees the same depth.
-proc bisection_tree {net prefix cell} {
+# halved across their longer side until each group fits one buffer, eight
+# loads within the leaf span, and the buffer stands at the group's middle;
+# the buffers are grouped the same way until the net itself can drive
+# them. Every sink sees the same depth. The span, for clock trees alone,
+# keeps the clock edge at the flops under 150 ps at the typical corner.
+proc too_big {group leaves} {
+  if {[llength $group] > $::clock_cluster_size} {
+    return 1
+  }
+  if {!$leaves || [llength $group] < 2} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $group {
+    lassign [centre_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$span > $::clock_leaf_span}]
+}
+
+proc bisection_tree {net prefix cell {type CLOCK}} {
   set loads [loads_of $net]
   set level 0
-  while {[llength $loads] > $::clock_cluster_size} {
+  set spans [expr {$type eq "CLOCK"}]
+  while {[llength $loads] > $::clock_cluster_size || ($spans && $level == 0 && [too_big $loads 1])} {
+    set leaves [expr {$spans && $level == 0}]
     set groups [list $loads]
-    while {[lsearch -exact [lmap group $groups {expr {[llength $group] > $::clock_cluster_size}}] 1] >= 0} {
+    while {[lsearch -exact [lmap group $groups {too_big $group $leaves}] 1] >= 0} {
       set split {}
       foreach group $groups {
-        if {[llength $group] > $::clock_cluster_size} {
+        if {[too_big $group $leaves]} {
           lappend split {*}[split_in_two $group]
         } else {
           lappend split $group
@@ -131,7 +154,7 @@ proc bisection_tree {net prefix cell} {
         set x [expr {$x + $load_x / [llength $group]}]
         set y [expr {$y + $load_y / [llength $group]}]
       }
-      lappend inputs [buffer_loads $cell ${prefix}_${level}_[incr index] $x $y $group]
+      lappend inputs [buffer_loads $cell ${prefix}_${level}_[incr index] $x $y $group $type]
     }
     set loads $inputs
     incr level
@@ -290,73 +313,80 @@ proc latest_by_member {members pins} {
 }
 
 # DELAY CELLS
-# A lockup latch's leaf takes delay cells in any family, since no register
-# times its clock from it. A delay cell goes in at the head of a member, ahead of the loads that
-# are not themselves the head of another member; the chain grows from the
-# head, the newest and smallest first. Taking one out takes that one,
-# and joins its loads back to the head.
+# A delay cell goes in just ahead of the buffer that drives a member's
+# sinks, so that it drives that one buffer alone and its delay stays
+# near what its table says; the chain grows from the buffer back. Taking
+# one out takes the one next to the buffer. A lockup latch's leaf takes
+# delay cells in any family, since no register times its clock from it.
 set delay_guess [dict create sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.20 \
   sg13g2_buf_4 0.13 sg13g2_buf_2 0.10 sg13g2_buf_1 0.12]
 
-proc delay_member {net_name cell members} {
+# The buffer that drives a member's sinks: the head net's driver, or the
+# one buffer that the head net drives, behind a gate or an inverter
+proc member_buffer {net_name} {
   set net [$::block findNet $net_name]
-  set own {}
-  foreach iterm [loads_of $net] {
-    set output [[$iterm getInst] getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $members [[$output getNet] getName]]} {
-      continue
-    }
-    lappend own $iterm
+  set driver [driver_of $net]
+  if {$driver ne "" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    return [$driver getInst]
   }
-  lassign [centre_of [[driver_of $net] getInst]] x y
-  set name clk_delay_[incr ::delay_count]
-  set input [buffer_loads $cell $name $x $y $own]
-  $input connect $net
-  dict set members ${name}_out ${name}_out
-  return $members
-}
-
-proc undelay_member {net_name} {
-  set net [$::block findNet $net_name]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match clk_delay_* [[$driver getInst] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {![string match clk_delay_* [$inst getName]]} {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    dict set ::clock_touched [$net getName] 1
-    foreach load [loads_of $output] {
-      $load disconnect
-      $load connect $net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    return [$net getName]
+  set loads [loads_of $net]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[lindex $loads 0] getInst]
   }
   return ""
 }
 
-proc has_delay {net_name} {
-  foreach iterm [loads_of [$::block findNet $net_name]] {
-    if {[string match clk_delay_* [[$iterm getInst] getName]]} {
-      return 1
-    }
+proc delay_member {net_name cell members} {
+  set buffer [member_buffer $net_name]
+  if {$buffer eq ""} {
+    return $members
   }
-  return 0
+  set input [$buffer findITerm A]
+  set ahead [$input getNet]
+  lassign [centre_of $buffer] x y
+  set name clk_delay_[incr ::delay_count]
+  dict set ::clock_touched [$ahead getName] 1
+  [buffer_loads $cell $name $x $y [list $input]] connect $ahead
+  return $members
+}
+
+proc undelay_member {net_name} {
+  set buffer [member_buffer $net_name]
+  if {$buffer eq ""} {
+    return ""
+  }
+  set input [$buffer findITerm A]
+  set driver [driver_of [$input getNet]]
+  if {$driver eq "" || ![string match clk_delay_* [[$driver getInst] getName]]} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set ahead [[$inst findITerm A] getNet]
+  set between [$input getNet]
+  dict set ::clock_touched [$ahead getName] 1
+  $input disconnect
+  $input connect $ahead
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $between
+  return $net_name
+}
+
+proc has_delay {net_name} {
+  set buffer [member_buffer $net_name]
+  if {$buffer eq ""} {
+    return 0
+  }
+  set driver [driver_of [[$buffer findITerm A] getNet]]
+  return [expr {$driver ne "" && [string match clk_delay_* [[$driver getInst] getName]]}]
 }
 
 # BALANCE
 # Each family is evened out to its latest member, by delay cells at the
-# heads of the early ones, a fifth short of the aim by the delay that the
-# member's cells were seen to give, so that a round seldom overshoots. A
-# member that gave a cell back takes no more, which ends the rounds. With removal allowed, the aim
+# heads of the early ones, short of the aim by the delay that the
+# member's cells were seen to give (half of it before they were seen,
+# since a delay cell's delay grows fast with its load), so that a round
+# seldom overshoots. A member that gave a cell back takes no more, which
+# ends the rounds. With removal allowed, the aim
 # is the latest member that has no delay cells, and a later one gives its
 # nearest cell back. The timer is brought up to date by the given command
 # after each round.
@@ -413,9 +443,8 @@ proc balance {family net_names cells allow_removal update {rounds 8}} {
       set before [lindex $entries 0 0]
       set short [expr {$target - $before}]
       if {$allow_removal && $short < -2 * $::clock_balance_tolerance} {
-        set ahead [undelay_member $member]
-        if {$ahead ne ""} {
-          dict set frozen $ahead 1
+        if {[undelay_member $member] ne ""} {
+          dict set frozen $member 1
           incr changed
           continue
         }
@@ -424,10 +453,11 @@ proc balance {family net_names cells allow_removal update {rounds 8}} {
         continue
       }
       set scale 1.0
+      set caution 2.0
       if {[dict exists $ratio $member]} {
         set scale [dict get $ratio $member]
+        set caution 1.25
       }
-      set head $member
       set guess 0.0
       set member_cells $cells
       if {[string match clk_lockup_* $member]} {
@@ -435,17 +465,16 @@ proc balance {family net_names cells allow_removal update {rounds 8}} {
       }
       foreach cell $member_cells {
         set delay [expr {$scale * [dict get $::delay_guess $cell]}]
-        while {1.25 * $delay <= $short - $::clock_balance_tolerance / 2} {
-          set members [delay_member $head $cell $members]
-          set head clk_delay_${::delay_count}_out
+        while {$caution * $delay <= $short - $::clock_balance_tolerance / 2} {
+          set members [delay_member $member $cell $members]
           set short [expr {$short - $delay}]
           set guess [expr {$guess + $delay}]
           incr changed
         }
       }
       if {$guess > 0} {
-        dict set inserted $head [list $before [expr {$guess / $scale}]]
-        dict set ratio $head $scale
+        dict set inserted $member [list $before [expr {$guess / $scale}]]
+        dict set ratio $member $scale
       }
     }
     set lates [lmap entries [dict values $latest] {lindex $entries 0 0}]
@@ -455,6 +484,11 @@ proc balance {family net_names cells allow_removal update {rounds 8}} {
     puts [format "%s round %d: aim %.3f ns, spread %.3f ns, %d cells changed" $family $round $target $spread $changed]
     if {$changed == 0} {
       break
+    }
+  }
+  dict for {member entries} $latest {
+    if {abs([lindex $entries 0 0] - $target) > $::clock_balance_tolerance} {
+      puts $report [format "left at %.3f ns: %s%s" [lindex $entries 0 0] $member [expr {[dict exists $frozen $member] ? ", gave a cell back" : ""}]]
     }
   }
   close $report

@@ -315,7 +315,13 @@ for {set group 0} {$group < $groups} {incr group} {
   lassign [centre_of [[lindex $members 0] getInst]] x y
   lappend gate_drivers [buffer_loads $clock_trunk_cell clk_gate_drive_$group $x $y $members]
 }
-set gate_tap [buffer_loads $clock_trunk_cell clk_gate_tap $gate_x $gate_y $gate_drivers]
+# The gate drivers hang from the last trunk buffer where its fanout
+# allows, a stage ahead of a tap of their own.
+if {[llength $gate_drivers] < $clock_cluster_size} {
+  set gate_tap $gate_drivers
+} else {
+  set gate_tap [list [buffer_loads $clock_trunk_cell clk_gate_tap $gate_x $gate_y $gate_drivers]]
+}
 set gated_nets {}
 set index 0
 foreach iterm $gate_loads {
@@ -343,15 +349,15 @@ set trunk_input [buffer_loads $clock_trunk_cell clk_centre $centre_x $centre_y $
 
 # TRUNK
 # From the pad up the middle gap of the south band to the centre, one
-# buffer every trunk step. The gate tap hangs from the last trunk buffer,
-# one stage ahead of the H-tree, since the gated trees have the gates in
-# their way.
+# buffer every trunk step. The gate drivers hang from the last trunk
+# buffer, one stage ahead of the H-tree, since the gated trees have the
+# gates in their way.
 set steps [expr {int(ceil(($centre_y - $root_y) / $clock_trunk_step))}]
 for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
   set y [expr {$root_y + $step * ($centre_y - $root_y) / $steps}]
   set loads [list $trunk_input]
   if {$step == $steps - 1} {
-    lappend loads $gate_tap
+    lappend loads {*}$gate_tap
   }
   set trunk_input [buffer_loads $clock_trunk_cell clk_trunk_$step $pad_x $y $loads]
 }
@@ -363,7 +369,10 @@ puts "clk_sys: trunk of $steps buffers, [llength $core_taps] taps, [llength $gat
 # synchronisers' falling-edge flops; an inverted net gets a tree only when
 # it is named. No tree gets a balance against the others; that is done
 # below, by measured delay.
-set leaf_nets $tap_nets
+set leaf_nets {}
+foreach tap $tap_nets {
+  bisection_tree $tap [string map {_out {}} [$tap getName]]_leaf [lindex $clock_leaf_cells 0]
+}
 set mac_nets {}
 foreach name {u_clocks.u_txmux.u_or u_clocks.u_rxmux.u_or} {
   lappend mac_nets [[[$block findInst $name] findITerm X] getNet]
@@ -524,31 +533,38 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
   -distance_between_buffers $clock_buffer_distance {*}$cts_args
 set_propagated_clock [all_clocks]
 
-# MEMORY CLOCKS ON THEIR SLICES' LEAVES
+# MEMORY CLOCKS BESIDE THEIR SLICES' LEAVES
 # The tree builder hangs a memory's clock pin near the top of its tap's
-# tree, 0.8 ns ahead of the flops. Each pin moves to the leaf of its own
-# slice flops that has the most room under the fanout limit, so that the
-# memory and the flops that feed and take its data share one leaf.
+# tree, 0.8 ns ahead of the flops. Each pin gets a leaf buffer of its own
+# beside the pin, a sibling of the leaf of its own slice flops nearest to
+# it: the same cell under the same parent, so that the memory and the
+# flops that feed and take its data see the same depth.
 set moved_memories 0
 foreach iterm $sram_loads {
   set sram [$iterm getInst]
-  set best ""
-  set best_loads $clock_cluster_size
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set candidates {}
   foreach flop [dict get $sram_slices [$sram getName]] {
-    set leaf [[$flop findITerm CLK] getNet]
-    set loads [llength [loads_of $leaf]]
-    if {$loads < $best_loads} {
-      set best $leaf
-      set best_loads $loads
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      continue
     }
+    lassign [centre_of [$driver getInst]] x y
+    lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [$driver getInst]]
   }
-  if {$best ne "" && $best ne [$iterm getNet]} {
-    $iterm disconnect
-    $iterm connect $best
-    incr moved_memories
+  foreach candidate [lsort -real -index 0 -unique $candidates] {
+    set leaf [lindex $candidate 1]
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [loads_of $parent]] >= $clock_cluster_size} {
+      continue
+    }
+    [buffer_loads [[$leaf getMaster] getName] clk_memory_[incr moved_memories] $pin_x $pin_y [list $iterm]] connect $parent
+    break
   }
 }
-puts "memory clocks on a slice leaf: $moved_memories of [llength $sram_loads]"
+puts "memory clocks beside a slice leaf: $moved_memories of [llength $sram_loads]"
 detailed_placement
 estimate_parasitics -placement
 

@@ -103,7 +103,7 @@ set chain 0
 while {$chain < 16} {
   set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1] 0]
   set slack [sta::time_sta_ui [$path slack]]
-  if {$slack >= $hold_margin} {
+  if {$slack >= $scan_enable_hold_margin} {
     break
   }
   set delayed [list [enable_buffer $hold_buffer_cell scan_en_delay_$chain $pad_x $branch_y $delayed]]
@@ -114,13 +114,95 @@ while {$chain < 16} {
 puts [format "scan enable: %d falling-edge ends on a branch of their own, %d delay cells, hold slack %.3f ns" \
   [llength $falling_ends] $chain $slack]
 
+# RESET TREES
+# The resets reach 16,000 reset pins, and placement's repairs left them
+# chains of buffers across the die, 7 ns deep, which miss recovery. Each
+# reset net with over a thousand pins is taken down to its root, the last
+# gate ahead of its buffers, and built again as a bisection tree; ends
+# behind an odd number of inverters hang from an inverter at the root.
+source flow/clock_common.tcl
+clock_setup
+proc buffering_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+set roots [dict create]
+foreach inst [$block getInsts] {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL" || [$reset_pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$reset_pin getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![buffering_cell [$driver getInst]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict incr roots [$net getName]
+}
+set rebuilt 0
+dict for {root_name pins} $roots {
+  if {$pins < 1000} {
+    continue
+  }
+  set root [$block findNet $root_name]
+  set cells {}
+  set ends [dict create 0 {} 1 {}]
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[buffering_cell $inst] && ![$inst isDoNotTouch]} {
+        lappend cells $inst
+        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend pending [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ $flip}]]
+      } else {
+        dict lappend ends $inverted $iterm
+      }
+    }
+  }
+  foreach inst $cells {
+    set output [[$inst getFirstOutput] getNet]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne $root} {
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign [centre_of [[driver_of $root] getInst]] x y
+  foreach {inverted name} {0 even 1 odd} {
+    set loads [dict get $ends $inverted]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {$inverted} {
+      set inverter [clock_cell $reset_inverter reset_${rebuilt}_invert $x $y]
+      set net [odb::dbNet_create $block reset_${rebuilt}_inverted]
+      [$inverter findITerm A] connect $root
+      [$inverter findITerm Y] connect $net
+    } else {
+      set net $root
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    bisection_tree $net reset_${rebuilt}_$name $reset_buffer SIGNAL
+  }
+  puts "reset tree $root_name: [llength $cells] chain cells taken out, [llength [dict get $ends 0]] and [llength [dict get $ends 1]] ends"
+  incr rebuilt
+}
+
 # REPAIR
-# Every mode at both corners: the port budgets count from the pins
-# through the trees, and scan_shift times the scan pins and the shift
-# paths between trees.
+# Slew, load and setup in every mode at both corners: the port budgets
+# count from the pins through the trees. Hold waits for the routed wires.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold $hold_margin
 detailed_placement
 global_connect
 

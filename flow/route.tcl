@@ -21,10 +21,9 @@ if {$step eq "global"} {
   report_worst_slack -min -digits 3 >> $report_dir/6_groute_slack.rpt
   report_tns -digits 3 >> $report_dir/6_groute_slack.rpt
 
-  # Setup and hold on the routes, then the touched nets again
+  # Setup on the routes, then the touched nets again
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_hold $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repaired.rpt
   global_connect

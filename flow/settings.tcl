@@ -112,6 +112,7 @@ set clock_branch_cell sg13g2_buf_8
 set clock_leaf_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_size 8          ;# the library's fanout limit
 set clock_buffer_distance 400.0   ;# longest wire between two buffers of a leaf tree, um
+set clock_leaf_span 200.0         ;# widest group of sinks on one leaf buffer, x plus y, um
 set clock_mux_inset {230.0 40.0}  ;# clock cells from the core's south-west and south-east corners, um
 set clock_balance_tolerance 0.04  ;# ns
 # Delay cells that even out the trees. Behind the MAC clock muxes only
@@ -121,20 +122,24 @@ set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set clock_even_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 # REPAIR AFTER THE TREE
-# Hold into the memories' inputs grows with their clock slew, and the
-# extracted wires add to it: their clock pins get 0.1 ns of hold
+# Setup is repaired at each stage, hold once, in the ECO on the routed
+# wires, since each earlier view of the wires moved the skews and left
+# cells that a later one did not need. Hold into the memories' inputs
+# grows with their clock slew: their clock pins get 0.1 ns of hold
 # uncertainty over the specification's 0.05. Every other end, the 23,000
 # scan shift paths among them, keeps a small margin, which holds the hold
-# buffers under 2% of the cell area.
+# cells near 2% of the cell area.
 set memory_hold_uncertainty 0.15
-set hold_margin 0.02
 set setup_margin 0.0
 set hold_buffer_cell sg13g2_dlygate4sd3_1
+set scan_enable_hold_margin 0.1   ;# the enable's chain is set before any wire is routed
+set reset_buffer sg13g2_buf_8
+set reset_inverter sg13g2_inv_8
+set eco_setup_margin 0.2
+set eco_hold_margin 0.04
 # Hold repair works with the longer delay cells alone: at the fast corner
 # dlygate4sd3_1 gives about twice the delay of buf_1 for each um2.
-set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
-set eco_setup_margin 0.2
-set eco_hold_margin 0.02
+set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
 
 # ROUTING
 set min_routing_layer Metal2
