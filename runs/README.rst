@@ -15,6 +15,9 @@ DRC waits for the router. Overflow is that of a trial global route, in
 gcell edges over their full capacity. ``place_first`` and
 ``place_channels`` are described in their own records, ``synth_24``,
 ``place_sdc`` and ``place_sdc_2`` in ``place_constraints.rst``.
+``ci_route`` is the flow from a clean checkout, in ``ci_route.rst``, with
+the global router's congestion markers in the overflow column and the area
+of all cells, fill included.
 ``signoff_first`` is the first whole sign-off, in ``signoff_first.rst``; its
 area is the standard-cell area, its layout the one that the tree and routing
 stages of 33b4dbd made before they were committed. ``scan_stitch`` is the
@@ -36,4 +39,5 @@ place_sdc           515daa5   placement    -4.07     -44.54    -0.70  n/a       
 place_sdc_2         8f16d6d   placement    -4.52     -615.72   -0.71  n/a       n/a   4,271,425
 signoff_first       33b4dbd   sign-off     -0.249    -2.158    -0.04  0         0     2,628,000
 scan_stitch         e9b0b39   placement    -5.49     -50988.0  -0.71  0         n/a   4,707,960
+ci_route            9bda2f4   ECO          -0.169    -0.587    0.065  1444      0     3,811,697
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
