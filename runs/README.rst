@@ -18,6 +18,7 @@ gcell edges over their full capacity. ``place_first`` and
 ``ci_route`` is the flow from a clean checkout, in ``ci_route.rst``, with
 the global router's congestion markers in the overflow column and the area
 of all cells, fill included.
+``signoff_second`` is in ``signoff_second.rst``.
 ``signoff_first`` is the first whole sign-off, in ``signoff_first.rst``; its
 area is the standard-cell area, its layout the one that the tree and routing
 stages of 33b4dbd made before they were committed. ``scan_stitch`` is the
@@ -40,4 +41,6 @@ place_sdc_2         8f16d6d   placement    -4.52     -615.72   -0.71  n/a       
 signoff_first       33b4dbd   sign-off     -0.249    -2.158    -0.04  0         0     2,628,000
 scan_stitch         e9b0b39   placement    -5.49     -50988.0  -0.71  0         n/a   4,707,960
 ci_route            9bda2f4   ECO          -0.169    -0.587    0.065  1444      0     3,811,697
+signoff_second      9bda2f4   sign-off     -0.253    -2.162    -0.06  0         0     2,432,500
+ci_route_2          b467f72   ECO          -0.115    -0.537    0.083  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

@@ -27,3 +27,8 @@ figures are not sign-off's. The setup miss is listed in ``signoff/pending``
 as ``flow_setup_slack``, the only reason the landing checks failed on this
 run; equivalence failed at once on the bond pads of the routed netlist, which
 the job now drops.
+
+A second run from a clean clone of b467f72, with the clock trees of c3c9673,
+took 501 s for the flow and gave -0.115 ns of setup (TNS -0.537 ns), +0.083 ns
+of hold and no router DRC marker; the landing checks passed with the setup
+miss listed.
