@@ -40,3 +40,7 @@ check-scan-shift: $(CHECKS_DIR)/stitched.v tests/scan_shift_tb.sv
 eqcheck: $(EQ_NETLIST)
 	@tools/eqcheck/run.sh $(EQ_NETLIST) $(CHECKS_DIR)/eqcheck $(CHECKS_DIR)/eqcheck.txt $(EQ_BUDGET_S) \
 	  $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# The name that the landing checks use
+.PHONY: equivalence
+equivalence: eqcheck
