@@ -71,8 +71,8 @@ router_results() {
 
 # The routed netlist against the RTL; an unproved result lands only if listed
 equivalence() {
-  make eqcheck EQ_NETLIST=build/flow/meerkat_toe.v EQ_BUDGET_S=900 && return 0
-  pending eqcheck && { echo "equivalence miss listed in signoff/pending"; return 0; }
+  make equivalence EQ_NETLIST=build/flow/meerkat_toe.v EQ_BUDGET_S=900 && return 0
+  pending equivalence && { echo "equivalence miss listed in signoff/pending"; return 0; }
   return 1
 }
 
