@@ -173,7 +173,8 @@ proc is_register {inst} {
 
 # FAMILIES OF TREES
 # Trees that must land together, each member by its head net: the core
-# taps and the gated trees; the MAC
+# taps and the taps of the gated trees, whose sinks spread over the whole
+# core; the MAC
 # trees' leaf groups and the falling-edge leaves of the mux
 # synchronisers; the SPI leaf groups. A lockup latch has a leaf of its own
 # and joins the family above it.
@@ -190,7 +191,7 @@ proc clock_families {} {
       continue
     }
     set net [[$output getNet] getName]
-    if {[regexp {^clk_tap_\d+_\d+$} $name] || [string match sg13g2_slgcp_* $master]} {
+    if {[regexp {^clk_(g\d+_)?tap_\d+_\d+$} $name]} {
       lappend core $net
     } elseif {[regexp {^clk_mac_(tx|rx)_(near|group_\d+)$} $name]} {
       lappend mac $net
@@ -462,6 +463,8 @@ proc balance {family net_names cells allow_removal update {rounds 8}} {
       set member_cells $cells
       if {[string match clk_lockup_* $member]} {
         set member_cells $::clock_delay_cells
+      } elseif {[regexp {^clk_g\d+_tap_} $member]} {
+        set member_cells $::clock_even_cells
       }
       foreach cell $member_cells {
         set delay [expr {$scale * [dict get $::delay_guess $cell]}]

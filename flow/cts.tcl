@@ -365,10 +365,12 @@ $trunk_input connect $pad_net
 puts "clk_sys: trunk of $steps buffers, [llength $core_taps] taps, [llength $gated_nets] gated trees"
 
 # LEAF TREES
-# The tree builder takes each core tap and the clocks of the mux
-# synchronisers' falling-edge flops; an inverted net gets a tree only when
-# it is named. No tree gets a balance against the others; that is done
-# below, by measured delay.
+# Bisection trees under every core tap, as under the gated ones; the
+# tree builder's own trees ran five to ten buffers deep here, in chains
+# of one or two loads. It takes only the clocks of the mux synchronisers'
+# falling-edge flops, a few sinks each, which get a tree only when named.
+# No tree gets a balance against the others; that is done below, by
+# measured delay.
 set leaf_nets {}
 foreach tap $tap_nets {
   bisection_tree $tap [string map {_out {}} [$tap getName]]_leaf [lindex $clock_leaf_cells 0]
@@ -499,8 +501,7 @@ foreach net $spi_nets {
   lappend spi_leaves {*}[trunk_to_sinks $net clk_spi_[incr index]]
 }
 
-# The MAC and SPI leaf groups get bisection trees, whose depth is the same
-# for every sink, and the tree builder takes the synchronisers' leaves.
+# The MAC and SPI leaf groups get bisection trees too.
 foreach net [concat $mac_leaves $spi_leaves] {
   bisection_tree $net [string map {_out {}} [$net getName]]_leaf [lindex $clock_leaf_cells 0]
 }

@@ -22,6 +22,21 @@ proc snapshot {} {
   }
 }
 
+# The router may stop while the count of markers still falls; a further
+# call goes on from its wires.
+proc route_until_clean {} {
+  for {set call 0} {$call < 4} {incr call} {
+    detailed_route -output_drc $::report_dir/9_eco_drc.rpt -or_seed $::route_seed -verbose 1
+    set channel [open $::report_dir/9_eco_drc.rpt]
+    set markers [regexp -all -line {violation type} [read $channel]]
+    close $channel
+    if {$markers == 0} {
+      return
+    }
+    puts "router markers left: $markers, routing again"
+  }
+}
+
 proc reroute_edits {{last 0}} {
   set touched [dict create]
   if {[dict size $::clock_touched] > 0 || $last} {
@@ -56,7 +71,7 @@ proc reroute_edits {{last 0}} {
       filler_placement $::fill_cells
       global_connect
     }
-    detailed_route -output_drc $::report_dir/9_eco_drc.rpt -or_seed $::route_seed -verbose 1
+    route_until_clean
     incr ::rerouted [dict size $touched]
     if {!$last} {
       global_route -start_incremental

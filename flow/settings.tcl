@@ -126,9 +126,9 @@ set clock_even_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 # wires, since each earlier view of the wires moved the skews and left
 # cells that a later one did not need. Hold into the memories' inputs
 # grows with their clock slew: their clock pins get 0.1 ns of hold
-# uncertainty over the specification's 0.05. Every other end, the 23,000
-# scan shift paths among them, keeps a small margin, which holds the hold
-# cells near 2% of the cell area.
+# uncertainty over the specification's 0.05. Every other end keeps
+# 0.05 ns, what the sign-off corners' extraction took from the flow's
+# own: with 0.04 ns two shift paths missed by 3 ps at the fast corner.
 set memory_hold_uncertainty 0.15
 set setup_margin 0.0
 set hold_buffer_cell sg13g2_dlygate4sd3_1
@@ -136,10 +136,11 @@ set scan_enable_hold_margin 0.1   ;# the enable's chain is set before any wire i
 set reset_buffer sg13g2_buf_8
 set reset_inverter sg13g2_inv_8
 set eco_setup_margin 0.2
-set eco_hold_margin 0.04
-# Hold repair works with the longer delay cells alone: at the fast corner
-# dlygate4sd3_1 gives about twice the delay of buf_1 for each um2.
-set hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
+set eco_hold_margin 0.05
+# Hold repair takes buf_1 for the small misses and the longer delay cells
+# for the rest: at the fast corner dlygate4sd3_1 gives about twice the
+# delay of buf_1 for each um2, and the larger buffers far less.
+set hold_dont_use {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
 
 # ROUTING
 set min_routing_layer Metal2
