@@ -24,6 +24,16 @@ area is the standard-cell area, its layout the one that the tree and routing
 stages of 33b4dbd made before they were committed. ``scan_stitch`` is the
 placement with the corrected scan stitch, in ``scan_stitch_fix.rst``.
 
+The routed runs from ``route_first`` on are described in
+``route_first.rst``, ``clock_trees.rst`` and ``route_trees.rst``. Their
+figures are sign-off's (``--only slack,clocks,parasitics,electrical``) over
+every mode and corner, with the standard-cell area that the hold-cell
+script counts; their overflow counts gcell edges over their full capacity.
+``route_first`` and ``route_balanced`` ran on stage scripts not yet
+committed, the first before 33b4dbd and the second between 019b6e8 and
+328a2d4. The second pass of ``route_first`` is the layout of
+``signoff_first``.
+
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
@@ -43,4 +53,9 @@ scan_stitch         e9b0b39   placement    -5.49     -50988.0  -0.71  0         
 ci_route            9bda2f4   ECO          -0.169    -0.587    0.065  1444      0     3,811,697
 signoff_second      9bda2f4   sign-off     -0.253    -2.162    -0.06  0         0     2,432,500
 ci_route_2          b467f72   ECO          -0.115    -0.537    0.083  n/a       0     n/a
+route_first         96d6c26   sign-off     -0.986    -12.42    -1.95  0         0     not read
+route_balanced      019b6e8   sign-off     -0.044    -0.044    0.04   0         0     2,487,062
+route_hold          328a2d4   sign-off     -0.686    -13.19    -0.01  0         0     2,425,887
+route_trees         c3c9673   sign-off     -0.414    -2.457    -0.00  0         0     2,494,209
+route_taps          5952ce7   sign-off     -0.487    -1.235    -0.04  0         0     2,488,462
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
