@@ -58,4 +58,5 @@ route_balanced      019b6e8   sign-off     -0.044    -0.044    0.04   0         
 route_hold          328a2d4   sign-off     -0.686    -13.19    -0.01  0         0     2,425,887
 route_trees         c3c9673   sign-off     -0.414    -2.457    -0.00  0         0     2,494,209
 route_taps          5952ce7   sign-off     -0.487    -1.235    -0.04  0         0     2,488,462
+ci_route_3          5952ce7   ECO          -0.167    -1.684    0.080  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

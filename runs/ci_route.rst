@@ -32,3 +32,8 @@ A second run from a clean clone of b467f72, with the clock trees of c3c9673,
 took 501 s for the flow and gave -0.115 ns of setup (TNS -0.537 ns), +0.083 ns
 of hold and no router DRC marker; the landing checks passed with the setup
 miss listed.
+
+A third run from a clean clone of 5952ce7, with the tap-by-tap tree balance
+and the repeated ECO routes, took 740 s for the flow and gave -0.167 ns of
+setup (TNS -1.684 ns), +0.080 ns of hold and no router DRC marker; the landing
+checks passed in 23 minutes, equivalence proved in 40 s.
