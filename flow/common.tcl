@@ -53,10 +53,11 @@ proc repair_hold {margin} {
   unset_dont_use $::hold_dont_use
 }
 
-# Extraction for the timer. The bond pads carry their pin on every metal,
-# which the extraction would count as wire of the port nets (1.6 pF
-# each); sign-off's extraction leaves them out, so they are taken off
-# their nets meanwhile.
+# Extraction for the timer, in every mode read; the router's own options
+# come in EXTRACT_ARGS. The bond pads carry their
+# pin on every metal, which the extraction would count as wire of the
+# port nets (1.6 pF each); sign-off's extraction leaves them out, so they
+# are taken off their nets meanwhile.
 proc extract_for_timing {spef_file} {
   set block [ord::get_db_block]
   set bond_pins {}
@@ -71,13 +72,36 @@ proc extract_for_timing {spef_file} {
       }
     }
   }
-  extract_parasitics -ext_model_file $::extraction_rules
+  set extract_args {}
+  if {[info exists ::env(EXTRACT_ARGS)]} {
+    set extract_args $::env(EXTRACT_ARGS)
+  }
+  extract_parasitics -ext_model_file $::extraction_rules {*}$extract_args
   write_spef $spef_file
   foreach entry $bond_pins {
     lassign $entry iterm net
     $iterm connect $net
   }
-  read_spef $spef_file
+
+  # Sign-off's slow and fast extraction scale the nominal capacitance by
+  # 1.12 and 0.88 (its files' C_UNIT); each scene reads a copy that does
+  # the same, so that the flow's slack is sign-off's.
+  set channel [open $spef_file]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} [list slow $::slow_cap_scale fast $::fast_cap_scale] {
+    set copy [file rootname $spef_file]_$corner.spef
+    set start [string first "*C_UNIT 1 PF" $text]
+    if {$start < 0} {
+      error "no C_UNIT line in $spef_file"
+    }
+    set channel [open $copy w]
+    puts -nonewline $channel [string replace $text $start [expr {$start + 11}] "*C_UNIT $scale PF"]
+    close $channel
+    foreach mode $::repair_modes {
+      read_spef -corner ${mode}_$corner $copy
+    }
+  }
 }
 
 # Every object query of the constraints must match something, so an

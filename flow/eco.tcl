@@ -115,14 +115,19 @@ set_dont_touch [get_cells [lmap name [lsort -unique $tree_cells] {
 
 # REPAIR
 # Setup and hold by sizing and buffering where the routed wires miss. The
-# margins stand for the sign-off corners' extraction, whose RC lies above
-# and below the kit rules' nominal.
+# extraction takes sign-off's corner scaling, and the margins stand for
+# what it still reads apart from sign-off's own: up to 0.1 ns on a few
+# clock nets at the fast corner.
 reroute_edits
 set report [open $report_dir/9_eco.rpt w]
 puts $report [format "routed, trees balanced: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# A delay cell right ahead of a memory input can pass an edge slower than
+# the memory's slew limit; repair_design strengthens the driver there.
+repair_design
 reroute_edits 1
 puts $report "rerouted $rerouted nets"
 puts $report [format "after: setup %.3f ns, hold %.3f ns" \

@@ -127,16 +127,17 @@ set clock_even_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 # cells that a later one did not need. Hold into the memories' inputs
 # grows with their clock slew: their clock pins get 0.1 ns of hold
 # uncertainty over the specification's 0.05. Every other end keeps
-# 0.05 ns, what the sign-off corners' extraction took from the flow's
-# own: with 0.04 ns two shift paths missed by 3 ps at the fast corner.
+# 0.1 ns, what sign-off's extraction reads apart from the flow's on a few
+# gated clock nets at the fast corner: with 0.05 ns nine shift paths
+# between gated trees missed by up to 67 ps there.
 set memory_hold_uncertainty 0.15
 set setup_margin 0.0
 set hold_buffer_cell sg13g2_dlygate4sd3_1
 set scan_enable_hold_margin 0.1   ;# the enable's chain is set before any wire is routed
 set reset_buffer sg13g2_buf_8
 set reset_inverter sg13g2_inv_8
-set eco_setup_margin 0.2
-set eco_hold_margin 0.05
+set eco_setup_margin 0.05
+set eco_hold_margin 0.1
 # Hold repair takes buf_1 for the small misses and the longer delay cells
 # for the rest: at the fast corner dlygate4sd3_1 gives about twice the
 # delay of buf_1 for each um2, and the larger buffers far less.
@@ -148,6 +149,8 @@ set max_routing_layer TopMetal2
 set grid_layers {Metal1 Metal5 TopMetal1 TopMetal2}
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set extraction_rules $platform_dir/rcx_patterns.rules
+set slow_cap_scale 1.12           ;# sign-off's extraction corners, on the nominal rules
+set fast_cap_scale 0.88
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10             ;# percent below the technology's ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap cells, which break M1.b
