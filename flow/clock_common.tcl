@@ -127,7 +127,7 @@ proc bisection_tree {net prefix cell {type CLOCK}} {
   set loads [loads_of $net]
   set level 0
   set spans [expr {$type eq "CLOCK"}]
-  while {[llength $loads] > $::clock_cluster_size || ($spans && $level == 0 && [too_big $loads 1])} {
+  while {[llength $loads] > $::clock_cluster_size || ($spans && $level == 0 && ([too_big $loads 1] || [far_from_driver $net $loads]))} {
     set leaves [expr {$spans && $level == 0}]
     set groups [list $loads]
     while {[lsearch -exact [lmap group $groups {too_big $group $leaves}] 1] >= 0} {
@@ -165,6 +165,26 @@ proc bisection_tree {net prefix cell {type CLOCK}} {
     }
   }
   return $level
+}
+
+# A few sinks that lie together but far from the buffer that drives them
+# (a gated tap whose flops sit away from its place in the H-tree) get a
+# leaf of their own beside them, rather than a long wire that slows
+# their edge (210 ps at the typical corner on route_scaled).
+proc far_from_driver {net loads} {
+  set driver [driver_of $net]
+  if {$driver eq "" || $driver eq "NULL" || [llength $loads] == 0} {
+    return 0
+  }
+  lassign [centre_of [$driver getInst]] driver_x driver_y
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [centre_of [$iterm getInst]] load_x load_y
+    set x [expr {$x + $load_x / [llength $loads]}]
+    set y [expr {$y + $load_y / [llength $loads]}]
+  }
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y) > $::clock_leaf_span}]
 }
 
 proc is_register {inst} {

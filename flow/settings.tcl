@@ -127,9 +127,9 @@ set clock_even_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 # cells that a later one did not need. Hold into the memories' inputs
 # grows with their clock slew: their clock pins get 0.1 ns of hold
 # uncertainty over the specification's 0.05. Every other end keeps
-# 0.1 ns, what sign-off's extraction reads apart from the flow's on a few
-# gated clock nets at the fast corner: with 0.05 ns nine shift paths
-# between gated trees missed by up to 67 ps there.
+# 0.05 ns: 0.1 ns closed the few shift paths between gated trees that
+# sign-off reads up to 67 ps apart from the flow, but took the hold cells
+# from 2.49% to 4.32% of the cell area (runs/route_trees.rst).
 set memory_hold_uncertainty 0.15
 set setup_margin 0.0
 set hold_buffer_cell sg13g2_dlygate4sd3_1
@@ -137,7 +137,7 @@ set scan_enable_hold_margin 0.1   ;# the enable's chain is set before any wire i
 set reset_buffer sg13g2_buf_8
 set reset_inverter sg13g2_inv_8
 set eco_setup_margin 0.05
-set eco_hold_margin 0.1
+set eco_hold_margin 0.05
 # Hold repair takes buf_1 for the small misses and the longer delay cells
 # for the rest: at the fast corner dlygate4sd3_1 gives about twice the
 # delay of buf_1 for each um2, and the larger buffers far less.
