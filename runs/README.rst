@@ -59,4 +59,6 @@ route_hold          328a2d4   sign-off     -0.686    -13.19    -0.01  0         
 route_trees         c3c9673   sign-off     -0.414    -2.457    -0.00  0         0     2,494,209
 route_taps          5952ce7   sign-off     -0.487    -1.235    -0.04  0         0     2,488,462
 ci_route_3          5952ce7   ECO          -0.167    -1.684    0.080  n/a       0     n/a
+route_scaled        a5d6d0c   sign-off     -0.136    -0.436    -0.03  0         0     2,547,389
+route_leaves        5d8ce29   sign-off     -0.711    -0.857    -0.00  0         0     2,493,799
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

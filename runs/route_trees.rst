@@ -1,7 +1,7 @@
 Routed trees, hold cells and resets
 ===================================
 
-Five routed layouts followed ``route_first.rst``, all from the same
+Eight routed layouts followed ``route_first.rst``, all from the same
 placement of 96d6c26, each judged by sign-off (``--only
 slack,clocks,parasitics,electrical``, and ``routing``, ``antenna`` and
 ``placement`` on the last) and by the project's clock and hold-cell
@@ -15,6 +15,9 @@ route_hold      328a2d4   -0.686   -0.006    3 fail   not read    not read      
 route_trees     c3c9673   -0.414   -0.003    pass     0.94        0.03 to 0.34    3.07%
 route_margin    (b)       not run  not run   not run  not read    not read        2.59%
 route_taps      5952ce7   -0.487   -0.044    pass     0.69        0.03 to 0.28    2.45%
+route_scaled    a5d6d0c   -0.136   -0.034    3 fail   0.74        0.03 to 0.26    4.60%
+route_hold01    (c)       -0.691   +0.019    pass     0.54        0.04 to 0.25    4.32%
+route_leaves    5d8ce29   -0.711   -0.004    pass     0.54        0.04 to 0.25    2.49%
 ==============  ========  =======  ========  =======  ==========  ==============  ============
 
 Setup and hold are sign-off's worst slack in ns over all modes and corners,
@@ -22,7 +25,8 @@ Setup and hold are sign-off's worst slack in ns over all modes and corners,
 corner (limits 0.6 ns and 0.5 ns), the hold cells its share of the cell
 area (limit 2%). (a) is the tree of 019b6e8 with the ECO of 328a2d4 but
 hold repaired at every stage; (b) is ``route_trees`` with only its ECO run
-again at a hold margin of 0.01 ns.
+again at a hold margin of 0.01 ns; (c) is ``route_leaves`` with the
+ECO's hold margin at 0.1 ns, as committed in a5d6d0c.
 
 Each change, cause and fix
 --------------------------
@@ -68,6 +72,39 @@ typical        0.628           0.535           0.6
 fast           0.451           0.433           0.6
 =============  ==============  ==============  ==============
 
+``route_scaled`` read the capacitance in the ECO with sign-off's corner
+scaling (1.12 at slow, 0.88 at fast) and repaired slew after hold, which
+took the memory input slew misses away; electrical now fails only on the
+spi_io pads (R10). Its core skew grew to 0.74 ns, and five clock pins of
+``g_socket[10]`` saw a 210 ps edge at typical: five flops of gate 46 lay
+together 260 um from their tap, which drove them straight, their span
+being under the leaf limit. The latest core sinks were such flops.
+``route_leaves`` gives a group of sinks a leaf of its own when its middle
+lies farther from its driver than the leaf span (200 um):
+
+=============  ==============  ==============  ==============
+corner         route_scaled    route_leaves    limit
+=============  ==============  ==============  ==============
+slow           0.738           0.539           0.6
+typical        not read        0.395           0.6
+fast           0.449           0.324           0.6
+=============  ==============  ==============  ==============
+
+with a latest sink at 3.32 ns (limit 3.5), and every clock item of
+sign-off passed. ``route_scaled`` and ``route_hold01`` kept 0.1 ns of hold
+margin in the ECO; it closed hold (+0.019 ns) but took 9,158 hold cells,
+4.32% of the cell area, against 5,895 (2.49%) at 0.05 ns, where one shift
+path between gated trees misses by 4 ps. The committed margin is 0.05 ns.
+
+Two ECO changes were tried on the layout of ``route_leaves``' tree and
+not kept, read on the flow's own extraction: a second repair on the
+routed wires before the last route (-0.406 ns against -0.383 ns with one)
+and the critical nets routed first (``-first_nets``, -1.655 ns). The
+setup misses are long detours: a 2-pin net of the parser's compare whose
+pins lie 230 um apart runs 600 to 1,140 um round the socket buffer's
+memories, already after the main route (``8_route``), and each route of
+the ECO's edits moves some other net of the same cone onto such a way.
+
 Hold cells
 ----------
 
@@ -85,22 +122,27 @@ to the ECO, from 5.15% to 2.45%, still over 2%.
 What stays open
 ---------------
 
-* Core skew at the slow corner, 0.687 ns against 0.6. The balance reads
-  the flow's own extraction at nominal RC; sign-off's slow corner has
-  maximum RC, which delays the gated trees' long H-tree wires more than
-  the core taps'. Balancing on parasitics scaled to the sign-off corners
-  is the next step.
-* Hold cells, 2.45% against 2%. Chains ordered by clock arrival, so that
+On ``route_leaves`` (5d8ce29):
+
+* Setup, -0.711 ns at slow on four ends of the parser's socket compare
+  (``u_tx_builder.socket`` and ``u_descriptor.record_socket`` to
+  ``u_socket_array.current``), the known risk of the requirements; the
+  misses move between -0.14 and -0.71 ns from run to run with the detours
+  above, which a placement of that cone away from the memories' channel
+  would take away.
+* Setup, -0.042 ns in ``scan_shift`` at fast from ``scan_in[0]`` into
+  ``u_rxmux.u_sync_sel_mii.sync_q1``, a falling-edge flop first on chain 0:
+  the port's budget (input delay of half the period) leaves the path only
+  the capture clock's latency, 1.17 ns, less uncertainty and setup time.
+  A chain that starts on a rising-edge flop, or a smaller input delay,
+  closes it.
+* Hold, -0.004 ns on one shift path between gated trees at fast.
+* Hold cells, 2.49% against 2%. Chains ordered by clock arrival, so that
   each shift path runs from a later leaf to an earlier one, would take
   most of the 2,900 shift-path cells away; that is a change of the scan
   stitch.
-* Setup, -0.487 ns at slow on nine ends of the parser's 4-tuple compare
-  (``src_ip`` to ``u_match.exact_vec``), the known risk of the
-  requirements; the flow's extraction read -0.036 ns there, so the ECO's
-  0.2 ns margin fell short by 0.25 ns.
-* Hold, -0.044 ns on four shift paths between gated trees at fast, where
-  the flow's extraction read +0.074 ns.
 
 Router markers, antenna violations and opens or shorts were none in every
 run; sign-off's ``routing``, ``antenna`` and ``placement`` checks passed
-on ``route_taps``.
+on ``route_taps``, ``route_scaled``, ``route_hold01`` and
+``route_leaves``.
