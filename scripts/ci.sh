@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks: the specification lock, design, bench and mutants, the flow
-# at full size through detailed routing, the router's DRC and slack, early
-# sign-off on the placed layout, and equivalence of the routed netlist.
+# Landing checks: the specification lock, design, bench, mutants and
+# coverage, the flow at full size through detailed routing, the router's DRC
+# and slack, early sign-off on the placed layout, and equivalence of the
+# routed netlist.
 set -uo pipefail
 
 passed=0
@@ -31,7 +32,7 @@ verdict() {
 }
 
 function_checks() {
-  signoff run signoff/meerkat_toe.toml --only lock,design,bench,mutants -j "$THREADS" \
+  signoff run signoff/meerkat_toe.toml --only lock,design,bench,mutants,coverage -j "$THREADS" \
     --out build/signoff/ci_function > build/ci_function.log 2>&1
   local rc=$?
   cat build/ci_function.log
