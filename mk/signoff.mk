@@ -9,18 +9,19 @@ SIGNOFF_LOG    := $(BUILD)/signoff/meerkat_toe.log
 SIGNOFF_FAILED := $(BUILD)/signoff/own_checks.failed
 
 # Cores pinned, so that the run's time and memory repeat
-SIGNOFF_CORES  := 12
+SIGNOFF_CORES  ?= 12
 
 .PHONY: signoff signoff-layout
 
 signoff-layout: synth place eco final gds
 
-# The run empties its own folder first, so its log stands beside it. The
+# The run empties its own folder first, so its log stands beside it, and
+# adds its figures to runs/signoff.csv. The
 # own checks run whatever the verdict, and the summary decides.
 signoff: signoff-layout
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@rm -f $(SIGNOFF_LOG) $(SIGNOFF_FAILED) $(CHECKS_DIR)/summary.txt
-	signoff run -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_CONFIG) 2>&1 | tee $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory own-checks || touch $(SIGNOFF_FAILED)
 	@echo "=== sign-off summary"
 	@grep -E "^(FAIL|OPEN|ERROR) " $(SIGNOFF_LOG) || true
