@@ -21,6 +21,12 @@ sdc = ["constraints/rmii.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# DECKS
+# The extra rules are left out, as a release run does above 10,000 cells;
+# with them the decks take over an hour on this die.
+[decks]
+extra_rules = false
+
 # KIT VIEWS WITH THE PADS
 [platform]
 lef = [
