@@ -245,6 +245,27 @@ package tests_pkg;
       socket_state(3, state);
       check(state == ST_LISTEN, $sformatf("RST in SYN_RCVD leaves state %0d", state));
       check(d.segments_in == 1 || d.last_in.flags[1], "RST in SYN_RCVD drew a reply");
+      // A new SYN before the first SYN-ACK's timeout: the new SYN-ACK is
+      // resent a whole timeout of 100 ticks after it goes out.
+      begin
+        packet syn;
+        realtime tick;
+        realtime gap;
+        int first;
+        tick = real'(tick_div) * period_ns * 1ns;
+        first = d.segments_in;
+        syn = craft(d, TCP_SYN, d.iss + 32'h100, 0);
+        syn.mss_option = 1460;
+        wire_send(syn);
+        wait_segment(d, first + 2, 150 * tick);
+        if (d.segments_in >= first + 2) begin
+          gap = d.segment_times[first + 1] - d.segment_times[first];
+          check(d.segment_times[first] - d.segment_times[first - 1] < 90 * tick,
+                "the second SYN came after the first SYN-ACK's timeout");
+          check(gap > 98.5 * tick && gap < 103.0 * tick,
+                $sformatf("SYN-ACK after a RST in SYN_RCVD resent after %0.1f us, not 100 ticks", gap / 1us));
+        end
+      end
       command(3, CMD_ABORT);
 
       // RST IN ESTABLISHED: OUT OF WINDOW IGNORED, IN WINDOW CLOSES
@@ -1055,12 +1076,15 @@ package tests_pkg;
         p = craft(client_c, TCP_ACK | TCP_PSH, client_c.snd_nxt, client_c.rcv_nxt, 20, 70);
         p.bad_l4_checksum = 1'b1;
         phy.send(p.build());
+        phy.send(cut_tcp_header(client_c));
         wait_wire_idle(300us);
         #20us;
         expect_counter(CNT_RX_FCS_ERRORS, "RX_FCS_ERRORS after a bad FCS, RX_ER, 63 and 1519 bytes", fcs_errors + 4, fcs_errors + 4);
         expect_counter(CNT_RX_IP_ERRORS, "RX_IP_ERRORS after a bad header checksum", ip_errors + 1, ip_errors + 1);
-        expect_counter(CNT_RX_TCP_ERRORS, "RX_TCP_ERRORS after a bad TCP checksum", tcp_errors + 1, tcp_errors + 1);
-        expect_counter(CNT_RX_FRAMES, "RX_FRAMES after two frames with a good FCS", frames + 2, frames + 2);
+        // the interface leaves open whether a datagram that ends inside the TCP header counts as a checksum error
+        expect_counter(CNT_RX_TCP_ERRORS, "RX_TCP_ERRORS after a bad TCP checksum and a cut TCP header", tcp_errors + 1,
+                       tcp_errors + 2);
+        expect_counter(CNT_RX_FRAMES, "RX_FRAMES after three frames with a good FCS", frames + 3, frames + 3);
         check(icmp_replies.size() == replies, $sformatf("%0d echo replies to bad frames", icmp_replies.size() - replies));
         expect_rx_wr_ptr(3, 0, "segment with a bad TCP checksum");
         sreg_read(3, S_RCV_NXT, value);
@@ -1074,6 +1098,34 @@ package tests_pkg;
         if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], p);
       end
     endtask
+
+    // An IPv4 datagram to the chip with 24 bytes of options whose TCP header
+    // is cut after its first 2 bytes; in the 60-byte frame the last word the
+    // parser takes holds the first TCP header word, and no later one.
+    function bytes_t cut_tcp_header(input tcp_peer peer);
+      bytes_t frame;
+      logic [15:0] checksum;
+      put48(frame, chip_mac);
+      put48(frame, peer.mac);
+      put16(frame, 16'h0800);
+      frame.push_back(8'h4B);
+      frame.push_back(TOS);
+      put16(frame, 16'd46);
+      put16(frame, 16'h0000);
+      put16(frame, 16'h4000);
+      frame.push_back(TTL);
+      frame.push_back(8'd6);
+      put16(frame, 16'h0000);
+      put32(frame, peer.ip);
+      put32(frame, chip_ip);
+      repeat (24) frame.push_back(8'h01);
+      checksum = ~ones_fold(ones_add(32'h0, frame, 14, 44));
+      frame[24] = checksum[15:8];
+      frame[25] = checksum[7:0];
+      put16(frame, peer.port);
+      while (frame.size() < 60) frame.push_back(8'h00);
+      return frame;
+    endfunction
 
     task automatic wait_acked(input tcp_peer peer, input int count, input realtime limit);
       realtime start;
@@ -1194,6 +1246,32 @@ package tests_pkg;
         check(status == 8'hA5 && same_bytes(got, pattern(next_id, cut % 5, 24)),
               $sformatf("read after one cut at cycle %0d returns stale bytes", cut));
       end
+
+      // READS WHOSE DATA IS LATE
+      // At 200 MHz the 20 dummy cycles end before the first line can arrive,
+      // so the chip answers not ready and repeats 25 to the end. Each such
+      // read starts one byte before a line end and runs over many lines. The
+      // retry at 33 MHz must return the data whole, over more lines than the
+      // prefetch FIFO holds.
+      spi_write(SOCKET_BUFFER + 24'h1800, pattern(94, 0, 256));
+      for (int offset = 7; offset < 32; offset += 8) begin
+        host.lock();
+        host.half_period = 2.5ns;
+        host.hold = 1.0ns;
+        host.read(SOCKET_BUFFER + 24'h1800 + 24'(offset), 64, got, status);
+        host.half_period = 15.152ns;
+        host.hold = 2.5ns;
+        host.unlock();
+        check(status == 8'h25, $sformatf("READ at 200 MHz from offset %0d answered %02h, not 25", offset, status));
+        foreach (got[i]) if (got[i] != 8'h25) begin
+          fail($sformatf("READ at 200 MHz from offset %0d returned %02h at byte %0d, not 25", offset, got[i], i));
+          break;
+        end
+        spi_read(SOCKET_BUFFER + 24'h1800 + 24'(offset), 96, got, status);
+        check(status == 8'hA5 && same_bytes(got, pattern(94, offset, 96)),
+              $sformatf("retry at 33 MHz from offset %0d after a late read: status %02h", offset, status));
+      end
+
       // socket registers of different sockets
       socket_setup(5, 16'd5555, 10, 1, 11, 1, 100);
       socket_setup(6, 16'd6666, 12, 1, 13, 1, 100);
@@ -1644,6 +1722,43 @@ package tests_pkg;
         wait_replies(replies + 1, 40us);
         check(icmp_replies.size() == replies + 1, $sformatf("%0d replies after rst_n in a reply", icmp_replies.size() - replies));
         if (icmp_replies.size() > replies) check_echo_reply(icmp_replies[replies], request);
+      end
+
+      // RST RESPONDER: a MAC receive reset from the end of an unmatched segment, 50 ns steps
+      // A reset that comes once the responder has taken the segment must
+      // leave its RST whole, so every RST that leaves carries that segment's
+      // ACK as its sequence number.
+      begin
+        tcp_peer stranger;
+        int answered;
+        int rsts;
+        stranger = add_peer("stranger", 32'h0A00_0040, 16'd47000, 16'd4747, 10);
+        stranger.silent = 1'b1;
+        answered = 0;
+        for (int step = 0; step < 12; step++) begin
+          int seen;
+          int started;
+          logic [31:0] ack;
+          wait_line_quiet(1us);
+          seen = stranger.segments_in;
+          started = phy.rx_start_times.size();
+          ack = 32'h7100_0000 + 32'(step);
+          wire_send(craft(stranger, TCP_ACK | TCP_PSH, 32'h7000_0000, ack, 6));
+          while (phy.rx_start_times.size() == started) #(10ns);
+          frame_end = frame_end_of(60);
+          reset_at(3'b100, frame_end + 200ns + step * 50ns);
+          #12us;
+          if (stranger.segments_in > seen) begin
+            answered++;
+            check(stranger.segments_in == seen + 1 && stranger.last_in.flags == TCP_RST && stranger.last_in.seq == ack,
+                  $sformatf("RST with a receive reset %0d ns after the segment: %0d segments, the last %s",
+                            200 + 50 * step, stranger.segments_in - seen, stranger.last_in.text()));
+          end
+        end
+        note($sformatf("%0d of 12 unmatched segments answered across the receive resets", answered));
+        check(answered > 0 && answered < 12, $sformatf("%0d of 12 segments answered: the resets missed the decision", answered));
+        counter(CNT_RSTS_SENT, rsts);
+        check(rsts == answered, $sformatf("RSTS_SENT reads %0d after %0d RSTs", rsts, answered));
       end
     endtask
 
