@@ -99,7 +99,7 @@ path between gated trees misses by 4 ps. The committed margin is 0.05 ns.
 Two ECO changes were tried on the layout of ``route_leaves``' tree and
 not kept, read on the flow's own extraction: a second repair on the
 routed wires before the last route (-0.406 ns against -0.383 ns with one)
-and the critical nets routed first (``-first_nets``, -1.655 ns). The
+and the nets of the near-critical paths routed first (-1.655 ns). The
 setup misses are long detours: a 2-pin net of the parser's compare whose
 pins lie 230 um apart runs 600 to 1,140 um round the socket buffer's
 memories, already after the main route (``8_route``), and each route of
