@@ -41,12 +41,21 @@ def replace_macros(layout, gds_files):
 # Layers by number and datatype; fill shapes are datatype 22.
 ACTIV = (1, 0)
 GATPOLY = (5, 0)
-METAL2 = (10, 0)
-METAL2_PIN = (10, 2)
 EDGE_SEAL = (39, 0)
 FILL = 22
-METAL2_SPACE = 0.42                 # fill to metal and to fill
-METAL2_BARS = [(0.5, 3.0), (3.0, 0.5), (0.5, 1.5), (1.5, 0.5)]
+METAL_SPACE = 0.42                  # fill to metal
+FILL_SPACE = 0.6                    # fill to fill
+TRANS_SPACE = 1.0                   # fill to TRANS
+# The kit's filler rules for Metal2 to Metal5: pieces from 1 um to 5 um
+# wide and of at least 4 um2 (its density deck checks only the largest
+# width and the space to metal).
+FILL_MIN_WIDTH = 1.0
+FILL_MAX_WIDTH = 5.0
+FILL_MIN_AREA = 4.0
+METALS = [10, 30, 50, 67]
+NOFILL = 23
+NO_METAL_FILL = (160, 0)
+TRANS = (26, 0)
 
 
 def flat_region(layout, cell, layer):
@@ -63,19 +72,23 @@ def bar_cell(layout, name, layer, width, height):
     return cell
 
 
-# Fill cells on a pitch of their size and the space; each piece of the
-# region gets its own origin, so that narrow gaps take what fits.
+# Fill cells on a pitch of their size and the space; a cell needs only its
+# own box inside the region, and each piece of the region gets its own
+# origin, so that narrow gaps take what fits.
 def fill_with(top, region, cell, width, height, space):
     layout = top.layout()
-    pitch = db.Box(0, 0, int(round((width + space) / layout.dbu)), int(round((height + space) / layout.dbu)))
-    top.fill_region(region, cell.cell_index(), pitch, None)
+    box = db.Box(0, 0, int(round(width / layout.dbu)), int(round(height / layout.dbu)))
+    row_step = db.Vector(int(round((width + space) / layout.dbu)), 0)
+    column_step = db.Vector(0, int(round((height + space) / layout.dbu)))
+    top.fill_region(region, cell.cell_index(), box, row_step, column_step, None)
 
 
 def add_fill(layout, top, keep_cells):
     """Activ and GatPoly in the free area outside every cell (the band
     between pads and core, between the bond pads and around the memories),
     in a checkerboard of 50 um fields so that the two keep 1.1 um apart;
-    then Metal2 in the gaps that the kit's metal fill left."""
+    then Metal2 to Metal5 in the gaps that the kit's metal fill left, which
+    keep windows of 800 um over their minimum."""
     um = 1 / layout.dbu
     inside = flat_region(layout, top, EDGE_SEAL).holes()
     if inside.is_empty():
@@ -100,15 +113,31 @@ def add_fill(layout, top, keep_cells):
     fill_with(top, activ_area, bar_cell(layout, "fill_activ", ACTIV, 5.0, 5.0), 5.0, 5.0, 0.5)
     fill_with(top, gatpoly_area, bar_cell(layout, "fill_gatpoly", GATPOLY, 5.0, 5.0), 5.0, 5.0, 0.9)
 
-    # The kit's Metal2 fill takes wide gaps only, and the upright Metal2
-    # routes leave narrow ones: bars across and along them, longest first,
-    # each pass keeping 0.42 um from all metal and fill so far.
-    for index, (width, height) in enumerate(METAL2_BARS):
-        metal = flat_region(layout, top, METAL2) + flat_region(layout, top, METAL2_PIN) \
-            + flat_region(layout, top, (METAL2[0], FILL))
-        gaps = inside - metal.merged().sized(int(METAL2_SPACE * um))
-        cell = bar_cell(layout, f"fill_metal2_{index}", METAL2, width, height)
-        fill_with(top, gaps, cell, width, height, METAL2_SPACE)
+    # The kit's metal fill takes wide gaps only, and the routes leave
+    # narrower ones. What is left 0.42 um from all metal and 0.6 um from the
+    # fill so far becomes fill itself: opened to the least width, cut by
+    # lanes of the fill space into pieces no wider than the largest, and
+    # rid of pieces under the least area.
+    half = int(FILL_MIN_WIDTH * um / 2) - 1
+    lane = int(FILL_SPACE * um)
+    step = int((FILL_MAX_WIDTH + FILL_SPACE) * um)
+    box = top.bbox()
+    lanes = db.Region()
+    for x in range(box.left + step - lane, box.right, step):
+        lanes.insert(db.Box(x, box.bottom, x + lane, box.top))
+    for y in range(box.bottom + step - lane, box.top, step):
+        lanes.insert(db.Box(box.left, y, box.right, y + lane))
+    keep_out = flat_region(layout, top, NO_METAL_FILL) \
+        + flat_region(layout, top, TRANS).sized(int(TRANS_SPACE * um))
+    for number in METALS:
+        metal = flat_region(layout, top, (number, 0)) + flat_region(layout, top, (number, 2))
+        fill = flat_region(layout, top, (number, FILL))
+        blocked = keep_out + flat_region(layout, top, (number, NOFILL))
+        gaps = inside - metal.merged().sized(int(METAL_SPACE * um)) \
+            - fill.merged().sized(int(FILL_SPACE * um)) - blocked
+        pieces = (gaps.sized(-half).sized(half) - lanes).sized(-half).sized(half)
+        pieces = pieces.with_area(int(FILL_MIN_AREA * um * um), None, False)
+        top.shapes(layout.layer(number, FILL)).insert(pieces)
 
 
 def main():
