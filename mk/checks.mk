@@ -116,3 +116,21 @@ $(CHECKS_DIR)/stitched.v: $(CHECK_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECK_ENV) CHECK_NETLIST=$@ $(OPENROAD) -no_init -exit scripts/write_netlist.tcl > $(CHECKS_DIR)/stitched.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/stitched.log; exit 1; }
+
+# DELAYS OF THE ROUTED LAYOUT
+# One SDF a corner for the mode-switch simulation, from CHECK_DEF and the
+# flow's extraction of that layout. A corner whose session fails leaves no
+# SDF, and that simulation fails on its absence.
+SDF_CORNERS  := slow fast
+SDF_SPEF_DIR ?= $(FLOW_DIR)
+
+.PHONY: routed-sdf
+routed-sdf:
+	@mkdir -p $(CHECKS_DIR)/sdf
+	@for corner in $(SDF_CORNERS); do \
+	  rm -f $(CHECKS_DIR)/sdf/$$corner.sdf; \
+	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_SPEF=$(SDF_SPEF_DIR)/meerkat_toe_$$corner.spef \
+	    CHECK_SDF=$(CHECKS_DIR)/sdf/$$corner.sdf \
+	    $(OPENROAD) -no_init -exit scripts/write_sdf.tcl > $(CHECKS_DIR)/sdf/$$corner.log 2>&1 \
+	    || tail -n 3 $(CHECKS_DIR)/sdf/$$corner.log; \
+	done

@@ -1,0 +1,52 @@
+source flow/settings.tcl
+set layout_def $::env(CHECK_DEF)
+set spef_file $::env(CHECK_SPEF)
+set sdf_file $::env(CHECK_SDF)
+set corner $::env(CHECK_CORNER)
+
+foreach file [list $layout_def $spef_file] {
+  if {![file exists $file]} {
+    error "no file $file"
+  }
+}
+if {$corner eq "slow"} {
+  set corner_libs $slow_libs
+} elseif {$corner eq "fast"} {
+  set corner_libs $fast_libs
+} else {
+  error "no corner $corner, only slow or fast"
+}
+
+# LIBRARIES AND LAYOUT
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_def $layout_def
+
+# PARASITICS
+# The netlist's names hold dots, so the SPEF is read with its own divider.
+set channel [open $spef_file]
+set divider /
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+    break
+  }
+}
+close $channel
+sta::set_path_divider $divider
+read_spef $spef_file
+sta::set_path_divider /
+
+# Board drivers and loads set the edges at the pads. No clock or case
+# analysis is read, so that every arc of the clock muxes gets its delay.
+read_sdc constraints/board.sdc
+
+# Nets left without extracted wire would get bare pin-to-pin delays.
+report_parasitic_annotation
+
+write_sdf -divider . -digits 4 -no_timestamp -no_version $sdf_file
+puts "sdf $corner written to $sdf_file"

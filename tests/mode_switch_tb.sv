@@ -1,0 +1,291 @@
+// Five interface switches under traffic on the routed netlist, with pulse widths at both MAC clock muxes.
+`timescale 1ns / 1ps
+module mode_switch_tb;
+  import net_pkg::*;
+  import peer_pkg::*;
+  import bfm_pkg::*;
+  import bench_pkg::*;
+  import tests_pkg::*;
+
+  localparam int SWITCHES = 5;
+  localparam realtime MIN_PULSE = 9.0ns;
+
+  // PINS
+  logic clk_sys = 1'b0;
+  logic rst_n;
+  logic sclk;
+  logic spi_cs_n;
+  logic [3:0] spi_out;
+  logic spi_oe;
+  logic mii_txclk;
+  logic mii_rxclk;
+  logic rmii_refclk;
+  logic [3:0] phy_rxd;
+  logic phy_rx_dv;
+  logic phy_rx_er;
+  logic test_mode;
+  wire [3:0] spi_io;
+  wire irq_n;
+  wire [3:0] phy_txd;
+  wire phy_tx_en;
+  wire [3:0] scan_out;
+
+  bench_drive_if drive ();
+  bench_sense_if sense ();
+
+  always @(drive.rst_n) rst_n <= drive.rst_n;
+  always @(drive.sclk) sclk <= drive.sclk;
+  always @(drive.spi_cs_n) spi_cs_n <= drive.spi_cs_n;
+  always @(drive.spi_out) spi_out <= drive.spi_out;
+  always @(drive.spi_oe) spi_oe <= drive.spi_oe;
+  always @(drive.mii_txclk) mii_txclk <= drive.mii_txclk;
+  always @(drive.mii_rxclk) mii_rxclk <= drive.mii_rxclk;
+  always @(drive.rmii_refclk) rmii_refclk <= drive.rmii_refclk;
+  always @(drive.phy_rxd) phy_rxd <= drive.phy_rxd;
+  always @(drive.phy_rx_dv) phy_rx_dv <= drive.phy_rx_dv;
+  always @(drive.phy_rx_er) phy_rx_er <= drive.phy_rx_er;
+  always @(drive.test_mode) test_mode <= drive.test_mode;
+
+  assign spi_io = spi_oe ? spi_out : 4'bzzzz;
+
+  assign sense.spi_in = spi_io;
+  assign sense.clk_sys = clk_sys;
+  assign sense.irq_n = irq_n;
+  assign sense.mii_txclk = mii_txclk;
+  assign sense.mii_rxclk = mii_rxclk;
+  assign sense.rmii_refclk = rmii_refclk;
+  assign sense.phy_txd = phy_txd;
+  assign sense.phy_tx_en = phy_tx_en;
+
+  meerkat_toe dut (
+    .phy_txd     (phy_txd),
+    .phy_tx_en   (phy_tx_en),
+    .phy_rxd     (phy_rxd),
+    .phy_rx_dv   (phy_rx_dv),
+    .phy_rx_er   (phy_rx_er),
+    .spi_cs_n    (spi_cs_n),
+    .spi_io      (spi_io),
+    .irq_n       (irq_n),
+    .mii_txclk   (mii_txclk),
+    .mii_rxclk   (mii_rxclk),
+    .rmii_refclk (rmii_refclk),
+    .clk_sys     (clk_sys),
+    .rst_n       (rst_n),
+    .sclk        (sclk),
+    .test_mode   (test_mode),
+    .scan_en     (1'b0),
+    .scan_in     (4'b0000),
+    .scan_out    (scan_out)
+  );
+
+  // CORE CLOCK
+  real period_ns = 8.0;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      clk_sys = ~clk_sys;
+    end
+  end
+
+  // MUX OUTPUTS
+  // The OR cell of each glitch-free mux, by its instance name in the netlist.
+  wire [1:0] mux_clk;
+  assign mux_clk[0] = dut.\u_clocks.u_txmux.u_or .X;
+  assign mux_clk[1] = dut.\u_clocks.u_rxmux.u_or .X;
+  string mux_name[2] = '{"mac_tx_clk", "mac_rx_clk"};
+
+  // PULSE WIDTHS
+  // Measured from the first rst_n release with test_mode low, since test mode
+  // puts clk_sys through the test muxes. The outputs are low from then until
+  // the first selection.
+  bit armed = 1'b0;
+  realtime armed_at;
+  realtime last_rise[2];
+  realtime last_fall[2];
+  realtime narrowest_high[2] = '{1.0e9, 1.0e9};
+  realtime narrowest_low[2] = '{1.0e9, 1.0e9};
+  realtime narrowest_high_at[2];
+  realtime narrowest_low_at[2];
+  int narrow_pulses[2] = '{0, 0};
+  int unknown_levels[2] = '{0, 0};
+  int rises[2] = '{0, 0};
+
+  always @(posedge rst_n) begin
+    if (!armed && test_mode === 1'b0) begin
+      armed = 1'b1;
+      armed_at = $realtime;
+      $display("MSW pulse watch from %0.3f us", $realtime / 1us);
+      for (int m = 0; m < 2; m++) begin
+        last_rise[m] = $realtime;
+        last_fall[m] = $realtime;
+      end
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_width
+    always @(mux_clk[m]) begin
+      if (armed) begin
+        if (mux_clk[m] === 1'b1) begin
+          if ($realtime - last_fall[m] < narrowest_low[m]) begin
+            narrowest_low[m] = $realtime - last_fall[m];
+            narrowest_low_at[m] = $realtime;
+          end
+          if ($realtime - last_fall[m] < MIN_PULSE) narrow_pulses[m]++;
+          last_rise[m] = $realtime;
+          rises[m]++;
+        end else if (mux_clk[m] === 1'b0) begin
+          if ($realtime - last_rise[m] < narrowest_high[m]) begin
+            narrowest_high[m] = $realtime - last_rise[m];
+            narrowest_high_at[m] = $realtime;
+          end
+          if ($realtime - last_rise[m] < MIN_PULSE) narrow_pulses[m]++;
+          last_fall[m] = $realtime;
+        end else begin
+          unknown_levels[m]++;
+        end
+      end
+    end
+  end
+
+  // THE RUN
+  class switch_run extends bench_tests;
+
+    function new(input virtual bench_drive_if drive_pins, input virtual bench_sense_if sense_pins,
+                 input real clock_period_ns);
+      super.new(drive_pins, sense_pins, clock_period_ns);
+    endfunction
+
+    // Frames whose preamble starts in the given window
+    function int frames_starting(input int first, input realtime from_time, input realtime to_time);
+      int count;
+      count = 0;
+      for (int i = first; i < phy.rx_start_times.size(); i++) begin
+        if (phy.rx_start_times[i] >= from_time && phy.rx_start_times[i] < to_time) count++;
+      end
+      return count;
+    endfunction
+
+    task automatic run_switches();
+      tcp_peer mover;
+      int value;
+      int frames;
+      int counted;
+      int counted_before;
+      int dropped;
+      int dropped_low;
+      int dropped_high;
+      realtime cs_rise;
+      watchdog_limit = 8ms;
+      bring_up(1);
+      phy.mii_clocks_on = 1'b1;
+      phy.rmii_clock_on = 1'b1;
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_MASK, 32'h4);
+
+      mover = add_peer("mover", 32'h0A00_000A, 16'd47000, 16'd140, 0);
+      mover.rto = 300us;
+      socket_setup(0, 16'd140, 0, 16, 16, 4, 400);
+      open_passive(0, mover);
+      stream(mover, 2 * 1460, 111);
+      host_send(0, pattern(112, 0, 1500));
+      dropped_low = 0;
+      dropped_high = 0;
+
+      for (int k = 0; k < SWITCHES; k++) begin
+        int mode;
+        int first;
+        int cut;
+        int held_from;
+        int low;
+        int high;
+        realtime done_at;
+        realtime busy_until;
+        mode = (k % 2 == 0) ? 2 : 1;
+        counter(CNT_RX_SWITCH_DROPS, counted_before);
+        wait_long_frame(1514);
+        cut = phy.rx_start_times.size() - 1;
+        #10us;
+
+        // A maximum frame is on the line and the ring may still hold frames.
+        reg_write(REG_CONTROL, 32'(mode));
+        cs_rise = $realtime;
+        first = phy.tx_start_times.size();
+        held_from = host_tx[0].size();
+        host_send(0, pattern(112, held_from, 100));
+        wait_switch_end(k, 700us, done_at);
+        phy.rmii = (mode == 2);
+        busy_until = done_at - 2.0 * period_ns * 1ns;
+        check_switch_frames(k, first, cs_rise, busy_until, 1'b0);
+        check_switch_status(k, mode);
+        stream(mover, 2 * 1460, 111);
+        host_send(0, pattern(112, host_tx[0].size(), 700));
+        #50us;
+        check_held_payload(k, mover, held_from, busy_until, 1'b0);
+
+        // Drops of this switch: the cut frame and every frame that started
+        // before the interrupt. One that starts up to 100 ns before it or
+        // within the 504 ns of quiet line after it may go either way.
+        counter(CNT_RX_SWITCH_DROPS, value);
+        counted = value - counted_before;
+        low = frames_starting(cut, 0, done_at - 100ns);
+        high = low + frames_starting(cut, done_at - 100ns, done_at + 600ns);
+        dropped_low += low;
+        dropped_high += high;
+        note($sformatf("switch %0d to %s took %0.1f us, %0d frames in flight, %0d counted", k,
+                       mode == 2 ? "RMII" : "MII", (done_at - cs_rise) / 1us, low, counted));
+        check(low >= 1, $sformatf("no frame was in flight at switch %0d", k));
+        check(counted >= low && counted <= high,
+              $sformatf("switch %0d: %0d frames in flight (%0d at most), RX_SWITCH_DROPS rose by %0d", k, low, high,
+                        counted));
+      end
+
+      drain(0, mover, 3000us);
+      counter(CNT_RX_SWITCH_DROPS, counted);
+      counter(CNT_RX_FRAMES, frames);
+      dropped = phy.rx_sent - frames;
+      check(dropped == counted, $sformatf("%0d frames sent, %0d received and %0d counted as switch drops",
+                                         phy.rx_sent, frames, counted));
+      check(counted >= dropped_low && counted <= dropped_high,
+            $sformatf("RX_SWITCH_DROPS reads %0d for %0d to %0d frames in flight", counted, dropped_low, dropped_high));
+      counter(CNT_RX_FCS_ERRORS, value);
+      check(value == 0, $sformatf("RX_FCS_ERRORS reads %0d after the switches", value));
+      counter(CNT_RX_RESET_DROPS, value);
+      check(value == 0, $sformatf("RX_RESET_DROPS reads %0d after the switches", value));
+      counter(CNT_RX_OVERFLOW_DROPS, value);
+      check(value == 0, $sformatf("RX_OVERFLOW_DROPS reads %0d after the switches", value));
+
+      // Widths at the mux outputs over the whole run
+      check(armed, "the pulse monitors never started");
+      for (int m = 0; m < 2; m++) begin
+        $display("MSW %s narrowest high %0.3f ns at %0.3f us, low %0.3f ns at %0.3f us, %0d rises, %0d unknown",
+                 mux_name[m], narrowest_high[m], narrowest_high_at[m] / 1us, narrowest_low[m],
+                 narrowest_low_at[m] / 1us, rises[m], unknown_levels[m]);
+        check(rises[m] > 0, $sformatf("%s never rose", mux_name[m]));
+        check(narrow_pulses[m] == 0, $sformatf("%s: %0d pulses under %0.1f ns, the narrowest %0.3f ns high and %0.3f ns low",
+                                               mux_name[m], narrow_pulses[m], MIN_PULSE / 1ns, narrowest_high[m],
+                                               narrowest_low[m]));
+        check(unknown_levels[m] == 0, $sformatf("%s went unknown %0d times", mux_name[m], unknown_levels[m]));
+      end
+      $display("MSW frames sent %0d received %0d dropped %0d counted %0d in flight %0d to %0d, %0d switches, %0d and %0d bytes delivered",
+               phy.rx_sent, frames, dropped, counted, dropped_low, dropped_high, SWITCHES, host_rx[0].size(),
+               mover.rx_data.size());
+    endtask
+
+  endclass
+
+  initial begin
+    switch_run bench;
+    bench = new(drive, sense, period_ns);
+    bench.test_name = "mode_switch_netlist";
+    bench.phy.start();
+    fork
+      bench.watchdog();
+      bench.net_loop();
+    join_none
+    bench.note($sformatf("run %s, clk_sys period %0.3f ns", bench.test_name, period_ns));
+    bench.run_switches();
+    bench.finish_run();
+  end
+
+endmodule
