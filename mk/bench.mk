@@ -30,7 +30,7 @@ BENCH_VFLAGS    := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal
 BENCH_EXE       := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_PERIOD_NS ?= 8
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS)) test-pair
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS)) bench-scan-enable test-pair
 
 bench-build: $(BENCH_EXE)
 
@@ -74,3 +74,18 @@ test-pair: $(PAIR_EXE)
 	@$(PAIR_EXE) +verilator+quiet > $(BENCH_DIR)/pair/run.log 2>&1; \
 	  grep -v "Verilog \$$finish" $(BENCH_DIR)/pair/run.log | tail -n 3; \
 	  test "$$(grep -v 'Verilog \$$finish' $(BENCH_DIR)/pair/run.log | tail -n 1)" = "BENCH PASS"
+
+# scan_en at a pin of its own, a second bench that sign-off runs for coverage and mutants
+SCAN_BENCH_EXE := $(BENCH_DIR)/scan_enable/Vscan_enable_tb
+
+$(SCAN_BENCH_EXE): $(BENCH_RTL) $(BENCH_DEPS) tests/scan_enable_tb.sv
+	@mkdir -p $(BENCH_DIR)/scan_enable
+	$(VERILATOR) $(subst $(BENCH_TOP),scan_enable_tb,$(BENCH_VFLAGS)) -Mdir $(BENCH_DIR)/scan_enable \
+	  $(KIT_MODELS) $(BENCH_RTL) $(filter-out tb/meerkat_toe_tb.sv,$(BENCH_FILES)) tests/scan_enable_tb.sv \
+	  > $(BENCH_DIR)/scan_enable/build.log 2>&1 || { tail -30 $(BENCH_DIR)/scan_enable/build.log; exit 1; }
+
+bench-scan-enable: $(SCAN_BENCH_EXE)
+	@$(SCAN_BENCH_EXE) +verilator+quiet +test=scan_enable +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/scan_enable/run.log 2>&1; \
+	  last=$$(grep -v 'Verilog \$$finish' $(BENCH_DIR)/scan_enable/run.log | tail -n 1); \
+	  echo "scan_enable: $$last"; \
+	  test "$$last" = "BENCH PASS"

@@ -87,6 +87,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into four chains after the floorplan, so the synthesised netlist has neither"
 
+# SECOND BENCH
+[[extra_bench]]
+top = "scan_enable_tb"
+files = [
+  "tb/model/bench_if.sv", "tb/model/net_pkg.sv", "tb/model/peer_pkg.sv", "tb/model/bfm_pkg.sv", "tb/bench_pkg.sv",
+  "tb/tests_pkg.sv", "tests/scan_enable_tb.sv",
+]
+plusargs = ["+test=scan_enable"]
+
 # CROSSINGS, FUNCTIONAL MODES
 [[crossing]]
 scheme = "reset"

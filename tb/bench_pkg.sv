@@ -110,6 +110,7 @@ package bench_pkg;
       period_ns = clock_period_ns;
       drive.rst_n = 1'b0;
       drive.test_mode = 1'b0;
+      drive.scan_en = 1'b0;
       host = new(drive_pins, sense_pins);
       phy = new(drive_pins, sense_pins);
     endfunction

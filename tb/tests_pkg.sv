@@ -1896,6 +1896,88 @@ package tests_pkg;
     // ---------------------------------------------------------------------------
     // DISPATCH
     // ---------------------------------------------------------------------------
+    // ---------------------------------------------------------------------------
+    // scan_enable: scan_en high in operation opens every socket clock gate
+    // ---------------------------------------------------------------------------
+    // Only the scan enable bench drives scan_en. A bank of the socket array
+    // loads the engine's result and the descriptor stages' output at every
+    // clock edge its gate lets through, whichever socket they were made for.
+    // The run opens socket 0 alone with no interface applied, so its SYN
+    // waits, reads socket 0, and then raises scan_en for one rising edge of
+    // clk_sys. The engine then holds socket 0's state and the last event,
+    // which changes it no more, so every socket takes over socket 0's state
+    // and its SYN. Once the host selects MII, each socket sends that SYN.
+    task automatic test_scan_enable();
+      tcp_peer tester;
+      packet request;
+      logic [31:0] value;
+      int frames;
+      int strays;
+      realtime start;
+      watchdog_limit = 2ms;
+      bring_up(1);
+
+      // NEXT HOP IN THE ARP CACHE, PARAMETER WORDS OF EVERY SOCKET
+      tester = add_peer("tester", 32'h0A00_0014, 16'd6000, 16'd5000, 20);
+      tester.silent = 1'b1;
+      request = new();
+      request.set_arp(ARP_REQUEST, tester.mac, tester.ip, 48'h0, chip_ip, BROADCAST);
+      wire_send(request);
+      start = $realtime;
+      while (arp_replies.size() == 0 && $realtime - start < 40us) #(1us);
+      check(arp_replies.size() == 1, $sformatf("%0d ARP replies to the tester", arp_replies.size()));
+      for (int s = 0; s < sockets; s++) begin
+        sreg_write(s, S_TIMERS, {16'h7FFF, 16'h0});
+        sreg_write(s, S_IP_FIELDS, {TTL, TOS, 16'h0});
+        sreg_write(s, S_PEER_MAC_HI, tester.mac[47:16]);
+        sreg_write(s, S_PEER_MAC_LO, {tester.mac[15:0], 16'h0});
+      end
+
+      // SOCKET 0 OPENS WITH NO INTERFACE APPLIED
+      set_interface(0, 1'b0);
+      socket_setup(0, tester.chip_port, 0, 1, 1, 1, 16'h7FFF);
+      sreg_write(0, S_REMOTE_IP, tester.ip);
+      sreg_write(0, S_REMOTE_PORT, 32'(tester.port));
+      command(0, CMD_CONNECT);
+      expect_state(0, ST_SYN_SENT, 20us, "connect from the ARP cache");
+      sreg_read(1, S_STATUS, value);
+      check(value[3:0] == ST_CLOSED, $sformatf("socket 1 in state %0d before scan_en rises", value[3:0]));
+      sreg_read(0, S_LOCAL_PORT, value);
+
+      // ONE EDGE WITH SCAN_EN HIGH
+      @(negedge sense.clk_sys);
+      drive.scan_en = 1'b1;
+      @(negedge sense.clk_sys);
+      drive.scan_en = 1'b0;
+      #1us;
+      for (int s = 0; s < sockets; s++) begin
+        sreg_read(s, S_STATUS, value);
+        check(value[3:0] == ST_SYN_SENT, $sformatf("socket %0d in state %0d after one edge with scan_en high", s, value[3:0]));
+        sreg_read(s, S_REMOTE_PORT, value);
+        check(value == 32'(tester.port), $sformatf("socket %0d REMOTE_PORT reads %0d after one edge with scan_en high",
+                                                   s, value));
+      end
+
+      // EVERY SOCKET SENDS THE SYN ONCE MII RUNS
+      frames = phy.tx_count;
+      strays = stray_tcp.size();
+      check(tester.segments_in == 0, $sformatf("%0d segments with no interface applied", tester.segments_in));
+      set_interface(1, 1'b0);
+      start = $realtime;
+      while (tester.segments_in < sockets && $realtime - start < 400us) #(2us);
+      #20us;
+      check(tester.segments_in == sockets, $sformatf("%0d SYNs from %0d sockets", tester.segments_in, sockets));
+      check(phy.tx_count - frames == tester.segments_in && stray_tcp.size() == strays,
+            $sformatf("%0d frames beside the SYNs", phy.tx_count - frames - tester.segments_in));
+      if (tester.last_in != null) begin
+        check(tester.last_in.flags == TCP_SYN, $sformatf("last segment to the tester: %s", tester.last_in.text()));
+      end
+      foreach (tester.segment_offsets[i]) begin
+        check(tester.segment_offsets[i] == tester.segment_offsets[0],
+              $sformatf("SYN %0d at offset %0d from the first", i, tester.segment_offsets[i] - tester.segment_offsets[0]));
+      end
+    endtask
+
     task automatic run_test(input string name);
       note($sformatf("run %s, clk_sys period %0.3f ns", name, period_ns));
       case (name)
@@ -1910,6 +1992,7 @@ package tests_pkg;
         "resets": test_resets();
         "reset_sweep": test_reset_sweep();
         "mode_switch": test_mode_switch();
+        "scan_enable": test_scan_enable();
         default: fail($sformatf("no run named %s", name));
       endcase
     endtask

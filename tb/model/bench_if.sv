@@ -15,6 +15,7 @@ interface bench_drive_if;
   logic       phy_rx_dv;
   logic       phy_rx_er;
   logic       test_mode;
+  logic       scan_en;                      // only the scan enable bench connects it
 endinterface
 
 // Read by the bench only
