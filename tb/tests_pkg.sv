@@ -245,8 +245,8 @@ package tests_pkg;
       socket_state(3, state);
       check(state == ST_LISTEN, $sformatf("RST in SYN_RCVD leaves state %0d", state));
       check(d.segments_in == 1 || d.last_in.flags[1], "RST in SYN_RCVD drew a reply");
-      // A new SYN before the first SYN-ACK's timeout: the new SYN-ACK is
-      // resent a whole timeout of 100 ticks after it goes out.
+      // A new SYN that comes before the first SYN-ACK's timeout must have its
+      // SYN-ACK resent a whole timeout of 100 ticks later.
       begin
         packet syn;
         realtime tick;
@@ -1099,9 +1099,9 @@ package tests_pkg;
       end
     endtask
 
-    // An IPv4 datagram to the chip with 24 bytes of options whose TCP header
-    // is cut after its first 2 bytes; in the 60-byte frame the last word the
-    // parser takes holds the first TCP header word, and no later one.
+    // An IPv4 datagram to the chip with 24 bytes of options, whose TCP header
+    // ends after its first 2 bytes. In the 60-byte frame the last word that
+    // the parser takes holds the first TCP header word and no later one.
     function bytes_t cut_tcp_header(input tcp_peer peer);
       bytes_t frame;
       logic [15:0] checksum;
