@@ -48,5 +48,30 @@ read_sdc constraints/board.sdc
 # Nets left without extracted wire would get bare pin-to-pin delays.
 report_parasitic_annotation
 
-write_sdf -divider . -digits 4 -no_timestamp -no_version $sdf_file
-puts "sdf $corner written to $sdf_file"
+write_sdf -divider . -digits 4 -no_timestamp -no_version $sdf_file.full
+
+# SCAN INPUT CHECKS
+# The functional modes hold scan_en low, so no flop samples SCD and the
+# constraints disable that arc. Its checks are left out, because the chain
+# joins flops of unrelated clocks and would report crossings that no mode
+# has. SCE is a constant there and keeps no check either.
+set full [open $sdf_file.full]
+set out [open $sdf_file.part w]
+set dropped 0
+set previous ""
+while {[gets $full line] >= 0} {
+  if {[regexp {^\s*\((SETUP|HOLD|SETUPHOLD|RECOVERY|REMOVAL|RECREM) \((posedge|negedge) (SCD|SCE)\)} $line]} {
+    incr dropped
+    continue
+  }
+  if {[string trim $line] eq ")" && [string trim $previous] eq "(TIMINGCHECK"} {
+    error "a timing-check block was left empty"
+  }
+  puts $out $line
+  set previous $line
+}
+close $full
+close $out
+file delete $sdf_file.full
+file rename -force $sdf_file.part $sdf_file
+puts "sdf $corner written to $sdf_file without $dropped scan input checks"

@@ -88,12 +88,16 @@ module mode_switch_tb;
     end
   end
 
-  // MUX OUTPUTS
-  // The OR cell of each glitch-free mux, by its instance name in the netlist.
-  wire [1:0] mux_clk;
+  // MUX OUTPUTS AND SINKS
+  // The OR cell of each glitch-free mux and one flop at the end of each
+  // MAC tree, by their instance names in the netlist.
+  localparam int POINTS = 4;
+  wire [POINTS-1:0] mux_clk;
   assign mux_clk[0] = dut.\u_clocks.u_txmux.u_or .X;
   assign mux_clk[1] = dut.\u_clocks.u_rxmux.u_or .X;
-  string mux_name[2] = '{"mac_tx_clk", "mac_rx_clk"};
+  assign mux_clk[2] = dut.\u_core.u_mac_tx.divider[0]$_DFF_PP0_ .CLK;
+  assign mux_clk[3] = dut.\u_core.u_mac_rx.dv_q$_DFF_PP0_ .CLK;
+  string mux_name[POINTS] = '{"mac_tx_clk", "mac_rx_clk", "mac_tx_sink", "mac_rx_sink"};
 
   // PULSE WIDTHS
   // Measured from the first rst_n release with test_mode low, since test mode
@@ -101,29 +105,29 @@ module mode_switch_tb;
   // the first selection.
   bit armed = 1'b0;
   realtime armed_at;
-  realtime last_rise[2];
-  realtime last_fall[2];
-  realtime narrowest_high[2] = '{1.0e9, 1.0e9};
-  realtime narrowest_low[2] = '{1.0e9, 1.0e9};
-  realtime narrowest_high_at[2];
-  realtime narrowest_low_at[2];
-  int narrow_pulses[2] = '{0, 0};
-  int unknown_levels[2] = '{0, 0};
-  int rises[2] = '{0, 0};
+  realtime last_rise[POINTS];
+  realtime last_fall[POINTS];
+  realtime narrowest_high[POINTS] = '{default: 1.0e9};
+  realtime narrowest_low[POINTS] = '{default: 1.0e9};
+  realtime narrowest_high_at[POINTS];
+  realtime narrowest_low_at[POINTS];
+  int narrow_pulses[POINTS] = '{default: 0};
+  int unknown_levels[POINTS] = '{default: 0};
+  int rises[POINTS] = '{default: 0};
 
   always @(posedge rst_n) begin
     if (!armed && test_mode === 1'b0) begin
       armed = 1'b1;
       armed_at = $realtime;
       $display("MSW pulse watch from %0.3f us", $realtime / 1us);
-      for (int m = 0; m < 2; m++) begin
+      for (int m = 0; m < POINTS; m++) begin
         last_rise[m] = $realtime;
         last_fall[m] = $realtime;
       end
     end
   end
 
-  for (genvar m = 0; m < 2; m++) begin : g_width
+  for (genvar m = 0; m < POINTS; m++) begin : g_width
     always @(mux_clk[m]) begin
       if (armed) begin
         if (mux_clk[m] === 1'b1) begin
@@ -164,6 +168,23 @@ module mode_switch_tb;
         if (phy.rx_start_times[i] >= from_time && phy.rx_start_times[i] < to_time) count++;
       end
       return count;
+    endfunction
+
+    realtime switch_written[SWITCHES];
+    realtime switch_done[SWITCHES];
+
+    // Frames that started before a switch ended go on at the old interface
+    // while the new one samples them, so the PHY input flops see them as
+    // asynchronous data until they end.
+    function realtime old_interface_until(input int k);
+      realtime until_time;
+      until_time = switch_done[k];
+      foreach (phy.rx_start_times[i]) begin
+        if (phy.rx_start_times[i] < switch_done[k] && i < phy.rx_end_times.size() && phy.rx_end_times[i] > until_time) begin
+          until_time = phy.rx_end_times[i];
+        end
+      end
+      return until_time;
     endfunction
 
     task automatic run_switches();
@@ -214,6 +235,8 @@ module mode_switch_tb;
         held_from = host_tx[0].size();
         host_send(0, pattern(112, held_from, 100));
         wait_switch_end(k, 700us, done_at);
+        switch_written[k] = cs_rise;
+        switch_done[k] = done_at;
         phy.rmii = (mode == 2);
         busy_until = done_at - 2.0 * period_ns * 1ns;
         check_switch_frames(k, first, cs_rise, busy_until, 1'b0);
@@ -255,9 +278,14 @@ module mode_switch_tb;
       counter(CNT_RX_OVERFLOW_DROPS, value);
       check(value == 0, $sformatf("RX_OVERFLOW_DROPS reads %0d after the switches", value));
 
-      // Widths at the mux outputs over the whole run
+      for (int k = 0; k < SWITCHES; k++) begin
+        $display("MSW switch %0d from %0.3f to %0.3f us, old interface on the line until %0.3f us", k, switch_written[k] / 1us,
+                 switch_done[k] / 1us, old_interface_until(k) / 1us);
+      end
+
+      // Widths at the mux outputs and sinks over the whole run
       check(armed, "the pulse monitors never started");
-      for (int m = 0; m < 2; m++) begin
+      for (int m = 0; m < POINTS; m++) begin
         $display("MSW %s narrowest high %0.3f ns at %0.3f us, low %0.3f ns at %0.3f us, %0d rises, %0d unknown",
                  mux_name[m], narrowest_high[m], narrowest_high_at[m] / 1us, narrowest_low[m],
                  narrowest_low_at[m] / 1us, rises[m], unknown_levels[m]);
