@@ -18,7 +18,7 @@ POPPY_MODELS  := $(POPPY_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(POPPY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                  $(POPPY_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
-TOOL_CHECKS   := check-four-state check-scan-shift eqcheck
+TOOL_CHECKS   := check-four-state check-scan-shift check-mode-switch eqcheck
 
 .PHONY: $(TOOL_CHECKS)
 
@@ -34,6 +34,19 @@ check-four-state: $(SYNTH_DIR)/meerkat_toe.v tests/xcheck_tb.sv
 check-scan-shift: $(CHECKS_DIR)/stitched.v tests/scan_shift_tb.sv
 	@tools/scan_shift.sh $(CHECKS_DIR)/stitched.v $(STITCH_REPORT) $(CHECKS_DIR)/scan-shift.txt \
 	  $(CHECKS_DIR)/scan-shift.log $(POPPY_MODELS)
+
+# MODE SWITCH
+# The netlist written from the layout, with the layout's delays at slow and
+# at fast, through five interface switches under traffic. MSW_NETLIST may
+# name another netlist of the same layout.
+MSW_NETLIST   ?= $(CHECKS_DIR)/stitched.v
+MSW_LIMIT_S   ?= 1800
+MSW_SOURCES   = $(POPPY_MODELS) $(MSW_NETLIST) $(filter-out %/meerkat_toe_tb.sv,$(BENCH_FILES)) tests/mode_switch_tb.sv
+
+check-mode-switch: $(MSW_NETLIST) routed-sdf tests/mode_switch_tb.sv
+	@printf '%s\n' $(MSW_SOURCES) > $(CHECKS_DIR)/mode-switch.f
+	@tools/mode_switch.sh $(MSW_NETLIST) $(CHECKS_DIR)/sdf $(CHECKS_DIR)/mode-switch.txt $(CHECKS_DIR)/mode-switch \
+	  $(MSW_LIMIT_S) -f $(CHECKS_DIR)/mode-switch.f
 
 # EQUIVALENCE
 # The synthesised netlist, or the later one that EQ_NETLIST names

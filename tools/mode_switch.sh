@@ -1,0 +1,166 @@
+#!/usr/bin/env bash
+# Words: netlist, SDF folder (slow.sdf and fast.sdf), result file, log
+# folder, time limit in seconds a corner, then the words for poppy sim
+# that name the sources (models, netlist, bench).
+set -u
+netlist=$1
+sdf_dir=$2
+result=$3
+log_dir=$4
+limit=$5
+shift 5
+mkdir -p "$(dirname "$result")" "$log_dir"
+rm -f "$result"
+
+memories=RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist,RM_IHPSG13_1P_64x64_c2_bm_bist
+corners="slow fast"
+lines=()
+reason=""
+
+fail() {
+  [ -n "$reason" ] || reason=$1
+  lines+=("FAIL $1")
+}
+
+finish() {
+  local verdict
+  if [ -n "$reason" ]; then
+    verdict="FAIL mode_switch: $reason${1:+; $1}"
+  else
+    verdict="PASS mode_switch: $1"
+  fi
+  {
+    echo "mode switch on the routed netlist with delays, simulated by poppy"
+    printf '%s\n' "${lines[@]}"
+    echo "$verdict"
+  } > "$result"
+  echo "$verdict"
+  [ -z "$reason" ]
+  exit $?
+}
+
+# INPUTS
+[ -s "$netlist" ] || fail "no netlist $netlist"
+for corner in $corners; do
+  [ -s "$sdf_dir/$corner.sdf" ] || fail "no SDF $sdf_dir/$corner.sdf"
+done
+[ -z "$reason" ] || finish ""
+
+# RUNS
+# Both corners at once. The slow SDF is read at its maximum and the fast one
+# at its minimum. Notifiers rest, since the synchronisers' first stages
+# see asynchronous data by design; every violation is still written out.
+for corner in $corners; do
+  mtm=max
+  [ "$corner" = fast ] && mtm=min
+  rm -f "$log_dir/$corner.log" "$log_dir/$corner.tchk" "$log_dir/$corner.status"
+  (
+    start=$(date +%s)
+    timeout "$limit" poppy sim -DFUNCTIONAL --timescale 1ns/1ps "$@" --top mode_switch_tb --seed 1 \
+      -sdf "$mtm:mode_switch_tb.dut=$sdf_dir/$corner.sdf" -sdf_macro "$memories" \
+      +no_notifier -tchk_report "$log_dir/$corner.tchk" > "$log_dir/$corner.log" 2>&1
+    echo "$? $(( $(date +%s) - start ))" > "$log_dir/$corner.status"
+  ) &
+done
+wait
+
+# RESULTS
+summary=""
+for corner in $corners; do
+  log=$log_dir/$corner.log
+  read -r status seconds < "$log_dir/$corner.status" || { fail "$corner: no exit status"; continue; }
+  if [ "$status" -eq 124 ]; then
+    fail "$corner: no end within $limit s"
+    continue
+  elif [ "$status" -ne 0 ]; then
+    fail "$corner: simulator exit $status, see $log"
+  fi
+
+  # Annotation: every cell found, nothing unparsed
+  sdf_line=$(grep -m1 '^\[sdf\]' "$log")
+  if [[ $sdf_line =~ cells\ ([0-9]+)/([0-9]+)\ matched\ \(([0-9]+)\ not\ found,\ ([0-9]+)\ CELLTYPE\ mismatch\).*IOPATH\ ([0-9]+)\ \(([0-9]+)\ applied\).*TIMINGCHECK\ ([0-9]+)\ \(([0-9]+)\ applied\).*parse\ errors\ ([0-9]+) ]]; then
+    lines+=("$corner: ${BASH_REMATCH[1]} of ${BASH_REMATCH[2]} cells annotated, IOPATH ${BASH_REMATCH[6]} of ${BASH_REMATCH[5]}, timing checks ${BASH_REMATCH[8]} of ${BASH_REMATCH[7]}, $seconds s")
+    if [ "${BASH_REMATCH[1]}" != "${BASH_REMATCH[2]}" ] || [ "${BASH_REMATCH[3]}" != 0 ] \
+       || [ "${BASH_REMATCH[4]}" != 0 ] || [ "${BASH_REMATCH[9]}" != 0 ]; then
+      fail "$corner: the SDF was not annotated whole: $sdf_line"
+    fi
+  else
+    fail "$corner: no annotation summary in $log"
+  fi
+
+  # The bench's verdict and figures
+  mapfile -t notes < <(grep -E '^\[.*(switch [0-9]|MISS)' "$log" | head -n 20 | sed "s/^/$corner: /")
+  lines+=("${notes[@]}")
+  bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+  [ -n "$bench" ] || fail "$corner: no bench verdict in $log"
+  [ "$bench" = "BENCH PASS" ] || fail "$corner: ${bench#BENCH FAIL mode_switch_netlist: }"
+
+  watch=$(sed -n 's/^MSW pulse watch from \([0-9.]*\) us$/\1/p' "$log")
+  widths=""
+  for clock in mac_tx_clk mac_rx_clk mac_tx_sink mac_rx_sink; do
+    line=$(grep -m1 "^MSW $clock " "$log")
+    if [[ $line =~ narrowest\ high\ ([0-9.]+)\ ns.*low\ ([0-9.]+)\ ns ]]; then
+      lines+=("$corner: ${line#MSW }")
+      narrowest=$(printf '%s\n%s\n' "${BASH_REMATCH[1]}" "${BASH_REMATCH[2]}" | sort -g | head -n 1)
+      widths="$widths $clock $narrowest"
+    else
+      fail "$corner: no pulse widths of $clock in $log"
+    fi
+  done
+  frames=$(grep -m1 '^MSW frames ' "$log")
+  if [[ $frames =~ sent\ ([0-9]+)\ received\ ([0-9]+)\ dropped\ ([0-9]+)\ counted\ ([0-9]+) ]]; then
+    lines+=("$corner: ${frames#MSW }")
+    frames="${BASH_REMATCH[1]} sent, ${BASH_REMATCH[2]} received, ${BASH_REMATCH[3]} dropped, ${BASH_REMATCH[4]} counted"
+  else
+    fail "$corner: no frame figures in $log"
+    frames=""
+  fi
+
+  # Timing-check violations after the reset release. The first stages of
+  # synchronisers take asynchronous data, and so do the PHY input flops from
+  # a switch until the last frame on the old interface has ended. Any other
+  # violation breaks the check, since the run then holds a value that the
+  # layout need not.
+  tchk=$log_dir/$corner.tchk
+  windows=$(sed -n 's/^MSW switch [0-9]* from \([0-9.]*\) to [0-9.]* us, old interface on the line until \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
+  if [ -z "$watch" ]; then
+    fail "$corner: no start of the pulse watch in $log"
+  elif [ "$(wc -w <<< "$windows")" -ne 10 ]; then
+    fail "$corner: not five switch windows in $log"
+  elif [ ! -f "$tchk" ] || ! head -n 1 "$tchk" | grep -q $'^t\tinstance'; then
+    fail "$corner: no timing-check report $tchk"
+  else
+    awk -F'\t' -v from="$watch" -v corner="$corner" -v windows="$windows" '
+      BEGIN { count_windows = split(windows, edge, " ") }
+      NR == 1 { next }
+      NF < 8 || $1 !~ /^[0-9]+$/ { bad++; next }
+      $1 / 1e6 < from { next }
+      {
+        name = $2
+        sub(/^mode_switch_tb\.dut\./, "", name)
+        if (name ~ /sync_q1/) { synchroniser++; next }
+        if (name ~ /^u_core\.u_mac_rx\.(rxd_q|dv_q|er_q)/) {
+          for (i = 1; i < count_windows; i += 2) {
+            if ($1 / 1e6 >= edge[i] && $1 / 1e6 <= edge[i + 1] + 0.5) { phy++; next }
+          }
+        }
+        other++
+        count[name " " $4]++
+      }
+      END {
+        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d elsewhere\n", corner, synchroniser, phy, other
+        for (key in count) printf "%s:   %d %s\n", corner, count[key], key | "sort -k2,2nr -k3 | head -n 12"
+        close("sort -k2,2nr -k3 | head -n 12")
+        if (bad) printf "UNREAD %d\n", bad
+        if (other) printf "OTHER %d\n", other
+      }' "$tchk" > "$log_dir/$corner.tchk.txt"
+    mapfile -t checks < <(grep -v -E '^(UNREAD|OTHER) ' "$log_dir/$corner.tchk.txt")
+    lines+=("${checks[@]}")
+    grep -q '^UNREAD ' "$log_dir/$corner.tchk.txt" && fail "$corner: unread rows in $tchk"
+    other=$(sed -n 's/^OTHER //p' "$log_dir/$corner.tchk.txt")
+    [ -z "$other" ] || fail "$corner: $other timing-check violations outside the synchronisers and PHY inputs"
+  fi
+  summary="$summary; $corner:$widths ns, $frames"
+done
+
+finish "narrowest pulse${summary#;}"
