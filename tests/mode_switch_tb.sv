@@ -104,7 +104,6 @@ module mode_switch_tb;
   // puts clk_sys through the test muxes. The outputs are low from then until
   // the first selection.
   bit armed = 1'b0;
-  realtime armed_at;
   realtime last_rise[POINTS];
   realtime last_fall[POINTS];
   realtime narrowest_high[POINTS] = '{default: 1.0e9};
@@ -118,7 +117,6 @@ module mode_switch_tb;
   always @(posedge rst_n) begin
     if (!armed && test_mode === 1'b0) begin
       armed = 1'b1;
-      armed_at = $realtime;
       $display("MSW pulse watch from %0.3f us", $realtime / 1us);
       for (int m = 0; m < POINTS; m++) begin
         last_rise[m] = $realtime;
@@ -154,6 +152,8 @@ module mode_switch_tb;
 
   // THE RUN
   class switch_run extends bench_tests;
+    realtime switch_written[SWITCHES];
+    realtime switch_done[SWITCHES];
 
     function new(input virtual bench_drive_if drive_pins, input virtual bench_sense_if sense_pins,
                  input real clock_period_ns);
@@ -169,9 +169,6 @@ module mode_switch_tb;
       end
       return count;
     endfunction
-
-    realtime switch_written[SWITCHES];
-    realtime switch_done[SWITCHES];
 
     // Frames that started before a switch ended go on at the old interface
     // while the new one samples them, so the PHY input flops see them as
@@ -194,8 +191,8 @@ module mode_switch_tb;
       int counted;
       int counted_before;
       int dropped;
-      int dropped_low;
-      int dropped_high;
+      int in_flight_least;
+      int in_flight_most;
       realtime cs_rise;
       watchdog_limit = 8ms;
       bring_up(1);
@@ -210,16 +207,16 @@ module mode_switch_tb;
       open_passive(0, mover);
       stream(mover, 2 * 1460, 111);
       host_send(0, pattern(112, 0, 1500));
-      dropped_low = 0;
-      dropped_high = 0;
+      in_flight_least = 0;
+      in_flight_most = 0;
 
       for (int k = 0; k < SWITCHES; k++) begin
         int mode;
         int first;
         int cut;
         int held_from;
-        int low;
-        int high;
+        int least;
+        int most;
         realtime done_at;
         realtime busy_until;
         mode = (k % 2 == 0) ? 2 : 1;
@@ -251,15 +248,15 @@ module mode_switch_tb;
         // within the 504 ns of quiet line after it may go either way.
         counter(CNT_RX_SWITCH_DROPS, value);
         counted = value - counted_before;
-        low = frames_starting(cut, 0, done_at - 100ns);
-        high = low + frames_starting(cut, done_at - 100ns, done_at + 600ns);
-        dropped_low += low;
-        dropped_high += high;
+        least = frames_starting(cut, 0, done_at - 100ns);
+        most = least + frames_starting(cut, done_at - 100ns, done_at + 600ns);
+        in_flight_least += least;
+        in_flight_most += most;
         note($sformatf("switch %0d to %s took %0.1f us, %0d frames in flight, %0d counted", k,
-                       mode == 2 ? "RMII" : "MII", (done_at - cs_rise) / 1us, low, counted));
-        check(low >= 1, $sformatf("no frame was in flight at switch %0d", k));
-        check(counted >= low && counted <= high,
-              $sformatf("switch %0d: %0d frames in flight (%0d at most), RX_SWITCH_DROPS rose by %0d", k, low, high,
+                       mode == 2 ? "RMII" : "MII", (done_at - cs_rise) / 1us, least, counted));
+        check(least >= 1, $sformatf("no frame was in flight at switch %0d", k));
+        check(counted >= least && counted <= most,
+              $sformatf("switch %0d: %0d frames in flight (%0d at most), RX_SWITCH_DROPS rose by %0d", k, least, most,
                         counted));
       end
 
@@ -269,8 +266,8 @@ module mode_switch_tb;
       dropped = phy.rx_sent - frames;
       check(dropped == counted, $sformatf("%0d frames sent, %0d received and %0d counted as switch drops",
                                          phy.rx_sent, frames, counted));
-      check(counted >= dropped_low && counted <= dropped_high,
-            $sformatf("RX_SWITCH_DROPS reads %0d for %0d to %0d frames in flight", counted, dropped_low, dropped_high));
+      check(counted >= in_flight_least && counted <= in_flight_most,
+            $sformatf("RX_SWITCH_DROPS reads %0d for %0d to %0d frames in flight", counted, in_flight_least, in_flight_most));
       counter(CNT_RX_FCS_ERRORS, value);
       check(value == 0, $sformatf("RX_FCS_ERRORS reads %0d after the switches", value));
       counter(CNT_RX_RESET_DROPS, value);
@@ -296,7 +293,7 @@ module mode_switch_tb;
         check(unknown_levels[m] == 0, $sformatf("%s went unknown %0d times", mux_name[m], unknown_levels[m]));
       end
       $display("MSW frames sent %0d received %0d dropped %0d counted %0d in flight %0d to %0d, %0d switches, %0d and %0d bytes delivered",
-               phy.rx_sent, frames, dropped, counted, dropped_low, dropped_high, SWITCHES, host_rx[0].size(),
+               phy.rx_sent, frames, dropped, counted, in_flight_least, in_flight_most, SWITCHES, host_rx[0].size(),
                mover.rx_data.size());
     endtask
 
