@@ -1,10 +1,13 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/clock_common.tcl
 set_thread_count $thread_count
 read_layout_modes $flow_dir/4_cts.odb $repair_modes
 set_dont_use $dont_use_cells
 set_flow_layers
 memory_hold_margin $repair_modes
+clock_setup
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 # SCAN ENABLE DELAY
@@ -120,8 +123,6 @@ puts [format "scan enable: %d falling-edge ends on a branch of their own, %d del
 # reset net with over a thousand pins is taken down to its root, the last
 # gate ahead of its buffers, and built again as a bisection tree; ends
 # behind an odd number of inverters hang from an inverter at the root.
-source flow/clock_common.tcl
-clock_setup
 proc buffering_cell {inst} {
   return [regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
 }

@@ -45,7 +45,7 @@ final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/meerkat_toe.gds
 
 $(FLOW_DIR)/4_cts.odb: flow/cts.tcl flow/clock_common.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
-$(FLOW_DIR)/5_post_cts.odb: flow/post_cts.tcl flow/clock_common.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_post_cts.odb: flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_common.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/6_groute.odb: flow/route.tcl flow/antenna.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_post_cts.odb
 $(FLOW_DIR)/7_fill.odb: flow/fill.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_groute.odb
 $(FLOW_DIR)/8_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_fill.odb
