@@ -43,9 +43,11 @@ ACTIV = (1, 0)
 GATPOLY = (5, 0)
 EDGE_SEAL = (39, 0)
 FILL = 22
-METAL_SPACE = 0.42                  # fill to metal
+METAL_SPACE = 0.425                 # fill to metal, 0.42 and a snap
 FILL_SPACE = 0.6                    # fill to fill
 TRANS_SPACE = 1.0                   # fill to TRANS
+SEAL_SPACE = 1.2                    # fill to the seal ring
+GRID = 5                            # drawing grid, nm
 # The kit's filler rules for Metal2 to Metal5: pieces from 1 um to 5 um
 # wide and of at least 4 um2 (its density deck checks only the largest
 # width and the space to metal).
@@ -93,6 +95,8 @@ def add_fill(layout, top, keep_cells):
     inside = flat_region(layout, top, EDGE_SEAL).holes()
     if inside.is_empty():
         inside = db.Region(top.bbox().enlarged(int(-70 * um)))
+    # The seal ring's Activ and metal line the hole's edge
+    inside = inside.sized(int(-SEAL_SPACE * um))
 
     cells = db.Region()
     for instance in top.each_inst():
@@ -118,7 +122,7 @@ def add_fill(layout, top, keep_cells):
     # fill so far becomes fill itself: opened to the least width, cut by
     # lanes of the fill space into pieces no wider than the largest, and
     # rid of pieces under the least area.
-    half = int(FILL_MIN_WIDTH * um / 2) - 1
+    half = int(FILL_MIN_WIDTH * um / 2) + GRID
     lane = int(FILL_SPACE * um)
     step = int((FILL_MAX_WIDTH + FILL_SPACE) * um)
     box = top.bbox()
@@ -136,6 +140,9 @@ def add_fill(layout, top, keep_cells):
         gaps = inside - metal.merged().sized(int(METAL_SPACE * um)) \
             - fill.merged().sized(int(FILL_SPACE * um)) - blocked
         pieces = (gaps.sized(-half).sized(half) - lanes).sized(-half).sized(half)
+        # Pieces along the seal ring's bevelled corners are left out, since
+        # their slanted edges leave the drawing grid.
+        pieces = pieces.rectilinear().snapped(GRID, GRID)
         pieces = pieces.with_area(int(FILL_MIN_AREA * um * um), None, False)
         top.shapes(layout.layer(number, FILL)).insert(pieces)
 
