@@ -7,9 +7,9 @@ switches under traffic. ``make check-mode-switch`` writes the netlist from
 the DEF without the physical cells and one SDF a corner from the flow's
 extraction of the same DEF. The slow corner (1.08 V, 125 C, capacitance
 x1.12) is read at its maximum delays and the fast corner (1.32 V, -40 C,
-x0.88, memories at their -55 C view) at its minimum. Both corners run at
-once and took 349 s and 323 s, and the whole target 455 s, so the traffic
-was not shortened.
+x0.88, memories at their -55 C view) at its minimum. Neither includes the
+constraints' derates. At afada9a both corners ran at once and took 341 s
+and 320 s, and the whole target 450 s, so the traffic was not shortened.
 
 The bench (``tests/mode_switch_tb.sv``) uses the packages of the top-level
 testbench. After bring-up on MII it switches to RMII, MII, RMII, MII and
