@@ -17,6 +17,7 @@ proc read_layout_modes {odb_file modes} {
     read_liberty $lib
   }
   read_db $odb_file
+  set_repair_options
   foreach mode $modes {
     read_constraints [dict get $::mode_sdcs $mode] $mode
     define_scene ${mode}_slow -mode $mode -liberty $::slow_libs
@@ -25,6 +26,14 @@ proc read_layout_modes {odb_file modes} {
   foreach mode $modes {
     set_mode $mode
     set_propagated_clock [all_clocks]
+  }
+}
+
+# The router's own settings for sizing and buffering come in
+# REPAIR_OPTIONS.
+proc set_repair_options {} {
+  if {[info exists ::env(REPAIR_OPTIONS)] && $::env(REPAIR_OPTIONS) ne ""} {
+    set_opt_config {*}$::env(REPAIR_OPTIONS)
   }
 }
 
