@@ -4,7 +4,12 @@ FLOW_NETLIST ?= $(BUILD)/synth/meerkat_toe.v
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST)
+# laypnr's repair weighs 1% of the period against 1.2% of cell area unless
+# told otherwise, and stopped the setup repair after the tree with room
+# to spare on the core; it advises 10 to 30 where area counts for little.
+LAYPNR_REPAIR_OPTIONS ?= -area_per_period 20
+
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) REPAIR_OPTIONS="$(LAYPNR_REPAIR_OPTIONS)"
 
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/3_place.odb:
 	@mkdir -p $(FLOW_DIR)/logs
