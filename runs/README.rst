@@ -25,14 +25,14 @@ stages of 33b4dbd made before they were committed. ``scan_stitch`` is the
 placement with the corrected scan stitch, in ``scan_stitch_fix.rst``.
 
 The routed runs from ``route_first`` on are described in
-``route_first.rst``, ``clock_trees.rst`` and ``route_trees.rst``. Their
-figures are sign-off's (``--only slack,clocks,parasitics,electrical``) over
-every mode and corner, with the standard-cell area that the hold-cell
-script counts; their overflow counts gcell edges over their full capacity.
-``route_first`` and ``route_balanced`` ran on stage scripts not yet
-committed, the first before 33b4dbd and the second between 019b6e8 and
-328a2d4. The second pass of ``route_first`` is the layout of
-``signoff_first``.
+``route_first.rst``, ``clock_trees.rst``, ``route_trees.rst`` and, from
+``route_head`` on, ``route_members.rst``. Their figures are sign-off's
+(``--only slack,clocks,parasitics,electrical``) over every mode and corner,
+with the standard-cell area that the hold-cell script counts; their
+overflow counts gcell edges over their full capacity. ``route_first`` and
+``route_balanced`` ran on stage scripts not yet committed, the first
+before 33b4dbd and the second between 019b6e8 and 328a2d4. The second
+pass of ``route_first`` is the layout of ``signoff_first``.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -61,4 +61,7 @@ route_taps          5952ce7   sign-off     -0.487    -1.235    -0.04  0         
 ci_route_3          5952ce7   ECO          -0.167    -1.684    0.080  n/a       0     n/a
 route_scaled        a5d6d0c   sign-off     -0.136    -0.436    -0.03  0         0     2,547,389
 route_leaves        5d8ce29   sign-off     -0.711    -0.857    -0.00  0         0     2,493,799
+route_head          0c2e18f   sign-off     -0.142    -2.314    -0.03  0         0     not read
+route_members       c06cfdc   sign-off     -0.274    -2.883    0.00   0         0     2,490,700
+route_area          a367237   sign-off     -0.196    -0.373    0.05   0         0     2,465,249
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
