@@ -47,6 +47,7 @@ METAL_SPACE = 0.425                 # fill to metal, 0.42 and a snap
 FILL_SPACE = 0.6                    # fill to fill
 TRANS_SPACE = 1.0                   # fill to TRANS
 SEAL_SPACE = 1.2                    # fill to the seal ring
+SLANT_SPACE = 1.0                   # fill to slanted metal
 GRID = 5                            # drawing grid, nm
 # The kit's filler rules for Metal2 to Metal5: pieces from 1 um to 5 um
 # wide and of at least 4 um2 (its density deck checks only the largest
@@ -134,10 +135,13 @@ def add_fill(layout, top, keep_cells):
     keep_out = flat_region(layout, top, NO_METAL_FILL) \
         + flat_region(layout, top, TRANS).sized(int(TRANS_SPACE * um))
     for number in METALS:
-        metal = flat_region(layout, top, (number, 0)) + flat_region(layout, top, (number, 2))
+        metal = (flat_region(layout, top, (number, 0)) + flat_region(layout, top, (number, 2))).merged()
         fill = flat_region(layout, top, (number, FILL))
-        blocked = keep_out + flat_region(layout, top, (number, NOFILL))
-        gaps = inside - metal.merged().sized(int(METAL_SPACE * um)) \
+        # Sizing cuts the corners of slanted metal (the corner pads), so
+        # that takes a wider margin
+        blocked = keep_out + flat_region(layout, top, (number, NOFILL)) \
+            + metal.non_rectilinear().sized(int(SLANT_SPACE * um))
+        gaps = inside - metal.sized(int(METAL_SPACE * um)) \
             - fill.merged().sized(int(FILL_SPACE * um)) - blocked
         pieces = (gaps.sized(-half).sized(half) - lanes).sized(-half).sized(half)
         # Pieces along the seal ring's bevelled corners are left out, since
