@@ -84,8 +84,8 @@ $(FLOW_DIR)/merged.gds: scripts/gds_merge.py $(FLOW_DIR)/final.def $(FLOW_DIR)/s
 
 # The kit's metal fill on Metal1 to TopMetal2; its Activ and GatPoly fill
 # would also cover the cells, which the GDS may not have, so our own fill
-# puts those outside them, and adds Metal2 in the narrow gaps that the
-# kit's fill leaves between the routes.
+# puts those outside them, and fills Metal2 to Metal5 in the narrower gaps
+# that the kit's fill leaves between the routes.
 $(FLOW_DIR)/metal_fill.gds: $(FLOW_DIR)/merged.gds
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(basename $@)_part.gds -rd no_activ $< \
 	  > $(FLOW_DIR)/logs/metal_fill.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/metal_fill.log; exit 1; }
