@@ -46,6 +46,14 @@ for corner in $corners; do
 done
 [ -z "$reason" ] || finish ""
 
+# SINK FLOPS
+# One flop at the end of each MAC tree, named as synthesis named it
+tx_sink=$(grep -o -m1 '\\u_core\.u_mac_tx\.divider\[0\]\$_[A-Za-z0-9_]*' "$netlist")
+rx_sink=$(grep -o -m1 '\\u_core\.u_mac_rx\.dv_q\$_[A-Za-z0-9_]*' "$netlist")
+[ -n "$tx_sink" ] && [ -n "$rx_sink" ] || { fail "no MAC sink flops in $netlist"; finish ""; }
+printf 'assign mux_clk[2] = dut.%s .CLK;\nassign mux_clk[3] = dut.%s .CLK;\n' "$tx_sink" "$rx_sink" \
+  > "$log_dir/mode_switch_sinks.svh"
+
 # RUNS
 # Both corners at once. The slow SDF is read at its maximum and the fast one
 # at its minimum. Notifiers rest, since the synchronisers' first stages
@@ -56,7 +64,7 @@ for corner in $corners; do
   rm -f "$log_dir/$corner.log" "$log_dir/$corner.tchk" "$log_dir/$corner.status"
   (
     start=$(date +%s)
-    timeout "$limit" poppy sim -DFUNCTIONAL --timescale 1ns/1ps "$@" --top mode_switch_tb --seed 1 \
+    timeout "$limit" poppy sim -DFUNCTIONAL --timescale 1ns/1ps -I "$log_dir" "$@" --top mode_switch_tb --seed 1 \
       -sdf "$mtm:mode_switch_tb.dut=$sdf_dir/$corner.sdf" -sdf_macro "$memories" \
       +no_notifier -tchk_report "$log_dir/$corner.tchk" > "$log_dir/$corner.log" 2>&1
     echo "$? $(( $(date +%s) - start ))" > "$log_dir/$corner.status"
