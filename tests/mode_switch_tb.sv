@@ -90,13 +90,14 @@ module mode_switch_tb;
 
   // MUX OUTPUTS AND SINKS
   // The OR cell of each glitch-free mux and one flop at the end of each
-  // MAC tree, by their instance names in the netlist.
+  // MAC tree, by their instance names in the netlist. The flops' names
+  // carry the cell that synthesis chose, so the check's script finds them
+  // in the netlist and writes their two lines.
   localparam int POINTS = 4;
   wire [POINTS-1:0] mux_clk;
   assign mux_clk[0] = dut.\u_clocks.u_txmux.u_or .X;
   assign mux_clk[1] = dut.\u_clocks.u_rxmux.u_or .X;
-  assign mux_clk[2] = dut.\u_core.u_mac_tx.divider[0]$_DFF_PP0_ .CLK;
-  assign mux_clk[3] = dut.\u_core.u_mac_rx.dv_q$_DFF_PP0_ .CLK;
+  `include "mode_switch_sinks.svh"
   string mux_name[POINTS] = '{"mac_tx_clk", "mac_rx_clk", "mac_tx_sink", "mac_rx_sink"};
 
   // PULSE WIDTHS
