@@ -14,9 +14,7 @@ foreach {layer share} $route_adjustments {
 # TOPMETAL2 BESIDE THE CORE RING
 # The router keeps only TopMetal2's least spacing, while the kit asks 5 um
 # beside a line wider than 2.5 um over a run of 50 um (TM2.bR): the gcells
-# from 15 um inside the core's edge to 5 um past the ring carry no
-# TopMetal2 route. A gcell that the band only partly covers keeps its
-# tracks, so the band reaches two gcells into the core.
+# from the core's edge to 5 um past the ring carry no TopMetal2 route.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -25,12 +23,11 @@ set y1 [expr {[$core yMin] / $dbu}]
 set x2 [expr {[$core xMax] / $dbu}]
 set y2 [expr {[$core yMax] / $dbu}]
 set reach [expr {$core_ring_offset + 2 * $core_ring_width + $core_ring_spacing + 5.0}]
-set inner 15.0
 foreach band [list \
-  [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y1 + $inner}]] \
-  [list [expr {$x1 - $reach}] [expr {$y2 - $inner}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]] \
-  [list [expr {$x1 - $reach}] $y1 [expr {$x1 + $inner}] $y2] \
-  [list [expr {$x2 - $inner}] $y1 [expr {$x2 + $reach}] $y2]] {
+  [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] $y1] \
+  [list [expr {$x1 - $reach}] $y2 [expr {$x2 + $reach}] [expr {$y2 + $reach}]] \
+  [list [expr {$x1 - $reach}] $y1 $x1 $y2] \
+  [list $x2 $y1 [expr {$x2 + $reach}] $y2]] {
   set_global_routing_region_adjustment $band -layer TopMetal2 -adjustment 1.0
 }
 
