@@ -13,8 +13,10 @@ foreach {layer share} $route_adjustments {
 
 # TOPMETAL2 BESIDE THE CORE RING
 # The router keeps only TopMetal2's least spacing, while the kit asks 5 um
-# beside a line wider than 2.5 um over a run of 50 um (TM2.bR): the gcells
-# from the core's edge to 5 um past the ring carry no TopMetal2 route.
+# beside a line wider than 2.5 um over a run of 50 um (TM2.bR). The gcells
+# from the core's edge to 5 um past the ring get no TopMetal2 capacity, which
+# the global router takes as a cost, not a bar: two wires along the south
+# ring remain.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
