@@ -34,6 +34,13 @@ overflow counts gcell edges over their full capacity. ``route_first`` and
 before 33b4dbd and the second between 019b6e8 and 328a2d4. The second
 pass of ``route_first`` is the layout of ``signoff_first``.
 
+``signoff_cdd`` and ``signoff_final`` are whole sign-off runs (``make
+signoff`` from a clean clone, decks included), in ``signoff_third.rst``;
+their DRC column counts the decks' markers on the merged GDS, and their area
+is the standard-cell area. ``runs/signoff.csv`` holds the figures that the
+run of b2d460d wrote with ``--record``; later runs are held to it within 2%.
+The first decks on a merged GDS are in ``decks_first.rst``.
+
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
@@ -64,4 +71,6 @@ route_leaves        5d8ce29   sign-off     -0.711    -0.857    -0.00  0         
 route_head          0c2e18f   sign-off     -0.142    -2.314    -0.03  0         0     not read
 route_members       c06cfdc   sign-off     -0.274    -2.883    0.00   0         0     2,490,700
 route_area          a367237   sign-off     -0.196    -0.373    0.05   0         0     2,465,249
+signoff_cdd         cdd0eae   sign-off     -0.274    -2.883    0.00   0         240   2,490,700
+signoff_final       b2d460d   sign-off     -0.196    -0.373    0.05   0         2     2,465,249
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
