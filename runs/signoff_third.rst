@@ -117,3 +117,37 @@ flops spread over the core, and repair builds those nets as chains of small
 buffers (``runs/route_members.rst``). A register stage between the socket
 index and the 24-way select would close it; that is an RTL change after the
 freeze that this round did not make.
+
+The own checks of ``make signoff`` on this layout (``build/checks``):
+
+=====================  ======  =============================================
+check                  result  figure
+=====================  ======  =============================================
+clock trees            fail    every clock passes in mii and rmii at every
+                               corner (clk_sys 3.263 ns and 0.520 ns at
+                               slow); in scan_shift at slow clk_sys reaches
+                               3.583 ns and 0.840 ns at scan_lockup_0_1
+clock-pin slew         pass
+hold cells             pass    1.819% of the cell area
+utilisation            pass    71.25% of a 5.850 mm2 core
+TopMetal2 spacing      fail    the two wires of the DRC markers, 3.34 um
+                               from the ring over 394 and 305 um
+four-state             pass
+scan shift             pass    four chains, their exact lengths
+mode switch            fail    pulses at least 9.293 ns (slow) and 9.704 ns
+                               (fast); 33 frames sent, 26 received, 7 in
+                               flight dropped and counted; 3 setup
+                               violations at slow, see below
+equivalence            pass    the routed netlist against the RTL
+=====================  ======  =============================================
+
+The mode-switch violations are three setup checks of 8 to 22 ps at the
+slow corner in the MAC receive data path (``u_mac_rx.stg_wdata[10]``,
+``stg_wdata[11]`` and ``word_acc[29]``) at 322.95 us, inside the first
+switch while the old interface was still on the line and about 2 us before
+the receive mux handed over. No other flop failed a check then, every byte
+of the other frames arrived, and the fast corner has none. The layout of
+cdd0eae showed one at the same instant on ``u_mac_rx.rx_stopped``. The cause
+is not yet found: a path from the PHY input flops, whose own violations the
+check accepts in that window, or a clock edge of the handover, are the first
+suspects.
