@@ -71,6 +71,7 @@ route_leaves        5d8ce29   sign-off     -0.711    -0.857    -0.00  0         
 route_head          0c2e18f   sign-off     -0.142    -2.314    -0.03  0         0     not read
 route_members       c06cfdc   sign-off     -0.274    -2.883    0.00   0         0     2,490,700
 route_area          a367237   sign-off     -0.196    -0.373    0.05   0         0     2,465,249
+ci_route_4          10ef7a3   ECO          -0.333    -1.579    0.084  n/a       0     n/a
 signoff_cdd         cdd0eae   sign-off     -0.274    -2.883    0.00   0         240   2,490,700
 signoff_final       b2d460d   sign-off     -0.196    -0.373    0.05   0         2     2,465,249
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

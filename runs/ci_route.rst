@@ -37,3 +37,10 @@ A third run from a clean clone of 5952ce7, with the tap-by-tap tree balance
 and the repeated ECO routes, took 740 s for the flow and gave -0.167 ns of
 setup (TNS -1.684 ns), +0.080 ns of hold and no router DRC marker; the landing
 checks passed in 23 minutes, equivalence proved in 40 s.
+
+A fourth run from a clean clone of 10ef7a3, with the memory-side register
+placement, the scan restitch after the tree and the repair weight of
+a367237, took 689 s for the flow and gave -0.333 ns of setup (TNS
+-1.579 ns), +0.084 ns of hold and no router DRC marker; the landing checks,
+now with coverage, passed in about 21 minutes (function 398 s, early 100 s,
+equivalence 41 s).
