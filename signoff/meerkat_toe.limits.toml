@@ -107,3 +107,7 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 840
+
+[[goal]]
+figure = "die_area_um2"
+max = 9985600
