@@ -130,6 +130,16 @@ def inout_pads(library):
     return pads
 
 
+def own_capacitance(pin, edge):
+    # The timer loads a pin with the upper end of its range in a max
+    # analysis, which is what sign-off reports, not the nominal value.
+    bounds = pin.attributes.get(f"{edge}_capacitance_range")
+    if bounds:
+        return max(numbers(bounds))
+    value = pin.number(f"{edge}_capacitance")
+    return pin.number("capacitance") if value is None else value
+
+
 def largest_index(arcs):
     return max((max(table.loads) for tables in arcs.values() for table in tables.values()), default=None)
 
@@ -193,14 +203,16 @@ def main():
             if own is None:
                 own = default_own
                 own_text = f"{text(own)} (default)"
+            upper = max(own, own_capacitance(pin, "rise") or own, own_capacitance(pin, "fall") or own)
             limit = pin.number("max_capacitance")
             index = largest_index(arcs)
-            need = options.board_load + own
+            need = options.board_load + upper
             drives = any(related == "c2p" for related, _ in arcs)
             reaches = limit is not None and limit >= need and index is not None and index >= need
             verdict = "yes" if drives and reaches else "no" if drives else "no, no core driver"
-            rows.append([f"``{name}``", corner, own_text, text(limit), text(index, 1), f"{need:.3f}", verdict])
-    header = ["cell", "corner", "own (pF)", "max_capacitance (pF)", "largest index (pF)", "needed (pF)", "serves"]
+            rows.append([f"``{name}``", corner, own_text, text(upper), text(limit), text(index, 1), f"{need:.3f}", verdict])
+    header = ["cell", "corner", "own (pF)", "own, max (pF)", "max_capacitance (pF)", "largest index (pF)", "needed (pF)",
+              "serves"]
     print(rst_table(header, rows))
     print()
 
@@ -210,20 +222,21 @@ def main():
         if options.pad not in pads:
             sys.exit(f"{corner}: {options.pad} has no inout pad pin")
         pin, arcs = pads[options.pad]
-        load = options.board_load + pin.number("capacitance")
+        loads = {edge: options.board_load + own_capacitance(pin, edge) for edge in ("rise", "fall")}
         for (related, kind), tables in sorted(arcs.items()):
             # a disable arc ends at high impedance, so no load enters it
             if kind == "three_state_disable":
                 continue
             if not TABLE_KINDS <= tables.keys():
                 sys.exit(f"{corner}: {options.pad} arc from {related} lacks a delay or transition table")
-            beyond = any(load > max(table.loads) for table in tables.values())
+            beyond = any(max(loads.values()) > max(table.loads) for table in tables.values())
             slews = tables["cell_rise"].slews
             for slew in (min(slews), max(slews)):
-                figures = [tables[table_kind].at(slew, load) for table_kind in TABLE_KINDS_ORDERED]
-                load_text = f"{load:.3f}" + (", extrapolated" if beyond else "")
+                figures = [tables[table_kind].at(slew, loads["rise" if "rise" in table_kind else "fall"])
+                           for table_kind in TABLE_KINDS_ORDERED]
+                load_text = f"{loads['rise']:.3f}, {loads['fall']:.3f}" + (", extrapolated" if beyond else "")
                 rows.append([corner, f"``{related}`` {kind}", f"{slew:g}", load_text, *[f"{value:.3f}" for value in figures]])
-    header = ["corner", "arc", "input edge (ns)", "load (pF)", "delay rise (ns)", "delay fall (ns)", "slew rise (ns)",
+    header = ["corner", "arc", "input edge (ns)", "load rise, fall (pF)", "delay rise (ns)", "delay fall (ns)", "slew rise (ns)",
               "slew fall (ns)"]
     print(rst_table(header, rows))
 
