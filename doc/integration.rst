@@ -211,7 +211,8 @@ the chip drives.
 The outputs use ``sg13g2_IOPadOut30mA``, whose tables reach 30 pF.
 ``spi_io`` uses ``sg13g2_IOPadInOut30mA``, the strongest bidirectional pad
 of the kit, whose tables stop at 10 pF. No digital bidirectional pad of the
-kit has tables beyond 10 pF. With the pad's own 0.37 pF the pin carries more
+kit has tables beyond 10 pF. With the pad's own capacitance (0.37 pF
+nominal, up to 0.39 pF at slow as the timer takes it) the pin carries more
 than its tables hold even at the nominal board load. Sign-off reports
 10.39 pF at slow on the four pins (whole run at b2d460d), and this item
 stays open (design review R10). At 10 pF plus the pad's own, the tables
@@ -219,10 +220,10 @@ give the following figures, extrapolated beyond the 10 pF column
 (*Load on the spi_io pins*).
 
 ==========================  ==================  ==================
-figure                      slow, 10.366 pF     fast, 10.345 pF
+figure                      slow, 10.39 pF      fast, 10.36 pF
 ==========================  ==================  ==================
-pad delay, data to pin      4.05 to 4.49 ns     1.51 to 1.96 ns
-pad delay, enable to pin    3.65 to 4.41 ns     1.31 to 1.99 ns
+pad delay, data to pin      4.05 to 4.50 ns     1.51 to 1.96 ns
+pad delay, enable to pin    3.65 to 4.42 ns     1.31 to 1.99 ns
 slew at the pin, 10 to 90%  2.51 to 2.56 ns     1.21 to 1.22 ns
 ==========================  ==================  ==================
 
