@@ -96,3 +96,7 @@ What was not checked:
   lacks only ``sg13g2_IOPadAnalog``.
 * The input side of the pin (its ``p2c`` arc) does not depend on the board
   load and is not listed.
+* The script stops with an error on a library without a bidirectional pad
+  (tried on the standard-cell Liberty), on a pad without an inout pin
+  (``sg13g2_IOPadOut30mA``) and on an arc that lacks a table (a copy of the
+  slow library with one ``fall_transition`` renamed).
