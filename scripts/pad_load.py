@@ -166,7 +166,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--board-load", type=float, default=BOARD_LOAD_PF, help="board load in pF")
     parser.add_argument("--pad", default="sg13g2_IOPadInOut30mA", help="the pad that the design uses")
-    parser.add_argument("libraries", nargs="+", help="I/O Liberty files, slow first")
+    parser.add_argument("libraries", nargs="+", help="I/O Liberty files, one a corner")
     options = parser.parse_args()
 
     corners = []
@@ -195,7 +195,7 @@ def main():
     for name in names:
         for corner, _, pads, default_own in corners:
             if name not in pads:
-                rows.append([f"``{name}``", corner, "absent", "", "", "", "no"])
+                rows.append([f"``{name}``", corner, "absent", "", "", "", "", "no"])
                 continue
             pin, arcs = pads[name]
             own = pin.number("capacitance")
