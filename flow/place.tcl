@@ -78,6 +78,7 @@ global_placement -timing_driven -routability_driven -skip_initial_place \
 foreach inst $read_registers {
   $inst setPlacementStatus PLACED
 }
+source flow/spares.tcl
 source flow/scan_enable.tcl
 estimate_parasitics -placement
 repair_design

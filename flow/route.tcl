@@ -13,24 +13,27 @@ foreach {layer share} $route_adjustments {
 
 # TOPMETAL2 BESIDE THE CORE RING
 # The router keeps only TopMetal2's least spacing, while the kit asks 5 um
-# beside a line wider than 2.5 um over a run of 50 um (TM2.bR). The gcells
-# from the core's edge to 5 um past the ring get no TopMetal2 capacity, which
-# the global router takes as a cost, not a bar: two wires along the south
-# ring remain.
+# beside a line wider than 2.5 um over a run of 50 um (TM2.bR). The ring's
+# south and north sides are such lines on TopMetal2, so a TopMetal2
+# obstruction covers both rings there and 5 um on each side of them. No
+# TopMetal2 strap enters these bands, and the east and west sides are on
+# TopMetal1. A lower TopMetal2 capacity in the same bands was only a cost to
+# the global router, and two wires stayed 3.3 um from the south ring.
 set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set x1 [expr {[$core xMin] / $dbu}]
-set y1 [expr {[$core yMin] / $dbu}]
-set x2 [expr {[$core xMax] / $dbu}]
-set y2 [expr {[$core yMax] / $dbu}]
-set reach [expr {$core_ring_offset + 2 * $core_ring_width + $core_ring_spacing + 5.0}]
-foreach band [list \
-  [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] $y1] \
-  [list [expr {$x1 - $reach}] $y2 [expr {$x2 + $reach}] [expr {$y2 + $reach}]] \
-  [list [expr {$x1 - $reach}] $y1 $x1 $y2] \
-  [list $x2 $y1 [expr {$x2 + $reach}] $y2]] {
-  set_global_routing_region_adjustment $band -layer TopMetal2 -adjustment 1.0
+set ring_reach [expr {round(($core_ring_offset + 2 * $core_ring_width + $core_ring_spacing) * $dbu)}]
+set keep [expr {round($core_ring_spacing * $dbu)}]
+set top2 [[$block getTech] findLayer TopMetal2]
+set band_x1 [expr {[$core xMin] - $ring_reach - $keep}]
+set band_x2 [expr {[$core xMax] + $ring_reach + $keep}]
+set inner_gap [expr {round($core_ring_offset * $dbu)}]
+if {$step eq "global"} {
+  foreach {y1 y2} [list \
+      [expr {[$core yMin] - $ring_reach - $keep}] [expr {[$core yMin] - $inner_gap + $keep}] \
+      [expr {[$core yMax] + $inner_gap - $keep}] [expr {[$core yMax] + $ring_reach + $keep}]] {
+    odb::dbObstruction_create $block $top2 $band_x1 $y1 $band_x2 $y2
+  }
 }
 
 if {$step eq "global"} {

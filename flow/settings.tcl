@@ -166,6 +166,9 @@ set scan_swap_map [dict create \
 set lockup_open_low sg13g2_dllrq_1    ;# lockup latch, open while its clock is low
 set lockup_open_high sg13g2_dlhrq_1   ;# and open while it is high
 set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+set tie_low_pin L_LO
+set spare_prefix spare_          ;# spare cells for metal-only fixes
 set scan_enable_leaf_buffer sg13g2_buf_4
 set scan_enable_trunk_buffer sg13g2_buf_8
 set synchroniser_patterns {u_sync* *_sync_* u_rst_*}  ;# u_rst_* are the reset synchronisers

@@ -13,7 +13,7 @@ place: $(FLOW_DIR)/3_place.odb place_reports check_floorplan
 $(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pad_ring.tcl flow/macros.tcl flow/scan_swap.tcl \
                              $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
 $(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
-$(FLOW_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_pdn.odb
+$(FLOW_DIR)/3_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_pdn.odb
 
 # Placed timing at the slow corner, one mode a run, and a trial global route
 place_reports: $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/reports/3_place_$(mode).summary) \

@@ -33,7 +33,7 @@ SETTINGS_DUMP = r"""
 package require json::write
 source flow/settings.tcl
 set names {core_utilisation macro_halo access_channel min_routing_layer max_routing_layer
-           grid_layers cell_lefs scan_chain_count synchroniser_patterns}
+           grid_layers cell_lefs scan_chain_count synchroniser_patterns spare_prefix}
 set fields {}
 foreach name $names {
   set value [set $name]
@@ -552,8 +552,16 @@ def check_junction(netlist, chain, previous, instance, latch, failures):
 def check_scan(layout, masters, settings, failures):
     netlist = Netlist(layout, masters)
     pads = pad_of_ports(layout, masters)
-    flops = [name for name in layout["components"] if netlist.is_scan_flop(name)]
+    # Spare flops hold no state until an ECO uses them, so they join no chain
+    spares = [name for name in layout["components"] if name.startswith(settings["spare_prefix"])]
+    flops = [name for name in layout["components"]
+             if netlist.is_scan_flop(name) and not name.startswith(settings["spare_prefix"])]
     failures.check(len(flops) > 0, "the layout has no scan flops")
+    if spares:
+        tied = all(netlist.net_of.get((name, pin)) == netlist.net_of.get((name, "D"))
+                   for name in spares if netlist.is_scan_flop(name) for pin in ("SCD", "SCE", "CLK"))
+        failures.check(tied, "a spare flop has an input that is not tied with the others")
+        print(f"spare cells: {len(spares)}")
     plain = [name for name, component in layout["components"].items()
              if re.fullmatch(r"sg13g2_dfrbpq?_\d", component["master"])]
     failures.check(not plain, f"{len(plain)} flops have no scan, such as {plain[:1]}")
