@@ -91,10 +91,13 @@ proc extract_for_timing {spef_file} {
     lassign $entry iterm net
     $iterm connect $net
   }
+  read_corner_parasitics $spef_file
+}
 
-  # Sign-off's slow and fast extraction scale the nominal capacitance by
-  # 1.12 and 0.88 (its files' C_UNIT); each scene reads a copy that does
-  # the same, so that the flow's slack is sign-off's.
+# Sign-off's slow and fast extraction scale the nominal capacitance by
+# 1.12 and 0.88 (its files' C_UNIT); each scene reads a copy that does
+# the same.
+proc read_corner_parasitics {spef_file} {
   set channel [open $spef_file]
   set text [read $channel]
   close $channel

@@ -4,14 +4,19 @@ set_thread_count $thread_count
 read_layout_modes $flow_dir/9_eco.odb $repair_modes
 
 # DATABASE, DEF AND NETLIST
-# Written ahead of the extraction, which drops the router's patches.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog -remove_cells $fill_cells $flow_dir/meerkat_toe.v
 
 # PARASITICS
-# The kit's extraction rules; sign-off extracts again, at each corner.
-extract_for_timing $flow_dir/meerkat_toe.spef
+# OpenROAD extracts the final DEF in a session of its own, as sign-off
+# does. The router's extraction, which the ECO takes, has other via
+# resistance and capacitance, and read setup 0.14 ns worse than sign-off.
+set ::env(EXTRACT_DEF) $flow_dir/final.def
+set ::env(EXTRACT_SPEF) $flow_dir/meerkat_toe.spef
+file delete -force $::env(EXTRACT_SPEF)
+exec openroad -no_splash -no_init -threads $thread_count -exit flow/extract.tcl >& $flow_dir/logs/final_extract.log
+read_corner_parasitics $flow_dir/meerkat_toe.spef
 
 # TIMING OF EVERY MODE
 report_worst_slack -max -digits 3 > $report_dir/final_slack.rpt
