@@ -91,7 +91,9 @@
       "tb/tests_pkg.sv",
       "tb/meerkat_toe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 38,
     "timescale": "1ns/1ps",

@@ -10,8 +10,8 @@ BENCH_RTL    := $(BENCH_RTL_DIR)/toe_pkg.sv $(BENCH_RTL_DIR)/sock_pkg.sv \
                 $(filter-out %/toe_pkg.sv %/sock_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 BENCH_FILES  := tb/model/bench_if.sv tb/model/net_pkg.sv tb/model/peer_pkg.sv tb/model/bfm_pkg.sv \
                 tb/bench_pkg.sv tb/tests_pkg.sv tb/meerkat_toe_tb.sv
-BENCH_INC    :=
-BENCH_DEPS   := $(BENCH_FILES)
+BENCH_INC    := tb
+BENCH_DEPS   := $(BENCH_FILES) tb/harness.svh
 
 # Kit models, in the order their definitions need
 KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -81,7 +81,7 @@ SCAN_BENCH_EXE := $(BENCH_DIR)/scan_enable/Vscan_enable_tb
 $(SCAN_BENCH_EXE): $(BENCH_RTL) $(BENCH_DEPS) tests/scan_enable_tb.sv
 	@mkdir -p $(BENCH_DIR)/scan_enable
 	$(VERILATOR) $(subst $(BENCH_TOP),scan_enable_tb,$(BENCH_VFLAGS)) -Mdir $(BENCH_DIR)/scan_enable \
-	  $(KIT_MODELS) $(BENCH_RTL) $(filter-out tb/meerkat_toe_tb.sv,$(BENCH_FILES)) tests/scan_enable_tb.sv \
+	  $(addprefix -I,$(BENCH_INC)) $(KIT_MODELS) $(BENCH_RTL) $(filter-out tb/meerkat_toe_tb.sv,$(BENCH_FILES)) tests/scan_enable_tb.sv \
 	  > $(BENCH_DIR)/scan_enable/build.log 2>&1 || { tail -30 $(BENCH_DIR)/scan_enable/build.log; exit 1; }
 
 bench-scan-enable: $(SCAN_BENCH_EXE)
