@@ -9,7 +9,7 @@ POPPY_SEED ?= 1
 bench-four-state:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' $(KIT_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
-	@$(POPPY) sim -DFUNCTIONAL --timescale 1ns/1ps -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) \
+	@$(POPPY) sim -DFUNCTIONAL --timescale 1ns/1ps $(addprefix -I ,$(BENCH_INC)) -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) \
 	  --seed $(POPPY_SEED) +test=$(RUN) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_DIR)/poppy/$(RUN).log 2>&1; status=$$?; \
 	  last=$$(tail -n 1 $(BENCH_DIR)/poppy/$(RUN).log); \

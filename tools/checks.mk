@@ -43,10 +43,10 @@ MSW_NETLIST   ?= $(CHECKS_DIR)/stitched.v
 MSW_LIMIT_S   ?= 1800
 MSW_SOURCES   = $(POPPY_MODELS) $(MSW_NETLIST) $(filter-out %/meerkat_toe_tb.sv,$(BENCH_FILES)) tests/mode_switch_tb.sv
 
-check-mode-switch: $(MSW_NETLIST) routed-sdf tests/mode_switch_tb.sv
+check-mode-switch: $(MSW_NETLIST) routed-sdf tests/mode_switch_tb.sv tb/harness.svh
 	@printf '%s\n' $(MSW_SOURCES) > $(CHECKS_DIR)/mode-switch.f
 	@tools/mode_switch.sh $(MSW_NETLIST) $(CHECKS_DIR)/sdf $(CHECKS_DIR)/mode-switch.txt $(CHECKS_DIR)/mode-switch \
-	  $(MSW_LIMIT_S) -f $(CHECKS_DIR)/mode-switch.f
+	  $(MSW_LIMIT_S) $(addprefix -I ,$(BENCH_INC)) -f $(CHECKS_DIR)/mode-switch.f
 
 # EQUIVALENCE
 # The synthesised netlist, or the later one that EQ_NETLIST names
