@@ -93,6 +93,13 @@ package bench_pkg;
   localparam logic [7:0] TTL = 8'd64;
   localparam logic [7:0] TOS = 8'h10;
 
+  // STAGING PROBE
+  // Filled by tb/staging_probe.sv, which make bench binds into the parser.
+  // Sign-off builds the bench from its pins alone, without the probe.
+  bit staging_probe_bound = 1'b0;
+  int staging_probe_count = 0;
+  int staging_probe_max = 0;
+  string staging_probe_over[$];
 
   class bench_env;
     virtual bench_drive_if drive;
@@ -147,11 +154,31 @@ package bench_pkg;
         foreach (peers[i].errors[k]) fail(peers[i].errors[k]);
       end
       foreach (phy.errors[k]) fail($sformatf("PHY: %s", phy.errors[k]));
+      check_staging_budget();
       $display("[%0.3f us] %s: %0d checks, %0d misses", $realtime / 1us, test_name, checks, fails.size());
       if (fails.size() == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %s: %s", test_name, fails[0]);
       $finish(0);
     endtask
+
+    // STAGING TO SOCKET BUFFER
+    // +staging_probe asks for the probe. A run that sets probe_payload must
+    // see at least one received TCP payload through it.
+    bit probe_payload = 1'b0;
+
+    function void check_staging_budget();
+      if (!$test$plusargs("staging_probe")) return;
+      check(staging_probe_bound, "+staging_probe given, but no staging probe in the build");
+      if (probe_payload) begin
+        check(staging_probe_count > 0, "no received TCP payload reached the staging probe");
+      end
+      if (staging_probe_count == 0) return;
+      note($sformatf("%0d received TCP segments with payload, first payload write at most %0d cycles after the last header word",
+                     staging_probe_count, staging_probe_max));
+      $display("FIGURE header_to_payload_cycles %0d", staging_probe_max);
+      check(staging_probe_over.size() == 0, $sformatf("%0d segments over the 8-cycle staging budget", staging_probe_over.size()));
+      foreach (staging_probe_over[i]) fail(staging_probe_over[i]);
+    endfunction
 
     // WATCHDOG
     realtime watchdog_limit = 20ms;

@@ -375,6 +375,7 @@ package tests_pkg;
       realtime latency;
 
       watchdog_limit = 4ms;
+      probe_payload = 1'b1;
       bring_up(mode);
       for (int s = 0; s < 4; s++) begin
         load[s] = add_peer($sformatf("load-%0d", s), 32'h0A00_0014 + 32'(s), 16'(41000 + s), 16'(5000 + s), 10 + s);
@@ -437,11 +438,43 @@ package tests_pkg;
       check(last - first >= window_frames, $sformatf("only %0d frames received in the window", last - first));
       check(int'(cycles_per_pair) <= 840, $sformatf("%0.1f core cycles per frame pair, over 840", cycles_per_pair));
 
+      // BACK-TO-BACK MINIMUM FRAMES
+      // Both interfaces run at 100 Mb/s here, 80 ns a byte. A minimum frame
+      // is 72 bytes on the line with its preamble, and the next one follows
+      // back to back 84 bytes after its start. The PHY model's times end a
+      // symbol late, so each bound is one byte more.
+      begin
+        int back_to_back;
+        int streak;
+        int longest;
+        back_to_back = 0;
+        streak = 0;
+        longest = 0;
+        for (int i = first + 1; i <= last; i++) begin
+          if (phy.rx_end_times[i - 1] - phy.rx_start_times[i - 1] < 73 * 80ns
+              && phy.rx_start_times[i] - phy.rx_start_times[i - 1] < 85 * 80ns) begin
+            back_to_back++;
+            streak++;
+            if (streak > longest) longest = streak;
+          end else begin
+            streak = 0;
+          end
+        end
+        note($sformatf("%0d of %0d frames in the window arrived back to back after a minimum frame, %0d in a row at most",
+                       back_to_back, last - first, longest));
+        check(back_to_back == last - first, $sformatf("only %0d of %0d frames arrived back to back", back_to_back,
+                                                     last - first));
+      end
+
       // EVERY BYTE BOTH WAYS
       while (!host_done) #(1us);
       for (int s = 0; s < 4; s++) drain(s, load[s], 600us);
       counter(CNT_RX_OVERFLOW_DROPS, value);
       check(value == 0, $sformatf("RX_OVERFLOW_DROPS reads %0d under line-rate load", value));
+      counter(CNT_RX_RESET_DROPS, value);
+      check(value == 0, $sformatf("RX_RESET_DROPS reads %0d under line-rate load", value));
+      counter(CNT_RX_SWITCH_DROPS, value);
+      check(value == 0, $sformatf("RX_SWITCH_DROPS reads %0d under line-rate load", value));
       counter(CNT_RX_FCS_ERRORS, value);
       check(value == 0, $sformatf("RX_FCS_ERRORS reads %0d", value));
       counter(CNT_RX_TCP_ERRORS, value);
