@@ -1305,6 +1305,36 @@ package tests_pkg;
               $sformatf("retry at 33 MHz from offset %0d after a late read: status %02h", offset, status));
       end
 
+      // A LATE READ WITH AN OLD LINE OF THE SAME TAG IN THE FIFO
+      // The transfer tag has three bits, so the eighth transfer after a read
+      // carries that read's tag again. A read from another region leaves its
+      // lines in the prefetch FIFO. After 0 to 7 STATUS transfers a late
+      // read and a read at 33 MHz follow, and the last must return its own
+      // line. The late read runs at 500 MHz so that its bytes pass line ends
+      // before its first line can arrive.
+      spi_write(SOCKET_BUFFER + 24'h1900, pattern(95, 0, 256));
+      for (int statuses = 0; statuses < 8; statuses++) begin
+        for (int late_bytes = 2; late_bytes <= 34; late_bytes += 8) begin
+          logic [7:0] ignored;
+          spi_read(SOCKET_BUFFER + 24'h1900 + 24'(8 * statuses), 8, got, status);
+          check(status == 8'hA5 && same_bytes(got, pattern(95, 8 * statuses, 8)),
+                $sformatf("read that fills the FIFO before %0d STATUS transfers: status %02h", statuses, status));
+          host.lock();
+          repeat (statuses) host.status(ignored);
+          host.half_period = 1.0ns;
+          host.hold = 0.4ns;
+          host.read(SOCKET_BUFFER + 24'h1800 + 24'(8 * statuses + 7), late_bytes, got, status);
+          host.half_period = 15.152ns;
+          host.hold = 2.5ns;
+          host.unlock();
+          check(status == 8'h25, $sformatf("late read after %0d STATUS transfers answered %02h, not 25", statuses, status));
+          spi_read(SOCKET_BUFFER + 24'h1880 + 24'(4 * statuses), 24, got, status);
+          check(status == 8'hA5 && same_bytes(got, pattern(94, 128 + 4 * statuses, 24)),
+                $sformatf("read after a late read of %0d bytes after %0d STATUS transfers returns other bytes",
+                          late_bytes, statuses));
+        end
+      end
+
       // socket registers of different sockets
       socket_setup(5, 16'd5555, 10, 1, 11, 1, 100);
       socket_setup(6, 16'd6666, 12, 1, 13, 1, 100);
