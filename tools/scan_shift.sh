@@ -22,7 +22,7 @@ fail() {
 # Flops per chain from the report's own lines; lockup latches add no stage.
 read -r -a lengths <<< "$(awk '
   $1 == "chain" { chain = $2; count[chain] = 0; chains++; next }
-  $1 == "lockup" { next }
+  $1 == "lockup" || $1 == "retime" { next }
   NF == 3 && ($3 == "rising" || $3 == "falling") { count[chain]++; next }
   $2 == "flops," { if ($1 != count[chain]) bad = 1; next }
   NF > 0 { bad = 1 }
