@@ -191,18 +191,34 @@ proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
 }
 
+# Flop that launches into a lockup latch, back through the buffers that
+# repair put on the chain
+proc launching_flop {latch} {
+  set source $latch
+  set pin D
+  while {1} {
+    set driver [driver_of [[$source findITerm $pin] getNet]]
+    if {$driver eq ""} {
+      return $source
+    }
+    set source [$driver getInst]
+    if {[is_register $source] || [$source findITerm A] eq "NULL"} {
+      return $source
+    }
+    set pin A
+  }
+}
+
 # FAMILIES OF TREES
 # Trees that must land together, each member by its head net: the core
 # taps and the taps of the gated trees, whose sinks spread over the whole
 # core; the MAC
 # trees' leaf groups and the falling-edge leaves of the mux
-# synchronisers; the SPI leaf groups. A lockup latch has a leaf of its own
-# and joins the family above it.
+# synchronisers; the SPI leaf groups.
 proc clock_families {} {
   set core {}
   set mac {}
   set spi {}
-  set lockups {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -217,8 +233,6 @@ proc clock_families {} {
       lappend mac $net
     } elseif {[regexp {^clk_spi_\d+_(near|group_\d+)$} $name]} {
       lappend spi $net
-    } elseif {[regexp {^clk_lockup_\d+$} $name]} {
-      lappend lockups $inst
     }
   }
   foreach mux {u_clocks.u_tm_mii_txclk u_clocks.u_tm_mii_rxclk u_clocks.u_tm_rmii_refclk} {
@@ -228,20 +242,7 @@ proc clock_families {} {
       }
     }
   }
-  set families [dict create clk_sys $core mac $mac spi $spi]
-  set owner [dict create]
-  dict for {family nets} $families {
-    foreach net $nets {
-      dict set owner $net $family
-    }
-  }
-  foreach inst $lockups {
-    set above [member_of [$inst findITerm A] $owner]
-    if {$above ne ""} {
-      dict lappend families [dict get $owner $above] [[[$inst findITerm X] getNet] getName]
-    }
-  }
-  return $families
+  return [dict create clk_sys $core mac $mac spi $spi]
 }
 
 # SINK TIMING
@@ -337,8 +338,7 @@ proc latest_by_member {members pins} {
 # A delay cell goes in just ahead of the buffer that drives a member's
 # sinks, so that it drives that one buffer alone and its delay stays
 # near what its table says; the chain grows from the buffer back. Taking
-# one out takes the one next to the buffer. A lockup latch's leaf takes
-# delay cells in any family, since no register times its clock from it.
+# one out takes the one next to the buffer.
 set delay_guess [dict create sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.20 \
   sg13g2_buf_4 0.13 sg13g2_buf_2 0.10 sg13g2_buf_1 0.12]
 
@@ -481,9 +481,7 @@ proc balance {family net_names cells allow_removal update {rounds 8}} {
       }
       set guess 0.0
       set member_cells $cells
-      if {[string match clk_lockup_* $member]} {
-        set member_cells $::clock_delay_cells
-      } elseif {[regexp {^clk_g\d+_tap_} $member]} {
+      if {[regexp {^clk_g\d+_tap_} $member]} {
         set member_cells $::clock_even_cells
       }
       foreach cell $member_cells {

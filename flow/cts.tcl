@@ -64,30 +64,11 @@ foreach inst $east_cells {
   put_cell $inst $east_x $mux_y
 }
 
-# Lockup latches stand by the flop that launches into them, found back
-# through the buffers that repair put on the chain.
+# Lockup latches stand by the flop that launches into them.
 foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} {
-    continue
+  if {[string match scan_lockup_* [$inst getName]]} {
+    put_cell $inst {*}[centre_of [launching_flop $inst]]
   }
-  set source $inst
-  set pin D
-  while {1} {
-    set driver [driver_of [[$source findITerm $pin] getNet]]
-    if {$driver eq ""} {
-      break
-    }
-    set source [$driver getInst]
-    if {[is_register $source]} {
-      break
-    }
-    set pin A
-    if {[$source findITerm A] eq "NULL"} {
-      break
-    }
-  }
-  lassign [centre_of $source] x y
-  put_cell $inst $x $y
 }
 puts "clock cells: [llength $west_cells] to the south-west, [llength $east_cells] to the south-east"
 
@@ -114,10 +95,15 @@ foreach iterm [loads_of $pad_net] {
 if {[llength $west_scan] != 3 || [llength $east_scan] != 1} {
   error "expected three west and one east test mux on clk_sys, found [llength $west_scan] and [llength $east_scan]"
 }
-set west_arm [buffer_loads $clock_trunk_cell clk_scan_west $west_x [expr {$mux_y + 2 * $row_height}] $west_scan]
-set east_arm [buffer_loads $clock_trunk_cell clk_scan_east $east_x [expr {$mux_y + 2 * $row_height}] $east_scan]
-set scan_root [buffer_loads $clock_trunk_cell clk_scan_root [expr {$pad_x + 20}] $root_y [list $west_arm $east_arm]]
-$scan_root connect $pad_net
+
+# Each arm has a buffer of its own beside the pad that drives its muxes
+# straight. With one buffer there for both arms and a second at the
+# muxes, A1 came 0.2 ns later, and repeaters on the way were later still.
+proc scan_arm {name loads} {
+  [buffer_loads $::clock_trunk_cell $name [expr {$::pad_x + 20}] $::root_y $loads] connect $::pad_net
+}
+scan_arm clk_scan_west $west_scan
+scan_arm clk_scan_east $east_scan
 
 # CORE SINKS BY TAP
 # The H-tree ends in a grid of taps, each at the middle of its square of
@@ -140,7 +126,7 @@ set gate_loads {}
 set sram_loads {}
 foreach iterm [loads_of $pad_net] {
   set inst [$iterm getInst]
-  if {[$inst getName] eq "clk_scan_root"} {
+  if {[string match clk_scan_* [$inst getName]]} {
     continue
   }
   if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
@@ -408,6 +394,23 @@ lappend spi_nets [$block findNet clk_spi_rise_out]
 # The MAC and SPI trees start with a trunk of their own from the mux to
 # the middle of their far sinks, so that the leaf trees stay small; the
 # sinks within one trunk step of the mux get a buffer of their own.
+# Leaves that a bisection tree gives a group of sinks
+proc leaf_count {loads} {
+  set groups [list $loads]
+  while {[lsearch -exact [lmap group $groups {too_big $group 1}] 1] >= 0} {
+    set split {}
+    foreach group $groups {
+      if {[too_big $group 1]} {
+        lappend split {*}[split_in_two $group]
+      } else {
+        lappend split $group
+      }
+    }
+    set groups $split
+  }
+  return [llength [lsearch -all -not -exact $groups {}]]
+}
+
 proc trunk_to_sinks {net prefix} {
   lassign [centre_of [[driver_of $net] getInst]] from_x from_y
   set near {}
@@ -437,10 +440,27 @@ proc trunk_to_sinks {net prefix} {
   }
   # The far sinks are cut in four groups across their longer side, each
   # with a buffer at its middle, so that the leaf trees span a quarter.
-  # Each group hangs from the trunk buffer nearest to it.
+  # Each group hangs from the trunk buffer nearest to it. A group that
+  # would need more leaves than one buffer drives is cut again, since its
+  # second level of leaves made it 0.3 ns later than the rest, and the
+  # whole family was evened out to it.
   set groups {}
   foreach half [split_in_two $far] {
     lappend groups {*}[split_in_two $half]
+  }
+  set cut 1
+  while {$cut} {
+    set cut 0
+    set split {}
+    foreach group $groups {
+      if {[leaf_count $group] > $::clock_cluster_size} {
+        lappend split {*}[split_in_two $group]
+        set cut 1
+      } else {
+        lappend split $group
+      }
+    }
+    set groups $split
   }
   set steps [expr {max(1, int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $::clock_trunk_step)))}]
   set nodes {}
@@ -507,22 +527,6 @@ foreach net [concat $mac_leaves $spi_leaves] {
 }
 lappend leaf_nets {*}$sync_nets
 
-# Each lockup latch closes on the other edge from the flops around it,
-# so it gets a leaf of its own, whose delay the balance sets alone.
-set lockup 0
-foreach inst [$block getInsts] {
-  if {![string match scan_lockup_* [$inst getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm GATE]
-  if {$clock_pin eq "NULL"} {
-    set clock_pin [$inst findITerm GATE_N]
-  }
-  set net [$clock_pin getNet]
-  lassign [centre_of $inst] x y
-  [buffer_loads [lindex $clock_leaf_cells end] clk_lockup_[incr lockup] $x $y [list $clock_pin]] connect $net
-}
-
 # The router's own options for the tree builder come in CTS_ARGS.
 set cts_args {}
 if {[info exists ::env(CTS_ARGS)]} {
@@ -533,6 +537,27 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] \
   -sink_clustering_size $clock_cluster_size -buf_list $clock_leaf_cells -root_buf $clock_trunk_cell \
   -distance_between_buffers $clock_buffer_distance {*}$cts_args
 set_propagated_clock [all_clocks]
+
+# LOCKUP LATCHES ON THE LAUNCHING LEAF
+# A lockup latch closes on the launching flop's active clock edge, so it
+# takes that flop's own leaf where the leaf has room; otherwise it keeps
+# the leaf that the tree gave it at the same depth.
+set moved_lockups 0
+set lockup_count 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  incr lockup_count
+  set clock_pin [$inst findITerm GATE_N]
+  set leaf [[[launching_flop $inst] findITerm CLK] getNet]
+  if {[$clock_pin getNet] ne $leaf && [llength [loads_of $leaf]] < $clock_cluster_size} {
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    incr moved_lockups
+  }
+}
+puts "lockup latches on their launching leaf: $moved_lockups moved of $lockup_count"
 
 # MEMORY CLOCKS BESIDE THEIR SLICES' LEAVES
 # The tree builder hangs a memory's clock pin near the top of its tap's
