@@ -188,6 +188,7 @@ proc add_cell {master_name name x y} {
   return $inst
 }
 
+set retime_flop sg13g2_dfrbpq_1
 set report [open $report_dir/scan_chains.rpt w]
 set lockups 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -196,6 +197,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous ""
   set chain_lockups 0
   puts $report "chain $chain"
+
+  # A falling-edge head would take scan_in half a cycle after its launch,
+  # with no more setup than the head's clock latency over the way from the
+  # pad. A rising-edge flop by the pad, on the core tree, takes it a whole
+  # cycle after launch instead and hands it to the head half a cycle
+  # later, so the two form one shift stage. Its hold against the pad is
+  # repaired with the rest.
+  if {[dict get [lindex $chains $chain 0] falling]} {
+    set box [$scan_in_pad getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$block getCoreArea] yMax] - round(2 * $row_height * $dbu)}]
+    set tie [add_cell $tie_high_cell scan_retime_tie_$chain $x $y]
+    set retime [add_cell $retime_flop scan_retime_$chain $x $y]
+    [$retime findITerm CLK] connect [[[pad_of_port $block clk_sys] findITerm p2c] getNet]
+    [$retime findITerm RESET_B] connect [output_net $tie L_HI]
+    [$retime findITerm D] connect $previous_net
+    set previous_net [output_net $retime Q]
+    puts $report "  retime [$retime getName]"
+  }
   foreach member [lindex $chains $chain] {
     set inst [dict get $member inst]
 

@@ -564,7 +564,6 @@ def check_scan(layout, masters, settings, failures):
         print(f"spare cells: {len(spares)}")
     plain = [name for name, component in layout["components"].items()
              if re.fullmatch(r"sg13g2_dfrbpq?_\d", component["master"])]
-    failures.check(not plain, f"{len(plain)} flops have no scan, such as {plain[:1]}")
 
     # Scan enable: every flop's SCE goes back to the scan_en pad
     enable_pad = pads.get("scan_en")
@@ -576,9 +575,11 @@ def check_scan(layout, masters, settings, failures):
 
     stitched = [name for name in flops if (name, "SCD") in netlist.net_of]
     if not stitched:
+        failures.check(not plain, f"{len(plain)} flops have no scan, such as {plain[:1]}")
         print("scan chains not stitched yet")
         return
     seen = set()
+    retimes = set()
     lengths = []
     for chain in range(settings["scan_chain_count"]):
         in_pad = pads.get(f"scan_in[{chain}]")
@@ -590,6 +591,7 @@ def check_scan(layout, masters, settings, failures):
         members = []
         previous = None
         latch = None
+        retime = None
         ended = False
         while net is not None:
             loads = netlist.through_buffers(net)
@@ -598,6 +600,14 @@ def check_scan(layout, masters, settings, failures):
                           or (instance == out_pad and pin == "c2p")]
             latches = [(instance, pin) for instance, pin, _ in loads
                        if fnmatch.fnmatch(netlist.master_name(instance), "sg13g2_dl*") and pin == "D"]
+            # A plain rising-edge flop may stand between the scan_in pad and
+            # a falling-edge head, as one shift stage with it.
+            heads = [instance for instance, pin, _ in loads if pin == "D" and instance in plain]
+            if not scan_loads and not latches and len(heads) == 1 and previous is None and retime is None:
+                retime = heads[0]
+                retimes.add(retime)
+                net = netlist.net_of.get((retime, "Q"))
+                continue
             if not scan_loads and len(latches) == 1 and latch is None:
                 latch = latches[0][0]
                 net = netlist.net_of.get((latch, "Q"))
@@ -618,6 +628,9 @@ def check_scan(layout, masters, settings, failures):
             seen.add(instance)
             if previous is not None:
                 check_junction(netlist, chain, previous, instance, latch, failures)
+            elif retime is not None:
+                if netlist.clock_source(retime)[1] or not netlist.clock_source(instance)[1]:
+                    failures.add(f"chain {chain}: {retime} and {instance} are not a rising-edge flop ahead of a falling-edge head")
             if first_stage and latch is not None:
                 failures.add(f"chain {chain}: synchroniser first stage {previous} feeds lockup latch {latch}")
             elif first_stage and netlist.clock_source(instance) != netlist.clock_source(previous):
@@ -632,6 +645,8 @@ def check_scan(layout, masters, settings, failures):
                            f"chain {chain} ends on the synchroniser flop {members[-1]}")
         lengths.append(len(members))
         print(f"chain {chain}: {len(members)} flops")
+    unstitched = sorted(set(plain) - retimes)
+    failures.check(not unstitched, f"{len(unstitched)} flops have no scan, such as {unstitched[:1]}")
     missing = set(flops) - seen
     failures.check(not missing, f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:1]}")
     if lengths:
