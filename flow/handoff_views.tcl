@@ -3,6 +3,7 @@ source flow/common.tcl
 set_thread_count $thread_count
 
 set handoff_dir $::env(HANDOFF_DIR)
+set handoff_step $::env(HANDOFF_STEP)
 set final_db $flow_dir/final.odb
 set model_sdc_dir $handoff_dir/work/model_sdc
 set handoff_corner ""
@@ -11,6 +12,25 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
 }
 if {![file exists $final_db]} {
   error "no final database $final_db"
+}
+if {$handoff_step ni {layout models sdf}} {
+  error "no hand-off step $handoff_step"
+}
+
+# Bond pads have no timing view and no place in the netlist for
+# simulation, and the parasitics leave them out, so they are taken off
+# their nets for the extraction and in the sessions of one corner.
+proc disconnect_bond_pads {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "COVER"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+  }
 }
 
 # CORNERS
@@ -24,14 +44,16 @@ set corner_views [dict create \
   typ_1p20V_25C {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C 1} \
   fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C 0.88}]
 
-if {$handoff_corner eq ""} {
+if {$handoff_step eq "layout"} {
   read_db $final_db
 
   # ABSTRACT AND NETLIST
   # Nothing is routed over a chip, so every layer in use blocks the whole die.
   write_abstract_lef -bloat_occupied_layers $handoff_dir/meerkat_toe.lef
 
-  # Bond pads, pad and core fillers have no simulation model.
+  # Bond pads, pad and core fillers have no simulation model, so the
+  # netlist for simulation and timing goes without them. The one for
+  # layout checks keeps every cell and its supply pins.
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -41,19 +63,15 @@ if {$handoff_corner eq ""} {
     }
   }
   write_verilog -remove_cells $physical $handoff_dir/meerkat_toe.v
+  write_verilog -include_pwr_gnd $handoff_dir/meerkat_toe_physical.v
 
-  # MODE CONSTRAINTS
-  # The committed files as they are, and copies for the timing models
-  # without the board's driving cell, which the model would count into
-  # every arc from an input.
+  # MODE CONSTRAINTS FOR THE MODELS
+  # The hand-off constraints without the board's driving cell, which the
+  # model would count into every arc from an input.
   file mkdir $model_sdc_dir
-  foreach sdc_file [glob constraints/*.sdc] {
-    if {[file tail $sdc_file] eq "synthesis.sdc"} {
-      continue
-    }
-    file copy -force $sdc_file $handoff_dir
-    set source [open $sdc_file]
-    set copy [open $model_sdc_dir/[file tail $sdc_file] w]
+  foreach mode [dict keys $mode_sdcs] {
+    set source [open $handoff_dir/$mode.sdc]
+    set copy [open $model_sdc_dir/$mode.sdc w]
     while {[gets $source line] >= 0} {
       if {![regexp {^\s*set_driving_cell\M} $line]} {
         puts $copy $line
@@ -88,6 +106,10 @@ if {$handoff_corner eq ""} {
   }
 
   # PARASITICS
+  # The bond pads carry their pin on every metal, which the extraction
+  # would count as wire of the port nets (1.6 pF each). Sign-off leaves
+  # them out, so they are taken off their nets for the extraction.
+  disconnect_bond_pads
   extract_parasitics -ext_model_file $extraction_rules
   set nominal_spef $handoff_dir/work/meerkat_toe_nominal.spef
   write_spef $nominal_spef
@@ -119,7 +141,7 @@ if {$handoff_corner eq ""} {
   exit
 }
 
-# TIMING MODELS OF ONE CORNER
+# ONE CORNER
 # One corner a session, because several corners in one session give the
 # fast model the slow corner's clock-to-output delays.
 if {![dict exists $corner_views $handoff_corner]} {
@@ -142,9 +164,26 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $final_db
+disconnect_bond_pads
 read_spef $handoff_dir/meerkat_toe_$handoff_corner.spef
 report_parasitic_annotation
 
+# DELAYS
+# The board's drivers and loads and no mode, so that every arc of the
+# clock muxes gets its delay. The scan flops keep their scan input
+# checks, for simulation of scan shift. The router's own options come in
+# SDF_ARGS.
+if {$handoff_step eq "sdf"} {
+  read_sdc constraints/board.sdc
+  set sdf_args {}
+  if {[info exists ::env(SDF_ARGS)]} {
+    set sdf_args $::env(SDF_ARGS)
+  }
+  write_sdf -divider . -digits 4 -no_timestamp -no_version {*}$sdf_args $handoff_dir/meerkat_toe_$handoff_corner.sdf
+  exit
+}
+
+# TIMING MODELS
 foreach mode [dict keys $mode_sdcs] {
   read_constraints $model_sdc_dir/[file tail [dict get $mode_sdcs $mode]] $mode
   define_scene $mode -mode $mode -liberty $libs
