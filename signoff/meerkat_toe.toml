@@ -96,6 +96,20 @@ files = [
 ]
 plusargs = ["+test=scan_enable"]
 
+# HAND-OFF TEXT VIEWS
+# Written by make handoff-text from the final database and committed
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/scan_chains.txt"
+built = "build/handoff/scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/pin_timing.txt"
+built = "build/handoff/pin_timing.txt"
+
 # CROSSINGS, FUNCTIONAL MODES
 [[crossing]]
 scheme = "reset"
