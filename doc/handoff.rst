@@ -1,0 +1,317 @@
+Hand-off
+========
+
+The chip is handed over as the views of one routed database, the release
+build's final database. ``make handoff`` reads that database, its GDS and the
+flow's stitch report from ``FLOW_DIR`` and writes every view into
+``HANDOFF_DIR`` (``build/handoff/`` by default). It never builds the layout.
+A view follows the final database by its checksum, so an unchanged layout
+gives the same views. The target fails, and says why, when the GDS or the
+sign-off report of that layout is missing.
+
+The small text views are also committed in ``handoff/``, so that the board
+and test engineers can read them without a build. ``make handoff-text``
+writes them and ``make handoff-update`` copies them into ``handoff/``.
+Sign-off compares the committed copies with the built ones (its rebuilt
+check), so ``make handoff-text`` must run on the layout before sign-off does.
+The RTL and the layout will change before release, so these copies
+will be written again from the release build. The ones in the repository now
+come from the routed build of aafff91 (flow stages through the final
+database, no GDS), whose ``final.def`` has the SHA-256 checksum
+``bcd75dca4d361e4a02adb30ec03591065a515866f71a4973bf1442aa113978df``. Every
+figure below comes from that build unless it names another run.
+
+Views
+-----
+
+=====================================  ===========================================  ==================
+view                                   use                                          committed
+=====================================  ===========================================  ==================
+``meerkat_toe.gds``                    the merged, filled and sealed chip for       no
+                                       tape-out
+``meerkat_toe.lef``                    the chip's outline and bond pads for the     no
+                                       package and board tools
+``meerkat_toe.v``                      netlist for simulation and timing, without   no
+                                       bond pads and fillers
+``meerkat_toe_physical.v``             netlist with every physical cell and the     no
+                                       supply pins, for layout checks
+``meerkat_toe_CORNER.spef``            parasitics at each corner                    no
+``meerkat_toe_CORNER.sdf``             delays at each corner for gate-level         no
+                                       simulation
+``meerkat_toe_MODE_CORNER.lib``        timing model of each mode and corner         no
+``MODE.sdc``                           the constraints of each mode in one file     yes
+``scan_chains.txt``                    the scan description for test                yes
+``scan_order.txt``                     every cell of each chain in shift order      no
+``pin_timing.txt``                     the pin data sheet                           yes
+``clock_figures.txt``                  insertion and skew of every clock            no
+``known_risks.txt``                    figures of the known risks                   no
+``signoff_figures.txt``                power and static drop per rail, from the     no
+                                       sign-off report of this layout
+=====================================  ===========================================  ==================
+
+The modes are ``mii``, ``rmii`` and ``scan_shift``, and the corners
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+Layout and its verdicts
+-----------------------
+
+The GDS is the flow's own, copied as it is. It holds the cells, pads, bond
+pads, memories, the seal ring and the fill. Its DRC and LVS verdicts come
+from the whole sign-off run of the release build and stand in the run records
+(*Runs*). The last whole run, at b2d460d, matched in LVS and left two
+TopMetal2 spacing markers (TM2.bR) along the south core ring, as *Whole
+sign-off runs on the routed full-size layout*, section "b2d460d: the last
+whole run", records. The build behind the committed views has no GDS, so
+``make handoff`` fails there on the GDS and on the sign-off figures, and
+``make -k handoff`` wrote every other view.
+
+Netlists, parasitics and delays
+-------------------------------
+
+The parasitics come from one extraction of the final database with the kit's
+nominal rules and the technology LEF's via resistance. The slow file scales
+every capacitance by 1.12 and the fast one by 0.88 through its ``*C_UNIT``
+line, as sign-off does. The bond pads are left out of the extraction, as
+sign-off leaves them out, because their pin on every metal would add about
+1.6 pF of false wire to each port net. The 33 port nets therefore end at the
+pad cell's pin with no resistance.
+
+Each SDF holds the delays of every arc with the board's drivers and loads and
+no mode, so the clock muxes and the test muxes carry both inputs. The reset
+and constant arcs are computed for the file too. The scan flops keep their
+checks on the scan inputs, which a simulation of scan shift needs. A
+functional simulation that stitches flops of different clock trees must turn
+those checks off, since the chain links cross clock domains that no
+functional path crosses.
+
+The timing models leave out path exceptions with ``-to`` or ``-through``
+and give every supply the core voltage of the corner. Each corner is written
+in a session of its own, because one session with several corners mixes their
+clock latencies.
+
+Constraints
+-----------
+
+``MODE.sdc`` is the mode's file from ``constraints/`` with the files that it
+reads written in place, comments included. Every exception keeps its written
+reason beside it. These are the constraints that sign-off times with, and the
+pin data sheet below is timed with them.
+
+Scan
+----
+
+The scan description is traced in the final database from each ``scan_in``
+pad through the scan inputs, the repair buffers on the shift path and the
+lockup latches to the ``scan_out`` pad. The trace must give exactly the chains
+of the flow's stitch report, and every scan flop must stand in one chain.
+The shift simulation then runs the hand-off netlist with the lengths of the
+description, at 25 MHz from the ``clk_sys`` pad, and must see each chain's
+marker after exactly that many cycles with every pattern bit right. Both
+checks were seen to fail once on a bad input (two flops swapped in a copy of
+the stitch report, and a chain length one short).
+
+Shift settings:
+
+* ``clk_sys`` at 40 ns (25 MHz) drives every clock tree through the test
+  muxes.
+* ``test_mode`` is 1 throughout, ``rst_n`` and ``spi_cs_n`` are held at 1
+  and the other functional inputs at 0.
+* ``scan_en`` is raised at least one whole cycle ahead of the first shift
+  edge and held through shift, because the falling-edge flops at the head of
+  chain 0 first use it on a falling edge.
+* ``scan_in`` and ``scan_en`` change no earlier than 0 ns and settle no later
+  than 20 ns after the rising edge. ``scan_out`` is valid from 20 ns after
+  the rising edge to the next one.
+
+=====  ==============  ===============  ======  ======================  ==============
+chain  scan in pad     scan out pad     flops   falling-edge flops      lockup
+                                                at the head             latches
+=====  ==============  ===============  ======  ======================  ==============
+0      ``scan_in[0]``  ``scan_out[0]``  5,635   36                      6
+1      ``scan_in[1]``  ``scan_out[1]``  5,635   0                       0
+2      ``scan_in[2]``  ``scan_out[2]``  5,635   0                       0
+3      ``scan_in[3]``  ``scan_out[3]``  5,636   0                       0
+=====  ==============  ===============  ======  ======================  ==============
+
+Chain 0 starts with the 36 falling-edge flops, those of the MAC clock mux
+synchronisers and the SPI output launch, and goes on through the MAC and SPI
+trees before it reaches the core tree. Its six lockup latches stand where the
+chain changes tree between flops of one edge. The shift simulation of this
+build passed on all four chains.
+
+Pin data sheet
+--------------
+
+Each mode is timed at the slow and the fast corner on the final database
+with the hand-off parasitics and constraints, one corner to a session. For
+every port with an external delay the data sheet gives the budget of the
+requirements, what the layout needs or delivers, and the margin between them:
+
+* For an input, the setup before and the hold after the clock edge that the
+  pin needs, against the window of the budget.
+* For an output, the latest time after the clock edge at which the pin is
+  valid, and the earliest at which it changes.
+
+The layout's figure is the budget less the worst slack, so it holds the clock
+uncertainty, the 5% derates and the board's driver and 10 pF load of the
+constraints. A negative setup or hold means that the pin may settle after, or
+change before, the clock edge. ``phy_rx_dv`` and ``spi_cs_n`` are timed
+against the board copies of their pad clocks. ``rst_n`` and ``irq_n`` are
+asynchronous and have no window. In ``scan_shift`` the functional outputs
+carry the scan budget, but their paths are false, so the data sheet marks
+them as not timed.
+
+The worst of each interface over both corners:
+
+==========  ==============================  =========  =======  =======  =======
+mode        pins                            check      budget   layout   margin
+                                                       ns       ns       ns
+==========  ==============================  =========  =======  =======  =======
+mii         ``phy_rx*`` in                  setup      10.00    1.77     8.23
+mii         ``phy_rx*`` in                  hold       10.00    0.99     9.01
+mii         ``phy_tx*`` out                 valid by   12.00    11.24    0.76
+mii         ``phy_tx*`` out                 held for   2.00     3.29     1.29
+rmii        ``phy_rx*`` in                  setup      4.00     1.32     2.68
+rmii        ``phy_rx*`` in                  hold       2.00     1.05     0.95
+rmii        ``phy_tx*`` out                 valid by   12.00    10.93    1.07
+rmii        ``phy_tx*`` out                 held for   2.00     3.33     1.33
+mii, rmii   ``spi_io``, ``spi_cs_n`` in     setup      5.00     2.86     2.14
+mii, rmii   ``spi_io``, ``spi_cs_n`` in     hold       2.00     1.06     0.94
+mii, rmii   ``spi_io`` out                  valid by   12.00    9.42     2.58
+mii, rmii   ``spi_io`` out                  held for   0.00     2.05     2.05
+scan_shift  ``scan_in``, ``scan_en`` in     setup      20.00    19.81    0.19
+scan_shift  ``scan_in``, ``scan_en`` in     hold       0.00     -0.38    0.38
+scan_shift  ``scan_out``                    valid by   20.00    11.70    8.30
+scan_shift  ``scan_out``                    held for   0.00     2.85     2.85
+==========  ==============================  =========  =======  =======  =======
+
+The setup of ``scan_in`` counts from the rising edge of the budget, but the
+heads of chain 0 capture on the falling edge, so at fast the pin must settle
+by 20.19 ns after the rising edge. Every margin is positive on this build. The
+tightest are the scan inputs at fast (0.19 ns of setup and 0.38 ns of hold),
+the MII transmit outputs at slow (0.76 ns) and the SPI and RMII input hold at
+slow (0.94 and 0.95 ns).
+
+Clock figures
+-------------
+
+Insertion counts from the pad edge to each sink's active edge, and skew is the
+spread of the late arrivals, as the project's own clock check measures them.
+The limits are 3.5 ns insertion, 0.6 ns skew on ``clk_sys`` and 0.5 ns on the
+others.
+
+==========  =======  ====================  ============================
+mode        corner   ``clk_sys``           worst other clock
+                     insertion, skew ns    insertion, skew ns
+==========  =======  ====================  ============================
+mii         slow     3.300, 0.510          3.195, 0.396 (``mii_rxclk``)
+mii         typ      2.160, 0.390          2.026, 0.257 (``mii_rxclk``)
+mii         fast     1.485, 0.315          1.355, 0.184 (``mii_rxclk``)
+rmii        slow     3.300, 0.510          3.250, 0.396 (``rmii_refclk``)
+rmii        typ      2.160, 0.390          2.063, 0.258 (``rmii_refclk``)
+rmii        fast     1.485, 0.315          1.378, 0.184 (``rmii_refclk``)
+scan_shift  slow     3.658, 0.868          none, every sink is on ``clk_sys``
+scan_shift  typ      2.300, 0.530
+scan_shift  fast     1.547, 0.377
+==========  =======  ====================  ============================
+
+Every clock meets its limits in ``mii`` and ``rmii`` at every corner. In
+``scan_shift`` at slow the core tree misses both limits at the lockup latch
+``scan_lockup_0_1`` and the falling-edge flops of the MAC mux synchronisers,
+the open item that the pending list already holds for the last whole run
+(3.583 ns and 0.840 ns there).
+
+Power and static drop
+---------------------
+
+Power on the workload and the static drop of each rail come from sign-off,
+which ``signoff_figures.txt`` copies from the report of a sign-off run on the
+same layout. The view is written only when the report's DEF has the
+checksum of the final database. No sign-off ran on the build behind the
+committed views, so it has no such figures. The last whole run, at b2d460d,
+gave 85.9 mW on the workload and a static drop of 0.49% on the worst rail,
+against 3% (*Whole sign-off runs on the routed full-size layout*, section
+"b2d460d: the last whole run"). The drop of each rail was not recorded there.
+
+Known risks
+-----------
+
+The first two risks are measured by a script that times the final database in
+``mii`` at the slow corner with the hand-off parasitics and writes
+``known_risks.txt``, so it runs again on the release layout. ``rmii`` gives
+the same core paths.
+
+Match to write address
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 4-tuple match feeds the socket-buffer write address through the match's
+stages and two address registers behind it. For each stage the table gives
+the worst setup slack into its registers, the cells on that path between the
+launching and the capturing register and how many of them are buffers,
+inverters or delay cells, and the extent of the cells on the worst path into
+each of its registers.
+
+===============  =====  ========  ========  =========  =========================
+stage            ends   slack ns  cells     repeaters  extent of cells, um
+===============  =====  ========  ========  =========  =========================
+compare          49     0.162     11        4          2284 x 1300
+pick             27     1.190     12        6          1131 x 1323
+select           80     0.552     17        13         1682 x 1580
+address          49     3.303     12        2          555 x 370
+realign address  12     1.959     20        7          584 x 843
+queue address    24     1.859     18        9          359 x 147
+===============  =====  ========  ========  =========  =========================
+
+The worst path runs from the parser's ``src_ip[14]`` to
+``u_match.exact_vec[21]`` with 0.162 ns to spare, through 11 cells that lie
+within 237 x 488 um. The compare and select stages read every socket's
+fields, whose flops spread over most of the core, so their cones reach across
+it. The address stages sit together near the centre.
+
+Grant to the socket-buffer macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter registers the granted request, a repeater stage beside it
+carries it towards the two bands, and each slice registers it beside its
+macro. For the 87 request bits:
+
+=====================  =========  ===========  ==========  =============
+nets                   repeaters  largest      wire, um    longest tree
+                                  fan-out                  um
+=====================  =========  ===========  ==========  =============
+arbiter to repeater    2          1            4,893       435
+repeater to slices     391        9            428,474     7,388
+=====================  =========  ===========  ==========  =============
+
+Repeaters are the buffers and inverter pairs that repair put on the nets.
+The arbiter and repeater registers stand together in a band of 1046 x 227 um,
+from (1299, 1937) to (2345, 2164) um, north of the core's centre. The worst slack from the arbiter to the repeater is 6.464 ns,
+and from the repeater to the slices 0.186 ns, into a slice of ``bank4``
+through 4 repeaters.
+
+======  ======  ================  =========================  ==========  ==========
+macro   orient  centre, um        distance from the          slack into  slack into
+                                  repeater, um               slices, ns  macro, ns
+======  ======  ================  =========================  ==========  ==========
+bank0   R0      (1107.4, 2690.2)  1475.5                     3.300       5.933
+bank1   R0      (2051.6, 2690.2)  718.6                      4.386       5.524
+bank2   MX      (1107.4, 2378.8)  1164.2                     3.332       5.878
+bank3   MX      (2051.6, 2378.8)  407.3                      4.406       5.397
+bank4   R0      (1107.4, 773.7)   2142.0                     0.186       5.276
+bank5   R0      (2051.6, 773.7)   1385.2                     2.504       5.557
+bank6   MX      (1107.4, 462.3)   2453.4                     0.188       4.994
+bank7   MX      (2051.6, 462.3)   1696.5                     2.507       4.496
+======  ======  ================  =========================  ==========  ==========
+
+The distance is Manhattan, from the centre of the repeater registers to the
+macro's centre. The repeater stands north of the core's centre, so the south
+band's west pair, the farthest, has the least slack.
+
+Staging to socket buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third risk is the number of core cycles from the last header word read
+out of staging to the first payload word written into the socket buffer,
+without contention, against at most 8. The parser asserts the bound, and the
+top-level testbench reports the measured count. That figure and the run that
+gave it are not entered yet.
