@@ -13,7 +13,7 @@ SIGNOFF_CORES  ?= 12
 
 .PHONY: signoff signoff-layout
 
-signoff-layout: synth place eco final gds
+signoff-layout: synth place eco final gds handoff-text
 
 # The run empties its own folder first, so its log stands beside it, and
 # adds its figures to runs/signoff.csv. The
