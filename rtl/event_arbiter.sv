@@ -24,73 +24,24 @@ module event_arbiter
   input  logic read_hold,                   // the state read port serves the host this cycle
   input  logic parser_read,                 // the segment's checks read its socket in time
   output logic grant,                       // an event is taken this cycle
-  output logic [SOCK_W-1:0] grant_socket,
+  output logic [4:0] first,                 // first offering source, parser down to timer
   output logic bus_valid,
   output sock_event_t bus_ev,
   output logic [EV_ARP_FAIL:EV_RX_SEG] bus_kind  // bus_ev.kind as one bit each
 );
 
-  // HOLDS
-  // A source waits while its socket is still being updated, so that the
-  // state read with its event and its checks are settled. The socket is
-  // compared with the four updates in flight rather than looked up in a
-  // vector, which keeps ready a few gates from the registers.
-  logic parser_hold;
-  logic builder_hold;
-  logic arp_hold;
-  logic host_hold;
-  logic timer_hold;
-
-  function automatic logic updating(input logic [SOCK_W-1:0] socket, input logic [3:0] valid,
-                                    input logic [3:0][SOCK_W-1:0] updates);
-    logic found;
-    found = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      found = found || (valid[i] && updates[i] == socket);
-    end
-    return found;
-  endfunction
-
-  assign parser_hold = read_hold || !parser_read
-                       || updating(ev_parser.socket, update_valid, update_socket);
-
-  // A segment needs a cycle for its checks before it can be taken. No other
-  // source overtakes it on its socket in the meantime, so that events for one
-  // socket offered together are applied in priority order.
-  logic builder_behind;
-  logic arp_behind;
-  logic host_behind;
-  logic timer_behind;
-
-  assign builder_behind = ev_parser_valid && ev_parser.socket == ev_builder.socket;
-  assign arp_behind = ev_parser_valid && ev_parser.socket == ev_arp.socket;
-  assign host_behind = ev_parser_valid && ev_parser.socket == ev_host.socket;
-  assign timer_behind = ev_parser_valid && ev_parser.socket == ev_timer.socket;
-
-  assign builder_hold = read_hold || builder_behind
-                        || updating(ev_builder.socket, update_valid, update_socket);
-  assign arp_hold = read_hold || arp_behind || updating(ev_arp.socket, update_valid, update_socket);
-  assign host_hold = read_hold || host_behind || updating(ev_host.socket, update_valid, update_socket);
-  assign timer_hold = read_hold || timer_behind || updating(ev_timer.socket, update_valid, update_socket);
-
-  // GRANT
-  logic parser_go;
-  logic builder_go;
-  logic arp_go;
-  logic host_go;
-  logic timer_go;
-
-  assign parser_go = ev_parser_valid && !parser_hold;
-  assign builder_go = ev_builder_valid && !builder_hold;
-  assign arp_go = ev_arp_valid && !arp_hold;
-  assign host_go = ev_host_valid && !host_hold;
-  assign timer_go = ev_timer_valid && !timer_hold;
-
-  assign ev_parser_ready = parser_go;
-  assign ev_builder_ready = builder_go && !parser_go;
-  assign ev_arp_ready = arp_go && !parser_go && !builder_go;
-  assign ev_host_ready = host_go && !parser_go && !builder_go && !arp_go;
-  assign ev_timer_ready = timer_go && !parser_go && !builder_go && !arp_go && !host_go;
+  // FIRST SOURCE
+  // Only the first source in priority that offers an event may be taken, and
+  // it waits while its socket is held. The state read then follows the valid
+  // flags alone, not the holds, because its select fans out to every bank.
+  // A source behind it waits, so events for one socket offered together are
+  // applied in priority order.
+  assign first[4] = ev_parser_valid;
+  assign first[3] = ev_builder_valid && !ev_parser_valid;
+  assign first[2] = ev_arp_valid && !ev_parser_valid && !ev_builder_valid;
+  assign first[1] = ev_host_valid && !ev_parser_valid && !ev_builder_valid && !ev_arp_valid;
+  assign first[0] = ev_timer_valid && !ev_parser_valid && !ev_builder_valid && !ev_arp_valid
+                    && !ev_host_valid;
 
   // SELECT
   // Each source defines only some fields of the record. The others are
@@ -128,39 +79,72 @@ module event_arbiter
   end
 
   always_comb begin
-    if (parser_go) begin
+    if (ev_parser_valid) begin
       granted = from_parser;
-    end else if (builder_go) begin
+    end else if (ev_builder_valid) begin
       granted = from_builder;
-    end else if (arp_go) begin
+    end else if (ev_arp_valid) begin
       granted = from_arp;
-    end else if (host_go) begin
+    end else if (ev_host_valid) begin
       granted = from_host;
     end else begin
       granted = from_timer;
     end
   end
 
+  // HOLDS
+  // A source waits while its socket is still being updated, so that the
+  // state read with its event and its checks are settled. Each socket is
+  // compared with the four updates in flight rather than looked up in a
+  // vector, and every source's compare runs beside the priority, which
+  // keeps ready a few gates from the registers. A segment also waits until
+  // its checks have read the socket.
+  logic [4:0] held;
+
+  function automatic logic updating(input logic [SOCK_W-1:0] socket, input logic [3:0] valid,
+                                    input logic [3:0][SOCK_W-1:0] updates);
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      found = found || (valid[i] && updates[i] == socket);
+    end
+    return found;
+  endfunction
+
+  assign held[4] = !parser_read || updating(ev_parser.socket, update_valid, update_socket);
+  assign held[3] = updating(ev_builder.socket, update_valid, update_socket);
+  assign held[2] = updating(ev_arp.socket, update_valid, update_socket);
+  assign held[1] = updating(ev_host.socket, update_valid, update_socket);
+  assign held[0] = updating(ev_timer.socket, update_valid, update_socket);
+
+  // GRANT
+  logic take;
+
+  assign take = |(first & ~held) && !read_hold;
+
+  assign ev_parser_ready = first[4] && take;
+  assign ev_builder_ready = first[3] && take;
+  assign ev_arp_ready = first[2] && take;
+  assign ev_host_ready = first[1] && take;
+  assign ev_timer_ready = first[0] && take;
+
   // BUS REGISTER
-  logic any_valid;
   logic [15:0] granted_kind;
 
   assign granted_kind = 16'd1 << granted.kind;
 
-  assign any_valid = parser_go || builder_go || arp_go || host_go || timer_go;
-  assign grant = any_valid;
-  assign grant_socket = granted.socket;
+  assign grant = take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
     end else begin
-      bus_valid <= any_valid;
+      bus_valid <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (any_valid) begin
+    if (take) begin
       bus_ev <= granted;
       bus_kind <= granted_kind[EV_ARP_FAIL:EV_RX_SEG];
     end
@@ -176,7 +160,7 @@ module event_arbiter
     if (rst_n) begin
       assert (ready_count <= 3'd1)
         else $error("event_arbiter: more than one source taken in a cycle");
-      assert (!(read_hold && any_valid))
+      assert (!(read_hold && take))
         else $error("event_arbiter: an event taken in a host read cycle");
     end
   end

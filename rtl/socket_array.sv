@@ -78,7 +78,7 @@ module socket_array
   logic [2:0] stage_valid;
   logic [2:0][SOCK_W-1:0] stage_socket;
   logic grant;
-  logic [SOCK_W-1:0] grant_socket;
+  logic [4:0] first;
   logic bus_valid;
   sock_event_t bus_ev;
   logic [EV_ARP_FAIL:EV_RX_SEG] bus_kind;
@@ -106,7 +106,7 @@ module socket_array
     .read_hold         (sreg_rd_valid),
     .parser_read       (parser_read),
     .grant             (grant),
-    .grant_socket      (grant_socket),
+    .first             (first),
     .bus_valid         (bus_valid),
     .bus_ev            (bus_ev),
     .bus_kind          (bus_kind)
@@ -146,11 +146,12 @@ module socket_array
   );
 
   // STATE READ
-  // One read port serves the event taken this cycle, or a host register read,
-  // which holds every source for that cycle. Its register runs only when it
-  // is loaded.
-  logic [SOCK_W-1:0] read_socket;
-  logic [IDX_W-1:0] read_index;
+  // One read port serves the first source's event, or a host register read,
+  // which holds every source for that cycle. Its select is one bit a socket,
+  // formed from each source's socket compare and the valid flags, so that
+  // neither the holds nor an encoded index lie ahead of its fan-out to every
+  // bank. A socket past the array selects nothing.
+  logic [SOCKETS-1:0] read_select;
   logic read_clk;
   logic host_read;
   logic host_range;
@@ -158,17 +159,33 @@ module socket_array
   sock_state_t current;
   sock_descriptor_t current_descriptor;
 
-  assign read_socket = sreg_rd_valid ? sreg_rd_socket : grant_socket;
-  assign read_index = (read_socket < SOCK_W'(SOCKETS)) ? IDX_W'(read_socket) : '0;
+  always_comb begin
+    for (int i = 0; i < SOCKETS; i++) begin
+      if (sreg_rd_valid) begin
+        read_select[i] = sreg_rd_socket == SOCK_W'(i);
+      end else begin
+        read_select[i] = (first[4] && ev_parser.socket == SOCK_W'(i))
+                         || (first[3] && ev_builder.socket == SOCK_W'(i))
+                         || (first[2] && ev_arp.socket == SOCK_W'(i))
+                         || (first[1] && ev_host.socket == SOCK_W'(i))
+                         || (first[0] && ev_timer.socket == SOCK_W'(i));
+      end
+    end
+  end
 
+  // The register loads whenever a source offers, taken or not, so that its
+  // clock gate waits on no hold. The engine and the host read port use it
+  // only in the cycle after a grant or a host read.
   clk_gate u_read_gate (
     .clk      (clk),
-    .en       (grant || sreg_rd_valid),
+    .en       (|first || sreg_rd_valid),
     .scan_en  (scan_en),
     .gclk     (read_clk)
   );
 
   // Only the figures the engine uses are read from the descriptor bank.
+  sock_state_t read_bank;
+  sock_descriptor_t read_descriptor;
   logic current_has_data;
   logic current_unacked_data;
   logic current_flight_zero;
@@ -178,16 +195,26 @@ module socket_array
   logic [15:0] read_state;
   logic [ST_LAST_ACK:0] current_state;      // current.state as one bit each
 
-  assign read_state = 16'd1 << bank_state[read_index].state;
+  always_comb begin
+    read_bank = '0;
+    read_descriptor = '0;
+    for (int i = 0; i < SOCKETS; i++) begin
+      read_bank = read_bank | (bank_state[i] & {$bits(sock_state_t){read_select[i]}});
+      read_descriptor = read_descriptor
+                        | (bank_descriptor[i] & {$bits(sock_descriptor_t){read_select[i]}});
+    end
+  end
+
+  assign read_state = 16'd1 << read_bank.state;
 
   always_ff @(posedge read_clk) begin
-    current <= bank_state[read_index];
+    current <= read_bank;
     current_state <= read_state[ST_LAST_ACK:0];
-    current_has_data <= bank_descriptor[read_index].has_data;
-    current_unacked_data <= bank_descriptor[read_index].unacked_data;
-    current_flight_zero <= bank_descriptor[read_index].flight_zero;
-    current_window_short <= bank_descriptor[read_index].window_short;
-    current_window_limit <= bank_descriptor[read_index].window_limit;
+    current_has_data <= read_descriptor.has_data;
+    current_unacked_data <= read_descriptor.unacked_data;
+    current_flight_zero <= read_descriptor.flight_zero;
+    current_window_short <= read_descriptor.window_short;
+    current_window_limit <= read_descriptor.window_limit;
   end
 
   always_comb begin
@@ -404,13 +431,15 @@ module socket_array
   // INTERFACE CHECKS
   // A socket's state is never written while its descriptor is still being
   // built from an earlier write, and a TX_SENT never leaves snd_nxt behind
-  // snd_una.
+  // snd_una. A socket read for an event is settled.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((state_write & settling) == '0)
         else $error("socket_array: a socket written again before its descriptor");
       assert (!(bus_valid && state_next.snd_nxt - state_next.snd_una > 32'h0001_0001))
         else $error("socket_array: more than a window and a FIN in flight");
+      assert (!(grant && (read_select & busy) != '0))
+        else $error("socket_array: a socket read for an event while it is still being updated");
     end
   end
 
