@@ -368,7 +368,7 @@ The review found these sound, and nothing needs to change for them. The event
 bus carries about one ``RX_SEG`` and one ``TX_SENT`` per 840-cycle frame pair
 and at most two host events per 60-cycle host line, well under 5% of its cycles
 at 24 sockets. The parser waits at most one cycle for its socket, the builder
-three, and the ARP unit, the host and the timer scan a few more, well inside
+four, and the ARP unit, the host and the timer scan a few more, well inside
 the 60 ns between host bytes. The descriptor rebuild holds one socket a stage,
 so updates one a cycle never meet in it. The scan returns to a socket no sooner
 than 8 cycles later and a stale deadline is discarded, so no timer event is

@@ -139,6 +139,16 @@ while that socket is being updated. Per-socket update logic was tried first
 and came to 78,000 cells at 16 sockets; the shared engine keeps the array near
 1,100 cells a socket.
 
+The select of the state read fans out to every bank, and the banks lie spread
+over the core, so the select must settle early in the cycle. Only the first
+source in priority that offers an event can be taken, and the sources behind it
+wait with it. The select is formed from the sources' valid flags and sockets
+alone. The holds (the socket among the four updates in flight on the bus and in
+the descriptor stages, or a segment whose checks have not read its socket yet)
+only decide whether the event is taken in that cycle. A registered select would
+cost a cycle on every event that is taken as soon as it is offered, so a host
+write such as the clearing of an interrupt flag would take effect a cycle later.
+
 The match produces two vectors: exact 4-tuple matches and listening sockets on
 the local port. An exact match wins. Otherwise a SYN goes to the
 lowest-numbered listener, and any other segment draws a RST unless it carries
