@@ -101,9 +101,10 @@ effect waits those two cycles.
 A source whose socket is being updated waits until that socket's descriptor
 is rebuilt, so events for one socket are taken at most one every five cycles.
 A segment is taken no earlier than the cycle after the parser offers it,
-because its checks read the socket a cycle ahead. While it waits, no other
-source is taken for the same socket, so events offered together for one
-socket are applied in priority order.
+because its checks read the socket a cycle ahead. Only the first source in
+priority that offers an event can be taken, so every source behind a waiting
+one waits too, and events offered together for one socket are applied in
+priority order.
 
 =============== ======================================================================
 kind            fields and meaning
