@@ -278,25 +278,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final routed database into
-``build/handoff/``. None of them is committed, and each is rebuilt from
-the checkout. The modes are ``mii``, ``rmii`` and ``scan_shift``, and the
-corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
-
-================================  ===============================================
-view                              contents
-================================  ===============================================
-``meerkat_toe.gds``               the chip: cells, pads, bond pads, seal ring
-                                  and fill
-``meerkat_toe.lef``               the outline, the bond pads as pins on
-                                  TopMetal2, and every metal blocked over the die
-``meerkat_toe_MODE_CORNER.lib``   a timing model for each mode and corner
-``meerkat_toe.v``                 the routed netlist with scan, without bond
-                                  pads and fillers
-``meerkat_toe_CORNER.spef``       parasitics of each corner
-``MODE.sdc``                      the constraints of each mode, with
-                                  ``board.sdc``, ``clocks.sdc``, ``host.sdc``
-                                  and ``crossings.sdc``, which they read
-================================  ===============================================
+``build/handoff/``: the GDS, the abstract, the netlists with and without
+physical cells, a SPEF and an SDF at each corner, a timing model for each
+mode and corner, each mode's constraints in one file, the scan description,
+the pin data sheet, the clock figures and the figures of the known risks.
+The hand-off notes list each view with what it is for and how it is
+checked. Only the text views that must match the release build are
+committed, in ``handoff/``.
 
 The parasitics come from one extraction with the kit's nominal rules and
 the technology LEF's via resistance. The slow file scales every capacitance

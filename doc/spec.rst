@@ -390,8 +390,12 @@ Scan
 Full scan in four chains, each within one clock tree or joined by a lockup
 latch, ordered by placement, never ending on a synchroniser's first stage.
 Falling-edge flops (mux synchronisers, SPI output launch) stand at the head of
-a chain ahead of every rising-edge flop. Shift runs at 25 MHz from the
-``clk_sys`` pad through every tree.
+a chain ahead of every rising-edge flop. A chain with a falling-edge head
+takes its ``scan_in`` through a rising-edge retime flop by the pad, which
+holds no design state. With the head it forms one shift stage, so the
+chain's length counts the head alone, and the ``scan_in`` budget meets a
+rising edge. Shift runs at 25 MHz from the ``clk_sys`` pad through every
+tree.
 
 Targets
 -------
