@@ -183,3 +183,63 @@ from = ["u_core.u_host.u_cross.not_ready", "u_core.u_mode_ctrl.core_rst_q", "u_c
 reason = "core-side resets of the SPI shift logic: they assert at once, and the shift logic is released only by the fall of CS, while SCLK is stopped"
 
 # CROSSINGS, SCAN SHIFT
+
+# FAULTS, DESIGN REVIEW
+# One patch for each finding that a bench run covers, bringing back the
+# failing case that the finding describes. R6, R7, R8, R10 and R11 are
+# covered by layout runs.
+
+[[fault]]
+name = "r1_speculative_payload"
+patch = "tests/faults/r1_speculative_payload.patch"
+fails = "bench:run/test=review_rx"
+
+[[fault]]
+name = "r2_sclk_reset_sync"
+patch = "tests/faults/r2_sclk_reset_sync.patch"
+fails = "bench:run/test=review_spi"
+
+[[fault]]
+name = "r3_handoff_cleared_by_cs"
+patch = "tests/faults/r3_handoff_cleared_by_cs.patch"
+fails = "bench:run/test=review_spi"
+
+[[fault]]
+name = "r4_prefetch_tag_ignored"
+patch = "tests/faults/r4_prefetch_tag_ignored.patch"
+fails = "bench:run/test=review_spi"
+
+[[fault]]
+name = "r5_listener_first"
+patch = "tests/faults/r5_listener_first.patch"
+fails = "bench:run/test=review_rx"
+
+[[fault]]
+name = "r9_host_behind_parser"
+patch = "tests/faults/r9_host_behind_parser.patch"
+fails = "bench:run/test=review_spi"
+
+[[fault]]
+name = "s1_rst_answers_rst"
+patch = "tests/faults/s1_rst_answers_rst.patch"
+fails = "bench:run/test=review_rx"
+
+[[fault]]
+name = "s2_not_ready_no_cs"
+patch = "tests/faults/s2_not_ready_no_cs.patch"
+fails = "bench:run/test=review_spi"
+
+[[fault]]
+name = "s3_crossing_half_reset"
+patch = "tests/faults/s3_crossing_half_reset.patch"
+fails = "bench:run/test=mode_switch"
+
+[[fault]]
+name = "s4_core_reset_keeps_mac_tx"
+patch = "tests/faults/s4_core_reset_keeps_mac_tx.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "s5_no_probe_timer"
+patch = "tests/faults/s5_no_probe_timer.patch"
+fails = "bench:run/test=retransmit"
