@@ -243,3 +243,87 @@ fails = "bench:run/test=resets"
 name = "s5_no_probe_timer"
 patch = "tests/faults/s5_no_probe_timer.patch"
 fails = "bench:run/test=retransmit"
+
+# FAULTS, OWN CHECKS
+# Each damages a copy of a built file, or the constraints, so that one own
+# check must fail. The clock checks take the layout after the tree stage at
+# one mode and corner, where the routed layout still misses its own targets.
+[[fault]]
+name = "clock_leaf_delay"
+build = "python3 tests/faults/def_edit.py build/flow/5_post_cts.def master 'clk_tap_3_2_leaf_*' sg13g2_dlygate4sd3_1"
+command = "make -o build/flow/5_post_cts.def check-clocks CHECK_DEF=build/flow/5_post_cts.def CHECK_MODES=mii CHECK_CORNERS=typ_1p20V_25C"
+says = "FAIL clock_trees"
+needs = ["build/flow/5_post_cts.def"]
+
+[[fault]]
+name = "clock_slew_limit"
+patch = "tests/faults/clock_slew_limit.patch"
+command = "make -o build/flow/5_post_cts.def check-clock-slew CHECK_DEF=build/flow/5_post_cts.def CHECK_MODES=mii CHECK_CORNERS=typ_1p20V_25C"
+says = "FAIL clock_pin_slew"
+needs = ["build/flow/5_post_cts.def"]
+
+[[fault]]
+name = "hold_delay_cells"
+build = "python3 tests/faults/def_edit.py build/flow/final.def master '*' sg13g2_dlygate4sd3_1 --only-master 'sg13g2_buf_*'"
+command = "make -o build/flow/final.def check-hold-buffers CHECK_DEF=build/flow/final.def"
+says = "FAIL hold_buffers"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "utilisation_row"
+build = "python3 tests/faults/def_edit.py build/flow/3_place.def row 20 2900"
+command = "make -o build/flow/3_place.def check-utilisation CHECK_DEF=build/flow/3_place.def"
+says = "FAIL utilisation"
+needs = ["build/flow/3_place.def"]
+
+[[fault]]
+name = "tm2_wire_by_ring"
+build = "python3 tests/faults/def_edit.py build/flow/3_place.def wire TopMetal2 1000 332.66 1200 332.66 --width 2"
+command = "make -o build/flow/3_place.def check-tm2 CHECK_DEF=build/flow/3_place.def CHECK_GDS="
+says = "FAIL tm2_spacing"
+needs = ["build/flow/3_place.def"]
+
+# The same with a line 8 um wide, which the check misses today because it
+# does not measure a wide line against another wide one. It stays as a miss
+# until the check does.
+[[fault]]
+name = "tm2_wide_wire_by_ring"
+build = "python3 tests/faults/def_edit.py build/flow/3_place.def wire TopMetal2 1000 329.66 1200 329.66 --width 8"
+command = "make -o build/flow/3_place.def check-tm2 CHECK_DEF=build/flow/3_place.def CHECK_GDS="
+says = "FAIL tm2_spacing"
+needs = ["build/flow/3_place.def"]
+
+[[fault]]
+name = "four_state_pad_unknown"
+build = "python3 tests/faults/netlist_edit.py build/synth/meerkat_toe.v pin u_pad_phy_tx_en c2p \"1'bx\""
+command = "make -o build/synth/meerkat_toe.v check-four-state"
+says = "FAIL four_state"
+needs = ["build/synth/meerkat_toe.v"]
+
+[[fault]]
+name = "scan_input_tied"
+build = "python3 tests/faults/def_edit.py build/flow/3_place.def tie 'u_core.u_sbuf.dout[26]$_DFF_P_' SCD sg13g2_tiehi L_HI"
+command = "make -o build/flow/3_place.def check-scan-shift CHECK_DEF=build/flow/3_place.def"
+says = "FAIL scan_shift"
+needs = ["build/flow/3_place.def", "build/flow/reports/scan_chains.rpt"]
+
+# The mode-switch simulation takes 12 minutes on two cores, twice for a
+# fault, so it runs at a release. Until the pending setup violations at
+# slow are answered the clean copy fails too.
+[[fault]]
+name = "mode_switch_gate_open"
+build = "python3 tests/faults/def_edit.py build/flow/final.def tie u_clocks.u_rxmux.u_gate_mii GATE sg13g2_tiehi L_HI"
+command = "make -o build/flow/final.def check-mode-switch"
+says = "FAIL mode_switch"
+needs = ["build/flow/final.def", "build/flow/meerkat_toe_slow.spef", "build/flow/meerkat_toe_fast.spef"]
+release = true
+
+# A lost reset is answered at once. A NAND made a NOR deep in the data
+# path gave no answer within 30 minutes, which fails the check but is no
+# catch.
+[[fault]]
+name = "equivalence_lost_reset"
+build = "python3 tests/faults/netlist_edit.py build/synth/meerkat_toe.v pin '\\u_core.u_mac_tx.phy_tx_en$_DFFE_PN0P_' RESET_B \"1'b1\""
+command = "make -o build/synth/meerkat_toe.v equivalence EQ_BUDGET_S=600"
+says = "not equivalent"
+needs = ["build/synth/meerkat_toe.v"]
