@@ -97,6 +97,16 @@ proc extract_for_timing {spef_file} {
 # Sign-off's slow and fast extraction scale the nominal capacitance by
 # 1.12 and 0.88 (its files' C_UNIT); each scene reads a copy that does
 # the same.
+# OpenROAD's extraction of a DEF in a session of its own, as sign-off
+# extracts, read at each corner
+proc extract_like_signoff {def_file spef_file log_file} {
+  set ::env(EXTRACT_DEF) $def_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  file delete -force $spef_file
+  exec openroad -no_splash -no_init -threads $::thread_count -exit flow/extract.tcl >& $log_file
+  read_corner_parasitics $spef_file
+}
+
 proc read_corner_parasitics {spef_file} {
   set channel [open $spef_file]
   set text [read $channel]

@@ -114,11 +114,13 @@ set_dont_touch [get_cells [lmap name [lsort -unique $tree_cells] {
 }]]
 
 # REPAIR
-# Setup and hold by sizing and buffering where the routed wires miss. The
-# extraction takes sign-off's corner scaling, and the margins stand for
-# what it still reads apart from sign-off's own: up to 0.1 ns on a few
-# clock nets at the fast corner.
+# Setup and hold by sizing and buffering where the routed wires miss, on
+# the parasitics that sign-off extracts. The router's own extraction, which
+# the trees are balanced on, read hold at the fast corner 40 ps better than
+# sign-off, and setup at slow 0.14 ns worse.
 reroute_edits
+write_def $flow_dir/9_eco_repair.def
+extract_like_signoff $flow_dir/9_eco_repair.def $flow_dir/9_eco_repair.spef $flow_dir/logs/9_eco_extract.log
 set report [open $report_dir/9_eco.rpt w]
 puts $report [format "routed, trees balanced: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

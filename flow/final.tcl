@@ -12,11 +12,7 @@ write_verilog -remove_cells $fill_cells $flow_dir/meerkat_toe.v
 # OpenROAD extracts the final DEF in a session of its own, as sign-off
 # does. The router's extraction, which the ECO takes, has other via
 # resistance and capacitance, and read setup 0.14 ns worse than sign-off.
-set ::env(EXTRACT_DEF) $flow_dir/final.def
-set ::env(EXTRACT_SPEF) $flow_dir/meerkat_toe.spef
-file delete -force $::env(EXTRACT_SPEF)
-exec openroad -no_splash -no_init -threads $thread_count -exit flow/extract.tcl >& $flow_dir/logs/final_extract.log
-read_corner_parasitics $flow_dir/meerkat_toe.spef
+extract_like_signoff $flow_dir/final.def $flow_dir/meerkat_toe.spef $flow_dir/logs/final_extract.log
 
 # TIMING OF EVERY MODE
 report_worst_slack -max -digits 3 > $report_dir/final_slack.rpt

@@ -49,7 +49,7 @@ $(FLOW_DIR)/5_post_cts.odb: flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_
 $(FLOW_DIR)/6_groute.odb: flow/route.tcl flow/antenna.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_post_cts.odb
 $(FLOW_DIR)/7_fill.odb: flow/fill.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_groute.odb
 $(FLOW_DIR)/8_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_fill.odb
-$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/clock_common.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_route.odb
+$(FLOW_DIR)/9_eco.odb: flow/eco.tcl flow/extract.tcl flow/clock_common.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_route.odb
 $(FLOW_DIR)/final.def: flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_eco.odb
 
 # GDS
