@@ -22,6 +22,20 @@ def drawn_layer(map_file, name):
     sys.exit(f"tm2_spacing: {name} is not in {map_file}")
 
 
+def beside(part, other):
+    """The box between a side and the stretch of another that it faces, and the length of that stretch."""
+    length = other.length()
+    if length == 0:
+        return None
+    along = db.DVector(other.d()) / length
+    start, end = sorted((db.DVector(point - other.p1).sprod(along) for point in (part.p1, part.p2)))
+    start, end = max(start, 0.0), min(end, length)
+    if end <= start:
+        return None
+    facing = db.Edge(other.p1 + db.Vector(along * start), other.p1 + db.Vector(along * end))
+    return db.EdgePair(part, facing).bbox(), end - start
+
+
 def main():
     parser = argparse.ArgumentParser(description=f"Check the kit's rule {RULE} on TopMetal2.")
     parser.add_argument("gds_file")
@@ -48,12 +62,26 @@ def main():
     metal.merge()
     half = round(WIDE_UM / 2 / dbu)
     wide = metal.sized(-half).sized(half) & metal
-    pairs = metal.separation_check(
-        wide, round(SPACE_UM / dbu), False, db.Region.Projection, None,
-        round(RUN_UM / dbu) + 1, None)
 
-    # Each place once, by the box of its edge pair
-    boxes = sorted({(box.left, box.bottom, box.right, box.top) for box in (pair.bbox() for pair in pairs.each())})
+    # The layer is measured against itself and each pair is then cut down to
+    # the sides of wide parts. A separation check of the layer against its
+    # own wide parts is not used, because there a wide line's own side
+    # shields it from a wide neighbour and the pair is never reported.
+    pairs = metal.space_check(
+        round(SPACE_UM / dbu), False, db.Region.Projection, None,
+        round(RUN_UM / dbu) + 1, None)
+    near = wide.interacting(pairs.edges())
+    places = set()
+    for pair in pairs.each():
+        for side, other in ((pair.first, pair.second), (pair.second, pair.first)):
+            for part in (db.Edges([side]) & near).each():
+                place = beside(part, other)
+                if place is not None and place[1] > RUN_UM / dbu:
+                    box = place[0]
+                    places.add((box.left, box.bottom, box.right, box.top))
+
+    # Each place once, by its box
+    boxes = sorted(places)
     with open(arguments.report_file, "w") as report:
         report.write(f"TopMetal2 spacing, rule {RULE}\n")
         report.write(f"layout        {arguments.gds_file}, top cell {top.name}\n")
