@@ -37,7 +37,8 @@ fault                        what it plants                                clean
 ``utilisation_row``          one more row 20 um from the die edge          66.45%, 5.850 mm2, PASS   55.34%, 7.025 mm2, FAIL    2 s
 ``tm2_wire_by_ring``         a 2 um TopMetal2 line 3 um from the south     0 places, PASS            1 place, 3.00 um apart     3 s
                              core ring over 200 um                                                   over 200 um, FAIL
-``tm2_wide_wire_by_ring``    the same line 8 um wide                       0 places, PASS            0 places, PASS (missed)    3 s
+``tm2_wide_wire_by_ring``    the same line 8 um wide                       0 places, PASS            1 place, 3.00 um apart     3 s
+                                                                                                     over 200 um, FAIL
 ``four_state_pad_unknown``   the pad input of ``phy_tx_en`` unknown        0 of 750 samples          750 of 750 unknown, FAIL   1 s
                                                                            unknown, PASS
 ``scan_input_tied``          the scan input of one flop of chain 3 tied    every chain whole, PASS   chain 3 one stage long,    9 s
@@ -64,13 +65,15 @@ minutes on two cores, and its clean copy fails until the three setup
 violations at slow in the open items are answered, so sign-off cannot yet
 call the fault caught.
 
-The TopMetal2 check misses the 8 um line. It measures every line against
-the wide parts of the layer, and the kit's rule holds between two wide
-lines as well, but a separation between two regions that both hold the
-ring and the new line reports no pair. A space check of the merged layer
-with itself reports the 3 um gap, among other pairs that need no wide line,
-so a fix must keep the pairs that touch a wide part. The entry stays as a
-miss until the check measures wide lines against each other.
+The TopMetal2 check first missed the 8 um line. It measured every line
+against the wide parts of the layer, and there the new line's own side
+shielded it from the ring, so two wide lines were never paired. The check
+now measures the merged layer against itself and keeps the stretch of each
+pair that lies on the side of a wide part (ca46be7). The row above was
+measured with that version on the same ``3_place.def``. The routed
+``final.def`` of aafff91 fails the check in both versions, with two signal
+wires 2 um wide 3.34 um above the south core ring over 394 um and 305 um
+(nets ``net36155`` and ``net41951``).
 
 Design review findings
 ----------------------
@@ -159,9 +162,11 @@ because the bench check names each item ``run/test=NAME``.
 Open
 ----
 
-* R9 and S2 need bench steps that reach their cases, and the TopMetal2
-  check needs to measure wide lines against each other. Until then the
-  faults check fails on these three entries.
+* R9 and S2 need bench steps that reach their cases. Until then the
+  faults check fails on these two entries. It has not been run again since
+  the TopMetal2 check was changed.
+* The router places signal wires on TopMetal2 closer than 5 um to the
+  core ring, which the routed layout of aafff91 shows twice.
 * The mode-switch fault has been seen failing, but sign-off will call it
   caught only once the clean layout passes the mode-switch check.
 * The faults name a tree tap, two flops and a mux gate of the
