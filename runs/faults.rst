@@ -69,7 +69,7 @@ The TopMetal2 check first missed the 8 um line. It measured every line
 against the wide parts of the layer, and there the new line's own side
 shielded it from the ring, so two wide lines were never paired. The check
 now measures the merged layer against itself and keeps the stretch of each
-pair that lies on the side of a wide part (ca46be7). The row above was
+pair that lies on the side of a wide part (72c0207). The row above was
 measured with that version on the same ``3_place.def``. The routed
 ``final.def`` of aafff91 fails the check in both versions, with two signal
 wires 2 um wide 3.34 um above the south core ring over 394 um and 305 um

@@ -283,9 +283,7 @@ command = "make -o build/flow/3_place.def check-tm2 CHECK_DEF=build/flow/3_place
 says = "FAIL tm2_spacing"
 needs = ["build/flow/3_place.def"]
 
-# The same with a line 8 um wide, which the check misses today because it
-# does not measure a wide line against another wide one. It stays as a miss
-# until the check does.
+# The same with a line 8 um wide, a wide line beside a wide one
 [[fault]]
 name = "tm2_wide_wire_by_ring"
 build = "python3 tests/faults/def_edit.py build/flow/3_place.def wire TopMetal2 1000 329.66 1200 329.66 --width 8"
