@@ -119,17 +119,26 @@ $(CHECKS_DIR)/stitched.v: $(CHECK_DEF) scripts/write_netlist.tcl
 
 # DELAYS OF THE ROUTED LAYOUT
 # One SDF a corner for the mode-switch simulation, from CHECK_DEF and the
-# flow's extraction of that layout. A corner whose session fails leaves no
-# SDF, and that simulation fails on its absence.
-SDF_CORNERS  := slow fast
+# flow's extraction of that layout. The typical corner takes the nominal
+# extraction. The two _ocv files are the slow and fast ones with every delay
+# scaled by the constraints' late and early derates. A corner whose session
+# fails leaves no SDF, and that simulation fails on its absence.
+SDF_CORNERS  := slow typ fast slow_ocv fast_ocv
 SDF_SPEF_DIR ?= $(FLOW_DIR)
 
 .PHONY: routed-sdf
 routed-sdf:
 	@mkdir -p $(CHECKS_DIR)/sdf
 	@for corner in $(SDF_CORNERS); do \
+	  case $$corner in \
+	    slow_ocv) base=slow; derate=1.05 ;; \
+	    fast_ocv) base=fast; derate=0.95 ;; \
+	    *) base=$$corner; derate=1.0 ;; \
+	  esac; \
+	  spef=$(SDF_SPEF_DIR)/meerkat_toe_$$base.spef; \
+	  [ $$base = typ ] && spef=$(SDF_SPEF_DIR)/meerkat_toe.spef; \
 	  rm -f $(CHECKS_DIR)/sdf/$$corner.sdf; \
-	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_SPEF=$(SDF_SPEF_DIR)/meerkat_toe_$$corner.spef \
+	  $(CHECK_ENV) CHECK_CORNER=$$base CHECK_DERATE=$$derate CHECK_SPEF=$$spef \
 	    CHECK_SDF=$(CHECKS_DIR)/sdf/$$corner.sdf \
 	    $(OPENROAD) -no_init -exit scripts/write_sdf.tcl > $(CHECKS_DIR)/sdf/$$corner.log 2>&1 \
 	    || tail -n 3 $(CHECKS_DIR)/sdf/$$corner.log; \
