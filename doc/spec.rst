@@ -245,6 +245,15 @@ the parser empty both staging buffers, holds both MAC domains and their
 crossing halves in reset, changes the mux selects, waits for the new clocks,
 and releases the resets.
 
+The MAC resets assert one core cycle before the old select drops, and the old
+clock runs on for about three of its cycles until its gate closes. A flop
+whose input the reset changes can meet one of these edges inside its setup
+window. The same reset reaches that flop within a few nanoseconds and holds it
+until the release, which the reset synchroniser times to the new clock, so the
+value it sampled is never used. The mode-switch simulation therefore accepts
+a timing-check violation at a MAC flop between the fall and the rise of its
+domain's reset at the synchroniser's output.
+
 No mux output pulse may be narrower than 9 ns. The input pad's falling edge is
 about 0.55 ns slower than its rising edge at slow, which leaves a 50 MHz
 reference at 50% duty with a low phase of about 9.3 to 9.45 ns, so nothing else
