@@ -36,16 +36,17 @@ check-scan-shift: $(CHECKS_DIR)/stitched.v tests/scan_shift_tb.sv
 	  $(CHECKS_DIR)/scan-shift.log $(POPPY_MODELS)
 
 # MODE SWITCH
-# The netlist written from the layout, with the layout's delays at slow and
-# at fast, through five interface switches under traffic. MSW_NETLIST may
-# name another netlist of the same layout.
+# The netlist written from the layout, with the layout's delays at every
+# corner of routed-sdf, through five interface switches under traffic.
+# MSW_NETLIST may name another netlist of the same layout.
 MSW_NETLIST   ?= $(CHECKS_DIR)/stitched.v
 MSW_LIMIT_S   ?= 1800
+MSW_JOBS      ?= 2
 MSW_SOURCES   = $(POPPY_MODELS) $(MSW_NETLIST) $(filter-out %/meerkat_toe_tb.sv,$(BENCH_FILES)) tests/mode_switch_tb.sv
 
 check-mode-switch: $(MSW_NETLIST) routed-sdf tests/mode_switch_tb.sv tb/harness.svh
 	@printf '%s\n' $(MSW_SOURCES) > $(CHECKS_DIR)/mode-switch.f
-	@tools/mode_switch.sh $(MSW_NETLIST) $(CHECKS_DIR)/sdf $(CHECKS_DIR)/mode-switch.txt $(CHECKS_DIR)/mode-switch \
+	@MSW_CORNERS="$(SDF_CORNERS)" MSW_JOBS=$(MSW_JOBS) tools/mode_switch.sh $(MSW_NETLIST) $(CHECKS_DIR)/sdf $(CHECKS_DIR)/mode-switch.txt $(CHECKS_DIR)/mode-switch \
 	  $(MSW_LIMIT_S) $(addprefix -I ,$(BENCH_INC)) -f $(CHECKS_DIR)/mode-switch.f
 
 # EQUIVALENCE

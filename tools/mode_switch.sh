@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Words: netlist, SDF folder (slow.sdf and fast.sdf), result file, log
-# folder, time limit in seconds a corner, then the words for poppy sim
-# that name the sources (models, netlist, bench).
+# Words: netlist, SDF folder (CORNER.sdf for each of MSW_CORNERS), result
+# file, log folder, time limit in seconds a corner, then the words for poppy
+# sim that name the sources (models, netlist, bench). MSW_JOBS runs go at once.
 set -u
 netlist=$1
 sdf_dir=$2
@@ -13,7 +13,8 @@ mkdir -p "$(dirname "$result")" "$log_dir"
 rm -f "$result"
 
 memories=RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist,RM_IHPSG13_1P_64x64_c2_bm_bist
-corners="slow fast"
+corners=${MSW_CORNERS:-slow fast}
+jobs=${MSW_JOBS:-2}
 lines=()
 reason=""
 
@@ -55,12 +56,17 @@ printf 'assign mux_clk[2] = dut.%s .CLK;\nassign mux_clk[3] = dut.%s .CLK;\n' "$
   > "$log_dir/mode_switch_sinks.svh"
 
 # RUNS
-# Both corners at once. The slow SDF is read at its maximum and the fast one
-# at its minimum. Notifiers rest, since the synchronisers' first stages
-# see asynchronous data by design; every violation is still written out.
+# A fast SDF is read at its minimum and the others at their maximum.
+# Notifiers rest, since the synchronisers' first stages see asynchronous
+# data by design; every violation is still written out. MSW_SCORE_ONLY=1
+# scores the logs already in the log folder again, without new runs.
 for corner in $corners; do
+  [ -z "${MSW_SCORE_ONLY:-}" ] || break
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
   mtm=max
-  [ "$corner" = fast ] && mtm=min
+  [[ $corner == fast* ]] && mtm=min
   rm -f "$log_dir/$corner.log" "$log_dir/$corner.tchk" "$log_dir/$corner.status"
   (
     start=$(date +%s)
@@ -126,37 +132,61 @@ for corner in $corners; do
 
   # Timing-check violations after the reset release. The first stages of
   # synchronisers take asynchronous data, and so do the PHY input flops from
-  # a switch until the last frame on the old interface has ended. Any other
-  # violation breaks the check, since the run then holds a value that the
-  # layout need not.
+  # a switch until the last frame on the old interface has ended. A MAC
+  # flop is held by its domain's reset from the synchroniser's output falling
+  # to its rising, so what it samples then is lost. The kit's flop models
+  # check setup and hold whatever RESET_B is. Any other violation breaks the
+  # check, since the run then holds a value that the layout need not.
   tchk=$log_dir/$corner.tchk
   windows=$(sed -n 's/^MSW switch [0-9]* from \([0-9.]*\) to [0-9.]* us, old interface on the line until \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
+  rx_resets=$(sed -n 's/^MSW mac_rx reset from \([0-9.]*\) to \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
+  tx_resets=$(sed -n 's/^MSW mac_tx reset from \([0-9.]*\) to \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
   if [ -z "$watch" ]; then
     fail "$corner: no start of the pulse watch in $log"
   elif [ "$(wc -w <<< "$windows")" -ne 10 ]; then
     fail "$corner: not five switch windows in $log"
+  elif [ "$(wc -w <<< "$rx_resets")" -lt 10 ] || [ "$(wc -w <<< "$tx_resets")" -lt 10 ]; then
+    fail "$corner: fewer than five resets of each MAC domain in $log"
   elif [ ! -f "$tchk" ] || ! head -n 1 "$tchk" | grep -q $'^t\tinstance'; then
     fail "$corner: no timing-check report $tchk"
   else
-    awk -F'\t' -v from="$watch" -v corner="$corner" -v windows="$windows" '
-      BEGIN { count_windows = split(windows, edge, " ") }
+    awk -F'\t' -v from="$watch" -v corner="$corner" -v windows="$windows" \
+        -v rx_resets="$rx_resets" -v tx_resets="$tx_resets" '
+      BEGIN {
+        count_windows = split(windows, edge, " ")
+        count_rx = split(rx_resets, rx_edge, " ")
+        count_tx = split(tx_resets, tx_edge, " ")
+      }
       NR == 1 { next }
       NF < 8 || $1 !~ /^[0-9]+$/ { bad++; next }
       $1 / 1e6 < from { next }
       {
         name = $2
+        at = $1 / 1e6
         sub(/^mode_switch_tb\.dut\./, "", name)
         if (name ~ /sync_q1/) { synchroniser++; next }
         if (name ~ /^u_core\.u_mac_rx\.(rxd_q|dv_q|er_q)/) {
           for (i = 1; i < count_windows; i += 2) {
-            if ($1 / 1e6 >= edge[i] && $1 / 1e6 <= edge[i + 1] + 0.5) { phy++; next }
+            if (at >= edge[i] && at <= edge[i + 1] + 0.5) { phy++; next }
+          }
+        }
+        if (name ~ /^u_core\.u_mac_rx\./) {
+          for (i = 1; i < count_rx; i += 2) {
+            if (at >= rx_edge[i] && at < rx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
+          }
+        }
+        if (name ~ /^u_core\.u_mac_tx\./) {
+          for (i = 1; i < count_tx; i += 2) {
+            if (at >= tx_edge[i] && at < tx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
           }
         }
         other++
         count[name " " $4]++
       }
       END {
-        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d elsewhere\n", corner, synchroniser, phy, other
+        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at MAC flops held in reset, %d elsewhere\n", corner, synchroniser, phy, held, other
+        for (key in held_count) printf "%s:   held %d %s\n", corner, held_count[key], key | "sort -k3,3nr -k4 | head -n 12"
+        close("sort -k3,3nr -k4 | head -n 12")
         for (key in count) printf "%s:   %d %s\n", corner, count[key], key | "sort -k2,2nr -k3 | head -n 12"
         close("sort -k2,2nr -k3 | head -n 12")
         if (bad) printf "UNREAD %d\n", bad
