@@ -78,25 +78,42 @@ module mode_switch_tb;
   end
 
   // MAC RESETS
-  // Each MAC domain's reset at the output of its synchroniser. In a switch it
-  // asserts while the old clock still runs, and a flop whose input it changes
-  // may then see an edge inside its setup window. The flop's reset holds it,
-  // so the check takes these windows from here.
-  wire [1:0] mac_reset_n;
-  assign mac_reset_n[0] = dut.\u_core.u_rst_mactx.u_reset_bypass.u_mux .X;
-  assign mac_reset_n[1] = dut.\u_core.u_rst_macrx.u_reset_bypass.u_mux .X;
+  // Each MAC domain's reset at its synchroniser, from the fall of the
+  // asynchronous input to its rise, and the release at the synchroniser's
+  // output. In a switch the reset asserts while the old clock still runs, and
+  // a flop whose input it changes may then see an edge inside its setup
+  // window. The flop's reset holds it, so the check takes these windows from
+  // here.
+  wire [1:0] reset_in_n;
+  wire [1:0] reset_out_n;
+  assign reset_in_n[0] = dut.\u_core.u_rst_mactx.u_reset_bypass.u_mux .A1;
+  assign reset_in_n[1] = dut.\u_core.u_rst_macrx.u_reset_bypass.u_mux .A1;
+  assign reset_out_n[0] = dut.\u_core.u_rst_mactx.u_reset_bypass.u_mux .X;
+  assign reset_out_n[1] = dut.\u_core.u_rst_macrx.u_reset_bypass.u_mux .X;
   string reset_name[2] = '{"mac_tx", "mac_rx"};
   realtime reset_from[2];
+  realtime reset_to[2];
   bit reset_on[2] = '{default: 1'b0};
+  bit release_due[2] = '{default: 1'b0};
 
   for (genvar r = 0; r < 2; r++) begin : g_reset
-    always @(mac_reset_n[r]) begin
-      if (mac_reset_n[r] !== 1'b1 && !reset_on[r]) begin
+    always @(reset_in_n[r]) begin
+      if (reset_in_n[r] !== 1'b1 && !reset_on[r]) begin
         reset_from[r] = $realtime;
         reset_on[r] = 1'b1;
-      end else if (mac_reset_n[r] === 1'b1 && reset_on[r]) begin
-        $display("MSW %s reset from %0.6f to %0.6f us", reset_name[r], reset_from[r] / 1us, $realtime / 1us);
+        release_due[r] = 1'b0;
+      end else if (reset_in_n[r] === 1'b1 && reset_on[r]) begin
+        reset_to[r] = $realtime;
         reset_on[r] = 1'b0;
+        release_due[r] = 1'b1;
+      end
+    end
+
+    always @(reset_out_n[r]) begin
+      if (reset_out_n[r] === 1'b1 && release_due[r]) begin
+        $display("MSW %s reset from %0.6f to %0.6f us, output released at %0.6f us", reset_name[r],
+                 reset_from[r] / 1us, reset_to[r] / 1us, $realtime / 1us);
+        release_due[r] = 1'b0;
       end
     end
   end
