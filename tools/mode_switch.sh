@@ -133,19 +133,21 @@ for corner in $corners; do
   # Timing-check violations after the reset release. The first stages of
   # synchronisers take asynchronous data, and so do the PHY input flops from
   # a switch until the last frame on the old interface has ended. A MAC
-  # flop is held by its domain's reset from the synchroniser's output falling
-  # to its rising, so what it samples then is lost. The kit's flop models
-  # check setup and hold whatever RESET_B is. Any other violation breaks the
-  # check, since the run then holds a value that the layout need not.
+  # flop is held by its domain's reset from the fall of the synchroniser's
+  # input to the rise of its output, and the synchroniser's second stage
+  # until the input rises, so what they sample then is lost. The kit's flop
+  # models check setup and hold whatever RESET_B is. Any other violation
+  # breaks the check, since the run then holds a value that the layout need
+  # not.
   tchk=$log_dir/$corner.tchk
   windows=$(sed -n 's/^MSW switch [0-9]* from \([0-9.]*\) to [0-9.]* us, old interface on the line until \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
-  rx_resets=$(sed -n 's/^MSW mac_rx reset from \([0-9.]*\) to \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
-  tx_resets=$(sed -n 's/^MSW mac_tx reset from \([0-9.]*\) to \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
+  rx_resets=$(sed -n 's/^MSW mac_rx reset from \([0-9.]*\) to \([0-9.]*\) us, output released at \([0-9.]*\) us$/\1 \2 \3/p' "$log" | tr '\n' ' ')
+  tx_resets=$(sed -n 's/^MSW mac_tx reset from \([0-9.]*\) to \([0-9.]*\) us, output released at \([0-9.]*\) us$/\1 \2 \3/p' "$log" | tr '\n' ' ')
   if [ -z "$watch" ]; then
     fail "$corner: no start of the pulse watch in $log"
   elif [ "$(wc -w <<< "$windows")" -ne 10 ]; then
     fail "$corner: not five switch windows in $log"
-  elif [ "$(wc -w <<< "$rx_resets")" -lt 10 ] || [ "$(wc -w <<< "$tx_resets")" -lt 10 ]; then
+  elif [ "$(wc -w <<< "$rx_resets")" -lt 15 ] || [ "$(wc -w <<< "$tx_resets")" -lt 15 ]; then
     fail "$corner: fewer than five resets of each MAC domain in $log"
   elif [ ! -f "$tchk" ] || ! head -n 1 "$tchk" | grep -q $'^t\tinstance'; then
     fail "$corner: no timing-check report $tchk"
@@ -171,12 +173,22 @@ for corner in $corners; do
           }
         }
         if (name ~ /^u_core\.u_mac_rx\./) {
-          for (i = 1; i < count_rx; i += 2) {
-            if (at >= rx_edge[i] && at < rx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
+          for (i = 1; i < count_rx; i += 3) {
+            if (at >= rx_edge[i] && at < rx_edge[i + 2]) { held++; held_count[name " " $4]++; next }
           }
         }
         if (name ~ /^u_core\.u_mac_tx\./) {
-          for (i = 1; i < count_tx; i += 2) {
+          for (i = 1; i < count_tx; i += 3) {
+            if (at >= tx_edge[i] && at < tx_edge[i + 2]) { held++; held_count[name " " $4]++; next }
+          }
+        }
+        if (name ~ /^u_core\.u_rst_macrx\.sync_q2/) {
+          for (i = 1; i < count_rx; i += 3) {
+            if (at >= rx_edge[i] && at < rx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
+          }
+        }
+        if (name ~ /^u_core\.u_rst_mactx\.sync_q2/) {
+          for (i = 1; i < count_tx; i += 3) {
             if (at >= tx_edge[i] && at < tx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
           }
         }
