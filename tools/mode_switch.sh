@@ -135,10 +135,10 @@ for corner in $corners; do
   # a switch until the last frame on the old interface has ended. A MAC
   # flop is held by its domain's reset from the fall of the synchroniser's
   # input to the rise of its output, and the synchroniser's second stage
-  # until the input rises, so what they sample then is lost. The kit's flop
-  # models check setup and hold whatever RESET_B is. Any other violation
-  # breaks the check, since the run then holds a value that the layout need
-  # not.
+  # until the input rises, so what they sample at a clock edge ($5) then is
+  # lost. The kit's flop models check setup and hold whatever RESET_B is. Any
+  # other violation breaks the check, since the run then holds a value that
+  # the layout need not.
   tchk=$log_dir/$corner.tchk
   windows=$(sed -n 's/^MSW switch [0-9]* from \([0-9.]*\) to [0-9.]* us, old interface on the line until \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
   rx_resets=$(sed -n 's/^MSW mac_rx reset from \([0-9.]*\) to \([0-9.]*\) us, output released at \([0-9.]*\) us$/\1 \2 \3/p' "$log" | tr '\n' ' ')
@@ -164,39 +164,39 @@ for corner in $corners; do
       $1 / 1e6 < from { next }
       {
         name = $2
-        at = $1 / 1e6
+        edge_at = $5 / 1e6
         sub(/^mode_switch_tb\.dut\./, "", name)
         if (name ~ /sync_q1/) { synchroniser++; next }
         if (name ~ /^u_core\.u_mac_rx\.(rxd_q|dv_q|er_q)/) {
           for (i = 1; i < count_windows; i += 2) {
-            if (at >= edge[i] && at <= edge[i + 1] + 0.5) { phy++; next }
+            if ($1 / 1e6 >= edge[i] && $1 / 1e6 <= edge[i + 1] + 0.5) { phy++; next }
           }
         }
         if (name ~ /^u_core\.u_mac_rx\./) {
           for (i = 1; i < count_rx; i += 3) {
-            if (at >= rx_edge[i] && at < rx_edge[i + 2]) { held++; held_count[name " " $4]++; next }
+            if (edge_at >= rx_edge[i] && edge_at < rx_edge[i + 2]) { held++; held_count[name " " $4]++; next }
           }
         }
         if (name ~ /^u_core\.u_mac_tx\./) {
           for (i = 1; i < count_tx; i += 3) {
-            if (at >= tx_edge[i] && at < tx_edge[i + 2]) { held++; held_count[name " " $4]++; next }
+            if (edge_at >= tx_edge[i] && edge_at < tx_edge[i + 2]) { held++; held_count[name " " $4]++; next }
           }
         }
         if (name ~ /^u_core\.u_rst_macrx\.sync_q2/) {
           for (i = 1; i < count_rx; i += 3) {
-            if (at >= rx_edge[i] && at < rx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
+            if (edge_at >= rx_edge[i] && edge_at < rx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
           }
         }
         if (name ~ /^u_core\.u_rst_mactx\.sync_q2/) {
           for (i = 1; i < count_tx; i += 3) {
-            if (at >= tx_edge[i] && at < tx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
+            if (edge_at >= tx_edge[i] && edge_at < tx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
           }
         }
         other++
         count[name " " $4]++
       }
       END {
-        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at MAC flops held in reset, %d elsewhere\n", corner, synchroniser, phy, held, other
+        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at flops held by a MAC reset, %d elsewhere\n", corner, synchroniser, phy, held, other
         for (key in held_count) printf "%s:   held %d %s\n", corner, held_count[key], key | "sort -k3,3nr -k4 | head -n 12"
         close("sort -k3,3nr -k4 | head -n 12")
         for (key in count) printf "%s:   %d %s\n", corner, count[key], key | "sort -k2,2nr -k3 | head -n 12"
