@@ -251,9 +251,10 @@ whose input the reset changes can meet one of these edges inside its setup
 window. The same reset reaches that flop within a few nanoseconds and holds it
 until the release, which the reset synchroniser times to the new clock, so the
 value it sampled is never used. The mode-switch simulation therefore accepts
-a timing-check violation at a MAC flop from the fall of its domain's reset at
-the synchroniser's input to the release at the synchroniser's output, and at
-the synchroniser's second stage until its input rises.
+a timing-check violation at a MAC flop whose clock edge falls between the
+fall of its domain's reset at the synchroniser's input and the release at the
+synchroniser's output, and at the synchroniser's second stage until its input
+rises.
 
 No mux output pulse may be narrower than 9 ns. The input pad's falling edge is
 about 0.55 ns slower than its rising edge at slow, which leaves a 50 MHz
