@@ -1,15 +1,18 @@
 Mode-switch simulation of the routed layout
 ===========================================
 
-We simulated the routed layout of ``route_leaves`` (5d8ce29, ``final.def``
-SHA-256 425679ae) with the delays of its own wires, through five interface
-switches under traffic. ``make check-mode-switch`` writes the netlist from
-the DEF without the physical cells and one SDF a corner from the flow's
-extraction of the same DEF. The slow corner (1.08 V, 125 C, capacitance
-x1.12) is read at its maximum delays and the fast corner (1.32 V, -40 C,
-x0.88, memories at their -55 C view) at its minimum. Neither includes the
-constraints' derates. At afada9a both corners ran at once and took 341 s
-and 320 s, and the whole target 450 s, so the traffic was not shortened.
+We simulated a routed layout of main at aafff91 (``final.def`` SHA-256 bcd75dca)
+with the delays of its own wires, through five interface switches under
+traffic. ``make check-mode-switch`` writes the netlist from the DEF without
+the physical cells and one SDF a corner from the flow's extraction of the
+same DEF. The slow corner (1.08 V, 125 C, capacitance x1.12) and the typical
+corner (1.20 V, 25 C, nominal extraction) are read at their maximum delays
+and the fast corner (1.32 V, -40 C, x0.88, memories at their -55 C view) at
+its minimum. The timer applies the constraints' derates in its path search,
+so the written delays carry none. Two more files, ``slow_ocv`` and
+``fast_ocv``, are the slow and fast ones with every cell and wire delay
+scaled by the late and early derate (1.05 and 0.95). The five runs go two at
+a time.
 
 The bench (``tests/mode_switch_tb.sv``) uses the packages of the top-level
 testbench. After bring-up on MII it switches to RMII, MII, RMII, MII and
@@ -19,81 +22,186 @@ Every pulse is measured from the first ``rst_n`` release on, at the OR cell
 of each glitch-free mux and at one flop behind each MAC tree
 (``u_mac_tx.divider[0]`` and ``u_mac_rx.dv_q``).
 
+Setup violations in the first switch
+------------------------------------
+
+The layouts of cdd0eae and b2d460d failed at slow on setup violations at
+322.95 us, about 2 us before the receive mux handed over in the first
+switch. The layout at aafff91 shows the same three, with the same margins:
+
+.. code-block:: text
+
+   t (ps)     instance                          check   clock edge  limit  short by
+   322947669  u_core.u_mac_rx.stg_wdata[11]     $setup  322948005   344    8
+   322947681  u_core.u_mac_rx.stg_wdata[10]     $setup  322948006   344    19
+   322947939  u_core.u_mac_rx.word_acc[29]     $setup  322948262   345    22
+
+These flops change only from the byte stage, and ``mac_rx`` had reported
+itself stopped more than 2 us before, so no frame data could reach them.
+Probes at their pins in a second run at slow with the same SDF gave the order
+of events:
+
+=============  ===========================================================
+time (ns)      event
+=============  ===========================================================
+322940.000     ``clk_sys`` edge at the pad that sets ``macrx_req_q`` in
+               ``M_RESET``
+322945.480     ``u_rst_macrx`` output falls, the receive domain's reset
+322946.299     the MII gate passes a rising edge of ``mii_rxclk``
+322947.458     ``RESET_B`` and ``Q`` of ``stg_wdata[10]`` and ``[11]`` fall
+322947.669     ``D`` of ``stg_wdata[11]`` falls (``[10]`` at .681), through
+               the hold mux from its own ``Q``
+322947.698     ``RESET_B`` and ``Q`` of ``word_acc[29]`` fall, its ``D`` at
+               .939
+322948.005     that edge reaches ``stg_wdata[11]`` and ``[10]``
+322948.262     it reaches ``word_acc[29]``
+322951.723     ``sel_mii`` falls
+323048.811     ``enable_mii`` falls, after the third MII edge since the reset
+=============  ===========================================================
+
+So the cause is the switch sequence's reset, not the PHY inputs or a short
+cycle at the mux. The MAC resets assert asynchronously one core cycle before
+the old select drops, and the old clock runs on for three more edges until
+its gate closes. A flop whose ``D`` the reset changes can meet one of these
+edges inside its setup window. The kit's flop models check setup and hold
+whatever ``RESET_B`` is, but the flop is held by the same reset from a few
+nanoseconds later until the release, which the synchroniser times to the new
+clock, so the sampled value is never used. ``rx_stopped`` on cdd0eae was the
+same case: its ``D`` falls when the reset clears the stop synchroniser. In
+this run its ``D`` fell 0.198 ns before the edge, later than its negative
+hold limit (-0.237 ns) lets a change count, so no check fired, and its reset
+followed 0.62 ns after the edge. Its value
+in the window reaches nothing, because the core side of that crossing is in
+reset too and the sequence reads it again only after the release. The MII
+and RMII constraints are unaffected, since the mux cycles at the handover
+were whole phases (narrowest low phase 9.293 ns at slow).
+
+Neither the design nor the constraints changed. The bench now prints each
+MAC domain's reset window at its synchroniser (the input's fall and rise
+and the output's release). The check accepts a violation at a flop of
+``u_mac_rx`` or ``u_mac_tx`` whose clock edge falls between the input's fall
+and the output's release, and at the synchroniser's second stage until the
+input rises. The specification gives the argument under the switch
+sequence.
+
+With the early derate the fast run showed two more of the same kind, at the
+fourth switch. The second stages of ``u_rst_macrx`` and ``u_rst_mactx`` met a
+setup violation (short by 15 and 24 ps) when the reset cleared their first
+stages. Their data fell 49 ps before their own reset, which comes on another
+branch of the same net, and the edge came 70 ps after it, so the check
+places a violation in a window by its clock edge.
+
+=====================================  ============  ===========
+violations after reset, slow           before        after
+=====================================  ============  ===========
+at synchroniser inputs                 125           125
+at the PHY inputs, old interface on    69            69
+at flops held by a MAC reset           not counted   3
+elsewhere                              3             0
+result                                 FAIL          PASS
+=====================================  ============  ===========
+
 Results
 -------
 
-=====================================  ====================  ====================
-figure                                 slow                  fast
-=====================================  ====================  ====================
-``mac_tx_clk`` narrowest high / low    10.705 / 9.295 ns     10.289 / 9.711 ns
-``mac_rx_clk`` narrowest high / low    10.706 / 9.294 ns     10.288 / 9.712 ns
-transmit sink, high / low              10.533 / 9.467 ns     10.225 / 9.775 ns
-receive sink, high / low               10.727 / 9.273 ns     10.304 / 9.696 ns
-frames sent by the PHY                 33                    33
-received (``RX_FRAMES``)               26                    26
-dropped, in flight at a switch         7                     7
-counted (``RX_SWITCH_DROPS``)          7                     7
-bytes delivered, both ways             17,520 and 5,500      17,520 and 5,500
-violations at synchroniser inputs      161                   51
-violations at the PHY inputs           74                    21
-other timing-check violations          0                     0
-result                                 PASS                  PASS
-=====================================  ====================  ====================
+Each column is one run of ``make check-mode-switch`` at ee1ef68, and an
+earlier run at c2d6ea5, scored again, gave the same figures. Widths are in
+ns, high over low.
+
+==================================  ===========  ===========  ===========  ===========  ===========
+figure                              slow         typ          fast         slow_ocv     fast_ocv
+==================================  ===========  ===========  ===========  ===========  ===========
+``mac_tx_clk`` narrowest            10.705 /     10.441 /     10.287 /     10.740 /     10.272 /
+                                    9.295        9.559        9.713        9.260        9.728
+``mac_rx_clk`` narrowest            10.707 /     10.442 /     10.289 /     10.742 /     10.271 /
+                                    9.293        9.558        9.711        9.258        9.729
+transmit sink                       10.665 /     10.434 /     10.277 /     10.695 /     10.262 /
+                                    9.335        9.566        9.723        9.305        9.738
+receive sink                        10.699 /     10.450 /     10.296 /     10.735 /     10.275 /
+                                    9.301        9.550        9.704        9.265        9.725
+frames sent by the PHY              33           33           33           40           33
+received (``RX_FRAMES``)            26           26           26           34           26
+counted (``RX_SWITCH_DROPS``)       7            7            7            6            7
+bytes delivered, socket / peer      17,520 /     17,520 /     17,520 /     16,384 /     17,520 /
+                                    5,500        5,500        5,500        1,500        5,500
+violations at synchroniser inputs   125          82           65           173          57
+at the PHY inputs, old interface    69           53           30           104          27
+at flops held by a MAC reset        3            0            0            0            2
+elsewhere                           0            0            0            0            0
+run time (s)                        368          342          330          459          326
+result                              PASS         PASS         PASS         FAIL         PASS
+==================================  ===========  ===========  ===========  ===========  ===========
 
 The limit is 9 ns on every pulse. The narrowest pulses are the low phases
-of the 50 MHz reference in steady RMII, not pulses at a switch. The input
-pad delays the falling edge by 0.83 to 0.86 ns and the rising edge by
-0.17 ns at slow, which leaves 9.29 ns at the mux output, as the design
-review expected. The receive tree takes another 21 ps off the low phase
-and the transmit tree adds 0.17 ns to it. The first switch took 143 us
-because the ring emptied first, and the other four took 38 us each. The
-first counted three frames and each other switch one, exactly the frames
-whose preamble started before the switch ended.
+of the 50 MHz reference in steady RMII, not pulses at a switch. The first
+switch took 143 us because the ring emptied first, and the other four took
+38 us each. In the passing runs the first counted three frames and each
+other switch one,
+exactly the frames whose preamble started before the switch ended. The
+violations at the PHY input flops all fall in the windows where a frame
+started on the old interface goes on after the switch, and the rest are at
+the first stages of synchronisers.
 
-The frame in flight at a switch is longer than the switch, so after the
-switch it goes on at the old interface and the new clock samples it. The
-74 and 21 violations at the PHY input flops all fall in those windows,
-and the rest are at the first stages of synchronisers.
+The ``slow_ocv`` run fails. Every frame that the chip sent on RMII reached
+the bench's PHY with a bad FCS (37 frames), while MII frames were good. The
+PHY model samples ``phy_txd`` on the falling edge of ``rmii_refclk``, 10 ns
+after the edge that launches it, but *Meerkat-TOE interface* lets the
+outputs change until 12 ns after it. In the routed layout ``phy_txd[1]``,
+through its hold buffer and the 10 pF pad, arrives 10.252 ns
+after the edge at slow with the late derate (the flow's final setup report,
+slack 1.148 ns against the 12 ns), and 9.76 ns without it, which the plain
+slow run passed. The other misses of that run (a transmit frame 7.48 us
+after the line went quiet in the fourth switch, one switch drop fewer than
+frames in flight, and bytes short at both ends) followed those frames and
+were not traced further. By the flow's timing the chip meets its interface
+there. Sampling RMII transmit data at 12 ns in the PHY model
+would remove the miss, and that model is shared by every bench.
 
 Scan input checks
 -----------------
 
-The first runs reported 85 violations at slow and 25 at fast outside the
-synchronisers. Besides the PHY inputs they were setup checks at
+The first runs reported violations outside the synchronisers at
 ``u_ip_sum.fold[6]``, ``u_spi.frame_odd``, ``u_rxmux.enable_rmii`` and
-``u_rst_mactx.sync_q2``. The report does not name the data pin, but all of
-them went away once the checks of the scan inputs were left out, so they
-came from ``SCD``, which the scan chain feeds from flops of other clocks.
-In the functional modes ``scan_en`` is low and the constraints disable
-that arc, so the SDF script now leaves out the 183,356 checks of ``SCD``
-and ``SCE``.
+``u_rst_mactx.sync_q2``, which went away once the checks of the scan inputs
+were left out, so they came from ``SCD``. In the functional modes
+``scan_en`` is low and the constraints disable that arc, so the SDF script
+leaves out the checks of ``SCD`` and ``SCE`` (180,522 at slow).
 
 Failing input
 -------------
 
 We forced the gate enable of the receive mux's MII gate high in a copy of
 the netlist (``u_clocks.u_rxmux.u_gate_mii``, ``GATE`` tied to 1) and ran
-the same target on it (``MSW_NETLIST``). It failed at both corners:
+the check's script on it at slow and fast at ee1ef68, as ``MSW_NETLIST``
+does. It failed at both, with the reset windows accepted:
 
 =====================================  ====================  ====================
 figure                                 slow                  fast
 =====================================  ====================  ====================
-``mac_rx_clk`` narrowest low           0.207 ns              0.086 ns
-pulses under 9 ns at ``mac_rx_clk``    78,240                79,237
-frames sent / received / counted       44 / 12 / 7           44 / 12 / 7
+``mac_rx_clk`` narrowest low           0.216 ns              0.088 ns
+pulses under 9 ns at ``mac_rx_clk``    77,298                78,382
+frames sent / received / counted       45 / 12 / 8           45 / 12 / 8
 bytes delivered to the socket          1,460 of 17,520       1,460 of 17,520
-other timing-check violations          44,578                12,582
+``RX_FCS_ERRORS``                      25                    25
+at flops held by a MAC reset           229                   42
+other timing-check violations          11,504                2,644
 =====================================  ====================  ====================
 
-``mac_tx_clk`` kept its figures. The bench also listed 25 FCS errors,
-drop counts that did not match the frames in flight at two switches, and
-at the same two switches a transmit frame that started about 8 us after
-the line had gone quiet.
+``mac_tx_clk`` kept its figures. The accepted violations are width checks
+of the runts while the MAC reset held the flops, and the runts at the mux
+output are counted apart from them. The windows themselves were tested by
+scoring a copy of the slow log with the first receive window moved to start
+at 322.948100 us, after the edge that ``stg_wdata[10]`` and ``[11]`` sampled.
+Both then counted as other violations and the check failed, while
+``word_acc[29]``, sampled at 322.948262 us, stayed accepted. A copy without
+the transmit windows failed on their absence.
 
 Not checked
 -----------
 
-* The typical corner, and on-chip variation within a corner.
+* On-chip variation as sign-off applies it. The ``_ocv`` files scale every
+  delay alike, so launch and capture paths move together and only the
+  placement of asynchronous events against the clocks changes.
 * The memories' inputs. Their functional models have no timing checks, so
   the 13,581 conditional checks at their pins were not applied. Their
   clock-to-output delays were applied at the pins.
@@ -104,5 +212,5 @@ Not checked
 * Pulse widths at the other sinks of the MAC trees, and anything before the
   first ``rst_n`` release, while ``test_mode`` puts ``clk_sys`` through the
   test muxes.
-* Drivers without extracted wire: 96 unconnected write-port outputs of the
-  staging memories and two leaf buffers with no sink.
+* Drivers without extracted wire. The SDF sessions report 99 drivers
+  without it and 37 with part of it, which get bare pin-to-pin delays.
