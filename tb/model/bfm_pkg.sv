@@ -375,14 +375,20 @@ package bfm_pkg;
     endfunction
 
     // TRANSMIT MONITOR
-    // Samples on the falling edge, half a period after the chip launches.
+    // The interface has the outputs valid 12 ns after the rising edge. MII
+    // samples on the falling edge, 20 ns after it, and RMII, whose falling
+    // edge comes at 10 ns, samples 12.5 ns after it.
     task automatic transmit_monitor();
       bit in_rmii;
       in_rmii = rmii;
       forever begin
         if (!tx_busy) in_rmii = rmii;
-        if (in_rmii) @(negedge sense.rmii_refclk);
-        else @(negedge sense.mii_txclk);
+        if (in_rmii) begin
+          @(posedge sense.rmii_refclk);
+          #12.5ns;
+        end else begin
+          @(negedge sense.mii_txclk);
+        end
 
         // outputs mean nothing until a reset has acted on them
         if (!watching) begin
