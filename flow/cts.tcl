@@ -257,11 +257,13 @@ proc build_htree {prefix loads_by_tap cell} {
     set span [expr {$span * 2}]
     incr level
   }
+  # A tree of four taps or fewer is not reduced to two columns, so each
+  # input takes the side of the core that its column's centre lies in.
   set arms {}
   foreach side {0 1} {
     set pair {}
     dict for {key input} $inputs {
-      if {[lindex $key 0] == $side} {
+      if {(([lindex $key 0] + 0.5) * $span < $::core_width / 2) == ($side == 0)} {
         lappend pair $input
       }
     }
@@ -615,4 +617,10 @@ report_size $report_dir/4_cts_size.rpt
 finish_stage 4_cts {
   check_placement -verbose -report_file_name $report_dir/4_cts_placement.rpt
   check_macros
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {[string match clk_* [$inst getName]] && $input ne "NULL" && [$input getNet] eq "NULL"} {
+      error "clock buffer [$inst getName] has no input"
+    }
+  }
 }
