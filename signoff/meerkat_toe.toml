@@ -313,7 +313,7 @@ name = "mode_switch_gate_open"
 build = "python3 tests/faults/def_edit.py build/flow/final.def tie u_clocks.u_rxmux.u_gate_mii GATE sg13g2_tiehi L_HI"
 command = "make -o build/flow/final.def check-mode-switch"
 says = "FAIL mode_switch"
-needs = ["build/flow/final.def", "build/flow/meerkat_toe_slow.spef", "build/flow/meerkat_toe_fast.spef"]
+needs = ["build/flow/final.def", "build/flow/meerkat_toe.spef", "build/flow/meerkat_toe_slow.spef", "build/flow/meerkat_toe_fast.spef"]
 release = true
 
 # A lost reset is answered at once. A NAND made a NOR deep in the data
