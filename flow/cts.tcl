@@ -182,11 +182,14 @@ foreach iterm $sram_loads {
     if {![is_register $source]} {
       continue
     }
-    dict lappend sram_slices [$sram getName] $source
+
+    # Only the core's flops: a dual-port memory's other side is on a MAC
+    # clock, and a memory clock hung beside such a leaf joins the MAC tree.
     set clock_pin [$source findITerm CLK]
     if {[$clock_pin getNet] ne $pad_net} {
       continue
     }
+    dict lappend sram_slices [$sram getName] $source
     dict for {other loads} $tap_loads {
       set index [lsearch -exact $loads $clock_pin]
       if {$index >= 0} {
