@@ -1179,6 +1179,8 @@ package tests_pkg;
       tcp_peer sender;
       tcp_peer big;
       int replies;
+      int frames_before;
+      realtime line_end;
       watchdog_limit = 3ms;
 
       // R2: FIRST TRANSFER 3 US AFTER RST_N
@@ -1218,6 +1220,34 @@ package tests_pkg;
       check(value[1], $sformatf("IRQ_STATUS %08h lacks the core reset bit", value));
       reg_read(REG_IP, value);
       check(value == chip_ip, $sformatf("IP reads %08h after a core reset", value));
+
+      // S2: CS FALLS A FEW SCLK CYCLES BEFORE A CORE RESET ENDS
+      // A poll that spans the end of the reset must read 25 in every byte.
+      data.delete();
+      data.push_back(SPI_STATUS);
+      s2_transfer_at_reset_end(data, STATUS_DUMMY_CYCLES, 32, got);
+      foreach (got[i]) if (got[i] != 8'h25) begin
+        fail($sformatf("STATUS whose CS fell before the end of a core reset read %02h in byte %0d", got[i], i));
+        break;
+      end
+      // The bytes repeat a WRITE of 02 10 02 10 to 100210 in each of the four
+      // nibble phases, so a decode that starts on any edge after the CS fall
+      // finds that WRITE in one of the four transfers.
+      spi_write(SOCKET_BUFFER + 24'h200, pattern(72, 0, 64));
+      for (int phase = 0; phase < 4; phase++) begin
+        logic [15:0] nibbles;
+        nibbles = 16'h0210;
+        nibbles = {nibbles, nibbles} >> (16 - 4 * phase);
+        data.delete();
+        repeat (16) begin
+          data.push_back(nibbles[15:8]);
+          data.push_back(nibbles[7:0]);
+        end
+        s2_transfer_at_reset_end(data, 0, 0, got);
+      end
+      spi_read(SOCKET_BUFFER + 24'h200, 64, got, status);
+      check(status == 8'hA5 && same_bytes(got, pattern(72, 0, 64)),
+            "a transfer whose CS fell before the end of a core reset wrote the socket buffer");
 
       // R3: WRITES OF 1 TO 9 BYTES, CS 2 NS AFTER THE LAST EDGE
       host.cs_lag = 2.0ns;
@@ -1352,22 +1382,54 @@ package tests_pkg;
       wait_acked(big, 1460, 300us);
       host_receive(1);
       compare_streams(1, big, 1'b0);
+      frames_before = phy.rx_start_times.size();
       stream(big, 1460, 93);
+      do begin
+        while (phy.rx_start_times.size() == frames_before) #(20ns);
+        frames_before = phy.rx_start_times.size();
+      end while (phy.rx_length < 1514);
+
+      // The segment is parsed once its FCS has arrived. Short reads of data
+      // already taken run back to back from 2 us before the end of this
+      // frame on the line to 8 us after it, so that several requests fall
+      // inside the parse of its 1460 bytes.
+      line_end = phy.rx_start_times[frames_before - 1] + 2 * (phy.rx_length + 12) * phy.mii_rx_period;
+      if (line_end - 2us > $realtime) #(line_end - 2us - $realtime);
       replies = 0;
-      while (!phy.rx_busy) #(20ns);
-      while (phy.rx_busy && $realtime - phy.rx_start_times[phy.rx_start_times.size() - 1] < 118us) #(100ns);
-      repeat (6) begin
-        // reads of data already received, while the new segment is written
-        spi_read(SOCKET_BUFFER + 24'(rx_base[1] + 16 * replies), 16, got, status);
+      while ($realtime < line_end + 8us) begin
+        int offset;
+        offset = 8 * (replies % 16);
+        spi_read(SOCKET_BUFFER + 24'(rx_base[1] + offset), 8, got, status);
         expected.delete();
-        for (int i = 0; i < 16; i++) expected.push_back(big.tx_data[16 * replies + i]);
-        check(status == 8'hA5 && same_bytes(got, expected), $sformatf("read %0d during a segment write: status %02h", replies, status));
-        sreg_read(1, S_RX_RD_PTR, value);
-        check(value == 32'd1460, $sformatf("RX_RD_PTR reads %0d during a segment write", value));
+        for (int i = 0; i < 8; i++) expected.push_back(big.tx_data[offset + i]);
+        check(status == 8'hA5 && same_bytes(got, expected),
+              $sformatf("read %0d, ending %0.2f us after the segment's frame, answered %02h", replies,
+                        ($realtime - line_end) / 1us, status));
         replies++;
       end
+      sreg_read(1, S_RX_RD_PTR, value);
+      check(value == 32'd1460, $sformatf("RX_RD_PTR reads %0d after the segment write", value));
       drain(1, big, 300us);
       check(not_ready_count == 0, $sformatf("%0d not-ready answers to reads outside core resets", not_ready_count));
+    endtask
+
+    // S2 TRANSFER
+    // The reset write starts on a clk_sys edge, so the reset ends on the same
+    // SCLK edge of the next transfer in every call. That transfer's CS falls
+    // four SCLK cycles before the earliest end the interface allows (256
+    // core cycles after the CS rise).
+    task automatic s2_transfer_at_reset_end(input bytes_t host_bytes, input int dummy, input int count,
+                                            output bytes_t got);
+      logic [7:0] status;
+      host.lock();
+      @(posedge sense.clk_sys);
+      host.write(REG_RESET, word_bytes(32'h1));
+      host.cs_high = 256 * period_ns * 1ns - 8 * host.half_period;
+      host.run(host_bytes, dummy, count, got);
+      host.cs_high = 50ns;
+      host.unlock();
+      status_poll(20us, status);
+      check(status == 8'hA5, "STATUS never reads A5 after a core reset");
     endtask
 
     // A READ raised at the given cycle; its answer is not judged
