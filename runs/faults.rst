@@ -90,9 +90,9 @@ R2       ``r2_sclk_reset_sync``           ``review_spi``   first READ 3 us after
 R3       ``r3_handoff_cleared_by_cs``     ``review_spi``   MAC_LO reads 00000000 after a 6-byte write
 R4       ``r4_prefetch_tag_ignored``      ``review_spi``   MAC_LO reads 00000000 after a 6-byte write
 R5       ``r5_listener_first``            ``review_rx``    socket 1 delivered 0 of 1500 bytes
-R9       ``r9_host_behind_parser``        ``review_spi``   none, the run passes
+R9       ``r9_host_behind_parser``        ``review_spi``   READ at 101010 answered status 25
 S1       ``s1_rst_answers_rst``           ``review_rx``    the RST responder's assertion, asked to answer a RST
-S2       ``s2_not_ready_no_cs``           ``review_spi``   none, the run passes
+S2       ``s2_not_ready_no_cs``           ``review_spi``   STATUS from before the end of a core reset read a5
 S3       ``s3_crossing_half_reset``       ``mode_switch``  27 frames sent, 20 received and 5 counted as switch drops
 S4       ``s4_core_reset_keeps_mac_tx``   ``resets``       a 590-byte frame of stale ring data on the line
 S5       ``s5_no_probe_timer``            ``retransmit``   0 zero-window probes with a retry limit of 1
@@ -116,31 +116,41 @@ halves of the receive crossing apart instead. Dropping the timer at a
 the ACK that closed the window arms it as well, and S5 now drops that
 one.
 
-Misses
-------
+R9 and S2
+---------
 
-Two review faults are not caught, and both stay listed as faults until the
-bench reaches their case.
+The first version of ``review_spi`` passed with both patches. Its R9 reads
+waited until 118 us after the start of the last frame, but read that start
+before the new frame's start was recorded, so they ran early in the
+segment. In a copy of the faulty RTL with a probe on the parser's drained
+flag, the parse of the maximum segment ran from 929.4 to 932.6 us and no
+host request fell inside it. In its S2 transfers the 2 us core reset ended
+in the data phase, where the misaligned decode finds no command.
 
-* R9. Host accesses to the socket buffer wait until the parser holds no
-  frame. ``review_spi`` still passes, because no host request reaches the
-  socket buffer while the segment is written. In a copy of the faulty RTL
-  with a probe on the parser's drained flag, the parse of the maximum
-  segment ran from 929.4 to 932.6 us and no host request fell inside it.
-  The run waits until 118 us after the start of the last frame, but it
-  reads that start as soon as the PHY model is busy, which is before the
-  new frame's start is recorded, so the reads run early in the segment.
-  The same patch does fail the ``tcp`` run, on the host register unit's
-  assertion that a write line arrived with its pending entry full, because
-  host writes now also wait for the parser. That catches the patch, not the
-  late read of the finding.
-* S2. The not-ready flag clears at the end of the core reset. The shift
-  logic then starts in the middle of the transfer that spans the reset's
-  end, yet ``review_spi`` passes. In that run the 2 us core reset ends in
-  the data phase of both transfers, where the misaligned decode finds no
-  command. A second patch, in which the flag does not hold the shift logic,
-  passed as well. A transfer that starts a few SCLK cycles before the end
-  of the reset would show the case of the finding.
+From d34264d the run reaches both cases at the pins:
+
+* R9. The run takes the start of the 1460-byte segment's own frame from
+  the PHY model and adds the frame's time on the line. It then reads 8
+  bytes of socket 1 back to back from 2 us before the end of that frame
+  to 8 us after it. With the patch, the third and fourth reads, which
+  ended 2.25 and 3.69 us after the frame, were answered ``25``.
+* S2. The write to ``RESET`` starts on a ``clk_sys`` edge, so the reset
+  ends on the same SCLK edge of every following transfer. That transfer's
+  CS falls four SCLK cycles before the earliest end the interface allows.
+  A STATUS of 32 bytes must read ``25`` in every byte. Four writes then
+  repeat ``02 10``, one in each nibble phase, so that a decode starting on
+  any edge finds a WRITE to ``100210`` in one of them, and the buffer
+  there must keep its contents. With the patch the STATUS read ``A5`` from
+  its third byte, and the writes changed the buffer.
+
+Both faults were run with ``make bench-review_spi`` on a copy of d34264d
+with the patch applied, and the run passed on d34264d itself. ``make
+bench`` passed all 11 runs there, and ``review_spi`` also passed from
+random and all-ones states.
+
+The R9 patch also fails the ``tcp`` run, on the host register unit's
+assertion that a write line arrived with its pending entry full, because
+host writes now wait for the parser as well.
 
 Sign-off run
 ------------
@@ -162,9 +172,9 @@ because the bench check names each item ``run/test=NAME``.
 Open
 ----
 
-* R9 and S2 need bench steps that reach their cases. Until then the
-  faults check fails on these two entries. It has not been run again since
-  the TopMetal2 check was changed.
+* The faults check has not been run again since the TopMetal2 check was
+  changed, nor since ``review_spi`` reaches R9 and S2, so the run above
+  still lists both as misses.
 * The router places signal wires on TopMetal2 closer than 5 um to the
   core ring, which the routed layout of aafff91 shows twice.
 * The mode-switch fault has been seen failing, but sign-off will call it
