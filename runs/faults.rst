@@ -127,7 +127,7 @@ flag, the parse of the maximum segment ran from 929.4 to 932.6 us and no
 host request fell inside it. In its S2 transfers the 2 us core reset ended
 in the data phase, where the misaligned decode finds no command.
 
-From d34264d the run reaches both cases at the pins:
+From ba960ee the run reaches both cases at the pins:
 
 * R9. The run takes the start of the 1460-byte segment's own frame from
   the PHY model and adds the frame's time on the line. It then reads 8
@@ -143,8 +143,8 @@ From d34264d the run reaches both cases at the pins:
   there must keep its contents. With the patch the STATUS read ``A5`` from
   its third byte, and the writes changed the buffer.
 
-Both faults were run with ``make bench-review_spi`` on a copy of d34264d
-with the patch applied, and the run passed on d34264d itself. ``make
+Both faults were run with ``make bench-review_spi`` on a copy of ba960ee
+with the patch applied, and the run passed on ba960ee itself. ``make
 bench`` passed all 11 runs there, and ``review_spi`` also passed from
 random and all-ones states.
 
