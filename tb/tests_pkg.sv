@@ -469,6 +469,13 @@ package tests_pkg;
       // EVERY BYTE BOTH WAYS
       while (!host_done) #(1us);
       for (int s = 0; s < 4; s++) drain(s, load[s], 600us);
+
+      // SEGMENT AND SEND AT ONCE
+      if (mode == 1) begin
+        segment_beside_send(0, load[0], 1, load[1], 400);
+        for (int s = 0; s < 2; s++) drain(s, load[s], 200us);
+      end
+
       counter(CNT_RX_OVERFLOW_DROPS, value);
       check(value == 0, $sformatf("RX_OVERFLOW_DROPS reads %0d under line-rate load", value));
       counter(CNT_RX_RESET_DROPS, value);
@@ -484,6 +491,101 @@ package tests_pkg;
       wait_line_quiet(30us);
       counter(CNT_TX_FRAMES, value);
       check(value == phy.tx_count % 65536, $sformatf("TX_FRAMES reads %0d, the line carried %0d", value, phy.tx_count));
+    endtask
+
+    // SEGMENT AND SEND AT ONCE
+    // The pins cannot show when the parser and the builder offer their
+    // events, so the send is swept past the segment. A quiet ACK and a quiet
+    // send put both events at the same place on the line, and each step
+    // then moves the pointer write 12 ns earlier, over a builder time from
+    // event to TX_SENT of SWEEP_FIRST to SWEEP_LAST cycles.
+    localparam int SWEEP_FIRST = 30;
+    localparam int SWEEP_LAST = 66;
+
+    // Writes one byte at TX_WR_PTR and leaves the pointer write to the caller
+    task automatic queue_byte(input int s);
+      bytes_t data;
+      data = pattern(210 + s, host_tx[s].size(), 1);
+      spi_write(SOCKET_BUFFER + 24'(tx_base[s] + int'(tx_wr_ptr[s]) % tx_size[s]), data);
+      host_tx[s].push_back(data[0]);
+      tx_wr_ptr[s] += 16'd1;
+    endtask
+
+    task automatic send_byte_now(input int s);
+      sreg_write(s, S_TX_WR_PTR, {16'h0, tx_wr_ptr[s]});
+      sreg_write(s, S_CMD, CMD_SEND);
+    endtask
+
+    // Pure ACKs from the receiver's peer against one byte at a time on the
+    // sending socket. Taking both events in one cycle would apply the segment
+    // to a state read of both sockets, or lose the TX_SENT, so that the byte
+    // leaves twice.
+    task automatic segment_beside_send(input int receiving, input tcp_peer receiver, input int sending,
+                                       input tcp_peer sender, input int rto_ticks);
+      realtime segment_to_ack;
+      realtime write_to_frame;
+      realtime write_with_ack;
+      int frames;
+      int duplicates;
+      int steps;
+
+      // ACK OF A SEGMENT ON A QUIET LINE
+      wait_line_quiet(2us);
+      frames = phy.tx_start_times.size();
+      stream(receiver, 6, 150);
+      while (phy.tx_start_times.size() == frames) #(20ns);
+      segment_to_ack = phy.tx_start_times[frames] - phy.rx_start_times[phy.rx_start_times.size() - 1];
+
+      // ONE BYTE SENT ON A QUIET LINE
+      wait_line_quiet(2us);
+      queue_byte(sending);
+      frames = phy.tx_start_times.size();
+      write_to_frame = -($realtime + write_duration());
+      send_byte_now(sending);
+      while (phy.tx_start_times.size() == frames) #(4ns);
+      write_to_frame += phy.tx_start_times[frames];
+      write_with_ack = segment_to_ack - write_to_frame;
+      note($sformatf("ACK %0.0f ns after a segment starts, a byte %0.0f ns after its pointer write", segment_to_ack,
+                     write_to_frame));
+      wait_line_quiet(2us);
+
+      // SWEEP
+      // The sender's peer holds its ACKs until the end, so that the line
+      // towards the chip carries only the sweep's segments, and a longer
+      // retransmit timeout keeps the held bytes from being sent again.
+      sreg_write(sending, S_TIMERS, {16'd2000, 16'd0});
+      sender.ack_each_segment = 1'b0;
+      duplicates = sender.duplicates_in;
+      steps = (SWEEP_LAST - SWEEP_FIRST) * 2 / 3 + 1;
+      for (int step = 0; step < steps; step++) begin
+        packet ack;
+        int index;
+        realtime cs_rise;
+        queue_byte(sending);
+        ack = receiver.segment(TCP_ACK, receiver.snd_nxt);
+        index = phy.rx_start_times.size();
+        phy.send(ack.build());
+        while (phy.rx_start_times.size() <= index) #(4ns);
+        cs_rise = phy.rx_start_times[index] + write_with_ack
+                - (real'(SWEEP_FIRST) * period_ns + real'(step) * 12.0) * 1ns;
+        if (cs_rise - write_duration() < $realtime) begin
+          fail($sformatf("pointer write of sweep step %0d started late", step));
+          break;
+        end
+        #(cs_rise - write_duration() - $realtime);
+        send_byte_now(sending);
+      end
+      wait_line_quiet(2us);
+      sender.ack_each_segment = 1'b1;
+      sender.send_ack();
+      sreg_write(sending, S_TIMERS, {16'(rto_ticks), 16'd0});
+      check(sender.duplicates_in == duplicates,
+            $sformatf("%s saw %0d segments again in the sweep", sender.name, sender.duplicates_in - duplicates));
+
+      // BOTH SOCKETS CARRY ON
+      stream(receiver, 24, 151);
+      host_queue(receiving, pattern(211, host_tx[receiving].size(), 12));
+      host_queue(sending, pattern(212, host_tx[sending].size(), 12));
     endtask
 
     // Queues payload without asking for room; the caller keeps within the region
