@@ -131,6 +131,19 @@ repair_timing -setup -setup_margin $eco_setup_margin
 # the memory's slew limit; repair_design strengthens the driver there.
 repair_design
 reroute_edits 1
+
+# SLEW ON THE FINAL WIRES
+# A net that the repairs changed had no extracted wires when repair_design
+# ran, and one such net reached 3.1 ns of slew at sign-off against 2.5. Its
+# driver is strengthened on the routed layout's own extraction, and the
+# edits routed again.
+write_def $flow_dir/9_eco_slew.def
+extract_like_signoff $flow_dir/9_eco_slew.def $flow_dir/9_eco_slew.spef $flow_dir/logs/9_eco_slew_extract.log
+remove_fillers
+snapshot
+global_route -start_incremental
+repair_design
+reroute_edits 1
 puts $report "rerouted $rerouted nets"
 puts $report [format "after: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
