@@ -976,6 +976,137 @@ package tests_pkg;
             $sformatf("lost segment not resent: %0d segments, %0d dropped", lossy.data_segments_in, lossy.dropped_in));
 
       drain(slow_socket, slow, 3000us);
+
+      timers_beside_segment(lossy_socket, lossy, slow_socket, slow);
+    endtask
+
+    // TIMER EVENTS BESIDE A SEGMENT
+    // Keepalive deadlines of most spare sockets expire on one tick, and the
+    // TICK_DIV write that brings the tick is swept past a segment for another
+    // socket. TIMER_LEAD places the first step's write, in core cycles from
+    // the start of the segment on the line, and each step moves it later.
+    localparam int TIMER_STEPS = 10;
+    localparam int TIMER_LEAD = 731;
+    localparam int TIMER_STEP_CYCLES = 6;
+    localparam logic [31:0] TICK_STOPPED = 32'hFF_FFFF;
+
+    // Only the segment may be taken while the timer offers. Taking both would
+    // apply the segment to a state read of both sockets, and the timer event
+    // would be lost.
+    task automatic timers_beside_segment(input int open_a, input tcp_peer peer_a, input int open_b,
+                                         input tcp_peer peer_b);
+      int receiving;
+      int timed[$];
+      tcp_peer timed_peers[$];
+      tcp_peer sender;
+      int duplicates;
+      bit busy[32];
+      int gap;
+      logic [31:0] value;
+
+      // SOCKETS WITH A DEADLINE
+      // The segment is offered for at least two cycles, so a socket of the
+      // scan may be left out only where its neighbours offer.
+      receiving = sockets - 2;
+      busy[open_a] = 1'b1;
+      busy[open_b] = 1'b1;
+      busy[receiving] = 1'b1;
+      gap = 1;
+      for (int s = 0; s < sockets; s++) begin
+        if (busy[s]) begin
+          gap++;
+        end else if (gap > 0 || busy[(s + 1) % sockets]) begin
+          timed.push_back(s);
+          gap = 0;
+        end else begin
+          gap = 1;
+        end
+      end
+
+      // Each peer offers a zero window from its SYN on, so one byte waits and
+      // a keepalive timeout sends nothing. The regions are shared, because
+      // no payload ever moves on these sockets, and the probe of the zero
+      // window is due long after the run.
+      foreach (timed[i]) begin
+        tcp_peer peer;
+        peer = add_peer($sformatf("timed-%0d", timed[i]), 32'h0A00_0040 + 32'(timed[i]), 16'(43000 + timed[i]),
+                        16'(6000 + timed[i]), 40 + timed[i]);
+        peer.stop_reading(0);
+        sreg_write(timed[i], S_RX_REGION, 32'h10A);
+        sreg_write(timed[i], S_TX_REGION, 32'h10B);
+        sreg_write(timed[i], S_LOCAL_PORT, 32'(6000 + timed[i]));
+        sreg_write(timed[i], S_OPTIONS, 32'h80);
+        sreg_write(timed[i], S_TIMERS, {16'h7FFF, 16'd1});
+        sreg_write(timed[i], S_IP_FIELDS, {TTL, TOS, 16'h0000});
+        sreg_write(timed[i], S_CMD, CMD_LISTEN);
+        peer.connect($realtime);
+        timed_peers.push_back(peer);
+      end
+      spi_write(SOCKET_BUFFER + 24'h2C00, {8'hA5});
+      foreach (timed[i]) begin
+        expect_state(timed[i], ST_ESTABLISHED, 300us, $sformatf("passive open of %s", timed_peers[i].name));
+        sreg_write(timed[i], S_TX_WR_PTR, 32'h1);
+      end
+
+      sender = add_peer("stream", 32'h0A00_0060, 16'd43100, 16'd6100, 70);
+      socket_setup(receiving, 16'd6100, 12, 1, 13, 1, 300);
+      open_passive(receiving, sender);
+      wait_line_quiet(2us);
+
+      // SWEEP
+      // The tick stops while every keepalive is armed, so all deadlines fall
+      // on the one tick that the TICK_DIV write of the step brings at once.
+      duplicates = sender.duplicates_in;
+      reg_write(REG_TICK_DIV, TICK_STOPPED);
+      for (int step = 0; step < TIMER_STEPS; step++) begin
+        int index;
+        realtime start;
+        realtime cs_rise;
+        foreach (timed[i]) sreg_write(timed[i], S_OPTIONS, 32'h81);
+        start = $realtime;
+        index = phy.rx_start_times.size();
+        stream(sender, 6, 160);
+        while (phy.rx_start_times.size() <= index && $realtime - start < 50us) #(4ns);
+        if (phy.rx_start_times.size() <= index) begin
+          fail($sformatf("%s sent no segment in sweep step %0d: %s", sender.name, step, sender.text()));
+          break;
+        end
+        cs_rise = phy.rx_start_times[index] + real'(TIMER_LEAD + step * TIMER_STEP_CYCLES) * period_ns * 1ns;
+        if (cs_rise - write_duration() < $realtime) begin
+          fail($sformatf("TICK_DIV write of sweep step %0d started late", step));
+          break;
+        end
+        #(cs_rise - write_duration() - $realtime);
+        reg_write(REG_TICK_DIV, 32'(tick_div));
+        #2us;
+        reg_write(REG_TICK_DIV, TICK_STOPPED);
+      end
+      reg_write(REG_TICK_DIV, 32'(tick_div));
+      foreach (timed[i]) sreg_write(timed[i], S_OPTIONS, 32'h80);
+      wait_line_quiet(2us);
+
+      // EVERY SOCKET CARRIES ON
+      check(sender.duplicates_in == duplicates,
+            $sformatf("%s saw %0d segments again in the sweep", sender.name, sender.duplicates_in - duplicates));
+      stream(sender, 24, 161);
+      host_queue(receiving, pattern(213, host_tx[receiving].size(), 12));
+      drain(receiving, sender, 200us);
+      check(host_rx[receiving].size() == 6 * TIMER_STEPS + 24,
+            $sformatf("socket %0d received %0d bytes in and after the sweep", receiving, host_rx[receiving].size()));
+      foreach (timed[i]) begin
+        sreg_read(timed[i], S_STATUS, value);
+        check(value[3:0] == ST_ESTABLISHED, $sformatf("socket %0d in state %0d after the sweep", timed[i], value[3:0]));
+        sreg_read(timed[i], S_RCV_NXT, value);
+        check(value == timed_peers[i].snd_nxt, $sformatf("socket %0d RCV_NXT %08h, %s sent up to %08h", timed[i], value,
+                                                         timed_peers[i].name, timed_peers[i].snd_nxt));
+        sreg_read(timed[i], S_SND_UNA, value);
+        check(value == timed_peers[i].rcv_nxt, $sformatf("socket %0d SND_UNA %08h, %s acknowledged %08h", timed[i],
+                                                         value, timed_peers[i].name, timed_peers[i].rcv_nxt));
+        check(timed_peers[i].segments_in == 1, $sformatf("%s took %0d segments", timed_peers[i].name,
+                                                         timed_peers[i].segments_in));
+      end
+      drain(open_a, peer_a, 50us);
+      drain(open_b, peer_b, 50us);
     endtask
 
     // ---------------------------------------------------------------------------
