@@ -30,6 +30,8 @@ while {[gets $channel line] >= 0} {
     dict set stitched $chain {}
   } elseif {[regexp {^  lockup (\S+)$} $line -> name]} {
     dict lappend stitched $chain [list lockup $name]
+  } elseif {[regexp {^  retime (\S+)$} $line -> name]} {
+    dict lappend stitched $chain [list retime $name]
   } elseif {[regexp {^  (\S+) \S+ (rising|falling)$} $line -> name edge]} {
     dict lappend stitched $chain [list flop $name]
     dict set edge_of $name $edge
@@ -69,6 +71,8 @@ proc chain_loads {net scan_out_pin} {
         lappend found [list flop [$inst getName] $inverted $iterm]
       } elseif {$pin eq "D" && [string match scan_lockup_* [$inst getName]]} {
         lappend found [list lockup [$inst getName] $inverted $iterm]
+      } elseif {$pin eq "D" && [string match scan_retime_* [$inst getName]]} {
+        lappend found [list retime [$inst getName] $inverted $iterm]
       } elseif {$iterm eq $scan_out_pin} {
         lappend found [list out [$inst getName] $inverted $iterm]
       } elseif {[regexp {^sg13g2_(buf_\d+|dlygate\w+)$} $master]} {
@@ -119,7 +123,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # the one that the stitch report gives.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"
+      && ![string match ${spare_prefix}* [$inst getName]]} {
     incr scan_flops
     if {![dict exists $shift_cells [$inst getName]]} {
       error "scan flop [$inst getName] is in no chain"
@@ -169,6 +174,7 @@ lappend lines ""
 lappend lines [format "%-6s %-28s %-29s %6s %8s %8s" chain "scan in (pad)" "scan out (pad)" flops falling lockups]
 set total 0
 set lockup_lines {}
+set retime_lines {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   lassign [dict get $traced $chain] in_pad out_pad elements
   set flops 0
@@ -179,6 +185,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lassign $element kind name
     if {$kind eq "lockup"} {
       lappend lockups [list $name $flops]
+      continue
+    }
+    if {$kind eq "retime"} {
+      lappend retime_lines "chain $chain: $name, a rising-edge flop by the scan_in pad, forms one shift stage with the falling-edge head"
       continue
     }
     incr flops
@@ -212,6 +222,12 @@ if {[llength $lockup_lines] > 0} {
 } else {
   lappend lines "No lockup latch."
 }
+if {[llength $retime_lines] > 0} {
+  lappend lines "Retime flops (not counted in flops):"
+  foreach line $retime_lines {
+    lappend lines "  $line"
+  }
+}
 
 set channel [open $description_file w]
 puts $channel [join $lines "\n"]
@@ -226,8 +242,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   puts $channel "chain $chain scan_in\[$chain\]"
   foreach element $elements {
     lassign $element kind name
-    if {$kind eq "lockup"} {
-      puts $channel "  lockup $name"
+    if {$kind in {lockup retime}} {
+      puts $channel "  $kind $name"
     } else {
       puts $channel "  [string map {\\ ""} $name] [dict get $edge_of $name]"
     }
