@@ -47,8 +47,11 @@ set_output_delay -clock clk_sys -min 0.0 $scan_outputs
 set_output_delay -clock clk_sys -max 20.0 $scan_outputs
 
 # FUNCTIONAL PINS
-# During shift the tester holds the functional inputs at their idle levels,
-# CS high and the rest low.
+# While scan_en is high no flop takes a functional input, so the inputs are
+# held at their idle levels for timing, CS high and the rest low. The spi_io
+# output enables are scan flops and shift with chain 0, so the pads may
+# drive spi_io during shift: the tester leaves those pins undriven, and the
+# constant there stands only for the level that timing assumes.
 set_case_analysis 1 [get_ports spi_cs_n]
 set_case_analysis 0 [get_ports {phy_rxd[*] phy_rx_dv phy_rx_er spi_io[*]}]
 
