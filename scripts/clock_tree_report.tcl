@@ -9,11 +9,13 @@ set failures {}
 # TREES BUILT
 # Before the tree is built a clock net drives its sinks straight from the pad
 # or mux, far beyond the library's fanout limit, and latencies mean nothing.
+# An antenna diode that the router put on a clock net is a load but no
+# sink, and the fanout limit does not count it.
 set unbuilt {}
 foreach net [sta::find_all_clk_nets] {
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
+    if {[$iterm getIoType] eq "INPUT" && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
       incr loads
     }
   }
