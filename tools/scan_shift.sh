@@ -30,7 +30,9 @@ read -r -a lengths <<< "$(awk '
 ' "$report")"
 [ "${lengths[0]}" != unread ] || fail "the stitch report $report can't be read as four chains"
 listed=$(( lengths[0] + lengths[1] + lengths[2] + lengths[3] ))
-scan_flops=$(grep -c '\.SCD(' "$netlist")
+# Spare flops (flow/spares.tcl) join no chain; their scan input is their
+# group's tie net, spare_*_low.
+scan_flops=$(grep '\.SCD(' "$netlist" | grep -vc '\.SCD(spare_')
 [ "$listed" -eq "$scan_flops" ] || fail "the report lists $listed flops, the netlist has $scan_flops scan flops"
 
 $(dirname "$0")/sim_check.sh scan_shift SCAN "$result" "$log" 1800 \
