@@ -14,12 +14,10 @@ and test engineers can read them without a build. ``make handoff-text``
 writes them and ``make handoff-update`` copies them into ``handoff/``.
 Sign-off compares the committed copies with the built ones (its rebuilt
 check), so ``make handoff-text`` must run on the layout before sign-off does.
-The RTL and the layout will change before release, so these copies
-will be written again from the release build. The ones in the repository now
-come from the routed build of aafff91 (flow stages through the final
-database, no GDS), whose ``final.def`` has the SHA-256 checksum
-``bcd75dca4d361e4a02adb30ec03591065a515866f71a4973bf1442aa113978df``. Every
-figure below comes from that build unless it names another run.
+The copies in the repository come from the routed build of 7df72d5, whose
+layout the clean build of b8c0815 for the whole sign-off run repeats exactly
+(``runs/closure.rst``). Every figure below comes from that layout unless it
+names another run.
 
 Views
 -----
@@ -167,30 +165,29 @@ The worst of each interface over both corners:
 mode        pins                            check      budget   layout   margin
                                                        ns       ns       ns
 ==========  ==============================  =========  =======  =======  =======
-mii         ``phy_rx*`` in                  setup      10.00    1.77     8.23
-mii         ``phy_rx*`` in                  hold       10.00    0.99     9.01
-mii         ``phy_tx*`` out                 valid by   12.00    11.24    0.76
-mii         ``phy_tx*`` out                 held for   2.00     3.29     1.29
-rmii        ``phy_rx*`` in                  setup      4.00     1.32     2.68
-rmii        ``phy_rx*`` in                  hold       2.00     1.05     0.95
-rmii        ``phy_tx*`` out                 valid by   12.00    10.93    1.07
-rmii        ``phy_tx*`` out                 held for   2.00     3.33     1.33
-mii, rmii   ``spi_io``, ``spi_cs_n`` in     setup      5.00     2.86     2.14
-mii, rmii   ``spi_io``, ``spi_cs_n`` in     hold       2.00     1.06     0.94
-mii, rmii   ``spi_io`` out                  valid by   12.00    9.42     2.58
-mii, rmii   ``spi_io`` out                  held for   0.00     2.05     2.05
-scan_shift  ``scan_in``, ``scan_en`` in     setup      20.00    19.81    0.19
-scan_shift  ``scan_in``, ``scan_en`` in     hold       0.00     -0.38    0.38
-scan_shift  ``scan_out``                    valid by   20.00    11.70    8.30
-scan_shift  ``scan_out``                    held for   0.00     2.85     2.85
+mii         ``phy_rx*`` in                  setup      10.00    1.64     8.36
+mii         ``phy_rx*`` in                  hold       10.00    0.91     9.09
+mii         ``phy_tx*`` out                 valid by   12.00    10.52    1.48
+mii         ``phy_tx*`` out                 held for   2.00     3.24     1.24
+rmii        ``phy_rx*`` in                  setup      4.00     1.16     2.84
+rmii        ``phy_rx*`` in                  hold       2.00     1.00     1.00
+rmii        ``phy_tx*`` out                 valid by   12.00    10.26    1.74
+rmii        ``phy_tx*`` out                 held for   2.00     3.29     1.29
+mii, rmii   ``spi_io``, ``spi_cs_n`` in     setup      5.00     3.13     1.87
+mii, rmii   ``spi_io``, ``spi_cs_n`` in     hold       2.00     0.95     1.05
+mii, rmii   ``spi_io`` out                  valid by   12.00    8.61     3.39
+mii, rmii   ``spi_io`` out                  held for   0.00     1.91     1.91
+scan_shift  ``scan_in``, ``scan_en`` in     setup      20.00    10.09    9.91
+scan_shift  ``scan_in``, ``scan_en`` in     hold       0.00     -0.36    0.36
+scan_shift  ``scan_out``                    valid by   20.00    10.16    9.84
+scan_shift  ``scan_out``                    held for   0.00     3.10     3.10
 ==========  ==============================  =========  =======  =======  =======
 
-The setup of ``scan_in`` counts from the rising edge of the budget, but the
-heads of chain 0 capture on the falling edge, so at fast the pin must settle
-by 20.19 ns after the rising edge. Every margin is positive on this build. The
-tightest are the scan inputs at fast (0.19 ns of setup and 0.38 ns of hold),
-the MII transmit outputs at slow (0.76 ns) and the SPI and RMII input hold at
-slow (0.94 and 0.95 ns).
+Chain 0's ``scan_in`` now meets a rising-edge retime flop by its pad, so the
+scan inputs have 9.9 ns of setup at slow where the falling-edge head left
+0.19 ns at fast before. Every margin is positive on this layout. The tightest
+are the scan inputs' hold at fast (0.36 ns), and the RMII and SPI input hold
+at slow (1.00 and 1.05 ns).
 
 Clock figures
 -------------
@@ -204,22 +201,24 @@ others.
 mode        corner   ``clk_sys``           worst other clock
                      insertion, skew ns    insertion, skew ns
 ==========  =======  ====================  ============================
-mii         slow     3.300, 0.510          3.195, 0.396 (``mii_rxclk``)
-mii         typ      2.160, 0.390          2.026, 0.257 (``mii_rxclk``)
-mii         fast     1.485, 0.315          1.355, 0.184 (``mii_rxclk``)
-rmii        slow     3.300, 0.510          3.250, 0.396 (``rmii_refclk``)
-rmii        typ      2.160, 0.390          2.063, 0.258 (``rmii_refclk``)
-rmii        fast     1.485, 0.315          1.378, 0.184 (``rmii_refclk``)
-scan_shift  slow     3.658, 0.868          none, every sink is on ``clk_sys``
-scan_shift  typ      2.300, 0.530
-scan_shift  fast     1.547, 0.377
+mii         slow     3.403, 0.602          2.849, 0.361 (``mii_txclk``)
+mii         typ      2.246, 0.464          1.771, 0.225 (``mii_txclk``)
+mii         fast     1.568, 0.370          1.162, 0.152 (``mii_txclk``)
+rmii        slow     3.403, 0.602          2.836, 0.205 (``rmii_refclk``)
+rmii        typ      2.246, 0.464          1.787, 0.155 (``rmii_refclk``)
+rmii        fast     1.568, 0.370          1.182, 0.119 (``rmii_refclk``)
+scan_shift  slow     3.403, 0.602          none, every sink is on ``clk_sys``
+scan_shift  typ      2.246, 0.464
+scan_shift  fast     1.568, 0.370
 ==========  =======  ====================  ============================
 
-Every clock meets its limits in ``mii`` and ``rmii`` at every corner. In
-``scan_shift`` at slow the core tree misses both limits at the lockup latch
-``scan_lockup_0_1`` and the falling-edge flops of the MAC mux synchronisers,
-the open item that the pending list already holds for the last whole run
-(3.583 ns and 0.840 ns there).
+With the hand-off parasitics the core tree's skew at slow reads 0.602 ns,
+2 ps over its limit. The project's own clock check, which reads the
+parasitics that sign-off extracts from the same layout, gives 3.360 ns and
+0.587 ns there and passes in every mode and corner; the two extractions
+differ in the via resistance they take (*Runs*, timing correlation). Every
+other clock meets its limits in every mode and corner, and the core tree in
+``scan_shift`` now lands with the others (*Runs*, scan tree).
 
 Power and static drop
 ---------------------
@@ -254,17 +253,17 @@ each of its registers.
 ===============  =====  ========  ========  =========  =========================
 stage            ends   slack ns  cells     repeaters  extent of cells, um
 ===============  =====  ========  ========  =========  =========================
-compare          49     0.162     11        4          2284 x 1300
-pick             27     1.190     12        6          1131 x 1323
-select           80     0.552     17        13         1682 x 1580
-address          49     3.303     12        2          555 x 370
-realign address  12     1.959     20        7          584 x 843
-queue address    24     1.859     18        9          359 x 147
+compare          49     0.546     10        4          754 x 851
+pick             27     1.082     22        17         1692 x 722
+select           80     0.867     12        8          2150 x 790
+address          49     2.575     8         3          586 x 495
+realign address  12     2.368     19        7          327 x 439
+queue address    24     1.816     20        10         195 x 639
 ===============  =====  ========  ========  =========  =========================
 
-The worst path runs from the parser's ``src_ip[14]`` to
-``u_match.exact_vec[21]`` with 0.162 ns to spare, through 11 cells that lie
-within 237 x 488 um. The compare and select stages read every socket's
+The worst path runs from the parser's ``src_ip[16]`` to
+``u_match.exact_vec[0]`` with 0.546 ns to spare, through 10 cells that lie
+within 460 x 435 um. The compare and select stages read every socket's
 fields, whose flops spread over most of the core, so their cones reach across
 it. The address stages sit together near the centre.
 
@@ -279,33 +278,34 @@ macro. For the 87 request bits:
 nets                   repeaters  largest      wire, um    longest tree
                                   fan-out                  um
 =====================  =========  ===========  ==========  =============
-arbiter to repeater    2          1            4,893       435
-repeater to slices     391        9            428,474     7,388
+arbiter to repeater    2          1            7,571       384
+repeater to slices     276        10           451,190     7,683
 =====================  =========  ===========  ==========  =============
 
 Repeaters are the buffers and inverter pairs that repair put on the nets.
-The arbiter and repeater registers stand together in a band of 1046 x 227 um,
-from (1299, 1937) to (2345, 2164) um, north of the core's centre. The worst slack from the arbiter to the repeater is 6.464 ns,
-and from the repeater to the slices 0.186 ns, into a slice of ``bank4``
-through 4 repeaters.
+The arbiter and repeater registers stand together in a block of 691 x 684 um,
+from (1794, 1465) to (2484, 2149) um, north-east of the core's centre. The
+worst slack from the arbiter to the repeater is 6.527 ns, and from the
+repeater to the slices 2.869 ns, into a slice of ``bank4`` through 2
+repeaters.
 
 ======  ======  ================  =========================  ==========  ==========
 macro   orient  centre, um        distance from the          slack into  slack into
                                   repeater, um               slices, ns  macro, ns
 ======  ======  ================  =========================  ==========  ==========
-bank0   R0      (1107.4, 2690.2)  1475.5                     3.300       5.933
-bank1   R0      (2051.6, 2690.2)  718.6                      4.386       5.524
-bank2   MX      (1107.4, 2378.8)  1164.2                     3.332       5.878
-bank3   MX      (2051.6, 2378.8)  407.3                      4.406       5.397
-bank4   R0      (1107.4, 773.7)   2142.0                     0.186       5.276
-bank5   R0      (2051.6, 773.7)   1385.2                     2.504       5.557
-bank6   MX      (1107.4, 462.3)   2453.4                     0.188       4.994
-bank7   MX      (2051.6, 462.3)   1696.5                     2.507       4.496
+bank0   R0      (1107.4, 2690.2)  1920.0                     3.179       4.889
+bank1   R0      (2051.6, 2690.2)  975.8                      3.147       4.872
+bank2   MX      (1107.4, 2378.8)  1608.7                     3.139       4.095
+bank3   MX      (2051.6, 2378.8)  664.5                      3.157       4.982
+bank4   R0      (1107.4, 773.7)   2136.3                     2.869       3.701
+bank5   R0      (2051.6, 773.7)   1192.1                     2.934       5.848
+bank6   MX      (1107.4, 462.3)   2447.6                     2.881       4.620
+bank7   MX      (2051.6, 462.3)   1503.4                     2.887       4.912
 ======  ======  ================  =========================  ==========  ==========
 
 The distance is Manhattan, from the centre of the repeater registers to the
-macro's centre. The repeater stands north of the core's centre, so the south
-band's west pair, the farthest, has the least slack.
+macro's centre. The south band's west pair, the farthest, has the least
+slack into its slices.
 
 Staging to socket buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,5 +313,9 @@ Staging to socket buffer
 The third risk is the number of core cycles from the last header word read
 out of staging to the first payload word written into the socket buffer,
 without contention, against at most 8. The parser asserts the bound, and the
-top-level testbench reports the measured count. That figure and the run that
-gave it are not entered yet.
+top-level testbench measures it at the parser's ports on every received
+segment with payload (``make bench`` binds the probe; sign-off's bench runs
+without it). The largest count is 6 cycles in every run that measured a
+segment (169 segments in ``workload`` and 109 in ``workload_rmii`` at
+be761f7), and back-to-back minimum frames at line rate are absorbed by the
+two staging buffers with no drop (120 frames on MII, 60 on RMII).
