@@ -118,6 +118,28 @@ module mode_switch_tb;
     end
   end
 
+  // CS HIGH WINDOWS
+  // Every time spi_cs_n is high at the pin, from its rise to the next fall.
+  // The falling-edge SCLK flops that drive the SPI pads are reset by CS, and
+  // the host raises CS together with the last SCLK fall, so the check accepts
+  // a timing violation at those flops only inside these windows.
+  realtime cs_high_from = 0.0ns;
+  bit cs_is_high = 1'b0;
+
+  always @(spi_cs_n) begin
+    if (spi_cs_n === 1'b1) begin
+      cs_high_from = $realtime;
+      cs_is_high = 1'b1;
+    end else if (spi_cs_n === 1'b0 && cs_is_high) begin
+      $display("MSW spi_cs_n high from %0.6f to %0.6f us", cs_high_from / 1us, $realtime / 1us);
+      cs_is_high = 1'b0;
+    end
+  end
+
+  final begin
+    if (cs_is_high) $display("MSW spi_cs_n high from %0.6f to %0.6f us", cs_high_from / 1us, $realtime / 1us);
+  end
+
   // THE RUN
   class switch_run extends bench_tests;
     realtime switch_written[SWITCHES];
