@@ -138,13 +138,19 @@ for corner in $corners; do
   # until the input rises, so what they sample at a clock edge ($5) then is
   # lost. The kit's flop models check setup and hold whatever RESET_B is. Any
   # other violation breaks the check, since the run then holds a value that
-  # the layout need not.
+  # the layout need not. The host SPI output flops are reset by CS, and the
+  # host raises CS at the last SCLK fall, so the flops' edge there races the
+  # reset; a violation at them counts as held only from a CS rise at the pin
+  # to the next CS fall, while the reset keeps them and the pads off.
   tchk=$log_dir/$corner.tchk
   windows=$(sed -n 's/^MSW switch [0-9]* from \([0-9.]*\) to [0-9.]* us, old interface on the line until \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
   rx_resets=$(sed -n 's/^MSW mac_rx reset from \([0-9.]*\) to \([0-9.]*\) us, output released at \([0-9.]*\) us$/\1 \2 \3/p' "$log" | tr '\n' ' ')
   tx_resets=$(sed -n 's/^MSW mac_tx reset from \([0-9.]*\) to \([0-9.]*\) us, output released at \([0-9.]*\) us$/\1 \2 \3/p' "$log" | tr '\n' ' ')
+  cs_windows=$(grep -c '^MSW spi_cs_n high from [0-9.]* to [0-9.]* us$' "$log")
   if [ -z "$watch" ]; then
     fail "$corner: no start of the pulse watch in $log"
+  elif [ "$cs_windows" -eq 0 ]; then
+    fail "$corner: no CS high windows in $log"
   elif [ "$(wc -w <<< "$windows")" -ne 10 ]; then
     fail "$corner: not five switch windows in $log"
   elif [ "$(wc -w <<< "$rx_resets")" -lt 15 ] || [ "$(wc -w <<< "$tx_resets")" -lt 15 ]; then
@@ -159,7 +165,16 @@ for corner in $corners; do
         count_rx = split(rx_resets, rx_edge, " ")
         count_tx = split(tx_resets, tx_edge, " ")
       }
-      NR == 1 { next }
+      FILENAME == ARGV[1] {
+        if ($0 ~ /^MSW spi_cs_n high from [0-9.]+ to [0-9.]+ us$/) {
+          split($0, word, " ")
+          count_cs++
+          cs_from[count_cs] = word[5]
+          cs_to[count_cs] = word[7]
+        }
+        next
+      }
+      FNR == 1 { next }
       NF < 8 || $1 !~ /^[0-9]+$/ { bad++; next }
       $1 / 1e6 < from { next }
       {
@@ -182,6 +197,11 @@ for corner in $corners; do
             if (edge_at >= tx_edge[i] && edge_at < tx_edge[i + 2]) { held++; held_count[name " " $4]++; next }
           }
         }
+        if (name ~ /^u_core\.u_host\.u_spi\.spi_io_(oe|out)\[[0-9]\]/) {
+          for (i = 1; i <= count_cs; i++) {
+            if (edge_at >= cs_from[i] && edge_at < cs_to[i]) { cs_held++; held_count[name " " $4]++; next }
+          }
+        }
         if (name ~ /^u_core\.u_rst_macrx\.sync_q2/) {
           for (i = 1; i < count_rx; i += 3) {
             if (edge_at >= rx_edge[i] && edge_at < rx_edge[i + 1]) { held++; held_count[name " " $4]++; next }
@@ -196,14 +216,14 @@ for corner in $corners; do
         count[name " " $4]++
       }
       END {
-        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at flops held by a MAC reset, %d elsewhere\n", corner, synchroniser, phy, held, other
+        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at flops held by a MAC reset, %d at SPI output flops held by CS, %d elsewhere\n", corner, synchroniser, phy, held, cs_held, other
         for (key in held_count) printf "%s:   held %d %s\n", corner, held_count[key], key | "sort -k3,3nr -k4 | head -n 12"
         close("sort -k3,3nr -k4 | head -n 12")
         for (key in count) printf "%s:   %d %s\n", corner, count[key], key | "sort -k2,2nr -k3 | head -n 12"
         close("sort -k2,2nr -k3 | head -n 12")
         if (bad) printf "UNREAD %d\n", bad
         if (other) printf "OTHER %d\n", other
-      }' "$tchk" > "$log_dir/$corner.tchk.txt"
+      }' "$log" "$tchk" > "$log_dir/$corner.tchk.txt"
     mapfile -t checks < <(grep -v -E '^(UNREAD|OTHER) ' "$log_dir/$corner.tchk.txt")
     lines+=("${checks[@]}")
     grep -q '^UNREAD ' "$log_dir/$corner.tchk.txt" && fail "$corner: unread rows in $tchk"
