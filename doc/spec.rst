@@ -256,6 +256,17 @@ fall of its domain's reset at the synchroniser's input and the release at the
 synchroniser's output, and at the synchroniser's second stage until its input
 rises.
 
+The SPI output flops (``spi_io_out`` and ``spi_io_oe``) launch on the falling
+SCLK edge and are reset while CS is high. A host can raise CS at the last
+falling edge of a transfer, and that CS rise also resets the frame counter
+whose decode is the flops' input, so both the input change and the reset meet
+the same edge. The reset holds the flops from a few nanoseconds after the CS
+rise until the next CS fall, with the output enables low, so the pads are off
+and whatever the flops sampled at that edge is cleared before the next
+transfer. The simulation therefore accepts a timing-check violation at these
+flops whose clock edge falls between a CS rise at the pin and the next CS
+fall, and one outside such a window fails it.
+
 No mux output pulse may be narrower than 9 ns. The input pad's falling edge is
 about 0.55 ns slower than its rising edge at slow, which leaves a 50 MHz
 reference at 50% duty with a low phase of about 9.3 to 9.45 ns, so nothing else

@@ -101,6 +101,87 @@ elsewhere                              3             0
 result                                 FAIL          PASS
 =====================================  ============  ===========
 
+SPI output flops at the end of a transfer
+-----------------------------------------
+
+The routed build of 7df72d5 (``final.def`` SHA-256 d60a43bd) failed at every
+corner on setup violations at the host SPI output flops, for example at slow:
+
+.. code-block:: text
+
+   FAIL slow: 651 timing-check violations outside the synchronisers and PHY inputs
+   slow:   222 u_core.u_host.u_spi.spi_io_oe[2]$_DFF_NN0_ $setup
+   slow:   222 u_core.u_host.u_spi.spi_io_oe[3]$_DFF_NN0_ $setup
+   slow:   207 u_core.u_host.u_spi.spi_io_out[3]$_DFF_NN0_ $setup
+
+These flops (``spi_io_oe[*]`` and ``spi_io_out[*]``) launch on the falling
+SCLK edge and are reset by ``out_rst_n``, which is low while CS is high. The
+bench's host raises CS at the same instant as the last SCLK fall of a
+transfer. The CS rise resets the frame counter whose decode is the flops'
+``D``, so ``D`` changes a few hundred picoseconds before that SCLK fall reaches
+the flops, and the same rise then resets the flops themselves. Whatever they
+sample at that edge is cleared, and they stay at 0 with the pads off until
+the next CS fall.
+
+The bench now prints every window in which ``spi_cs_n`` is high at the pin,
+from its rise to the next fall. We ran the check again on the same netlist
+and SDFs with the bench of a61ba42. Its timing-check reports were identical
+to the stored ones at all five corners. Every violation at these flops had
+its clock edge shortly after a CS rise at the pin and well inside the
+window (the shortest window was 50 ns):
+
+==========  ==========  ==================  =================  ==========
+corner      violations  edge after CS rise  ``D`` before edge  limit (ps)
+==========  ==========  ==================  =================  ==========
+slow        651         2.222 to 2.224 ns   296 to 361 ps      357 to 420
+typ         259         1.416 to 1.419 ns   191 to 234 ps      226 to 247
+fast        489         0.856 to 0.918 ns   107 to 135 ps      139 to 148
+slow_ocv    651         2.307 to 2.334 ns   313 to 378 ps      357 to 420
+fast_ocv    490         0.816 to 0.874 ns   113 to 132 ps      136 to 148
+==========  ==========  ==================  =================  ==========
+
+The check (52afa7d) now accepts a violation at exactly these flops when its
+clock edge falls from a CS rise at the pin to the next CS fall, and fails a
+log that holds no CS windows. Violations at any other flop inside a CS window
+still count as other violations. The specification gives the argument under
+the switch sequence. Neither the design nor the constraints changed.
+
+=====================================  ============  ===========
+violations after reset, slow           before        after
+=====================================  ============  ===========
+at synchroniser inputs                 156           156
+at the PHY inputs, old interface on    83            83
+at flops held by a MAC reset           3             3
+at SPI output flops held by CS         not counted   651
+elsewhere                              651           0
+result                                 FAIL          PASS
+=====================================  ============  ===========
+
+The window was tested on bad input. The stored logs of the build, which hold
+no CS windows, fail at every corner on their absence. A copy of the new slow
+log with every CS window moved one SCLK period (30.304 ns) later failed with
+all 651 violations counted as other, because each edge then falls before its
+window opens.
+
+The rerun passes at slow, typ, fast and fast_ocv. The ``slow_ocv`` run still
+fails on three setup violations at ``u_core.u_tx_builder.rd_bin[1]``, short
+by 66 ps against a 463 ps limit, at 498.431, 751.215 and 1004.023 us, about
+6 us after the MAC resets of switches 1 to 3 fell. They are outside every
+accepted window and were not traced further.
+
+===================================  =======  =======  =======  ========  ========
+figure (a61ba42, scored by 52afa7d)  slow     typ      fast     slow_ocv  fast_ocv
+===================================  =======  =======  =======  ========  ========
+violations at synchroniser inputs    156      75       67       149       60
+at the PHY inputs, old interface     83       49       26       81        27
+at flops held by a MAC reset         3        0        0        11        0
+at SPI output flops held by CS       651      259      489      651       490
+elsewhere                            0        0        0        3         0
+frames sent / received / counted     33/26/7  33/26/7  33/26/7  33/26/7   33/26/7
+run time (s)                         395      394      402      405       413
+result                               PASS     PASS     PASS     FAIL      PASS
+===================================  =======  =======  =======  ========  ========
+
 Results
 -------
 
@@ -207,6 +288,8 @@ Not checked
   clock-to-output delays were applied at the pins.
 * The output enable of the four ``spi_io`` pads. The pad model has no such
   arc, so these four delays were not applied and the pads turn at once.
+* A CS rise away from the last SCLK fall. The bench's host always raises CS
+  at that fall, so the SPI output flops' windows were seen at that phase only.
 * 10 Mb/s, a board without MII clocks, and a switch while ``rst_n`` or a
   soft reset is active.
 * Pulse widths at the other sinks of the MAC trees, and anything before the
