@@ -125,7 +125,7 @@ the next CS fall.
 
 The bench now prints every window in which ``spi_cs_n`` is high at the pin,
 from its rise to the next fall. We ran the check again on the same netlist
-and SDFs with the bench of a61ba42. Its timing-check reports were identical
+and SDFs with the bench of 3d77269. Its timing-check reports were identical
 to the stored ones at all five corners. Every violation at these flops had
 its clock edge shortly after a CS rise at the pin and well inside the
 window (the shortest window was 50 ns):
@@ -140,7 +140,7 @@ slow_ocv    651         2.307 to 2.334 ns   313 to 378 ps      357 to 420
 fast_ocv    490         0.816 to 0.874 ns   113 to 132 ps      136 to 148
 ==========  ==========  ==================  =================  ==========
 
-The check (52afa7d) now accepts a violation at exactly these flops when its
+The check (e6fb901) now accepts a violation at exactly these flops when its
 clock edge falls from a CS rise at the pin to the next CS fall, and fails a
 log that holds no CS windows. Violations at any other flop inside a CS window
 still count as other violations. The specification gives the argument under
@@ -170,7 +170,7 @@ by 66 ps against a 463 ps limit, at 498.431, 751.215 and 1004.023 us, about
 accepted window and were not traced further.
 
 ===================================  =======  =======  =======  ========  ========
-figure (a61ba42, scored by 52afa7d)  slow     typ      fast     slow_ocv  fast_ocv
+figure (3d77269, scored by e6fb901)  slow     typ      fast     slow_ocv  fast_ocv
 ===================================  =======  =======  =======  ========  ========
 violations at synchroniser inputs    156      75       67       149       60
 at the PHY inputs, old interface     83       49       26       81        27
