@@ -41,6 +41,15 @@ is the standard-cell area. ``runs/signoff.csv`` holds the figures that the
 run of b2d460d wrote with ``--record``; later runs are held to it within 2%.
 The first decks on a merged GDS are in ``decks_first.rst``.
 
+The ``closure_*`` rows are the trial builds of ``closure.rst``, each with
+the flow's final stage, whose parasitics are sign-off's extraction; a row
+marked sign-off also ran sign-off's timing checks on that layout. Their
+DRC column counts the router's markers, and ``closure_t1`` also passed the
+decks on its GDS. ``closure_t2`` and ``closure_t3`` ran an ECO variant on
+the routed database of ``closure_t1``: the first is the ECO that 3e6eaa0
+committed, the second was dropped and never committed. ``ci_route_5`` is the landing checks from a clean clone
+(5 passed in about 22 minutes).
+
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
@@ -74,4 +83,12 @@ route_area          a367237   sign-off     -0.196    -0.373    0.05   0         
 ci_route_4          10ef7a3   ECO          -0.333    -1.579    0.084  n/a       0     n/a
 signoff_cdd         cdd0eae   sign-off     -0.274    -2.883    0.00   0         240   2,490,700
 signoff_final       b2d460d   sign-off     -0.196    -0.373    0.05   0         2     2,465,249
+closure_t1          9d04d84   final        +0.154    0         -0.05  0         0     n/a
+closure_t2          9d04d84   final        -0.370    -3.766    0.06   0         0     n/a
+closure_t3          none      final        -1.425    -117.8    -0.06  0         0     n/a
+closure_b1          3e6eaa0   sign-off     +0.078    0         0.09   0         0     n/a
+closure_b2          f1df3f5   sign-off     +0.061    0         0.03   0         0     n/a
+closure_b3          2181043   final        +0.064    0         0.05   0         0     n/a
+closure_b4          7df72d5   sign-off     +0.065    0         0.06   0         0     n/a
+ci_route_5          b8c0815   ECO          +0.064    0         0.056  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
