@@ -71,7 +71,20 @@ placement and antennas, with setup +0.064 ns and hold +0.054 ns, but one
 net behind a repair buffer reached 3.10 ns of slew at slow against 2.51 ns
 (``u_core.u_sbuf.south_data[32]``): it had no extracted wires when the
 ECO's ``repair_design`` ran. The ECO now runs ``repair_design`` once more on
-the extraction of its routed layout and routes the edits again.
+the extraction of its routed layout and routes the edits again (7df72d5).
+
+On that build (``b4``) sign-off's timing passed at every mode and corner
+(setup +0.065 ns, hold +0.056 ns), its electrical check failed only on the
+listed ``spi_io`` load, and crossings and the constrained check passed. The
+own checks there showed two more faults of the project's scripts, both
+mended: the clock check counted an antenna diode on a gated tap's net as a
+ninth sink (b26bb19), and the scan shift check counted the 90 spare flops as
+scan flops (35ddd5b). With those, the clock trees pass in every mode
+and corner (``clk_sys`` 3.360 ns and 0.587 ns at slow, in ``scan_shift``
+too), hold cells take 1.930% of cell area, utilisation is 71.21%, and the
+chains shift at their lengths. The clean build for the whole run
+(``signoff_fourth.rst``) repeats this layout exactly: its ``final.def``
+equals that of ``b4`` but for the date line.
 
 ==========  =========  =========  ========  ===============================
 build       setup, ns  hold, ns   markers   what it showed
@@ -83,4 +96,5 @@ t3          -1.425     -0.057     0         repair chains removed (dropped)
 b1          +0.078     +0.094     0         socket read; 194 flops unclocked
 b2          +0.061     +0.033     0         constrained passes; 43 crossings
 b3          +0.064     +0.054     0         crossings pass; one slew miss
+b4          +0.065     +0.056     0         sign-off timing and checks pass
 ==========  =========  =========  ========  ===============================
