@@ -246,14 +246,16 @@ fails = "bench:run/test=retransmit"
 
 # FAULTS, OWN CHECKS
 # Each damages a copy of a built file, or the constraints, so that one own
-# check must fail. The clock checks take the layout after the tree stage at
-# one mode and corner, where the routed layout still misses its own targets.
+# check must fail. The clock tree fault takes the routed layout with the
+# flow's nominal extraction at one mode and corner, since on the tree
+# stage's estimated wires the core's skew is over its limit until the ECO
+# evens it out; the clock-pin slew fault takes the layout after the tree.
 [[fault]]
 name = "clock_leaf_delay"
-build = "python3 tests/faults/def_edit.py build/flow/5_post_cts.def master 'clk_tap_3_2_leaf_*' sg13g2_dlygate4sd3_1"
-command = "make -o build/flow/5_post_cts.def check-clocks CHECK_DEF=build/flow/5_post_cts.def CHECK_MODES=mii CHECK_CORNERS=typ_1p20V_25C"
+build = "cp build/flow/meerkat_toe.spef build/flow/typ_1p20V_25C.spef && python3 tests/faults/def_edit.py build/flow/final.def master 'clk_tap_3_2_leaf_*' sg13g2_dlygate4sd3_1"
+command = "make -o build/flow/final.def check-clocks CHECK_DEF=build/flow/final.def CHECK_SPEF_DIR=build/flow CHECK_MODES=mii CHECK_CORNERS=typ_1p20V_25C"
 says = "FAIL clock_trees"
-needs = ["build/flow/5_post_cts.def"]
+needs = ["build/flow/final.def", "build/flow/meerkat_toe.spef"]
 
 [[fault]]
 name = "clock_slew_limit"
