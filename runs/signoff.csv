@@ -1,16 +1,16 @@
 name,figure,value
 meerkat_toe,bench_frame_cycles,840
-meerkat_toe,cell_area_um2,2.46525e+06
-meerkat_toe,core_area_um2,5.85021e+06
+meerkat_toe,cell_area_um2,2.46447e+06
+meerkat_toe,core_area_um2,5.85253e+06
 meerkat_toe,die_area_um2,9.9856e+06
 meerkat_toe,excepted_endpoints,1518
 meerkat_toe,exceptions,53
-meerkat_toe,hold_slack_ns,0.046701
+meerkat_toe,hold_slack_ns,0.055777
 meerkat_toe,max_delays_ns,8
 meerkat_toe,multicycles,3
 meerkat_toe,period_ns,8
-meerkat_toe,power_mw,85.9427
-meerkat_toe,setup_slack_ns,-0.196469
-meerkat_toe,synth_cells,84597
-meerkat_toe,timed_endpoints,148182
-meerkat_toe,wire_length_um,1.11207e+07
+meerkat_toe,power_mw,85.7456
+meerkat_toe,setup_slack_ns,0.064995
+meerkat_toe,synth_cells,85090
+meerkat_toe,timed_endpoints,148183
+meerkat_toe,wire_length_um,1.12559e+07
