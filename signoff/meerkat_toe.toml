@@ -252,8 +252,8 @@ fails = "bench:run/test=retransmit"
 # evens it out; the clock-pin slew fault takes the layout after the tree.
 [[fault]]
 name = "clock_leaf_delay"
-build = "cp build/flow/meerkat_toe.spef build/flow/typ_1p20V_25C.spef && python3 tests/faults/def_edit.py build/flow/final.def master 'clk_tap_3_2_leaf_*' sg13g2_dlygate4sd3_1"
-command = "make -o build/flow/final.def check-clocks CHECK_DEF=build/flow/final.def CHECK_SPEF_DIR=build/flow CHECK_MODES=mii CHECK_CORNERS=typ_1p20V_25C"
+build = "python3 tests/faults/def_edit.py build/flow/final.def master 'clk_tap_3_2_leaf_*' sg13g2_dlygate4sd3_1"
+command = "cp build/flow/meerkat_toe.spef build/flow/typ_1p20V_25C.spef && make -o build/flow/final.def check-clocks CHECK_DEF=build/flow/final.def CHECK_SPEF_DIR=build/flow CHECK_MODES=mii CHECK_CORNERS=typ_1p20V_25C"
 says = "FAIL clock_trees"
 needs = ["build/flow/final.def", "build/flow/meerkat_toe.spef"]
 
