@@ -226,11 +226,10 @@ Power and static drop
 Power on the workload and the static drop of each rail come from sign-off,
 which ``signoff_figures.txt`` copies from the report of a sign-off run on the
 same layout. The view is written only when the report's DEF has the
-checksum of the final database. No sign-off ran on the build behind the
-committed views, so it has no such figures. The last whole run, at b2d460d,
-gave 85.9 mW on the workload and a static drop of 0.49% on the worst rail,
-against 3% (*Whole sign-off runs on the routed full-size layout*, section
-"b2d460d: the last whole run"). The drop of each rail was not recorded there.
+checksum of the final database. The whole run at b8c0815, on this layout,
+gave 85.75 mW on the workload (``mii``, typical corner) and a static drop of
+0.481% on VDD and 0.393% on VSS, against 3% (*Runs*, whole sign-off run of
+the closure layout).
 
 Known risks
 -----------
