@@ -297,3 +297,26 @@ Not checked
   test muxes.
 * Drivers without extracted wire. The SDF sessions report 99 drivers
   without it and 37 with part of it, which get bare pin-to-pin delays.
+
+Layout of the whole run at b8c0815
+----------------------------------
+
+The check with main's scripts (79439d9) ran again on the layout of the whole
+run at b8c0815, which sign-off ran with the scripts of that commit, before
+the SPI windows were accepted:
+
+===============================  =======  =======  =======  ========  ========
+figure                           slow     typ      fast     slow_ocv  fast_ocv
+===============================  =======  =======  =======  ========  ========
+narrowest pulse, ns              9.311    9.570    9.716    9.279     9.731
+frames sent, received, dropped   33/26/7  33/26/7  33/26/7  33/26/7   33/26/7
+held by a MAC reset              3        0        0        11        0
+SPI output flops held by CS      651      259      489      651       490
+elsewhere                        0        0        0        3         0
+result                           PASS     PASS     PASS     FAIL      PASS
+===============================  =======  =======  =======  ========  ========
+
+Every dropped frame was counted. The three violations at slow with the
+delays scaled by 1.05 are setup checks at ``u_core.u_tx_builder.rd_bin[1]``,
+about 6 us after the MAC resets of switches 1 to 3; they are not traced yet
+and stay in the pending list.
