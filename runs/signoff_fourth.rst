@@ -80,7 +80,13 @@ scan shift             fail, 22,541 flops in the report against 22,631
 mode switch            fail at every corner on the SPI output flops'
                        violations at a CS rise, which the check of this
                        commit did not yet accept (see below)
+equivalence            pass, the routed netlist against the RTL
 =====================  ==============================================
+
+``make signoff`` therefore ended ``signoff: FAIL``. ``make handoff`` on the
+same build then wrote every hand-off view, with power and drop taken from
+this run's report, and the shift simulation of the hand-off netlist agreed
+with the scan description.
 
 The mode-switch check with main's scripts, which accept the SPI output
 flops while CS holds them in reset, was run again on this build; its
