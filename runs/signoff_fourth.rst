@@ -91,3 +91,36 @@ with the scan description.
 The mode-switch check with main's scripts, which accept the SPI output
 flops while CS holds them in reset, was run again on this build; its
 result is in ``mode_switch.rst``.
+
+Release run
+-----------
+
+``signoff run signoff/meerkat_toe.toml --release`` then ran once on the same
+build, with main at 79439d9 (its faults mended) in a checkout beside the
+main one, so its lock check had no lock to compare (N/A). It took about 100
+minutes on 8 cores beside other jobs. A release allows no open row, so the
+listed ``spi_io`` load fails electrical there; every other check that had
+ended passed with the release bars:
+
+* mutants, counted on the main bench alone: 26 of 30 (bar 26), the
+  survivors the two equivalent mutants and the two that only a rising edge
+  with ``scan_en`` high shows (``clk_gate.sv:9``, ``meerkat_toe.sv:199``);
+  control 19 of 20;
+* coverage by the main bench alone, rebuilt, design, size, bench, placement,
+  structure, grid, antenna, equivalence, crossings, parasitics, corners,
+  slack, macros, power, exceptions, clocks, sdc, constrained, gate
+  simulation, rtl, drop, routing, the decks (no marker, the extra rules
+  left out above 10,000 cells as a release does) and LVS;
+* frozen and levels had nothing to judge.
+
+The record check passed (17 figures within 2% of ``runs/signoff.csv``).
+The faults check, with the release-only mode-switch fault, passed 20 of 21:
+the clean copy of the mode-switch fault failed the check on its known miss
+(three violations at ``u_core.u_tx_builder.rd_bin[1]`` at slow with the
+delays scaled by 1.05), so that fault could not be judged. The verdict::
+
+    ERROR faults       20 of 21 items passed, 1606 s
+        error mode_switch_gate_open: the command fails without the fault
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL meerkat_toe (not signed off): 29 passed; failed: electrical,
+             faults; not applicable: lock, frozen, levels
