@@ -41,7 +41,7 @@ check-scan-shift: $(CHECKS_DIR)/stitched.v tests/scan_shift_tb.sv
 # MSW_NETLIST may name another netlist of the same layout.
 MSW_NETLIST   ?= $(CHECKS_DIR)/stitched.v
 MSW_LIMIT_S   ?= 1800
-MSW_JOBS      ?= 2
+MSW_JOBS      ?= 5
 MSW_SOURCES   = $(POPPY_MODELS) $(MSW_NETLIST) $(filter-out %/meerkat_toe_tb.sv,$(BENCH_FILES)) tests/mode_switch_tb.sv
 
 check-mode-switch: $(MSW_NETLIST) routed-sdf tests/mode_switch_tb.sv tb/harness.svh

@@ -55,6 +55,71 @@ rx_sink=$(grep -o -m1 '\\u_core\.u_mac_rx\.dv_q\$_[A-Za-z0-9_]*' "$netlist")
 printf 'assign mux_clk[2] = dut.%s .CLK;\nassign mux_clk[3] = dut.%s .CLK;\n' "$tx_sink" "$rx_sink" \
   > "$log_dir/mode_switch_sinks.svh"
 
+# FLOPS OF THE CORE-SIDE CROSSING RESETS
+# Every flop whose RESET_B the transmit or receive crossing's core-side reset
+# drives, through the buffers of its tree from the output of the reset's test
+# bypass mux. The bench watches each flop's own reset pin.
+mapfile -t held_flops < <(awk '
+  {
+    statement = statement " " $0
+    if ($0 !~ /;[ \t]*$/) next
+    text = statement
+    statement = ""
+    if (split(text, word, " ") < 2) next
+    inst = word[2]
+    sub(/^\\/, "", inst)
+    cell_of[inst] = word[1]
+    rest = text
+    while (match(rest, /\.[A-Za-z0-9_]+\([^)]*\)/)) {
+      conn = substr(rest, RSTART + 1, RLENGTH - 2)
+      rest = substr(rest, RSTART + RLENGTH)
+      pin = conn
+      sub(/\(.*/, "", pin)
+      net = conn
+      sub(/^[^(]*\(/, "", net)
+      gsub(/^[ \t]+|[ \t]+$/, "", net)
+      if (net == "") continue
+      if (pin == "X" || pin == "Y" || pin == "Q" || pin == "Q_N") output_of[inst] = net
+      else loads[net] = loads[net] " " inst "|" pin
+    }
+  }
+  END {
+    for (inst in cell_of) {
+      if (inst !~ /^u_core\.u_mode_ctrl\.u_(tx|rx)_side_reset_bypass\.u_mux$/) continue
+      roots++
+      queue[++tail] = output_of[inst]
+    }
+    while (head < tail) {
+      count = split(loads[queue[++head]], load, " ")
+      for (i = 1; i <= count; i++) {
+        split(load[i], part, "|")
+        if (cell_of[part[1]] ~ /^sg13g2_(buf|dlygate)/ && part[2] == "A") {
+          if (!(output_of[part[1]] in seen)) { seen[output_of[part[1]]] = 1; queue[++tail] = output_of[part[1]] }
+        } else if (part[2] == "RESET_B") {
+          print part[1]
+        }
+      }
+    }
+    if (roots != 2) print "ROOTS " roots
+  }' "$netlist" | sort)
+if [ "${#held_flops[@]}" -eq 0 ] || printf '%s\n' "${held_flops[@]}" | grep -q '^ROOTS '; then
+  fail "not both core-side crossing resets with their flops in $netlist"
+  finish ""
+fi
+{
+  echo "localparam int HELD_FLOPS = ${#held_flops[@]};"
+  echo "wire [HELD_FLOPS-1:0] held_reset_n;"
+  printf 'string held_name[HELD_FLOPS] = '"'"'{'
+  for i in "${!held_flops[@]}"; do
+    [ "$i" -eq 0 ] || printf ', '
+    printf '"%s"' "${held_flops[$i]}"
+  done
+  echo '};'
+  for i in "${!held_flops[@]}"; do
+    printf 'assign held_reset_n[%d] = dut.\\%s .RESET_B;\n' "$i" "${held_flops[$i]}"
+  done
+} > "$log_dir/mode_switch_held.svh"
+
 # RUNS
 # A fast SDF is read at its minimum and the others at their maximum.
 # Notifiers rest, since the synchronisers' first stages see asynchronous
@@ -141,16 +206,23 @@ for corner in $corners; do
   # the layout need not. The host SPI output flops are reset by CS, and the
   # host raises CS at the last SCLK fall, so the flops' edge there races the
   # reset; a violation at them counts as held only from a CS rise at the pin
-  # to the next CS fall, while the reset keeps them and the pads off.
+  # to the next CS fall, while the reset keeps them and the pads off. The
+  # core-side crossing resets assert at a core edge, and the synchronisers
+  # they clear change the decode behind them within the cycle; a violation
+  # at a flop of those resets counts as held only while that flop's own
+  # reset pin is low at the edge ($5), as the bench saw it.
   tchk=$log_dir/$corner.tchk
   windows=$(sed -n 's/^MSW switch [0-9]* from \([0-9.]*\) to [0-9.]* us, old interface on the line until \([0-9.]*\) us$/\1 \2/p' "$log" | tr '\n' ' ')
   rx_resets=$(sed -n 's/^MSW mac_rx reset from \([0-9.]*\) to \([0-9.]*\) us, output released at \([0-9.]*\) us$/\1 \2 \3/p' "$log" | tr '\n' ' ')
   tx_resets=$(sed -n 's/^MSW mac_tx reset from \([0-9.]*\) to \([0-9.]*\) us, output released at \([0-9.]*\) us$/\1 \2 \3/p' "$log" | tr '\n' ' ')
   cs_windows=$(grep -c '^MSW spi_cs_n high from [0-9.]* to [0-9.]* us$' "$log")
+  pin_windows=$(grep -c '^MSW reset pin low at [^ ]* from [0-9.]* to [0-9.]* us$' "$log")
   if [ -z "$watch" ]; then
     fail "$corner: no start of the pulse watch in $log"
   elif [ "$cs_windows" -eq 0 ]; then
     fail "$corner: no CS high windows in $log"
+  elif [ "$pin_windows" -eq 0 ]; then
+    fail "$corner: no reset-pin windows of the core-side crossing flops in $log"
   elif [ "$(wc -w <<< "$windows")" -ne 10 ]; then
     fail "$corner: not five switch windows in $log"
   elif [ "$(wc -w <<< "$rx_resets")" -lt 15 ] || [ "$(wc -w <<< "$tx_resets")" -lt 15 ]; then
@@ -172,6 +244,12 @@ for corner in $corners; do
           cs_from[count_cs] = word[5]
           cs_to[count_cs] = word[7]
         }
+        if ($0 ~ /^MSW reset pin low at [^ ]+ from [0-9.]+ to [0-9.]+ us$/) {
+          split($0, word, " ")
+          pin_count[word[6]]++
+          pin_from[word[6], pin_count[word[6]]] = word[8]
+          pin_to[word[6], pin_count[word[6]]] = word[10]
+        }
         next
       }
       FNR == 1 { next }
@@ -182,6 +260,11 @@ for corner in $corners; do
         edge_at = $5 / 1e6
         sub(/^mode_switch_tb\.dut\./, "", name)
         if (name ~ /sync_q1/) { synchroniser++; next }
+        if (name in pin_count) {
+          for (i = 1; i <= pin_count[name]; i++) {
+            if (edge_at > pin_from[name, i] && edge_at < pin_to[name, i]) { side_held++; held_count[name " " $4]++; next }
+          }
+        }
         if (name ~ /^u_core\.u_mac_rx\.(rxd_q|dv_q|er_q)/) {
           for (i = 1; i < count_windows; i += 2) {
             if ($1 / 1e6 >= edge[i] && $1 / 1e6 <= edge[i + 1] + 0.5) { phy++; next }
@@ -216,7 +299,7 @@ for corner in $corners; do
         count[name " " $4]++
       }
       END {
-        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at flops held by a MAC reset, %d at SPI output flops held by CS, %d elsewhere\n", corner, synchroniser, phy, held, cs_held, other
+        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at flops held by a MAC reset, %d at flops held by a core-side crossing reset, %d at SPI output flops held by CS, %d elsewhere\n", corner, synchroniser, phy, held, side_held, cs_held, other
         for (key in held_count) printf "%s:   held %d %s\n", corner, held_count[key], key | "sort -k3,3nr -k4 | head -n 12"
         close("sort -k3,3nr -k4 | head -n 12")
         for (key in count) printf "%s:   %d %s\n", corner, count[key], key | "sort -k2,2nr -k3 | head -n 12"
