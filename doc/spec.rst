@@ -256,6 +256,20 @@ fall of its domain's reset at the synchroniser's input and the release at the
 synchroniser's output, and at the synchroniser's second stage until its input
 rises.
 
+The core-side halves of the transmit and receive crossings have resets of
+their own, which assert at a core clock edge. Clearing a synchroniser there
+changes the logic behind it within that core cycle: the transmit ring's read
+pointer decodes the synchronised Gray count through a chain of XOR gates, and
+at slow the decode settles close to the next core edge. The static timer does
+not time a path through a flop's reset-to-output arc, so this path is timed
+only in the mode-switch simulation. The reset reaches the read-pointer flops
+through the same tree about 2 ns after its flop's edge, before the decode
+changes, and holds them until the release, so the value sampled at that edge
+is never used. The simulation therefore accepts a timing-check violation at a
+flop of these resets only while that flop's own reset pin is low at the
+clock edge, as the simulation sees the pin; the check's script finds the
+flops in the netlist through the reset's buffer tree.
+
 The SPI output flops (``spi_io_out`` and ``spi_io_oe``) launch on the falling
 SCLK edge and are reset while CS is high. A host can raise CS at the last
 falling edge of a transfer, and that CS rise also resets the frame counter

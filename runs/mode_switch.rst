@@ -318,5 +318,65 @@ result                           PASS     PASS     PASS     FAIL      PASS
 
 Every dropped frame was counted. The three violations at slow with the
 delays scaled by 1.05 are setup checks at ``u_core.u_tx_builder.rd_bin[1]``,
-about 6 us after the MAC resets of switches 1 to 3; they are not traced yet
-and stay in the pending list.
+5.2 ns after the MAC resets of switches 1 to 3 began (the time stamps read
+498.430601, 751.214601 and 1004.022601 us; an earlier reading of about 6 us
+was wrong). They are traced below.
+
+The read-pointer violations traced
+----------------------------------
+
+Each switch asserts the transmit crossing's core-side reset at a core edge,
+from ``u_core.u_mode_ctrl.tx_side_rst_q``, in the same cycle as the MAC
+transmit reset request. The reset clears the ten Gray-count synchronisers of
+the transmit ring (``g_rd_sync``), and ``rd_bin`` decodes their outputs
+through a chain of up to nine XOR gates. The timer's reports on the layout of
+the whole run at b8c0815, at slow with sign-off's slow parasitics, give the
+pieces:
+
+* reset flop's clock pin 2.567 ns after the core edge; reset at
+  ``rd_bin[1]``'s ``RESET_B`` at 4.630 ns (the fastest path; the reset tree
+  is eight cells from the flop);
+* the decode from ``g_rd_sync[9].u_sync.sync_q2`` to ``rd_bin[1]``'s ``D``:
+  0.935 ns clock-to-output and 4.687 ns of XOR gates and one buffer, with
+  1.657 ns of setup slack as a clock-to-clock path;
+* ``rd_bin[1]``'s clock pin at 2.994 ns after each edge.
+
+Launched by the reset instead of a clock, the same decode reaches ``D``
+about 0.4 ns before the next edge at ``rd_bin[1]``, inside its 0.463 ns setup
+window at slow scaled by 1.05, which is what the simulation reported. The
+timer does not time a path through a flop's reset-to-output arc (neither the
+router's timer nor the open one with ``sta_preset_clr_arcs_enabled`` found
+the path), so only the simulation sees it. ``rd_bin[1]``'s own reset pin fell
+about 2 ns after the reset flop's edge, some 6 ns before that edge, and holds
+it until the release: the sampled value is never used. No flop outside the
+reset's own flops, and no flop at any other corner, saw a violation from this
+reset.
+
+The check therefore accepts a violation at a flop of the two core-side
+crossing resets only while that flop's own reset pin is low at the clock
+edge. The script finds the flops in the netlist by following each reset's
+buffer tree from the output of its test bypass mux to the ``RESET_B`` pins
+(72 flops: 60 of the transmit ring's pointers and synchronisers, 12 on the
+receive side), and the bench writes every low window of each pin. With the
+three windows of ``rd_bin[1]`` taken out of the slow x1.05 log, the check
+scored again fails on the three violations (``MSW_SCORE_ONLY=1``).
+
+The check with these scripts, all five corners at once (about 7.5 minutes
+each), on the layout of the whole run at b8c0815:
+
+=====================================  =======  =======  =======  ========  ========
+figure                                 slow     typ      fast     slow_ocv  fast_ocv
+=====================================  =======  =======  =======  ========  ========
+narrowest pulse, ns                    9.311    9.570    9.716    9.279     9.731
+frames sent, received, dropped         33/26/7  33/26/7  33/26/7  33/26/7   33/26/7
+held by a MAC reset                    3        0        0        11        0
+held by a core-side crossing reset     0        0        0        3         0
+SPI output flops held by CS            651      259      489      651       490
+elsewhere                              0        0        0        0         0
+result                                 PASS     PASS     PASS     PASS      PASS
+=====================================  =======  =======  =======  ========  ========
+
+Weakness: the reset's assertion also reaches flops that it does not hold
+(``used`` and ``tx_idle`` read ``rd_bin`` and ``wr_ptr``), on paths that no
+timer checks; in this run they met their setup windows at every corner,
+which the simulation shows at these five corners only.

@@ -307,9 +307,8 @@ command = "make -o build/flow/3_place.def check-scan-shift CHECK_DEF=build/flow/
 says = "FAIL scan_shift"
 needs = ["build/flow/3_place.def", "build/flow/reports/scan_chains.rpt"]
 
-# The mode-switch simulation takes 12 minutes on two cores, twice for a
-# fault, so it runs at a release. Until the pending setup violations at
-# slow are answered the clean copy fails too.
+# The mode-switch simulation takes about 8 minutes on five cores, twice
+# for a fault, so it runs at a release.
 [[fault]]
 name = "mode_switch_gate_open"
 build = "python3 tests/faults/def_edit.py build/flow/final.def tie u_clocks.u_rxmux.u_gate_mii GATE sg13g2_tiehi L_HI"

@@ -118,6 +118,29 @@ module mode_switch_tb;
     end
   end
 
+  // CORE-SIDE CROSSING RESETS
+  // Each flop that the transmit or receive crossing's core-side reset drives,
+  // at its own reset pin, every time the pin is low. That reset asserts at a
+  // core clock edge; clearing a synchroniser changes the decode behind it
+  // late in the same core cycle, and the flop at the decode is held by the
+  // same reset by then. The check's script lists the flops from the netlist.
+  `include "mode_switch_held.svh"
+  realtime held_from[HELD_FLOPS];
+  bit held_low[HELD_FLOPS] = '{default: 1'b0};
+
+  for (genvar h = 0; h < HELD_FLOPS; h++) begin : g_held
+    always @(held_reset_n[h]) begin
+      if (held_reset_n[h] === 1'b0 && !held_low[h]) begin
+        held_from[h] = $realtime;
+        held_low[h] = 1'b1;
+      end else if (held_reset_n[h] !== 1'b0 && held_low[h]) begin
+        $display("MSW reset pin low at %s from %0.6f to %0.6f us", held_name[h],
+                 held_from[h] / 1us, $realtime / 1us);
+        held_low[h] = 1'b0;
+      end
+    end
+  end
+
   // CS HIGH WINDOWS
   // Every time spi_cs_n is high at the pin, from its rise to the next fall.
   // The falling-edge SCLK flops that drive the SPI pads are reset by CS, and
