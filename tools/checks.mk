@@ -49,6 +49,16 @@ check-mode-switch: $(MSW_NETLIST) routed-sdf tests/mode_switch_tb.sv tb/harness.
 	@MSW_CORNERS="$(SDF_CORNERS)" MSW_JOBS=$(MSW_JOBS) tools/mode_switch.sh $(MSW_NETLIST) $(CHECKS_DIR)/sdf $(CHECKS_DIR)/mode-switch.txt $(CHECKS_DIR)/mode-switch \
 	  $(MSW_LIMIT_S) $(addprefix -I ,$(BENCH_INC)) -f $(CHECKS_DIR)/mode-switch.f
 
+# SPEED10 ON THE NETLIST
+# The main bench's speed10 run (10 Mb/s on MII, a switch to RMII during a
+# maximum frame) in the mode-switch bench, with the same netlist, delays and
+# judgement. A run of its own, outside the own checks.
+.PHONY: check-speed10
+check-speed10: $(MSW_NETLIST) routed-sdf tests/mode_switch_tb.sv tb/harness.svh
+	@printf '%s\n' $(MSW_SOURCES) > $(CHECKS_DIR)/speed10.f
+	@MSW_RUN=speed10 MSW_CORNERS="$(SDF_CORNERS)" MSW_JOBS=$(MSW_JOBS) tools/mode_switch.sh $(MSW_NETLIST) $(CHECKS_DIR)/sdf $(CHECKS_DIR)/speed10.txt $(CHECKS_DIR)/speed10 \
+	  $(MSW_LIMIT_S) $(addprefix -I ,$(BENCH_INC)) -f $(CHECKS_DIR)/speed10.f
+
 # EQUIVALENCE
 # The synthesised netlist, or the later one that EQ_NETLIST names
 eqcheck: $(EQ_NETLIST)

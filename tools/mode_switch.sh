@@ -2,6 +2,8 @@
 # Words: netlist, SDF folder (CORNER.sdf for each of MSW_CORNERS), result
 # file, log folder, time limit in seconds a corner, then the words for poppy
 # sim that name the sources (models, netlist, bench). MSW_JOBS runs go at once.
+# MSW_RUN=speed10 runs the main bench's speed10 run (one switch) in the same
+# bench instead of the five switches, under the same judgement.
 set -u
 netlist=$1
 sdf_dir=$2
@@ -15,6 +17,12 @@ rm -f "$result"
 memories=RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist,RM_IHPSG13_1P_64x64_c2_bm_bist
 corners=${MSW_CORNERS:-slow fast}
 jobs=${MSW_JOBS:-2}
+run=${MSW_RUN:-mode_switch}
+case $run in
+  mode_switch) switches=5; run_words=(); title="mode switch" ;;
+  speed10) switches=1; run_words=(+speed10); title="speed10 run" ;;
+  *) echo "FAIL: unknown MSW_RUN $run"; exit 1 ;;
+esac
 lines=()
 reason=""
 
@@ -26,12 +34,12 @@ fail() {
 finish() {
   local verdict
   if [ -n "$reason" ]; then
-    verdict="FAIL mode_switch: $reason${1:+; $1}"
+    verdict="FAIL $run: $reason${1:+; $1}"
   else
-    verdict="PASS mode_switch: $1"
+    verdict="PASS $run: $1"
   fi
   {
-    echo "mode switch on the routed netlist with delays, simulated by poppy"
+    echo "$title on the routed netlist with delays, simulated by poppy"
     printf '%s\n' "${lines[@]}"
     echo "$verdict"
   } > "$result"
@@ -135,7 +143,7 @@ for corner in $corners; do
   rm -f "$log_dir/$corner.log" "$log_dir/$corner.tchk" "$log_dir/$corner.status"
   (
     start=$(date +%s)
-    timeout "$limit" poppy sim -DFUNCTIONAL --timescale 1ns/1ps -I "$log_dir" "$@" --top mode_switch_tb --seed 1 \
+    timeout "$limit" poppy sim -DFUNCTIONAL --timescale 1ns/1ps -I "$log_dir" "$@" "${run_words[@]}" --top mode_switch_tb --seed 1 \
       -sdf "$mtm:mode_switch_tb.dut=$sdf_dir/$corner.sdf" -sdf_macro "$memories" \
       +no_notifier -tchk_report "$log_dir/$corner.tchk" > "$log_dir/$corner.log" 2>&1
     echo "$? $(( $(date +%s) - start ))" > "$log_dir/$corner.status"
@@ -172,7 +180,7 @@ for corner in $corners; do
   lines+=("${notes[@]}")
   bench=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
   [ -n "$bench" ] || fail "$corner: no bench verdict in $log"
-  [ "$bench" = "BENCH PASS" ] || fail "$corner: ${bench#BENCH FAIL mode_switch_netlist: }"
+  [ "$bench" = "BENCH PASS" ] || fail "$corner: ${bench#BENCH FAIL ${run}_netlist: }"
 
   watch=$(sed -n 's/^MSW pulse watch from \([0-9.]*\) us$/\1/p' "$log")
   widths=""
@@ -186,8 +194,11 @@ for corner in $corners; do
       fail "$corner: no pulse widths of $clock in $log"
     fi
   done
+  # The speed10 run checks its frames itself; only the five switches print figures
   frames=$(grep -m1 '^MSW frames ' "$log")
-  if [[ $frames =~ sent\ ([0-9]+)\ received\ ([0-9]+)\ dropped\ ([0-9]+)\ counted\ ([0-9]+) ]]; then
+  if [ "$run" = speed10 ]; then
+    frames="frames checked by the run"
+  elif [[ $frames =~ sent\ ([0-9]+)\ received\ ([0-9]+)\ dropped\ ([0-9]+)\ counted\ ([0-9]+) ]]; then
     lines+=("$corner: ${frames#MSW }")
     frames="${BASH_REMATCH[1]} sent, ${BASH_REMATCH[2]} received, ${BASH_REMATCH[3]} dropped, ${BASH_REMATCH[4]} counted"
   else
@@ -223,10 +234,10 @@ for corner in $corners; do
     fail "$corner: no CS high windows in $log"
   elif [ "$pin_windows" -eq 0 ]; then
     fail "$corner: no reset-pin windows of the core-side crossing flops in $log"
-  elif [ "$(wc -w <<< "$windows")" -ne 10 ]; then
-    fail "$corner: not five switch windows in $log"
-  elif [ "$(wc -w <<< "$rx_resets")" -lt 15 ] || [ "$(wc -w <<< "$tx_resets")" -lt 15 ]; then
-    fail "$corner: fewer than five resets of each MAC domain in $log"
+  elif [ "$(wc -w <<< "$windows")" -ne $((2 * switches)) ]; then
+    fail "$corner: not $switches switch windows in $log"
+  elif [ "$(wc -w <<< "$rx_resets")" -lt $((3 * switches)) ] || [ "$(wc -w <<< "$tx_resets")" -lt $((3 * switches)) ]; then
+    fail "$corner: fewer than $switches resets of each MAC domain in $log"
   elif [ ! -f "$tchk" ] || ! head -n 1 "$tchk" | grep -q $'^t\tinstance'; then
     fail "$corner: no timing-check report $tchk"
   else
