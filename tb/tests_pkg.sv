@@ -7,6 +7,9 @@ package tests_pkg;
   import bench_pkg::*;
 
   class bench_tests extends bench_env;
+    // Every interface switch of the run, from the CONTROL write to its interrupt
+    realtime switch_written_at[$];
+    realtime switch_done_at[$];
 
     function new(input virtual bench_drive_if drive_pins, input virtual bench_sense_if sense_pins,
                  input real clock_period_ns);
@@ -2133,6 +2136,8 @@ package tests_pkg;
       start = $realtime;
       while (sense.irq_n !== 1'b0 && $realtime - start < limit) #(20ns);
       done_at = $realtime;
+      switch_written_at.push_back(start);
+      switch_done_at.push_back(done_at);
       check(sense.irq_n === 1'b0, $sformatf("no interrupt %0.1f us after switch %0d was written", limit / 1us, k));
     endtask
 

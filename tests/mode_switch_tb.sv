@@ -1,4 +1,5 @@
-// Five interface switches under traffic on the routed netlist, with pulse widths at both MAC clock muxes.
+// Five interface switches under traffic on the routed netlist, with pulse widths at both MAC clock muxes;
+// with +speed10, the main bench's speed10 run (10 Mb/s on MII, a switch to RMII) under the same watch.
 `timescale 1ns / 1ps
 module mode_switch_tb;
   import net_pkg::*;
@@ -165,8 +166,8 @@ module mode_switch_tb;
 
   // THE RUN
   class switch_run extends bench_tests;
-    realtime switch_written[SWITCHES];
-    realtime switch_done[SWITCHES];
+    realtime switch_written[$];
+    realtime switch_done[$];
 
     function new(input virtual bench_drive_if drive_pins, input virtual bench_sense_if sense_pins,
                  input real clock_period_ns);
@@ -245,8 +246,8 @@ module mode_switch_tb;
         held_from = host_tx[0].size();
         host_send(0, pattern(112, held_from, 100));
         wait_switch_end(k, 700us, done_at);
-        switch_written[k] = cs_rise;
-        switch_done[k] = done_at;
+        switch_written.push_back(cs_rise);
+        switch_done.push_back(done_at);
         phy.rmii = (mode == 2);
         busy_until = done_at - 2.0 * period_ns * 1ns;
         check_switch_frames(k, first, cs_rise, busy_until, 1'b0);
@@ -288,12 +289,19 @@ module mode_switch_tb;
       counter(CNT_RX_OVERFLOW_DROPS, value);
       check(value == 0, $sformatf("RX_OVERFLOW_DROPS reads %0d after the switches", value));
 
-      for (int k = 0; k < SWITCHES; k++) begin
+      report_switches();
+      $display("MSW frames sent %0d received %0d dropped %0d counted %0d in flight %0d to %0d, %0d switches, %0d and %0d bytes delivered",
+               phy.rx_sent, frames, dropped, counted, in_flight_least, in_flight_most, SWITCHES, host_rx[0].size(),
+               mover.rx_data.size());
+    endtask
+
+    // The switch windows and the widths at the mux outputs and sinks over
+    // the whole run
+    task automatic report_switches();
+      foreach (switch_done[k]) begin
         $display("MSW switch %0d from %0.3f to %0.3f us, old interface on the line until %0.3f us", k, switch_written[k] / 1us,
                  switch_done[k] / 1us, old_interface_until(k) / 1us);
       end
-
-      // Widths at the mux outputs and sinks over the whole run
       check(armed, "the pulse monitors never started");
       for (int m = 0; m < POINTS; m++) begin
         $display("MSW %s narrowest high %0.3f ns at %0.3f us, low %0.3f ns at %0.3f us, %0d rises, %0d unknown",
@@ -305,9 +313,14 @@ module mode_switch_tb;
                                                narrowest_low[m]));
         check(unknown_levels[m] == 0, $sformatf("%s went unknown %0d times", mux_name[m], unknown_levels[m]));
       end
-      $display("MSW frames sent %0d received %0d dropped %0d counted %0d in flight %0d to %0d, %0d switches, %0d and %0d bytes delivered",
-               phy.rx_sent, frames, dropped, counted, in_flight_least, in_flight_most, SWITCHES, host_rx[0].size(),
-               mover.rx_data.size());
+    endtask
+
+    // The main bench's speed10 run, then its switch windows and the widths
+    task automatic run_speed10();
+      test_speed10();
+      switch_written = switch_written_at;
+      switch_done = switch_done_at;
+      report_switches();
     endtask
 
   endclass
@@ -315,14 +328,15 @@ module mode_switch_tb;
   initial begin
     switch_run bench;
     bench = new(drive, sense, period_ns);
-    bench.test_name = "mode_switch_netlist";
+    bench.test_name = $test$plusargs("speed10") ? "speed10_netlist" : "mode_switch_netlist";
     bench.phy.start();
     fork
       bench.watchdog();
       bench.net_loop();
     join_none
     bench.note($sformatf("run %s, clk_sys period %0.3f ns", bench.test_name, period_ns));
-    bench.run_switches();
+    if ($test$plusargs("speed10")) bench.run_speed10();
+    else bench.run_switches();
     bench.finish_run();
   end
 
