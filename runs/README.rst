@@ -47,8 +47,10 @@ marked sign-off also ran sign-off's timing checks on that layout. Their
 DRC column counts the router's markers, and ``closure_t1`` also passed the
 decks on its GDS. ``closure_t2`` and ``closure_t3`` ran an ECO variant on
 the routed database of ``closure_t1``: the first is the ECO that 3e6eaa0
-committed, the second was dropped and never committed. ``ci_route_5`` and ``ci_route_6`` are the landing checks from clean clones
-(5 passed each, in about 22 minutes).
+committed, the second was dropped and never committed. ``ci_route_5``,
+``ci_route_6`` and ``ci_route_7`` are the landing checks from clean clones
+(5 passed each, in about 22 minutes); the final database of ``ci_route_7``
+equals that of the whole run at b8c0815 byte for byte.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -93,4 +95,5 @@ closure_b4          7df72d5   sign-off     +0.065    0         0.06   0         
 ci_route_5          b8c0815   ECO          +0.064    0         0.056  n/a       0     n/a
 signoff_b8c         b8c0815   sign-off     +0.065    0         0.06   0         0     2,464,470
 ci_route_6          da8dd51   ECO          +0.064    0         0.056  n/a       0     n/a
+ci_route_7          35ae34e   ECO          +0.064    0         0.056  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
