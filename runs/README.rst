@@ -34,11 +34,13 @@ overflow counts gcell edges over their full capacity. ``route_first`` and
 before 33b4dbd and the second between 019b6e8 and 328a2d4. The second
 pass of ``route_first`` is the layout of ``signoff_first``.
 
-``signoff_cdd``, ``signoff_final`` and ``signoff_b8c`` are whole sign-off runs (``make
-signoff`` from a clean clone, decks included), in ``signoff_third.rst`` and ``signoff_fourth.rst``;
+``signoff_cdd``, ``signoff_final``, ``signoff_b8c`` and ``signoff_8b7`` are whole
+sign-off runs (``make signoff`` from a clean clone, decks included), in
+``signoff_third.rst``, ``signoff_fourth.rst`` and ``signoff_fifth.rst``;
 their DRC column counts the decks' markers on the merged GDS, and their area
 is the standard-cell area. ``runs/signoff.csv`` holds the figures that the
-run of b8c0815 wrote with ``--record``; later runs are held to it within 2%.
+run of b8c0815 wrote with ``--record``, and the run of 8b7ed2c wrote the
+same figures again; later runs are held to it within 2%.
 The first decks on a merged GDS are in ``decks_first.rst``.
 
 The ``closure_*`` rows are the trial builds of ``closure.rst``, each with
@@ -93,7 +95,8 @@ closure_b2          f1df3f5   sign-off     +0.061    0         0.03   0         
 closure_b3          2181043   final        +0.064    0         0.05   0         0     n/a
 closure_b4          7df72d5   sign-off     +0.065    0         0.06   0         0     n/a
 ci_route_5          b8c0815   ECO          +0.064    0         0.056  n/a       0     n/a
-signoff_b8c         b8c0815   sign-off     +0.065    0         0.06   0         0     2,464,470
+signoff_b8c         b8c0815   sign-off     +0.065    0         0.06   0         0     2,464,465
+signoff_8b7         8b7ed2c   sign-off     +0.065    0         0.06   0         0     2,464,465
 ci_route_6          da8dd51   ECO          +0.064    0         0.056  n/a       0     n/a
 ci_route_7          35ae34e   ECO          +0.064    0         0.056  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

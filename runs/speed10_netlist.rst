@@ -8,7 +8,7 @@ run at b8c0815, with the layout's delays, at the five corners of the
 mode-switch check. The run is the mode-switch bench with ``+speed10``
 (``make check-speed10``, scripts of e1f0e2b), so the same monitors watch
 the mux outputs and the same judgement applies to the timing checks
-(*Mode switch on the routed netlist*, in this folder). The run checks its
+(*Mode-switch simulation of the routed layout*, in this folder). The run checks its
 own frames: every frame whole at 10 Mb/s, the maximum frame on the line at
 the switch leaves whole at 1518 bytes, the segment queued behind it leaves
 before the switch ends, no frame cut, gaps of at least 96 bit times, the
