@@ -15,8 +15,10 @@ writes them and ``make handoff-update`` copies them into ``handoff/``.
 Sign-off compares the committed copies with the built ones (its rebuilt
 check), so ``make handoff-text`` must run on the layout before sign-off does.
 The copies in the repository come from the routed build of 7df72d5, whose
-layout the clean build of b8c0815 for the whole sign-off run repeats exactly
-(``runs/closure.rst``). Every figure below comes from that layout unless it
+layout the clean builds of b8c0815 and of the release commit 8b7ed2c for the
+whole sign-off runs repeat exactly (``runs/closure.rst``,
+``runs/signoff_fifth.rst``); sign-off's rebuilt check found them equal in
+both runs. Every figure below comes from that layout unless it
 names another run.
 
 Views
@@ -55,13 +57,12 @@ Layout and its verdicts
 
 The GDS is the flow's own, copied as it is. It holds the cells, pads, bond
 pads, memories, the seal ring and the fill. Its DRC and LVS verdicts come
-from the whole sign-off run of the release build and stand in the run records
-(*Runs*). The last whole run, at b2d460d, matched in LVS and left two
-TopMetal2 spacing markers (TM2.bR) along the south core ring, as *Whole
-sign-off runs on the routed full-size layout*, section "b2d460d: the last
-whole run", records. The build behind the committed views has no GDS, so
-``make handoff`` fails there on the GDS and on the sign-off figures, and
-``make -k handoff`` wrote every other view.
+from the whole sign-off run of the release commit, 8b7ed2c (*Whole sign-off
+run of the release commit*, in the run records): the decks ran 591 rules and
+the density rules without a marker, and LVS compared 258,872 instances,
+117,864 nets and 37 ports with no open, short or port fault. The kit's extra
+rules were left out, as a release leaves them out above 10,000 cells.
+``make handoff`` wrote every view on that run's build.
 
 Netlists, parasitics and delays
 -------------------------------
