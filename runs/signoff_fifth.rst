@@ -91,3 +91,34 @@ Notes the run gave
   ``constraints/host.sdc`` and ``constraints/scan_shift.sdc`` are not proved
   by the sign-off command; the project's own argument and assertions for
   them stand in the specification and the bench.
+
+The release run
+---------------
+
+``signoff run signoff/meerkat_toe.toml --release -j 12`` ran once in the same
+clone and build (8b7ed2c), with its own output folder, and took about 98
+minutes. It ended ``SIGNOFF FAIL`` on electrical alone, since a release
+leaves no row open and the ``spi_io`` row stays at the kit's limit::
+
+    FAIL  electrical   19 of 28 items passed, 338 s
+        fail capacitance/mii/slow_1p08V_125C: 4 pins over; worst u_pad_spi_io0/pad
+             1.039e+04 fF (at most 1e+04) [open: kit limit ...]
+        (the same at typ and fast, and in rmii and scan_shift)
+    PASS  mutants      2 of 2 items passed, 1212 s
+    PASS  faults       21 of 21 items passed, 1938 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL meerkat_toe (not signed off): 31 passed; failed: electrical;
+             not applicable: frozen, levels
+
+With the release bars the other 31 checks passed: the mutants by the main
+bench alone (26 of 30, 86.7%, at least 85%; control 19 of 20), coverage by
+the main bench alone (97.6% of lines, 95.4% of branches), the faults with
+the mode-switch fault that runs only at a release (21 of 21: the clean copy
+of the mode-switch check passes and the forced mux gate fails it), and the
+record, whose 17 figures lie within 2% of ``runs/signoff.csv``. The kit's
+extra DRC rules were left out, as a release of over 10,000 cells leaves them
+out.
+
+``make handoff`` ran on the same build beside the release run and wrote
+every view (*Hand-off*); its scan-shift check of the scan description
+passed, and the committed text views equal the built ones.
