@@ -40,7 +40,9 @@ sign-off runs (``make signoff`` from a clean clone, decks included), in
 their DRC column counts the decks' markers on the merged GDS, and their area
 is the standard-cell area. ``runs/signoff.csv`` holds the figures that the
 run of b8c0815 wrote with ``--record``, and the run of 8b7ed2c wrote the
-same figures again; later runs are held to it within 2%.
+same figures again; later runs are held to it within 2%. ``release_8b7`` is
+the release run (``--release``) on the build of ``signoff_8b7``, in the same
+record.
 The first decks on a merged GDS are in ``decks_first.rst``.
 
 The ``closure_*`` rows are the trial builds of ``closure.rst``, each with
@@ -97,6 +99,7 @@ closure_b4          7df72d5   sign-off     +0.065    0         0.06   0         
 ci_route_5          b8c0815   ECO          +0.064    0         0.056  n/a       0     n/a
 signoff_b8c         b8c0815   sign-off     +0.065    0         0.06   0         0     2,464,465
 signoff_8b7         8b7ed2c   sign-off     +0.065    0         0.06   0         0     2,464,465
+release_8b7         8b7ed2c   release      +0.065    0         0.06   0         0     2,464,465
 ci_route_6          da8dd51   ECO          +0.064    0         0.056  n/a       0     n/a
 ci_route_7          35ae34e   ECO          +0.064    0         0.056  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

@@ -1,0 +1,114 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of ``meerkat_toe`` is commit 8b7ed2c. It is the full-size chip
+on IHP SG13G2: the pad ring, a 125 MHz core with 24 sockets, twelve SRAMs,
+five asynchronous clocks and the modes ``mii``, ``rmii`` and ``scan_shift``,
+on a 3160 um square die.
+
+It is not signed off. Two runs were made from a clean clone of the commit:
+
+* ``make signoff``: the sign-off command ended ``SIGNOFF OPEN``, with the
+  ``spi_io`` load alone open on its listed row, and every own check passed,
+  so the target ended ``signoff: PASS`` (*Whole sign-off run of the release
+  commit*, in the run records).
+* ``signoff run signoff/meerkat_toe.toml --release``, once, on the same
+  build: ``SIGNOFF FAIL`` on electrical alone, since a release leaves no row
+  open and the ``spi_io`` row stays at the kit's limit. Its other 31 checks
+  passed with the release bars: the mutants by the main bench alone (26 of
+  30), the faults with the mode-switch fault (21 of 21) and the record (17
+  figures within 2%) among them (the same record, section "The release
+  run").
+
+The one open item is the ``spi_io`` board load (design review R10). The four
+``spi_io`` pad pins see 10.39 pF at slow, the 10 pF board load and the pad
+pin's own 0.388 pF, against the 10 pF limit of the tables of
+``sg13g2_IOPadInOut30mA``. No bidirectional pad of the kit has tables beyond
+10 pF. Extrapolated to that load, the tables give 4.05 to 4.50 ns of delay and
+2.51 to 2.56 ns of slew at slow; *Load on the spi_io pins*, in the run
+records, lists every pad with its tables.
+
+Deliverables
+------------
+
+The views that ``make handoff`` writes go to ``build/handoff/`` and are not
+committed; they are rebuilt from the commit (``make signoff`` and then
+``make handoff``, see *Building* in the README). The small text views are
+committed as well, and sign-off's rebuilt check holds them equal to the
+build. *Hand-off* gives the use of each view.
+
+======================================  ==========================================
+deliverable                             where
+======================================  ==========================================
+RTL                                     ``rtl/``
+constraints, as written                 ``constraints/``
+constraints of each mode, one file      ``handoff/MODE.sdc`` (committed) and
+                                        ``build/handoff/``
+merged, filled and sealed GDS           ``build/handoff/meerkat_toe.gds``
+abstract for package and board          ``build/handoff/meerkat_toe.lef``
+netlist, and with physical cells        ``build/handoff/meerkat_toe.v``,
+                                        ``meerkat_toe_physical.v``
+parasitics and delays per corner        ``build/handoff/meerkat_toe_CORNER.spef``
+                                        and ``.sdf``
+timing models per mode and corner       ``build/handoff/meerkat_toe_MODE_CORNER.lib``
+scan description                        ``handoff/scan_chains.txt`` (committed);
+                                        shift order in
+                                        ``build/handoff/scan_order.txt``
+pin data sheet                          ``handoff/pin_timing.txt`` (committed),
+                                        table in *Hand-off*
+clock figures                           ``build/handoff/clock_figures.txt``,
+                                        table in *Hand-off*
+known risks                             ``build/handoff/known_risks.txt``,
+                                        records in *Hand-off*
+power and static drop per rail          ``build/handoff/signoff_figures.txt``,
+                                        table in *Hand-off*
+spare cells for metal-only fixes        ``build/flow/reports/spare_cells.rpt``
+layout pictures                         ``doc/images/routed.png``, ``placed.png``
+specification                           ``doc/spec.rst``
+interface: pins, SPI, registers         ``doc/interface.rst``
+integration: power-up, resets,          ``doc/integration.rst``
+switch sequence, board loads, test
+hand-off notes                          ``doc/handoff.rst``
+design review findings and their runs   ``doc/design_review.rst``
+testbenches                             ``tb/`` (main bench, pair bench),
+                                        ``tests/`` (mode switch, scan shift,
+                                        four-state, scan enable)
+sign-off configuration, open rows       ``signoff/meerkat_toe.toml``,
+                                        ``signoff/pending``
+run records                             ``runs/``
+======================================  ==========================================
+
+Figures of the release
+----------------------
+
+From the whole run of 8b7ed2c: setup +0.065 ns and hold +0.056 ns over every
+mode and corner; clocks 24 of 24; clock insertion 3.360 ns and skew 0.587 ns
+on ``clk_sys`` at slow; hold cells 1.930% of cell area; utilisation 71.21%;
+die 9,985,600 um2; static drop 0.481% on VDD and 0.393% on VSS; power on the
+workload 85.75 mW; coverage 97.6% of lines and 95.4% of branches by the main
+bench; mutants 28 of 30 (26 of 30 by the main bench alone) and 19 of 20; the
+decks without a marker; LVS matched; gate simulation 22 of 22. Every mux
+output pulse at least 9.28 ns through five interface switches under traffic
+at five delay corners, and the 10 Mb/s run on the routed netlist passes at
+the same corners (scripts of e1f0e2b, on the same layout).
+
+Known weaknesses
+----------------
+
+* The kit's extra DRC rules were not run on this die (a release leaves them
+  out above 10,000 cells).
+* The mode-switch simulation scales every delay alike at its derated
+  corners; on-chip variation per path is left to static timing.
+* The assertion of a reset is timed through a flop's reset-to-output arc by
+  no timer; the mode-switch simulation shows those paths at five corners
+  only.
+* Control mutant 110 (``sbuf_arbiter.sv:112``) survives both benches.
+* The bench's runs take 42 s together, over the 40 s note of the sign-off
+  command.
+* Hold cells at 1.930% are close to the 2% target.
+* The hand-off parasitics read ``clk_sys`` skew 0.602 ns at slow, where the
+  own check on sign-off's parasitics reads 0.587 ns (*Hand-off*, clock
+  figures).
