@@ -290,8 +290,9 @@ Not checked
   arc, so these four delays were not applied and the pads turn at once.
 * A CS rise away from the last SCLK fall. The bench's host always raises CS
   at that fall, so the SPI output flops' windows were seen at that phase only.
-* 10 Mb/s, a board without MII clocks, and a switch while ``rst_n`` or a
-  soft reset is active.
+* 10 Mb/s beyond the one switch of the ``speed10`` run on the netlist
+  (``speed10_netlist.rst``), a board without MII clocks, and a switch while
+  ``rst_n`` or a soft reset is active.
 * Pulse widths at the other sinks of the MAC trees, and anything before the
   first ``rst_n`` release, while ``test_mode`` puts ``clk_sys`` through the
   test muxes.
