@@ -13,8 +13,9 @@ It is not signed off. Two runs were made from a clean clone of the commit:
 
 * ``make signoff``: the sign-off command ended ``SIGNOFF OPEN``, with the
   ``spi_io`` load alone open on its listed row, and every own check passed,
-  so the target ended ``signoff: PASS`` (*Whole sign-off run of the release
-  commit*, in the run records).
+  so the target's own summary read ``signoff: PASS``, which is not a
+  ``SIGNOFF PASS`` of the sign-off command (*Whole sign-off run of the
+  release commit*, in the run records).
 * ``signoff run signoff/meerkat_toe.toml --release``, once, on the same
   build: ``SIGNOFF FAIL`` on electrical alone, since a release leaves no row
   open and the ``spi_io`` row stays at the kit's limit. Its other 31 checks
