@@ -99,8 +99,11 @@ the same corners (scripts of e1f0e2b, on the same layout).
 Known weaknesses
 ----------------
 
-* The kit's extra DRC rules were not run on this die (a release leaves them
-  out above 10,000 cells).
+* The kit's extra DRC rules are unchecked on this die (a release leaves them
+  out above 10,000 cells). A run of them on the release layout did not end
+  in the session; its finished decks found 6,394 markers of the metal fill
+  rules (M2Fil to M5Fil, width and space) on the project's own fill
+  (*The kit's extra DRC rules on the release layout*, in the run records).
 * The mode-switch simulation scales every delay alike at its derated
   corners; on-chip variation per path is left to static timing.
 * The assertion of a reset is timed through a flop's reset-to-output arc by

@@ -43,7 +43,8 @@ run of b8c0815 wrote with ``--record``, and the run of 8b7ed2c wrote the
 same figures again; later runs are held to it within 2%. ``release_8b7`` is
 the release run (``--release``) on the build of ``signoff_8b7``, in the same
 record.
-The first decks on a merged GDS are in ``decks_first.rst``.
+The first decks on a merged GDS are in ``decks_first.rst``. The kit's extra rules on the
+release layout are in ``extra_rules.rst``.
 
 The ``closure_*`` rows are the trial builds of ``closure.rst``, each with
 the flow's final stage, whose parasitics are sign-off's extraction; a row
