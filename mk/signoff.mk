@@ -2,7 +2,8 @@
 # The level from the checkout to GDS, ECO stage included, then the whole
 # sign-off run and the own checks. It fails unless the run's verdict is
 # PASS, or OPEN with every miss listed as pending, and every own check
-# passes. Not part of CI.
+# passes; its last line says PASS only after SIGNOFF PASS, and OPEN with
+# the open items named after SIGNOFF OPEN. Not part of CI.
 SIGNOFF_CONFIG := signoff/meerkat_toe.toml
 SIGNOFF_DIR    := $(BUILD)/signoff/meerkat_toe
 SIGNOFF_LOG    := $(BUILD)/signoff/meerkat_toe.log
@@ -28,8 +29,6 @@ signoff: signoff-layout
 	@verdict=$$(tail -n 1 $(SIGNOFF_LOG) 2>/dev/null); \
 	  echo "$${verdict:-no sign-off verdict}"; \
 	  cat $(CHECKS_DIR)/summary.txt 2>/dev/null || echo "FAIL own checks: no summary"; \
-	  status=0; \
-	  echo "$$verdict" | grep -Eq "^SIGNOFF (PASS|OPEN) " || status=1; \
-	  test -f $(CHECKS_DIR)/summary.txt && test ! -f $(SIGNOFF_FAILED) || status=1; \
-	  if [ $$status -eq 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; \
-	  exit $$status
+	  own=1; \
+	  test -f $(CHECKS_DIR)/summary.txt && test ! -f $(SIGNOFF_FAILED) || own=0; \
+	  python3 scripts/signoff_summary.py $(SIGNOFF_LOG) $(SIGNOFF_DIR)/report.json $$own
