@@ -19,7 +19,7 @@ if {$handoff_step ni {layout models sdf}} {
 
 # Bond pads have no timing view and no place in the netlist for
 # simulation, and the parasitics leave them out, so they are taken off
-# their nets for the extraction and in the sessions of one corner.
+# their nets in the sessions of one corner.
 proc disconnect_bond_pads {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "COVER"} {
@@ -81,38 +81,14 @@ if {$handoff_step eq "layout"} {
     close $copy
   }
 
-  # VIA RESISTANCE
-  # The flow's wire values leave the cuts at a tenth of the technology
-  # LEF's resistance in the database. Sign-off extracts with the LEF's.
-  set cut_resistance [dict create]
-  set layer ""
-  set source [open $tech_lef]
-  while {[gets $source line] >= 0} {
-    regsub {#.*} $line "" line
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-      set layer ""
-    } elseif {$layer ne "" && ![dict exists $cut_resistance $layer] && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      dict set cut_resistance $layer $ohms
-    }
-  }
-  close $source
-  foreach tech_layer [[ord::get_db_tech] getLayers] {
-    set name [$tech_layer getName]
-    if {[$tech_layer getType] eq "CUT" && [dict exists $cut_resistance $name]} {
-      $tech_layer setResistance [dict get $cut_resistance $name]
-    }
-  }
-
   # PARASITICS
-  # The bond pads carry their pin on every metal, which the extraction
-  # would count as wire of the port nets (1.6 pF each). Sign-off leaves
-  # them out, so they are taken off their nets for the extraction.
-  disconnect_bond_pads
-  extract_parasitics -ext_model_file $extraction_rules
-  set nominal_spef $handoff_dir/work/meerkat_toe_nominal.spef
-  write_spef $nominal_spef
+  # The final stage's own extraction, by OpenROAD in a session of its own
+  # with the technology LEF's cut resistance, is the one that sign-off
+  # makes of this layout, so the hand-off takes it as it is.
+  set nominal_spef $flow_dir/meerkat_toe.spef
+  if {![file exists $nominal_spef]} {
+    error "no final extraction $nominal_spef"
+  }
 
   # One copy a corner, differing only in the capacitance unit
   dict for {corner views} $corner_views {
@@ -137,7 +113,6 @@ if {$handoff_step eq "layout"} {
       error "$nominal_spef has no capacitance unit of 1 PF"
     }
   }
-  file delete $nominal_spef
   exit
 }
 

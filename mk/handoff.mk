@@ -64,10 +64,10 @@ handoff-update: $(HANDOFF_TEXT)
 # follow the layout and nothing here builds it.
 $(HANDOFF_WORK)/final.sum: handoff-database
 	@mkdir -p $(HANDOFF_WORK)
-	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(HANDOFF_STITCH); do \
+	@for file in $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/meerkat_toe.spef $(HANDOFF_STITCH); do \
 	  test -s $$file || { echo "handoff: no $$file; make final builds the final database"; exit 1; }; \
 	done
-	@cd $(FLOW_DIR) && sha256sum final.odb final.def reports/scan_chains.rpt > $(abspath $@).new
+	@cd $(FLOW_DIR) && sha256sum final.odb final.def meerkat_toe.spef reports/scan_chains.rpt > $(abspath $@).new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # GDS
@@ -85,7 +85,8 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc scripts/handoff_sdc.py 
 	python3 scripts/handoff_sdc.py $< $@
 
 # ABSTRACT, NETLISTS AND PARASITICS
-# One session on the final database. Its stamp stands for all its files.
+# One session on the final database, which also copies the final stage's
+# extraction at each corner. Its stamp stands for all its files.
 $(HANDOFF_WORK)/layout.done: flow/handoff_views.tcl $(FLOW_COMMON) $(HANDOFF_WORK)/final.sum $(HANDOFF_SDCS)
 $(HANDOFF_LAYOUT): $(HANDOFF_WORK)/layout.done
 
@@ -158,3 +159,25 @@ $(HANDOFF_DIR)/known_risks.txt: scripts/known_risks.tcl scripts/load_corner.tcl 
 $(HANDOFF_DIR)/signoff_figures.txt: scripts/signoff_figures.py $(HANDOFF_WORK)/final.sum handoff-database
 	@rm -f $@
 	python3 scripts/signoff_figures.py $(SIGNOFF_REPORT) $(FLOW_DIR)/final.def $@
+
+# CORRELATION WITH SIGN-OFF
+# Worst setup and hold per mode and corner on the hand-off parasitics,
+# against the sign-off report of this layout, and the clock figures
+# against the clock check on sign-off's own parasitics.
+HANDOFF_SLACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/slack/$(mode).$(corner).txt))
+
+.PHONY: handoff-correlation
+handoff-correlation: $(HANDOFF_DIR)/correlation.txt
+
+$(HANDOFF_SLACKS): $(HANDOFF_WORK)/slack/%.txt: scripts/handoff_slack.tcl scripts/load_corner.tcl \
+                   $(HANDOFF_WORK)/layout.done $(HANDOFF_SDCS)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_MODE=$(basename $*) CHECK_CORNER=$(subst .,,$(suffix $*)) \
+	  CHECK_SPEF=$(HANDOFF_DIR)/meerkat_toe_$(subst .,,$(suffix $*)).spef CHECK_SDC_DIR=$(HANDOFF_DIR) \
+	  CHECK_REPORT=$@ $(OPENROAD) -no_init -exit scripts/handoff_slack.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+
+$(HANDOFF_DIR)/correlation.txt: scripts/handoff_correlation.py $(HANDOFF_SLACKS) $(HANDOFF_CLOCKS) $(SIGNOFF_REPORT)
+	python3 scripts/handoff_correlation.py $(SIGNOFF_REPORT) $(HANDOFF_WORK)/slack $(HANDOFF_WORK)/clocks \
+	  $(CHECKS_DIR)/clocks $@
