@@ -607,7 +607,8 @@ package tests_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
-    // arp_icmp: ARP replies, next-hop resolution, retries and failure, echo
+    // arp_icmp: ARP replies, next-hop resolution, retries and failure, echo,
+    // ARP replies beside segment reads
     // ---------------------------------------------------------------------------
     task automatic test_arp_icmp();
       tcp_peer near;
@@ -717,6 +718,7 @@ package tests_pkg;
 
       // ECHO
       test_echo(asker_mac, asker_ip);
+      arp_beside_segment(asker_mac, asker_ip);
     endtask
 
     task automatic wait_replies(input int count, input realtime limit);
@@ -802,6 +804,145 @@ package tests_pkg;
       counter(CNT_ICMP_REPLIES, count);
       check(count == 4, $sformatf("ICMP_REPLIES reads %0d after four replies", count));
       drain(4, bulk, 200us);
+    endtask
+
+    // ARP REPLY DURING A SEGMENT READ
+    // The ARP unit writes its reply into the socket buffer while the builder
+    // may be reading a segment out of it. The pins cannot show when either
+    // asks, so the pointer write that starts the segment is swept past the
+    // ARP request, one core cycle a step.
+    localparam int ARP_SWEEP_BYTES = 256;
+    localparam int ARP_SWEEP_STEPS = 12;
+    localparam int ARP_SWEEP_LATER = 64;
+
+    // Writes payload at TX_WR_PTR and leaves the pointer write to the caller
+    task automatic stage_payload(input int s, input bytes_t data);
+      int done;
+      done = 0;
+      while (done < data.size()) begin
+        int offset;
+        int piece;
+        bytes_t chunk;
+        offset = int'(tx_wr_ptr[s]) % tx_size[s];
+        piece = data.size() - done;
+        if (piece > tx_size[s] - offset) piece = tx_size[s] - offset;
+        for (int i = 0; i < piece; i++) chunk.push_back(data[done + i]);
+        spi_write(SOCKET_BUFFER + 24'(tx_base[s] + offset), chunk);
+        foreach (chunk[i]) host_tx[s].push_back(chunk[i]);
+        tx_wr_ptr[s] += 16'(piece);
+        done += piece;
+      end
+    endtask
+
+    task automatic arp_beside_segment(input logic [47:0] mac, input logic [31:0] ip);
+      tcp_peer reader;
+      packet request;
+      realtime request_to_reply;
+      realtime write_to_frame;
+      realtime request_to_write;
+      realtime staging;
+      realtime pace;
+      realtime next_write;
+      realtime earliest;
+      int frames;
+      int index;
+      int replies;
+      int count;
+      bit stalled;
+
+      reader = add_peer("reader", 32'h0A00_0029, 16'd7020, 16'd6020, 9);
+      socket_setup(6, 16'd6020, 14, 1, 16, 8, 20000);
+      open_passive(6, reader);
+      request = new();
+      request.set_arp(ARP_REQUEST, mac, ip, 48'h0, chip_ip, BROADCAST);
+
+      // ARP REPLY ON A QUIET LINE
+      wait_line_quiet(2us);
+      frames = phy.tx_start_times.size();
+      index = phy.rx_start_times.size();
+      phy.send(request.build());
+      while (phy.tx_start_times.size() == frames) #(4ns);
+      request_to_reply = phy.tx_start_times[frames] - phy.rx_start_times[index];
+
+      // SEGMENT ON A QUIET LINE
+      // The peer holds its ACKs from here to the end of the sweep, so that
+      // the line towards the chip carries only the requests.
+      reader.ack_each_segment = 1'b0;
+      wait_line_quiet(2us);
+      staging = -$realtime;
+      stage_payload(6, pattern(220, 0, ARP_SWEEP_BYTES));
+      staging += $realtime;
+      frames = phy.tx_start_times.size();
+      sreg_write(6, S_TX_WR_PTR, {16'h0, tx_wr_ptr[6]});
+      next_write = host.last_cs_rise;
+      sreg_write(6, S_CMD, CMD_SEND);
+      while (phy.tx_start_times.size() == frames) #(4ns);
+      write_to_frame = phy.tx_start_times[frames] - next_write;
+      note($sformatf("ARP reply %0.0f ns after its request starts, a %0d-byte segment %0.0f ns after its pointer write",
+                     request_to_reply, ARP_SWEEP_BYTES, write_to_frame));
+
+      // SWEEP
+      // With both frames due at the same time, the ARP reply is written near
+      // the end of the segment read, so each pointer write comes
+      // ARP_SWEEP_LATER cycles later than that, and one more cycle a step.
+      // The request starts while the payload is written. Pointer writes are
+      // at least the line time of a segment and a reply apart, so that the
+      // builder never waits for room in the transmit ring.
+      pace = line_time(ARP_SWEEP_BYTES + 54, 1'b0) + line_time(42, 1'b0) + 2us;
+      replies = arp_replies.size();
+      counter(CNT_ARP_REPLIES, count);
+      stalled = 1'b0;
+      for (int step = 0; step < ARP_SWEEP_STEPS; step++) begin
+        realtime cs_rise;
+        bytes_t got;
+        logic [7:0] status;
+        int first;
+        request_to_write = request_to_reply - write_to_frame + real'(ARP_SWEEP_LATER + step) * period_ns * 1ns;
+        earliest = $realtime + staging + write_duration() + 1us;
+        next_write += pace;
+        if (next_write < earliest) next_write = earliest;
+        first = host_tx[6].size();
+        index = phy.rx_start_times.size();
+        phy.send_at(request.build(), next_write - request_to_write);
+        stage_payload(6, pattern(220, first, ARP_SWEEP_BYTES));
+        while (phy.rx_start_times.size() <= index) #(4ns);
+        cs_rise = phy.rx_start_times[index] + request_to_write;
+        next_write = cs_rise;
+        if (cs_rise - write_duration() < $realtime) begin
+          fail($sformatf("pointer write of ARP sweep step %0d started late", step));
+          break;
+        end
+        #(cs_rise - write_duration() - $realtime);
+        send_byte_now(6);
+
+        // The read starts after the step's ARP reply is written.
+        #2us;
+        spi_read(SOCKET_BUFFER + 24'(tx_base[6] + first % tx_size[6]), 8, got, status);
+        check(status == 8'hA5 && same_bytes(got, pattern(220, first, 8)),
+              $sformatf("read of the socket buffer after ARP sweep step %0d answered %02h", step, status));
+        stalled = status != 8'hA5;
+        if (stalled) break;
+      end
+
+      // Nothing more is asked of a chip whose socket buffer stopped
+      // answering, since every later write would wait behind the first.
+      if (stalled) return;
+      wait_line_quiet(2us);
+      reader.ack_each_segment = 1'b1;
+      reader.send_ack();
+
+      check(arp_replies.size() == replies + ARP_SWEEP_STEPS,
+            $sformatf("%0d ARP replies to %0d requests beside a segment", arp_replies.size() - replies, ARP_SWEEP_STEPS));
+      for (int i = replies; i < arp_replies.size(); i++) begin
+        check(arp_replies[i].dst_mac == mac && arp_replies[i].arp_tpa == ip,
+              $sformatf("ARP reply %s to %012h in the sweep", arp_replies[i].text(), arp_replies[i].dst_mac));
+      end
+      begin
+        int after;
+        counter(CNT_ARP_REPLIES, after);
+        check(after == count + ARP_SWEEP_STEPS, $sformatf("ARP_REPLIES counts %0d replies in the sweep", after - count));
+      end
+      drain(6, reader, 200us);
     endtask
 
     // ---------------------------------------------------------------------------
