@@ -1,5 +1,6 @@
 """Hold the hand-off parasitics to sign-off's: worst setup and hold slack
-per mode and corner against the sign-off report, and insertion and skew
+per mode and corner, at registers and at outputs, against the sign-off
+report's items, and insertion and skew
 per clock against the clock check on sign-off's own parasitics.
 
 usage: handoff_correlation.py REPORT.json SLACK_DIR HANDOFF_CLOCK_DIR CHECK_CLOCK_DIR OUT
@@ -13,6 +14,7 @@ from pathlib import Path
 TOLERANCE_NS = 0.005
 MODES = ["mii", "rmii", "scan_shift"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+CHECKS = ["setup", "hold", "output_setup", "output_hold"]
 
 
 def clock_rows(path):
@@ -31,26 +33,27 @@ def main():
     if len(sys.argv) != 6:
         sys.exit(__doc__)
     report_file, slack_dir, handoff_clocks, check_clocks, out_file = sys.argv[1:]
-    figures = json.load(open(report_file))["checks"]["slack"]["figures"]
+    items = {item["name"]: item["text"] for item in json.load(open(report_file))["checks"]["slack"]["items"]}
     lines, misses = [], 0
 
     # SLACK
-    lines.append(f"{'mode':<11} {'corner':<16} {'check':<6} {'hand-off':>9} {'sign-off':>9} {'diff':>7}")
+    lines.append(f"{'mode':<11} {'corner':<16} {'check':<12} {'hand-off':>9} {'sign-off':>9} {'diff':>7}")
     for mode in MODES:
         for corner in CORNERS:
             found = {}
             for line in Path(slack_dir, f"{mode}.{corner}.txt").read_text().splitlines():
                 words = line.split()
-                if len(words) >= 4 and words[2] in ("setup", "hold"):
+                if len(words) >= 4 and words[2] in CHECKS:
                     found[words[2]] = float(words[3])
-            for check in ("setup", "hold"):
-                key = f"{check}_slack_{mode}_{corner}_ns"
-                if check not in found or key not in figures:
+            for check in CHECKS:
+                key = f"{check}/{mode}/{corner}"
+                match = re.match(r"(-?[\d.e+-]+) ns", items.get(key, ""))
+                if check not in found or not match:
                     raise SystemExit(f"handoff_correlation: no {check} slack for {mode} {corner}")
-                ours, theirs = found[check], figures[key]["value"]
+                ours, theirs = found[check], float(match[1])
                 miss = abs(ours - theirs) > TOLERANCE_NS
                 misses += miss
-                lines.append(f"{mode:<11} {corner:<16} {check:<6} {ours:9.4f} {theirs:9.4f} {ours - theirs:+7.4f}"
+                lines.append(f"{mode:<11} {corner:<16} {check:<12} {ours:9.4f} {theirs:9.4f} {ours - theirs:+7.4f}"
                              + ("  MISS" if miss else ""))
 
     # CLOCKS
