@@ -44,17 +44,17 @@ GATPOLY = (5, 0)
 EDGE_SEAL = (39, 0)
 FILL = 22
 METAL_SPACE = 0.425                 # fill to metal, 0.42 and a snap
-FILL_SPACE = 0.6                    # fill to fill
+FILL_SPACE = 0.45                   # fill to fill, 0.42 and a margin
 TRANS_SPACE = 1.0                   # fill to TRANS
 SEAL_SPACE = 1.2                    # fill to the seal ring
 SLANT_SPACE = 1.0                   # fill to slanted metal
 GRID = 5                            # drawing grid, nm
-# The kit's filler rules for Metal2 to Metal5: pieces from 1 um to 5 um
-# wide and of at least 4 um2 (its density deck checks only the largest
-# width and the space to metal).
+# The kit's filler rules for Metal1 to Metal5: at least 1 um wide, at most
+# 5 um, at least 4 um2, 0.42 um from other fill and 0.42 um from metal.
 FILL_MIN_WIDTH = 1.0
 FILL_MAX_WIDTH = 5.0
 FILL_MIN_AREA = 4.0
+FILL_ROUNDS = 3
 METALS = [10, 30, 50, 67]
 NOFILL = 23
 NO_METAL_FILL = (160, 0)
@@ -119,21 +119,17 @@ def add_fill(layout, top, keep_cells):
     fill_with(top, gatpoly_area, bar_cell(layout, "fill_gatpoly", GATPOLY, 5.0, 5.0), 5.0, 5.0, 0.9)
 
     # The kit's metal fill takes wide gaps only, and the routes leave
-    # narrower ones. What is left 0.42 um from all metal and 0.6 um from the
-    # fill so far becomes fill itself: opened to the least width, cut by
-    # lanes of the fill space into pieces no wider than the largest, and
-    # rid of pieces under the least area.
-    half = int(FILL_MIN_WIDTH * um / 2) + GRID
-    lane = int(FILL_SPACE * um)
-    step = int((FILL_MAX_WIDTH + FILL_SPACE) * um)
-    box = top.bbox()
-    lanes = db.Region()
-    for x in range(box.left + step - lane, box.right, step):
-        lanes.insert(db.Box(x, box.bottom, x + lane, box.top))
-    for y in range(box.bottom + step - lane, box.top, step):
-        lanes.insert(db.Box(box.left, y, box.right, y + lane))
+    # narrower ones. What is left 0.42 um from all metal, 0.6 um from the
+    # fill so far and 1 um from TRANS becomes plain rectangles: the gaps
+    # are opened to the least width, a piece that is not a rectangle is cut
+    # into strips across x or y, whichever keeps more area, each the fill
+    # space from its neighbours, and every rectangle is cut into equal
+    # parts of at most 5 um. Further rounds fill what the rounds before left.
+    # Any two rectangles that still come closer than the fill space are
+    # both dropped.
     keep_out = flat_region(layout, top, NO_METAL_FILL) \
         + flat_region(layout, top, TRANS).sized(int(TRANS_SPACE * um))
+    space = int(FILL_SPACE * um)
     for number in METALS:
         metal = (flat_region(layout, top, (number, 0)) + flat_region(layout, top, (number, 2))).merged()
         fill = flat_region(layout, top, (number, FILL))
@@ -142,13 +138,78 @@ def add_fill(layout, top, keep_cells):
         blocked = keep_out + flat_region(layout, top, (number, NOFILL)) \
             + metal.non_rectilinear().sized(int(SLANT_SPACE * um))
         gaps = inside - metal.sized(int(METAL_SPACE * um)) \
-            - fill.merged().sized(int(FILL_SPACE * um)) - blocked
-        pieces = (gaps.sized(-half).sized(half) - lanes).sized(-half).sized(half)
-        # Pieces along the seal ring's bevelled corners are left out, since
-        # their slanted edges leave the drawing grid.
-        pieces = pieces.rectilinear().snapped(GRID, GRID)
-        pieces = pieces.with_area(int(FILL_MIN_AREA * um * um), None, False)
-        top.shapes(layout.layer(number, FILL)).insert(pieces)
+            - fill.merged().sized(space) - blocked
+        rectangles = db.Region()
+        for _ in range(FILL_ROUNDS):
+            rectangles += fill_rectangles(gaps - rectangles.sized(space), um)
+        crowded = rectangles.space_check(space).polygons(1)
+        rectangles = rectangles.not_interacting(crowded)
+        top.shapes(layout.layer(number, FILL)).insert(rectangles)
+        print(f"gds_merge: {rectangles.count()} fill rectangles on layer {number}, "
+              f"{rectangles.area() * layout.dbu ** 2:.0f} um2")
+
+
+def fill_rectangles(gaps, um):
+    """Rectangles of the fill rules' sizes inside the gaps, apart by the fill space."""
+    half = int(FILL_MIN_WIDTH * um / 2) + GRID
+    pieces = gaps.sized(-half).sized(half)
+    pieces = pieces.rectilinear().with_area(int(FILL_MIN_AREA * um * um), None, False)
+    rectangles = db.Region()
+    for piece in pieces.each():
+        if piece.is_box():
+            best = split(piece.bbox(), um)
+        else:
+            best = max(([part for box in strips(piece, upright, um) for part in split(box, um)] for upright in (True, False)),
+                       key=lambda boxes: sum(box.area() for box in boxes))
+        for box in best:
+            rectangles.insert(box)
+    return rectangles
+
+
+def strips(piece, upright, um):
+    """A piece cut into strips, across x when upright, each trimmed by half
+    the fill space where it meets another."""
+    mode = db.Polygon.TD_vtrapezoids if upright else db.Polygon.TD_htrapezoids
+    boxes = [part.bbox() for part in db.Region(piece).decompose_trapezoids_to_region(mode).each()]
+    if not upright:
+        boxes = [db.Box(box.bottom, box.left, box.top, box.right) for box in boxes]
+    # Strips meet only along their sides at the cut lines
+    by_right, by_left = {}, {}
+    for box in boxes:
+        by_right.setdefault(box.right, []).append(box)
+        by_left.setdefault(box.left, []).append(box)
+    trim = int(FILL_SPACE * um / 2)
+    kept = []
+    for box in boxes:
+        left, right = box.left, box.right
+        if any(other.bottom < box.top and other.top > box.bottom for other in by_right.get(box.left, [])):
+            left += trim
+        if any(other.bottom < box.top and other.top > box.bottom for other in by_left.get(box.right, [])):
+            right -= trim
+        if right - left >= FILL_MIN_WIDTH * um:
+            kept.append(db.Box(left, box.bottom, right, box.top) if upright else db.Box(box.bottom, left, box.top, right))
+    return kept
+
+
+def split(box, um):
+    """A box cut into equal parts of at most the largest fill width, the
+    fill space apart, on the drawing grid; parts under the least width or
+    area are left out."""
+    space, largest, grid = int(FILL_SPACE * um), int(FILL_MAX_WIDTH * um), int(GRID * um / 1000)
+    least, least_area = FILL_MIN_WIDTH * um, FILL_MIN_AREA * um * um
+
+    def cuts(low, high):
+        count = -(-(high - low + space) // (largest + space))
+        size = (high - low - (count - 1) * space) // count // grid * grid
+        return [(low + index * (size + space), low + index * (size + space) + size) for index in range(count)]
+
+    parts = []
+    for left, right in cuts(box.left, box.right):
+        for bottom, top in cuts(box.bottom, box.top):
+            part = db.Box(left, bottom, right, top)
+            if min(part.width(), part.height()) >= least and part.area() >= least_area:
+                parts.append(part)
+    return parts
 
 
 def main():
