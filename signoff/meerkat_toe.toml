@@ -1,5 +1,12 @@
 include = "signoff/meerkat_toe.limits.toml"
 design = "design.json"
+# Every time-out three times the command's own. Magic's extraction for LVS
+# took 49 minutes of its 60 in the whole run of release 1.0, and over 60 on
+# another machine of the same kind; a timed rerun spent 45 of its 53 minutes
+# reading the GDS (258,872 cell uses and the routing, flat). The kit's extra
+# rule set 0 runs for hours on this die (runs/lvs_time.rst,
+# runs/extra_rules.rst).
+patience = 3
 # Virtual copies of the pad clocks, which carry the budgets of the pins that the core also samples
 related_clocks = [["sclk_board", "sclk"], ["mii_rxclk_board", "mii_rxclk"], ["rmii_refclk_board", "rmii_refclk"]]
 
@@ -20,12 +27,6 @@ sdc = ["constraints/rmii.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
-
-# DECKS
-# The extra rules are left out, as a release run does above 10,000 cells;
-# with them the decks take over an hour on this die.
-[decks]
-extra_rules = false
 
 # KIT VIEWS WITH THE PADS
 [platform]
