@@ -67,13 +67,28 @@ rules were left out, as a release leaves them out above 10,000 cells.
 Netlists, parasitics and delays
 -------------------------------
 
-The parasitics come from one extraction of the final database with the kit's
-nominal rules and the technology LEF's via resistance. The slow file scales
-every capacitance by 1.12 and the fast one by 0.88 through its ``*C_UNIT``
-line, as sign-off does. The bond pads are left out of the extraction, as
-sign-off leaves them out, because their pin on every metal would add about
-1.6 pF of false wire to each port net. The 33 port nets therefore end at the
-pad cell's pin with no resistance.
+The parasitics are the final stage's own extraction (``meerkat_toe.spef`` in
+the flow folder), which OpenROAD makes from the final DEF in a session of its
+own with the kit's nominal rules and the cut resistance of the kit's
+technology LEF (22 ohm a contact, 20 ohm a via on Via1 to Via4, 4 ohm on
+TopVia1 and 2.2 ohm on TopVia2), exactly as sign-off extracts the same
+layout. Below its header the file equals sign-off's typical one line for
+line. The slow file scales every capacitance by 1.12 and the fast one by
+0.88 through its ``*C_UNIT`` line, as sign-off does. The bond pads are left
+out of the extraction, as sign-off leaves them out, because their pin on
+every metal would add about 1.6 pF of false wire to each port net. The 33
+port nets therefore end at the pad cell's pin with no resistance. Up to
+release 1.0 the hand-off took a second extraction by the router, whose
+figures differed from sign-off's (the core tree's skew read 0.602 ns
+against sign-off's 0.587 ns).
+
+``make handoff-correlation`` holds the hand-off parasitics to sign-off's.
+It times every mode and corner on the hand-off SPEF and constraints and
+compares the worst setup and hold slack, at registers and at outputs, with
+the items of the sign-off report, and the insertion and skew of every clock
+with the clock check on sign-off's own parasitics, each within 5 ps. On the
+release layout all 36 slack figures and 33 clock rows agree within 0.5 ps
+(``build/handoff/correlation.txt``; *Runs*, release 1.0.1).
 
 Each SDF holds the delays of every arc with the board's drivers and loads and
 no mode, so the clock muxes and the test muxes carry both inputs. The reset
@@ -166,29 +181,29 @@ The worst of each interface over both corners:
 mode        pins                            check      budget   layout   margin
                                                        ns       ns       ns
 ==========  ==============================  =========  =======  =======  =======
-mii         ``phy_rx*`` in                  setup      10.00    1.64     8.36
-mii         ``phy_rx*`` in                  hold       10.00    0.91     9.09
-mii         ``phy_tx*`` out                 valid by   12.00    10.52    1.48
-mii         ``phy_tx*`` out                 held for   2.00     3.24     1.24
-rmii        ``phy_rx*`` in                  setup      4.00     1.16     2.84
-rmii        ``phy_rx*`` in                  hold       2.00     1.00     1.00
-rmii        ``phy_tx*`` out                 valid by   12.00    10.26    1.74
-rmii        ``phy_tx*`` out                 held for   2.00     3.29     1.29
-mii, rmii   ``spi_io``, ``spi_cs_n`` in     setup      5.00     3.13     1.87
-mii, rmii   ``spi_io``, ``spi_cs_n`` in     hold       2.00     0.95     1.05
-mii, rmii   ``spi_io`` out                  valid by   12.00    8.61     3.39
-mii, rmii   ``spi_io`` out                  held for   0.00     1.91     1.91
-scan_shift  ``scan_in``, ``scan_en`` in     setup      20.00    10.09    9.91
+mii         ``phy_rx*`` in                  setup      10.00    1.63     8.37
+mii         ``phy_rx*`` in                  hold       10.00    0.89     9.11
+mii         ``phy_tx*`` out                 valid by   12.00    10.45    1.55
+mii         ``phy_tx*`` out                 held for   2.00     3.23     1.23
+rmii        ``phy_rx*`` in                  setup      4.00     1.15     2.85
+rmii        ``phy_rx*`` in                  hold       2.00     0.98     1.02
+rmii        ``phy_tx*`` out                 valid by   12.00    10.19    1.81
+rmii        ``phy_tx*`` out                 held for   2.00     3.28     1.28
+mii, rmii   ``spi_io``, ``spi_cs_n`` in     setup      5.00     3.16     1.84
+mii, rmii   ``spi_io``, ``spi_cs_n`` in     hold       2.00     0.91     1.09
+mii, rmii   ``spi_io`` out                  valid by   12.00    8.54     3.46
+mii, rmii   ``spi_io`` out                  held for   0.00     1.89     1.89
+scan_shift  ``scan_in``, ``scan_en`` in     setup      20.00    10.03    9.97
 scan_shift  ``scan_in``, ``scan_en`` in     hold       0.00     -0.36    0.36
-scan_shift  ``scan_out``                    valid by   20.00    10.16    9.84
-scan_shift  ``scan_out``                    held for   0.00     3.10     3.10
+scan_shift  ``scan_out``                    valid by   20.00    10.20    9.80
+scan_shift  ``scan_out``                    held for   0.00     3.08     3.08
 ==========  ==============================  =========  =======  =======  =======
 
 Chain 0's ``scan_in`` now meets a rising-edge retime flop by its pad, so the
 scan inputs have 9.9 ns of setup at slow where the falling-edge head left
 0.19 ns at fast before. Every margin is positive on this layout. The tightest
 are the scan inputs' hold at fast (0.36 ns), and the RMII and SPI input hold
-at slow (1.00 and 1.05 ns).
+at slow (1.02 and 1.09 ns).
 
 Clock figures
 -------------
@@ -202,24 +217,26 @@ others.
 mode        corner   ``clk_sys``           worst other clock
                      insertion, skew ns    insertion, skew ns
 ==========  =======  ====================  ============================
-mii         slow     3.403, 0.602          2.849, 0.361 (``mii_txclk``)
-mii         typ      2.246, 0.464          1.771, 0.225 (``mii_txclk``)
-mii         fast     1.568, 0.370          1.162, 0.152 (``mii_txclk``)
-rmii        slow     3.403, 0.602          2.836, 0.205 (``rmii_refclk``)
-rmii        typ      2.246, 0.464          1.787, 0.155 (``rmii_refclk``)
-rmii        fast     1.568, 0.370          1.182, 0.119 (``rmii_refclk``)
-scan_shift  slow     3.403, 0.602          none, every sink is on ``clk_sys``
-scan_shift  typ      2.246, 0.464
-scan_shift  fast     1.568, 0.370
+mii         slow     3.360, 0.587          2.782, 0.345 (``mii_txclk``)
+mii         typ      2.233, 0.466          1.733, 0.216 (``mii_txclk``)
+mii         fast     1.562, 0.371          1.141, 0.147 (``mii_txclk``)
+rmii        slow     3.360, 0.587          2.787, 0.207 (``rmii_refclk``)
+rmii        typ      2.233, 0.466          1.760, 0.156 (``rmii_refclk``)
+rmii        fast     1.562, 0.371          1.167, 0.120 (``rmii_refclk``)
+scan_shift  slow     3.360, 0.587          none, every sink is on ``clk_sys``
+scan_shift  typ      2.233, 0.466
+scan_shift  fast     1.562, 0.371
 ==========  =======  ====================  ============================
 
-With the hand-off parasitics the core tree's skew at slow reads 0.602 ns,
-2 ps over its limit. The project's own clock check, which reads the
-parasitics that sign-off extracts from the same layout, gives 3.360 ns and
-0.587 ns there and passes in every mode and corner; the two extractions
-differ in the via resistance they take (*Runs*, timing correlation). Every
-other clock meets its limits in every mode and corner, and the core tree in
-``scan_shift`` now lands with the others (*Runs*, scan tree).
+These are the figures of sign-off's own parasitics, which the hand-off now
+carries. Every clock meets its limits in every mode and corner, and the core
+tree in ``scan_shift`` lands with the others (*Runs*, scan tree).
+
+The core tree's skew at slow, 0.587 ns, lies 13 ps under its 0.6 ns limit,
+and is a risk for integration: a parasitic extraction that reads the vias
+or the clock wires slightly heavier, as the router's own extraction did
+(0.602 ns), takes it over the limit. It is listed with the known risks
+below.
 
 Power and static drop
 ---------------------
@@ -253,16 +270,16 @@ each of its registers.
 ===============  =====  ========  ========  =========  =========================
 stage            ends   slack ns  cells     repeaters  extent of cells, um
 ===============  =====  ========  ========  =========  =========================
-compare          49     0.546     10        4          754 x 851
-pick             27     1.082     22        17         1692 x 722
-select           80     0.867     12        8          2150 x 790
-address          49     2.575     8         3          586 x 495
-realign address  12     2.368     19        7          327 x 439
-queue address    24     1.816     20        10         195 x 639
+compare          49     0.536     10        4          754 x 851
+pick             27     1.132     22        17         1692 x 722
+select           80     0.898     12        8          2150 x 790
+address          49     2.542     8         3          586 x 495
+realign address  12     2.387     19        7          327 x 439
+queue address    24     1.893     20        10         195 x 639
 ===============  =====  ========  ========  =========  =========================
 
 The worst path runs from the parser's ``src_ip[16]`` to
-``u_match.exact_vec[0]`` with 0.546 ns to spare, through 10 cells that lie
+``u_match.exact_vec[0]`` with 0.536 ns to spare, through 10 cells that lie
 within 460 x 435 um. The compare and select stages read every socket's
 fields, whose flops spread over most of the core, so their cones reach across
 it. The address stages sit together near the centre.
@@ -285,32 +302,42 @@ repeater to slices     276        10           451,190     7,683
 Repeaters are the buffers and inverter pairs that repair put on the nets.
 The arbiter and repeater registers stand together in a block of 691 x 684 um,
 from (1794, 1465) to (2484, 2149) um, north-east of the core's centre. The
-worst slack from the arbiter to the repeater is 6.527 ns, and from the
-repeater to the slices 2.869 ns, into a slice of ``bank4`` through 2
+worst slack from the arbiter to the repeater is 6.528 ns, and from the
+repeater to the slices 2.840 ns, into a slice of ``bank4`` through 2
 repeaters.
 
 ======  ======  ================  =========================  ==========  ==========
 macro   orient  centre, um        distance from the          slack into  slack into
                                   repeater, um               slices, ns  macro, ns
 ======  ======  ================  =========================  ==========  ==========
-bank0   R0      (1107.4, 2690.2)  1920.0                     3.179       4.889
-bank1   R0      (2051.6, 2690.2)  975.8                      3.147       4.872
-bank2   MX      (1107.4, 2378.8)  1608.7                     3.139       4.095
-bank3   MX      (2051.6, 2378.8)  664.5                      3.157       4.982
-bank4   R0      (1107.4, 773.7)   2136.3                     2.869       3.701
-bank5   R0      (2051.6, 773.7)   1192.1                     2.934       5.848
-bank6   MX      (1107.4, 462.3)   2447.6                     2.881       4.620
-bank7   MX      (2051.6, 462.3)   1503.4                     2.887       4.912
+bank0   R0      (1107.4, 2690.2)  1920.0                     3.091       4.878
+bank1   R0      (2051.6, 2690.2)  975.8                      3.074       4.961
+bank2   MX      (1107.4, 2378.8)  1608.7                     3.054       4.197
+bank3   MX      (2051.6, 2378.8)  664.5                      3.083       5.106
+bank4   R0      (1107.4, 773.7)   2136.3                     2.840       3.706
+bank5   R0      (2051.6, 773.7)   1192.1                     2.913       5.858
+bank6   MX      (1107.4, 462.3)   2447.6                     2.857       4.687
+bank7   MX      (2051.6, 462.3)   1503.4                     2.869       4.905
 ======  ======  ================  =========================  ==========  ==========
 
 The distance is Manhattan, from the centre of the repeater registers to the
 macro's centre. The south band's west pair, the farthest, has the least
 slack into its slices.
 
+Core tree skew
+~~~~~~~~~~~~~~
+
+The core tree's skew at the slow corner is 0.587 ns in every mode, 13 ps
+under its 0.6 ns limit (``clock_figures.txt``). The margin is smaller than
+the spread between extractions: the router's own extraction of the same
+layout read 0.602 ns. Any re-extraction at integration that differs from the
+kit's nominal rules and the technology LEF's cut resistance should be
+checked against this limit first.
+
 Staging to socket buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The third risk is the number of core cycles from the last header word read
+The fourth risk is the number of core cycles from the last header word read
 out of staging to the first payload word written into the socket buffer,
 without contention, against at most 8. The parser asserts the bound, and the
 top-level testbench measures it at the parser's ports on every received

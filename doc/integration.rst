@@ -286,10 +286,12 @@ The hand-off notes list each view with what it is for and how it is
 checked. Only the text views that must match the release build are
 committed, in ``handoff/``.
 
-The parasitics come from one extraction with the kit's nominal rules and
-the technology LEF's via resistance. The slow file scales every capacitance
-by 1.12 and the fast one by 0.88 through its ``*C_UNIT`` line, the spread
-of the kit's maximum and minimum rule sets.
+The parasitics are sign-off's extraction of the final layout, made by
+OpenROAD with the kit's nominal rules and the technology LEF's cut
+resistance. The slow file scales every capacitance by 1.12 and the fast one
+by 0.88 through its ``*C_UNIT`` line, the spread of the kit's maximum and
+minimum rule sets. The core tree's skew at slow is 0.587 ns on them, 13 ps
+under its limit (hand-off notes, known risks).
 
 Each corner's models are written from these parasitics and the mode
 constraints without the board's driving cell, so an input arc holds only
