@@ -2,6 +2,7 @@
 memory layouts in place of their LEF views, and add the seal ring."""
 
 import argparse
+import multiprocessing
 import sys
 
 import klayout.db as db
@@ -54,8 +55,12 @@ GRID = 5                            # drawing grid, nm
 FILL_MIN_WIDTH = 1.0
 FILL_MAX_WIDTH = 5.0
 FILL_MIN_AREA = 4.0
-FILL_ROUNDS = 3
+SQUARE = 5                          # sizing mode that cuts no corner
 METALS = [10, 30, 50, 67]
+FILL_TILE = 400.0                   # um
+FILL_REACH = 10.0                   # shapes read around a tile, um
+FILL_PROCESSES = 12
+METAL_FILL_JOB = None
 NOFILL = 23
 NO_METAL_FILL = (160, 0)
 TRANS = (26, 0)
@@ -119,29 +124,26 @@ def add_fill(layout, top, keep_cells):
     fill_with(top, gatpoly_area, bar_cell(layout, "fill_gatpoly", GATPOLY, 5.0, 5.0), 5.0, 5.0, 0.9)
 
     # The kit's metal fill takes wide gaps only, and the routes leave
-    # narrower ones. What is left 0.42 um from all metal, 0.6 um from the
-    # fill so far and 1 um from TRANS becomes plain rectangles: the gaps
-    # are opened to the least width, a piece that is not a rectangle is cut
-    # into strips across x or y, whichever keeps more area, each the fill
-    # space from its neighbours, and every rectangle is cut into equal
-    # parts of at most 5 um. Further rounds fill what the rounds before left.
+    # narrower ones. What is left 0.42 um from all metal, 0.45 um from the
+    # kit's fill and 1 um from TRANS takes plain rectangles, in tiles that
+    # keep half the fill space from their edges, several tiles at a time.
     # Any two rectangles that still come closer than the fill space are
     # both dropped.
-    keep_out = flat_region(layout, top, NO_METAL_FILL) \
-        + flat_region(layout, top, TRANS).sized(int(TRANS_SPACE * um))
+    global METAL_FILL_JOB
+    METAL_FILL_JOB = (layout, top, inside)
+    step = int(FILL_TILE * um)
+    box = top.bbox()
+    tasks = [(number, (x, y, x + step, y + step)) for number in METALS
+             for x in range(box.left, box.right, step) for y in range(box.bottom, box.top, step)]
+    with multiprocessing.get_context("fork").Pool(FILL_PROCESSES) as pool:
+        results = pool.map(metal_fill, tasks, chunksize=1)
     space = int(FILL_SPACE * um)
     for number in METALS:
-        metal = (flat_region(layout, top, (number, 0)) + flat_region(layout, top, (number, 2))).merged()
-        fill = flat_region(layout, top, (number, FILL))
-        # Sizing cuts the corners of slanted metal (the corner pads), so
-        # that takes a wider margin
-        blocked = keep_out + flat_region(layout, top, (number, NOFILL)) \
-            + metal.non_rectilinear().sized(int(SLANT_SPACE * um))
-        gaps = inside - metal.sized(int(METAL_SPACE * um)) \
-            - fill.merged().sized(space) - blocked
         rectangles = db.Region()
-        for _ in range(FILL_ROUNDS):
-            rectangles += fill_rectangles(gaps - rectangles.sized(space), um)
+        for (task_number, _), boxes in zip(tasks, results):
+            if task_number == number:
+                for corners in boxes:
+                    rectangles.insert(db.Box(*corners))
         crowded = rectangles.space_check(space).polygons(1)
         rectangles = rectangles.not_interacting(crowded)
         top.shapes(layout.layer(number, FILL)).insert(rectangles)
@@ -149,46 +151,93 @@ def add_fill(layout, top, keep_cells):
               f"{rectangles.area() * layout.dbu ** 2:.0f} um2")
 
 
-def fill_rectangles(gaps, um):
-    """Rectangles of the fill rules' sizes inside the gaps, apart by the fill space."""
-    half = int(FILL_MIN_WIDTH * um / 2) + GRID
-    pieces = gaps.sized(-half).sized(half)
-    pieces = pieces.rectilinear().with_area(int(FILL_MIN_AREA * um * um), None, False)
+def metal_fill(task):
+    """The own fill of one metal in one tile, as box corners."""
+    number, corners = task
+    layout, top, inside = METAL_FILL_JOB
+    um = 1 / layout.dbu
+    space = int(FILL_SPACE * um)
+    tile = db.Box(*corners)
+    reach = tile.enlarged(int(FILL_REACH * um), int(FILL_REACH * um))
+
+    def near(layer):
+        index = layout.find_layer(*layer)
+        return db.Region() if index is None else db.Region(top.begin_shapes_rec_overlapping(index, reach))
+
+    keep_out = near(NO_METAL_FILL) + near(TRANS).sized(int(TRANS_SPACE * um))
+    metal = (near((number, 0)) + near((number, 2))).merged()
+    fill = near((number, FILL))
+    # Sizing cuts the corners of slanted metal (the corner pads), so
+    # that takes a wider margin
+    blocked = keep_out + near((number, NOFILL)) + metal.non_rectilinear().sized(int(SLANT_SPACE * um))
+    area = inside & db.Region(tile.enlarged(-(space // 2), -(space // 2)))
+    gaps = area - metal.sized(int(METAL_SPACE * um), SQUARE) - fill.merged().sized(space, SQUARE) - blocked
     rectangles = db.Region()
-    for piece in pieces.each():
-        if piece.is_box():
-            best = split(piece.bbox(), um)
-        else:
-            best = max(([part for box in strips(piece, upright, um) for part in split(box, um)] for upright in (True, False)),
-                       key=lambda boxes: sum(box.area() for box in boxes))
-        for box in best:
-            rectangles.insert(box)
+    for vertical, height, offset in fill_rounds(number):
+        rectangles += band_rectangles(gaps - rectangles.sized(space), vertical, int(height * um), int(offset * um), um)
+    return [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in rectangles.each())]
+
+
+def fill_rounds(number):
+    """(vertical bands, band height, band offset) of each round: bands
+    across the layer's routing direction first, then along it, then lower
+    bands for the shorter gaps, each height also at half its pitch."""
+    across = number in (30, 67)
+    rounds = []
+    for height in (5.0, 3.5, 2.5):
+        offset = (height + FILL_SPACE) / 2
+        rounds += [(across, height, 0), (across, height, offset), (not across, height, 0)]
+    return rounds
+
+
+def band_rectangles(gaps, vertical, height, offset, um):
+    """Rectangles that fill a band's whole height wherever the gaps span it;
+    the bands lie along x, or along y when vertical, the fill space apart."""
+    space = int(FILL_SPACE * um)
+    pitch = height + space
+    mirror = db.Trans(db.Trans.M45)
+    if vertical:
+        gaps = gaps.transformed(mirror)
+    box = gaps.bbox()
+    start = (box.bottom // pitch - 1) * pitch + offset
+    least = int(FILL_MIN_WIDTH * um) // 2 + GRID
+    rectangles = db.Region()
+    # Every other band at a time, so that a blocked column spreads over its
+    # own band alone. Sizing keeps square corners.
+    for parity in (0, 1):
+        bands = db.Region()
+        for y in range(start + parity * pitch, box.top + pitch, 2 * pitch):
+            bands.insert(db.Box(box.left - pitch, y, box.right + pitch, y + height))
+        blocked = (bands - gaps).sized(0, height, SQUARE) & bands
+        full = ((gaps & bands) - blocked).sized(-least, 0, SQUARE).sized(least, 0, SQUARE)
+        rows = {}
+        for polygon in full.each():
+            if polygon.is_box():
+                rows.setdefault(polygon.bbox().bottom, []).append(polygon.bbox())
+        for row in rows.values():
+            for part in spaced(row, um):
+                for piece in split(part, um):
+                    rectangles.insert(piece)
+    rectangles = rectangles.inside(gaps)
+    if vertical:
+        rectangles = rectangles.transformed(mirror)
     return rectangles
 
 
-def strips(piece, upright, um):
-    """A piece cut into strips, across x when upright, each trimmed by half
-    the fill space where it meets another."""
-    mode = db.Polygon.TD_vtrapezoids if upright else db.Polygon.TD_htrapezoids
-    boxes = [part.bbox() for part in db.Region(piece).decompose_trapezoids_to_region(mode).each()]
-    if not upright:
-        boxes = [db.Box(box.bottom, box.left, box.top, box.right) for box in boxes]
-    # Strips meet only along their sides at the cut lines
-    by_right, by_left = {}, {}
-    for box in boxes:
-        by_right.setdefault(box.right, []).append(box)
-        by_left.setdefault(box.left, []).append(box)
-    trim = int(FILL_SPACE * um / 2)
-    kept = []
-    for box in boxes:
-        left, right = box.left, box.right
-        if any(other.bottom < box.top and other.top > box.bottom for other in by_right.get(box.left, [])):
-            left += trim
-        if any(other.bottom < box.top and other.top > box.bottom for other in by_left.get(box.right, [])):
-            right -= trim
-        if right - left >= FILL_MIN_WIDTH * um:
-            kept.append(db.Box(left, box.bottom, right, box.top) if upright else db.Box(box.bottom, left, box.top, right))
-    return kept
+def spaced(row, um):
+    """Boxes of one band, moved apart to the fill space where a narrow
+    blockage left them closer, and dropped when that leaves them too narrow."""
+    space, grid = int(FILL_SPACE * um), int(GRID * um / 1000)
+    row = sorted(row, key=lambda box: box.left)
+    lefts, rights = [box.left for box in row], [box.right for box in row]
+    for index in range(1, len(row)):
+        short = space - (lefts[index] - rights[index - 1])
+        if short > 0:
+            back = -(-short // (2 * grid)) * grid
+            rights[index - 1] -= back
+            lefts[index] += -(-(short - back) // grid) * grid
+    return [db.Box(left, box.bottom, right, box.top) for left, right, box in zip(lefts, rights, row)
+            if right - left >= FILL_MIN_WIDTH * um]
 
 
 def split(box, um):
