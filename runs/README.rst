@@ -53,9 +53,12 @@ DRC column counts the router's markers, and ``closure_t1`` also passed the
 decks on its GDS. ``closure_t2`` and ``closure_t3`` ran an ECO variant on
 the routed database of ``closure_t1``: the first is the ECO that 3e6eaa0
 committed, the second was dropped and never committed. ``ci_route_5`` to
-``ci_route_8`` are the landing checks from clean clones (5 passed each, in
-22 to 24 minutes); the final databases of ``ci_route_7`` and ``ci_route_8``
+``ci_route_9`` are the landing checks from clean clones (5 passed each, in
+20 to 24 minutes); the final databases of ``ci_route_7`` to ``ci_route_9``
 equal that of the whole runs at b8c0815 and 8b7ed2c byte for byte.
+``ci_route_9`` ran ``.ci/run`` with ``HOME`` unset, after tcllib had been
+removed from the machine: the script installed it and the five checks
+passed in 20 minutes.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -104,4 +107,5 @@ release_8b7         8b7ed2c   release      +0.065    0         0.06   0         
 ci_route_6          da8dd51   ECO          +0.064    0         0.056  n/a       0     n/a
 ci_route_7          35ae34e   ECO          +0.064    0         0.056  n/a       0     n/a
 ci_route_8          6d42676   ECO          +0.064    0         0.056  n/a       0     n/a
+ci_route_9          11262f0   ECO          +0.064    0         0.056  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
