@@ -175,7 +175,17 @@ def metal_fill(task):
     rectangles = db.Region()
     for vertical, height, offset in fill_rounds(number):
         rectangles += band_rectangles(gaps - rectangles.sized(space), vertical, int(height * um), int(offset * um), um)
-    return [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in rectangles.each())]
+    # The seal ring's bevelled corners leave slanted gap edges off the
+    # drawing grid, so every rectangle shrinks onto the grid.
+    grid = int(GRID * um / 1000)
+    boxes = []
+    for polygon in rectangles.each():
+        box = polygon.bbox()
+        left, bottom = -(-box.left // grid) * grid, -(-box.bottom // grid) * grid
+        right, top = box.right // grid * grid, box.top // grid * grid
+        if min(right - left, top - bottom) >= FILL_MIN_WIDTH * um and (right - left) * (top - bottom) >= FILL_MIN_AREA * um * um:
+            boxes.append((left, bottom, right, top))
+    return boxes
 
 
 def fill_rounds(number):
