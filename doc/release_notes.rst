@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.0.1, in preparation
+-----------------------------
+
+Release 1.0.1 is not yet named: its whole sign-off run and release run are
+still to be made on 51fb0da or a later commit. Its layout is that of
+release 1.0, the same final database byte for byte, with a new metal fill
+in the GDS. The RTL, constraints, targets, placement and routing are
+unchanged. Release 1.0 stays the current release.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* Metal fill. The project's own Metal2 to Metal5 fill is plain rectangles
+  of 1 to 5 um, 0.45 um apart and 0.425 um from metal, in bands across and
+  along the routing direction. Release 1.0's irregular fill pieces broke the
+  kit's fill rules 6,394 times (*The kit's extra DRC rules and the own metal
+  fill*, in the run records).
+* Extra rules. Every whole sign-off run now checks the kit's extra DRC
+  rules, as the sign-off command does by default.
+* Time-outs. ``patience = 3`` in the sign-off configuration gives Magic's
+  LVS extraction 180 minutes, where it took 49 of its 60 in release 1.0's
+  run and over 60 on another machine (*LVS extraction time*).
+* Hand-off parasitics. The hand-off SPEF and SDF come from sign-off's own
+  extraction (OpenROAD, the kit's nominal rules and the technology LEF's cut
+  resistance), and ``make handoff-correlation`` holds them to sign-off within
+  5 ps. The pin data sheet, clock figures and known risks moved with them;
+  the core tree's skew at slow is 0.587 ns, 13 ps under its limit, and is
+  listed as a risk (*Hand-off*).
+* Landing script. ``.ci/run`` installs ``make``, ``gawk``, ``python3`` and
+  ``tcllib`` from Debian's packages when they are missing, and runs with
+  ``HOME`` unset or empty.
+* ``make signoff`` prints ``signoff: PASS`` only after ``SIGNOFF PASS`` with
+  every own check passing, and ``signoff: OPEN`` with the open items named
+  after ``SIGNOFF OPEN``.
+* Bench. ``arp_icmp`` ends with a sweep of ARP requests against segment
+  reads, which catches control mutant 110 (``sbuf_arbiter.sv:112``); the
+  main bench now catches all 20 control mutants.
+
+Runs so far
+~~~~~~~~~~~
+
+* The whole run of e0b524e from a clean clone (*Whole sign-off run for
+  release 1.0.1*, in the run records) passed every check that had ended
+  when it was recorded, LVS among them with Magic's extraction at 47.5
+  minutes of 180, and its extra rule sets 1 to 5 found no marker. Its main
+  back-end deck found 408 off-grid markers on own fill rectangles by the
+  seal ring's bevelled corners, which 51fb0da removes; extra set 0 was
+  still running.
+* The landing checks passed from a clean clone of 11262f0 with ``HOME``
+  unset, after tcllib had been removed from the machine.
+* ``make handoff-correlation`` passed on the release 1.0 layout, the same
+  final database.
+
 Release 1.0
 -----------
 

@@ -44,7 +44,11 @@ same figures again; later runs are held to it within 2%. ``release_8b7`` is
 the release run (``--release``) on the build of ``signoff_8b7``, in the same
 record.
 The first decks on a merged GDS are in ``decks_first.rst``. The kit's extra rules on the
-release layout are in ``extra_rules.rst``.
+release layout are in ``extra_rules.rst``. ``signoff_e0b`` is the whole run
+for release 1.0.1, in ``signoff_sixth.rst``: its DRC column counts the
+off-grid fill markers of the main back-end deck (the bond pads' Pad.fR
+notes are not counted), and its extra rule set 0 had not ended when it was
+recorded; ``lvs_time.rst`` gives Magic's extraction time.
 
 The ``closure_*`` rows are the trial builds of ``closure.rst``, each with
 the flow's final stage, whose parasitics are sign-off's extraction; a row
@@ -108,4 +112,5 @@ ci_route_6          da8dd51   ECO          +0.064    0         0.056  n/a       
 ci_route_7          35ae34e   ECO          +0.064    0         0.056  n/a       0     n/a
 ci_route_8          6d42676   ECO          +0.064    0         0.056  n/a       0     n/a
 ci_route_9          11262f0   ECO          +0.064    0         0.056  n/a       0     n/a
+signoff_e0b         e0b524e   sign-off     +0.065    0         0.06   0         408   2,464,465
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

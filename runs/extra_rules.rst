@@ -55,20 +55,27 @@ The fix
 
 ``scripts/gds_merge.py`` now draws plain rectangles. The free area (0.425 um
 from metal, 0.45 um from the kit's fill, 1 um from TRANS, inside the seal
-ring) is opened to the least width. A piece that is a rectangle is kept
-whole, and any other is cut into strips across x or y, whichever keeps more
-area; strips that meet are each trimmed by half the fill space. Every
-rectangle is then cut into equal parts of at most 5 um, 0.45 um apart, and
-parts under 1 um or 4 um2 are left out. Three rounds fill what the rounds
-before left, and any two rectangles that still come closer than 0.45 um are
-both dropped. Every coordinate stays on the 5 nm grid, so the same layout
-gives the same fill.
+ring, sized with square corners so that it stays rectilinear) is cut into
+bands of 5 um across the routing direction, the fill space apart. Where the
+free area spans a band's whole height, a column of that height is kept;
+columns closer than 0.45 um are moved apart, and every column is cut into
+equal parts of at most 5 um. Further rounds do the same along the routing
+direction, at half the pitch and with bands of 3.5 and 2.5 um, in what the
+rounds before left. Parts under 1 um or 4 um2 are left out, every rectangle
+is shrunk onto the 5 nm grid, and any two that still come closer than
+0.45 um are both dropped. The chip is filled in tiles of 400 um, each
+keeping half the fill space from its edges, on 12 processes (90 s). The
+same layout gives the same fill.
 
-A first attempt placed bars of 1 x 4 um and squares of 2 um on fixed
-lattices. It broke no fill rule, but the kit's density deck found 36
+Two earlier forms were dropped. Bars of 1 x 4 um and squares of 2 um on
+fixed lattices broke no fill rule, but the kit's density deck found 36
 windows and one global figure under their minimum (M2.j at 33.56%, and
-M2Fil.h to M5Fil.h in the core's centre, where the worst Metal2 window
-held 16.5%). The strips recover the area that the irregular pieces held.
+M2Fil.h to M5Fil.h in the core's centre, where the worst Metal2 window held
+16.5%). Strips cut from each irregular piece by trapezoid decomposition left
+rectangles that touched their neighbours (989 M2Fil.a1 markers of the merged
+fill when we ran the set 5 deck on it), and, once kept apart, held only 24.7% in that
+window. In the core's centre the free Metal2 area is 35% of the window, but
+its gaps jog at the routing pitch, which the bands follow.
 
 On the release 1.0 layout (the GDS merge run by hand on its kit-filled
 GDS), the worst 800 um window and the global density, as our own window
@@ -78,16 +85,24 @@ script measures them on metal and fill:
 layer    global, before   global, after     worst window,    worst window,
                                             before           after
 =======  ===============  ================  ===============  ================
-Metal2   40.53%           39.43%            29.01%           26.49%
-Metal3   47.86%           47.00%            30.75%           28.37%
-Metal4   52.90%           53.98%            28.35%           30.01%
-Metal5   50.46%           50.96%            30.08%           30.59%
+Metal2   40.53%           39.64%            29.01%           26.82%
+Metal3   47.86%           51.29%            30.75%           30.15%
+Metal4   52.90%           57.53%            28.35%           27.83%
+Metal5   50.46%           56.61%            30.08%           32.00%
 =======  ===============  ================  ===============  ================
 
-The own fill is 105,118, 112,809, 170,704 and 181,319 rectangles on Metal2
-to Metal5 (0.75, 0.74, 1.41 and 1.44 mm2). The kit's density deck on that
-GDS found no marker, with the global figures above. Extra set 5 on it:
-see below.
+The own fill is 94,655, 146,004, 198,682 and 214,633 rectangles on Metal2
+to Metal5 (0.77, 1.17, 1.77 and 2.00 mm2). The kit's density deck on that
+GDS found no marker, and reads 39.64, 51.29, 57.53 and 56.61% globally on
+Metal2 to Metal5 (at most 60%).
+
+In the whole run of e0b524e (*Whole sign-off run for release 1.0.1*) extra
+sets 1 to 5, the main front-end rules, the wells and density found no
+marker; extra set 5, with every fill rule, had found 6,394 on release 1.0.
+The main back-end run found 408 off-grid markers on 102 own fill
+rectangles by the seal ring's bevelled corners, whose slanted edge had left
+the free area off the grid there. 51fb0da shrinks every rectangle onto the
+grid, which leaves none off it on the same layout.
 
 Extra rule set 0
 ----------------

@@ -58,5 +58,6 @@ The change
 ``patience = 3`` in ``signoff/meerkat_toe.toml`` gives the extraction 180
 minutes (every other time-out grows by the same factor). The 49 and more
 than 60 minutes seen so far then leave over half of the time-out to spare.
-The whole run of release 1.0.1 gives the extraction's time under the new
-setting (*Release 1.0.1*, in the runs table).
+In the whole run of e0b524e (*Whole sign-off run for release 1.0.1*) the
+extraction took 47.5 minutes of its 180, from 20:37:34 to 21:25:03, beside
+the decks, and LVS passed every item.

@@ -1,0 +1,82 @@
+Whole sign-off run for release 1.0.1
+====================================
+
+``make signoff`` ran from a clean clone of e0b524e, with 8 threads for the
+build and 12 cores for sign-off, at 20:04. The commit carries the changes
+for release 1.0.1: the rectangle metal fill, the kit's extra rules in every
+whole run, ``patience = 3``, the hand-off parasitics from sign-off's
+extraction, the new summary line and the ARP sweep of ``arp_icmp``. Its
+final DEF equals release 1.0's byte for byte, and so does the body of the
+final stage's SPEF; only the GDS's own fill differs.
+
+What it showed
+--------------
+
+Every check that had ended by the time of this record passed, except the
+decks' back-end run, and the ``spi_io`` row stayed open as listed::
+
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  bench        18 of 18 items passed, 35 s
+    PASS  coverage     3 of 3 items passed, 206 s
+    OPEN  electrical   19 of 28 items passed, 323 s
+    PASS  slack        57 of 57 items passed, 330 s
+    PASS  gatesim      22 of 22 items passed, 541 s
+    PASS  clocks       24 of 24 items passed, 600 s
+    PASS  mutants      2 of 2 items passed, 902 s
+        note: all: 86.7% by the design's own bench alone
+        note: control: 100.0% by the design's own bench alone
+    PASS  lvs          27 of 27 items passed, 3568 s
+
+The setup and hold reports of all nine modes and corners equal release
+1.0's line for line (setup +0.065 ns at slow, hold +0.056 ns at fast).
+Coverage read 97.6% of lines and 95.5% of branches by the main bench alone,
+and the mutants 28 of 30 (26 by the main bench alone, the two equivalent
+survivors of ``tb/README.rst``) and 20 of 20 in the control draw, where
+release 1.0 caught 19: control mutant 110 is now caught by ``arp_icmp``.
+
+The decks, each set to its end but set 0 (markers counted from each run's
+report):
+
+=====================  ========  ==================================================
+deck                   markers   rules
+=====================  ========  ==================================================
+main rules, front      0         41
+main rules, back       1,248     541; Pad.fR 840 (noted, not counted), and
+                                 metal3 to metal5 filler Offgrid 152, 104, 152
+wells                  0         9
+density                0
+extra set 1            0         LU.a
+extra set 2            0         LU.d
+extra set 3            0         LU.d1
+extra set 4            0         LU.c, LU.c1
+extra set 5            0         88 (the metal, via and slot rules, the fill
+                                 rules among them; release 1.0 had 6,394)
+extra set 0            running   the other front-end rules, started at 20:37
+=====================  ========  ==================================================
+
+The 408 off-grid markers lie on 102 of the own fill's rectangles on Metal3
+to Metal5, all by the seal ring's bevelled corners. There the free area
+ends on the seal ring's slanted edge, which the fill's sizing had left off
+the 5 nm grid, and a rectangle that ended on it took the off-grid corner.
+The decks therefore fail this run, and with them its verdict. 51fb0da shrinks
+every fill rectangle onto the grid. On the release layout's GDS merged
+again with that commit (the fill is the same but for those corners),
+none of the own fill's 654,974 rectangles is off the grid, none is under
+1 um wide or 4 um2, over 5 um, within 0.42 um of other fill or of metal
+(our own geometry script), and the kit's back-end and density decks, run
+by hand as sign-off runs them, gave the results below.
+
+LVS and its time
+----------------
+
+Magic's extraction ran from 20:37:34 to 21:25:03, 47.5 minutes of its 180
+under ``patience = 3``, beside the decks and other checks; the whole LVS
+check took 59 minutes and passed every item.
+
+Not done
+--------
+
+* Extra set 0 had not ended when this record was written, so the run has
+  no verdict yet and the own checks had not started.
+* A whole run of 51fb0da, and the release run after it, are still to be
+  made; release 1.0.1 is therefore not named.
