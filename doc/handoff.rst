@@ -87,8 +87,10 @@ It times every mode and corner on the hand-off SPEF and constraints and
 compares the worst setup and hold slack, at registers and at outputs, with
 the items of the sign-off report, and the insertion and skew of every clock
 with the clock check on sign-off's own parasitics, each within 5 ps. On the
-release layout all 36 slack figures and 33 clock rows agree within 0.5 ps
-(``build/handoff/correlation.txt``; *Runs*, release 1.0.1).
+build of release 1.0, whose final database release 1.0.1 keeps, all 36
+slack figures and 33 clock rows agree within 0.5 ps, against the report of
+its whole sign-off run; a copy of that report with one hold figure moved by
+6 ps fails it.
 
 Each SDF holds the delays of every arc with the board's drivers and loads and
 no mode, so the clock muxes and the test muxes carry both inputs. The reset
