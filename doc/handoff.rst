@@ -15,10 +15,12 @@ writes them and ``make handoff-update`` copies them into ``handoff/``.
 Sign-off compares the committed copies with the built ones (its rebuilt
 check), so ``make handoff-text`` must run on the layout before sign-off does.
 The copies in the repository come from the routed build of 7df72d5, whose
-layout the clean builds of b8c0815 and of the release commit 8b7ed2c for the
-whole sign-off runs repeat exactly (``runs/closure.rst``,
-``runs/signoff_fifth.rst``); sign-off's rebuilt check found them equal in
-both runs. Every figure below comes from that layout unless it
+layout the clean builds of b8c0815, of the release commit 8b7ed2c and of
+e0b524e repeat exactly (``runs/closure.rst``, ``runs/signoff_fifth.rst``,
+``runs/signoff_sixth.rst``); the pin data sheet was written again on the
+release 1.0 build when the hand-off parasitics became sign-off's own.
+Sign-off's rebuilt check found every copy equal to the built view in the
+whole run of e0b524e. Every figure below comes from that layout unless it
 names another run.
 
 Views
