@@ -53,6 +53,9 @@ Runs so far
   unset, after tcllib had been removed from the machine.
 * ``make handoff-correlation`` passed on the release 1.0 layout, the same
   final database.
+* Found and open: the merged GDS carries 2,346 Metal1 pin shapes off the
+  5 nm grid, streamed from the DEF, in release 1.0 as well; sign-off's own
+  copy of the GDS does not, so its decks never showed them.
 
 Release 1.0
 -----------

@@ -63,8 +63,24 @@ every fill rectangle onto the grid. On the release layout's GDS merged
 again with that commit (the fill is the same but for those corners),
 none of the own fill's 654,974 rectangles is off the grid, none is under
 1 um wide or 4 um2, over 5 um, within 0.42 um of other fill or of metal
-(our own geometry script), and the kit's back-end and density decks, run
-by hand as sign-off runs them, gave the results below.
+(our own geometry script). We ran the kit's back-end deck (sign-off's tiled
+copy of it, with its switches) and the density deck by hand on that GDS:
+
+=====================  ========  ==================================================
+deck                   markers   rules
+=====================  ========  ==================================================
+main rules, back       10,224    Pad.fR 840 (as in every run), no filler Offgrid,
+                                 and metal1_pin_Offgrid 9,384
+density                0         Metal2 to Metal5 at 39.64, 51.29, 57.53 and
+                                 56.61%
+=====================  ========  ==================================================
+
+The metal1_pin_Offgrid markers are not the fill's. They lie on 2,346 of the
+1,119,657 Metal1 pin shapes (layer 8/2) that the GDS merge streams from the
+DEF, and release 1.0's GDS carries the same 2,346. Sign-off checks its own
+copy of the GDS, whose 961,094 Metal1 pin shapes are all on the grid, so its
+decks have never shown them; the GDS that the hand-off copies does carry
+them. This is a finding, not yet traced to its cause.
 
 LVS and its time
 ----------------
@@ -76,7 +92,9 @@ check took 59 minutes and passed every item.
 Not done
 --------
 
-* Extra set 0 had not ended when this record was written, so the run has
-  no verdict yet and the own checks had not started.
+* Extra set 0 had not ended when this record was written (22:12, after 95
+  minutes), so the run has no verdict yet and the own checks had not
+  started.
+* The off-grid Metal1 pin shapes in the merged GDS (above).
 * A whole run of 51fb0da, and the release run after it, are still to be
   made; release 1.0.1 is therefore not named.
