@@ -45,10 +45,10 @@ Runs so far
 * The whole run of e0b524e from a clean clone (*Whole sign-off run for
   release 1.0.1*, in the run records) passed every check that had ended
   when it was recorded, LVS among them with Magic's extraction at 47.5
-  minutes of 180, and its extra rule sets 1 to 5 found no marker. Its main
-  back-end deck found 408 off-grid markers on own fill rectangles by the
-  seal ring's bevelled corners, which 51fb0da removes; extra set 0 was
-  still running.
+  minutes of 180, and every extra rule set ran to its end without a marker
+  (set 0 in 107 minutes). Its main back-end deck found 408 off-grid markers
+  on own fill rectangles by the seal ring's bevelled corners, which 51fb0da
+  removes.
 * The landing checks passed from a clean clone of 11262f0 with ``HOME``
   unset, after tcllib had been removed from the machine.
 * ``make handoff-correlation`` passed on the release 1.0 layout, the same

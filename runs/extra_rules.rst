@@ -96,9 +96,10 @@ to Metal5 (0.77, 1.17, 1.77 and 2.00 mm2). The kit's density deck on that
 GDS found no marker, and reads 39.64, 51.29, 57.53 and 56.61% globally on
 Metal2 to Metal5 (at most 60%).
 
-In the whole run of e0b524e (*Whole sign-off run for release 1.0.1*) extra
-sets 1 to 5, the main front-end rules, the wells and density found no
-marker; extra set 5, with every fill rule, had found 6,394 on release 1.0.
+In the whole run of e0b524e (*Whole sign-off run for release 1.0.1*) every
+extra set ran to its end without a marker, set 0 in 107 minutes of its 540
+under ``patience = 3``, and so did the main front-end rules, the wells and
+density; extra set 5, with every fill rule, had found 6,394 on release 1.0.
 The main back-end run found 408 off-grid markers on 102 own fill
 rectangles by the seal ring's bevelled corners, whose slanted edge had left
 the free area off the grid there. 51fb0da shrinks every rectangle onto the

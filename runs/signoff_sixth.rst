@@ -34,8 +34,7 @@ and the mutants 28 of 30 (26 by the main bench alone, the two equivalent
 survivors of ``tb/README.rst``) and 20 of 20 in the control draw, where
 release 1.0 caught 19: control mutant 110 is now caught by ``arp_icmp``.
 
-The decks, each set to its end but set 0 (markers counted from each run's
-report):
+The decks, each set to its end (markers counted from each run's report):
 
 =====================  ========  ==================================================
 deck                   markers   rules
@@ -51,8 +50,20 @@ extra set 3            0         LU.d1
 extra set 4            0         LU.c, LU.c1
 extra set 5            0         88 (the metal, via and slot rules, the fill
                                  rules among them; release 1.0 had 6,394)
-extra set 0            running   the other front-end rules, started at 20:37
+extra set 0            0         179, the other front-end rules; 107 minutes,
+                                 from 20:37:45 to 22:24:45
 =====================  ========  ==================================================
+
+The decks ended after 7,134 s with 3 of 6 items passed, failing only on
+the three off-grid rules::
+
+    FAIL  drc          3 of 6 items passed, 7134 s
+        fail rule/metal3_filler_Offgrid: 152 of '3.1 metal3_filler_Offgrid ...'
+             at (2937.55, 2984.42) in meerkat_toe
+        fail rule/metal4_filler_Offgrid: 104 of ...
+        fail rule/metal5_filler_Offgrid: 152 of ...
+        note: not counted: 840 markers inside black boxes, where a bond pad
+             meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
 
 The 408 off-grid markers lie on 102 of the own fill's rectangles on Metal3
 to Metal5, all by the seal ring's bevelled corners. There the free area
@@ -92,9 +103,8 @@ check took 59 minutes and passed every item.
 Not done
 --------
 
-* Extra set 0 had not ended when this record was written (22:12, after 95
-  minutes), so the run has no verdict yet and the own checks had not
-  started.
+* The run's verdict and own checks had not come when this record was
+  written; its decks fail on the off-grid fill alone.
 * The off-grid Metal1 pin shapes in the merged GDS (above).
 * A whole run of 51fb0da, and the release run after it, are still to be
   made; release 1.0.1 is therefore not named.
