@@ -47,8 +47,8 @@ The first decks on a merged GDS are in ``decks_first.rst``. The kit's extra rule
 release layout are in ``extra_rules.rst``. ``signoff_e0b`` is the whole run
 for release 1.0.1, in ``signoff_sixth.rst``: its DRC column counts the
 off-grid fill markers of the main back-end deck (the bond pads' Pad.fR
-notes are not counted), and its extra rule set 0 had not ended when it was
-recorded; ``lvs_time.rst`` gives Magic's extraction time.
+notes are not counted), and every extra rule set ended there without a
+marker; ``lvs_time.rst`` gives Magic's extraction time.
 
 The ``closure_*`` rows are the trial builds of ``closure.rst``, each with
 the flow's final stage, whose parasitics are sign-off's extraction; a row

@@ -114,3 +114,5 @@ the layout and ran NW.a in 14 minutes, and then spent 77 minutes on Act.c
 (gate poly enclosed by Activ, over every transistor of the chip, flat). All
 of its rules up to TGO.e had found no marker after 97 minutes, when the run
 was stopped to free memory for the whole run.
+In the whole run of e0b524e the set ran all 179 of its rules in 107 minutes
+(20:37:45 to 22:24:45) and found no marker.
