@@ -43,16 +43,16 @@ Runs so far
 ~~~~~~~~~~~
 
 * The whole run of e0b524e from a clean clone (*Whole sign-off run for
-  release 1.0.1*, in the run records) passed every check that had ended
-  when it was recorded, LVS among them with Magic's extraction at 47.5
-  minutes of 180, and every extra rule set ran to its end without a marker
+  release 1.0.1*, in the run records) ended ``SIGNOFF FAIL`` with 29 checks
+  passed and every own check passing, LVS among them with Magic's
+  extraction at 47.5 minutes of 180, and every extra rule set ran to its end without a marker
   (set 0 in 107 minutes). Its main back-end deck found 408 off-grid markers
   on own fill rectangles by the seal ring's bevelled corners, which 51fb0da
   removes.
 * The landing checks passed from a clean clone of 11262f0 with ``HOME``
   unset, after tcllib had been removed from the machine.
-* ``make handoff-correlation`` passed on the release 1.0 layout, the same
-  final database.
+* ``make handoff`` wrote every view on that build, and ``make
+  handoff-correlation`` passed against that run's report.
 * Found and open: the merged GDS carries 2,346 Metal1 pin shapes off the
   5 nm grid, streamed from the DEF, in release 1.0 as well; sign-off's own
   copy of the GDS does not, so its decks never showed them.

@@ -45,7 +45,7 @@ the release run (``--release``) on the build of ``signoff_8b7``, in the same
 record.
 The first decks on a merged GDS are in ``decks_first.rst``. The kit's extra rules on the
 release layout are in ``extra_rules.rst``. ``signoff_e0b`` is the whole run
-for release 1.0.1, in ``signoff_sixth.rst``: its DRC column counts the
+for release 1.0.1 (``SIGNOFF FAIL`` on the decks), in ``signoff_sixth.rst``: its DRC column counts the
 off-grid fill markers of the main back-end deck (the bond pads' Pad.fR
 notes are not counted), and every extra rule set ended there without a
 marker; ``lvs_time.rst`` gives Magic's extraction time.

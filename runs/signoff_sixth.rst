@@ -9,11 +9,29 @@ extraction, the new summary line and the ARP sweep of ``arp_icmp``. Its
 final DEF equals release 1.0's byte for byte, and so does the body of the
 final stage's SPEF; only the GDS's own fill differs.
 
-What it showed
---------------
+Verdict
+-------
 
-Every check that had ended by the time of this record passed, except the
-decks' back-end run, and the ``spi_io`` row stayed open as listed::
+The sign-off command ended ``SIGNOFF FAIL``: 29 checks passed, the decks
+failed on the off-grid fill alone, and electrical stayed open on the listed
+``spi_io`` row. Every own check passed, and the new summary line said so::
+
+    SIGNOFF FAIL meerkat_toe (not signed off): 29 passed; failed: drc;
+             open: electrical; not applicable: frozen, levels, record
+    PASS clock_trees
+    PASS clock_pin_slew
+    PASS hold_buffers 1.930%
+    PASS utilisation 71.21% core 5.853 mm2
+    PASS tm2_spacing 0 violations
+    PASS four_state
+    PASS scan_shift
+    PASS mode_switch: narrowest pulse slow: mac_tx_clk 9.320 mac_rx_clk 9.311 ...
+    PASS eqcheck meerkat_toe.v
+    signoff: FAIL (sign-off FAIL)
+
+Sign-off took 146 minutes (the decks 119 of them, extra set 0 alone 107)
+and the whole target 166, from the clean clone to the summary line. Among
+the checks::
 
     PASS  rebuilt      5 of 5 items passed, 0 s
     PASS  bench        18 of 18 items passed, 35 s
@@ -26,6 +44,7 @@ decks' back-end run, and the ``spi_io`` row stayed open as listed::
         note: all: 86.7% by the design's own bench alone
         note: control: 100.0% by the design's own bench alone
     PASS  lvs          27 of 27 items passed, 3568 s
+    PASS  faults       20 of 20 items passed, 178 s
 
 The setup and hold reports of all nine modes and corners equal release
 1.0's line for line (setup +0.065 ns at slow, hold +0.056 ns at fast).
@@ -100,11 +119,18 @@ Magic's extraction ran from 20:37:34 to 21:25:03, 47.5 minutes of its 180
 under ``patience = 3``, beside the decks and other checks; the whole LVS
 check took 59 minutes and passed every item.
 
+Hand-off on this build
+----------------------
+
+``make handoff`` then wrote every view on this build (the scan shift
+simulation passed), and ``make handoff-correlation`` held the hand-off
+parasitics to this run's own report: all 36 slack figures within 0.5 ps and
+all 33 clock rows equal, the same table as on the release 1.0 build. The
+committed text views equal the built ones (the rebuilt check, 5 of 5).
+
 Not done
 --------
 
-* The run's verdict and own checks had not come when this record was
-  written; its decks fail on the off-grid fill alone.
 * The off-grid Metal1 pin shapes in the merged GDS (above).
 * A whole run of 51fb0da, and the release run after it, are still to be
   made; release 1.0.1 is therefore not named.
