@@ -29,8 +29,9 @@ failed on the off-grid fill alone, and electrical stayed open on the listed
     PASS eqcheck meerkat_toe.v
     signoff: FAIL (sign-off FAIL)
 
-Sign-off took 146 minutes (the decks 119 of them, extra set 0 alone 107)
-and the whole target 166, from the clean clone to the summary line. Among
+Sign-off took 122 minutes (the decks 119 of them, extra set 0 alone 107),
+the own checks 22, and the whole target 166, from the clean clone to the
+summary line. Among
 the checks::
 
     PASS  rebuilt      5 of 5 items passed, 0 s
