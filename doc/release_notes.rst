@@ -53,9 +53,10 @@ Runs so far
   unset, after tcllib had been removed from the machine.
 * ``make handoff`` wrote every view on that build, and ``make
   handoff-correlation`` passed against that run's report.
-* Found and open: the merged GDS carries 2,346 Metal1 pin shapes off the
-  5 nm grid, streamed from the DEF, in release 1.0 as well; sign-off's own
-  copy of the GDS does not, so its decks never showed them.
+* Noted: the kit's back-end deck run directly on the merged GDS flags
+  2,346 Metal1 pin shapes off the 5 nm grid inside the kit's own memory
+  bit-line drivers and pad clamps, as the kit draws them; sign-off checks
+  those cells as black boxes.
 
 Release 1.0
 -----------

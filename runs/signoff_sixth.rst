@@ -106,12 +106,13 @@ density                0         Metal2 to Metal5 at 39.64, 51.29, 57.53 and
                                  56.61%
 =====================  ========  ==================================================
 
-The metal1_pin_Offgrid markers are not the fill's. They lie on 2,346 of the
-1,119,657 Metal1 pin shapes (layer 8/2) that the GDS merge streams from the
-DEF, and release 1.0's GDS carries the same 2,346. Sign-off checks its own
-copy of the GDS, whose 961,094 Metal1 pin shapes are all on the grid, so its
-decks have never shown them; the GDS that the hand-off copies does carry
-them. This is a finding, not yet traced to its cause.
+The metal1_pin_Offgrid markers are not the fill's. They lie on 2,346 Metal1
+pin shapes (layer 8/2) inside the kit's own cells: 2,304 in the bit-line
+drivers of the 1P memories (``RM_IHPSG13_1P_BLDRV``) and 42 in the clamps of
+the I/O pads (``sg13g2_Clamp_P15N15D``, ``sg13g2_Clamp_N15N15D``), as the
+kit draws them, and release 1.0's GDS carries the same ones. Sign-off
+checks the memories and pads as black boxes, their pins alone, so its
+decks do not look inside them.
 
 LVS and its time
 ----------------
@@ -132,6 +133,5 @@ committed text views equal the built ones (the rebuilt check, 5 of 5).
 Not done
 --------
 
-* The off-grid Metal1 pin shapes in the merged GDS (above).
 * A whole run of 51fb0da, and the release run after it, are still to be
   made; release 1.0.1 is therefore not named.
