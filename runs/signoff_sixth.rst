@@ -130,6 +130,18 @@ parasitics to this run's own report: all 36 slack figures within 0.5 ps and
 all 33 clock rows equal, the same table as on the release 1.0 build. The
 committed text views equal the built ones (the rebuilt check, 5 of 5).
 
+Earlier attempts
+----------------
+
+Two clean clones were started before this one and stopped on purpose. The
+first, of 46643e2, was stopped at the routing stage: the hand-off parasitics
+had changed the pin data sheet, whose committed copy would then have failed
+the rebuilt check, so the new sheet was committed first (11262f0). The
+second, of 11262f0, ran sign-off for 77 minutes and was stopped once our own
+run of extra set 5 on its fill found 989 M2Fil.a1 markers (touching strips,
+*The kit's extra DRC rules and the own metal fill*); its checks up to
+routing had all passed, control mutants 20 of 20 among them.
+
 Not done
 --------
 
