@@ -15,12 +15,13 @@ writes them and ``make handoff-update`` copies them into ``handoff/``.
 Sign-off compares the committed copies with the built ones (its rebuilt
 check), so ``make handoff-text`` must run on the layout before sign-off does.
 The copies in the repository come from the routed build of 7df72d5, whose
-layout the clean builds of b8c0815, of the release commit 8b7ed2c and of
-e0b524e repeat exactly (``runs/closure.rst``, ``runs/signoff_fifth.rst``,
-``runs/signoff_sixth.rst``); the pin data sheet was written again on the
+layout the clean builds of b8c0815, of release 1.0 (8b7ed2c), of e0b524e
+and of release 1.0.1 (65d44a0) repeat exactly (``runs/closure.rst``,
+``runs/signoff_fifth.rst``, ``runs/signoff_sixth.rst``,
+``runs/signoff_seventh.rst``); the pin data sheet was written again on the
 release 1.0 build when the hand-off parasitics became sign-off's own.
 Sign-off's rebuilt check found every copy equal to the built view in the
-whole run of e0b524e. Every figure below comes from that layout unless it
+whole run of release 1.0.1. Every figure below comes from that layout unless it
 names another run.
 
 Views
@@ -59,11 +60,12 @@ Layout and its verdicts
 
 The GDS is the flow's own, copied as it is. It holds the cells, pads, bond
 pads, memories, the seal ring and the fill. Its DRC and LVS verdicts come
-from the whole sign-off run of the release commit, 8b7ed2c (*Whole sign-off
-run of the release commit*, in the run records): the decks ran 591 rules and
-the density rules without a marker, and LVS compared 258,872 instances,
-117,864 nets and 37 ports with no open, short or port fault. The kit's extra
-rules were left out, as a release leaves them out above 10,000 cells.
+from the whole sign-off run of release 1.0.1, 65d44a0 (*Release 1.0.1: the
+whole run and the release run of 65d44a0*, in the run records): the decks
+ran 863 rules, the kit's extra rules among them with every set to its end,
+and the density rules without a counted marker (840 Pad.fR notes inside
+the pads, which the command does not count), and LVS compared 258,872
+instances, 117,864 nets and 37 ports with no open, short or port fault.
 ``make handoff`` wrote every view on that run's build.
 
 Netlists, parasitics and delays
@@ -89,9 +91,9 @@ It times every mode and corner on the hand-off SPEF and constraints and
 compares the worst setup and hold slack, at registers and at outputs, with
 the items of the sign-off report, and the insertion and skew of every clock
 with the clock check on sign-off's own parasitics, each within 5 ps. On the
-build of release 1.0, whose final database release 1.0.1 keeps, all 36
-slack figures and 33 clock rows agree within 0.5 ps, against the report of
-its whole sign-off run; a copy of that report with one hold figure moved by
+build of release 1.0.1 (and before it of release 1.0, the same final
+database), all 36 slack figures and 33 clock rows agree within 0.5 ps,
+against the report of its whole sign-off run; a copy of that report with one hold figure moved by
 6 ps fails it.
 
 Each SDF holds the delays of every arc with the board's drivers and loads and

@@ -1,14 +1,36 @@
 Release notes
 =============
 
-Release 1.0.1, in preparation
------------------------------
+Release 1.0.1
+-------------
 
-Release 1.0.1 is not yet named: its whole sign-off run and release run are
-still to be made on 51fb0da or a later commit. Its layout is that of
-release 1.0, the same final database byte for byte, with a new metal fill
-in the GDS. The RTL, constraints, targets, placement and routing are
-unchanged. Release 1.0 stays the current release.
+Release 1.0.1 of ``meerkat_toe`` is commit 65d44a0, and it is the current
+release. Its layout is that of release 1.0 (8b7ed2c), the same final
+database byte for byte, with a new metal fill in the GDS. The RTL,
+constraints, targets, placement and routing are unchanged.
+
+It is not signed off. Two runs were made from a clean clone of the commit
+(*Release 1.0.1: the whole run and the release run of 65d44a0*, in the run
+records):
+
+* ``make signoff``: the sign-off command ended ``SIGNOFF OPEN``, with the
+  ``spi_io`` load alone open on its listed row, and 30 checks passed, the
+  decks with the kit's extra rules among them (every set to its end, no
+  counted marker; set 0 in 115 minutes) and LVS (Magic's extraction in 56
+  of its 180 minutes). Every own check passed, and the target's summary
+  line read ``signoff: OPEN (open: electrical: capacitance/...)``.
+* ``signoff run signoff/meerkat_toe.toml --release``, once, on the same
+  build: ``SIGNOFF FAIL`` on electrical alone, since a release leaves no
+  row open and the ``spi_io`` row stays at the kit's limit. Its other 31
+  checks passed with the release bars: the mutants by the main bench alone
+  (26 of 30; control 20 of 20), the faults with the mode-switch fault (21
+  of 21) and the record (17 figures equal) among them. A release of over
+  10,000 cells leaves the kit's extra rules out; the whole run covers them.
+
+``make handoff`` on the same build wrote every view, the committed text
+views equal the built ones, and ``make handoff-correlation`` held the
+hand-off parasitics to the whole run's report: 36 slack figures within 0.5
+ps and 33 clock rows equal.
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~
@@ -39,20 +61,17 @@ Changes since 1.0
   reads, which catches control mutant 110 (``sbuf_arbiter.sv:112``); the
   main bench now catches all 20 control mutants.
 
-Runs so far
-~~~~~~~~~~~
+Runs before the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The whole run of e0b524e from a clean clone (*Whole sign-off run for
   release 1.0.1*, in the run records) ended ``SIGNOFF FAIL`` with 29 checks
-  passed and every own check passing, LVS among them with Magic's
-  extraction at 47.5 minutes of 180, and every extra rule set ran to its end without a marker
-  (set 0 in 107 minutes). Its main back-end deck found 408 off-grid markers
-  on own fill rectangles by the seal ring's bevelled corners, which 51fb0da
-  removes.
+  passed and every own check passing. Its main back-end deck found 408
+  off-grid markers on own fill rectangles by the seal ring's bevelled
+  corners, which 51fb0da removed by putting every rectangle on the 5 nm
+  grid.
 * The landing checks passed from a clean clone of 11262f0 with ``HOME``
   unset, after tcllib had been removed from the machine.
-* ``make handoff`` wrote every view on that build, and ``make
-  handoff-correlation`` passed against that run's report.
 * Noted: the kit's back-end deck run directly on the merged GDS flags
   2,346 Metal1 pin shapes off the 5 nm grid inside the kit's own memory
   bit-line drivers and pad clamps, as the kit draws them; sign-off checks
@@ -61,7 +80,8 @@ Runs so far
 Release 1.0
 -----------
 
-Release 1.0 of ``meerkat_toe`` is commit 8b7ed2c. It is the full-size chip
+Release 1.0 of ``meerkat_toe`` is commit 8b7ed2c, replaced by release
+1.0.1. It is the full-size chip
 on IHP SG13G2: the pad ring, a 125 MHz core with 24 sockets, twelve SRAMs,
 five asynchronous clocks and the modes ``mii``, ``rmii`` and ``scan_shift``,
 on a 3160 um square die.
@@ -142,34 +162,44 @@ run records                             ``runs/``
 Figures of the release
 ----------------------
 
-From the whole run of 8b7ed2c: setup +0.065 ns and hold +0.056 ns over every
-mode and corner; clocks 24 of 24; clock insertion 3.360 ns and skew 0.587 ns
-on ``clk_sys`` at slow; hold cells 1.930% of cell area; utilisation 71.21%;
-die 9,985,600 um2; static drop 0.481% on VDD and 0.393% on VSS; power on the
-workload 85.75 mW; coverage 97.6% of lines and 95.4% of branches by the main
-bench; mutants 28 of 30 (26 of 30 by the main bench alone) and 19 of 20; the
-decks without a marker; LVS matched; gate simulation 22 of 22. Every mux
+From the whole run of 65d44a0 (release 1.0.1): setup +0.065 ns and hold
++0.056 ns over every mode and corner; clocks 24 of 24; clock insertion
+3.360 ns and skew 0.587 ns on ``clk_sys`` at slow; hold cells 1.930% of
+cell area; utilisation 71.21%; die 9,985,600 um2; static drop 0.481% on VDD
+and 0.393% on VSS; power on the workload 85.75 mW; coverage 97.6% of lines
+and 95.5% of branches by the main bench; mutants 28 of 30 (26 of 30 by the
+main bench alone) and 20 of 20; the decks, the kit's extra rules included,
+without a counted marker; LVS matched; gate simulation 22 of 22. Every mux
 output pulse at least 9.28 ns through five interface switches under traffic
-at five delay corners, and the 10 Mb/s run on the routed netlist passes at
-the same corners (scripts of e1f0e2b, on the same layout).
+at five delay corners. The 10 Mb/s run on the routed netlist passes at the
+same corners (scripts of e1f0e2b, on the same final database).
 
 Known weaknesses
 ----------------
 
-* The kit's extra DRC rules are unchecked on this die (a release leaves them
-  out above 10,000 cells). A run of them on the release layout did not end
-  in the session; its finished decks found 6,394 markers of the metal fill
-  rules (M2Fil to M5Fil, width and space) on the project's own fill
-  (*The kit's extra DRC rules on the release layout*, in the run records).
+* The ``spi_io`` board load (R10) stays open at the kit's limit, above.
+* The core tree's skew at slow is 0.587 ns, 13 ps under its 0.6 ns limit,
+  on sign-off's parasitics and the hand-off's alike (*Hand-off*, known
+  risks).
+* Hold cells at 1.930% are close to the 2% target.
 * The mode-switch simulation scales every delay alike at its derated
   corners; on-chip variation per path is left to static timing.
 * The assertion of a reset is timed through a flop's reset-to-output arc by
   no timer; the mode-switch simulation shows those paths at five corners
   only.
-* Control mutant 110 (``sbuf_arbiter.sv:112``) survives both benches.
+* Two mutants survive both benches; they are argued equivalent in the
+  bench's notes, and the mutant check's proof of each stopped at its time
+  limit without a verdict.
 * The bench's runs take 42 s together, over the 40 s note of the sign-off
   command.
-* Hold cells at 1.930% are close to the 2% target.
-* The hand-off parasitics read ``clk_sys`` skew 0.602 ns at slow, where the
-  own check on sign-off's parasitics reads 0.587 ns (*Hand-off*, clock
-  figures).
+* The kit's back-end deck, run directly on the merged GDS, flags Metal1 pin
+  shapes off the grid inside the kit's memory and pad cells; sign-off
+  checks those cells as black boxes, and they are the kit's own drawing.
+* Magic's LVS extraction takes 48 to 56 minutes of the 180 that
+  ``patience = 3`` gives it; without that setting it would exceed the
+  command's default time-out on a slower machine.
+
+Known weaknesses of release 1.0, mended in 1.0.1: the kit's extra rules
+were unchecked and its fill broke them 6,394 times; control mutant 110
+survived both benches; the hand-off parasitics read ``clk_sys`` skew
+0.602 ns at slow where sign-off's read 0.587 ns.

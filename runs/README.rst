@@ -48,7 +48,10 @@ release layout are in ``extra_rules.rst``. ``signoff_e0b`` is the whole run
 for release 1.0.1 (``SIGNOFF FAIL`` on the decks), in ``signoff_sixth.rst``: its DRC column counts the
 off-grid fill markers of the main back-end deck (the bond pads' Pad.fR
 notes are not counted), and every extra rule set ended there without a
-marker; ``lvs_time.rst`` gives Magic's extraction time.
+marker; ``lvs_time.rst`` gives Magic's extraction time. ``signoff_65d``
+is the whole run of release 1.0.1 (``SIGNOFF OPEN`` on the ``spi_io`` row
+alone, the extra rules included) and ``release_65d`` its release run
+(``SIGNOFF FAIL`` on that row alone), in ``signoff_seventh.rst``.
 
 The ``closure_*`` rows are the trial builds of ``closure.rst``, each with
 the flow's final stage, whose parasitics are sign-off's extraction; a row
@@ -113,4 +116,6 @@ ci_route_7          35ae34e   ECO          +0.064    0         0.056  n/a       
 ci_route_8          6d42676   ECO          +0.064    0         0.056  n/a       0     n/a
 ci_route_9          11262f0   ECO          +0.064    0         0.056  n/a       0     n/a
 signoff_e0b         e0b524e   sign-off     +0.065    0         0.06   0         408   2,464,465
+signoff_65d         65d44a0   sign-off     +0.065    0         0.06   0         0     2,464,465
+release_65d         65d44a0   release      +0.065    0         0.06   0         0     2,464,465
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
