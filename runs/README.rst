@@ -60,12 +60,14 @@ DRC column counts the router's markers, and ``closure_t1`` also passed the
 decks on its GDS. ``closure_t2`` and ``closure_t3`` ran an ECO variant on
 the routed database of ``closure_t1``: the first is the ECO that 3e6eaa0
 committed, the second was dropped and never committed. ``ci_route_5`` to
-``ci_route_9`` are the landing checks from clean clones (5 passed each, in
-20 to 24 minutes); the final databases of ``ci_route_7`` to ``ci_route_9``
+``ci_route_10`` are the landing checks from clean clones (5 passed each, in
+20 to 24 minutes); the final databases of ``ci_route_7`` to ``ci_route_10``
 equal that of the whole runs at b8c0815 and 8b7ed2c byte for byte.
 ``ci_route_9`` ran ``.ci/run`` with ``HOME`` unset, after tcllib had been
 removed from the machine: the script installed it and the five checks
-passed in 20 minutes.
+passed in 20 minutes. ``ci_route_10`` ran ``.ci/run`` with an empty
+``HOME`` on a clean clone of 6dd4c1c, the commit that names release 1.0.1:
+5 passed in 22 minutes, its final DEF equal to release 1.0.1's.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -118,4 +120,5 @@ ci_route_9          11262f0   ECO          +0.064    0         0.056  n/a       
 signoff_e0b         e0b524e   sign-off     +0.065    0         0.06   0         408   2,464,465
 signoff_65d         65d44a0   sign-off     +0.065    0         0.06   0         0     2,464,465
 release_65d         65d44a0   release      +0.065    0         0.06   0         0     2,464,465
+ci_route_10         6dd4c1c   ECO          +0.064    0         0.056  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
