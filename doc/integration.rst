@@ -41,8 +41,8 @@ After ``rst_n`` rises:
 
 * The core leaves reset within 2.5 us.
 * The host keeps ``spi_cs_n`` high for at least 3 us before its first
-  transfer. An earlier transfer is ignored and answered with the not-ready
-  status (``25``).
+  transfer. A transfer that starts before the core has left reset is
+  ignored and answered with the not-ready status (``25``).
 * No PHY interface is selected, so no frame moves until the host writes
   ``phy_mode``.
 * ``IRQ_STATUS[1]`` (core reset happened) is set.
@@ -91,10 +91,14 @@ low phase at the pin must therefore stay above 9.71 ns, and we ask for at
 least 9.8 ns, a duty cycle of at most 51% high.
 
 A board usually carries one PHY. The clock pins of the interface that it
-does not use may have no clock but must be held at a level. Both mux
+does not use may have no clock but must be held low, because a clock
+gate's latch on a pin held high keeps its power-up state and can hold the
+MAC clock high. Both mux
 enables are low after reset, so the first selection waits only for the
 clock that it selects. Switching between live clocks is supported where a
-board carries both PHYs.
+board carries both PHYs. The old interface's clock must run until the
+switch has ended. A switch away from a stopped clock ends on its time-outs,
+but that MAC domain then has no clock until ``rst_n``.
 
 SPI host port
 -------------
@@ -115,8 +119,9 @@ code     command   SCLK cycles after the command byte (2 cycles)
 
 The address is 3 bytes, most significant first, and increments after every
 data byte. The host releases ``spi_io`` by the first falling edge of the
-dummy cycles, and the chip drives the lines from the falling edge within
-the last dummy cycle until ``spi_cs_n`` rises. The status byte is ``A5``
+dummy cycles, and the chip drives the lines from the falling edge after
+the last dummy cycle (in cycle 29 of a READ, cycle 5 of a STATUS), which
+launches the status byte, until ``spi_cs_n`` rises. The status byte is ``A5``
 when the transfer is accepted and ``25`` when the core is not ready, in
 which case the host retries the whole transfer.
 

@@ -84,8 +84,8 @@ other    ignored   nothing is driven and nothing is written until CS rises
 
 The host drives the lines during the command, the address and the write data,
 and must release them by the first falling edge of the dummy cycles. The chip
-drives them from the falling edge within the last dummy cycle (cycle 28 of a
-READ, cycle 4 of a STATUS) until CS rises.
+drives them from the falling edge after the last dummy cycle (in cycle 29 of a
+READ, cycle 5 of a STATUS), which launches the status byte, until CS rises.
 
 Status byte
 ~~~~~~~~~~~
@@ -239,7 +239,9 @@ reset and the carrier has been low for 504 ns. A frame that starts later is
 received whole. Note that while the line stays busy the hold lasts past the end
 of the reset by up to one frame. A carrier rise counts as a frame start only
 after 504 ns of low carrier, so the CRS_DV toggle at the end of an RMII frame is
-not taken for a new frame. With no interface applied nothing is counted.
+not taken for a new frame. This applies while ``mac_rx`` is held. Otherwise
+``mac_rx`` takes every frame, whatever the gap before it. With no interface
+applied nothing is counted.
 
 Two cases are not counted exactly. A frame whose carrier falls in the last few
 MAC clock cycles before the reset starts (about 2 us at 10 Mb/s MII and 224 ns
@@ -305,6 +307,9 @@ anything else                          reads 0, writes ignored
 Reads of a register offset that is not defined, of a socket block with
 ``s >= SOCKETS``, or of any other unmapped byte return ``00``. Writes to them,
 and to read-only registers, are ignored.
+
+Bits outside a register's named fields read 0 and ignore writes, except in
+socket words ``30`` to ``33``.
 
 Chip registers
 --------------
@@ -390,8 +395,12 @@ offset  name                   counts
 ======  =====================  =====================================================
 ``40``  ``RX_FRAMES``          frames handed to the parser with a good FCS
 ``44``  ``RX_FCS_ERRORS``      frames dropped for a bad FCS, RX_ER or length
-``48``  ``RX_IP_ERRORS``       IPv4 frames dropped for a bad header checksum
-``4C``  ``RX_TCP_ERRORS``      TCP segments dropped for a bad checksum
+``48``  ``RX_IP_ERRORS``       IPv4 frames to the local MAC address dropped for
+                               their IP header: a bad checksum, a version other
+                               than 4, a header under 20 bytes, a total length
+                               that disagrees with the frame (padding to 60 bytes
+                               aside), a fragment, or another destination address
+``4C``  ``RX_TCP_ERRORS``      TCP segments dropped for a bad checksum or data offset
 ``50``  ``RX_UNMATCHED``       TCP segments that matched no socket
 ``54``  ``RX_OVERFLOW_DROPS``  frames dropped because both staging buffers were full
 ``58``  ``RX_RESET_DROPS``     frames dropped by a core or MAC receive reset, as given
@@ -412,6 +421,9 @@ nibble or dibit is ignored. ``RX_FRAMES`` counts the good frames and
 ``RX_FCS_ERRORS`` every other frame that reached a staging buffer. A frame
 of 59 or 1515 bytes (63 or 1519 with the FCS) is therefore counted as an FCS
 error even when its FCS is correct.
+
+The parser takes IPv4 frames to the local MAC address and ARP frames to it or
+to broadcast. Any other good frame is counted in ``RX_FRAMES`` alone.
 
 ``RX_SWITCH_DROPS`` counts, one count a frame, the frame that ``mac_rx`` was
 receiving when the switch stopped it, and every frame whose carrier rises at the
@@ -525,7 +537,8 @@ command            effect by state
                    ``TX_WR_PTR``. Refused elsewhere.
 ``4`` CLOSE        ``LISTEN``, ``ARP_WAIT``, ``SYN_SENT``: go to ``CLOSED``.
                    ``SYN_RCVD``, ``ESTABLISHED``: send FIN after the queued
-                   data, go to ``FIN_WAIT_1``. ``CLOSE_WAIT``: send FIN after
+                   data, go to ``FIN_WAIT_1`` (from ``SYN_RCVD`` the FIN
+                   follows the peer's ACK of the SYN-ACK). ``CLOSE_WAIT``: send FIN after
                    the queued data, go to ``LAST_ACK``. Refused elsewhere.
 ``5`` ABORT        ``SYN_RCVD`` to ``LAST_ACK`` except ``TIME_WAIT``: send RST,
                    go to ``CLOSED``. ``LISTEN``, ``ARP_WAIT``, ``SYN_SENT``,
@@ -574,6 +587,11 @@ the pointer.
 Pointers are cleared by LISTEN and CONNECT and count bytes of the stream, so
 SYN and FIN occupy no pointer position.
 
+A write of ``RX_RD_PTR`` is taken in any state when it moves the pointer
+forward to at most ``RX_WR_PTR``. A write of ``TX_WR_PTR`` is taken only in
+``ESTABLISHED`` and ``CLOSE_WAIT``, forward and at most the region size past
+``TX_ACK_PTR``. Other pointer writes are ignored.
+
 TCP behaviour
 -------------
 
@@ -587,7 +605,8 @@ Opening
   address if it is on the local subnet, otherwise the gateway) in the ARP
   cache or by ARP, then sends SYN and moves to ``SYN_SENT``. A SYN and a
   SYN-ACK carry the MSS option with ``MSS``. The initial sequence number is not
-  specified, and a testbench takes it from the SYN.
+  specified, and a testbench takes it from the SYN. Data in a SYN is not
+  taken, and the SYN-ACK acknowledges the SYN alone.
 
 Segment size
   A segment carries at most the smaller of the local ``MSS`` and the peer's
@@ -601,12 +620,15 @@ Receiving
   ACK for ``RCV_NXT``. An accepted segment moves ``RX_WR_PTR`` and
   ``RCV_NXT`` only after its TCP checksum checks. Every accepted segment is
   acknowledged. When a ``RX_RD_PTR`` write opens the window from less than one
-  MSS to at least one, the socket sends a window update.
+  segment to at least one, a segment being the smaller of ``MSS`` and the
+  peer's MSS option (536 without one), or the region if that is smaller, the
+  socket sends a window update.
 
 Retransmission
   The retransmit timer runs while data or a SYN or FIN is unacknowledged. Its
   first timeout is the ``TIMERS`` retransmit field, and it doubles on each retry
-  up to ``7FFF`` ticks. On expiry the socket goes back to ``SND_UNA`` and
+  up to ``7FFF`` ticks. Each later timeout runs from the expiry that rewound
+  the socket. On expiry the socket goes back to ``SND_UNA`` and
   resends from there (go-back-N). An ACK for new data resets the timeout and
   the retry count. When the count passes the ``OPTIONS`` retry limit, the
   socket sends RST, closes and sets ``TIMEOUT``.
@@ -666,7 +688,8 @@ Resets
 
 ARP
   The cache holds 16 entries in flops, filled from ARP requests and replies
-  addressed to the chip, first into a free entry and then round robin, never
+  addressed to the chip, first into a free entry and then into each entry in
+  turn, in the order in which they were filled, never
   aged. The chip answers every ARP request for its local address. A CONNECT
   whose next hop misses the cache sends an ARP request every 100 ticks, three
   in all. With no answer the socket closes with ``TIMEOUT``.

@@ -72,8 +72,8 @@ latch clock gates (``sg13g2_lgcp_1``) and an OR. A gate's enable is
 synchronised on the falling edge of its own clock and rises only after the
 other gate's enable has been seen low, so every output pulse is a whole phase
 of one source. Both enables are low after reset, so the first selection waits
-only on the selected clock, and an RMII board without MII clocks starts
-cleanly. The host selects the interface in ``phy_mode``.
+only on the selected clock, and an RMII board whose MII clock pins are held low
+starts cleanly. The host selects the interface in ``phy_mode``.
 
 In ``scan_shift`` a test mux at each of the four other clock pads selects the
 ``clk_sys`` pad, and ``test_mode`` holds one gate of each glitch-free mux open
