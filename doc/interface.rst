@@ -262,9 +262,14 @@ reset clears. While the flag is set, the whole transfer is ignored: nothing is
 written, and a READ or STATUS returns the not-ready status. The flag and the
 status logic are not held by the core reset, so a transfer that overlaps the
 reset still gets a clean answer. The flag is kept on the core clock and reset
-by ``rst_n`` alone. It clears at most four core cycles after CS is seen high,
-inside the 50 ns minimum CS-high time, so the shift logic that it holds is
-always released by the next fall of CS.
+by ``rst_n`` alone. It clears at a core clock edge after the end of the reset
+at which CS is high both at the pin and through the core's synchroniser, so
+it never clears while CS is low, and the shift logic that it holds is
+released only by a fall of CS. With CS high it clears at the first core
+clock edge after the core leaves reset (8 ns later), or at most four core
+cycles after CS rises, inside the 50 ns minimum CS-high time. A fall of CS
+within the setup time of the clearing edge may meet the clear, and the
+transfer is then taken or ignored whole.
 
 =============================================  ====================================
 case                                           result
@@ -274,10 +279,10 @@ core reset starts during a transfer            rest of the transfer ignored, byt
                                                already handed over may be lost
 core reset ends while CS is low                transfer ignored until CS rises
 first transfer after the 3 us CS-high time     accepted
-CS falls in the first 16 ns after the core     whole transfer ignored, not ready
-leaves reset
-first transfer whose CS falls 16 ns or more    accepted
-after a soft reset has ended
+CS falls before the first core clock edge      whole transfer ignored, not ready
+after the core leaves reset (8 ns)
+first transfer whose CS falls after that       accepted
+edge
 access in the first cycle after a MAC reset    accepted, a MAC reset does not touch
                                                the SPI port
 =============================================  ====================================
@@ -402,7 +407,9 @@ offset  name                   counts
                                aside), a fragment, or another destination address
 ``4C``  ``RX_TCP_ERRORS``      TCP segments dropped for a bad checksum or data offset
 ``50``  ``RX_UNMATCHED``       TCP segments that matched no socket
-``54``  ``RX_OVERFLOW_DROPS``  frames dropped because both staging buffers were full
+``54``  ``RX_OVERFLOW_DROPS``  frames dropped because both staging buffers were full,
+                               and ARP packets dropped because the ARP unit's queue
+                               was full, as given under ARP
 ``58``  ``RX_RESET_DROPS``     frames dropped by a core or MAC receive reset, as given
                                under Resets
 ``5C``  ``RX_SWITCH_DROPS``    frames lost to an interface switch, as given below
@@ -689,15 +696,21 @@ Resets
 ARP
   The cache holds 16 entries in flops, filled from ARP requests and replies
   addressed to the chip, first into a free entry and then into each entry in
-  turn, in the order in which they were filled, never
-  aged. The chip answers every ARP request for its local address. A CONNECT
-  whose next hop misses the cache sends an ARP request every 100 ticks, three
-  in all. With no answer the socket closes with ``TIMEOUT``.
+  turn, in the order in which they were filled, never aged. The chip answers
+  every ARP request for its local address. Its ARP frames, replies and its own
+  requests, wait in eight places for room in the transmit ring and leave in
+  order. A request that finds all eight places taken is learned but not
+  answered, and is counted in ``RX_OVERFLOW_DROPS``. So is any ARP packet that
+  arrives while two others wait to be learned, which only a burst from the
+  staging buffers can cause. A CONNECT whose next hop misses the cache sends
+  an ARP request every 100 ticks, three in all. With no answer the socket
+  closes with ``TIMEOUT``.
 
 ICMP
   An echo request for the local address of up to 1514 bytes is answered with
-  the same identifier, sequence number and data. One request is held at a
-  time. One arriving while the responder is busy is dropped and counted in
+  the same identifier, sequence number and data. The reply carries a plain
+  20-byte IPv4 header, without the request's options. One request is held at
+  a time. One arriving while the responder is busy is dropped and counted in
   ``RX_ICMP_DROPS``.
 
 Concurrent requests

@@ -159,16 +159,22 @@ sent.
 Responders
 ----------
 
-The parser stores an echo request whole, from byte 0, in the ICMP region, but
-only while ``icmp_ready`` is high; otherwise it drops and counts it. Then it
-pulses ``icmp_valid`` with the frame length, the sender's MAC and IP and the
-request's ICMP checksum. The responder rewrites the Ethernet, IP and ICMP
-header bytes in place (bytes 0 to 37, leaving the identifier and sequence
-number), and asks the builder to send ``len`` bytes from the region.
+The parser stores an echo request from byte 0 in the ICMP region, but only
+while ``icmp_ready`` is high; otherwise it drops and counts it. The IPv4
+options are left out of the copy, so the ICMP message always starts at byte
+34. Then it pulses ``icmp_valid`` with the reply's length, the sender's MAC
+and IP and the request's ICMP checksum. The responder rewrites the Ethernet,
+IP and ICMP header bytes in place (bytes 0 to 37, a 20-byte IPv4 header,
+leaving the identifier and sequence number), and asks the builder to send
+``len`` bytes from the region.
 
-The ARP unit writes a 42-byte frame at ``ARP_REGION`` and the RST responder a
-54-byte frame at ``RST_REGION``. Each responder holds one frame and is busy
-until the builder's ``tx_done``.
+The RST responder writes a 54-byte frame at ``RST_REGION`` and holds it until
+the builder's ``tx_done``. The ARP unit writes each 42-byte frame into the
+next of eight 6-word slots of ``ARP_REGION`` as soon as the request that it
+answers is learned, and asks the builder for the oldest slot with
+``arp_tx_base``. It holds two parsed packets. A packet that finds both
+places taken, or a request for the local address that finds every slot
+taken, is dropped and counted with the overflow drops.
 
 Timebase
 --------

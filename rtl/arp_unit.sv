@@ -32,9 +32,11 @@ module arp_unit
   output logic [63:0] aw_data,
   output logic [7:0] aw_mask,
   output logic tx_req,
+  output logic [SBUF_AW-1:0] tx_base,
   output logic [FRAME_LEN_W-1:0] tx_len,
   input  logic tx_done,
-  output logic cnt_arp_reply
+  output logic cnt_arp_reply,
+  output logic [1:0] cnt_arp_drop
 );
 
   localparam int ENTRIES = 16;
@@ -64,34 +66,58 @@ module arp_unit
   logic event_fail;
   logic [SOCKET_W-1:0] event_socket;                         // the lookup serves a packet, not a socket
 
-  // PACKET LATCH
-  // The parser does not wait, so one packet is held and any that arrives
-  // while it is being learned is dropped; ARP senders retry.
+  // PACKET QUEUE
+  // The parser does not wait, so the packet in work and one behind it are
+  // held. A packet that finds both places taken is dropped and counted.
+  logic [1:0] packet_count;
   logic packet_full;
   logic packet_release;
-  logic [15:0] packet_op;
+  logic packet_push;
+  logic packet_drop;
+  logic packet_slot;
+  logic [1:0] queued_request;
+  logic [1:0] queued_for_us;
+  logic [1:0][47:0] queued_sha;
+  logic [1:0][31:0] queued_spa;
+  logic packet_request;
+  logic packet_to_local;
   logic [47:0] packet_sha;
   logic [31:0] packet_spa;
-  logic [31:0] packet_tpa;
+
+  assign packet_full = packet_count != 2'd0;
+  assign packet_push = pkt_valid && (packet_count != 2'd2 || packet_release);
+  assign packet_drop = pkt_valid && !packet_push;
+  assign packet_slot = (packet_count == 2'd2) || (packet_count == 2'd1 && !packet_release);
 
   always_ff @(posedge clk) begin
-    if (pkt_valid && (!packet_full || packet_release)) begin
-      packet_op <= pkt_op;
-      packet_sha <= pkt_sha;
-      packet_spa <= pkt_spa;
-      packet_tpa <= pkt_tpa;
+    if (packet_release) begin
+      queued_request[0] <= queued_request[1];
+      queued_for_us[0] <= queued_for_us[1];
+      queued_sha[0] <= queued_sha[1];
+      queued_spa[0] <= queued_spa[1];
+    end
+    if (packet_push) begin
+      queued_request[packet_slot] <= pkt_op == 16'd1;
+      queued_for_us[packet_slot] <= pkt_tpa == cfg_local_ip;
+      queued_sha[packet_slot] <= pkt_sha;
+      queued_spa[packet_slot] <= pkt_spa;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      packet_full <= 1'b0;
-    end else if (pkt_valid && (!packet_full || packet_release)) begin
-      packet_full <= 1'b1;
-    end else if (packet_release) begin
-      packet_full <= 1'b0;
+      packet_count <= '0;
+    end else if (packet_push && !packet_release) begin
+      packet_count <= packet_count + 2'd1;
+    end else if (packet_release && !packet_push) begin
+      packet_count <= packet_count - 2'd1;
     end
   end
+
+  assign packet_request = queued_request[0];
+  assign packet_to_local = queued_for_us[0];
+  assign packet_sha = queued_sha[0];
+  assign packet_spa = queued_spa[0];
 
   // CACHE
   logic [ENTRIES-1:0] entry_valid;
@@ -227,17 +253,37 @@ module arp_unit
   assign on_subnet = ((candidate_ip ^ cfg_local_ip) & cfg_netmask) == 32'd0;
   assign lookup_ip = for_packet ? packet_spa : res_hop;
 
-  // FRAME BUFFER
-  logic reply_full;
+  // FRAME RING
+  // Frames wait in eight slots of the ARP region for the builder, which
+  // takes one at a time in order. A request for the local address that
+  // finds every slot taken is learned, then dropped and counted.
+  localparam int FRAME_SLOTS = 8;
+  localparam int SLOT_W = $clog2(FRAME_SLOTS);
+
+  logic [SLOT_W:0] slot_count;
+  logic [SLOT_W-1:0] slot_head;
+  logic [SLOT_W-1:0] slot_tail;
+  logic [FRAME_SLOTS-1:0] slot_reply;       // the slot holds a reply, not a request
+  logic slot_free;
+  logic frame_end;
+  logic [SBUF_AW-1:0] tail_base;
+  logic reply_wanted;
+  logic reply_drop;
+  logic reply_now;
   logic [47:0] reply_mac;
   logic [31:0] reply_ip;
-  logic frame_busy;
   logic frame_reply;
   logic [2:0] word_index;
   logic [63:0] frame_word;
   logic [47:0] target_mac;
   logic [31:0] target_ip;
   logic [47:0] dest_mac;
+
+  assign slot_free = slot_count != (SLOT_W + 1)'(FRAME_SLOTS);
+  assign tail_base = ARP_REGION + SBUF_AW'({slot_tail, 2'b00}) + SBUF_AW'({slot_tail, 1'b0});
+  assign tx_base = ARP_REGION + SBUF_AW'({slot_head, 2'b00}) + SBUF_AW'({slot_head, 1'b0});
+  assign tx_req = slot_count != '0;
+  assign frame_end = (state == S_FRAME) && aw_valid && aw_ready && (word_index == 3'(FRAME_WORDS));
 
   assign target_mac = frame_reply ? reply_mac : 48'd0;
   assign target_ip = frame_reply ? reply_ip : res_hop;
@@ -261,13 +307,15 @@ module arp_unit
 
   always_ff @(posedge clk) begin
     if (state == S_LOOK1) begin
-      packet_for_us <= packet_tpa == cfg_local_ip;
+      packet_for_us <= packet_to_local;
       packet_known <= packet_spa != 32'd0;
       packet_is_hop <= resolving && res_waiting && (packet_spa == res_hop);
     end
   end
 
   assign packet_release = state == S_STORE;
+  assign reply_wanted = (state == S_LEARN) && packet_for_us && packet_request;
+  assign reply_drop = reply_wanted && !slot_free;
   assign learn_write = (state == S_LEARN) && packet_known && (hit || packet_for_us);
   assign learn_index = hit ? hit_index : free_index;
 
@@ -288,18 +336,21 @@ module arp_unit
       res_send <= 1'b0;
       res_timer <= '0;
       res_fail <= 1'b0;
-      reply_full <= 1'b0;
+      slot_count <= '0;
+      slot_head <= '0;
+      slot_tail <= '0;
+      slot_reply <= '0;
+      reply_now <= 1'b0;
       reply_mac <= '0;
       reply_ip <= '0;
-      frame_busy <= 1'b0;
       frame_reply <= 1'b0;
       word_index <= '0;
       cool <= 1'b0;
       aw_valid <= 1'b0;
       aw_addr <= '0;
       aw_data <= '0;
-      tx_req <= 1'b0;
       cnt_arp_reply <= 1'b0;
+      cnt_arp_drop <= '0;
       pa_valid <= 1'b0;
       pa_addr <= '0;
       event_fail <= 1'b0;
@@ -307,17 +358,22 @@ module arp_unit
       ev_valid <= 1'b0;
     end else begin
       cnt_arp_reply <= 1'b0;
+      cnt_arp_drop <= {packet_drop && reply_drop, packet_drop ^ reply_drop};
 
       // answer timer
       if (tick && res_waiting && res_timer != '0) begin
         res_timer <= res_timer - 1'b1;
       end
 
-      // transmission of the buffered frame
+      // frames taken by the builder
       if (tx_done) begin
-        tx_req <= 1'b0;
-        frame_busy <= 1'b0;
-        cnt_arp_reply <= frame_reply;
+        slot_head <= slot_head + 1'b1;
+        cnt_arp_reply <= slot_reply[slot_head];
+      end
+      if (frame_end && !tx_done) begin
+        slot_count <= slot_count + 1'b1;
+      end else if (tx_done && !frame_end) begin
+        slot_count <= slot_count - 1'b1;
       end
 
       case (state)
@@ -326,16 +382,11 @@ module arp_unit
           if (packet_full) begin
             for_packet <= 1'b1;
             state <= S_LOOK1;
-          end else if (reply_full && !frame_busy) begin
-            frame_busy <= 1'b1;
-            frame_reply <= 1'b1;
-            state <= S_FRAME;
-          end else if (resolving && res_send && !frame_busy) begin
+          end else if (resolving && res_send && slot_free) begin
             res_send <= 1'b0;
             res_tries <= res_tries + 1'b1;
             res_waiting <= 1'b1;
             res_timer <= TIMER_W'(WAIT_TICKS);
-            frame_busy <= 1'b1;
             frame_reply <= 1'b0;
             state <= S_FRAME;
           end else if (resolving && res_found) begin
@@ -377,19 +428,25 @@ module arp_unit
           if (learn_write && !hit && learn_index == replace_next) begin
             replace_next <= replace_next + 4'd1;
           end
-          if (packet_for_us && packet_op == 16'd1 && !reply_full) begin
-            reply_full <= 1'b1;
-            reply_mac <= packet_sha;
-            reply_ip <= packet_spa;
-          end
           if (packet_is_hop && learn_write) begin
             res_found <= 1'b1;
             res_waiting <= 1'b0;
           end
+          if (reply_wanted && slot_free) begin
+            reply_now <= 1'b1;
+            reply_mac <= packet_sha;
+            reply_ip <= packet_spa;
+          end
           state <= S_STORE;
         end
         S_STORE: begin
-          state <= S_IDLE;
+          if (reply_now) begin
+            reply_now <= 1'b0;
+            frame_reply <= 1'b1;
+            state <= S_FRAME;
+          end else begin
+            state <= S_IDLE;
+          end
         end
         S_DECIDE: begin
           if (hit) begin
@@ -405,14 +462,12 @@ module arp_unit
           if (!aw_valid || aw_ready) begin
             if (aw_valid && word_index == 3'(FRAME_WORDS)) begin
               aw_valid <= 1'b0;
-              tx_req <= 1'b1;
-              if (frame_reply) begin
-                reply_full <= 1'b0;
-              end
+              slot_tail <= slot_tail + 1'b1;
+              slot_reply[slot_tail] <= frame_reply;
               state <= S_IDLE;
             end else begin
               aw_valid <= 1'b1;
-              aw_addr <= ARP_REGION + {9'd0, word_index};
+              aw_addr <= tail_base + {9'd0, word_index};
               aw_data <= frame_word;
               word_index <= word_index + 3'd1;
             end

@@ -52,16 +52,19 @@ module host_cross (
   );
 
   // NOT-READY FLAG
-  // Set by the core reset and cleared only when CS is seen high after that
-  // reset has ended. It is cleared at most four core cycles after CS rises,
-  // inside the minimum CS-high time, so the shift logic it holds is always
-  // released by the next fall of CS.
+  // Set by the core reset and cleared at a core edge after that reset has
+  // ended, once CS is high both through the synchroniser and at the pin. The
+  // synchroniser shows CS up to two cycles late, so the pin alone stops a
+  // clear after CS has fallen, and the shift logic that the flag holds is
+  // released only by a fall of CS. A fall inside the setup window of the
+  // clearing edge may still meet the clear, and the release then follows the
+  // fall by the flag's clock-to-output delay, before the first SCLK edge.
   always_ff @(posedge clk_sys or negedge por_n) begin
     if (!por_n) begin
       not_ready <= 1'b1;
     end else if (!core_rst_n) begin
       not_ready <= 1'b1;
-    end else if (!cs_active_sys) begin
+    end else if (!cs_active_sys && spi_cs_n) begin
       not_ready <= 1'b0;
     end
   end

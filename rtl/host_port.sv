@@ -64,6 +64,7 @@ module host_port
   input  logic cnt_switch_drop,
   input  logic cnt_tx_frame,
   input  logic cnt_arp_reply,
+  input  logic [1:0] cnt_arp_drop,
   input  logic cnt_icmp_reply,
   input  logic cnt_rst_sent
 );
@@ -214,6 +215,7 @@ module host_port
     .cnt_switch_drop    (cnt_switch_drop),
     .cnt_tx_frame       (cnt_tx_frame),
     .cnt_arp_reply      (cnt_arp_reply),
+    .cnt_arp_drop       (cnt_arp_drop),
     .cnt_icmp_reply     (cnt_icmp_reply),
     .cnt_rst_sent       (cnt_rst_sent)
   );

@@ -78,11 +78,13 @@ module host_regs
   input  logic cnt_switch_drop,
   input  logic cnt_tx_frame,
   input  logic cnt_arp_reply,
+  input  logic [1:0] cnt_arp_drop,          // counted with the overflow drops, may pulse with them
   input  logic cnt_icmp_reply,
   input  logic cnt_rst_sent
 );
 
   localparam int COUNTERS = 13;
+  localparam int OVERFLOW_DROPS = 5;        // counts the staging buffers' and the ARP unit's drops
   localparam int RESET_DROPS = 6;           // counts the parser's and the pads' drops
   localparam logic [3:0] VERSION = 4'd1;
   localparam logic [23:0] TICK_DIV_RESET = 24'd125000;
@@ -669,10 +671,14 @@ module host_regs
 
     assign clear = (word_bits(R_COUNTERS + 6'(i), reg_first, bits_first, reg_second, bits_second) != '0);
 
-    if (i == RESET_DROPS) begin : g_two_sources
+    if (i == OVERFLOW_DROPS || i == RESET_DROPS) begin : g_two_sources
+      logic [1:0] second;
       logic [1:0] step;
+      logic [16:0] sum;
 
-      assign step = {1'b0, count_event[i]} + {1'b0, cnt_line_reset_drop};
+      assign second = (i == RESET_DROPS) ? {1'b0, cnt_line_reset_drop} : cnt_arp_drop;
+      assign step = {1'b0, count_event[i]} + second;
+      assign sum = {1'b0, counter[i]} + {15'd0, step};
 
       always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
@@ -680,7 +686,7 @@ module host_regs
         end else if (clear) begin
           counter[i] <= {14'd0, step};
         end else if (step != 2'd0 && counter[i] != 16'hFFFF) begin
-          counter[i] <= (step[1] && counter[i] == 16'hFFFE) ? 16'hFFFF : counter[i] + {14'd0, step};
+          counter[i] <= sum[16] ? 16'hFFFF : sum[15:0];
         end
       end
     end else begin : g_one_source

@@ -105,7 +105,7 @@ module rx_parser
   logic abort;
   logic side_active;                        // rx_side_rst_n one cycle ago
   logic dead;                               // a reset dropped the frame in its last step
-  logic copy_mode;                          // second pass of an echo request, copied whole
+  logic copy_mode;                          // second pass of an echo request, copied without IPv4 options
   logic restart;
   logic init;
   logic [2:0] flush_wait;
@@ -218,6 +218,13 @@ module rx_parser
   logic payload_busy;
   logic [31:0] pair_high;
   logic pair_pending;
+  logic [3:0] option_words;
+  logic copy_skip;
+  logic copy_join;
+  logic copy_emit;
+  logic [STAGE_AW-1:0] copy_index;          // reply word of the next copied word
+  logic [15:0] option_start;
+  logic [31:0] copy_word;
   logic copy_push;
   logic copy_flush;
   logic queue_push;
@@ -608,7 +615,7 @@ module rx_parser
           4'd0: begin
             icmp_kind <= shifted[31:16];
             if (!copy_mode && is_ipv4 && proto_icmp && mac_local && dst_ip_ok && version_ok && not_fragment
-                && (ihl == 4'd5) && (shifted[31:16] == 16'h0800)) begin
+                && (ihl >= 4'd5) && (shifted[31:16] == 16'h0800)) begin
               restart <= icmp_ready;
               icmp_busy <= !icmp_ready;
             end
@@ -784,33 +791,57 @@ module rx_parser
   );
 
   // ECHO REQUEST COPY
-  // Staging words 2k and 2k+1 form socket-buffer word k of the ICMP region.
-  assign hold_copy = copy_mode && word_index[0] && !queue_space;
-  assign copy_push = pop && copy_mode && word_index[0];
+  // The reply gets a plain 20-byte IPv4 header, so the option words are left
+  // out of the copy. They start in the low half of staging word 8, whose
+  // high half is held and joined to the low half of the word after them.
+  // Copied words 2k and 2k+1 form socket-buffer word k of the ICMP region.
+  assign option_words = (ihl > 4'd5) ? ihl - 4'd5 : 4'd0;
+  assign copy_skip = (option_words != 4'd0) && (word_index >= 9'd8) && (word_index < 9'd8 + {5'd0, option_words});
+  assign copy_join = (option_words != 4'd0) && (word_index == 9'd8 + {5'd0, option_words});
+  assign copy_emit = copy_mode && !copy_skip;
+  assign copy_word = copy_join ? {option_start, head_word[15:0]} : head_word;
+  assign hold_copy = copy_emit && copy_index[0] && !queue_space;
+  assign copy_push = pop && copy_emit && copy_index[0];
   assign copy_flush = (state == PS_FLUSH) && pair_pending && queue_space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_index <= '0;
+    end else if (init) begin
+      copy_index <= '0;
+    end else if (pop && copy_emit) begin
+      copy_index <= copy_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && copy_mode && (word_index == 9'd8)) begin
+      option_start <= head_word[31:16];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_pending <= 1'b0;
     end else if (init) begin
       pair_pending <= 1'b0;
-    end else if (pop && copy_mode) begin
-      pair_pending <= !word_index[0];
+    end else if (pop && copy_emit) begin
+      pair_pending <= !copy_index[0];
     end else if (copy_flush) begin
       pair_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && copy_mode && !word_index[0]) begin
-      pair_high <= head_word;
+    if (pop && copy_emit && !copy_index[0]) begin
+      pair_high <= copy_word;
     end
   end
 
   // WRITE QUEUE
   assign queue_push = payload_push || copy_push || copy_flush;
-  assign queue_addr = copy_mode ? (ICMP_REGION + {4'd0, word_index[8:1]}) : payload_addr;
-  assign queue_data = copy_mode ? {pair_high, (copy_flush ? 32'd0 : head_word)} : payload_data;
+  assign queue_addr = copy_mode ? (ICMP_REGION + {4'd0, copy_index[8:1]}) : payload_addr;
+  assign queue_data = copy_mode ? {pair_high, (copy_flush ? 32'd0 : copy_word)} : payload_data;
   assign queue_mask = copy_mode ? 8'hFF : payload_mask;
 
   rx_write_queue u_write_queue (
@@ -848,9 +879,7 @@ module rx_parser
                && ((arp_op == 16'd1) || (arp_op == 16'd2));
   assign tcp_frame = ip_frame && ip_header_ok && proto_tcp;
   assign tcp_ok = (l4_sum == 16'hFFFF) && (doff >= 4'd5) && (l4_len >= 16'd20) && ({10'd0, doff, 2'b00} <= l4_len);
-  // The echo responder rebuilds a header without options in place, so a
-  // request with IPv4 options is not answered.
-  assign icmp_echo = ip_frame && ip_header_ok && proto_icmp && (ihl == 4'd5) && (icmp_kind == 16'h0800);
+  assign icmp_echo = ip_frame && ip_header_ok && proto_icmp && (icmp_kind == 16'h0800);
   assign icmp_ok = copy_mode && (l4_sum == 16'hFFFF) && (l4_len >= 16'd8);
 
   // DISPATCH PULSES AND COUNTERS
@@ -929,9 +958,10 @@ module rx_parser
   assign arp_pkt_spa = src_ip;
   assign arp_pkt_tpa = arp_tpa;
 
-  // The datagram end, which differs from the frame length only for a padded
-  // minimum frame, so that the reply carries no padding.
-  assign icmp_len = ip_end[FRAME_LEN_W-1:0];
+  // The datagram end less the options, which differs from the frame length
+  // only for a padded minimum frame or options, so that the reply carries no
+  // padding.
+  assign icmp_len = ip_end[FRAME_LEN_W-1:0] - {5'd0, option_words, 2'b00};
   assign icmp_src_mac = src_mac;
   assign icmp_src_ip = src_ip;
   assign icmp_csum = icmp_sum_field;

@@ -249,6 +249,7 @@ module toe_core
   logic [7:0]  rst_flags;
   logic [15:0] rst_len;
   logic        arp_tx_req;
+  logic [SBUF_AW-1:0] arp_tx_base;
   logic [FRAME_LEN_W-1:0] arp_tx_len;
   logic        arp_tx_done;
   logic        icmp_tx_req;
@@ -268,6 +269,7 @@ module toe_core
   logic        cnt_rx_icmp_drop;
   logic        cnt_tx_frame;
   logic        cnt_arp_reply;
+  logic [1:0]  cnt_arp_drop;
   logic        cnt_icmp_reply;
   logic        cnt_rst_sent;
 
@@ -653,6 +655,7 @@ module toe_core
     .sock_tx_size      (sock_tx_size),
     .sock_mss          (sock_mss),
     .arp_tx_req        (arp_tx_req),
+    .arp_tx_base       (arp_tx_base),
     .arp_tx_len        (arp_tx_len),
     .arp_tx_done       (arp_tx_done),
     .icmp_tx_req       (icmp_tx_req),
@@ -740,9 +743,11 @@ module toe_core
     .aw_data         (aw_data),
     .aw_mask         (aw_mask),
     .tx_req          (arp_tx_req),
+    .tx_base         (arp_tx_base),
     .tx_len          (arp_tx_len),
     .tx_done         (arp_tx_done),
-    .cnt_arp_reply   (cnt_arp_reply)
+    .cnt_arp_reply   (cnt_arp_reply),
+    .cnt_arp_drop    (cnt_arp_drop)
   );
 
   icmp_responder u_icmp (
@@ -856,6 +861,7 @@ module toe_core
     .cnt_line_reset_drop (cnt_line_reset_drop),
     .cnt_tx_frame       (cnt_tx_frame),
     .cnt_arp_reply      (cnt_arp_reply),
+    .cnt_arp_drop       (cnt_arp_drop),
     .cnt_icmp_reply     (cnt_icmp_reply),
     .cnt_rst_sent       (cnt_rst_sent)
   );

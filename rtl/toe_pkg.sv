@@ -16,8 +16,8 @@ package toe_pkg;
   localparam int CHAN_HOST = 3;
 
   // RESERVED SOCKET-BUFFER REGIONS (word addresses)
-  localparam logic [SBUF_AW-1:0] ICMP_REGION = 12'hF00;   // 240 words, one echo frame
-  localparam logic [SBUF_AW-1:0] ARP_REGION = 12'hFF0;    // 8 words, one ARP frame
+  localparam logic [SBUF_AW-1:0] ICMP_REGION = 12'hF00;   // 200 words, one echo frame
+  localparam logic [SBUF_AW-1:0] ARP_REGION = 12'hFC8;    // 48 words, eight ARP frames of 6 words
   localparam logic [SBUF_AW-1:0] RST_REGION = 12'hFF8;    // 8 words, one RST frame
 
   // SOCKET STATES

@@ -29,6 +29,7 @@ module tx_builder
   input  logic [SOCKETS-1:0][15:0] sock_mss,
   // RESPONDER FRAMES, COPIED FROM THEIR REGIONS
   input  logic arp_tx_req,
+  input  logic [SBUF_AW-1:0] arp_tx_base,
   input  logic [FRAME_LEN_W-1:0] arp_tx_len,
   output logic arp_tx_done,
   input  logic icmp_tx_req,
@@ -394,7 +395,7 @@ module tx_builder
         out_words <= 10'(({1'b0, length} + 12'd3) >> 2);
         last_lanes <= 2'(length - 11'd1);
         start_position <= 4'd8;
-        base_word <= (responder == 2'(CHAN_ARP)) ? ARP_REGION : (responder == 2'(CHAN_ICMP)) ? ICMP_REGION : RST_REGION;
+        base_word <= (responder == 2'(CHAN_ARP)) ? arp_tx_base : (responder == 2'(CHAN_ICMP)) ? ICMP_REGION : RST_REGION;
         body_start <= wr_ptr[STAGE_AW-1:0] + 9'd1;
       end
     end

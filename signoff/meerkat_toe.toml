@@ -129,6 +129,12 @@ to = ["u_core.u_host.u_cross.u_sync_cs.sync_q1", "u_core.u_mode_ctrl.u_sync_dv.s
 reason = "pins that the core samples: CS to clear its not-ready flag once CS is high, RX_DV to count frames that arrive while the receive MAC is held"
 
 [[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_core.u_host.u_cross.not_ready"]
+reason = "CS at the pin also gates the clear of the not-ready flag, so the flag never clears once CS has fallen; a fall inside the flag's setup window settles one way or the other well before the first SCLK edge, at least 5 ns after the fall"
+
+[[crossing]]
 scheme = "synchroniser"
 from = [
   "u_core.u_mode_ctrl.sel_mii", "u_core.u_mode_ctrl.sel_rmii",
@@ -181,7 +187,7 @@ reason = "SPI hand-off registers, held from before their write or read toggle un
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_host.u_cross.not_ready", "u_core.u_mode_ctrl.core_rst_q", "u_core.u_rst_sys.sync_q2"]
-reason = "core-side resets of the SPI shift logic: they assert at once, and the shift logic is released only by the fall of CS, while SCLK is stopped"
+reason = "core-side resets of the SPI shift logic: they assert at once, and the not-ready flag, which clears only while CS is high at the pin, keeps the shift logic held until a fall of CS releases it, while SCLK is stopped"
 
 # CROSSINGS, SCAN SHIFT
 
@@ -244,6 +250,24 @@ fails = "bench:run/test=resets"
 name = "s5_no_probe_timer"
 patch = "tests/faults/s5_no_probe_timer.patch"
 fails = "bench:run/test=retransmit"
+
+# FAULTS, DEFECTS OF RELEASE 1.0.1
+# Each patch brings back one defect that a bench run now catches.
+
+[[fault]]
+name = "arp_two_slots"
+patch = "tests/faults/arp_two_slots.patch"
+fails = "bench:run/test=arp_icmp"
+
+[[fault]]
+name = "icmp_no_options"
+patch = "tests/faults/icmp_no_options.patch"
+fails = "bench:run/test=arp_icmp"
+
+[[fault]]
+name = "not_ready_synchroniser_only"
+patch = "tests/faults/not_ready_synchroniser_only.patch"
+fails = "bench:run/test=review_spi"
 
 # FAULTS, OWN CHECKS
 # Each damages a copy of a built file, or the constraints, so that one own
