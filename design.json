@@ -95,7 +95,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 38,
+    "seconds": 47,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

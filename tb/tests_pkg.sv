@@ -623,7 +623,7 @@ package tests_pkg;
       logic [47:0] asker_mac;
       logic [31:0] asker_ip;
 
-      watchdog_limit = 3ms;
+      watchdog_limit = 6ms;
       bring_up(1, 1'b0, 16);                // 128 ns ticks, so an ARP retry is 12.8 us
       asker_mac = host_mac(5);
       asker_ip = 32'h0A00_0032;
@@ -719,6 +719,8 @@ package tests_pkg;
       // ECHO
       test_echo(asker_mac, asker_ip);
       arp_beside_segment(asker_mac, asker_ip);
+      echo_with_options(asker_mac, asker_ip);
+      arp_with_ring_full();
     endtask
 
     task automatic wait_replies(input int count, input realtime limit);
@@ -943,6 +945,186 @@ package tests_pkg;
         check(after == count + ARP_SWEEP_STEPS, $sformatf("ARP_REPLIES counts %0d replies in the sweep", after - count));
       end
       drain(6, reader, 200us);
+    endtask
+
+    // ECHO REQUESTS WITH IPV4 OPTIONS
+    // The reply must carry a plain 20-byte header, so the parser's check of
+    // the version and length byte and of the total length judges it.
+
+    // NOPs ending in EOL
+    function bytes_t nop_options(input int count);
+      bytes_t options;
+      repeat (count - 1) options.push_back(8'h01);
+      options.push_back(8'h00);
+      return options;
+    endfunction
+
+    task automatic echo_with_options(input logic [47:0] mac, input logic [31:0] ip);
+      packet requests[3];
+      int icmp_before;
+      int drops_before;
+      int errors_before;
+      int count;
+
+      requests[0] = echo_request(mac, ip, 7, 32);
+      requests[0].ip_options = nop_options(4);
+      requests[1] = echo_request(mac, ip, 8, 32);
+      requests[1].ip_options = nop_options(40);
+      requests[2] = echo_request(mac, ip, 9, 1514 - 14 - 60 - 8);
+      requests[2].ip_options = nop_options(40);
+      counter(CNT_ICMP_REPLIES, icmp_before);
+      counter(CNT_RX_ICMP_DROPS, drops_before);
+      counter(CNT_RX_IP_ERRORS, errors_before);
+
+      // one at a time, since the responder holds one request
+      foreach (requests[k]) begin
+        int replies;
+        realtime start;
+        replies = icmp_replies.size();
+        wire_send(requests[k]);
+        start = $realtime;
+        while (icmp_replies.size() == replies && $realtime - start < (k == 2 ? 300us : 40us)) #(1us);
+        if (icmp_replies.size() == replies) begin
+          fail($sformatf("no echo reply to a %0d-byte frame with %0d bytes of IPv4 options", requests[k].frame_length,
+                         requests[k].ip_options.size()));
+          continue;
+        end
+        check_echo_reply(icmp_replies[replies], requests[k]);
+        check(icmp_replies[replies].ttl == icmp_replies[0].ttl && icmp_replies[replies].tos == icmp_replies[0].tos,
+              $sformatf("echo reply to a request with IPv4 options has TTL %0d and TOS %02h, %0d and %02h without",
+                        icmp_replies[replies].ttl, icmp_replies[replies].tos, icmp_replies[0].ttl, icmp_replies[0].tos));
+      end
+
+      wait_line_quiet(2us);
+      counter(CNT_ICMP_REPLIES, count);
+      check(count == icmp_before + 3, $sformatf("ICMP_REPLIES rose by %0d for three requests with IPv4 options",
+                                                count - icmp_before));
+      counter(CNT_RX_ICMP_DROPS, count);
+      check(count == drops_before, $sformatf("RX_ICMP_DROPS rose by %0d for requests with IPv4 options", count - drops_before));
+      counter(CNT_RX_IP_ERRORS, count);
+      check(count == errors_before, $sformatf("RX_IP_ERRORS rose by %0d for requests with IPv4 options", count - errors_before));
+    endtask
+
+    // ARP REQUESTS WHILE THE TRANSMIT RING IS FULL
+    // A socket's segments keep the transmit ring full while bursts of ARP
+    // requests from distinct senders arrive at the minimum gap. The builder
+    // then takes one reply after each segment, so the replies wait in the
+    // ARP unit's queue.
+    localparam int RING_FULL_BYTES = 12288;
+    localparam int RING_FULL_DELAY = 20000;           // core cycles from the SEND to the first burst
+    localparam int RING_FULL_QUEUED = 8;
+    localparam int RING_FULL_OVERRUN = 16;
+    localparam logic [47:0] ASKER_MAC = 48'h02_00_00_00_02_00;
+    localparam logic [31:0] ASKER_IP = 32'h0A00_0080;
+
+    task automatic arp_burst(input int first, input int count);
+      for (int k = first; k < first + count; k++) begin
+        packet request;
+        request = new();
+        request.set_arp(ARP_REQUEST, ASKER_MAC + 48'(k), ASKER_IP + 32'(k), 48'h0, chip_ip, BROADCAST);
+        phy.send(request.build());
+      end
+      while (phy.rx_pending() > 0) #(100ns);
+    endtask
+
+    // Each reply from index first_reply on must answer one sender below
+    // limit, once. Counts the senders answered below split and from it on.
+    function void burst_answers(input int first_reply, input int limit, input int split, output int below,
+                                output int above);
+      bit answered[int];
+      for (int i = first_reply; i < arp_replies.size(); i++) begin
+        packet reply;
+        int k;
+        reply = arp_replies[i];
+        k = int'(reply.dst_mac - ASKER_MAC);
+        if (reply.dst_mac < ASKER_MAC || k >= limit || reply.arp_op != ARP_REPLY || reply.arp_tha != reply.dst_mac
+            || reply.arp_tpa != ASKER_IP + 32'(k)) begin
+          fail($sformatf("ARP reply %s to %012h with the transmit ring full", reply.text(), reply.dst_mac));
+        end else if (answered.exists(k)) begin
+          fail($sformatf("ARP sender %0d answered twice with the transmit ring full", k));
+        end else begin
+          answered[k] = 1'b1;
+        end
+      end
+      below = 0;
+      above = 0;
+      foreach (answered[k]) begin
+        if (k < split) below++;
+        else above++;
+      end
+    endfunction
+
+    // More payload than the ring holds is still to be sent, so the builder
+    // waits for room with a segment.
+    function void check_ring_full(input tcp_peer peer, input int total, input string what);
+      check(peer.rx_data.size() + 2048 < total,
+            $sformatf("%s ended with %0d of %0d bytes on the line, so the ring may have had room", what,
+                      peer.rx_data.size(), total));
+    endfunction
+
+    task automatic arp_with_ring_full();
+      tcp_peer sink;
+      int replies;
+      int frames_in;
+      int answered;
+      int overrun_answered;
+      int overflow[3];
+      int resets[2];
+      int switches[2];
+      int frames[2];
+      int arp_count[2];
+
+      // A 16 KB region can only lie at 0, over the regions of sockets 0 to 6.
+      for (int s = 0; s < 7; s++) command(s, CMD_ABORT);
+      sink = add_peer("sink", 32'h0A00_002A, 16'd7030, 16'd6030, 10);
+      socket_setup(7, 16'd6030, 24, 1, 0, 16, 20000);
+      open_passive(7, sink);
+      stage_payload(7, pattern(230, 0, RING_FULL_BYTES));
+      wait_line_quiet(2us);
+      counter(CNT_RX_OVERFLOW_DROPS, overflow[0]);
+      counter(CNT_RX_RESET_DROPS, resets[0]);
+      counter(CNT_RX_SWITCH_DROPS, switches[0]);
+      counter(CNT_RX_FRAMES, frames[0]);
+      counter(CNT_ARP_REPLIES, arp_count[0]);
+      frames_in = phy.rx_sent;
+      replies = arp_replies.size();
+      sreg_write(7, S_TX_WR_PTR, {16'h0, tx_wr_ptr[7]});
+      sreg_write(7, S_CMD, CMD_SEND);
+      #(host.last_cs_rise + real'(RING_FULL_DELAY) * period_ns * 1ns - $realtime);
+
+      // as many requests as the queue holds
+      arp_burst(0, RING_FULL_QUEUED);
+      check_ring_full(sink, RING_FULL_BYTES, "burst of 8 ARP requests");
+      #2us;
+      counter(CNT_RX_OVERFLOW_DROPS, overflow[1]);
+      check(overflow[1] == overflow[0],
+            $sformatf("RX_OVERFLOW_DROPS rose by %0d for 8 ARP requests", overflow[1] - overflow[0]));
+
+      // more than the queue holds, while its first replies still wait
+      arp_burst(RING_FULL_QUEUED, RING_FULL_OVERRUN);
+      check_ring_full(sink, RING_FULL_BYTES, "burst of 16 ARP requests");
+      wait_peer_bytes(sink, RING_FULL_BYTES, 1500us);
+      wait_line_quiet(5us);
+
+      burst_answers(replies, RING_FULL_QUEUED + RING_FULL_OVERRUN, RING_FULL_QUEUED, answered, overrun_answered);
+      check(answered == RING_FULL_QUEUED,
+            $sformatf("%0d of 8 ARP requests answered while the transmit ring was full", answered));
+      counter(CNT_RX_OVERFLOW_DROPS, overflow[2]);
+      counter(CNT_RX_RESET_DROPS, resets[1]);
+      counter(CNT_RX_SWITCH_DROPS, switches[1]);
+      counter(CNT_RX_FRAMES, frames[1]);
+      counter(CNT_ARP_REPLIES, arp_count[1]);
+      check(overrun_answered + overflow[2] - overflow[1] == RING_FULL_OVERRUN,
+            $sformatf("burst of 16 ARP requests: %0d answered and %0d counted in RX_OVERFLOW_DROPS", overrun_answered,
+                      overflow[2] - overflow[1]));
+      check(arp_count[1] - arp_count[0] == arp_replies.size() - replies,
+            $sformatf("ARP_REPLIES rose by %0d for %0d replies", arp_count[1] - arp_count[0], arp_replies.size() - replies));
+      check(resets[1] == resets[0] && switches[1] == switches[0],
+            $sformatf("ARP requests with the transmit ring full: drops rose by %0d reset, %0d switch",
+                      resets[1] - resets[0], switches[1] - switches[0]));
+      check(frames[1] - frames[0] == phy.rx_sent - frames_in,
+            $sformatf("RX_FRAMES rose by %0d for %0d frames", frames[1] - frames[0], phy.rx_sent - frames_in));
+      compare_streams(7, sink, 1'b1);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1788,6 +1970,83 @@ package tests_pkg;
       check(value == 32'd1460, $sformatf("RX_RD_PTR reads %0d after the segment write", value));
       drain(1, big, 300us);
       check(not_ready_count == 0, $sformatf("%0d not-ready answers to reads outside core resets", not_ready_count));
+      s2_sweep();
+    endtask
+
+    // S2 SWEEP
+    // The fall of CS is stepped across the edge E0 at which the core leaves
+    // a reset. The flag clears at the next edge, E0 + 8 ns, if CS is high
+    // there. Each step is a STATUS and, after a reset of its own, a WRITE of
+    // 12 34 to 000010, each ignored or taken whole. Offsets are odd in ns,
+    // so that no fall of CS meets a clk_sys edge.
+    localparam int S2_SWEEP_FIRST = -11;
+    localparam int S2_SWEEP_LAST = 15;
+    localparam int S2_SWEEP_STATUS_BYTES = 8;
+
+    // Starts a core reset with a write placed on a clk_sys edge, and returns
+    // E0. The core leaves reset at the first edge after the latest end that
+    // the interface allows for the write's CS rise.
+    task automatic reset_from_edge(output realtime reset_end);
+      realtime start;
+      if ($realtime < host.last_cs_rise + host.cs_high) #(host.last_cs_rise + host.cs_high - $realtime);
+      @(posedge sense.clk_sys);
+      start = $realtime;
+      host.write(REG_RESET, word_bytes(32'h1));
+      reset_end = start + period_ns * 1ns * $ceil((reset_end_after(host.last_cs_rise) - start) / (period_ns * 1ns));
+    endtask
+
+    task automatic s2_sweep();
+      bytes_t command_byte;
+      bytes_t written;
+      bytes_t kept;
+      bytes_t got;
+      logic [7:0] status;
+      realtime reset_end;
+
+      command_byte.push_back(SPI_STATUS);
+      written.push_back(8'h12);
+      written.push_back(8'h34);
+      kept.push_back(chip_mac[47:40]);
+      kept.push_back(chip_mac[39:32]);
+
+      for (int offset = S2_SWEEP_FIRST; offset <= S2_SWEEP_LAST; offset += 2) begin
+        bit taken;
+        bit whole;
+        string text;
+        taken = offset > 8;
+
+        // STATUS
+        host.lock();
+        reset_from_edge(reset_end);
+        host.cs_high = reset_end + offset * 1ns - host.last_cs_rise;
+        host.run(command_byte, STATUS_DUMMY_CYCLES, S2_SWEEP_STATUS_BYTES, got);
+        host.cs_high = 50ns;
+        host.unlock();
+        text = "";
+        whole = got.size() == S2_SWEEP_STATUS_BYTES;
+        foreach (got[i]) begin
+          text = {text, $sformatf(" %02h", got[i])};
+          if (got[i] != (taken ? STATUS_READY : STATUS_NOT_READY)) whole = 1'b0;
+        end
+        check(whole, $sformatf("STATUS with CS falling %0d ns from the end of a core reset read%s", offset, text));
+        status_poll(20us, status);
+        check(status == STATUS_READY, "STATUS never reads A5 after a core reset");
+
+        // WRITE
+        host.lock();
+        reset_from_edge(reset_end);
+        host.cs_high = reset_end + offset * 1ns - host.last_cs_rise;
+        host.write(REG_MAC_HI, written);
+        host.cs_high = 50ns;
+        host.unlock();
+        status_poll(20us, status);
+        check(status == STATUS_READY, "STATUS never reads A5 after a core reset");
+        spi_read(REG_MAC_HI, 2, got, status);
+        check(same_bytes(got, taken ? written : kept),
+              $sformatf("WRITE of 12 34 to 000010 with CS falling %0d ns from the end of a core reset left %02h %02h",
+                        offset, got[0], got[1]));
+        spi_write(REG_MAC_HI, kept);
+      end
     endtask
 
     // S2 TRANSFER

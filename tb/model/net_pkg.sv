@@ -130,6 +130,7 @@ package net_pkg;
     logic [7:0] tos = 8'h00;
     logic [15:0] ip_id = 16'h0000;
     logic [7:0] protocol;
+    bytes_t ip_options;                     // built only, padded with EOL to whole words
 
     logic [7:0] icmp_type;
     logic [7:0] icmp_code;
@@ -237,6 +238,7 @@ package net_pkg;
       end else if (kind == KIND_ICMP || kind == KIND_TCP) begin
         bytes_t l4;
         int ip_start;
+        int ip_header;
         logic [31:0] sum;
         logic [15:0] checksum;
 
@@ -285,9 +287,10 @@ package net_pkg;
 
         // IPV4 HEADER
         ip_start = frame.size();
-        frame.push_back(8'h45);
+        ip_header = 20 + 4 * ((ip_options.size() + 3) / 4);
+        frame.push_back({4'h4, 4'(ip_header / 4)});
         frame.push_back(tos);
-        put16(frame, 16'(20 + l4.size()));
+        put16(frame, 16'(ip_header + l4.size()));
         put16(frame, ip_id);
         put16(frame, 16'h4000);
         frame.push_back(ttl);
@@ -295,7 +298,9 @@ package net_pkg;
         put16(frame, 16'h0000);
         put32(frame, src_ip);
         put32(frame, dst_ip);
-        checksum = ~ones_fold(ones_add(32'h0, frame, ip_start, 20));
+        foreach (ip_options[i]) frame.push_back(ip_options[i]);
+        while (frame.size() < ip_start + ip_header) frame.push_back(8'h00);
+        checksum = ~ones_fold(ones_add(32'h0, frame, ip_start, ip_header));
         if (bad_ip_checksum) checksum ^= 16'h0001;
         frame[ip_start + 10] = checksum[15:8];
         frame[ip_start + 11] = checksum[7:0];
