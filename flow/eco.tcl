@@ -144,6 +144,93 @@ snapshot
 global_route -start_incremental
 repair_design
 reroute_edits 1
+
+# LOADS ON THE FINAL WIRES
+# The reroute of those edits can lengthen a net that was within its limits,
+# and one flop's output reached 307 fF at sign-off against 300. The repair
+# runs once more on the extraction of the result, keeping 10% of each slew
+# and capacitance limit in hand, so that a last reroute stays within them.
+write_def $flow_dir/9_eco_load.def
+extract_like_signoff $flow_dir/9_eco_load.def $flow_dir/9_eco_load.spef $flow_dir/logs/9_eco_load_extract.log
+puts $report "over a load limit before the last repair: [sta::max_capacitance_violation_count] capacitance, [sta::max_slew_violation_count] slew"
+remove_fillers
+snapshot
+global_route -start_incremental
+repair_design -cap_margin 10 -slew_margin 10
+reroute_edits 1
+
+# EARLY CLOCK LEAVES
+# The taps were evened out by their latest sinks on the router's
+# extraction, and a tap's leaves near its root can still arrive more than
+# the core's skew target ahead of the latest sink on sign-off's. Each leaf
+# whose sinks all lie that early gets buffers ahead of its own, one for
+# each 0.1 ns that it is short. Buffers rather than delay cells, because the
+# hold-cell target counts every delay cell.
+write_def $flow_dir/9_eco_leaves.def
+extract_like_signoff $flow_dir/9_eco_leaves.def $flow_dir/9_eco_leaves.spef $flow_dir/logs/9_eco_leaves_extract.log
+set leaf_latest [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $leaf_latest [$net getName]] && [dict get $leaf_latest [$net getName]] eq "other"} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_arrival -scene $balance_scene $pin
+  set matches [regexp -all -inline -line {^\((\S+) } [sta::redirect_string_end]]
+  set clocks [lsort -unique [lmap {whole name} $matches {set name}]]
+  if {$clocks ne "clk_sys"} {
+    dict set leaf_latest [$net getName] other
+    continue
+  }
+  set late [late_arrival $pin [active_edge $pin]]
+  if {$late eq ""} {
+    continue
+  }
+  if {![dict exists $leaf_latest [$net getName]] || $late > [dict get $leaf_latest [$net getName]]} {
+    dict set leaf_latest [$net getName] $late
+  }
+}
+set core_latest 0.0
+dict for {name late} $leaf_latest {
+  if {$late ne "other" && $late > $core_latest} {
+    set core_latest $late
+  }
+}
+set clock_skew_target 0.6
+set clock_leaf_margin 0.1
+set early_limit [expr {$core_latest - $clock_skew_target + $clock_leaf_margin}]
+remove_fillers
+snapshot
+global_route -start_incremental
+set delayed 0
+set leaf_buffers 0
+dict for {name late} $leaf_latest {
+  if {$late eq "other" || $late >= $early_limit} {
+    continue
+  }
+  set buffer [member_buffer $name]
+  if {$buffer eq "" || ![string match clk_* [$buffer getName]]} {
+    continue
+  }
+  set branches [lmap iterm [loads_of [$block findNet $name]] {
+    if {![string match clk_* [[$iterm getInst] getName]]} continue
+    set iterm
+  }]
+  if {[llength $branches] > 0} {
+    continue
+  }
+  $buffer setDoNotTouch 0
+  for {set step 0} {$step < int(ceil(($early_limit - $late) / 0.1))} {incr step} {
+    delay_member $name sg13g2_buf_2 {}
+    incr leaf_buffers
+  }
+  $buffer setDoNotTouch 1
+  incr delayed
+}
+puts $report [format "clk_sys latest sink %.3f ns; %d leaves with every sink before %.3f ns delayed by %d buffers" \
+  $core_latest $delayed $early_limit $leaf_buffers]
+reroute_edits 1
 puts $report "rerouted $rerouted nets"
 puts $report [format "after: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
