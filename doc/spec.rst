@@ -363,6 +363,10 @@ the 7 mm2 cap. The pad ring of 80 x 180 um cells and the corner cells make the
 die about 2.75 mm a side, which leaves about 29 pad slots a side for 14 or 15
 pads.
 
+The die may not exceed 9,985,600 um2, 3160 um a side. Where the sizing
+would need a larger die, the core takes the largest side that fits, and
+its utilisation at sizing rises above 64% by that much.
+
 .. code-block:: text
 
                north: test pads

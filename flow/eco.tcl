@@ -145,20 +145,6 @@ global_route -start_incremental
 repair_design
 reroute_edits 1
 
-# LOADS ON THE FINAL WIRES
-# The reroute of those edits can lengthen a net that was within its limits,
-# and one flop's output reached 307 fF at sign-off against 300. The repair
-# runs once more on the extraction of the result, keeping 10% of each slew
-# and capacitance limit in hand, so that a last reroute stays within them.
-write_def $flow_dir/9_eco_load.def
-extract_like_signoff $flow_dir/9_eco_load.def $flow_dir/9_eco_load.spef $flow_dir/logs/9_eco_load_extract.log
-puts $report "over a load limit before the last repair: [sta::max_capacitance_violation_count] capacitance, [sta::max_slew_violation_count] slew"
-remove_fillers
-snapshot
-global_route -start_incremental
-repair_design -cap_margin 10 -slew_margin 10
-reroute_edits 1
-
 # EARLY CLOCK LEAVES
 # The taps were evened out by their latest sinks on the router's
 # extraction, and a tap's leaves near its root can still arrive more than
@@ -230,6 +216,21 @@ dict for {name late} $leaf_latest {
 }
 puts $report [format "clk_sys latest sink %.3f ns; %d leaves with every sink before %.3f ns delayed by %d buffers" \
   $core_latest $delayed $early_limit $leaf_buffers]
+reroute_edits 1
+
+# LOADS ON THE FINAL WIRES
+# The reroutes of the edits above can lengthen a net that was within its
+# limits, and one flop's output reached 307 fF at sign-off against 300. The
+# repair runs once more on the extraction of the result, keeping 10% of
+# each slew and capacitance limit in hand, so that its own reroute stays
+# within them.
+write_def $flow_dir/9_eco_load.def
+extract_like_signoff $flow_dir/9_eco_load.def $flow_dir/9_eco_load.spef $flow_dir/logs/9_eco_load_extract.log
+puts $report "over a load limit before the last repair: [sta::max_capacitance_violation_count] capacitance, [sta::max_slew_violation_count] slew"
+remove_fillers
+snapshot
+global_route -start_incremental
+repair_design -cap_margin 10 -slew_margin 10
 reroute_edits 1
 puts $report "rerouted $rerouted nets"
 puts $report [format "after: setup %.3f ns, hold %.3f ns" \

@@ -38,6 +38,14 @@ set core_side [expr {sqrt(($cell_area + $macro_area) / ($core_utilisation / 100.
 set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {ceil($core_side / $row_height) * $row_height}]
 set pad_ring_depth [expr {$seal_ring_space + $bond_pad_size + $pad_length + $ring_space}]
+
+# A core that would push the die past its limit takes the largest that
+# fits, and the utilisation at sizing rises above the target by that much.
+set core_limit [expr {$die_side_limit - 2 * $pad_ring_depth}]
+if {max($core_width, $core_height) > $core_limit} {
+  set core_width [expr {floor($core_limit / $site_width) * $site_width}]
+  set core_height [expr {floor($core_limit / $row_height) * $row_height}]
+}
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * $pad_ring_depth)}]
 set core_x [expr {floor(($die_side - $core_width) / 2 / $track_pitch_x) * $track_pitch_x}]
 set core_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]

@@ -71,7 +71,8 @@ set track_pitch_y 0.42
 set seal_ring_space 70.0
 set bond_pad_size 70.0
 set pad_length 180.0
-set ring_space 50.0               ;# pad row to core, room for the core ring
+set ring_space 48.0               ;# pad row to core, room for the core ring
+set die_side_limit 3160.0         ;# um, the specification's die area of at most 9,985,600 um2
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # Pads from west to east (south, north) or from south to north (west, east).
