@@ -129,9 +129,11 @@ top-level testbench.
        nibbles are decoded as a command.
      - high
      - A flag set by the core reset and cleared only by a CS-high after that
-       reset ends. While it is set the whole transfer is ignored and returns
-       not-ready, from logic that the core reset does not hold.
-     - ``review_spi``: transfer that spans the end of a core reset.
+       reset ends, seen at the pin as well as through the synchroniser. While
+       it is set the whole transfer is ignored and returns not-ready, from
+       logic that the core reset does not hold.
+     - ``review_spi``: transfer that spans the end of a core reset, and the
+       fall of CS swept across that end.
    * - S3
      - A mode change resets the receive handshake while the parser still owns a
        buffer; the stale release then advances the new handshake.

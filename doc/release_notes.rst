@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Since release 1.0.1
+-------------------
+
+The main branch mends three defects of release 1.0.1 against *Meerkat-TOE
+interface*. It is not a release: no release run was made of it, and the
+README gives its status and figures.
+
+* ARP. Requests for the local address that arrived while a reply waited
+  for room in the transmit ring were dropped, and nothing counted them.
+  The ARP unit now writes each frame into the next of eight slots of its
+  region, which the builder sends in order, and holds two parsed packets.
+  A request that finds every slot taken, or a packet that finds both
+  places taken, is counted in ``RX_OVERFLOW_DROPS`` (d4474cd).
+* ICMP. An echo request with IPv4 options is answered, with a plain
+  20-byte header (d4474cd).
+* SPI. The not-ready flag clears only while CS is high at the pin, so the
+  shift logic leaves reset only at a fall of CS. A transfer whose CS falls
+  before the first core clock edge after the core leaves reset is ignored
+  whole (d4474cd).
+* Bench. ``arp_icmp`` sends echo requests with options and ARP bursts
+  against a full transmit ring, and ``review_spi`` sweeps the fall of CS
+  across the end of a core reset; each fails on release 1.0.1's RTL
+  (b60431a). Three fault patches bring the defects back for the sign-off
+  fault check.
+* Layout. The ECO stage repairs loads once more on its final wires and
+  buffers clock leaves that arrive early on sign-off's extraction
+  (c84a99c and later). The pad row stands 48 um from the core instead of
+  50, so that the die stays at 3160 um with the larger core at 64%
+  (*Layout of the mended ARP, ICMP and SPI logic*, in the run records).
+* Documents. Four false statements of the interface, the integration
+  notes and the specification were corrected, and ten rules that they left
+  open are stated (a899b70).
+
 Release 1.0.1
 -------------
 
@@ -177,6 +210,11 @@ same corners (scripts of e1f0e2b, on the same final database).
 Known weaknesses
 ----------------
 
+* Three defects against *Meerkat-TOE interface*, mended on the main branch
+  since the release (above): ARP requests lost while a reply waits for
+  ring room, echo requests with IPv4 options unanswered, and the SPI shift
+  logic released at a core clock edge when CS falls just before a core
+  reset's end.
 * The ``spi_io`` board load (R10) stays open at the kit's limit, above.
 * The core tree's skew at slow is 0.587 ns, 13 ps under its 0.6 ns limit,
   on sign-off's parasitics and the hand-off's alike (*Hand-off*, known

@@ -19,6 +19,10 @@ release 1.0.1  85,126     184      +0.197     -0.054     +0.064    0.587     1.9
 queue of 8     88,453     1,964    -0.322     -1.998     -1.848    not run   not run
 slots          85,758     1,618    +0.442     +0.021     +0.157    0.740     1.996%
 early leaves   85,758     1,618    +0.442     +0.099     +0.153    0.519     2.121%
+leaf buffers   85,758     1,618    +0.442     +0.101     +0.150    0.507     1.992%
+core cut       85,758     2,480    -0.269     stopped    stopped   not run   not run
+ring 48 um     85,758     1,711    +0.149     -0.079     +0.105    0.542     1.616%
+loads last     85,758     1,711    +0.149     -0.074     +0.080    0.538     1.616%
 =============  =========  =======  =========  =========  ========  ========  ===========
 
 The release 1.0.1 row is a build of 00c2966 on this machine (7 threads),
@@ -87,3 +91,35 @@ clock leaves). With one ``sg13g2_dlygate4sd1_1`` on each of 219 leaves the
 skew fell to 0.519 ns, but the hold-cell check counts every delay cell,
 and it read 2.121% against 2%. The leaves therefore take ``sg13g2_buf_2``
 buffers, one for each 0.1 ns that they are short.
+
+The die
+-------
+
+The slots build kept the core at 64% at sizing, 2423.04 x 2422.98 um, and
+the die came out 3164 um a side, 10,010,896 um2 against the
+specification's 9,985,600. The mended RTL's cells are 14,410 um2 more
+than release 1.0.1's at sizing, and release 1.0.1's die already sat at the
+limit.
+
+A first cut kept the die at 3160 um by taking the largest core that fits,
+2419.68 x 2419.20 um at 64.18% (``core cut``). Its placement came out
+congested, 2,480 markers in the trial route and -0.269 ns at global route,
+and its ECO stage was stopped with 61 router markers left. The die now
+stays at 3160 um with the core at 64% by a pad-row-to-core space of 48 um
+instead of 50 (``ring 48 um``). The space holds the core ring (two 10 um
+lines 5 um apart, 5 um from the core) and the TopMetal2 obstruction band 5
+um beside it, with 13 um to spare. The floorplan still cuts the core to
+fit if the sizing would need a larger die.
+
+On the ``ring 48 um`` build the final stage read setup +0.105 ns and hold
++0.063 ns with no router marker, skew 0.542 ns and hold cells 1.616%, but
+one repair buffer's output read 311 fF against 300 at slow
+(``load_slew35126``): the early-leaf step's reroute came after the last
+load repair. The load repair now follows the early-leaf step. On the next
+build of the same floorplan (``ring 48 um, loads last``) the final stage
+read setup +0.080 ns and hold +0.060 ns with no router marker, skew
+0.538 ns and hold cells 1.616%, but the same buffer still drove 311 fF:
+it drives the parser's ``free_toggle[1]`` to the receive MAC's
+synchroniser, and the last repair did not take it. It stays open on the
+``spi_io`` row of ``signoff/pending``, whose items it shares, and is
+listed in the README.
