@@ -14,15 +14,14 @@ and test engineers can read them without a build. ``make handoff-text``
 writes them and ``make handoff-update`` copies them into ``handoff/``.
 Sign-off compares the committed copies with the built ones (its rebuilt
 check), so ``make handoff-text`` must run on the layout before sign-off does.
-The copies in the repository come from the routed build of 7df72d5, whose
-layout the clean builds of b8c0815, of release 1.0 (8b7ed2c), of e0b524e
-and of release 1.0.1 (65d44a0) repeat exactly (``runs/closure.rst``,
-``runs/signoff_fifth.rst``, ``runs/signoff_sixth.rst``,
-``runs/signoff_seventh.rst``); the pin data sheet was written again on the
-release 1.0 build when the hand-off parasitics became sign-off's own.
-Sign-off's rebuilt check found every copy equal to the built view in the
-whole run of release 1.0.1. Every figure below comes from that layout unless it
-names another run.
+The copies in the repository come from the build of 137a45f's content,
+the layout of the mended RTL (``runs/rtl_defects.rst``). Every figure
+below, however, comes from release 1.0.1's layout, the routed build of
+7df72d5 that the clean builds of b8c0815, release 1.0 (8b7ed2c), e0b524e
+and release 1.0.1 (65d44a0) repeat exactly, unless it names another run.
+The notes have not yet been written again for the new layout, whose
+hand-off views and their correlation with sign-off wait for its whole
+run.
 
 Views
 -----

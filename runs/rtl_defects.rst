@@ -120,6 +120,12 @@ build of the same floorplan (``ring 48 um, loads last``) the final stage
 read setup +0.080 ns and hold +0.060 ns with no router marker, skew
 0.538 ns and hold cells 1.616%, but the same buffer still drove 311 fF:
 it drives the parser's ``free_toggle[1]`` to the receive MAC's
-synchroniser, and the last repair did not take it. It stays open on the
+synchroniser at the west edge. The last repair's own extraction gave its
+net 0.171 pF of wire, well inside the limit with the 10% margin, and the
+final extraction 0.273 pF: that repair's reroute, which follows the
+legalisation of its edits, took the net again on a longer way. A further
+load repair on the extraction of that reroute, until one finds nothing,
+is the next step; it changes the layout, so it waits for its own whole
+run. It stays open on the
 ``spi_io`` row of ``signoff/pending``, whose items it shares, and is
 listed in the README.
