@@ -68,6 +68,12 @@ removed from the machine: the script installed it and the five checks
 passed in 20 minutes. ``ci_route_10`` ran ``.ci/run`` with an empty
 ``HOME`` on a clean clone of 6dd4c1c, the commit that names release 1.0.1:
 5 passed in 22 minutes, its final DEF equal to release 1.0.1's.
+The ``defects_`` rows are the builds of the mended RTL in
+``rtl_defects.rst``, with the flow's final-stage figures; those marked
+none ran on scripts or RTL that a later commit changed. ``ci_route_11``
+ran ``.ci/run`` with an empty ``HOME`` on a clean clone of 137a45f beside
+that commit's whole run: 5 passed in 42 minutes, its final DEF equal to
+``defects_loads_last``'s.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -121,4 +127,11 @@ signoff_e0b         e0b524e   sign-off     +0.065    0         0.06   0         
 signoff_65d         65d44a0   sign-off     +0.065    0         0.06   0         0     2,464,465
 release_65d         65d44a0   release      +0.065    0         0.06   0         0     2,464,465
 ci_route_10         6dd4c1c   ECO          +0.064    0         0.056  n/a       0     n/a
+defects_q8          none      final        -1.848    -127.7    -0.01  n/a       0     n/a
+defects_slots       d4474cd   final        +0.157    0         0.09   n/a       0     n/a
+defects_leaves      c84a99c   final        +0.150    0         0.03   n/a       0     n/a
+defects_core_cut    none      ECO stopped  n/a       n/a       n/a    n/a       61    n/a
+defects_ring48      none      final        +0.105    0         0.06   n/a       0     n/a
+defects_loads_last  0801969   final        +0.080    0         0.06   n/a       0     n/a
+ci_route_11         137a45f   ECO          +0.080    0         0.060  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
