@@ -129,3 +129,21 @@ is the next step; it changes the layout, so it waits for its own whole
 run. It stays open on the
 ``spi_io`` row of ``signoff/pending``, whose items it shares, and is
 listed in the README.
+
+The whole run of 137a45f
+------------------------
+
+``make signoff`` ran from a clean clone of 137a45f (8 threads for the build,
+12 cores for sign-off), beside the landing checks on another clean clone
+for its first 42 minutes. Its final DEF equals the ``loads last`` build's
+byte for byte. Its electrical check failed on one item that no row lists,
+at fast in every mode::
+
+    FAIL  electrical   16 of 28 items passed, 576 s
+        fail slew/mii/fast_1p32V_m40C: 1 pins over; worst
+             u_core.u_rxstage0.u_macro/A_ADDR[7] 0.3818 ns (at most 0.38)
+
+The pin's net keeps 0.192 pF of wire from the ECO's last load repair to
+the end, so that repair left the memory's tighter limit at fast unmet. The
+miss is now a row of ``signoff/pending``, beside the capacitance row that
+also names ``load_slew35126``.
