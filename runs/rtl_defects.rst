@@ -147,3 +147,20 @@ The pin's net keeps 0.192 pF of wire from the ECO's last load repair to
 the end, so that repair left the memory's tighter limit at fast unmet. The
 miss is now a row of ``signoff/pending``, beside the capacitance row that
 also names ``load_slew35126``.
+
+The own checks of the same build, run beside the sign-off command (the
+target runs them again after it), passed the clock trees (``clk_sys``
+3.387 ns insertion and 0.538 ns skew at slow), clock-pin slew, hold cells
+(1.616%), utilisation (72.52%), TopMetal2 spacing, four-state, scan shift
+and equivalence. The mode-switch check failed at the corner with every
+delay scaled by 1.05::
+
+    slow_ocv: timing-check violations after reset: 147 at synchroniser
+              inputs, 93 at the PHY inputs while the old interface ran, 0 at
+              flops held by a MAC reset, ..., 5 elsewhere
+    slow_ocv:   5 u_core.u_tx_builder.used[7]$_DFF_PN0_ $setup
+
+The slow, typical, fast and 0.95 corners passed, with every mux output
+pulse at least 9.28 ns and every frame delivered or dropped and counted.
+The path into ``used[7]`` is not yet traced; release 1.0.1's layout passed
+all five corners.
