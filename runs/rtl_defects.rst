@@ -163,10 +163,10 @@ delay scaled by 1.05::
 The slow, typical, fast and 0.95 corners passed, with every mux output
 pulse at least 9.28 ns and every frame delivered or dropped and counted.
 The path into ``used[7]`` is not yet traced; release 1.0.1's layout passed
-all five corners. Five violations for five switches suggest one a switch.
-``used`` takes ``wr_ptr - rd_bin`` at every edge, and both pointers are
-cleared by the transmit crossing's core-side reset, which a switch asserts
-while ``used`` itself, on the core reset, keeps running, so its input
-changes at the reset's assertion, through a reset-to-output arc that no
-timer times. Whether that is the cause, and whether the value taken in
-that cycle can reach a frame, is the next thing to show.
+all five corners. The five violations fall at 322.95, 498.43, 751.21,
+1004.02 and 1256.79 us of the simulation, the last four 252.8 us apart and
+none inside a switch's window (the switches end at 457.8, 633.3, 886.1,
+1141.4 and 1391.6 us), so they follow the traffic rather than the
+switches. ``used`` takes ``wr_ptr - rd_bin``, the transmit ring's fill,
+at every core edge; which change of a pointer misses its setup at that
+corner is the next thing to show.
