@@ -164,9 +164,9 @@ The slow, typical, fast and 0.95 corners passed, with every mux output
 pulse at least 9.28 ns and every frame delivered or dropped and counted.
 The path into ``used[7]`` is not yet traced; release 1.0.1's layout passed
 all five corners. The five violations fall at 322.95, 498.43, 751.21,
-1004.02 and 1256.79 us of the simulation, the last four 252.8 us apart and
-none inside a switch's window (the switches end at 457.8, 633.3, 886.1,
-1141.4 and 1391.6 us), so they follow the traffic rather than the
-switches. ``used`` takes ``wr_ptr - rd_bin``, the transmit ring's fill,
+1004.02 and 1256.79 us of the simulation. The first lies in the first
+switch's window (314.5 to 457.8 us), the other four between switches and
+252.8 us apart (the switches end at 633.3, 886.1, 1141.4 and 1391.6 us),
+so they follow the traffic rather than the switches. ``used`` takes ``wr_ptr - rd_bin``, the transmit ring's fill,
 at every core edge; which change of a pointer misses its setup at that
 corner is the next thing to show.
