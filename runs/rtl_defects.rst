@@ -148,6 +148,15 @@ the end, so that repair left the memory's tighter limit at fast unmet. The
 miss is now a row of ``signoff/pending``, beside the capacitance row that
 also names ``load_slew35126``.
 
+Among the run's other checks slack (57 of 57 items), clocks (24 of 24),
+gate simulation (22 of 22), mutants, coverage, crossings (18 of 18), equiv,
+rtl, power, IR drop, routing, antenna and LVS (27 of 27, Magic's
+extraction within its time) passed. Of the decks, front, wells, density
+and the extra sets 1 to 5 ended with no marker and back with its 840
+Pad.fR notes inside the pads, which are not counted; extra set 0 was still
+running after 123 minutes at 21:41, where it took 115 in release 1.0.1's
+run, and the faults, goals and verdict were not in.
+
 The own checks of the same build, run beside the sign-off command (the
 target runs them again after it), passed the clock trees (``clk_sys``
 3.387 ns insertion and 0.538 ns skew at slow), clock-pin slew, hold cells
