@@ -154,7 +154,7 @@ rtl, power, IR drop, routing, antenna and LVS (27 of 27, Magic's
 extraction within its time) passed. Of the decks, front, wells, density
 and the extra sets 1 to 5 ended with no marker and back with its 840
 Pad.fR notes inside the pads, which are not counted; extra set 0 was still
-running after 123 minutes at 21:41, where it took 115 in release 1.0.1's
+running after 121 minutes at 21:39, where it took 115 in release 1.0.1's
 run, and the faults, goals and verdict were not in.
 
 The own checks of the same build, run beside the sign-off command (the
