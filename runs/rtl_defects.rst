@@ -151,11 +151,10 @@ also names ``load_slew35126``.
 Among the run's other checks slack (57 of 57 items), clocks (24 of 24),
 gate simulation (22 of 22), mutants, coverage, crossings (18 of 18), equiv,
 rtl, power, IR drop, routing, antenna and LVS (27 of 27, Magic's
-extraction within its time) passed. Of the decks, front, wells, density
-and the extra sets 1 to 5 ended with no marker and back with its 840
-Pad.fR notes inside the pads, which are not counted; extra set 0 was still
-running after 121 minutes at 21:39, where it took 115 in release 1.0.1's
-run, and the faults, goals and verdict were not in.
+extraction within its time) passed. The decks passed in 8,682 s: every
+set with no marker but back, with its 840 Pad.fR notes inside the pads,
+which are not counted. The goals passed (die 9,985,600 um2). The faults
+and the verdict were not in when this was written.
 
 The own checks of the same build, run beside the sign-off command (the
 target runs them again after it), passed the clock trees (``clk_sys``
