@@ -153,8 +153,15 @@ gate simulation (22 of 22), mutants, coverage, crossings (18 of 18), equiv,
 rtl, power, IR drop, routing, antenna and LVS (27 of 27, Magic's
 extraction within its time) passed. The decks passed in 8,682 s: every
 set with no marker but back, with its 840 Pad.fR notes inside the pads,
-which are not counted. The goals passed (die 9,985,600 um2). The faults
-and the verdict were not in when this was written.
+which are not counted. The goals passed (die 9,985,600 um2) and the faults passed (23 of 23, the
+three new patches among them). The run ended::
+
+    SIGNOFF FAIL meerkat_toe (not signed off): 30 passed; failed:
+             electrical; not applicable: frozen, levels, record
+
+with setup +0.082 ns, hold +0.060 ns, 85.54 mW and 85,722 synthesised
+cells among its figures, which ``runs/signoff.csv`` now holds. The
+target's own checks after it had not ended when this was written.
 
 The own checks of the same build, run beside the sign-off command (the
 target runs them again after it), passed the clock trees (``clk_sys``
