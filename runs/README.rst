@@ -73,7 +73,9 @@ The ``defects_`` rows are the builds of the mended RTL in
 none ran on scripts or RTL that a later commit changed. ``ci_route_11``
 ran ``.ci/run`` with an empty ``HOME`` on a clean clone of 137a45f beside
 that commit's whole run: 5 passed in 42 minutes, its final DEF equal to
-``defects_loads_last``'s.
+``defects_loads_last``'s. ``signoff_137`` is that whole run (``make signoff``
+from a clean clone), which ended ``SIGNOFF FAIL`` on electrical alone, in
+``rtl_defects.rst``.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -134,4 +136,5 @@ defects_core_cut    none      ECO stopped  n/a       n/a       n/a    n/a       
 defects_ring48      none      final        +0.105    0         0.06   n/a       0     n/a
 defects_loads_last  0801969   final        +0.080    0         0.06   n/a       0     n/a
 ci_route_11         137a45f   ECO          +0.080    0         0.060  n/a       0     n/a
+signoff_137         137a45f   sign-off     +0.082    0         0.06   0         0     2,554,190
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
