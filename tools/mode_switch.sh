@@ -249,6 +249,10 @@ for corner in $corners; do
         count_tx = split(tx_resets, tx_edge, " ")
       }
       FILENAME == ARGV[1] {
+        if (match($0, /clk_sys period [0-9.]+ ns/)) {
+          split(substr($0, RSTART, RLENGTH), word, " ")
+          period = word[3] / 1000
+        }
         if ($0 ~ /^MSW spi_cs_n high from [0-9.]+ to [0-9.]+ us$/) {
           split($0, word, " ")
           count_cs++
@@ -274,6 +278,14 @@ for corner in $corners; do
         if (name in pin_count) {
           for (i = 1; i <= pin_count[name]; i++) {
             if (edge_at > pin_from[name, i] && edge_at < pin_to[name, i]) { side_held++; held_count[name " " $4]++; next }
+          }
+        }
+        if (name ~ /^u_core\.u_tx_builder\.used\[[0-9]+\]/ && period > 0) {
+          for (key in pin_count) {
+            if (key !~ /^u_core\.u_tx_builder\.(wr_ptr|rd_bin)\[/) continue
+            for (i = 1; i <= pin_count[key]; i++) {
+              if (edge_at > pin_from[key, i] && edge_at <= pin_from[key, i] + period) { side_read++; held_count[name " " $4]++; next }
+            }
           }
         }
         if (name ~ /^u_core\.u_mac_rx\.(rxd_q|dv_q|er_q)/) {
@@ -310,7 +322,8 @@ for corner in $corners; do
         count[name " " $4]++
       }
       END {
-        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at flops held by a MAC reset, %d at flops held by a core-side crossing reset, %d at SPI output flops held by CS, %d elsewhere\n", corner, synchroniser, phy, held, side_held, cs_held, other
+        printf "%s: timing-check violations after reset: %d at synchroniser inputs, %d at the PHY inputs while the old interface ran, %d at flops held by a MAC reset, %d at flops held by a core-side crossing reset, %d at ring-room flops at the first core edge after the transmit crossing reset, %d at SPI output flops held by CS, %d elsewhere\n", corner, synchroniser, phy, held, side_held, side_read, cs_held, other
+        if (!period) print "UNREAD no clk_sys period in the log"
         for (key in held_count) printf "%s:   held %d %s\n", corner, held_count[key], key | "sort -k3,3nr -k4 | head -n 12"
         close("sort -k3,3nr -k4 | head -n 12")
         for (key in count) printf "%s:   %d %s\n", corner, count[key], key | "sort -k2,2nr -k3 | head -n 12"
