@@ -270,6 +270,25 @@ flop of these resets only while that flop's own reset pin is low at the
 clock edge, as the simulation sees the pin; the check's script finds the
 flops in the netlist through the reset's buffer tree.
 
+The same assertion changes the transmit builder's ring-room count ``used``
+(the write pointer less the decoded read pointer, both cleared by the
+transmit crossing's core-side reset) within that core cycle, and ``used`` is
+not held by that reset. Its value at the first core edge after the reset
+reaches the pointers can therefore be wrong or late. It is never used:
+``used`` is read only by ``room_ok`` a cycle later, and ``room_ok`` only in
+the frame sequence's ``S_ROOM`` state. At that same first edge the reset,
+through ``abort`` (a timed path), takes the sequence from any state in which
+a frame is in work to ``S_DRAIN``, and ``start``, which the reset also gates,
+is the only way back to ``S_ROOM``. The reset lasts many core cycles (256
+for a soft reset; a switch holds it through the select gap and the wait for
+the new clocks), and ``used`` is computed again from the cleared pointers at
+every edge in between. The simulation
+therefore accepts a timing-check violation at a ``used`` flop only at the
+first core edge (within one ``clk_sys`` period) after a ring pointer's reset
+pin falls, as the simulation sees the pin; one at any other edge fails it.
+``tx_idle`` reads the same pointers and is not held either; the simulation
+has not shown a violation there, and none is accepted.
+
 The SPI output flops (``spi_io_out`` and ``spi_io_oe``) launch on the falling
 SCLK edge and are reset while CS is high. A host can raise CS at the last
 falling edge of a transfer, and that CS rise also resets the frame counter
