@@ -232,6 +232,207 @@ snapshot
 global_route -start_incremental
 repair_design -cap_margin 10 -slew_margin 10
 reroute_edits 1
+
+# LIMITS AT EVERY CORNER
+# The load repair judges each slew limit at the slow corner alone, and the
+# receive staging memory's address pins take 0.38 ns at the fast corner
+# against 0.5952 at slow: one of them, fed over a long wire by a strong
+# buffer, reached 0.3818 ns at fast on sign-off's extraction. Each round
+# reads every scene's slew and capacitance checks on the extraction of the
+# layout, keeping 5% of each limit in hand, and mends each pin that breaks
+# one: a driver whose own edge or load is too much grows to the next drive
+# of its kind; a load whose edge the wire slows gets a buffer of its own
+# beside it. Pads and the memories' outputs are left out, as sign-off
+# judges them by the board's and the memories' own figures. Rounds go on
+# until one finds nothing, at most three.
+set limit_margin 0.05
+proc limit_rows {scene} {
+  sta::redirect_string_begin
+  report_check_types -scenes $scene -max_slew -max_capacitance -max_count 2000 -digits 4
+  set text [sta::redirect_string_end]
+  set rows {}
+  set kind ""
+  foreach line [split $text \n] {
+    if {[string match "max slew*" $line]} {
+      set kind slew
+      continue
+    }
+    if {[string match "max capacitance*" $line]} {
+      set kind capacitance
+      continue
+    }
+    if {$kind eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin limit value slack]} {
+      continue
+    }
+    if {$limit > 0 && $value > $limit * (1.0 - $::limit_margin)} {
+      lappend rows [list $kind $pin $limit $value]
+    }
+  }
+  return $rows
+}
+
+proc next_drive {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+    return ""
+  }
+  foreach step {2 4 8 16} {
+    if {$step <= $drive} {
+      continue
+    }
+    set cell [get_lib_cells -quiet */$stem$step]
+    if {[llength $cell] == 0} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $stem$step]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      return $stem$step
+    }
+  }
+  return ""
+}
+
+proc outside_block {inst iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set step [expr {3 * $::dbu}]
+  set gaps [list \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $step}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $step}]] \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $step}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $step}] $y]]
+  set best ""
+  foreach {gap point} $gaps {
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $point]
+    }
+  }
+  set unit $::dbu
+  lassign [lindex $best 1] px py
+  return [list [expr {double($px) / $unit}] [expr {double($py) / $unit}]]
+}
+
+set limit_round 0
+set limit_buffers 0
+set limit_resized 0
+while {1} {
+  write_def $flow_dir/9_eco_limits.def
+  extract_like_signoff $flow_dir/9_eco_limits.def $flow_dir/9_eco_limits.spef $flow_dir/logs/9_eco_limits_extract.log
+  set found [dict create]
+  foreach mode $repair_modes {
+    set_mode $mode
+    foreach corner {slow fast} {
+      foreach row [limit_rows ${mode}_$corner] {
+        lassign $row kind pin limit value
+        set inst_name [file dirname $pin]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set iterm [$inst findITerm [file tail $pin]]
+        if {$iterm eq "NULL" || ($kind eq "capacitance" && [[$inst getMaster] isBlock])} {
+          continue
+        }
+        if {![dict exists $found $pin] || [lindex [dict get $found $pin] 3] < $value} {
+          dict set found $pin [list $kind ${mode}_$corner $limit $value]
+        }
+      }
+    }
+  }
+  set_mode $flow_mode
+  puts $report "limits round $limit_round: [dict size $found] pins within 5% of a slew or capacitance limit in some scene"
+  if {[dict size $found] == 0 || $limit_round >= 3} {
+    break
+  }
+  incr limit_round
+  remove_fillers
+  snapshot
+  global_route -start_incremental
+  # One mend a net: the pins found are gathered by net first.
+  set nets [dict create]
+  dict for {pin entry} $found {
+    lassign $entry kind scene limit value
+    puts $report "  $kind $pin $value against $limit at $scene"
+    set inst [$block findInst [file dirname $pin]]
+    set iterm [$inst findITerm [file tail $pin]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [driver_of $net] eq ""} {
+      puts $report "    left: no driven net"
+      continue
+    }
+    dict lappend nets [$net getName] [list $kind $scene $limit $iterm]
+  }
+  dict for {net_name rows} $nets {
+    set net [$block findNet $net_name]
+    set driver [driver_of $net]
+    set driver_inst [$driver getInst]
+    set driver_pin [$driver_inst getName]/[[$driver getMTerm] getName]
+    # The driver is at fault where a load limit breaks, where its own pin
+    # breaks a slew limit, or where its own edge already takes half of the
+    # limit that a load breaks.
+    set driver_fault 0
+    set wire_loads {}
+    foreach row $rows {
+      lassign $row kind scene limit iterm
+      if {$kind eq "capacitance" || [$iterm isOutputSignal]} {
+        set driver_fault 1
+        continue
+      }
+      regexp {^(.*)_(slow|fast)$} $scene -> scene_mode scene_corner
+      set_mode $scene_mode
+      sta::redirect_string_begin
+      report_slews [get_pins $driver_pin]
+      set slews [regexp -all -inline {[0-9]+\.[0-9]+} [sta::redirect_string_end]]
+      set_mode $flow_mode
+      if {[llength $slews] == 0 || [tcl::mathfunc::max {*}$slews] > 0.5 * $limit} {
+        set driver_fault 1
+      } else {
+        lappend wire_loads $iterm
+      }
+    }
+    if {$driver_fault} {
+      if {[$driver_inst isDoNotTouch] || [[$driver_inst getMaster] isBlock]} {
+        puts $report "    left: $driver_pin may not change"
+        continue
+      }
+      set cell [next_drive $driver_inst]
+      if {$cell ne ""} {
+        replace_cell [$driver_inst getName] $cell
+        incr limit_resized
+        puts $report "    [$driver_inst getName] now $cell"
+      } else {
+        # No larger drive of its kind: a buffer beside the driver takes
+        # the net.
+        set place [centre_of $driver_inst]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
+          -location $place -buffer_name limit_buf -net_name limit_net]
+        incr limit_buffers
+        puts $report "    buffer [get_full_name $buffer] after $driver_pin at $place"
+      }
+      continue
+    }
+    foreach iterm $wire_loads {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set place [outside_block $inst $iterm]
+      } else {
+        set place [centre_of $inst]
+      }
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] \
+        -location $place -buffer_name limit_buf -net_name limit_net]
+      incr limit_buffers
+      puts $report "    buffer [get_full_name $buffer] before $pin at $place"
+    }
+  }
+  reroute_edits 1
+}
+puts $report "limits: $limit_resized drivers grown, $limit_buffers buffers in $limit_round rounds"
 puts $report "rerouted $rerouted nets"
 puts $report [format "after: setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
