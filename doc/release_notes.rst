@@ -30,6 +30,15 @@ README gives its status and figures.
   (c84a99c and later). The pad row stands 48 um from the core instead of
   50, so that the die stays at 3160 um with the larger core at 64%
   (*Layout of the mended ARP, ICMP and SPI logic*, in the run records).
+  Its last step now judges every slew and load limit at the slow and the
+  fast corner of every mode on sign-off's extraction, and mends each pin
+  within 5% of one until a round finds none (9641f25): a receive staging
+  memory's address pin and one repair buffer met their limits again
+  (*Limits at every corner*, in the run records).
+* Mode-switch check. A timing violation at the transmit builder's
+  ring-room count is accepted only at the first core edge after the ring
+  pointers' reset falls, where the specification shows that the value is
+  never used; any other fails the check (1dff2b6).
 * Documents. Four false statements of the interface, the integration
   notes and the specification were corrected, and ten rules that they left
   open are stated (a899b70).

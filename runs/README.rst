@@ -75,7 +75,9 @@ ran ``.ci/run`` with an empty ``HOME`` on a clean clone of 137a45f beside
 that commit's whole run: 5 passed in 42 minutes, its final DEF equal to
 ``defects_loads_last``'s. ``signoff_137`` is that whole run (``make signoff``
 from a clean clone), which ended ``SIGNOFF FAIL`` on electrical alone, in
-``rtl_defects.rst``.
+``rtl_defects.rst``. ``defects_limits`` is the ECO and final stage of
+9641f25 (limits at every corner) on the routed database of 137a45f's
+content, in the same record.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -137,4 +139,5 @@ defects_ring48      none      final        +0.105    0         0.06   n/a       
 defects_loads_last  0801969   final        +0.080    0         0.06   n/a       0     n/a
 ci_route_11         137a45f   ECO          +0.080    0         0.060  n/a       0     n/a
 signoff_137         137a45f   sign-off     +0.082    0         0.06   0         0     2,554,190
+defects_limits      9641f25   final        +0.161    0         0.06   n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

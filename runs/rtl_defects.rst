@@ -177,11 +177,131 @@ delay scaled by 1.05::
 
 The slow, typical, fast and 0.95 corners passed, with every mux output
 pulse at least 9.28 ns and every frame delivered or dropped and counted.
-The path into ``used[7]`` is not yet traced; release 1.0.1's layout passed
-all five corners. The five violations fall at 322.95, 498.43, 751.21,
-1004.02 and 1256.79 us of the simulation. The first lies in the first
-switch's window (314.5 to 457.8 us), the other four between switches and
-252.8 us apart (the switches end at 633.3, 886.1, 1141.4 and 1391.6 us),
-so they follow the traffic rather than the switches. ``used`` takes ``wr_ptr - rd_bin``, the transmit ring's fill,
-at every core edge; which change of a pointer misses its setup at that
-corner is the next thing to show.
+Release 1.0.1's layout passed all five corners. The five violations fall
+at 322.95, 498.43, 751.21, 1004.02 and 1256.79 us of the simulation, each
+6.2 ns after the ring pointers' reset pins fell at the start of one of the
+five switches' MAC resets (traced in the section below; a first reading
+here, which placed four of them between switches, was wrong).
+
+Limits at every corner (9641f25)
+--------------------------------
+
+The ECO's load repair judged each slew limit at the slow corner alone. A
+script that reads the ECO's input database with the flow's extraction of
+137a45f's final layout showed both misses in the flow's own view, with
+the same figures as sign-off (``A_ADDR[7]`` 0.3818 ns at fast in every mode,
+``load_slew35126`` 0.3108 pF at slow), and a further ``repair_design`` with
+10% margins on that extraction left both unchanged. The pin's driver is a
+``sg13g2_buf_16`` whose own edge is 0.019 ns at fast: the slew is made on
+the wire (0.169 pF) to the memory's pin edge, and the memory's limit there
+is 0.38 ns at fast against 0.5952 at slow.
+
+The ECO's new last step (``LIMITS AT EVERY CORNER``) reads every mode's
+slow and fast checks on the extraction of the layout, keeps 5% of each
+limit in hand, leaves out the pads and the memories' outputs (which
+sign-off judges by the board's and the memories' own figures), and mends
+one net at a time: a driver at fault grows to the next drive of its kind,
+or gets a ``sg13g2_buf_8`` beside it when it has none; a load whose edge
+the wire slows gets a ``sg13g2_buf_8`` of its own beside it (outside the
+memory's edge for a memory pin). On the build of 9641f25's content (the
+flow's stages up to the route equal to 137a45f's, the ECO and final stage
+run again with 8 threads), its report reads::
+
+    limits round 0: 10 pins within 5% of a slew or capacitance limit in some scene
+      ... _089637_/Y 2.4045 against 2.5074 at rmii_slow (and four of its loads)
+      capacitance load_slew35126/X 0.3108 against 0.3000 at rmii_slow
+      slew u_core.u_rxstage0.u_macro/A_ADDR[7] 0.3818 against 0.3800 at rmii_fast
+      slew u_core.u_rxstage1.u_macro/A_ADDR[7] 0.3775 against 0.3800 at rmii_fast
+      capacitance fanout33950/X 0.2918 against 0.3000 at scan_shift_slow
+        buffer limit_buf45361 after _089637_/Y
+        load_slew35126 now sg13g2_buf_2
+        buffer limit_buf45362 before u_core.u_rxstage0.u_macro/A_ADDR[7]
+        buffer limit_buf45363 before u_core.u_rxstage1.u_macro/A_ADDR[7]
+        fanout33950 now sg13g2_buf_2
+    limits round 1: 0 pins within 5% of a slew or capacitance limit in some scene
+
+The router ended with no marker. The final stage, on its own extraction
+as sign-off extracts, read setup +0.161 ns and hold +0.061 ns (137a45f's:
++0.080 and +0.060). Sign-off's slack and electrical checks alone on that
+build (``signoff run --only slack,electrical``, 12 cores, 5 min 41 s)::
+
+    FAIL  electrical   19 of 29 items passed, 338 s
+        fail pending/slew/*/fast_1p32V_m40C: nothing fails under the
+             pending row ...: remove the row
+        fail capacitance/*/*: 4 pins over; worst u_pad_spi_io0/pad
+             1.039e+04 fF (at most 1e+04) [open: kit limit ...]
+    PASS  slack        57 of 57 items passed, 339 s
+    figures: period_ns=8 setup_slack_ns=0.16168 hold_slack_ns=0.061685
+
+The slew row was taken out of ``signoff/pending``, and the ``spi_io`` row no
+longer names the repair buffer. Only the listed ``spi_io`` board load is
+left under the electrical check. The layout picture comes from this build;
+its hand-off text views equal the committed ones.
+
+The ring-room violations traced
+-------------------------------
+
+Each of the five switches in the mode-switch bench asserts the MAC resets
+and the crossings' core-side resets from ``u_core.u_mode_ctrl`` at one core
+edge. The simulation's log of 137a45f's layout at slow with every delay
+scaled by 1.05 gives, for the first switch (times in us)::
+
+    reset pin low at u_core.u_tx_builder.wr_ptr[5]  from 322.944613
+    reset pin low at u_core.u_tx_builder.rd_bin[4]  from 322.946574
+    used[7] $setup  clock edge 322.951097, data 322.950774, limit 369 ps,
+                    short by 46 ps
+
+and the same 6.2 ns from the first pointer's reset pin to the violation at
+the other four (498.43, 751.21, 1004.02 and 1256.79 us). The edge is the
+first core edge after the reset flop's own edge (8 ns period). ``used``
+takes ``wr_ptr - rd_bin``; the reset clears both pointers about 1.5 to
+3.5 ns after its flop's edge, and the subtraction then settles 0.32 ns
+before the next edge, inside the flop's 0.369 ns setup window. The same
+path from a clock, from ``rd_bin[1]`` to ``used[7]`` at slow with OCV on
+sign-off's extraction, has 2.574 ns of slack; the timer does not time the
+path through the pointers' reset-to-output arcs. Turning those arcs on in
+the open timer on the same layout (``sta::set_preset_clr_arcs_enabled``)
+at slow on sign-off's extraction gave a worst setup slack of -7.6 ns in
+``clk_sys`` alone (-37.7 ns over all groups), over the chip's reset paths,
+so that is no way to time this one path.
+
+``used`` is not held by that reset, and its value at that edge is never
+used (the specification's mode-switch section gives the reason: ``used``
+is read only by ``room_ok``, and that only in ``S_ROOM``, which the
+reset's ``abort`` leaves at the same edge and which only ``start``, gated
+by the reset, enters again; the reset lasts many cycles). The mode-switch
+check now accepts a violation at a ``used`` flop only at a clock edge
+within one ``clk_sys`` period after a ring pointer's reset pin falls, as
+the bench logs the pin, and reads the period from the log (it fails
+without it). Scored again on the logs of 137a45f's slow x1.05 run
+(``MSW_SCORE_ONLY=1``)::
+
+    PASS mode_switch: ... 5 at ring-room flops at the first core edge after
+         the transmit crossing reset, ... 0 elsewhere
+
+and with the ring pointers' reset windows of the first switch taken out of
+that log::
+
+    FAIL mode_switch: slow_ocv: 1 timing-check violations outside the
+         synchronisers and PHY inputs; ... 4 at ring-room flops ..., 1 elsewhere
+
+``tx_idle`` reads the same pointers and is not held either; no run has
+shown a violation there, and none is accepted.
+
+
+The mode-switch check with this script on the build of 9641f25's content
+(``defects_limits``), all five corners at once, about 11 minutes each::
+
+    slow_ocv: timing-check violations after reset: 147 at synchroniser
+              inputs, 93 at the PHY inputs while the old interface ran, ...
+              5 at ring-room flops at the first core edge after the
+              transmit crossing reset, 0 at SPI output flops held by CS,
+              0 elsewhere
+    PASS mode_switch: narrowest pulse ...
+
+The slow, typical, fast and 0.95 corners passed with nothing elsewhere as
+well (at 0.95 one violation at a flop held by a MAC reset and one at an SPI
+output flop held by CS, both inside their windows). Every mux output pulse
+was at least 9.280 ns (``mac_rx_clk`` low at slow x1.05) and every frame
+was delivered or dropped and counted (33 sent, 26 received, 7 dropped and
+counted) at every corner.
