@@ -15,7 +15,8 @@ writes them and ``make handoff-update`` copies them into ``handoff/``.
 Sign-off compares the committed copies with the built ones (its rebuilt
 check), so ``make handoff-text`` must run on the layout before sign-off does.
 The copies in the repository come from the build of 137a45f's content,
-the layout of the mended RTL (``runs/rtl_defects.rst``). Every figure
+the layout of the mended RTL, and the build of 9641f25's content (limits
+at every corner) wrote the same copies (``runs/rtl_defects.rst``). Every figure
 below, however, comes from release 1.0.1's layout, the routed build of
 7df72d5 that the clean builds of b8c0815, release 1.0 (8b7ed2c), e0b524e
 and release 1.0.1 (65d44a0) repeat exactly, unless it names another run.
