@@ -77,7 +77,10 @@ that commit's whole run: 5 passed in 42 minutes, its final DEF equal to
 from a clean clone), which ended ``SIGNOFF FAIL`` on electrical alone, in
 ``rtl_defects.rst``. ``defects_limits`` is the ECO and final stage of
 9641f25 (limits at every corner) on the routed database of 137a45f's
-content, in the same record.
+content, in the same record. ``ci_route_12`` ran ``.ci/run`` with an empty
+``HOME`` on a clean clone of 6ff90ec beside the whole run of 7019af3: 5
+passed in 49 minutes, its final DEF equal to ``defects_limits``'s and to
+that whole run's.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -140,4 +143,5 @@ defects_loads_last  0801969   final        +0.080    0         0.06   n/a       
 ci_route_11         137a45f   ECO          +0.080    0         0.060  n/a       0     n/a
 signoff_137         137a45f   sign-off     +0.082    0         0.06   0         0     2,554,190
 defects_limits      9641f25   final        +0.161    0         0.06   n/a       0     n/a
+ci_route_12         6ff90ec   ECO          +0.161    0         0.061  n/a       0     n/a
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
