@@ -81,6 +81,8 @@ content, in the same record. ``ci_route_12`` ran ``.ci/run`` with an empty
 ``HOME`` on a clean clone of 6ff90ec beside the whole run of 7019af3: 5
 passed in 49 minutes, its final DEF equal to ``defects_limits``'s and to
 that whole run's.
+``signoff_7019`` is that whole run, which ended ``SIGNOFF OPEN`` with the
+listed ``spi_io`` load alone open, in ``rtl_defects.rst``.
 
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========
 run                 commit    stage        WNS (ns)  TNS (ns)  hold   overflow  DRC   area (um2)
@@ -144,4 +146,5 @@ ci_route_11         137a45f   ECO          +0.080    0         0.060  n/a       
 signoff_137         137a45f   sign-off     +0.082    0         0.06   0         0     2,554,190
 defects_limits      9641f25   final        +0.161    0         0.06   n/a       0     n/a
 ci_route_12         6ff90ec   ECO          +0.161    0         0.061  n/a       0     n/a
+signoff_7019        7019af3   sign-off     +0.162    0         0.06   0         0     2,554,270
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

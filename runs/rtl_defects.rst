@@ -305,3 +305,48 @@ output flop held by CS, both inside their windows). Every mux output pulse
 was at least 9.280 ns (``mac_rx_clk`` low at slow x1.05) and every frame
 was delivered or dropped and counted (33 sent, 26 received, 7 dropped and
 counted) at every corner.
+
+The whole run of 7019af3
+------------------------
+
+``make signoff`` ran from a clean clone of 7019af3 (8 threads for the
+build, 12 cores for sign-off), started at 23:31 and reached the sign-off
+command's verdict at 03:06, beside the landing checks of 6ff90ec for its
+first 49 minutes and the own checks on its build after that. Its final DEF
+equals the build of 9641f25's content (``defects_limits``) byte for byte;
+the flow's final stage read setup +0.161 ns and hold +0.061 ns, and the
+ECO's limits step ended as on that build (one round of ten pins, then
+none). The command's lines::
+
+    PASS  slack        57 of 57 items passed
+    OPEN  electrical   19 of 28 items passed
+        fail capacitance/*/*: 4 pins over; worst u_pad_spi_io0/pad
+             1.039e+04 fF (at most 1e+04) [open: kit limit ...]
+    PASS  lvs          27 of 27 items passed, 5416 s
+    PASS  drc          3 of 3 items passed, 9570 s
+        note: not counted: 840 markers inside black boxes, where a bond
+              pad meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+    PASS  goals        2 of 2 items passed
+    PASS  faults       23 of 23 items passed, 393 s
+    SIGNOFF OPEN meerkat_toe (not signed off): 30 passed; open:
+             electrical; not applicable: frozen, levels, record
+
+Among the other checks bench (18 of 18), coverage (lines 97.6%, branches
+95.5% by the main bench alone), crossings (18 of 18), equiv, parasitics,
+corners, macros, gate simulation (22 of 22), clocks (24 of 24), sdc,
+constrained, exceptions, power, rtl, IR drop, mutants (83.3% of the draw
+and 90.0% of the control by the main bench alone, the same survivors as
+at 137a45f), routing and antenna passed. Its figures (``runs/signoff.csv``):
+setup +0.162 ns, hold +0.062 ns, 85.54 mW on the workload, 85,722
+synthesised cells, 2,554,270 um2 of cells, die 9,985,600 um2. The
+electrical check is open on the listed ``spi_io`` board load alone; the
+staging memory's address pin and the repair buffer meet their limits.
+
+The own checks on the same build, run beside the command with their own
+folder (``make own-checks CHECKS_DIR=build/checks_early``), all passed
+(9 of 9): the clock trees (``clk_sys`` 3.387 ns insertion and 0.538 ns
+skew at slow; 0.282 ns the worst other), clock-pin slew, hold cells
+(1.616%), utilisation (72.52%), TopMetal2 spacing, four-state, scan
+shift, the mode-switch check at all five corners (five violations at
+``used[7]`` at slow x1.05 inside their new window, none elsewhere) and
+equivalence.
