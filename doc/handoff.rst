@@ -20,9 +20,13 @@ at every corner) wrote the same copies (``runs/rtl_defects.rst``). Every figure
 below, however, comes from release 1.0.1's layout, the routed build of
 7df72d5 that the clean builds of b8c0815, release 1.0 (8b7ed2c), e0b524e
 and release 1.0.1 (65d44a0) repeat exactly, unless it names another run.
-The notes have not yet been written again for the new layout, whose
-hand-off views and their correlation with sign-off wait for its whole
-run.
+On the layout of the whole run of 7019af3 (limits at every corner),
+``make handoff`` wrote every view from that run's build, the scan shift
+simulation of the views passed, and ``make handoff-correlation`` held the
+hand-off parasitics to that run's report: 36 slack figures within 0.5 ps
+and 33 clock rows equal (``runs/rtl_defects.rst``, the whole run of
+7019af3). The other figures of these notes have not yet been written again
+for that layout.
 
 Views
 -----

@@ -350,3 +350,14 @@ skew at slow; 0.282 ns the worst other), clock-pin slew, hold cells
 shift, the mode-switch check at all five corners (five violations at
 ``used[7]`` at slow x1.05 inside their new window, none elsewhere) and
 equivalence.
+
+``make handoff`` and ``make handoff-correlation`` on the same build, after
+the command's verdict (10 minutes): every view written, the scan shift
+simulation of the views passed, the built text views equal the committed
+ones, and::
+
+    PASS handoff_correlation: 0 figures differ by more than 5 ps
+
+with 36 slack figures within 0.5 ps of the run's report and 33 clock rows
+(insertion and skew) equal to the own clock check on sign-off's
+parasitics (``clk_sys`` 3.387 and 0.538 ns at slow).
