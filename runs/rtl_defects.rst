@@ -361,3 +361,11 @@ ones, and::
 with 36 slack figures within 0.5 ps of the run's report and 33 clock rows
 (insertion and skew) equal to the own clock check on sign-off's
 parasitics (``clk_sys`` 3.387 and 0.538 ns at slow).
+
+The target then ran its own checks after the command (9 of 9 passed, the
+mode-switch check at all five corners among them, with the same figures
+as the run beside it) and ended, after 246 minutes in all::
+
+    own checks: 9 passed, 0 failed
+    signoff: OPEN (open: electrical: capacitance/mii/slow_1p08V_125C, ...,
+             capacitance/scan_shift/fast_1p32V_m40C)
