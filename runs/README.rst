@@ -77,7 +77,12 @@ that commit's whole run: 5 passed in 42 minutes, its final DEF equal to
 from a clean clone), which ended ``SIGNOFF FAIL`` on electrical alone, in
 ``rtl_defects.rst``. ``defects_limits`` is the ECO and final stage of
 9641f25 (limits at every corner) on the routed database of 137a45f's
-content, in the same record. ``ci_route_12`` ran ``.ci/run`` with an empty
+content, in the same record; ``limits_by_load`` is the first form of that
+step, stopped after one round that made a slew worse, and
+``limits_quick`` sign-off's slack and electrical checks alone on the build
+of ``defects_limits`` (slack passed, electrical failed only on the listed
+``spi_io`` load and on the fast-corner slew row, under which nothing
+failed any more). ``ci_route_12`` ran ``.ci/run`` with an empty
 ``HOME`` on a clean clone of 6ff90ec beside the whole run of 7019af3: 5
 passed in 49 minutes, its final DEF equal to ``defects_limits``'s and to
 that whole run's.
@@ -144,7 +149,9 @@ defects_ring48      none      final        +0.105    0         0.06   n/a       
 defects_loads_last  0801969   final        +0.080    0         0.06   n/a       0     n/a
 ci_route_11         137a45f   ECO          +0.080    0         0.060  n/a       0     n/a
 signoff_137         137a45f   sign-off     +0.082    0         0.06   0         0     2,554,190
+limits_by_load      none      ECO stopped  n/a       n/a       n/a    n/a       n/a   n/a
 defects_limits      9641f25   final        +0.161    0         0.06   n/a       0     n/a
+limits_quick        9641f25   sign-off     +0.162    0         0.06   n/a       n/a   n/a
 ci_route_12         6ff90ec   ECO          +0.161    0         0.061  n/a       0     n/a
 signoff_7019        7019af3   sign-off     +0.162    0         0.06   0         0     2,554,270
 ==================  ========  ===========  ========  ========  =====  ========  ====  ==========

@@ -220,6 +220,15 @@ run again with 8 threads), its report reads::
         fanout33950 now sg13g2_buf_2
     limits round 1: 0 pins within 5% of a slew or capacitance limit in some scene
 
+A first form of the step, tried on 137a45f's ECO database alone and
+never committed, buffered each load whose slew broke a limit even where
+the driver's own edge was the cause. On the net of ``_089637_`` (an
+``sg13g2_o21ai_1``, which has no larger drive) the five new buffers' inputs
+raised the slew from 2.41 to 2.95 ns against 2.51 at slow in the next
+round, and the try was stopped. The committed step gathers the pins by net
+and blames the driver where its own edge takes half the limit, and it then
+put one buffer after that driver instead.
+
 The router ended with no marker. The final stage, on its own extraction
 as sign-off extracts, read setup +0.161 ns and hold +0.061 ns (137a45f's:
 +0.080 and +0.060). Sign-off's slack and electrical checks alone on that
